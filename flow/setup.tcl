@@ -1,0 +1,86 @@
+# Kit views, shared settings and stage hand-over for the layout scripts
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set macro_masters {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+
+# Settings that the floorplan check reads back
+set target_utilization 0.53
+set aspect_ratio 1.6
+set macro_halo 10.0
+set signal_layers Metal2-Metal5
+set scan_chains 8
+
+# Plain flops and their scan twins
+set scan_twin {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+# The divider drives the sub-6 clock mux and stays out of scan, since its output is a clock
+set s6_clock_mux u_clocking.u_s6_clock_mux.u_cell
+
+set_thread_count $::env(NUM_CORES)
+
+# The flow platform's views, as sign-off reads them; the kit's where the platform has none
+proc view {kind file} {
+  if {[file exists $::platform/$kind/$file]} {
+    return $::platform/$kind/$file
+  }
+  if {[string match sg13g2_* $file]} {
+    return $::kit/sg13g2_stdcell/$kind/$file
+  }
+  return $::kit/sg13g2_sram/$kind/$file
+}
+
+read_liberty [view lib sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $macro_masters {
+  read_liberty [view lib ${master}_slow_1p08V_125C.lib]
+}
+
+# Cells that repairs must not choose: clock gates, the bus holder and the platform's barred flop
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+# Every flop that gets a scan twin: all plain flops but the divider
+proc scan_candidates {} {
+  set divider [[[[block] findInst $::s6_clock_mux] findITerm A0] getNet]
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {![dict exists $::scan_twin [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm Q] getNet] eq $divider} continue
+    lappend found $inst
+  }
+  return $found
+}
+
+proc load_stage {name} {
+  read_db $::results/$name.odb
+  read_sdc $::env(SDC_FILE)
+  source $::platform/setRC.tcl
+  set_routing_layers -signal $::signal_layers
+}
+
+proc save_stage {name} {
+  write_db $::results/$name.odb
+  write_def $::results/$name.def
+}

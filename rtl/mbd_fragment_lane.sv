@@ -1,0 +1,349 @@
+// One band lane of the fragmenter. Commands wait in a small queue that two sides walk in
+// order: the issue side requests the fragment's buffer words, one per cycle, and the align
+// side turns the returning words into egress words, the header in bytes 0 to 3 followed by
+// the payload shifted from its byte offset and zero padding after the last byte. A command
+// that meets an empty queue is issued in the cycle it arrives. While the band is down the
+// lane empties its queue, drops commands and lets its reads in flight drain unused.
+module mbd_fragment_lane #(
+    parameter int QUEUE_DEPTH  = 4,
+    parameter int BUFFER_DEPTH = 4
+) (
+    input  logic        clock,
+    input  logic        reset,
+    input  logic        test_enable,
+    input  logic        band_down,
+
+    input  logic        command_valid,
+    output logic        command_ready,
+    input  logic [13:0] command_address,
+    input  logic [13:0] command_length,
+    input  logic [31:0] command_header,
+    input  logic        command_discard,
+    input  logic [11:0] command_packet_start,
+
+    output logic        read_request,
+    output logic [10:0] read_address,
+    input  logic        read_grant,
+    input  logic        read_valid,
+    input  logic [63:0] read_data,
+
+    output logic        write_valid,
+    output logic [63:0] write_data,
+
+    output logic        pending,
+    output logic [11:0] pending_packet_start,
+    output logic [10:0] pending_word
+);
+
+  localparam int SlotWidth    = $clog2(QUEUE_DEPTH);
+  localparam int PointerWidth = SlotWidth + 1;
+  localparam int BufferWidth  = $clog2(BUFFER_DEPTH);
+  localparam int LevelWidth   = $clog2(BUFFER_DEPTH + 1);
+
+  logic                    lane_clock;
+  logic                    lane_active;
+
+  logic [PointerWidth-1:0] write_pointer;
+  logic [PointerWidth-1:0] issue_pointer;
+  logic [PointerWidth-1:0] align_pointer;
+  logic [31:0]             entry_header [QUEUE_DEPTH];
+  logic [13:0]             entry_address [QUEUE_DEPTH];
+  logic [11:0]             entry_packet_start [QUEUE_DEPTH];
+  logic [10:0]             entry_last_index [QUEUE_DEPTH];
+  logic                    entry_flush [QUEUE_DEPTH];
+  logic [SlotWidth-1:0]    write_slot;
+  logic [SlotWidth-1:0]    issue_slot;
+  logic [SlotWidth-1:0]    align_slot;
+  logic                    queue_full;
+  logic                    command_accept;
+  logic                    enqueue;
+
+  logic [10:0]             push_last_index;
+  logic [11:0]             push_output_words;
+  logic                    push_skip;
+  logic                    push_flush;
+
+  logic                    issue_queued;
+  logic                    issue_active;
+  logic [10:0]             issue_word;
+  logic [10:0]             issue_left;
+  logic                    start_valid;
+  logic [10:0]             start_word;
+  logic [10:0]             start_last_index;
+  logic                    issue_done;
+
+  logic [2:0]              outstanding;
+  logic                    draining;
+  logic [LevelWidth-1:0]   buffer_level;
+  logic [BufferWidth-1:0]  buffer_head;
+  logic [BufferWidth-1:0]  buffer_tail;
+  logic [63:0]             buffer [BUFFER_DEPTH];
+  logic                    buffer_push;
+  logic                    buffer_pop;
+  logic                    return_accept;
+
+  logic                    align_queued;
+  logic [10:0]             align_received;
+  logic                    align_header_done;
+  logic                    align_flush;
+  logic [63:8]             previous_word;
+  logic                    input_valid;
+  logic [63:0]             input_word;
+  logic                    consume;
+  logic [2:0]              offset;
+  logic                    skip_word;
+  logic                    last_data;
+  logic                    emit;
+  logic                    emit_last;
+  logic                    align_done;
+  logic [63:0]             current_word;
+  logic [63:0]             shifted;
+  logic [31:0]             align_header;
+  logic [63:0]             merged;
+  logic [2:0]              tail_bytes;
+
+  // Clock gate for the wide registers
+  assign lane_active = reset | command_valid | draining | (write_pointer != align_pointer)
+                     | (outstanding != '0) | (buffer_level != '0);
+
+  mbd_clock_gate u_clock_gate (
+      .clock       (clock),
+      .enable      (lane_active),
+      .test_enable (test_enable),
+      .gated_clock (lane_clock)
+  );
+
+  // Command queue
+  assign queue_full     = (write_pointer - align_pointer) == PointerWidth'(QUEUE_DEPTH);
+  assign command_ready  = band_down | ~queue_full;
+  assign command_accept = command_valid & command_ready;
+  assign enqueue        = command_accept & ~command_discard & ~band_down;
+
+  // Word counts of a new fragment
+  // A fragment of L bytes at byte offset a reads floor((a + L - 1) / 8) + 1 buffer words and
+  // writes floor((L + 11) / 8) egress words. With a > 4 the first buffer word only fills the
+  // window, and the last egress word is flushed after the last read when the counts differ.
+  assign push_last_index   = 11'(({11'd0, command_address[2:0]} + command_length - 14'd1) >> 3);
+  assign push_output_words = 12'((command_length + 14'd11) >> 3);
+  assign push_skip         = command_address[2] & (|command_address[1:0]);
+  assign push_flush        = (push_output_words + 12'(push_skip)) != ({1'b0, push_last_index} + 12'd1);
+
+  assign write_slot = write_pointer[SlotWidth-1:0];
+  assign issue_slot = issue_pointer[SlotWidth-1:0];
+  assign align_slot = align_pointer[SlotWidth-1:0];
+
+  always_ff @(posedge lane_clock) begin
+    if (reset) begin
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        entry_header[slot]       <= '0;
+        entry_address[slot]      <= '0;
+        entry_packet_start[slot] <= '0;
+        entry_last_index[slot]   <= '0;
+        entry_flush[slot]        <= 1'b0;
+      end
+    end else if (enqueue) begin
+      entry_header[write_slot]       <= command_header;
+      entry_address[write_slot]      <= command_address;
+      entry_packet_start[write_slot] <= command_packet_start;
+      entry_last_index[write_slot]   <= push_last_index;
+      entry_flush[write_slot]        <= push_flush;
+    end
+  end
+
+  // Issue side
+  assign issue_queued     = (issue_pointer != write_pointer);
+  assign start_valid      = ~issue_active & (issue_queued | enqueue);
+  assign start_word       = issue_queued ? entry_address[issue_slot][13:3] : command_address[13:3];
+  assign start_last_index = issue_queued ? entry_last_index[issue_slot] : push_last_index;
+  assign read_request     = (issue_active | start_valid) & ~band_down & ~draining
+                          & ((LevelWidth'(outstanding) + buffer_level) < LevelWidth'(BUFFER_DEPTH));
+  assign read_address     = issue_active ? issue_word : start_word;
+  assign issue_done       = read_grant & (issue_active ? (issue_left == '0) : (start_last_index == '0));
+
+  assign pending              = issue_active | issue_queued;
+  assign pending_packet_start = entry_packet_start[issue_slot];
+  assign pending_word         = issue_active ? issue_word : entry_address[issue_slot][13:3];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_pointer <= '0;
+      issue_pointer <= '0;
+      issue_active  <= 1'b0;
+      issue_word    <= '0;
+      issue_left    <= '0;
+    end else if (band_down) begin
+      issue_pointer <= write_pointer;
+      issue_active  <= 1'b0;
+    end else begin
+      if (enqueue) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (issue_done) begin
+        issue_pointer <= issue_pointer + 1'b1;
+        issue_active  <= 1'b0;
+      end else if (read_grant) begin
+        issue_active <= 1'b1;
+        if (issue_active) begin
+          issue_word <= issue_word + 1'b1;
+          issue_left <= issue_left - 1'b1;
+        end else begin
+          issue_word <= start_word + 1'b1;
+          issue_left <= start_last_index - 1'b1;
+        end
+      end
+    end
+  end
+
+  // Reads in flight and read-ahead buffer
+  // Lane writes see no back pressure, because the scheduler only cuts what fits in the
+  // egress FIFO, so the buffer only has to cover the three-cycle return loop and the one
+  // word held while the last word of a fragment is flushed.
+  assign return_accept = read_valid & ~draining;
+  assign input_valid   = (buffer_level != '0) | return_accept;
+  assign input_word    = (buffer_level != '0) ? buffer[buffer_head] : read_data;
+  assign buffer_pop    = consume & (buffer_level != '0);
+  assign buffer_push   = return_accept & ~(consume & (buffer_level == '0));
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      outstanding  <= '0;
+      draining     <= 1'b0;
+      buffer_level <= '0;
+      buffer_head  <= '0;
+      buffer_tail  <= '0;
+    end else begin
+      outstanding <= outstanding + 3'(read_grant) - 3'(read_valid);
+      draining    <= band_down | (draining & (outstanding != 3'(read_valid)));
+      if (band_down) begin
+        buffer_level <= '0;
+        buffer_head  <= '0;
+        buffer_tail  <= '0;
+      end else begin
+        buffer_level <= buffer_level + LevelWidth'(buffer_push) - LevelWidth'(buffer_pop);
+        if (buffer_push) begin
+          buffer_tail <= (buffer_tail == BufferWidth'(BUFFER_DEPTH - 1)) ? '0 : buffer_tail + 1'b1;
+        end
+        if (buffer_pop) begin
+          buffer_head <= (buffer_head == BufferWidth'(BUFFER_DEPTH - 1)) ? '0 : buffer_head + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clock) begin
+    if (reset) begin
+      for (int slot = 0; slot < BUFFER_DEPTH; slot++) begin
+        buffer[slot] <= '0;
+      end
+    end else if (buffer_push) begin
+      buffer[buffer_tail] <= read_data;
+    end
+  end
+
+  // Align side
+  assign align_queued = (align_pointer != write_pointer);
+  assign offset       = entry_address[align_slot][2:0];
+  assign align_header = entry_header[align_slot];
+  assign skip_word    = (align_received == '0) & offset[2] & (|offset[1:0]);
+  assign last_data    = (align_received == entry_last_index[align_slot]);
+  assign consume      = align_queued & ~align_flush & input_valid & ~band_down;
+  assign emit         = (consume & ~skip_word) | align_flush;
+  assign emit_last    = (consume & last_data & ~entry_flush[align_slot]) | align_flush;
+  assign align_done   = emit_last;
+  assign tail_bytes   = {~align_header[2], align_header[1:0]};
+
+  // Egress word k ends with payload byte 8k + 3, which sits in byte (offset + 3) mod 8 of the
+  // buffer word just received (or of the previous word on a flush). The window {current,
+  // previous} is therefore shifted right by (offset + 4) mod 8 bytes, with 0 taken as 8.
+  assign current_word = align_flush ? 64'd0 : input_word;
+
+  always_comb begin
+    case (offset)
+      3'd0:    shifted = {current_word[31:0], previous_word[63:32]};
+      3'd1:    shifted = {current_word[39:0], previous_word[63:40]};
+      3'd2:    shifted = {current_word[47:0], previous_word[63:48]};
+      3'd3:    shifted = {current_word[55:0], previous_word[63:56]};
+      3'd4:    shifted = current_word;
+      3'd5:    shifted = {current_word[7:0], previous_word[63:8]};
+      3'd6:    shifted = {current_word[15:0], previous_word[63:16]};
+      default: shifted = {current_word[23:0], previous_word[63:24]};
+    endcase
+
+    merged = shifted;
+    if (!align_header_done) begin
+      merged[31:0] = align_header;
+    end
+    if (emit_last && tail_bytes != 3'd0) begin
+      for (int index = 0; index < 8; index++) begin
+        if (3'(index) >= tail_bytes) begin
+          merged[8*index +: 8] = 8'd0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      align_pointer     <= '0;
+      align_received    <= '0;
+      align_header_done <= 1'b0;
+      align_flush       <= 1'b0;
+      write_valid       <= 1'b0;
+    end else if (band_down) begin
+      align_pointer     <= write_pointer;
+      align_received    <= '0;
+      align_header_done <= 1'b0;
+      align_flush       <= 1'b0;
+      write_valid       <= 1'b0;
+    end else begin
+      write_valid <= emit;
+      if (align_done) begin
+        align_pointer     <= align_pointer + 1'b1;
+        align_received    <= '0;
+        align_header_done <= 1'b0;
+        align_flush       <= 1'b0;
+      end else begin
+        if (emit) begin
+          align_header_done <= 1'b1;
+        end
+        if (consume) begin
+          align_received <= align_received + 1'b1;
+          align_flush    <= last_data;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge lane_clock) begin
+    if (reset) begin
+      previous_word <= '0;
+      write_data    <= '0;
+    end else begin
+      if (consume) begin
+        previous_word <= input_word[63:8];
+      end
+      if (emit) begin
+        write_data <= merged;
+      end
+    end
+  end
+
+  // Invariants
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (!command_valid || command_length == command_header[13:0])
+        else $error("command length differs from its header");
+      assert (!command_valid || command_length != '0)
+        else $error("command with no payload");
+      assert (!read_grant || read_request)
+        else $error("read granted without a request");
+      assert (outstanding != '0 || !read_valid)
+        else $error("read data returned with no read in flight");
+      assert ((LevelWidth'(outstanding) + buffer_level) <= LevelWidth'(BUFFER_DEPTH))
+        else $error("read-ahead buffer overrun");
+      assert (!buffer_push || buffer_level != LevelWidth'(BUFFER_DEPTH))
+        else $error("push into a full read-ahead buffer");
+    end
+  end
+
+endmodule

@@ -1,0 +1,433 @@
+// Band scheduler. Each cycle it may cut one fragment of the head packet to next_band, sized
+// to the band's spare bytes, and commit the band of the fragment after it. The next band
+// is worked out for a cut to either band side by side from registered spares, so the loop
+// through next_band only selects. Credit reloads at frame starts and modulation changes
+// are prepared over several cycles beside the loop and applied in a cycle without a cut.
+module mbd_scheduler (
+    input  logic              clock,
+    input  logic              reset,
+
+    input  logic              head_valid,
+    input  logic [10:0]       head_start,
+    input  logic [13:0]       head_length,
+    output logic              pop,
+
+    input  logic [1:0]        frame_start,
+    input  logic [1:0][3:0]   modulation,
+    input  logic [1:0]        modulation_change,
+    input  logic [1:0]        band_down,
+    input  logic [1:0][1:0]   taken_words,
+    input  logic [15:0][19:0] eb_table,
+    input  logic [15:0][19:0] s6_table,
+
+    output logic [1:0]        command_valid,
+    input  logic [1:0]        command_ready,
+    output logic [13:0]       command_address,
+    output logic [13:0]       command_length,
+    output logic [31:0]       command_header,
+    output logic [11:0]       command_free_pointer,
+    output logic [1:0]        command_discard,
+
+    output logic [1:0]        fragment_cut,
+    output logic [1:0][13:0]  fragment_bytes
+);
+
+  localparam logic [12:0] EbFifoBytes = 13'd4096;
+  localparam logic [12:0] S6FifoBytes = 13'd2048;
+
+  // Band state
+  // We keep frame spare (credit less queued) and room (FIFO bytes less queued) instead of
+  // credit and queued. Taken words leave frame spare unchanged, and frame spare never falls
+  // below -4096, so credit (frame spare plus queued) cannot reach its saturation bound.
+  logic                      next_band;
+  logic [1:0][12:0]          fifo_bytes;
+  logic signed [21:0]        frame_spare [2];
+  logic [1:0][12:0]          room;
+  logic signed [15:0]        spare [2];
+  logic [1:0][1:0]           taken;
+  logic [1:0][13:0]          sequence_number;
+  logic [1:0]                reload_ready;
+  logic [1:0][19:0]          reload_value;
+  logic [1:0]                reload_apply;
+  logic                      cut_block;
+
+  // Head packet
+  logic                      head_first;
+  logic [13:0]               rest_length;
+  logic [13:0]               rest_address;
+  logic [11:0]               previous_end;
+  logic [11:0]               packet_start;
+  logic [11:0]               packet_end;
+
+  // Decision
+  logic [13:0]               remaining;
+  logic [13:0]               cut_address;
+  logic [10:0]               whole_words;
+  logic [13:0]               whole_bytes;
+  logic [5:0]                need_words;
+  logic [1:0]                eligible;
+  logic [1:0]                fits;
+  logic [1:0][13:0]          partial_bytes;
+  logic [1:0][13:0]          partial_length;
+  logic signed [16:0]        spare_difference;
+  logic signed [16:0]        whole_signed;
+  logic [1:0]                choose_eb;
+  logic [1:0]                spare_choose_eb;
+  logic [1:0]                credit_choose_eb;
+  logic [1:0][13:0]          band_cut_bytes;
+  logic [1:0]                credit_left;
+  logic [1:0]                credit_left_after;
+  logic signed [21:0]        frame_spare_after [2];
+  logic [1:0]                band_after;
+  logic                      command_free;
+  logic                      cut;
+  logic                      cut_band;
+  logic                      cut_discard;
+  logic                      cut_whole;
+  logic [13:0]               cut_length;
+  logic [13:0]               cut_bytes;
+
+  assign fifo_bytes = {S6FifoBytes, EbFifoBytes};
+
+  // Rest of the head packet
+  assign remaining    = head_first ? head_length : rest_length;
+  assign cut_address  = head_first ? {head_start, 3'b000} : rest_address;
+  assign whole_words  = remaining[13:3] + 11'd1 + 11'(remaining[2:0] > 3'd4);
+  assign whole_bytes  = {whole_words, 3'b000};
+  assign need_words   = (whole_words >= 11'd32) ? 6'd32 : whole_words[5:0];
+  assign whole_signed = {3'b000, whole_bytes};
+
+  // Per band outcome of a cut
+  // Eligibility asks for 8 bytes of spare rather than of frame spare. The two agree whenever
+  // room covers the need, and the cut size is taken from spare, so it can never exceed it.
+  always_comb begin
+    for (int band = 0; band < 2; band++) begin
+      eligible[band] = ~spare[band][15] & (|spare[band][14:3])
+                     & (room[band][12:3] >= 10'(need_words)) & ~band_down[band];
+      fits[band]           = {1'b0, whole_words} <= spare[band][14:3];
+      partial_bytes[band]  = {spare[band][13:3], 3'b000};
+      partial_length[band] = {spare[band][13:3] - 11'd1, 3'b100};
+    end
+  end
+
+  // Next band for a cut to either band
+  // A partial cut leaves the band its spare modulo 8, and a whole cut leaves spare less the
+  // whole rest. The E-band wins a tie. Only bands with 8 bytes of frame credit left are
+  // compared by spare, since room comes back as the framer drains but frame credit only at
+  // a frame start. Without that, a band with 4 bytes of credit beat a band whose FIFO was
+  // full for a moment, and the block stalled until the first band's next frame start.
+  assign spare_difference = 17'(spare[0]) - 17'(spare[1]);
+
+  always_comb begin
+    for (int band = 0; band < 2; band++) begin
+      band_cut_bytes[band]    = fits[band] ? whole_bytes : partial_bytes[band];
+      frame_spare_after[band] = frame_spare[band] - $signed({8'd0, band_cut_bytes[band]});
+      credit_left[band]       = frame_spare[band] >= 22'sd8;
+      credit_left_after[band] = frame_spare_after[band] >= 22'sd8;
+    end
+    spare_choose_eb[0]  = fits[0] ? (spare_difference >= whole_signed)
+                                  : ($signed({13'd0, spare[0][2:0]}) >= spare[1]);
+    spare_choose_eb[1]  = fits[1] ? (spare_difference >= -whole_signed)
+                                  : (spare[0] >= $signed({13'd0, spare[1][2:0]}));
+    credit_choose_eb[0] = frame_spare_after[0] >= frame_spare[1];
+    credit_choose_eb[1] = frame_spare[0] >= frame_spare_after[1];
+    case ({credit_left[1], credit_left_after[0]})
+      2'b11:   choose_eb[0] = spare_choose_eb[0];
+      2'b01:   choose_eb[0] = 1'b1;
+      2'b10:   choose_eb[0] = 1'b0;
+      default: choose_eb[0] = credit_choose_eb[0];
+    endcase
+    case ({credit_left_after[1], credit_left[0]})
+      2'b11:   choose_eb[1] = spare_choose_eb[1];
+      2'b01:   choose_eb[1] = 1'b1;
+      2'b10:   choose_eb[1] = 1'b0;
+      default: choose_eb[1] = credit_choose_eb[1];
+    endcase
+    for (int band = 0; band < 2; band++) begin
+      if (band_down[0] != band_down[1]) begin
+        band_after[band] = band_down[0];
+      end else if (band_down[band]) begin
+        band_after[band] = 1'b0;
+      end else begin
+        band_after[band] = ~choose_eb[band];
+      end
+    end
+  end
+
+  // Cut
+  assign command_free = ~(|command_valid) | (|(command_valid & command_ready));
+  assign cut_band     = next_band;
+  assign cut_discard  = band_down[cut_band];
+  assign cut          = head_valid & command_free & ~cut_block & (eligible[cut_band] | cut_discard);
+  assign cut_whole    = fits[cut_band] | cut_discard;
+  assign cut_length   = cut_whole ? remaining : partial_length[cut_band];
+  assign cut_bytes    = cut_whole ? whole_bytes : partial_bytes[cut_band];
+  assign pop          = cut & cut_whole;
+
+  // End pointer of the head packet, with the wrap bit carried over from the previous packet
+  assign packet_start = {previous_end[11] ^ (head_start < previous_end[10:0]), head_start};
+  assign packet_end   = packet_start + {1'b0, head_length[13:3]} + 12'(|head_length[2:0]);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      next_band    <= 1'b0;
+      head_first   <= 1'b1;
+      rest_length  <= '0;
+      rest_address <= '0;
+      previous_end <= '0;
+    end else if (cut) begin
+      next_band    <= band_after[cut_band];
+      head_first   <= cut_whole;
+      rest_length  <= remaining - partial_length[cut_band];
+      rest_address <= cut_address + partial_length[cut_band];
+      if (cut_whole) begin
+        previous_end <= packet_end;
+      end
+    end
+  end
+
+  // Command register
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      command_valid        <= '0;
+      command_discard      <= '0;
+      command_address      <= '0;
+      command_length       <= '0;
+      command_header       <= '0;
+      command_free_pointer <= '0;
+    end else if (cut) begin
+      command_valid        <= cut_band ? 2'b10 : 2'b01;
+      command_discard      <= cut_discard ? (cut_band ? 2'b10 : 2'b01) : 2'b00;
+      command_address      <= cut_address;
+      command_length       <= cut_length;
+      command_header       <= {band_after[cut_band], cut_band, cut_whole, head_first,
+                               sequence_number[cut_band], cut_length};
+      command_free_pointer <= packet_end;
+    end else if (command_free) begin
+      command_valid   <= '0;
+      command_discard <= '0;
+    end
+  end
+
+  // Sequence numbers and counter events
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      sequence_number <= '0;
+      fragment_cut    <= '0;
+      fragment_bytes  <= '0;
+    end else begin
+      for (int band = 0; band < 2; band++) begin
+        fragment_cut[band]   <= cut & (cut_band == 1'(band));
+        fragment_bytes[band] <= (cut & (cut_band == 1'(band))) ? cut_bytes : 14'd0;
+        if (cut & (cut_band == 1'(band))) begin
+          sequence_number[band] <= sequence_number[band] + 14'd1;
+        end
+      end
+    end
+  end
+
+  // Spare, frame spare and room
+  // A reload is applied in a cycle without a cut. The reloaded frame spare is the new credit
+  // less queued, so it is below room exactly when the new credit is below the FIFO size.
+  assign cut_block = |reload_apply;
+
+  for (genvar band = 0; band < 2; band++) begin : g_band
+    logic               cut_here;
+    logic [13:0]        taken_bytes;
+    logic [13:0]        room_taken;
+    logic signed [21:0] spare_limit;
+    logic signed [15:0] spare_fresh;
+    logic signed [21:0] frame_spare_reloaded;
+    logic signed [15:0] spare_reloaded;
+
+    assign cut_here    = cut & ~cut_discard & (cut_band == 1'(band));
+    assign taken_bytes = {9'd0, taken[band], 3'b000};
+    assign room_taken  = {1'b0, room[band]} + taken_bytes;
+    assign spare_limit = $signed({8'd0, room_taken});
+    assign spare_fresh = (frame_spare[band] < spare_limit) ? frame_spare[band][15:0]
+                                                           : 16'(room_taken);
+    assign frame_spare_reloaded = $signed({2'b00, reload_value[band]})
+                                - $signed({9'd0, fifo_bytes[band]})
+                                + $signed({8'd0, room_taken});
+    assign spare_reloaded = (reload_value[band] < 20'(fifo_bytes[band])) ? frame_spare_reloaded[15:0]
+                                                                           : 16'(room_taken);
+
+    // Taken words count from the cycle after they are seen. The spare of a band that gets a
+    // cut leaves out the words taken in that cycle and is rebuilt from frame spare and room
+    // in its next cycle without a cut, so it can only lag low.
+    always_ff @(posedge clock) begin
+      if (reset || band_down[band]) begin
+        taken[band]       <= '0;
+        frame_spare[band] <= '0;
+        room[band]        <= fifo_bytes[band];
+        spare[band]       <= '0;
+      end else begin
+        taken[band] <= taken_words[band];
+        if (reload_apply[band]) begin
+          frame_spare[band] <= frame_spare_reloaded;
+          room[band]        <= room_taken[12:0];
+          spare[band]       <= spare_reloaded;
+        end else if (cut_here) begin
+          frame_spare[band] <= frame_spare[band] - $signed({8'd0, cut_bytes});
+          room[band]        <= room_taken[12:0] - cut_bytes[12:0];
+          spare[band]       <= cut_whole ? spare[band] - $signed({2'b00, whole_bytes})
+                                         : $signed({13'd0, spare[band][2:0]});
+        end else begin
+          room[band]  <= room_taken[12:0];
+          spare[band] <= spare_fresh;
+        end
+      end
+    end
+
+    // Invariants
+    logic [13:0] queued;
+    assign queued = {1'b0, fifo_bytes[band]} - {1'b0, room[band]};
+
+    always_ff @(posedge clock) begin
+      if (!reset) begin
+        assert (room[band] <= fifo_bytes[band])
+          else $error("band %0d queued bytes negative", band);
+        assert (frame_spare[band] >= -22'sd4096)
+          else $error("band %0d frame spare below -4096", band);
+        assert (22'(spare[band]) <= frame_spare[band] && spare[band] <= $signed({3'd0, room[band]}))
+          else $error("band %0d spare above frame spare or room", band);
+        assert (!cut_here || (cut_bytes <= 14'(room[band]) && cut_bytes >= 14'd8))
+          else $error("band %0d cut does not fit its egress FIFO", band);
+        assert (queued >= 14'({taken[band], 3'b000}) || band_down[band])
+          else $error("band %0d framer took more than was queued", band);
+      end
+    end
+  end
+
+  // Credit reloads
+  for (genvar band = 0; band < 2; band++) begin : g_reload
+    typedef enum logic [1:0] {
+      Idle,
+      Divide,
+      Multiply
+    } reload_state_t;
+
+    reload_state_t reload_state;
+    logic [23:0]   elapsed;
+    logic [23:0]   frame_length;
+    logic [1:0]    frames_seen;
+    logic [2:0]    step;
+    logic [23:0]   remainder;
+    logic [24:0]   remainder_less;
+    logic [6:0]    fraction;
+    logic [5:0]    quotient_next;
+    logic [19:0]   multiplicand;
+    logic [19:0]   product;
+    logic [20:0]   product_sum;
+    logic [19:0]   table_entry;
+
+    assign table_entry        = (band == 0) ? eb_table[modulation[band]] : s6_table[modulation[band]];
+    assign remainder_less     = {remainder, 1'b0} - {1'b0, frame_length};
+    assign quotient_next      = {fraction[4:0], ~remainder_less[24]};
+    assign product_sum        = {1'b0, product} + (fraction[0] ? {1'b0, multiplicand} : 21'd0);
+    assign reload_apply[band] = reload_ready[band] & ~band_down[band];
+
+    // Frame timing
+    always_ff @(posedge clock) begin
+      if (reset || band_down[band]) begin
+        elapsed      <= '0;
+        frame_length <= '0;
+        frames_seen  <= '0;
+      end else if (frame_start[band]) begin
+        elapsed <= 24'd1;
+        if (frames_seen != 2'd0) begin
+          frame_length <= elapsed;
+        end
+        if (frames_seen != 2'd2) begin
+          frames_seen <= frames_seen + 2'd1;
+        end
+      end else if (elapsed != '1) begin
+        elapsed <= elapsed + 24'd1;
+      end
+    end
+
+    // Reload value
+    // A modulation change is scaled by (64 - q) / 64 with q = floor(64 elapsed / frame
+    // length), by six restoring divide steps and seven add-and-halve steps from the low bit
+    // of 64 - q; halving with the floor at every step gives the floor of the whole product.
+    // Until two frame starts have been seen the frame length is unknown, q is 64 and the
+    // credit becomes 0.
+    always_ff @(posedge clock) begin
+      if (reset || band_down[band]) begin
+        reload_state        <= Idle;
+        reload_ready[band]  <= 1'b0;
+        reload_value[band]  <= '0;
+        step                <= '0;
+        remainder           <= '0;
+        fraction            <= '0;
+        multiplicand        <= '0;
+        product             <= '0;
+      end else if (frame_start[band]) begin
+        reload_state       <= Idle;
+        reload_ready[band] <= 1'b1;
+        reload_value[band] <= table_entry;
+      end else if (modulation_change[band]) begin
+        multiplicand <= table_entry;
+        if (frames_seen != 2'd2 || elapsed >= frame_length) begin
+          reload_state       <= Idle;
+          reload_ready[band] <= 1'b1;
+          reload_value[band] <= '0;
+        end else begin
+          reload_state       <= Divide;
+          reload_ready[band] <= 1'b0;
+          step               <= '0;
+          remainder          <= elapsed;
+          fraction           <= '0;
+        end
+      end else begin
+        if (reload_apply[band]) begin
+          reload_ready[band] <= 1'b0;
+        end
+        case (reload_state)
+          Divide: begin
+            remainder <= quotient_next[0] ? remainder_less[23:0] : {remainder[22:0], 1'b0};
+            fraction  <= {1'b0, quotient_next};
+            step      <= step + 3'd1;
+            if (step == 3'd5) begin
+              reload_state <= Multiply;
+              fraction     <= 7'd64 - {1'b0, quotient_next};
+              step         <= '0;
+              product      <= '0;
+            end
+          end
+          Multiply: begin
+            product  <= product_sum[20:1];
+            fraction <= {1'b0, fraction[6:1]};
+            step     <= step + 3'd1;
+            if (step == 3'd6) begin
+              reload_state       <= Idle;
+              reload_ready[band] <= 1'b1;
+              reload_value[band] <= product_sum[19:0];
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // Invariants
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (!pop || head_valid)
+        else $error("pop without a head packet");
+      assert (!cut || cut_length != '0)
+        else $error("fragment with no payload");
+      assert (!cut || cut_whole || cut_length <= remaining)
+        else $error("partial cut longer than the rest of the packet");
+      assert (!cut || 11'((cut_length + 14'd11) >> 3) == cut_bytes[13:3])
+        else $error("egress bytes differ from the fragment size");
+      assert (!(head_valid && head_first) || head_start == previous_end[10:0])
+        else $error("packet does not start where the previous one ended");
+      assert (!cut || !band_down[band_after[cut_band]] || (&band_down))
+        else $error("next band chose a band that is down");
+    end
+  end
+
+endmodule

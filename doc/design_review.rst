@@ -1,0 +1,258 @@
+Heidelberg-MBD design review
+============================
+
+The plan was reviewed against the requirements by readers who had no part in
+it and who worked concrete cases through it. Each row gives the failing case,
+its severity, the fix now in the plan (or why there is none) and the
+testbench run or flow run that covers it. Runs named "planned" are layout
+checks that have not been run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-1
+     - ``rst_eb_n`` alone after 300 words written and 137 read. The E-band
+       side clears its read pointer, the core keeps its write pointer at 300,
+       and words 0 to 136 go out again. Core and MAC resets alone fail the
+       same way, and a handshake whose toggle returns to 0 reports an event
+       that never happened.
+     - serious
+     - Every two-clock FIFO and handshake takes both domains' resets, each
+       synchronized into the other side. The side still running holds its
+       port not ready until the other has left reset.
+     - reset_core, reset_mac, reset_eb, reset_ring, each in mid-traffic with
+       an access in the first cycle after
+   * - DR-2
+     - A 9,000-byte packet fills the 512-word ingress FIFO before
+       ``mac_tlast``. The pointer moved only at packet ends, so the core never
+       sees a word and the block hangs.
+     - serious
+     - The FIFO pointer moves on every word. The parser pushes the descriptor
+       at the packet-end record and drops errored or too long packets by
+       rewinding.
+     - mixed_sizes (9,216 and 9,217 bytes, runs of 4,096-byte packets)
+   * - DR-3
+     - Reset held from before ``clk_core`` starts. The divider starts as X in
+       four-state simulation, ``clk_s6`` never toggles and X spreads into the
+       scheduler.
+     - serious
+     - The divider is held clear by the core reset synchronizer, and the
+       ``clk_s6`` domain sees at least two edges in reset.
+     - reset_core (``clk_s6_out`` toggles after reset), and the four-state
+       reset simulation
+   * - DR-4
+     - E-band downgrade with 4,000 bytes queued: the spare credit is
+       -4,000, an unsigned compare makes the E-band win every decision, and
+       with both bands under 8 bytes the tie rule cuts a fragment larger than
+       the credit.
+     - serious
+     - Spare credit is signed, a band needs 8 bytes to be eligible, nothing
+       is cut when neither is, and a fragment fits its spare credit.
+     - make model (downgrade with a full queue), no_credit
+   * - DR-5
+     - ``rst_eb_n`` held for 1 ms. The E-band lane waits on its FIFO, the
+       oldest packet is never freed, the buffer fills and sub-6 idles.
+     - serious
+     - While the E-band is in reset it gets no credit, and its lane discards
+       its pending fragments and marks them read.
+     - long_eb_reset, make model (liveness)
+   * - DR-6
+     - 256-byte packets with tables at each band's rate. Every fragment goes
+       to the E-band until the spare credits meet, the E-band FIFO and the
+       buffer fill, sub-6 idles, and ingress falls to about 916 words per
+       1,000 cycles.
+     - serious
+     - Spare credit is capped by the room in the band's egress FIFO.
+     - workload
+   * - DR-7
+     - An upshift three quarters into a frame loads the new entry less the
+       bytes sent and gives the E-band 75,000 bytes more than the last
+       quarter can carry.
+     - serious
+     - The reload scales the new entry by the part of the frame still to
+       come, in 1/64 steps, outside the select loop.
+     - modulation
+   * - DR-8
+     - The divider's clock to Q, the mux and the subtree put ``clk_s6``
+       sinks about 1.3 ns after the ``clk_core`` sinks, over the 0.6 ns
+       limit. In shift the mux skips the divider, so a tree balanced in
+       function is 0.7 ns off.
+     - serious
+     - The divider is clocked from the root tap, the ``clk_core`` leaves
+       target the ``clk_s6`` leaf latency, and the shift path has a delay
+       matched to the divider.
+     - skew script in both modes across ``clk_core`` and ``clk_s6`` (planned)
+   * - DR-9
+     - A 0.3 ns macro clock advance and a 0.35 ns register spread give
+       0.65 ns of skew.
+     - serious
+     - The advance is about 0.15 ns and never more than the skew budget
+       leaves after the registers' spread. The extra hold padding is about
+       2.2% of cell area.
+     - skew script with macro clock pins, hold-fix table by cause (planned)
+   * - DR-10
+     - An outline of 2,440 by 1,525 um from the synthesized area starts
+       placement at about 55.7% once scan flops are swapped in.
+     - serious
+     - The outline is sized from the netlist as placed, with scan flops and
+       no buffering.
+     - utilization script at the start of placement (planned)
+   * - DR-11
+     - The locked cell limit of 64,000 lets a 96,000-cell netlist through.
+     - serious as reported
+     - None. The limit is a ceiling at twice the estimate because synthesis
+       settings alone move the count by half. ``DESC_DEPTH`` set at the first
+       synthesis and the frozen outline hold the size.
+     - cell count of every synthesis in the runs table (planned)
+   * - DR-12
+     - The throughput figure counted MAC beats from the start of the run, so
+       a block taking 975 words per 1,000 cycles still reported 1,001 while
+       its FIFO filled.
+     - serious
+     - The window opens and closes while the ingress FIFO is full.
+     - workload, and one run with a one-cycle bubble per packet that must
+       miss the goal
+   * - DR-13
+     - IR drop fed along the whole TopMetal1 pins reads under 1%.
+     - minor
+     - Sources only at the chip's TopMetal2 crossings, at a 100 um pitch
+       stated in the integration notes.
+     - IR run with those sources (planned)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R2-1
+     - The E-band FIFO holds 4,088 bytes and a 1,500-byte packet is at the
+       head. The room cap leaves 8 bytes of spare, so the scheduler cuts a
+       fragment of 4 payload bytes, then another each time a word drains.
+     - serious
+     - A band is eligible only with room for ``min(rest + 4, 256)`` bytes,
+       rounded up to a word.
+     - make model (fragment cut short by the room), no_credit
+   * - R2-2
+     - A reset in mid-fragment flushes an egress FIFO. The framer has the
+       first half of a fragment and cannot tell where the next one starts.
+     - serious
+     - ``eb_tfirst`` and ``s6_tfirst`` mark each header word. The first word
+       after any reset is a header.
+     - reset_eb, reset_core
+   * - R2-3
+     - A core reset while the MAC is in the middle of a packet. When the core
+       returns, the MAC side forwards the rest of that packet, which the
+       parser takes for a new, good packet.
+     - serious
+     - The MAC side keeps an in-packet flag that only ``rst_mac_n`` clears,
+       and drops beats up to ``mac_tlast`` after a reset from the core side.
+     - reset_core
+   * - R2-4
+     - A level change and a frame start arrive together but cross into the
+       core separately. The change is seen first and starts a scaling with
+       ``q`` = 64, the frame start loads the full entry, and the scaling ends
+       a few cycles later and writes 0, so the band has no credit for a whole
+       frame.
+     - serious
+     - The E-band status crosses as one bundle. A change with the frame
+       start belongs to the new frame, and a frame start cancels scaling.
+     - modulation
+   * - R2-5
+     - The models left out the E-band reset, so the loss of fragments and
+       the far end's recovery were never checked.
+     - serious
+     - Both models include the reset. Discarded fragments use sequence
+       numbers and the far end follows the rules in the interface document.
+       The models then changed the far-end rule (see below).
+     - make model, reset_eb, long_eb_reset
+   * - R2-6
+     - A cut subtracted its bytes from the credit and added them to queued,
+       so the spare credit fell twice and each band carried about half its
+       frame.
+     - serious
+     - A cut adds to queued only. Credit falls when the framer takes a word.
+     - modulation (bytes per frame per band), make model (queued bytes
+       against lane and FIFO)
+
+Architecture change: first-word outputs and next-band commit
+------------------------------------------------------------
+
+The second review added ``eb_tfirst`` and ``s6_tfirst`` and made the header's
+band bit name the next band. We worked the following cases through the
+changed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - A-1
+     - E-band reset while the E-band lane is half way through writing a
+       fragment. If the lane finished that fragment after the reset, the
+       first word would be payload and the read side, which finds word
+       boundaries from the header's length, would misplace every
+       ``eb_tfirst`` after it.
+     - serious
+     - The lane drops the fragment in progress with the rest of its pending
+       fragments, so writes restart on a fragment boundary.
+     - reset_eb (``eb_tfirst`` on the first word after the reset)
+   * - A-2
+     - Core reset in mid-traffic. The divider was cleared by stage 1 of the
+       synchronizer, so ``clk_s6`` stopped one cycle after ``rst_core_n``
+       fell, before ``core_reset`` reached the ``clk_s6`` retiming flops.
+       After the restart the sub-6 read side ran one or two edges on its old
+       state and could offer stale FIFO words with ``s6_tvalid`` high.
+     - serious
+     - The divider is cleared only while stage 1 and stage 12 are both
+       asserted: release still follows stage 1, but the clock stops only
+       after ``s6_reset`` has reached the sub-6 logic.
+     - reset_core (no ``s6_tvalid`` from the reset until the first header)
+   * - A-3
+     - E-band reset while the block is idle and the last header named the
+       E-band. A packet that arrived during the reset was discarded whole,
+       the next went to sub-6, and a far end that had not seen the outage
+       waited on the E-band for ever. A far end that remembered the outage
+       instead skipped to sub-6 after a reset that had lost nothing and waited
+       there while the packets went to the E-band.
+     - serious
+     - A header-only discard when no packet is in progress, then a
+       header-only marker on sub-6 carrying the next E-band number. The far
+       end resumes at the marker and looks ahead for it rather than wait.
+     - make model, reset_eb, long_eb_reset
+   * - A-4
+     - Sub-6 table all zeros (band unused) and an E-band reset. The marker
+       named sub-6 as next band, sub-6 never gets credit, and nothing more is
+       cut.
+     - serious
+     - A band whose level has a zero entry is not chosen unless both are,
+       and then the E-band is named.
+     - make model (sub-6 unused run), no_credit
+   * - A-5
+     - The chain names sub-6 and sub-6 has used its frame while the E-band
+       just got a new frame. The E-band waits until sub-6's next frame start
+       (cut 3 of the example in the plan).
+     - minor
+     - None. A band is named only when it has more spare credit, so the wait
+       is short in practice, and a redirect fragment would only move the
+       wait to the far end.
+     - workload (figure)

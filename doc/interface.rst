@@ -1,0 +1,329 @@
+Heidelberg-MBD interface
+========================
+
+The block takes packets from the switch MAC on one 64-bit AXI4-Stream port,
+cuts them into fragments and sends each fragment to the E-band or the sub-6
+framer. A register ring carries the payload tables and the counters. This
+document gives what a testbench sees at the ports and registers. Byte ``k``
+of a 64-bit word is bits ``[8k+7:8k]`` everywhere.
+
+Ports
+-----
+
+======================  =====  =====  ===========  ==================================================
+Name                    Width  Dir    Clock        Meaning
+======================  =====  =====  ===========  ==================================================
+clk_core                1      in                  core clock, 122.88 MHz
+clk_mac                 1      in                  MAC clock, 125 MHz
+clk_eb                  1      in                  E-band framer clock, 100 MHz
+clk_ring                1      in                  register ring clock, 25 MHz
+clk_scan                1      in                  scan shift clock, 25 MHz
+rst_core_n              1      in     any          core reset, low active
+rst_mac_n               1      in     any          MAC-side reset, low active
+rst_eb_n                1      in     any          E-band side reset, low active
+rst_ring_n              1      in     any          ring reset, low active
+test_mode               1      in     static       1 selects clk_scan for every domain
+scan_en                 1      in     clk_scan     1 shifts the scan chains
+scan_in                 8      in     clk_scan     chain inputs
+scan_out                8      out    clk_scan     chain outputs
+mac_tdata               64     in     clk_mac      packet data
+mac_tkeep               8      in     clk_mac      byte valid, read on the last beat only
+mac_tlast               1      in     clk_mac      last beat of a packet
+mac_tuser               1      in     clk_mac      errored packet, read on the last beat only
+mac_tvalid              1      in     clk_mac      beat valid
+mac_tready              1      out    clk_mac      block takes the beat
+eb_tdata                64     out    clk_eb       fragment data
+eb_tvalid               1      out    clk_eb       word valid
+eb_tfirst               1      out    clk_eb       first word of a fragment (the header word)
+eb_tready               1      in     clk_eb       framer takes the word
+eb_modulation           4      in     clk_eb       current modulation level, 0 to 15
+eb_frame_start          1      in     clk_eb       one-cycle pulse at each radio frame start
+s6_tdata                64     out    clk_s6_out   fragment data
+s6_tvalid               1      out    clk_s6_out   word valid
+s6_tfirst               1      out    clk_s6_out   first word of a fragment (the header word)
+s6_tready               1      in     clk_s6_out   framer takes the word
+s6_modulation           4      in     clk_s6_out   current modulation level, 0 to 15
+s6_frame_start          1      in     clk_s6_out   one-cycle pulse at each radio frame start
+clk_s6_out              1      out                 forwarded 61.44 MHz sub-6 clock
+ring_in_data            16     in     clk_ring     ring word in
+ring_in_valid           1      in     clk_ring     ring word in is valid
+ring_out_data           16     out    clk_ring     ring word out
+ring_out_valid          1      out    clk_ring     ring word out is valid
+======================  =====  =====  ===========  ==================================================
+
+Every input is sampled and every output is driven at the rising edge of its
+clock. The sub-6 framer runs on ``clk_s6_out``, which is ``clk_core`` divided
+by two. It stops low while the core reset is asserted and starts again in a
+fixed phase to ``clk_core``. With ``test_mode`` = 1 it carries ``clk_scan``.
+The reset inputs may change at any time and are synchronized inside. Each
+must stay low for at least four cycles of its own clock (16 for
+``rst_core_n`` at power-on, which sets the ``clk_s6_out`` phase), and once
+released it must stay high for at least 16 cycles of its own clock, so that
+the block sees every pulse as one reset.
+
+MAC port
+--------
+
+A beat is transferred at a rising edge of ``clk_mac`` with ``mac_tvalid``
+and ``mac_tready`` both high. A packet is the run of beats up to and
+including the beat with ``mac_tlast``. Every beat but the last carries eight
+bytes. On the last beat ``mac_tkeep`` gives the bytes present and must be
+contiguous from bit 0 with at least one bit set (``0x01``, ``0x03`` up to
+``0xFF``). The packet length is ``8 * (beats - 1) + ones(tkeep)``.
+
+``mac_tready`` is low while the MAC side or the core is in reset and while
+the ingress FIFO is full. It can fall at any edge. With packets of 256 bytes
+and longer the block takes one beat per core cycle for as long as the MAC
+offers them.
+
+A packet is dropped whole and counted in exactly one register when:
+
+======================================  ==============================
+Condition                               Counter
+======================================  ==============================
+longer than 9,216 bytes                 0x36 (whatever ``mac_tuser``)
+``mac_tuser`` = 1 on the last beat      0x35
+cut by a MAC-side reset, see below      0x37
+======================================  ==============================
+
+Every other packet is delivered, in the order the MAC sent it, and counted
+in 0x34 when its descriptor is queued.
+
+E-band and sub-6 ports
+----------------------
+
+A word is transferred at a rising edge of the band clock with ``tvalid`` and
+``tready`` both high. Once ``tvalid`` is high it stays high with the same
+``tdata`` and ``tfirst`` until the word is taken, unless the band side goes
+into reset, which drops ``tvalid`` at once. The framer may hold ``tready``
+low for any time. It must hold it low while it holds ``rst_eb_n`` low.
+
+A fragment is a header word followed by payload words. The header sits in
+bytes 0 to 3 of the first word, the payload starts at byte 4 and the last
+word is padded with zero bytes, so a fragment of ``n`` payload bytes takes
+``ceil((4 + n) / 8)`` words. ``tfirst`` is 1 on the header word and 0 on the
+others. Fragments follow each other with no gap word.
+
+======  ===============================================================
+Bits    Header field
+======  ===============================================================
+13:0    payload length in bytes, 1 to 9,216 (0 for a header-only fragment)
+27:14   sequence number of this band, +1 for every fragment cut to it
+28      first fragment of a packet
+29      last fragment of a packet
+30      band of this fragment, 0 = E-band, 1 = sub-6
+31      next band, the band of the fragment cut right after this one
+======  ===============================================================
+
+The sequence numbers count modulo 2\ :sup:`14` and start at 0 after a core
+reset. The E-band number also counts the fragments that an E-band reset
+discards, so a gap shows the loss.
+
+The next-band bit chains the two streams in the order the fragments were
+cut, across packets. After a core reset the first fragment goes to the
+E-band. For example, a 600-byte packet cut as E, S, E, S carries:
+
+=====  ====  =========  =====  ====  ====  ======  =========
+Order  Band  Length     Seq    F     L     Next    Header
+=====  ====  =========  =====  ====  ====  ======  =========
+1      E     148        0      1     0     S       0x9000_0094
+2      S     196        0      0     0     E       0x4000_00C4
+3      E     124        1      0     0     S       0x8000_407C
+4      S     132        1      0     1     E       0x6000_4084
+=====  ====  =========  =====  ====  ====  ======  =========
+
+A header-only fragment has payload length 0 and is one word. There are two
+kinds, both cut only by the rules under "E-band reset":
+
+* a marker, on sub-6 only, with first = 1 and last = 1. Its sequence field
+  holds the E-band number that the next E-band fragment will carry, and it
+  does not use a sub-6 number.
+* a discarded fragment on the E-band, which is never sent.
+
+Reassembly
+~~~~~~~~~~
+
+The far end (the testbench) rebuilds the packets as follows. It keeps the
+band it wants next (E after a core reset), the next expected sequence number
+of each band, and the packet being built.
+
+1. Take the next fragment of the wanted band. It must carry the expected
+   number of its band (rule 3 covers a higher E-band number). Apart from
+   markers (payload length 0 on sub-6), a fragment adds its payload to the
+   packet being built, starts a packet when first = 1 and delivers it when
+   last = 1. Then the wanted band becomes its next-band bit.
+2. A marker met this way must carry the expected E-band number. It changes
+   nothing else.
+3. When the E-band is wanted and either the E-band holds a fragment with a
+   number above the expected one, or it holds nothing and a marker with a
+   number above the expected one is waiting on sub-6, the wanted fragment was
+   lost. The packet being built is dropped and the far end reads sub-6 only,
+   dropping fragments (their numbers still checked) up to the next marker.
+   From that marker it takes the marker's number as the expected E-band
+   number, wants the band the marker names, and drops fragments with
+   first = 0 until one with first = 1 arrives.
+
+Rule 3 means that the far end never waits for a lost fragment, and that it
+resumes at the marker that the E-band reset caused. After a core reset the
+far end starts afresh, wanting the E-band and expecting number 0 on both
+bands.
+
+Anything else (a number gap on sub-6, first = 1 inside a packet, first = 0
+outside one, a marker with the wrong number) is an error. A fragment cut
+short by a reset on its band is dropped whole by the far end.
+
+Status inputs
+-------------
+
+``eb_modulation`` and ``s6_modulation`` give the level whose entry of the
+band's payload table applies. A frame start loads the band's credit with the
+full entry of the level sampled with that pulse. A level change without a
+frame start scales the new entry by the part of the frame still to come, in
+steps of 1/64 of the frame length measured between the last two frame
+starts. Until two frame starts have been seen the scaled credit is 0. A
+level change in the same cycle as a frame start belongs to the new frame. A
+frame start cancels a scaling still in progress.
+
+The E-band status reaches the core as one bundle by handshake, about six
+core cycles after the pulse. Frame starts less than 16 ``clk_eb`` cycles
+apart can merge into one reload, and a level that lasts less than 16 cycles
+may be missed. The sub-6 status is registered into the core and needs no
+such limit.
+
+Register ring
+-------------
+
+A ring frame is three consecutive words with ``ring_in_valid`` high: W0
+command, W1 data bits 31:16, W2 data bits 15:0. Frames may follow each other
+without a gap. A run of valid words that breaks off before three words is
+dropped.
+
+====  =========================================
+W0    Field
+====  =========================================
+15    write (1) or read (0)
+14    done, set by the addressed node
+13    error
+12:8  node number, 0x0B for this block
+7:0   register number
+====  =========================================
+
+A frame for another node, or one with done = 1, leaves on ``ring_out_*``
+one ``clk_ring`` cycle later, unchanged. A frame for this node leaves with
+done = 1:
+
+* A read or write of a ring-domain register leaves one cycle later, like a
+  passing frame. A write takes effect at once. A read returns the value in
+  W1 and W2.
+* A counter read holds the frame while the snapshot is fetched from the core
+  (a few ``clk_ring`` cycles) and then sends it with the value.
+* Error = 1 is set for an unmapped register, a write to a read-only
+  register, and a counter read while the core is in reset. W1 and W2 then
+  leave unchanged, as they also do for a write.
+
+While the node holds a frame, it drops every arriving frame without an
+answer, so the ring master keeps one frame on the ring at a time.
+
+=============  ======  ======  ============================================
+Register       Access  Reset   Contents
+=============  ======  ======  ============================================
+0x00           R       fixed   identity, 0x4D42_4401
+0x10 to 0x1F   R/W     ring    E-band payload bytes per frame, levels 0 to 15, bits 19:0
+0x20 to 0x2F   R/W     ring    sub-6 payload bytes per frame, levels 0 to 15, bits 19:0
+0x30           R       core    E-band fragments cut
+0x31           R       core    E-band egress bytes cut (headers and padding included)
+0x32           R       core    sub-6 fragments cut
+0x33           R       core    sub-6 egress bytes cut
+0x34           R       core    packets accepted
+0x35           R       core    packets dropped, ``mac_tuser``
+0x36           R       core    packets dropped, longer than 9,216 bytes
+0x37           R       core    packets dropped by a MAC-side reset
+=============  ======  ======  ============================================
+
+Table bits 31:20 read as 0. Counters are 32 bits, wrap, and are not cleared
+by a read. Fragment counters count every fragment cut, header-only and
+discarded ones included, and the byte counters add ``8 * words``.
+
+Reset of one domain
+-------------------
+
+Every two-clock FIFO and handshake leaves reset only when both its sides
+have, and no port takes or offers a transfer while the logic behind it is in
+reset.
+
+==========  ====================================================================
+Reset       Outcome
+==========  ====================================================================
+core        Everything in flight is lost: ingress FIFO, packet buffer,
+            descriptors, both egress FIFOs. ``mac_tready``, ``eb_tvalid`` and
+            ``s6_tvalid`` are low and ``clk_s6_out`` stops. Counters clear,
+            tables keep their values, credit is 0 until each band's next frame
+            start, next band is E. A counter read gets error = 1. After the
+            reset the MAC side takes and drops the beats of the packet it was
+            in, up to and including ``mac_tlast``, and the first word on each
+            band is a header with ``tfirst`` = 1.
+MAC         The ingress FIFO is emptied and ``mac_tready`` is low. Packets that
+            had not reached the packet buffer whole are lost, which is one run
+            of consecutive packets ending with the one in progress at the port.
+            The packet the parser was writing is dropped and counted in 0x37,
+            once. The first beat after the reset starts a new packet.
+E-band      The E-band FIFO is emptied, ``eb_tvalid`` is low and a fragment in
+            transfer is cut short. The E-band gets no credit and no new
+            fragment. Fragments already cut to it are discarded with their
+            numbers used. Sub-6 carries all traffic, and the far end resumes
+            at the marker described below. The first E-band word after the
+            reset is a header with ``tfirst`` = 1.
+ring        Tables clear to 0, so each band's credit becomes 0 at its next
+            reload. ``ring_out_valid`` is low and a frame on the node is lost,
+            possibly cut short on ``ring_out``. Traffic goes on with the credit
+            it has.
+==========  ====================================================================
+
+E-band reset
+~~~~~~~~~~~~
+
+When the core sees the E-band reset it does two things before any other cut:
+
+1. If the last header named the E-band as next, it cuts one fragment to the
+   E-band and discards it: the rest of the packet in progress, marked last,
+   or a header-only fragment when no packet is in progress.
+2. It cuts a marker to sub-6 as soon as the sub-6 FIFO has room for one word.
+
+The E-band is not chosen again until the core sees the reset end and the
+marker has been cut. So every E-band fragment lost in the reset lies before
+the marker in cut order, and every E-band fragment after it is sent.
+
+Where requests meet
+-------------------
+
+=========================================  ==================================================
+Case                                       Outcome
+=========================================  ==================================================
+parser write and a lane read, one bank     The write goes first. The read waits one cycle.
+both lanes read one bank                   One waits a cycle, and priority alternates after
+                                           each such collision. Data and order are unchanged.
+counter read while traffic updates it      The snapshot is taken at one core edge. It counts
+                                           every event before the frame arrived and none after
+                                           the response left. Events in between may or may not
+                                           count.
+frame start and level change in one cycle  New frame, full entry of the new level.
+frame start during scaling                 Scaling is cancelled, full entry of the level.
+level change during scaling                The scaling restarts with the newest level.
+frame start and word taken in one cycle    The credit is the full entry less the word.
+table write while the entry is in use      Takes effect at the band's next reload. The table
+                                           crosses into the core without a handshake, so a
+                                           reload in the cycles of the write can load a mix of
+                                           old and new bits. Software writes a level's entry
+                                           only while that level is not in use, or accepts one
+                                           frame of wrong credit.
+ring frame while one is held               Dropped, no answer.
+reset during a MAC beat                    See the reset table. A beat taken is in the FIFO or
+                                           lost with it, never half written.
+reset during an egress word                The word is not taken. The fragment is cut short and
+                                           the next word after the reset is a header.
+reset during a ring frame                  The frame is lost.
+=========================================  ==================================================
+
+A band whose level has a table entry of 0 is never chosen as next band unless
+both are. If a band named as next band later drops to such a level, fragments
+wait for it until it gets credit again.

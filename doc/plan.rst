@@ -1,0 +1,572 @@
+Heidelberg-MBD plan
+===================
+
+Heidelberg-MBD sits between the switch MAC on the west and the E-band and
+sub-6 GHz framers on the east. It stores each packet whole, cuts it into
+fragments and spreads them over the two radio bands by the spare payload
+credit each band has left in its current radio frame. Each fragment carries
+a 4-byte header that lets the far end put the two streams back in order.
+The block is built flat as one level, ``mbd``, in IHP SG13G2 with ten of the
+kit's SRAM macros. The ports, registers and the outcome wherever requests
+meet are in the interface document (Heidelberg-MBD interface).
+
+Data flow
+---------
+
+A packet arrives on the 64-bit AXI4-Stream port in ``clk_mac`` and crosses
+into ``clk_core`` through the ingress FIFO (two 512x32 two-port SRAMs). The
+FIFO pointer moves on every word, so the parser writes a packet into the
+packet buffer while it is still arriving. A packet-end record (end pointer,
+bytes in the last word, error flag) crosses beside it in a 16-entry flop
+FIFO. When that record arrives the parser pushes a descriptor (start word,
+length in bytes) into the descriptor queue, or rewinds its write pointer to
+drop the packet.
+
+The scheduler looks at the packet at the head of the queue and cuts the next
+fragment to the band it committed to on the previous cut. The fragmenter has
+one lane per band. A lane reads the fragment's words from the packet buffer,
+puts the header in front, shifts the payload from its byte offset in the
+buffer to byte 4 of the egress word, pads the last word with zeros and
+writes the words into its band's egress FIFO. The E-band FIFO (two 512x32
+two-port SRAMs) is read in ``clk_eb``, the sub-6 FIFO (two 256x32 two-port
+SRAMs) in ``clk_s6``. The buffer space of a packet is freed once both lanes
+have read (or discarded) every fragment of it, in packet order.
+
+======================  ==================  =====================================================
+Unit                    Clock               Contents
+======================  ==================  =====================================================
+mbd_clocking            all                 clock muxes for scan, clk_s6 divider, reset synchronizers
+mbd_ingress             clk_mac, clk_core   two-clock packet FIFO, packet-end records, in-packet flag
+mbd_parser              clk_core            buffer allocation, bank writes, descriptors, drops
+mbd_packet_buffer       clk_core            four 512x64 banks, bank arbiter, crossbar
+mbd_descriptor_queue    clk_core            ``DESC_DEPTH`` entries in flops (32, legal 24 to 48)
+mbd_scheduler           clk_core            credit, queued bytes, band choice, sequence numbers
+mbd_fragmenter          clk_core            two lanes with read-ahead, header merge, byte alignment
+mbd_egress_eb           clk_core, clk_eb    E-band FIFO, status handshake, ``eb_tfirst``
+mbd_egress_s6           clk_core, clk_s6    sub-6 FIFO, status capture, ``s6_tfirst``
+mbd_ring_node           clk_ring, clk_core  ring protocol, payload tables, counters
+======================  ==================  =====================================================
+
+Units are in bytes for every credit and length, in 64-bit words for buffer
+and FIFO addresses, and in core cycles for time unless a clock is named.
+
+Packet buffer
+-------------
+
+The buffer holds 2,048 words of 64 bits (16 KiB) in four single-port banks.
+Word address bits [1:0] select the bank and bits [10:2] the row, so
+consecutive words fall in consecutive banks. Packets start on a word
+boundary and lie contiguously in a ring. Pointers that wrap carry a twelfth
+bit, which tells a full ring from an empty one.
+
+Each cycle the parser may write one word and each lane may read one. The
+parser always wins its bank. Two lanes that want one bank are served one
+after the other, and the lane that waited gets priority at the next such
+collision. Because every stream walks the banks in order, two streams that
+collided once fall into different banks and stay there, so a collision
+costs one cycle and rarely repeats. Each lane keeps a read-ahead buffer of
+four words, and the framers need only 0.81 (E-band) and 0.5 (sub-6) words per
+core cycle, so these stalls never reach the egress side.
+
+Fragments and the band chain
+----------------------------
+
+The header sits in bytes 0 to 3 of a fragment's first word: payload length
+(bits 13:0), sequence number of its band (27:14), first and last flags (28,
+29), its band (30) and the next band (31). The exact layout is in the
+interface document, section "E-band and sub-6 ports".
+
+With a sequence number per band alone, the far end cannot order a packet
+whose fragments alternate between the bands. So the scheduler commits the
+band of the next fragment at the moment it cuts the current one, and writes
+it into the current header. The far end follows these bits from one stream
+to the other and gets the exact cut order, across packets too.
+
+Take a 600-byte packet. Both frames are near their end, with 152 bytes
+(E-band) and 200 bytes (sub-6) of spare credit left, and the chain names the
+E-band. To keep the numbers short, the next frames bring 128 and 136 bytes,
+and the framers take each fragment soon after it is cut. Before each cut the
+spare credits stand at:
+
+===  ======  ======  ==================================  =======  ==========
+Cut  E       S       Event                               Payload  Next band
+===  ======  ======  ==================================  =======  ==========
+1    152     200     E eligible, cut to E                148      S (200 > 0)
+2    0       200     S eligible, cut to S                196      E (tie)
+--   0       0       S frame start, S spare 136          --       E is held
+3    128     136     E frame start, cut to E             124      S (136 > 0)
+4    0       136     cut to S, rest of the packet        132      E (tie)
+===  ======  ======  ==================================  =======  ==========
+
+Note the row between cuts 2 and 3: sub-6 has credit but the chain already
+names the E-band, so the scheduler waits for it. That is the price of the
+commit. It costs little in practice because a band is named only when it
+has more spare credit than the other.
+
+Scheduler
+---------
+
+The scheduler keeps per band ``b`` (E and S):
+
+=================  ======================================================
+State              Rule
+=================  ======================================================
+table[b][16]       payload bytes per frame for each level, 20 bits, ring registers
+credit[b]          signed, bytes the framer can still take in this frame.
+                   Falls by 8 for each word the framer takes (headers and
+                   padding included) and saturates at its most negative value.
+queued[b]          bytes cut to the band and not yet taken by its framer
+                   (in the lane and in the egress FIFO). A cut adds its
+                   egress bytes to queued only. A word taken subtracts 8 from
+                   queued and 8 from credit.
+frame_spare[b]     credit[b] - queued[b], signed
+room[b]            fifo_bytes[b] - queued[b], with 4,096 (E) and 2,048 (S)
+spare[b]           min(frame_spare[b], room[b])
+=================  ======================================================
+
+A fragment is cut only when a packet (or its rest) is at the queue head and
+the band named by ``next_band`` is eligible:
+
+* ``frame_spare[b] >= 8``,
+* ``room[b] >= need``, where ``need = min(8 * ceil((remaining + 4) / 8),
+  256)`` and ``remaining`` is the payload of the head packet still uncut,
+* band ``b`` is not down and owes no marker (interface document, section
+  "E-band reset").
+
+The payload of the cut is ``p = min(remaining, 8 * floor(spare[b] / 8) -
+4)``, so header, payload and padding fit in the spare credit. The cut adds
+``8 * ceil((4 + p) / 8)`` to ``queued[b]``. In the same cycle the scheduler
+sets ``next_band`` to the band with more spare after the cut, the E-band on
+a tie. A band that is down, that owes a marker, or whose current level has a
+table entry of 0 is never chosen unless both bands are. Both outcomes (cut
+to E, cut to S) are computed in parallel and the compare only selects, which
+closes the one-cycle loop.
+
+The need rule keeps a nearly full FIFO from splitting a packet into 8-byte
+fragments. A band with less room than the rest of the packet (up to 256
+bytes) waits until its framer has taken enough words.
+
+Frames and modulation changes reload the credit:
+
+* At a frame start, ``credit[b] = table[b][level]``, and any scaling in
+  progress is cancelled. A level change with the frame start (the same
+  E-band bundle, or the same ``clk_s6`` cycle) belongs to the new frame, so
+  the new level's full entry is loaded.
+* A level change without a frame start starts a scaling of a few cycles,
+  outside the loop: ``q = floor(64 * elapsed / frame_length)``, saturated at
+  64, and ``credit[b] = floor(table[b][new] * (64 - q) / 64)``. ``elapsed``
+  counts core cycles since the last frame start and ``frame_length`` the core
+  cycles between the last two frame starts. Until two frame starts have been
+  seen ``frame_length`` is taken as ``elapsed``, so ``q = 64`` and the credit
+  is 0 until the next frame start. A newer change restarts the scaling.
+* A word taken in the cycle of a reload is charged to the new frame.
+
+For example, an upshift three quarters into a frame (``q = 48``) to a level
+with a 100,000-byte entry loads 25,000 bytes, not 100,000 less what was
+sent.
+
+The E-band status (level, frame start seen) crosses into ``clk_core`` as one
+held bundle by a toggle handshake. Frame starts that meet a busy handshake
+are merged into one reload. The sub-6 status is in ``clk_s6``, which is
+synchronous: it is registered into ``clk_core`` and the frame start pulse is
+edge-detected.
+
+Packet length
+-------------
+
+Packets of 1 to 9,216 bytes are carried. The parser counts the bytes as they
+arrive and, from the 9,217th byte on, stops writing and drops the rest up to
+``mac_tlast``. It then rewinds its write pointer to the packet start, so a
+long packet holds at most 1,152 buffer words while it passes. A packet with
+``mac_tuser`` set on its last beat is dropped the same way. A packet that is
+both too long and errored is counted once, as too long. A 9,216-byte packet
+takes 1,152 words, so two of them fit in the buffer at once.
+
+Resets of one domain
+--------------------
+
+Each reset port is synchronized in its own domain and used as a synchronous
+reset. Every two-clock FIFO and handshake takes both its domains' resets,
+each synchronized into the other side and ORed with the local one, so both
+pointers clear together and each side leaves reset only after the other.
+The side that keeps running holds its port not ready meanwhile. The outcome
+of each reset at the ports is tabled in the interface document, section
+"Reset of one domain". Two points need care inside.
+
+The MAC side keeps an in-packet flag that only ``rst_mac_n`` clears. A core
+reset puts the ingress FIFO's MAC side into reset as well. If the MAC was in
+the middle of a packet then, the MAC side, on leaving reset, takes and drops
+beats up to and including ``mac_tlast``. Without the flag the tail of the
+cut packet would be sent as a packet of its own, and as a good one.
+
+An E-band reset alone leaves the sub-6 band carrying all traffic. While the
+core sees the reset, ``credit[E]`` is held at 0 and the E lane drops its
+pending fragments, marks their words read and clears ``queued[E]``, so
+packets keep being freed. Fragments lost this way have used their E-band
+sequence numbers. The scheduler then cuts one discarded fragment to the
+E-band if the chain named it, and a header-only marker to sub-6 that tells
+the far end where to resume. The rules and the far end's part are in the
+interface document, sections "E-band reset" and "Reassembly".
+
+Latency
+-------
+
+A packet that meets an empty block, cut as one fragment, takes 10 core edges
+from its last ingress SRAM read to its first egress SRAM write, against a
+limit of 11.
+
+====  ===========================================================
+Edge  Step
+====  ===========================================================
+0     last ingress SRAM read sampled
+1     ingress read data registered at the SRAM pins
+2     parser output registered (bank, row, descriptor complete)
+3     bank write sampled, descriptor pushed
+4     descriptor at the queue head
+5     scheduler decision registered (fragment command)
+6     first bank read sampled
+7     bank read data registered at the SRAM pins
+8     read data registered in the east gap (crossbar return)
+9     header merged and bytes aligned
+10    egress SRAM write sampled
+====  ===========================================================
+
+The spare edge is kept for the west-to-east crossing. The bench measures the
+figure on every packet that meets an empty block.
+
+Clocks and resets
+-----------------
+
+=========  =========================  =========  ======================================
+Clock      Source                     Period     Relation
+=========  =========================  =========  ======================================
+clk_core   port, radio reference PLL  8.138 ns   main clock
+clk_s6     divide-by-2 of clk_core    16.276 ns  synchronous to clk_core, timed both ways
+clk_mac    port                       8.0 ns     asynchronous
+clk_eb     port                       10.0 ns    asynchronous
+clk_ring   port                       40.0 ns    asynchronous
+clk_scan   port                       40.0 ns    replaces all the above in shift
+=========  =========================  =========  ======================================
+
+Each domain has one clock mux (``sg13g2_mux2_2``) that selects ``clk_scan``
+when ``test_mode`` is 1. The divider is one register clocked from a tap at
+the ``clk_core`` root, after the port buffer and the core mux and ahead of
+the balanced tree. ``clk_s6`` is the sub-6 mux output, which selects the
+divider in function and ``clk_scan`` in test. ``clk_s6_out`` is driven from
+the same mux output. The ``clk_core`` leaves are given the ``clk_s6`` leaf
+latency (divider clock to Q, the mux and its subtree) as their target. In
+shift, the ``clk_scan`` input of the sub-6 mux comes from the same tap
+through a delay matched to the divider, so the skew holds in both modes.
+The divider is the one register left out of scan, because its output is a
+clock.
+
+``rst_core_n`` is sampled by a chain of plain flops in ``clk_core``. The
+first two stages are the synchronizer, stage 6 is ``core_reset``, and each
+core unit takes it through one register of its own (stage 7), so that every
+unit's reset tree stays local. ``s6_reset`` is ``core_reset`` retimed by two
+flops in ``clk_s6``. The divider is held clear while both stage 2 and stage
+12 are asserted. Release therefore follows stage 2, which gives the divider
+a known phase and gives the ``clk_s6`` domain at least two edges in reset
+before it leaves. Assertion follows stage 12, so ``clk_s6`` runs for three
+of its cycles after ``core_reset`` rises, long enough for ``s6_reset`` to
+reach the sub-6 logic before its clock stops. A pulse shorter than 12 cycles
+resets the logic but leaves the divider running in its phase. At power-on
+``rst_core_n`` must be held low for at least 16 ``clk_core`` cycles, so that
+the divider has been cleared once. ``rst_mac_n``, ``rst_eb_n`` and
+``rst_ring_n`` each pass two flops of their own clock.
+
+All crossings between asynchronous clocks are Gray pointers, packet-end
+records or handshakes with a held bundle. Each is bounded by a maximum delay
+of 2 ns with clock latency excluded, with its hold check removed, which is
+far below the 8 ns of the fastest receiving clock.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 wide for 1 tall, sized for 53% utilization
+of cells and macros at the start of placement. For a total area ``A`` the
+width is ``sqrt(1.6 A / 0.53)``. The planning estimate is 0.68 mm2 of cells
+and 1.40 mm2 of macros, so ``A`` = 2.08 mm2 and the outline is about
+2,506 by 1,566 um. The frozen figure is taken from the netlist as placed,
+with scan flops swapped in and no buffering yet.
+
+=================  ===========  ==================  ===================
+Macro              Size (um)    Count               Area (mm2)
+=================  ===========  ==================  ===================
+1P 512x64          784.48 x     4 (packet banks)    0.600
+                   191.34
+2P 512x32          685.49 x     4 (ingress,         0.603
+                   219.77       E-band)
+2P 256x32          702.83 x     2 (sub-6)           0.193
+                   136.97
+=================  ===========  ==================  ===================
+
+The macros' pins are 0.26 um squares on Metal2 along the bottom edge, and
+Metal2 is vertical, so macros stay at R0 or MX. They are placed in face to
+face pairs: the upper macro at R0 and the lower one at MX, so both pin rows
+face a channel of 100 um between them that holds the pair's interface
+registers. Every macro has a halo of 10 um, and soft blockages keep the
+channel mouths open.
+
+=======  ==================================  ===========  ==========================
+Column   Pair (upper R0, lower MX)           Pair size    Place
+=======  ==================================  ===========  ==========================
+west     ingress data[31:0] and [63:32]      685 x 540    flush west, centred, mouth at the MAC pins
+centre   banks 0 and 1                       784 x 483    upper half
+centre   banks 2 and 3                       784 x 483    lower half
+east     E-band data[31:0] and [63:32]       685 x 540    flush east, upper half
+east     sub-6 data[31:0] and [63:32]        703 x 374    flush east, lower half
+=======  ==================================  ===========  ==========================
+
+The three columns take 685 + 784 + 703 = 2,172 um of the width, which leaves
+about 334 um for two gaps. The west gap (160 um) holds the parser, the east
+gap (about 174 um) the fragmenter lanes and the crossbar return. The centre
+column is 985 um tall with halos, which leaves about 580 um: the descriptor
+queue and scheduler go north of it and the ring node, clocking and resets
+south, next to the south pins. Data runs west to east through the channels,
+and Metal5 carries the horizontal wires over the macros.
+
+The MAC pins sit on the west edge in the ingress channel mouth, the E-band
+and sub-6 pins on the east edge in their pairs' channel mouths, and the ring,
+test, clock and reset pins on the south edge. About 75 pins share each
+100 um mouth, at 1.2 um pitch on Metal3 and Metal5.
+
+Power grid
+----------
+
+Standard-cell rows get Metal1 rails. Horizontal Metal5 stripes and vertical
+TopMetal1 stripes form the grid above them, and Metal5 stripes are laid
+across each SRAM's Metal4 supply pins. The block's supply pins are its
+TopMetal1 stripes, and TopMetal2 belongs to the chip.
+
+The static IR drop is analysed with sources only where the chip's TopMetal2
+straps cross the TopMetal1 stripes, at an assumed strap pitch of 100 um,
+because feeding the whole length of the TopMetal1 pins reads far too low.
+The 3% limit per rail is shared between the levels, since their drops add:
+the block is designed for 1.5% from those crossings to the cell rails, and
+the chip keeps its share to the crossings. The strap pitch is stated in the
+integration notes.
+
+Timing budgets
+--------------
+
+Setup is closed at the slow corner (1.08 V, 125 C), hold at slow and fast
+(1.32 V, -40 C), in both modes, with 5% OCV and an uncertainty of 3% of the
+period for setup and 50 ps for hold. The SRAM figures below are read from
+the kit's Liberty views. The SRAM fast views are characterized at -55 C, the
+kit's nearest, so every fast-corner SRAM figure is an estimate.
+
+The SRAM read path binds. Clock to ``DOUT`` at slow is 6.42 ns (1P 512x64)
+and 6.56 ns (2P 512x32) at the table's smallest clock slew and load, rising
+to 6.73 and 6.86 ns at its largest. With the 5% derate, 6.56 ns becomes
+6.89 ns, against an 8.138 ns period less 0.244 ns of uncertainty, 7.894 ns.
+That leaves about 1.0 ns for the wire and the capture flop's setup, so every
+``DOUT`` bit is captured by a register at its pin with no logic in front of
+it. The 2P 256x32 (5.25 ns) is read in ``clk_s6`` and the E-band FIFO in
+``clk_eb``, both with several nanoseconds to spare.
+
+The SRAM data-input hold is 1.05 ns at slow (1P 512x64, 1.03 ns for 2P
+512x32) and 0.41 ns at fast, at the smallest slews. It grows to 1.22 ns at
+slow with a 0.6 ns clock slew. Both exceed a flop's clock to Q (about
+0.33 ns at slow, 0.15 ns at fast). The tree clocks each macro about 0.15 ns
+ahead of its interface registers, never more than the 0.6 ns skew budget
+leaves after the registers' own spread. With a 0.1 ns clock slew at the
+macro the slow hold is 1.07 ns, so the data must still be delayed by
+``1.07 + 0.05 - 0.15 - 0.33 = 0.64`` ns, which one
+``sg13g2_dlygate4sd3_1`` (0.54 to 0.66 ns) and one ``sg13g2_buf_1`` give.
+At fast the same pair gives about 0.3 ns against 0.16 ns needed. There are
+624 timed SRAM inputs (address, data and enables of the ports in use),
+and 624 pairs of 23.6 um2 come to about 14,700 um2, 2.2% of the cell area.
+
+=========================================================  =====================
+Item                                                       Budget
+=========================================================  =====================
+skew, every sink of a domain and across clk_core and       0.6 ns
+clk_s6, macros included
+insertion delay                                            3.0 ns
+macro clock advance                                        about 0.15 ns
+hold-fix cells: SRAM pins, scan, cross-domain, other       3%, 2%, 1%, 1% of cell
+                                                           area, 7% against 8%
+asynchronous crossings (maximum delay)                     2.0 ns
+=========================================================  =====================
+
+The port budgets follow from the specified external delays:
+
+=========  ======  ==============  ============================================
+Port       Clock   External delay  Left inside the block for setup
+=========  ======  ==============  ============================================
+MAC        8.0     3.6 ns          4.16 ns, plus the capture clock's latency
+E-band     10.0    4.5 ns          5.20 ns
+sub-6      16.276  6.5 ns          9.29 ns, timed to ``clk_s6_out``
+ring       40.0    18 ns           20.8 ns
+=========  ======  ==============  ============================================
+
+Outputs are launched from registers at the pins. The clock's insertion delay
+counts against the output budget, so the port registers of each domain sit
+on a short branch of the tree. With a minimum external delay of 0 every
+input needs hold padding equal to its register's clock latency, which is
+kept low for the same reason and is booked under "other".
+
+Scan
+----
+
+Every functional flop is a scan flop except the divider. There are eight
+chains, stitched by placement and ordered by domain (``clk_mac``,
+``clk_core``, ``clk_s6``, ``clk_eb``, ``clk_ring``), balanced to within 10%
+of each other. A lockup latch is placed wherever a chain passes from one
+domain's tree to another's, since in shift the five branches of ``clk_scan``
+differ by the span of those trees. It is an ``sg13g2_dllrq_1`` (reset tied
+off) clocked by the launching branch and open while that clock is low, so
+the data it passes waits half a shift cycle. Clock gates are
+``sg13g2_slgcp_1`` with their test enable on ``scan_en``. They gate the
+descriptor entries, the payload tables, the ring registers and each idle
+lane. ``scan_out`` is tied to 0 in the RTL and the chains are stitched in
+layout.
+
+Protocol models
+---------------
+
+Fragment order across the bands is the block's link protocol, so it was
+model-checked with Rumur before the scheduler and fragmenter RTL.
+``make model`` runs both models (``model/run.sh``) at the smallest size at
+which requests collide, two packets, and fails on any error.
+
+The message model (``bonding_messages.m``) has two bands that deliver in
+order with independent delays, a scheduler that may pick either band
+whenever the rules allow, two E-band resets that lose what is in the E-band
+FIFO and on the link, and a far end that follows the next-band bits by the
+rules of the interface document (section "Reassembly"). A message that the far end's state does not expect is
+an error. It checks data (each delivered packet has its own fragments in
+order), order of packets, duplicates, loss (a packet started after the
+marker must arrive) and deadlock.
+
+The pipeline model (``scheduler_pipeline.m``) runs the scheduler, both lanes,
+the packet buffer and the egress FIFOs cycle by cycle, with credit, queued
+bytes, FIFO room, the free pointer, ``next_band`` and both sequence numbers,
+and with only the stalls and bypasses written above: the parser wins its
+bank, lanes alternate priority, a descriptor is at the head one edge after
+its push, the marker goes first. The framers take words at will, and frame
+starts, level changes (including a downgrade with the queue full) and one
+E-band reset happen at any cycle. It checks ownership (a lane reads only
+words its packet owns, the parser never writes an owned word), that no lane
+writes into a full FIFO, that queued bytes equal the words in the lane and
+the FIFO, that a fragment fits its spare credit and is not cut short by the
+room, the header and sequence order seen by each framer, and, as a liveness
+property, that from every state all packets can still be freed and every
+FIFO drained.
+
+=====================  =========================================  =========  ===========  =====
+Model                  Size                                       States     Rules fired  Time
+=====================  =========================================  =========  ===========  =====
+bonding_messages       2 packets, 3 fragments, 2 E-band resets    44,594     97,515       0.1 s
+scheduler_pipeline     2 packets of 20 bytes, 1 E-band reset,     1,764,998  6,691,906    45 s
+                       2 level changes
+same, sub-6 unused     sub-6 table all zeros                      65,462     290,809      2 s
+=====================  =========================================  =========  ===========  =====
+
+Both pass, and every cover point is reached. Times are with two threads. The
+message model also passes with 3 packets and 5 fragments (1,675,622 states,
+5 s).
+
+What the models found, and what had to be decided:
+
+* The far-end rule first written (while the E-band link is down, drop the
+  packet in progress and go on with the next first fragment on sub-6) fails.
+  In one case the E-band is reset while the block is idle, packet 0 arrives
+  during the reset and is discarded whole on the E-band, and packet 1 goes to
+  sub-6. A far end that did not look at the link while the reset lasted keeps
+  waiting on the E-band, and packet 1 is never delivered. A far end that
+  remembers the outage instead skips to sub-6 after a reset that lost
+  nothing, while both packets go to the E-band, and waits there for ever.
+  The link state does not say which fragments were lost, so we replaced it
+  with the header-only marker and the sequence-number rule.
+* The marker's sequence field carries the E-band number of the next E-band
+  fragment, so the far end knows which E-band fragments came before it. The
+  E-band is not chosen until the marker is cut.
+* The discarded fragment at an E-band reset is header-only when no packet is
+  in progress. Without it a chain that named the E-band used no E-band
+  number, the marker could not show the loss, and the far end met a fragment
+  without a first fragment.
+* The far end must never wait for a lost fragment. It looks ahead on sub-6
+  for a marker above the number it wants. Without the look-ahead the model
+  deadlocked once no further E-band fragment came.
+* A lower E-band number than expected cannot occur: a reset always loses the
+  tail of what the E-band holds. The far end treats one as an error.
+* With a sub-6 table of zeros and an E-band reset, the marker named sub-6 as
+  next band and nothing could follow it (liveness violated, now the
+  "sub-6 unused" run). A band whose level has a zero entry is therefore not
+  chosen unless both are, and then the E-band is named and waited for.
+* The checks were seen to fail on deliberate faults: without the need rule a
+  fragment was cut short by the FIFO room, a free pointer that did not wait
+  for both lanes let a lane read a word of the next packet, and a lane that
+  discarded without marking its fragments read left the buffer full for ever.
+
+What the models leave out: payload bytes (a fragment carries its packet and
+index), the ingress side and the MAC, the core and ring resets, sequence
+number wrap, the descriptor queue limit and the SRAM read latency (a lane
+writes an egress word the cycle after the read it needs). The pipeline model
+is scaled down: a 4-word buffer, FIFOs of 3 and 2 words, a need cap of 16
+bytes, tables of 32 or 8 (E-band) and 24 or 8 (sub-6) bytes. To stay within
+five minutes a frame start comes only to a band out of credit, and a
+scaling loads either 0 or half the new entry after two cycles.
+
+Verification
+------------
+
+The self-checking testbench is written from this plan and the interface
+document. It reassembles both bands by the rules in the interface document
+(section "Reassembly") and checks
+every delivered packet against the sent ones. Its runs:
+
+=================  ===================================================================
+Run                Checks
+=================  ===================================================================
+workload           256-byte packets at full rate, tables at each band's rate, started
+                   at a frame start. Prints ``FIGURE ingress_words_per_kcycle N``
+                   over at least 20,000 core cycles opened and closed while the
+                   ingress FIFO is full. Gives the power activity.
+mixed_sizes        1 to 9,217 bytes, errored packets, 9,216 and 9,217 bytes, runs of
+                   4,096-byte packets, counters 0x34 to 0x36
+reset_core         core reset in mid-traffic, access in the first cycle after
+reset_mac          MAC reset in mid-packet, counter 0x37, access in the first cycle after
+reset_eb           E-band reset in mid-fragment, marker and resume, access right after
+reset_ring         ring reset during a frame, tables cleared, traffic goes on
+long_eb_reset      E-band held in reset for 1 ms, sub-6 throughput and delivery during it
+modulation         upshift and downshift mid-frame, level change with a frame start,
+                   frame start during scaling, bytes per frame per band
+no_credit          both bands out of credit, downgrade with a full queue, zero table
+                   entry on one band
+ring_access        every register, errors, frames for other nodes, counter snapshot
+                   under traffic, frame while one is held
+=================  ===================================================================
+
+``scripts/latency`` prints the latency figure of every packet that met an
+empty block.
+
+Bench cases from the models:
+
+=================================  =============  ====================================================
+Case                               Run            Stimulus and check
+=================================  =============  ====================================================
+eb_reset_between_fragments         reset_eb       E-band reset after the first E-band fragment of a
+                                                  packet is cut, before the framer takes it. The far
+                                                  end drops the packet and resumes at the marker.
+eb_reset_twice                     reset_eb       second E-band reset before the far end reaches the
+                                                  first marker. Nothing wrong is delivered.
+eb_reset_idle_then_traffic         reset_eb       E-band reset while the block is idle and the chain
+                                                  names the E-band, packets arrive during the reset.
+                                                  One header-only discard, a marker, and every packet
+                                                  is delivered on sub-6.
+eb_reset_nothing_lost              reset_eb       E-band reset while the chain names sub-6 and
+                                                  nothing is queued for the E-band. No packet is
+                                                  lost.
+eb_reset_sub6_only_after           long_eb_reset  the E-band gets no credit after its reset. The far
+                                                  end delivers sub-6 packets without waiting.
+eb_reset_sub6_zero_entry           no_credit      sub-6 table all zeros, E-band reset. The E-band is
+                                                  named after the marker and traffic resumes on it.
+fifo_room_need                     no_credit      E-band FIFO nearly full, long packets. No fragment
+                                                  is shorter than min(rest, 256) bytes of egress
+                                                  because of the room.
+split_packet_free                  mixed_sizes    packets split over both bands with the buffer full.
+                                                  No word is overwritten before both lanes read it.
+=================================  =============  ====================================================

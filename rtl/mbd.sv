@@ -86,6 +86,29 @@ module mbd #(
     .s6_reset   (s6_reset)
   );
 
+  // Core reset, one register for each unit, so that each unit's reset tree stays local
+  logic ingress_reset;
+  logic parser_reset;
+  logic buffer_reset;
+  logic queue_reset;
+  logic scheduler_reset;
+  logic fragmenter_reset;
+  logic egress_eb_reset;
+  logic egress_s6_reset;
+  logic ring_node_reset;
+
+  always_ff @(posedge core_clock) begin
+    ingress_reset     <= core_reset;
+    parser_reset      <= core_reset;
+    buffer_reset      <= core_reset;
+    queue_reset       <= core_reset;
+    scheduler_reset   <= core_reset;
+    fragmenter_reset  <= core_reset;
+    egress_eb_reset   <= core_reset;
+    egress_s6_reset   <= core_reset;
+    ring_node_reset   <= core_reset;
+  end
+
   assign clk_s6_out = s6_clock;
 
   // Chains are stitched in layout
@@ -114,7 +137,7 @@ module mbd #(
     .mac_clock            (mac_clock),
     .mac_reset            (mac_reset),
     .clock                (core_clock),
-    .reset                (core_reset),
+    .reset                (ingress_reset),
     .mac_tdata            (mac_tdata),
     .mac_tkeep            (mac_tkeep),
     .mac_tlast            (mac_tlast),
@@ -149,7 +172,7 @@ module mbd #(
 
   mbd_parser u_parser (
     .clock                 (core_clock),
-    .reset                 (core_reset),
+    .reset                 (parser_reset),
     .flush                 (ingress_flush),
     .word_valid            (word_valid),
     .word_data             (word_data),
@@ -182,7 +205,7 @@ module mbd #(
 
   mbd_packet_buffer u_packet_buffer (
     .clock         (core_clock),
-    .reset         (core_reset),
+    .reset         (buffer_reset),
     .write_valid   (buffer_write_valid),
     .write_address (buffer_write_address),
     .write_data    (buffer_write_data),
@@ -203,7 +226,7 @@ module mbd #(
     .DESC_DEPTH (DESC_DEPTH)
   ) u_descriptor_queue (
     .clock       (core_clock),
-    .reset       (core_reset),
+    .reset       (queue_reset),
     .test_enable (scan_en),
     .push_valid  (descriptor_valid),
     .push_ready  (descriptor_ready),
@@ -237,7 +260,7 @@ module mbd #(
 
   mbd_scheduler u_scheduler (
     .clock                (core_clock),
-    .reset                (core_reset),
+    .reset                (scheduler_reset),
     .head_valid           (head_valid),
     .head_start           (head_start),
     .head_length          (head_length),
@@ -268,7 +291,7 @@ module mbd #(
 
   mbd_fragmenter u_fragmenter (
     .clock                (core_clock),
-    .reset                (core_reset),
+    .reset                (fragmenter_reset),
     .test_enable          (scan_en),
     .command_valid        (command_valid),
     .command_ready        (command_ready),
@@ -293,7 +316,7 @@ module mbd #(
   // E-band egress
   mbd_egress_eb u_egress_eb (
     .clock             (core_clock),
-    .reset             (core_reset),
+    .reset             (egress_eb_reset),
     .eb_clock          (eb_clock),
     .eb_reset          (eb_reset),
     .write_valid       (eb_write_valid),
@@ -314,7 +337,7 @@ module mbd #(
   // Sub-6 egress
   mbd_egress_s6 u_egress_s6 (
     .clock             (core_clock),
-    .reset             (core_reset),
+    .reset             (egress_s6_reset),
     .s6_clock          (s6_clock),
     .s6_reset          (s6_reset),
     .write_valid       (s6_write_valid),
@@ -339,7 +362,7 @@ module mbd #(
     .ring_clock            (ring_clock),
     .ring_reset            (ring_reset),
     .clock                 (core_clock),
-    .reset                 (core_reset),
+    .reset                 (ring_node_reset),
     .test_enable           (scan_en),
     .ring_in_data          (ring_in_data),
     .ring_in_valid         (ring_in_valid),

@@ -51,27 +51,46 @@ module mbd_clocking (
     .clock_out (ring_clock)
   );
 
-  // Core reset synchronizer, first stage
-  logic divider_clear;
+  // Core reset synchronizer
+  logic core_reset_synchronized;
 
   mbd_sync #(
-    .STAGES (1)
-  ) u_core_reset_first (
+    .STAGES (2)
+  ) u_core_reset_sync (
     .clock    (core_clock),
     .reset    (1'b0),
     .data_in  (~rst_core_n),
-    .data_out (divider_clear)
+    .data_out (core_reset_synchronized)
   );
 
-  // Core reset synchronizer, stages 2 to 6
+  // Core reset release, stages 3 to 6. The top adds a seventh stage, one register for
+  // each unit.
   mbd_sync #(
-    .STAGES (5)
-  ) u_core_reset_rest (
+    .STAGES (4)
+  ) u_core_reset_release (
     .clock    (core_clock),
     .reset    (1'b0),
-    .data_in  (divider_clear),
+    .data_in  (core_reset_synchronized),
     .data_out (core_reset)
   );
+
+  // Stages 7 to 12 delay the divider clear, so that clk_s6 runs for three of its
+  // cycles after core_reset rises and s6_reset reaches the sub-6 logic before its
+  // clock stops. Release follows stage 2, which gives the divider a known phase and
+  // the clk_s6 domain at least two edges in reset before it leaves.
+  logic core_reset_long;
+  logic divider_clear;
+
+  mbd_sync #(
+    .STAGES (6)
+  ) u_core_reset_hold (
+    .clock    (core_clock),
+    .reset    (1'b0),
+    .data_in  (core_reset),
+    .data_out (core_reset_long)
+  );
+
+  assign divider_clear = core_reset_synchronized & core_reset_long;
 
   // The divider is the only register left out of scan, because its output
   // is a clock. It is held clear while the first core reset stage is
@@ -93,9 +112,7 @@ module mbd_clocking (
     .clock_out (s6_clock)
   );
 
-  // The sub-6 reset is the core reset retimed in clk_s6. The divider runs
-  // for five core cycles before core_reset falls, so clk_s6 flops see at
-  // least two edges in reset.
+  // The sub-6 reset is the core reset retimed in clk_s6
   mbd_sync #(
     .STAGES (2)
   ) u_s6_reset_sync (

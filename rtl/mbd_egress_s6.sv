@@ -175,12 +175,8 @@ module mbd_egress_s6 (
     .data_out (core_reset_seen)
   );
 
-  // clk_s6 stops while the core reset is asserted and s6_reset only follows
-  // a few edges after it restarts, so the read side also takes the core reset
-  // directly over the synchronous path. Its first edges are then in reset, and
-  // s6_tvalid and s6_tfirst are low before the framer's clock restarts. The
-  // core reset rises while clk_s6 is stopped and falls on a clk_s6 rising
-  // edge, so its path to these ports has a whole clk_s6 period.
+  // The core reset also reaches the read side over the synchronous path, so that the
+  // read side and the write side leave reset together.
   assign s6_in_reset = s6_reset | core_reset_seen | reset;
 
   // The taken pointer clears one cycle into a reset, like the write pointer
@@ -253,8 +249,8 @@ module mbd_egress_s6 (
   logic        output_valid;
   logic        output_first;
 
-  assign s6_tvalid       = output_valid & ~s6_in_reset;
-  assign s6_tfirst       = output_first & ~s6_in_reset;
+  assign s6_tvalid       = output_valid;
+  assign s6_tfirst       = output_first;
   assign source_valid    = (skid_count != 2'd0) | held_valid;
   assign source_data     = (skid_count != 2'd0) ? skid_data[0] : held_data;
   assign load            = source_valid & (~output_valid | s6_tready);

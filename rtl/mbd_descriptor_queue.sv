@@ -1,6 +1,8 @@
 // Descriptor queue in flops, each entry behind its own clock gate. The head is a register
-// copy of the oldest entry, reloaded every cycle from the entry at the read pointer, or from
-// the one after it on a pop, so a descriptor pushed at one edge is at the head at the next.
+// copy of the oldest entry and a second register holds a copy of the entry after it, so a pop
+// only selects between registers. The next entry is refilled from registered reads of the
+// entries two and three places behind the head, which no pop of the same cycle reaches. A
+// descriptor pushed at one edge is at the head at the next.
 module mbd_descriptor_queue #(
     parameter int DESC_DEPTH = 32
 ) (
@@ -25,18 +27,29 @@ module mbd_descriptor_queue #(
   localparam logic [CountWidth-1:0] FullCount = CountWidth'(DESC_DEPTH);
 
   logic [IndexWidth-1:0] write_pointer;
-  logic [IndexWidth-1:0] read_pointer;
-  logic [IndexWidth-1:0] read_pointer_after;
+  logic [IndexWidth-1:0] pointer_base [4];
+  logic [IndexWidth-1:0] read_pointer [4];
+  logic [CountWidth-1:0] count_base;
   logic [CountWidth-1:0] count;
+  logic [CountWidth-1:0] count_pushed;
   logic                  push_accept;
+  logic [24:0]           push_value;
   logic [24:0]           entry_value [DESC_DEPTH];
+  logic [24:0]           read_value [2:3];
+  logic                  popped;
+  logic [24:0]           next_value;
+  logic [24:0]           next_current;
+  logic [24:0]           last_push_value;
+  logic                  head_written;
+  logic                  next_written;
 
   function automatic logic [IndexWidth-1:0] advance(input logic [IndexWidth-1:0] index);
     return (index == LastIndex) ? '0 : index + 1'b1;
   endfunction
 
-  assign push_ready  = (count != FullCount);
+  assign push_ready  = popped | (count_base != FullCount);
   assign push_accept = push_valid & push_ready;
+  assign push_value  = {push_start, push_length};
 
   // Entries
   for (genvar index = 0; index < DESC_DEPTH; index++) begin : g_entry
@@ -54,7 +67,7 @@ module mbd_descriptor_queue #(
       if (reset) begin
         value <= '0;
       end else begin
-        value <= {push_start, push_length};
+        value <= push_value;
       end
     end
 
@@ -62,25 +75,89 @@ module mbd_descriptor_queue #(
   end
 
   // Pointers and count
+  // read_pointer[k] is the entry k places behind the head. The registers lag a pop by one
+  // cycle (popped), and the current pointers and count are taken from them, so a pop drives
+  // only the head and next entry registers.
+  always_comb begin
+    for (int place = 0; place < 3; place++) begin
+      read_pointer[place] = popped ? pointer_base[place + 1] : pointer_base[place];
+    end
+    read_pointer[3] = popped ? advance(pointer_base[3]) : pointer_base[3];
+  end
+
+  assign count        = count_base - CountWidth'(popped);
+  assign count_pushed = count + CountWidth'(push_accept);
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      write_pointer      <= '0;
-      read_pointer       <= '0;
-      read_pointer_after <= IndexWidth'(1);
-      count              <= '0;
+      write_pointer <= '0;
+      for (int place = 0; place < 4; place++) begin
+        pointer_base[place] <= IndexWidth'(place);
+      end
+      count_base <= '0;
+      popped     <= 1'b0;
     end else begin
       if (push_accept) begin
         write_pointer <= advance(write_pointer);
       end
-      if (pop) begin
-        read_pointer       <= read_pointer_after;
-        read_pointer_after <= advance(read_pointer_after);
-      end
-      count <= count + CountWidth'(push_accept) - CountWidth'(pop);
+      pointer_base <= read_pointer;
+      count_base   <= count_pushed;
+      popped       <= pop;
     end
   end
 
-  // Head register
+  // Reads two and three places behind the head
+  // Each holds its entry as it reads after the edge that loads it, the push of that edge
+  // included. After a pop the entry two places behind the head is the one that was three
+  // places behind it.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      read_value[2] <= '0;
+      read_value[3] <= '0;
+    end else begin
+      for (int place = 2; place < 4; place++) begin
+        if (push_accept && write_pointer == read_pointer[place]) begin
+          read_value[place] <= push_value;
+        end else begin
+          read_value[place] <= entry_value[read_pointer[place]];
+        end
+      end
+    end
+  end
+
+  // Head and next entry registers
+  // Both show their entry as it read before this edge, so a push into their slot at the last
+  // edge shows up from last_push_value, and their inputs are all registers. A pop selects the
+  // next entry for the head, and the read two places behind the old head for the next entry.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      head_written    <= 1'b0;
+      next_written    <= 1'b0;
+      last_push_value <= '0;
+    end else begin
+      if (pop) begin
+        head_written <= push_accept & (write_pointer == read_pointer[1]);
+        next_written <= push_accept & (write_pointer == read_pointer[2]);
+      end else begin
+        head_written <= push_accept & (write_pointer == read_pointer[0]);
+        next_written <= push_accept & (write_pointer == read_pointer[1]);
+      end
+      last_push_value <= push_value;
+    end
+  end
+
+  assign next_current = next_written ? last_push_value : next_value;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      next_value <= '0;
+    end else if (pop) begin
+      next_value <= popped ? read_value[3] : read_value[2];
+    end else begin
+      next_value <= next_current;
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       head_valid  <= 1'b0;
@@ -89,10 +166,12 @@ module mbd_descriptor_queue #(
     end else begin
       if (pop) begin
         head_valid                <= (count > CountWidth'(1));
-        {head_start, head_length} <= entry_value[read_pointer_after];
+        {head_start, head_length} <= next_current;
       end else begin
-        head_valid                <= (count != '0);
-        {head_start, head_length} <= entry_value[read_pointer];
+        head_valid <= (count != '0);
+        if (head_written) begin
+          {head_start, head_length} <= last_push_value;
+        end
       end
     end
   end

@@ -53,8 +53,12 @@ module mbd_fragment_lane #(
   logic                    entry_flush [QUEUE_DEPTH];
   logic [SlotWidth-1:0]    write_slot;
   logic [SlotWidth-1:0]    issue_slot;
+  logic [SlotWidth-1:0]    issue_slot_next;
   logic [SlotWidth-1:0]    align_slot;
+  logic [SlotWidth-1:0]    align_slot_next;
   logic                    queue_full;
+  logic [PointerWidth-1:0] queue_level;
+  logic [PointerWidth-1:0] queue_level_next;
   logic                    command_accept;
   logic                    enqueue;
 
@@ -71,6 +75,9 @@ module mbd_fragment_lane #(
   logic [10:0]             start_word;
   logic [10:0]             start_last_index;
   logic                    issue_done;
+  logic [10:0]             issue_start_word;
+  logic [10:0]             issue_last_index;
+  logic [11:0]             issue_packet_start;
 
   logic [2:0]              outstanding;
   logic                    draining;
@@ -99,6 +106,8 @@ module mbd_fragment_lane #(
   logic [63:0]             current_word;
   logic [63:0]             shifted;
   logic [31:0]             align_header;
+  logic [10:0]             align_last_index;
+  logic                    align_last_flush;
   logic [63:0]             merged;
   logic [2:0]              tail_bytes;
 
@@ -114,8 +123,21 @@ module mbd_fragment_lane #(
   );
 
   // Command queue
-  assign queue_full     = (write_pointer - align_pointer) == PointerWidth'(QUEUE_DEPTH);
-  assign command_ready  = band_down | ~queue_full;
+  // The full flag is a register, set from the queue level after this edge's enqueue and
+  // finished fragment, so that command_ready, which the scheduler's cut waits for, comes from
+  // flops.
+  assign queue_level      = write_pointer - align_pointer;
+  assign queue_level_next = queue_level + PointerWidth'(enqueue) - PointerWidth'(align_done);
+  assign command_ready    = band_down | ~queue_full;
+
+  always_ff @(posedge clock) begin
+    if (reset || band_down) begin
+      queue_full <= 1'b0;
+    end else begin
+      queue_full <= queue_level_next == PointerWidth'(QUEUE_DEPTH);
+    end
+  end
+
   assign command_accept = command_valid & command_ready;
   assign enqueue        = command_accept & ~command_discard & ~band_down;
 
@@ -130,7 +152,9 @@ module mbd_fragment_lane #(
 
   assign write_slot = write_pointer[SlotWidth-1:0];
   assign issue_slot = issue_pointer[SlotWidth-1:0];
+  assign issue_slot_next = issue_slot + 1'b1;
   assign align_slot = align_pointer[SlotWidth-1:0];
+  assign align_slot_next = align_slot + 1'b1;
 
   always_ff @(posedge lane_clock) begin
     if (reset) begin
@@ -150,19 +174,50 @@ module mbd_fragment_lane #(
     end
   end
 
+  // Fields of the fragment at the issue pointer
+  // These are register copies of its queue entry, so that the reads and the free pointer start
+  // from flops and not from a read at the issue pointer. They load the next entry as the
+  // pointer moves on, and a command as it is written into the slot that they copy. The lane
+  // clock runs whenever either can happen.
+  always_ff @(posedge lane_clock) begin
+    if (reset) begin
+      issue_start_word   <= '0;
+      issue_last_index   <= '0;
+      issue_packet_start <= '0;
+    end else if (band_down) begin
+      issue_start_word   <= entry_address[write_slot][13:3];
+      issue_last_index   <= entry_last_index[write_slot];
+      issue_packet_start <= entry_packet_start[write_slot];
+    end else if (issue_done) begin
+      if (enqueue && write_slot == issue_slot_next) begin
+        issue_start_word   <= command_address[13:3];
+        issue_last_index   <= push_last_index;
+        issue_packet_start <= command_packet_start;
+      end else begin
+        issue_start_word   <= entry_address[issue_slot_next][13:3];
+        issue_last_index   <= entry_last_index[issue_slot_next];
+        issue_packet_start <= entry_packet_start[issue_slot_next];
+      end
+    end else if (enqueue && write_slot == issue_slot) begin
+      issue_start_word   <= command_address[13:3];
+      issue_last_index   <= push_last_index;
+      issue_packet_start <= command_packet_start;
+    end
+  end
+
   // Issue side
   assign issue_queued     = (issue_pointer != write_pointer);
   assign start_valid      = ~issue_active & (issue_queued | enqueue);
-  assign start_word       = issue_queued ? entry_address[issue_slot][13:3] : command_address[13:3];
-  assign start_last_index = issue_queued ? entry_last_index[issue_slot] : push_last_index;
+  assign start_word       = issue_queued ? issue_start_word : command_address[13:3];
+  assign start_last_index = issue_queued ? issue_last_index : push_last_index;
   assign read_request     = (issue_active | start_valid) & ~band_down & ~draining
                           & ((LevelWidth'(outstanding) + buffer_level) < LevelWidth'(BUFFER_DEPTH));
   assign read_address     = issue_active ? issue_word : start_word;
   assign issue_done       = read_grant & (issue_active ? (issue_left == '0) : (start_last_index == '0));
 
   assign pending              = issue_active | issue_queued;
-  assign pending_packet_start = entry_packet_start[issue_slot];
-  assign pending_word         = issue_active ? issue_word : entry_address[issue_slot][13:3];
+  assign pending_packet_start = issue_packet_start;
+  assign pending_word         = issue_active ? issue_word : issue_start_word;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -240,15 +295,43 @@ module mbd_fragment_lane #(
     end
   end
 
+  // Fields of the fragment at the align pointer
+  // Register copies of its queue entry, loaded as those of the issue side are. They are only
+  // read while a fragment is queued, and the queue is empty after the band was down, so they
+  // skip the reload there and take the next command written into the empty queue.
+  always_ff @(posedge lane_clock) begin
+    if (reset) begin
+      offset           <= '0;
+      align_header     <= '0;
+      align_last_index <= '0;
+      align_last_flush <= 1'b0;
+    end else if (align_done) begin
+      if (enqueue && write_slot == align_slot_next) begin
+        offset           <= command_address[2:0];
+        align_header     <= command_header;
+        align_last_index <= push_last_index;
+        align_last_flush <= push_flush;
+      end else begin
+        offset           <= entry_address[align_slot_next][2:0];
+        align_header     <= entry_header[align_slot_next];
+        align_last_index <= entry_last_index[align_slot_next];
+        align_last_flush <= entry_flush[align_slot_next];
+      end
+    end else if (enqueue && write_slot == align_slot) begin
+      offset           <= command_address[2:0];
+      align_header     <= command_header;
+      align_last_index <= push_last_index;
+      align_last_flush <= push_flush;
+    end
+  end
+
   // Align side
   assign align_queued = (align_pointer != write_pointer);
-  assign offset       = entry_address[align_slot][2:0];
-  assign align_header = entry_header[align_slot];
   assign skip_word    = (align_received == '0) & offset[2] & (|offset[1:0]);
-  assign last_data    = (align_received == entry_last_index[align_slot]);
+  assign last_data    = (align_received == align_last_index);
   assign consume      = align_queued & ~align_flush & input_valid & ~band_down;
   assign emit         = (consume & ~skip_word) | align_flush;
-  assign emit_last    = (consume & last_data & ~entry_flush[align_slot]) | align_flush;
+  assign emit_last    = (consume & last_data & ~align_last_flush) | align_flush;
   assign align_done   = emit_last;
   assign tail_bytes   = {~align_header[2], align_header[1:0]};
 

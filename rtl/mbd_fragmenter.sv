@@ -36,6 +36,7 @@ module mbd_fragmenter (
   logic [1:0][10:0]  pending_word;
   logic [1:0][11:0]  pending_distance;
   logic [11:0]       free_pointer_next;
+  logic [11:0]       start_difference;
 
   mbd_fragment_lane u_lane_eb (
       .clock                (clock),
@@ -95,6 +96,12 @@ module mbd_fragmenter (
   end
 
   // Free pointer
+  // Both pending packet starts lie in the window from the free pointer to the issued end, and
+  // that window holds fewer than 2048 words ahead of a packet start, so the sign of their
+  // 12-bit difference tells which one the free pointer reaches first. This saves subtracting
+  // the free pointer from each of them.
+  assign start_difference = pending_packet_start[1] - pending_packet_start[0];
+
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       pending_distance[lane] = pending_packet_start[lane] - free_pointer;
@@ -102,8 +109,8 @@ module mbd_fragmenter (
     case (pending)
       2'b01:   free_pointer_next = pending_packet_start[0];
       2'b10:   free_pointer_next = pending_packet_start[1];
-      2'b11:   free_pointer_next = (pending_distance[1] < pending_distance[0])
-                                 ? pending_packet_start[1] : pending_packet_start[0];
+      2'b11:   free_pointer_next = (start_difference >= 12'd2048) ? pending_packet_start[1]
+                                                                   : pending_packet_start[0];
       default: free_pointer_next = issued_end;
     endcase
   end
@@ -129,6 +136,8 @@ module mbd_fragmenter (
       for (int lane = 0; lane < 2; lane++) begin
         assert (!pending[lane] || pending_distance[lane] <= issued_window)
           else $error("free pointer passed the oldest fragment of lane %0d", lane);
+        assert (!pending[lane] || pending_distance[lane] < 12'd2048)
+          else $error("lane %0d packet start 2048 words or more past the free pointer", lane);
         assert (!pending[lane]
                 || 11'(pending_word[lane] - free_pointer[10:0]) >= pending_distance[lane][10:0])
           else $error("lane %0d reads ahead of its packet start", lane);

@@ -27,6 +27,7 @@ module mbd_packet_buffer (
   logic [3:0]       bank_enable;
   logic [3:0]       bank_write;
   logic [3:0][8:0]  bank_address;
+  logic [3:0][1:0]  bank_wanted;
   logic [3:0][63:0] bank_read_data;
   logic [3:0][63:0] bank_output;
 
@@ -57,15 +58,21 @@ module mbd_packet_buffer (
   end
 
   // Bank ports
+  // A bank that the parser does not write is read by lane 0 when lane 0 asks for it, unless
+  // lane 1 asks for it too and has priority. That is where the grant goes, but the address
+  // select need not wait for the grant, which also looks at the write.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       bank_write[bank]   = write_valid & (write_bank == 2'(bank));
       bank_enable[bank]  = bank_write[bank]
                          | (read_grant[0] & (read_bank[0] == 2'(bank)))
                          | (read_grant[1] & (read_bank[1] == 2'(bank)));
+      for (int lane = 0; lane < 2; lane++) begin
+        bank_wanted[bank][lane] = read_request[lane] & (read_bank[lane] == 2'(bank));
+      end
       if (bank_write[bank]) begin
         bank_address[bank] = write_address[10:2];
-      end else if (read_grant[0] & (read_bank[0] == 2'(bank))) begin
+      end else if (bank_wanted[bank][0] & ~(bank_wanted[bank][1] & priority_lane)) begin
         bank_address[bank] = read_address[0][10:2];
       end else begin
         bank_address[bank] = read_address[1][10:2];

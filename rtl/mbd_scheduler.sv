@@ -1,8 +1,9 @@
 // Band scheduler. Each cycle it may cut one fragment of the head packet to next_band, sized
 // to the band's spare bytes, and commit the band of the fragment after it. The next band
 // is worked out for a cut to either band side by side from registered spares, so the loop
-// through next_band only selects. Credit reloads at frame starts and modulation changes
-// are prepared over several cycles beside the loop and applied in a cycle without a cut.
+// through next_band only selects, and the head packet only meets compares with bounds taken
+// from registers. Credit reloads at frame starts and modulation changes are prepared over
+// several cycles beside the loop and applied in a cycle without a cut.
 module mbd_scheduler (
     input  logic              clock,
     input  logic              reset,
@@ -54,6 +55,7 @@ module mbd_scheduler (
   // Head packet
   logic                      head_first;
   logic [13:0]               rest_length;
+  logic [10:0]               rest_words;
   logic [13:0]               rest_address;
   logic [11:0]               previous_end;
   logic [11:0]               packet_start;
@@ -63,21 +65,29 @@ module mbd_scheduler (
   logic [13:0]               remaining;
   logic [13:0]               cut_address;
   logic [10:0]               whole_words;
+  logic                      whole_carry;
+  logic                      whole_exact;
+  logic [10:0]               remaining_words_up;
   logic [13:0]               whole_bytes;
-  logic [5:0]                need_words;
-  logic [1:0]                eligible;
   logic [1:0]                fits;
+  logic signed [20:0]        spare_words [2];
+  logic signed [20:0]        room_words [2];
+  logic [1:0]                room_large;
+  logic [1:0]                spare_ready;
+  logic                      cut_allowed;
+  logic                      cut_room;
+  logic                      cut_fits;
   logic [1:0][13:0]          partial_bytes;
   logic [1:0][13:0]          partial_length;
-  logic signed [16:0]        spare_difference;
-  logic signed [16:0]        whole_signed;
+  logic signed [13:0]        spare_difference;
+  logic signed [19:0]        credit_difference;
+  logic signed [21:0]        frame_spare_partial [2];
+  logic signed [18:0]        credit_words_left [2];
   logic [1:0]                choose_eb;
   logic [1:0]                spare_choose_eb;
   logic [1:0]                credit_choose_eb;
-  logic [1:0][13:0]          band_cut_bytes;
   logic [1:0]                credit_left;
   logic [1:0]                credit_left_after;
-  logic signed [21:0]        frame_spare_after [2];
   logic [1:0]                band_after;
   logic                      command_free;
   logic                      cut;
@@ -86,25 +96,51 @@ module mbd_scheduler (
   logic                      cut_whole;
   logic [13:0]               cut_length;
   logic [13:0]               cut_bytes;
+  logic [13:0]               fragment_size;
 
   assign fifo_bytes = {S6FifoBytes, EbFifoBytes};
 
   // Rest of the head packet
   assign remaining    = head_first ? head_length : rest_length;
   assign cut_address  = head_first ? {head_start, 3'b000} : rest_address;
-  assign whole_words  = remaining[13:3] + 11'd1 + 11'(remaining[2:0] > 3'd4);
+  assign whole_carry  = remaining[2:0] > 3'd4;
+  assign whole_exact  = ~whole_carry;
+  assign whole_words  = remaining[13:3] + 11'd1 + 11'(whole_carry);
   assign whole_bytes  = {whole_words, 3'b000};
-  assign need_words   = (whole_words >= 11'd32) ? 6'd32 : whole_words[5:0];
-  assign whole_signed = {3'b000, whole_bytes};
+
+  // A partial cut of 8s - 4 bytes leaves ceil(remaining / 8) + 1 - s whole words
+  assign remaining_words_up = remaining[13:3] + 11'(|remaining[2:0]);
+
+  // Whole cut against a limit
+  // A whole cut takes 8 * ceil((rest + 4) / 8) egress bytes, which is at most 8 * words exactly
+  // when rest <= 8 * words - 4. Every decision compares the rest with such a bound, built from
+  // registers alone, so no adder lies between the head packet and the decision.
+  function automatic logic whole_within(input logic [13:0] rest, input logic signed [20:0] words);
+    logic signed [23:0] bound;
+    bound = $signed({words, 3'b100}) - 24'sd8;
+    return ~bound[23] & ((|bound[22:14]) | (bound[13:0] >= rest));
+  endfunction
+
+  // The rest of a packet that was cut before is kept in whole words as well, so it is compared
+  // with the words directly. The head is compared apart and the result is selected, so the head
+  // register sees no select in front of its compares.
+  function automatic logic remaining_within(input logic signed [20:0] words);
+    logic rest_within;
+    rest_within = ~words[20] & ((|words[19:11]) | (words[10:0] >= rest_words));
+    return head_first ? whole_within(head_length, words) : rest_within;
+  endfunction
 
   // Per band outcome of a cut
   // Eligibility asks for 8 bytes of spare rather than of frame spare. The two agree whenever
   // room covers the need, and the cut size is taken from spare, so it can never exceed it.
+  // Room covers the need, min(whole, 256), when it holds 256 bytes or the whole cut.
   always_comb begin
     for (int band = 0; band < 2; band++) begin
-      eligible[band] = ~spare[band][15] & (|spare[band][14:3])
-                     & (room[band][12:3] >= 10'(need_words)) & ~band_down[band];
-      fits[band]           = {1'b0, whole_words} <= spare[band][14:3];
+      spare_words[band]    = {9'd0, spare[band][14:3]};
+      room_words[band]     = {11'd0, room[band][12:3]};
+      room_large[band]     = |room[band][12:8];
+      spare_ready[band]    = ~spare[band][15] & (|spare[band][14:3]) & ~band_down[band];
+      fits[band]           = remaining_within(spare_words[band]);
       partial_bytes[band]  = {spare[band][13:3], 3'b000};
       partial_length[band] = {spare[band][13:3] - 11'd1, 3'b100};
     end
@@ -116,21 +152,27 @@ module mbd_scheduler (
   // compared by spare, since room comes back as the framer drains but frame credit only at
   // a frame start. Without that, a band with 4 bytes of credit beat a band whose FIFO was
   // full for a moment, and the block stalled until the first band's next frame start.
-  assign spare_difference = 17'(spare[0]) - 17'(spare[1]);
+  // A whole cut is compared through whole_within on differences floored to words. "At least"
+  // goes over as the negation of "at most one less", and ~x is -x - 1.
+  assign spare_difference  = 14'((17'(spare[0]) - 17'(spare[1])) >>> 3);
+  assign credit_difference = 20'((23'(frame_spare[0]) - 23'(frame_spare[1])) >>> 3);
 
   always_comb begin
     for (int band = 0; band < 2; band++) begin
-      band_cut_bytes[band]    = fits[band] ? whole_bytes : partial_bytes[band];
-      frame_spare_after[band] = frame_spare[band] - $signed({8'd0, band_cut_bytes[band]});
-      credit_left[band]       = frame_spare[band] >= 22'sd8;
-      credit_left_after[band] = frame_spare_after[band] >= 22'sd8;
+      frame_spare_partial[band] = frame_spare[band] - $signed({8'd0, partial_bytes[band]});
+      credit_words_left[band]   = $signed(frame_spare[band][21:3]) - 19'sd1;
+      credit_left[band]         = frame_spare[band] >= 22'sd8;
+      credit_left_after[band]   = fits[band] ? whole_within(remaining, 21'(credit_words_left[band]))
+                                             : (frame_spare_partial[band] >= 22'sd8);
     end
-    spare_choose_eb[0]  = fits[0] ? (spare_difference >= whole_signed)
+    spare_choose_eb[0]  = fits[0] ? whole_within(remaining, 21'(spare_difference))
                                   : ($signed({13'd0, spare[0][2:0]}) >= spare[1]);
-    spare_choose_eb[1]  = fits[1] ? (spare_difference >= -whole_signed)
+    spare_choose_eb[1]  = fits[1] ? ~whole_within(remaining, 21'(~spare_difference))
                                   : (spare[0] >= $signed({13'd0, spare[1][2:0]}));
-    credit_choose_eb[0] = frame_spare_after[0] >= frame_spare[1];
-    credit_choose_eb[1] = frame_spare[0] >= frame_spare_after[1];
+    credit_choose_eb[0] = fits[0] ? whole_within(remaining, 21'(credit_difference))
+                                  : (frame_spare_partial[0] >= frame_spare[1]);
+    credit_choose_eb[1] = fits[1] ? ~whole_within(remaining, 21'(~credit_difference))
+                                  : (frame_spare[0] >= frame_spare_partial[1]);
     case ({credit_left[1], credit_left_after[0]})
       2'b11:   choose_eb[0] = spare_choose_eb[0];
       2'b01:   choose_eb[0] = 1'b1;
@@ -158,11 +200,14 @@ module mbd_scheduler (
   assign command_free = ~(|command_valid) | (|(command_valid & command_ready));
   assign cut_band     = next_band;
   assign cut_discard  = band_down[cut_band];
-  assign cut          = head_valid & command_free & ~cut_block & (eligible[cut_band] | cut_discard);
-  assign cut_whole    = fits[cut_band] | cut_discard;
+  assign cut_allowed  = head_valid & command_free & ~cut_block;
+  assign cut_room     = room_large[cut_band] | remaining_within(room_words[cut_band]);
+  assign cut_fits     = remaining_within(spare_words[cut_band]);
+  assign cut          = cut_allowed & (cut_discard | (spare_ready[cut_band] & cut_room));
+  assign cut_whole    = cut_discard | cut_fits;
   assign cut_length   = cut_whole ? remaining : partial_length[cut_band];
   assign cut_bytes    = cut_whole ? whole_bytes : partial_bytes[cut_band];
-  assign pop          = cut & cut_whole;
+  assign pop          = cut_allowed & (cut_discard | (spare_ready[cut_band] & cut_room & cut_fits));
 
   // End pointer of the head packet, with the wrap bit carried over from the previous packet
   assign packet_start = {previous_end[11] ^ (head_start < previous_end[10:0]), head_start};
@@ -173,12 +218,14 @@ module mbd_scheduler (
       next_band    <= 1'b0;
       head_first   <= 1'b1;
       rest_length  <= '0;
+      rest_words   <= 11'd1;
       rest_address <= '0;
       previous_end <= '0;
     end else if (cut) begin
       next_band    <= band_after[cut_band];
       head_first   <= cut_whole;
       rest_length  <= remaining - partial_length[cut_band];
+      rest_words   <= remaining_words_up + 11'd1 - 11'(spare[cut_band][13:3]);
       rest_address <= cut_address + partial_length[cut_band];
       if (cut_whole) begin
         previous_end <= packet_end;
@@ -210,20 +257,26 @@ module mbd_scheduler (
   end
 
   // Sequence numbers and counter events
+  // The size register loads in every cycle and the event masks it at the output, so that cut,
+  // the latest signal here, reaches only the event flops.
   always_ff @(posedge clock) begin
     if (reset) begin
       sequence_number <= '0;
       fragment_cut    <= '0;
-      fragment_bytes  <= '0;
+      fragment_size   <= '0;
     end else begin
+      fragment_size <= cut_bytes;
       for (int band = 0; band < 2; band++) begin
-        fragment_cut[band]   <= cut & (cut_band == 1'(band));
-        fragment_bytes[band] <= (cut & (cut_band == 1'(band))) ? cut_bytes : 14'd0;
+        fragment_cut[band] <= cut & (cut_band == 1'(band));
         if (cut & (cut_band == 1'(band))) begin
           sequence_number[band] <= sequence_number[band] + 14'd1;
         end
       end
     end
+  end
+
+  for (genvar band = 0; band < 2; band++) begin : g_event
+    assign fragment_bytes[band] = fragment_cut[band] ? fragment_size : 14'd0;
   end
 
   // Spare, frame spare and room
@@ -233,16 +286,25 @@ module mbd_scheduler (
 
   for (genvar band = 0; band < 2; band++) begin : g_band
     logic               cut_here;
-    logic [13:0]        taken_bytes;
     logic [13:0]        room_taken;
+    logic [12:0]        taken_next_bytes;
+    logic [13:0]        room_taken_kept;
+    logic [13:0]        room_taken_partial;
+    logic [13:0]        room_taken_whole;
+    logic [9:0]         room_taken_words_left;
     logic signed [21:0] spare_limit;
     logic signed [15:0] spare_fresh;
     logic signed [21:0] frame_spare_reloaded;
     logic signed [15:0] spare_reloaded;
+    logic [9:0]         room_words_left;
+    logic [12:0]        spare_words_left;
+    logic signed [21:0] frame_spare_whole;
+    logic [12:0]        room_whole;
+    logic signed [15:0] spare_whole;
+    logic signed [21:0] frame_spare_cut;
+    logic [12:0]        room_cut;
 
     assign cut_here    = cut & ~cut_discard & (cut_band == 1'(band));
-    assign taken_bytes = {9'd0, taken[band], 3'b000};
-    assign room_taken  = {1'b0, room[band]} + taken_bytes;
     assign spare_limit = $signed({8'd0, room_taken});
     assign spare_fresh = (frame_spare[band] < spare_limit) ? frame_spare[band][15:0]
                                                            : 16'(room_taken);
@@ -251,6 +313,44 @@ module mbd_scheduler (
                                 + $signed({8'd0, room_taken});
     assign spare_reloaded = (reload_value[band] < 20'(fifo_bytes[band])) ? frame_spare_reloaded[15:0]
                                                                            : 16'(room_taken);
+
+    // Values after a cut
+    // A whole cut takes whole_words = q + 1 + carry words (q = remaining[13:3]), and
+    // x - whole_words is (x - 1) + ~q + exact with exact = ~carry. That is one adder from the
+    // head, since x - 1 comes from registers.
+    assign room_words_left   = room_taken[12:3] - 10'd1;
+    assign spare_words_left  = spare[band][15:3] - 13'd1;
+    assign frame_spare_whole = {19'(credit_words_left[band]) + ~{8'd0, remaining[13:3]}
+                                + 19'(whole_exact), frame_spare[band][2:0]};
+    assign room_whole        = {room_words_left + ~remaining[12:3] + 10'(whole_exact),
+                                room[band][2:0]};
+    assign spare_whole       = {spare_words_left + ~{2'd0, remaining[13:3]} + 13'(whole_exact),
+                                spare[band][2:0]};
+    assign frame_spare_cut   = cut_whole ? frame_spare_whole : frame_spare_partial[band];
+    assign room_cut          = cut_whole ? room_whole
+                                         : (room_taken[12:0] - partial_bytes[band][12:0]);
+
+    // Room with the taken words
+    // room_taken is room plus the bytes in taken, kept as a register of its own so that the
+    // reload and the fresh spare start from flops. It loads what room loads plus the words
+    // taken in this cycle, each candidate with its own adder ahead of the cut select.
+    assign taken_next_bytes      = {8'd0, taken_words[band], 3'b000};
+    assign room_taken_words_left = room_words_left + 10'(taken_words[band]);
+    assign room_taken_kept       = {1'b0, room_taken[12:0] + taken_next_bytes};
+    assign room_taken_partial    = {1'b0, room_taken[12:0] - partial_bytes[band][12:0]
+                                          + taken_next_bytes};
+    assign room_taken_whole      = {1'b0, room_taken_words_left + ~remaining[12:3]
+                                          + 10'(whole_exact), room[band][2:0]};
+
+    always_ff @(posedge clock) begin
+      if (reset || band_down[band]) begin
+        room_taken <= {1'b0, fifo_bytes[band]};
+      end else if (cut_here && !reload_apply[band]) begin
+        room_taken <= cut_whole ? room_taken_whole : room_taken_partial;
+      end else begin
+        room_taken <= room_taken_kept;
+      end
+    end
 
     // Taken words count from the cycle after they are seen. The spare of a band that gets a
     // cut leaves out the words taken in that cycle and is rebuilt from frame spare and room
@@ -268,10 +368,9 @@ module mbd_scheduler (
           room[band]        <= room_taken[12:0];
           spare[band]       <= spare_reloaded;
         end else if (cut_here) begin
-          frame_spare[band] <= frame_spare[band] - $signed({8'd0, cut_bytes});
-          room[band]        <= room_taken[12:0] - cut_bytes[12:0];
-          spare[band]       <= cut_whole ? spare[band] - $signed({2'b00, whole_bytes})
-                                         : $signed({13'd0, spare[band][2:0]});
+          frame_spare[band] <= frame_spare_cut;
+          room[band]        <= room_cut;
+          spare[band]       <= cut_whole ? spare_whole : $signed({13'd0, spare[band][2:0]});
         end else begin
           room[band]  <= room_taken[12:0];
           spare[band] <= spare_fresh;
@@ -314,6 +413,9 @@ module mbd_scheduler (
     logic [2:0]    step;
     logic [23:0]   remainder;
     logic [24:0]   remainder_less;
+    logic [12:0]   remainder_low;
+    logic [12:0]   remainder_high;
+    logic [12:0]   remainder_high_less;
     logic [6:0]    fraction;
     logic [5:0]    quotient_next;
     logic [19:0]   multiplicand;
@@ -322,7 +424,13 @@ module mbd_scheduler (
     logic [19:0]   table_entry;
 
     assign table_entry        = (band == 0) ? eb_table[modulation[band]] : s6_table[modulation[band]];
-    assign remainder_less     = {remainder, 1'b0} - {1'b0, frame_length};
+    // The 25-bit difference of a divide step is built from two halves, the upper one for
+    // either borrow, so that no carry has to run through all 25 bits in one cycle.
+    assign remainder_low       = {1'b0, remainder[10:0], 1'b0} - {1'b0, frame_length[11:0]};
+    assign remainder_high      = remainder[23:11] - {1'b0, frame_length[23:12]};
+    assign remainder_high_less = remainder[23:11] - {1'b0, frame_length[23:12]} - 13'd1;
+    assign remainder_less      = {remainder_low[12] ? remainder_high_less : remainder_high,
+                                  remainder_low[11:0]};
     assign quotient_next      = {fraction[4:0], ~remainder_less[24]};
     assign product_sum        = {1'b0, product} + (fraction[0] ? {1'b0, multiplicand} : 21'd0);
     assign reload_apply[band] = reload_ready[band] & ~band_down[band];

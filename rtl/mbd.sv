@@ -255,6 +255,7 @@ module mbd #(
   logic [31:0]      command_header;
   logic [11:0]      command_free_pointer;
   logic [1:0]       command_discard;
+  logic             command_header_only;
   logic [1:0]       fragment_cut;
   logic [1:0][13:0] fragment_bytes;
 
@@ -279,6 +280,7 @@ module mbd #(
     .command_header       (command_header),
     .command_free_pointer (command_free_pointer),
     .command_discard      (command_discard),
+    .command_header_only  (command_header_only),
     .fragment_cut         (fragment_cut),
     .fragment_bytes       (fragment_bytes)
   );
@@ -300,6 +302,7 @@ module mbd #(
     .command_header       (command_header),
     .command_free_pointer (command_free_pointer),
     .command_discard      (command_discard),
+    .command_header_only  (command_header_only),
     .band_down            (band_down),
     .read_request         (read_request),
     .read_address         (read_address),

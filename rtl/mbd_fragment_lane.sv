@@ -2,8 +2,9 @@
 // order: the issue side requests the fragment's buffer words, one per cycle, and the align
 // side turns the returning words into egress words, the header in bytes 0 to 3 followed by
 // the payload shifted from its byte offset and zero padding after the last byte. A command
-// that meets an empty queue is issued in the cycle it arrives. While the band is down the
-// lane empties its queue, drops commands and lets its reads in flight drain unused.
+// that meets an empty queue is issued in the cycle it arrives, and a header-only command
+// reads nothing and leaves as one word. While the band is down the lane empties its queue,
+// drops commands and lets its reads in flight drain unused.
 module mbd_fragment_lane #(
     parameter int QUEUE_DEPTH  = 4,
     parameter int BUFFER_DEPTH = 4
@@ -19,6 +20,7 @@ module mbd_fragment_lane #(
     input  logic [13:0] command_length,
     input  logic [31:0] command_header,
     input  logic        command_discard,
+    input  logic        command_header_only,
     input  logic [11:0] command_packet_start,
 
     output logic        read_request,
@@ -51,6 +53,7 @@ module mbd_fragment_lane #(
   logic [11:0]             entry_packet_start [QUEUE_DEPTH];
   logic [10:0]             entry_last_index [QUEUE_DEPTH];
   logic                    entry_flush [QUEUE_DEPTH];
+  logic                    entry_header_only [QUEUE_DEPTH];
   logic [SlotWidth-1:0]    write_slot;
   logic [SlotWidth-1:0]    issue_slot;
   logic [SlotWidth-1:0]    issue_slot_next;
@@ -66,6 +69,7 @@ module mbd_fragment_lane #(
   logic [11:0]             push_output_words;
   logic                    push_skip;
   logic                    push_flush;
+  logic                    push_header_only;
 
   logic                    issue_queued;
   logic                    issue_active;
@@ -78,6 +82,9 @@ module mbd_fragment_lane #(
   logic [10:0]             issue_start_word;
   logic [10:0]             issue_last_index;
   logic [11:0]             issue_packet_start;
+  logic                    issue_header_only;
+  logic                    start_header_only;
+  logic                    issue_skip;
 
   logic [2:0]              outstanding;
   logic                    draining;
@@ -108,6 +115,8 @@ module mbd_fragment_lane #(
   logic [31:0]             align_header;
   logic [10:0]             align_last_index;
   logic                    align_last_flush;
+  logic                    align_header_only;
+  logic                    header_emit;
   logic [63:0]             merged;
   logic [2:0]              tail_bytes;
 
@@ -149,6 +158,7 @@ module mbd_fragment_lane #(
   assign push_output_words = 12'((command_length + 14'd11) >> 3);
   assign push_skip         = command_address[2] & (|command_address[1:0]);
   assign push_flush        = (push_output_words + 12'(push_skip)) != ({1'b0, push_last_index} + 12'd1);
+  assign push_header_only  = command_header_only;
 
   assign write_slot = write_pointer[SlotWidth-1:0];
   assign issue_slot = issue_pointer[SlotWidth-1:0];
@@ -164,6 +174,7 @@ module mbd_fragment_lane #(
         entry_packet_start[slot] <= '0;
         entry_last_index[slot]   <= '0;
         entry_flush[slot]        <= 1'b0;
+        entry_header_only[slot]  <= 1'b0;
       end
     end else if (enqueue) begin
       entry_header[write_slot]       <= command_header;
@@ -171,6 +182,7 @@ module mbd_fragment_lane #(
       entry_packet_start[write_slot] <= command_packet_start;
       entry_last_index[write_slot]   <= push_last_index;
       entry_flush[write_slot]        <= push_flush;
+      entry_header_only[write_slot]  <= push_header_only;
     end
   end
 
@@ -184,36 +196,45 @@ module mbd_fragment_lane #(
       issue_start_word   <= '0;
       issue_last_index   <= '0;
       issue_packet_start <= '0;
+      issue_header_only  <= 1'b0;
     end else if (band_down) begin
       issue_start_word   <= entry_address[write_slot][13:3];
       issue_last_index   <= entry_last_index[write_slot];
       issue_packet_start <= entry_packet_start[write_slot];
+      issue_header_only  <= entry_header_only[write_slot];
     end else if (issue_done) begin
       if (enqueue && write_slot == issue_slot_next) begin
         issue_start_word   <= command_address[13:3];
         issue_last_index   <= push_last_index;
         issue_packet_start <= command_packet_start;
+        issue_header_only  <= push_header_only;
       end else begin
         issue_start_word   <= entry_address[issue_slot_next][13:3];
         issue_last_index   <= entry_last_index[issue_slot_next];
         issue_packet_start <= entry_packet_start[issue_slot_next];
+        issue_header_only  <= entry_header_only[issue_slot_next];
       end
     end else if (enqueue && write_slot == issue_slot) begin
       issue_start_word   <= command_address[13:3];
       issue_last_index   <= push_last_index;
       issue_packet_start <= command_packet_start;
+      issue_header_only  <= push_header_only;
     end
   end
 
   // Issue side
-  assign issue_queued     = (issue_pointer != write_pointer);
-  assign start_valid      = ~issue_active & (issue_queued | enqueue);
-  assign start_word       = issue_queued ? issue_start_word : command_address[13:3];
-  assign start_last_index = issue_queued ? issue_last_index : push_last_index;
-  assign read_request     = (issue_active | start_valid) & ~band_down & ~draining
-                          & ((LevelWidth'(outstanding) + buffer_level) < LevelWidth'(BUFFER_DEPTH));
-  assign read_address     = issue_active ? issue_word : start_word;
-  assign issue_done       = read_grant & (issue_active ? (issue_left == '0) : (start_last_index == '0));
+  // A header-only fragment is passed over in one cycle without a read.
+  assign issue_queued      = (issue_pointer != write_pointer);
+  assign start_valid       = ~issue_active & (issue_queued | enqueue);
+  assign start_word        = issue_queued ? issue_start_word : command_address[13:3];
+  assign start_last_index  = issue_queued ? issue_last_index : push_last_index;
+  assign start_header_only = issue_queued ? issue_header_only : push_header_only;
+  assign issue_skip        = start_valid & start_header_only;
+  assign read_request      = (issue_active | (start_valid & ~start_header_only)) & ~band_down & ~draining
+                           & ((LevelWidth'(outstanding) + buffer_level) < LevelWidth'(BUFFER_DEPTH));
+  assign read_address      = issue_active ? issue_word : start_word;
+  assign issue_done        = issue_skip
+                           | (read_grant & (issue_active ? (issue_left == '0) : (start_last_index == '0)));
 
   assign pending              = issue_active | issue_queued;
   assign pending_packet_start = issue_packet_start;
@@ -301,37 +322,44 @@ module mbd_fragment_lane #(
   // skip the reload there and take the next command written into the empty queue.
   always_ff @(posedge lane_clock) begin
     if (reset) begin
-      offset           <= '0;
-      align_header     <= '0;
-      align_last_index <= '0;
-      align_last_flush <= 1'b0;
+      offset            <= '0;
+      align_header      <= '0;
+      align_last_index  <= '0;
+      align_last_flush  <= 1'b0;
+      align_header_only <= 1'b0;
     end else if (align_done) begin
       if (enqueue && write_slot == align_slot_next) begin
-        offset           <= command_address[2:0];
-        align_header     <= command_header;
-        align_last_index <= push_last_index;
-        align_last_flush <= push_flush;
+        offset            <= command_address[2:0];
+        align_header      <= command_header;
+        align_last_index  <= push_last_index;
+        align_last_flush  <= push_flush;
+        align_header_only <= push_header_only;
       end else begin
-        offset           <= entry_address[align_slot_next][2:0];
-        align_header     <= entry_header[align_slot_next];
-        align_last_index <= entry_last_index[align_slot_next];
-        align_last_flush <= entry_flush[align_slot_next];
+        offset            <= entry_address[align_slot_next][2:0];
+        align_header      <= entry_header[align_slot_next];
+        align_last_index  <= entry_last_index[align_slot_next];
+        align_last_flush  <= entry_flush[align_slot_next];
+        align_header_only <= entry_header_only[align_slot_next];
       end
     end else if (enqueue && write_slot == align_slot) begin
-      offset           <= command_address[2:0];
-      align_header     <= command_header;
-      align_last_index <= push_last_index;
-      align_last_flush <= push_flush;
+      offset            <= command_address[2:0];
+      align_header      <= command_header;
+      align_last_index  <= push_last_index;
+      align_last_flush  <= push_flush;
+      align_header_only <= push_header_only;
     end
   end
 
   // Align side
+  // A header-only fragment is written like a flushed last word, with its header and four
+  // zero bytes, and consumes no buffer word.
   assign align_queued = (align_pointer != write_pointer);
   assign skip_word    = (align_received == '0) & offset[2] & (|offset[1:0]);
   assign last_data    = (align_received == align_last_index);
-  assign consume      = align_queued & ~align_flush & input_valid & ~band_down;
-  assign emit         = (consume & ~skip_word) | align_flush;
-  assign emit_last    = (consume & last_data & ~align_last_flush) | align_flush;
+  assign header_emit  = align_queued & align_header_only & ~band_down;
+  assign consume      = align_queued & ~align_header_only & ~align_flush & input_valid & ~band_down;
+  assign emit         = (consume & ~skip_word) | align_flush | header_emit;
+  assign emit_last    = (consume & last_data & ~align_last_flush) | align_flush | header_emit;
   assign align_done   = emit_last;
   assign tail_bytes   = {~align_header[2], align_header[1:0]};
 
@@ -416,8 +444,8 @@ module mbd_fragment_lane #(
     if (!reset) begin
       assert (!command_valid || command_length == command_header[13:0])
         else $error("command length differs from its header");
-      assert (!command_valid || command_length != '0)
-        else $error("command with no payload");
+      assert (!command_valid || command_length != '0 || (command_header[29:28] == 2'b11 && !command_discard))
+        else $error("command with no payload that is not a marker");
       assert (!read_grant || read_request)
         else $error("read granted without a request");
       assert (outstanding != '0 || !read_valid)

@@ -14,6 +14,7 @@ module mbd_fragmenter (
     input  logic [31:0]      command_header,
     input  logic [11:0]      command_free_pointer,
     input  logic [1:0]       command_discard,
+    input  logic             command_header_only,
     input  logic [1:0]       band_down,
 
     output logic [1:0]       read_request,
@@ -49,6 +50,7 @@ module mbd_fragmenter (
       .command_length       (command_length),
       .command_header       (command_header),
       .command_discard      (command_discard[0]),
+      .command_header_only  (command_header_only),
       .command_packet_start (issued_end),
       .read_request         (read_request[0]),
       .read_address         (read_address[0]),
@@ -73,6 +75,7 @@ module mbd_fragmenter (
       .command_length       (command_length),
       .command_header       (command_header),
       .command_discard      (command_discard[1]),
+      .command_header_only  (command_header_only),
       .command_packet_start (issued_end),
       .read_request         (read_request[1]),
       .read_address         (read_address[1]),

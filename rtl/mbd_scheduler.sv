@@ -3,7 +3,9 @@
 // is worked out for a cut to either band side by side from registered spares, so the loop
 // through next_band only selects, and the head packet only meets compares with bounds taken
 // from registers. Credit reloads at frame starts and modulation changes are prepared over
-// several cycles beside the loop and applied in a cycle without a cut.
+// several cycles beside the loop and applied in a cycle without a cut. When the E-band goes
+// down, the chain first gives up the E-band fragment it named, if any, and then sends a
+// header-only marker on sub-6 before anything else is cut.
 module mbd_scheduler (
     input  logic              clock,
     input  logic              reset,
@@ -28,6 +30,7 @@ module mbd_scheduler (
     output logic [31:0]       command_header,
     output logic [11:0]       command_free_pointer,
     output logic [1:0]        command_discard,
+    output logic              command_header_only,
 
     output logic [1:0]        fragment_cut,
     output logic [1:0][13:0]  fragment_bytes
@@ -50,7 +53,28 @@ module mbd_scheduler (
   logic [1:0]                reload_ready;
   logic [1:0][19:0]          reload_value;
   logic [1:0]                reload_apply;
+  logic [1:0]                level_empty;
   logic                      cut_block;
+
+  // E-band reset
+  logic                      down_last;
+  logic                      down_seen;
+  logic                      discard_owed;
+  logic [1:0]                markers_owed;
+  logic                      marker_owed;
+  logic                      header_block;
+  logic                      discard_header;
+  logic                      discard_rest;
+  logic                      marker_cut;
+  logic [1:0]                header_cut;
+  logic                      header_event;
+  logic [1:0]                excluded;
+  logic [1:0]                marker_excluded;
+  logic signed [16:0]        marker_spare [2];
+  logic signed [22:0]        marker_frame_spare [2];
+  logic                      marker_credit_left;
+  logic                      marker_choose_eb;
+  logic                      marker_band_after;
 
   // Head packet
   logic                      head_first;
@@ -186,9 +210,9 @@ module mbd_scheduler (
       default: choose_eb[1] = credit_choose_eb[1];
     endcase
     for (int band = 0; band < 2; band++) begin
-      if (band_down[0] != band_down[1]) begin
-        band_after[band] = band_down[0];
-      end else if (band_down[band]) begin
+      if (excluded[0] != excluded[1]) begin
+        band_after[band] = excluded[0];
+      end else if (excluded[0]) begin
         band_after[band] = 1'b0;
       end else begin
         band_after[band] = ~choose_eb[band];
@@ -196,18 +220,90 @@ module mbd_scheduler (
     end
   end
 
+  // Bands left out of the choice
+  // A band that is down, owes a marker or sits at a level with a zero table entry is only
+  // named when both are, and then the E-band is. Every term is a register, so this stays
+  // beside the compares.
+  assign marker_owed        = markers_owed != 2'd0;
+  assign excluded[0]        = band_down[0] | marker_owed | level_empty[0];
+  assign excluded[1]        = band_down[1] | level_empty[1];
+  assign marker_excluded[0] = band_down[0] | markers_owed[1] | level_empty[0];
+  assign marker_excluded[1] = excluded[1];
+
+  // Next band after a marker
+  // The marker takes one word of sub-6 spare and leaves the E-band as it is.
+  always_comb begin
+    for (int band = 0; band < 2; band++) begin
+      marker_spare[band]       = 17'(spare[band]);
+      marker_frame_spare[band] = 23'(frame_spare[band]);
+    end
+    marker_credit_left = frame_spare[1] >= 22'sd16;
+    case ({marker_credit_left, credit_left[0]})
+      2'b11:   marker_choose_eb = marker_spare[0] + 17'sd8 >= marker_spare[1];
+      2'b01:   marker_choose_eb = 1'b1;
+      2'b10:   marker_choose_eb = 1'b0;
+      default: marker_choose_eb = marker_frame_spare[0] + 23'sd8 >= marker_frame_spare[1];
+    endcase
+    if (marker_excluded[0] != marker_excluded[1]) begin
+      marker_band_after = marker_excluded[0];
+    end else if (marker_excluded[0]) begin
+      marker_band_after = 1'b0;
+    end else begin
+      marker_band_after = ~marker_choose_eb;
+    end
+  end
+
   // Cut
+  // The discard owed to an E-band reset goes through the cut path when a packet is in
+  // progress, and then it takes the whole rest of the packet. It only waits for the command
+  // register, so it is a register term beside the head compares.
   assign command_free = ~(|command_valid) | (|(command_valid & command_ready));
   assign cut_band     = next_band;
-  assign cut_discard  = band_down[cut_band];
+  assign cut_discard  = discard_owed;
   assign cut_allowed  = head_valid & command_free & ~cut_block;
   assign cut_room     = room_large[cut_band] | remaining_within(room_words[cut_band]);
   assign cut_fits     = remaining_within(spare_words[cut_band]);
-  assign cut          = cut_allowed & (cut_discard | (spare_ready[cut_band] & cut_room));
+  assign cut          = discard_rest | (cut_allowed & spare_ready[cut_band] & cut_room);
   assign cut_whole    = cut_discard | cut_fits;
   assign cut_length   = cut_whole ? remaining : partial_length[cut_band];
   assign cut_bytes    = cut_whole ? whole_bytes : partial_bytes[cut_band];
-  assign pop          = cut_allowed & (cut_discard | (spare_ready[cut_band] & cut_room & cut_fits));
+  assign pop          = discard_rest | (cut_allowed & spare_ready[cut_band] & cut_room & cut_fits);
+
+  // E-band reset
+  // The cycle in which the reset shows up cuts nothing, so the chain it looks at is final.
+  // With no packet in progress the discard is header-only and needs no command, because the
+  // E lane would drop it anyway. A packet at the head that has not started stays. Markers
+  // are counted, one for every reset seen, and each carries the E-band number the next
+  // E-band fragment will use.
+  assign down_seen      = band_down[0] & ~down_last;
+  assign header_block   = (|reload_apply) | down_seen;
+  assign discard_header = discard_owed & head_first & ~down_seen;
+  assign discard_rest   = discard_owed & ~head_first & head_valid & command_free & ~down_seen;
+  assign marker_cut     = marker_owed & ~discard_owed & command_free & (|room[1][12:3]) & ~header_block;
+  assign header_cut     = {marker_cut, discard_header};
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      down_last    <= 1'b0;
+      discard_owed <= 1'b0;
+      markers_owed <= '0;
+    end else begin
+      down_last <= band_down[0];
+      if (down_seen) begin
+        discard_owed <= discard_owed | ~next_band;
+        if (markers_owed != 2'd3) begin
+          markers_owed <= markers_owed + 2'd1;
+        end
+      end else begin
+        if (discard_header || discard_rest) begin
+          discard_owed <= 1'b0;
+        end
+        if (marker_cut) begin
+          markers_owed <= markers_owed - 2'd1;
+        end
+      end
+    end
+  end
 
   // End pointer of the head packet, with the wrap bit carried over from the previous packet
   assign packet_start = {previous_end[11] ^ (head_start < previous_end[10:0]), head_start};
@@ -230,6 +326,10 @@ module mbd_scheduler (
       if (cut_whole) begin
         previous_end <= packet_end;
       end
+    end else if (marker_cut) begin
+      next_band <= marker_band_after;
+    end else if (discard_header) begin
+      next_band <= ~excluded[1];
     end
   end
 
@@ -242,14 +342,26 @@ module mbd_scheduler (
       command_length       <= '0;
       command_header       <= '0;
       command_free_pointer <= '0;
+      command_header_only  <= 1'b0;
     end else if (cut) begin
       command_valid        <= cut_band ? 2'b10 : 2'b01;
       command_discard      <= cut_discard ? (cut_band ? 2'b10 : 2'b01) : 2'b00;
+      command_header_only  <= 1'b0;
       command_address      <= cut_address;
       command_length       <= cut_length;
       command_header       <= {band_after[cut_band], cut_band, cut_whole, head_first,
                                sequence_number[cut_band], cut_length};
       command_free_pointer <= packet_end;
+    end else if (marker_cut) begin
+      // The marker is marked last, so it carries the current end as its free pointer and
+      // leaves the fragmenter's issued end where it is.
+      command_valid        <= 2'b10;
+      command_discard      <= 2'b00;
+      command_address      <= {previous_end[10:0], 3'b000};
+      command_length       <= '0;
+      command_header       <= {marker_band_after, 3'b111, sequence_number[0], 14'd0};
+      command_free_pointer <= previous_end;
+      command_header_only  <= 1'b1;
     end else if (command_free) begin
       command_valid   <= '0;
       command_discard <= '0;
@@ -258,17 +370,20 @@ module mbd_scheduler (
 
   // Sequence numbers and counter events
   // The size register loads in every cycle and the event masks it at the output, so that cut,
-  // the latest signal here, reaches only the event flops.
+  // the latest signal here, reaches only the event flops. A header-only cut is one word, and
+  // the marker uses no sub-6 number.
   always_ff @(posedge clock) begin
     if (reset) begin
       sequence_number <= '0;
       fragment_cut    <= '0;
       fragment_size   <= '0;
+      header_event    <= 1'b0;
     end else begin
       fragment_size <= cut_bytes;
+      header_event  <= |header_cut;
       for (int band = 0; band < 2; band++) begin
-        fragment_cut[band] <= cut & (cut_band == 1'(band));
-        if (cut & (cut_band == 1'(band))) begin
+        fragment_cut[band] <= (cut & (cut_band == 1'(band))) | header_cut[band];
+        if ((cut & (cut_band == 1'(band))) | (discard_header & (band == 0))) begin
           sequence_number[band] <= sequence_number[band] + 14'd1;
         end
       end
@@ -276,21 +391,25 @@ module mbd_scheduler (
   end
 
   for (genvar band = 0; band < 2; band++) begin : g_event
-    assign fragment_bytes[band] = fragment_cut[band] ? fragment_size : 14'd0;
+    assign fragment_bytes[band] = ~fragment_cut[band] ? 14'd0
+                                : header_event        ? 14'd8
+                                                      : fragment_size;
   end
 
   // Spare, frame spare and room
   // A reload is applied in a cycle without a cut. The reloaded frame spare is the new credit
   // less queued, so it is below room exactly when the new credit is below the FIFO size.
-  assign cut_block = |reload_apply;
+  assign cut_block = header_block | discard_owed | marker_owed;
 
   for (genvar band = 0; band < 2; band++) begin : g_band
     logic               cut_here;
+    logic               marker_here;
     logic [13:0]        room_taken;
     logic [12:0]        taken_next_bytes;
     logic [13:0]        room_taken_kept;
     logic [13:0]        room_taken_partial;
     logic [13:0]        room_taken_whole;
+    logic [13:0]        room_taken_marker;
     logic [9:0]         room_taken_words_left;
     logic signed [21:0] spare_limit;
     logic signed [15:0] spare_fresh;
@@ -305,6 +424,7 @@ module mbd_scheduler (
     logic [12:0]        room_cut;
 
     assign cut_here    = cut & ~cut_discard & (cut_band == 1'(band));
+    assign marker_here = marker_cut & (band == 1);
     assign spare_limit = $signed({8'd0, room_taken});
     assign spare_fresh = (frame_spare[band] < spare_limit) ? frame_spare[band][15:0]
                                                            : 16'(room_taken);
@@ -341,12 +461,15 @@ module mbd_scheduler (
                                           + taken_next_bytes};
     assign room_taken_whole      = {1'b0, room_taken_words_left + ~remaining[12:3]
                                           + 10'(whole_exact), room[band][2:0]};
+    assign room_taken_marker     = {1'b0, room_taken[12:0] - 13'd8 + taken_next_bytes};
 
     always_ff @(posedge clock) begin
       if (reset || band_down[band]) begin
         room_taken <= {1'b0, fifo_bytes[band]};
       end else if (cut_here && !reload_apply[band]) begin
         room_taken <= cut_whole ? room_taken_whole : room_taken_partial;
+      end else if (marker_here) begin
+        room_taken <= room_taken_marker;
       end else begin
         room_taken <= room_taken_kept;
       end
@@ -371,6 +494,10 @@ module mbd_scheduler (
           frame_spare[band] <= frame_spare_cut;
           room[band]        <= room_cut;
           spare[band]       <= cut_whole ? spare_whole : $signed({13'd0, spare[band][2:0]});
+        end else if (marker_here) begin
+          frame_spare[band] <= frame_spare[band] - 22'sd8;
+          room[band]        <= room_taken[12:0] - 13'd8;
+          spare[band]       <= spare[band] - 16'sd8;
         end else begin
           room[band]  <= room_taken[12:0];
           spare[band] <= spare_fresh;
@@ -392,6 +519,8 @@ module mbd_scheduler (
           else $error("band %0d spare above frame spare or room", band);
         assert (!cut_here || (cut_bytes <= 14'(room[band]) && cut_bytes >= 14'd8))
           else $error("band %0d cut does not fit its egress FIFO", band);
+        assert (!marker_here || room[band] >= 13'd8)
+          else $error("band %0d marker does not fit its egress FIFO", band);
         assert (queued >= 14'({taken[band], 3'b000}) || band_down[band])
           else $error("band %0d framer took more than was queued", band);
       end
@@ -434,6 +563,21 @@ module mbd_scheduler (
     assign quotient_next      = {fraction[4:0], ~remainder_less[24]};
     assign product_sum        = {1'b0, product} + (fraction[0] ? {1'b0, multiplicand} : 21'd0);
     assign reload_apply[band] = reload_ready[band] & ~band_down[band];
+
+    // Zero entry at the current level
+    // The table arrives from the ring domain under a short maximum delay, so the entry is
+    // registered straight after the level select and tested for zero a cycle later.
+    logic [19:0] level_entry;
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        level_entry       <= '0;
+        level_empty[band] <= 1'b0;
+      end else begin
+        level_entry       <= table_entry;
+        level_empty[band] <= level_entry == '0;
+      end
+    end
 
     // Frame timing
     always_ff @(posedge clock) begin
@@ -533,8 +677,12 @@ module mbd_scheduler (
         else $error("egress bytes differ from the fragment size");
       assert (!(head_valid && head_first) || head_start == previous_end[10:0])
         else $error("packet does not start where the previous one ended");
-      assert (!cut || !band_down[band_after[cut_band]] || (&band_down))
-        else $error("next band chose a band that is down");
+      assert (!cut || !excluded[band_after[cut_band]] || (&excluded))
+        else $error("next band chose a band that is down, owes a marker or has a zero entry");
+      assert (!marker_cut || !marker_excluded[marker_band_after] || (&marker_excluded))
+        else $error("marker named a band that is down or has a zero entry");
+      assert (!(cut && (|header_cut)))
+        else $error("header-only cut in the cycle of another cut");
     end
   end
 

@@ -198,9 +198,11 @@ package mbd_bench;
     // Core reset: what is in flight is lost, numbers restart at 0 and the far
     // end wants the E-band.
     function void core_reset();
-      drop_in_progress("core reset");
       foreach (expected[index])
         expected[index].may_be_lost = 1;
+      if (in_packet)
+        current.may_be_lost = 1;
+      drop_in_progress("core reset");
       for (int band = 0; band < 2; band++) begin
         waiting[band].delete();
         expected_sequence[band] = 0;

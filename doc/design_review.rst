@@ -223,9 +223,9 @@ changed design.
        After the restart the sub-6 read side ran one or two edges on its old
        state and could offer stale FIFO words with ``s6_tvalid`` high.
      - serious
-     - The divider is cleared only while stage 1 and stage 12 are both
-       asserted: release still follows stage 1, but the clock stops only
-       after ``s6_reset`` has reached the sub-6 logic.
+     - The divider is cleared only while stages 2 and 12 of the core reset
+       chain are both asserted: release still follows the synchronizer, but
+       the clock stops only after ``s6_reset`` has reached the sub-6 logic.
      - reset_core (no ``s6_tvalid`` from the reset until the first header)
    * - A-3
      - E-band reset while the block is idle and the last header named the
@@ -256,3 +256,13 @@ changed design.
        is short in practice, and a redirect fragment would only move the
        wait to the far end.
      - workload (figure)
+   * - A-6
+     - The chain compared bands by spare credit alone. With the E-band at 4
+       bytes of frame credit and the sub-6 FIFO full for a moment, the E-band
+       won the tie, and sub-6 then idled with 2,048 bytes of room and credit
+       until the E-band's next frame start.
+     - serious
+     - Only bands with at least 8 bytes of frame credit are compared by spare
+       credit. Room comes back as the framer drains, frame credit only at a
+       frame start.
+     - workload (figure), no_credit

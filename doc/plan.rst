@@ -136,8 +136,12 @@ the band named by ``next_band`` is eligible:
 The payload of the cut is ``p = min(remaining, 8 * floor(spare[b] / 8) -
 4)``, so header, payload and padding fit in the spare credit. The cut adds
 ``8 * ceil((4 + p) / 8)`` to ``queued[b]``. In the same cycle the scheduler
-sets ``next_band`` to the band with more spare after the cut, the E-band on
-a tie. A band that is down, that owes a marker, or whose current level has a
+sets ``next_band`` from the state after the cut. Of the bands with at least 8
+bytes of frame spare it takes the one with more spare, the E-band on a tie.
+If neither has 8 bytes of frame spare it takes the one with more frame spare,
+again the E-band on a tie. Room comes back as the framer drains, but frame
+credit only at a frame start, so a band without frame credit must not win on
+spare alone. A band that is down, that owes a marker, or whose current level has a
 table entry of 0 is never chosen unless both bands are. Both outcomes (cut
 to E, cut to S) are computed in parallel and the compare only selects, which
 closes the one-cycle loop.

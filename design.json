@@ -94,7 +94,8 @@
       "+test=long_eb_reset",
       "+test=modulation",
       "+test=no_credit",
-      "+test=ring_access"
+      "+test=ring_access",
+      "+test=small_packets"
     ],
     "timescale": "1ns/1ps"
   },

@@ -154,14 +154,25 @@ package mbd_reference;
     return (table_value * (64 - step)) / 64;
   endfunction
 
+  // The block measures the frame in core cycles, a few cycles off the framer's count, so
+  // the step is known to one either way. A change in the middle half of a step has that
+  // step exactly.
+  function automatic bit step_settled(longint elapsed, longint frame_length);
+    longint position;
+    if (frame_length <= 0)
+      return 1;
+    position = (64 * elapsed) % frame_length;
+    return 4 * position >= frame_length && 4 * position <= 3 * frame_length;
+  endfunction
+
   // Bytes a framer may take between two of its frame starts. The entry loaded
   // at the start applies, less what a level change later replaces: the change
   // loads the scaled new entry, and bytes cut before it still go out. With
   // exact set the credit binds and the band always has packets waiting, so it
-  // takes its whole credit. The step is known to one either way.
+  // takes its whole credit. Unless settled, the step is known to one either way.
   function automatic void frame_budget(longint entry, bit changed, longint new_entry, int step,
-                                       longint bytes_before, int band, bit exact, longint tolerance,
-                                       output longint low, output longint high);
+                                       bit settled, longint bytes_before, int band, bit exact,
+                                       longint tolerance, output longint low, output longint high);
     longint queue_limit;
     longint scaled_low;
     longint scaled_high;
@@ -173,8 +184,8 @@ package mbd_reference;
       low = exact ? entry - WORD_BYTES : 0;
       return;
     end
-    scaled_low = scaled_credit(new_entry, step < 64 ? step + 1 : 64);
-    scaled_high = scaled_credit(new_entry, step > 0 ? step - 1 : 0);
+    scaled_low = scaled_credit(new_entry, settled || step == 64 ? step : step + 1);
+    scaled_high = scaled_credit(new_entry, settled || step == 0 ? step : step - 1);
     queued = entry - bytes_before;
     if (queued > queue_limit)
       queued = queue_limit;

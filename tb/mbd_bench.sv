@@ -576,6 +576,7 @@ package mbd_bench;
       longint low;
       longint high;
       int step;
+      bit settled;
       string text;
       int band;
       band = record.band;
@@ -585,9 +586,12 @@ package mbd_bench;
       end
       entry = registers.entry(band, record.level_at_start);
       step = scale_step(record.change_phase, record.period);
-      if (!frame_length_known[band])
+      settled = step_settled(record.change_phase, record.period);
+      if (!frame_length_known[band]) begin
         step = 64;
-      frame_budget(entry, record.changed, registers.entry(band, record.change_level), step,
+        settled = 1;
+      end
+      frame_budget(entry, record.changed, registers.entry(band, record.change_level), step, settled,
                    record.bytes_before_change, band, budget_mode[band] == 2, budget_tolerance, low, high);
       text = $sformatf("%s frame %0d: %0d bytes, level %0d (entry %0d)", band_name(band), record.number,
                        record.bytes, record.level_at_start, entry);

@@ -808,19 +808,30 @@ module mbd_tb;
   // Modulation changes. The band whose credit binds is checked exactly while
   // the other runs at its framer's rate: E-band changes in frames 0 to 4,
   // sub-6 changes in frames 5 to 9, exact from frame 6 once the queue of its
-  // last framer-bound frame has gone. Frames of both bands start together.
+  // last framer-bound frame has gone, then one more E-band change in a longer
+  // frame. Frames of both bands start together.
   localparam int MODULATION_EB_FRAME = 2000;
 
   // Core cycles for a cut to leave a full sub-6 FIFO
   localparam int DRAIN_CYCLES = 600;
   localparam int MODULATION_S6_FRAME = 1229;
 
+  // The longer E-band frame, with a change in the middle of step 31 so that
+  // the step is exact. It is long enough for the framer to take the scaled
+  // credit of a large entry, where a step's worth of error shows.
+  localparam int SCALING_EB_FRAME = 4000;
+  localparam int SCALING_PHASE = 1969;
+
   task automatic test_modulation();
+    longint restart_number;
+
     set_table(BAND_EB, 0, 3000);
     set_table(BAND_EB, 1, 6000);
     set_table(BAND_EB, 2, 9000);
     set_table(BAND_EB, 3, 1504);
     set_table(BAND_EB, 4, 20000);
+    set_table(BAND_EB, 5, 8000);
+    set_table(BAND_EB, 6, 24000);
     set_table(BAND_S6, 0, 1000);
     set_table(BAND_S6, 1, 2000);
     set_table(BAND_S6, 2, 3000);
@@ -857,6 +868,21 @@ module mbd_tb;
     board.budget_mode = '{1, 2};
     while (eb.frame_number < 11)
       core_clocks(100);
+
+    // Exact E-band bytes in a frame of 8,000 bytes up to the change and 24,000
+    // scaled by 33/64 after it. The frame before has the same length, and the
+    // one cut short by the restart is not checked exactly.
+    while (eb.phase < MODULATION_EB_FRAME / 4)
+      @(posedge clk_eb);
+    restart_number = eb.frame_number;
+    eb.schedule_change(restart_number + 1, 0, 5);
+    eb.schedule_change(restart_number + 1, SCALING_PHASE, 6);
+    eb.start_frames(SCALING_EB_FRAME);
+    @(posedge eb_frame_start);
+    @(posedge eb_frame_start);
+    board.budget_mode[BAND_EB] = 2;
+    @(posedge eb_frame_start);
+    board.budget_mode[BAND_EB] = 1;
     stop_traffic();
     board.budget_mode = '{0, 0};
     drain(40000);
@@ -1112,6 +1138,60 @@ module mbd_tb;
     check_counters();
   endtask
 
+  // Packets of 1 to 8 bytes on the E-band alone: the sub-6 table is all zeros
+  // and its frames never start. Level 1 of the E-band has no credit.
+  localparam int SMALL_EB_FRAME = 100;
+  localparam int SMALL_ROUND_PACKETS = 100;
+
+  task automatic test_small_packets();
+    int lengths [$];
+    bit errors [$];
+    int prefix;
+    longint words;
+
+    set_table(BAND_EB, 0, 200000);
+    board.budget_mode = '{1, 1};
+    eb.start_frames(SMALL_EB_FRAME);
+
+    // With no credit the descriptor queue and the packet-end records fill and
+    // the port holds back. Every packet takes one record, so the errored
+    // packets ahead of a round move the record at which the block stops, and
+    // the four rounds stop at each record number mod 4.
+    for (int round = 0; round < 4; round++) begin
+      eb.schedule_change(eb.frame_number, 0, 1);
+      repeat (3)
+        @(posedge eb_frame_start);
+      prefix = (round - int'(mac.packets_sent % 4) + 4) % 4;
+      lengths.delete();
+      errors.delete();
+      repeat (prefix) begin
+        lengths.push_back(1);
+        errors.push_back(1);
+      end
+      repeat (SMALL_ROUND_PACKETS) begin
+        lengths.push_back(random.range(1, 8));
+        errors.push_back(0);
+      end
+      words = eb.words_taken;
+      send_list(lengths, errors);
+      core_clocks(1500);
+      if (eb.words_taken != words)
+        fail($sformatf("the E-band took %0d words with no credit", eb.words_taken - words));
+      if (mac.pending.size() == 0)
+        fail($sformatf("the port took all %0d small packets of a round with no credit", SMALL_ROUND_PACKETS));
+      eb.schedule_change(eb.frame_number, 0, 0);
+      drain(40000);
+    end
+
+    // Full rate into a framer that stalls, so that the FIFO room limits every
+    // cut, and a credit reload at every frame start
+    eb.stall_percent = 50;
+    start_traffic(1, 8);
+    core_clocks(20000);
+    eb.stall_percent = 0;
+    finish_traffic(100);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1124,6 +1204,7 @@ module mbd_tb;
       "modulation": test_modulation();
       "no_credit": test_no_credit();
       "ring_access": test_ring_access();
+      "small_packets": test_small_packets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -57,6 +57,91 @@ $(RESULTS_DIR)/3_3_place.odb: $(RESULTS_DIR)/3_2_scan.odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) PLACE_STEP=final $(LAYPNR) flow/place.tcl > $(LOG_DIR)/3_3_place.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/3_3_place.log; exit 1)
 
+# Clock trees, then one session for each mode and corner set of the repair
+STAGE_DEPS := flow/setup.tcl flow/scan.tcl flow/clocks.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+$(RESULTS_DIR)/4_1_cts.odb: flow/cts.tcl $(STAGE_DEPS) $(RESULTS_DIR)/3_3_place.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) $(LAYPNR) flow/cts.tcl > $(LOG_DIR)/4_1_cts.log 2>&1 \
+		|| (tail -20 $(LOG_DIR)/4_1_cts.log; exit 1)
+	grep -A7 "^clocks: legalized" $(LOG_DIR)/4_1_cts.log
+
+$(RESULTS_DIR)/4_2_scan_clock.odb: flow/repair.tcl $(STAGE_DEPS) $(RESULTS_DIR)/4_1_cts.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_SHIFT) CORNERS=slow REPAIR_STEP=scan_clock $(LAYPNR) flow/repair.tcl \
+		> $(LOG_DIR)/4_2_scan_clock.log 2>&1 || (tail -20 $(LOG_DIR)/4_2_scan_clock.log; exit 1)
+
+$(RESULTS_DIR)/4_3_setup.odb: $(RESULTS_DIR)/4_2_scan_clock.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=slow REPAIR_STEP=func_slow $(LAYPNR) flow/repair.tcl \
+		> $(LOG_DIR)/4_3_setup.log 2>&1 || (tail -20 $(LOG_DIR)/4_3_setup.log; exit 1)
+
+$(RESULTS_DIR)/4_4_hold.odb: $(RESULTS_DIR)/4_3_setup.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=fast REPAIR_STEP=func_fast $(LAYPNR) flow/repair.tcl \
+		> $(LOG_DIR)/4_4_hold.log 2>&1 || (tail -20 $(LOG_DIR)/4_4_hold.log; exit 1)
+
+$(RESULTS_DIR)/4_5_shift.odb: $(RESULTS_DIR)/4_4_hold.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_SHIFT) CORNERS="slow fast" REPAIR_STEP=shift $(LAYPNR) flow/repair.tcl \
+		> $(LOG_DIR)/4_5_shift.log 2>&1 || (tail -20 $(LOG_DIR)/4_5_shift.log; exit 1)
+
+# Routing, the ECO round on the routed database, and the final views
+$(RESULTS_DIR)/5_1_grt.odb: flow/route.tcl $(RESULTS_DIR)/4_5_shift.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) ROUTE_STEP=global $(LAYPNR) flow/route.tcl > $(LOG_DIR)/5_1_grt.log 2>&1 \
+		|| (tail -20 $(LOG_DIR)/5_1_grt.log; exit 1)
+	grep -E "GRT-9010|GRT-9011|^wns|^tns|^worst" $(LOG_DIR)/5_1_grt.log
+
+$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) ROUTE_STEP=detail $(LAYPNR) flow/route.tcl > $(LOG_DIR)/5_2_route.log 2>&1 \
+		|| (tail -20 $(LOG_DIR)/5_2_route.log; exit 1)
+
+$(RESULTS_DIR)/5_3_eco_setup.odb: flow/eco.tcl $(STAGE_DEPS) $(RESULTS_DIR)/5_2_route.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=slow ECO_STEP=func_slow $(LAYPNR) flow/eco.tcl \
+		> $(LOG_DIR)/5_3_eco_setup.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco_setup.log; exit 1)
+
+$(RESULTS_DIR)/5_4_eco_hold.odb: $(RESULTS_DIR)/5_3_eco_setup.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=fast ECO_STEP=func_fast $(LAYPNR) flow/eco.tcl \
+		> $(LOG_DIR)/5_4_eco_hold.log 2>&1 || (tail -20 $(LOG_DIR)/5_4_eco_hold.log; exit 1)
+
+$(RESULTS_DIR)/5_5_eco_shift.odb: $(RESULTS_DIR)/5_4_eco_hold.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_SHIFT) CORNERS="slow fast" ECO_STEP=shift $(LAYPNR) flow/eco.tcl \
+		> $(LOG_DIR)/5_5_eco_shift.log 2>&1 || (tail -20 $(LOG_DIR)/5_5_eco_shift.log; exit 1)
+
+$(RESULTS_DIR)/6_final.odb: flow/final.tcl $(RESULTS_DIR)/5_5_eco_shift.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) FINAL_STEP=write $(LAYPNR) flow/final.tcl > $(LOG_DIR)/6_1_final.log 2>&1 \
+		|| (tail -20 $(LOG_DIR)/6_1_final.log; exit 1)
+
+# Routed timing with extracted wires, each mode at each corner in a session of its own
+TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS_DIR)/6_timing_mbd_$(mode)_$(corner).txt))
+$(REPORTS_DIR)/6_timing_mbd_%.txt: $(RESULTS_DIR)/6_final.odb
+	$(LAYPNR_ENV) SDC_FILE=constraints/mbd_$(word 1,$(subst _, ,$*)).sdc CORNERS=$(word 2,$(subst _, ,$*)) \
+		FINAL_STEP=report $(LAYPNR) flow/final.tcl > $(LOG_DIR)/6_timing_$*.log 2>&1 \
+		|| (tail -20 $(LOG_DIR)/6_timing_$*.log; exit 1)
+
+# GDS: the routed DEF with the cells' and SRAMs' layouts, streamed by KLayout
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+macro_view = $(firstword $(wildcard $(FLOW_PLATFORM)/$(1)/$(2).$(1) $(KIT_LIB)/sg13g2_sram/$(1)/$(2).$(1)))
+GDS_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(call macro_view,lef,$(macro)))
+GDS_CELLS := $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(call macro_view,gds,$(macro)))
+
+$(RESULTS_DIR)/6_final.gds: flow/gds.py $(RESULTS_DIR)/6_final.odb
+	klayout -zz -rd design=$(RESULTS_DIR)/6_final.def -rd out=$@ -rd lyt=$(FLOW_PLATFORM)/sg13g2.lyt \
+		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -r flow/gds.py > $(LOG_DIR)/6_2_gds.log 2>&1 \
+		|| (tail -20 $(LOG_DIR)/6_2_gds.log; exit 1)
+
+# Pictures of the placed and the routed block
+$(FLOW_BUILD)/%.png: flow/image.tcl $(RESULTS_DIR)/%.odb
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS_DIR)/$*.def IMAGE_FILE=$@ openroad -no_init -exit flow/image.tcl \
+		> $(LOG_DIR)/image_$*.log 2>&1 || (tail -20 $(LOG_DIR)/image_$*.log; exit 1)
+
+.PHONY: cts route eco final timing gds images
+cts: $(RESULTS_DIR)/4_5_shift.odb
+route: $(RESULTS_DIR)/5_2_route.odb
+eco: $(RESULTS_DIR)/5_5_eco_shift.odb
+final: $(RESULTS_DIR)/6_final.odb $(TIMING_REPORTS)
+	cat $(TIMING_REPORTS)
+timing: $(TIMING_REPORTS)
+gds: $(RESULTS_DIR)/6_final.gds
+images: $(FLOW_BUILD)/3_3_place.png $(FLOW_BUILD)/6_final.png
+
 # The placed block in each mode: every endpoint constrained, every constraint matching, macros legal
 # and every supply pin on the grid
 $(REPORTS_DIR)/checks_%.txt: flow/check.tcl constraints/mbd_%.sdc $(RESULTS_DIR)/3_3_place.odb
@@ -66,17 +151,34 @@ $(REPORTS_DIR)/checks_%.txt: flow/check.tcl constraints/mbd_%.sdc $(RESULTS_DIR)
 	cp $(LOG_DIR)/check_$*.log $@
 
 # Equivalence of the placed netlist, scan stitched, with the RTL. eqcheck takes no link in a path and
-# no input beside its job, so it runs in the real folder with its inputs one folder below.
+# no input beside its job, so it runs in the real folder with its inputs one folder below. The scan
+# outputs' port buffers are left unconnected before the ports are taken off.
 $(EQ_DIR)/passed: tools/eqcheck.yaml tools/drop_port.py $(RESULTS_DIR)/3_3_place.odb
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top mbd $(addprefix --lib ,$(VIEW_LIBS)) --remove-port scan_out \
 		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(LOG_DIR)/eqcheck_ref.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/eqcheck_ref.log; exit 1)
-	python3 tools/drop_port.py $(RESULTS_DIR)/3_3_place.v $(EQ_DIR)/in/net.v scan_out
+	sed -E 's/\.(X|Y)\(scan_out\[[0-9]+\]\)/.\1()/' $(RESULTS_DIR)/3_3_place.v > $(EQ_DIR)/placed.v
+	python3 tools/drop_port.py $(EQ_DIR)/placed.v $(EQ_DIR)/in/net.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	sed -e "s|@LIBS@|$(foreach lib,$(VIEW_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
+	touch $@
+
+# The same proof on the routed netlist, after the clock tree, the repairs and the ECO rounds
+EQ_FINAL_DIR := $(FLOW_BUILD)/eqcheck_final
+$(EQ_FINAL_DIR)/passed: tools/eqcheck.yaml tools/drop_port.py $(RESULTS_DIR)/6_final.odb
+	rm -rf $(EQ_FINAL_DIR)
+	mkdir -p $(EQ_FINAL_DIR)/in
+	gatesyn ref --top mbd $(addprefix --lib ,$(VIEW_LIBS)) --remove-port scan_out \
+		--findings $(EQ_FINAL_DIR)/in/ref.findings -o $(EQ_FINAL_DIR)/in/ref.v $(RTL_FILES) \
+		> $(LOG_DIR)/eqcheck_final_ref.log 2>&1 || (tail -20 $(LOG_DIR)/eqcheck_final_ref.log; exit 1)
+	sed -E 's/\.(X|Y)\(scan_out\[[0-9]+\]\)/.\1()/' $(RESULTS_DIR)/6_final.v > $(EQ_FINAL_DIR)/routed.v
+	python3 tools/drop_port.py $(EQ_FINAL_DIR)/routed.v $(EQ_FINAL_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_FINAL_DIR)/in/stages
+	sed -e "s|@LIBS@|$(foreach lib,$(VIEW_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck.yaml > $(EQ_FINAL_DIR)/job.yaml
+	cd $$(realpath $(EQ_FINAL_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
 	touch $@
 
 # Sign-off's early checks on the placed DEF
@@ -84,12 +186,13 @@ $(EARLY_DIR)/passed: $(RESULTS_DIR)/3_3_place.odb $(SDC_FUNC) $(SDC_SHIFT)
 	signoff run signoff/mbd.toml --early $(RESULTS_DIR)/3_3_place.def --out $(EARLY_DIR)
 	touch $@
 
-.PHONY: synth floorplan place flow-checks eqcheck early check-floorplan check-floorplan-fails flow-ci
+.PHONY: synth floorplan place flow-checks eqcheck eqcheck-final early check-floorplan check-floorplan-fails flow-ci
 synth: $(SYNTH_DIR)/mbd.v
 floorplan: $(RESULTS_DIR)/2_2_pdn.odb
 place: $(RESULTS_DIR)/3_3_place.odb
 flow-checks: $(REPORTS_DIR)/checks_func.txt $(REPORTS_DIR)/checks_shift.txt
 eqcheck: $(EQ_DIR)/passed
+eqcheck-final: $(EQ_FINAL_DIR)/passed
 early: $(EARLY_DIR)/passed
 
 check-floorplan: $(RESULTS_DIR)/3_3_place.odb
@@ -104,3 +207,8 @@ check-floorplan-fails:
 # CI: synthesis and layout through global placement, their checks, early sign-off, equivalence and
 # the floorplan targets
 flow-ci: flow-checks early eqcheck check-floorplan check-floorplan-fails
+
+# Sign-off of the routed block: every view from a clean build, then the sign-off command
+.PHONY: signoff
+signoff: gds final images
+	signoff run signoff/mbd.toml --out $(SIGNOFF_OUT)/mbd -j $(NUM_CORES)

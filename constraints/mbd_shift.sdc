@@ -63,3 +63,17 @@ set_input_delay 0.0 -clock clk_scan $reset_ports
 # keeps that wire short, and hold has no meaning for them.
 set_max_delay 2.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# Functional crossings
+# In shift every flop takes SCD, so what reaches a D input is never captured. Between domains,
+# whose trees clk_scan reaches through separate muxes, such paths would otherwise ask for hold
+# buffers that lengthen the functional crossings past their 2 ns bound. Hold is not checked from
+# the held crossing sources into any D input, nor into the synchronizers' first stages. Scan data
+# (SCD) keeps its hold checks.
+set data_inputs [get_pins */D]
+set crossing_sources [get_cells {u_ingress.record_memory* u_egress_eb.u_status_handshake.held_data*
+  u_ring_node.u_request_handshake.held_data* u_ring_node.u_response_handshake.held_data*
+  u_ring_node.g_table*.eb_entry* u_ring_node.g_table*.s6_entry*}]
+set_false_path -hold -from $crossing_sources -to $data_inputs
+set synchronizer_inputs [get_pins {u_ingress.*.stage[0]*/D u_egress_eb.*.stage[0]*/D u_ring_node.*.stage[0]*/D}]
+set_false_path -hold -to $synchronizer_inputs

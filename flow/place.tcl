@@ -15,7 +15,9 @@ if {$::env(PLACE_STEP) eq "stitch"} {
   load_stage 3_2_scan
   global_placement -incremental -timing_driven -density 0.50
 
-  # Buffers for slew, load and fan-out, scan_en and test_mode included, then cells on their sites
+  # A buffer at every data port, so that no port meets logic, then buffers for slew, load and
+  # fan-out, scan_en and test_mode included, then cells on their sites
+  buffer_ports -inputs -outputs
   estimate_parasitics -placement
   repair_design -case_ports
   detailed_placement

@@ -41,9 +41,23 @@ proc view {kind file} {
   return $::kit/sg13g2_sram/$kind/$file
 }
 
-read_liberty [view lib sg13g2_stdcell_slow_1p08V_125C.lib]
-foreach master $macro_masters {
-  read_liberty [view lib ${master}_slow_1p08V_125C.lib]
+# Corners: slow for setup, fast for hold; the SRAMs' fast views are the kit's nearest, at -55 C
+set corner_suffix {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+  typ {typ_1p20V_25C typ_1p20V_25C}
+}
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  lassign [dict get $corner_suffix $corner] cells_suffix macro_suffix
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$scope [view lib sg13g2_stdcell_$cells_suffix.lib]
+  foreach master $macro_masters {
+    read_liberty {*}$scope [view lib ${master}_$macro_suffix.lib]
+  }
 }
 
 # Cells that repairs must not choose: clock gates, the bus holder and the platform's barred flop
@@ -73,8 +87,10 @@ proc scan_candidates {} {
   return $found
 }
 
-proc load_stage {name} {
+# Stages after the clock tree time propagated clocks, and the port budgets follow the tree
+proc load_stage {name {tree_built 0}} {
   read_db $::results/$name.odb
+  set ::clock_tree_built $tree_built
   read_sdc $::env(SDC_FILE)
   source $::platform/setRC.tcl
   set_routing_layers -signal $::signal_layers
@@ -83,4 +99,21 @@ proc load_stage {name} {
 proc save_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def
+}
+
+# SRAM hold margin
+# The SRAMs' data-input hold is large and their fast views are for -55 C, so hold into a macro is
+# repaired to 0.1 ns more than elsewhere. This stays in the layout sessions; the mode constraints
+# keep the specification's 50 ps.
+proc sram_hold_margin {} {
+  set pins {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {A_CLK B_CLK} {
+      if {[$inst findITerm $pin] ne "NULL"} {
+        lappend pins [get_pins [$inst getName]/$pin]
+      }
+    }
+  }
+  set_clock_uncertainty -hold 0.15 $pins
 }

@@ -1,0 +1,130 @@
+# Clock trees of the five domains, the divider's root tap, the forwarded sub-6 clock and the SRAM
+# clock advance, all judged at the slow corner on placement wires
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/clocks.tcl
+load_stage 3_3_place
+estimate_parasitics -placement
+
+set core_mux [[block] findInst u_clocking.u_core_clock_mux.u_cell]
+set s6_mux [[block] findInst $s6_clock_mux]
+
+# Clock ports
+# Each functional clock port drives a buffer of its own, placed at the port, ahead of its mux.
+foreach port {clk_core clk_mac clk_eb clk_ring} {
+  set bterm [[block] findBTerm $port]
+  set box [$bterm getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set core [[block] getCoreArea]
+  set x [expr {min(max($x, [microns [$core xMin]] + 5), [microns [$core xMax]] - 10)}]
+  set y [expr {min(max($y, [microns [$core yMin]] + 2), [microns [$core yMax]] - 5)}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
+      -buffer_name ${port}_port -net_name ${port}_port
+}
+
+# Forwarded clock port
+# clk_s6_out gets a driver of its own, so that the sub-6 mux sees a short net while the tree is built.
+# The driver is moved to a leaf of the sub-6 tree afterwards.
+set port_driver [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_ports clk_s6_out] \
+    -buffer_name clk_s6_out_driver -net_name s6_clock]]
+detailed_placement
+
+# Trees
+# Fanout 8 is the kit's limit on clock nets too. Gate copies would break the pairing of registers and
+# gates by name, so none are made, and no tree waits for another one to spare hold cells.
+set tree_options {-sink_clustering_size 8 -max_slew 0.16 -max_skew 0.2 -no_gate_clones -no_tree_balance
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16}
+clock_tree_synthesis {*}$tree_options
+
+# Divider tap
+# The tree builder takes the divider for a register and hangs it on a leaf. It goes back to the
+# root net, right behind the core clock mux, so that clk_s6 starts as early as the core tree does.
+set divider [[[[$s6_mux findITerm A0] getNet] getFirstOutput] getInst]
+set divider_clock [$divider findITerm CLK]
+set old_net [$divider_clock getNet]
+$divider_clock disconnect
+$divider_clock connect [[$core_mux findITerm X] getNet]
+prune $old_net
+
+# The divider, its own gates and the sub-6 mux sit beside the core mux, which the tree builder has
+# moved to the middle of the core tree, so that the way into the sub-6 tree stays short
+proc place_beside {inst reference offset} {
+  lassign [$reference getLocation] x y
+  $inst setLocation [expr {$x + [dbu $offset]}] $y
+  $inst setPlacementStatus PLACED
+}
+place_beside $divider $core_mux 6.0
+place_beside $s6_mux $core_mux 24.0
+set offset 36.0
+set divider_pins [concat [[[$divider findITerm Q] getNet] getITerms] [[[$divider findITerm D] getNet] getFirstOutput]]
+foreach iterm $divider_pins {
+  set inst [$iterm getInst]
+  if {$inst eq $s6_mux || $inst eq $divider} continue
+  place_beside $inst $core_mux $offset
+  set offset [expr {$offset + 6.0}]
+}
+
+# Root drivers
+# The muxes are the wrappers' strong cells, and each mux drives one strong buffer.
+foreach domain {core mac eb ring s6} {
+  set mux [[block] findInst u_clocking.u_${domain}_clock_mux.u_cell]
+  $mux swapMaster [cell_master sg13g2_mux2_2]
+  foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst swapMaster [cell_master sg13g2_buf_16]
+    }
+  }
+}
+detailed_placement
+
+# The sub-6 tree is built again from where its mux now stands
+clock_tree_synthesis -clk_nets [[[$s6_mux findITerm X] getNet] getName] {*}$tree_options
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_domains "tree as built"
+
+# clk_core against clk_s6
+# The sub-6 registers sit behind the divider and the sub-6 mux, the core registers behind the core
+# tree. The earlier of the two gets delay buffers at its root until the means agree.
+balance_core_and_s6
+report_domains "core and sub-6 balanced"
+
+# SRAM clock advance
+# Each macro clock pin gets a leaf net of its own, fed from a tree net early enough that the macro
+# is clocked about 0.15 ns ahead of its interface registers. The SRAMs' data-input hold exceeds a
+# flop's clock to output, so this saves hold buffers on every input and gives the read path the
+# same time.
+set macro_advance 0.15
+set macros {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      advance_macro_clock $iterm $macro_advance
+    }
+  }
+}
+report_domains "SRAM clocks advanced"
+
+# Forwarded clock
+# clk_s6_out is timed against the sub-6 framer's ports, so it leaves from a leaf of the sub-6 tree
+# and reaches the port at about the mean arrival of the sub-6 registers.
+forward_clock $port_driver [[[$s6_mux findITerm X] getNet] getName]
+report_domains "clk_s6_out forwarded"
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_domains "legalized"
+report_clock_sinks $reports/4_1_cts_sinks.txt
+hold_clock_network
+save_stage 4_1_cts

@@ -1,0 +1,43 @@
+# ECO rounds on the routed database with extracted wires, one mode and corner set per session:
+# setup and hold at the slow corner, hold at the fast corner, then scan shift at both
+source $::env(FLOW_DIR)/setup.tcl
+
+set step $::env(ECO_STEP)
+set stages {
+  func_slow {5_2_route 5_3_eco_setup}
+  func_fast {5_3_eco_setup 5_4_eco_hold}
+  shift {5_4_eco_hold 5_5_eco_shift}
+}
+lassign [dict get $stages $step] from to
+load_stage $from 1
+set_routing_layers -signal $signal_layers -clock $signal_layers
+sram_hold_margin
+
+set extraction [list -ext_model_file $platform/rcx_patterns.rules]
+extract_parasitics {*}$extraction -for_timing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Fillers leave no room for the new cells; they go back in once the round is routed
+remove_fillers
+# Sign-off extracts 12% more capacitance at the slow corner than these rules give, and the delay
+# cells that hold repair puts in front of the SRAMs have slow edges, so slew and load keep a margin
+set margins {-cap_margin 15 -slew_margin 15}
+if {$step eq "func_slow"} {
+  repair_routed_timing -rounds 3 -setup_margin 0.0 -hold_margin 0.02 -extract_args $extraction \
+      -design_args $margins
+} else {
+  repair_routed_timing -rounds 3 -hold_margin 0.02 -extract_args $extraction -design_args $margins
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+detailed_route -output_drc $reports/${to}_drc.rpt -verbose 1
+check_antennas -report_file $reports/${to}_antennas.txt
+
+extract_parasitics {*}$extraction -for_timing
+puts "eco: $step"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+save_stage $to

@@ -14,7 +14,7 @@ all: place
 
 # The project's test command: design and bench checks of the sign-off tool, then the mutants
 test:
-	signoff run signoff/mbd.toml --only lock,design,bench --out $(SIGNOFF_OUT)/test
+	signoff run signoff/mbd.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/test
 
 # Latency from a packet's last ingress read to its first egress write
 latency:

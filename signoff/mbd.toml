@@ -58,3 +58,8 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# A block with one bubble per packet must miss the sustained-rate goal
+[[fault]]
+patch = "tests/cases/parser_bubble.patch"
+fails = "goals"

@@ -212,3 +212,38 @@ flow-ci: flow-checks early eqcheck check-floorplan check-floorplan-fails
 .PHONY: signoff
 signoff: gds final images
 	signoff run signoff/mbd.toml --out $(SIGNOFF_OUT)/mbd -j $(NUM_CORES)
+
+# Scan shift through every chain of the routed netlist, or of another one given as SCAN_NETLIST,
+# whose layout's scan report lies beside it in reports/
+DFT_DIR := build/dft
+SIM_THREADS ?= 4
+SCAN_NETLIST ?= $(RESULTS_DIR)/6_final.v
+SCAN_REPORT ?= $(dir $(SCAN_NETLIST))../reports/scan_chains.txt
+export SIM_THREADS
+
+$(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb
+
+.PHONY: scan-shift scan-shift-fails xcheck xcheck-fails
+scan-shift: $(SCAN_NETLIST)
+	sh tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(DFT_DIR)/scan_shift
+
+# With scan_in[3] cut, chain 3 must fail and the seven others pass
+scan-shift-fails: $(SCAN_NETLIST)
+	@mkdir -p $(DFT_DIR)/scan_shift_cut
+	sed -f tests/cases/scan_in_cut.sed $(SCAN_NETLIST) > $(DFT_DIR)/scan_shift_cut/mbd.v
+	! sh tools/scan_shift.sh $(DFT_DIR)/scan_shift_cut/mbd.v $(SCAN_REPORT) $(DFT_DIR)/scan_shift_cut
+	grep -q '^chain 3: pattern never seen' $(DFT_DIR)/scan_shift_cut/scan_shift.log
+	grep -q 'SCAN SHIFT FAIL: 1 of 8 chains' $(DFT_DIR)/scan_shift_cut/scan_shift.log
+
+# The RTL's control outputs through a reset held from time zero
+xcheck:
+	sh tools/xcheck.sh rtl $(DFT_DIR)/xcheck
+
+# A divider without its clear leaves clk_s6_out unknown, which must fail
+xcheck-fails:
+	rm -rf $(DFT_DIR)/xcheck_bad
+	mkdir -p $(DFT_DIR)/xcheck_bad
+	cp -r rtl $(DFT_DIR)/xcheck_bad/rtl
+	patch -s -p1 -d $(DFT_DIR)/xcheck_bad < tests/cases/divider_no_clear.patch
+	! sh tools/xcheck.sh $(DFT_DIR)/xcheck_bad/rtl $(DFT_DIR)/xcheck_bad
+	grep -q ' ns: clk_s6_out is x' $(DFT_DIR)/xcheck_bad/xcheck.log

@@ -55,6 +55,11 @@ Every input is sampled and every output is driven at the rising edge of its
 clock. The sub-6 framer runs on ``clk_s6_out``, which is ``clk_core`` divided
 by two. It stops low while the core reset is asserted and starts again in a
 fixed phase to ``clk_core``. With ``test_mode`` = 1 it carries ``clk_scan``.
+The sub-6 logic is reset in the ``clk_s6`` cycles before the clock stops, so
+``s6_tvalid`` is low while it is stopped. In a four-state simulation of a
+power-on reset the divider's first value is unknown, and ``s6_tvalid`` and
+``s6_tfirst`` then show as unknown until the first ``clk_s6_out`` edge after
+release. The framer samples nothing meanwhile.
 The reset inputs may change at any time and are synchronized inside. Each
 must stay low for at least four cycles of its own clock (16 for
 ``rst_core_n`` at power-on, which sets the ``clk_s6_out`` phase), and once

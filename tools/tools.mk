@@ -247,3 +247,39 @@ xcheck-fails:
 	patch -s -p1 -d $(DFT_DIR)/xcheck_bad < tests/cases/divider_no_clear.patch
 	! sh tools/xcheck.sh $(DFT_DIR)/xcheck_bad/rtl $(DFT_DIR)/xcheck_bad
 	grep -q ' ns: clk_s6_out is x' $(DFT_DIR)/xcheck_bad/xcheck.log
+
+# Targets that the sign-off command does not measure: skew and insertion delay of the routed trees in
+# each mode at each corner, the hold-fix share by cause and the frozen outline
+TARGETS_DIR := $(FLOW_BUILD)/targets
+CLOCK_SINKS := $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS_DIR)/6_clock_sinks_$(mode)_$(corner).txt))
+
+$(REPORTS_DIR)/6_clock_sinks_%.txt: flow/clock_sinks.tcl flow/clocks.tcl $(RESULTS_DIR)/6_final.odb
+	$(LAYPNR_ENV) SDC_FILE=constraints/mbd_$(word 1,$(subst _, ,$*)).sdc CORNERS=$(word 2,$(subst _, ,$*)) \
+		$(LAYPNR) flow/clock_sinks.tcl > $(LOG_DIR)/6_clock_sinks_$*.log 2>&1 \
+		|| (tail -20 $(LOG_DIR)/6_clock_sinks_$*.log; exit 1)
+
+# All three run, so that every figure is printed, and the rule fails if any of them misses
+.PHONY: targets targets-fails
+targets: targets-fails $(CLOCK_SINKS) $(RESULTS_DIR)/6_final.odb
+	status=0; \
+	python3 scripts/check_clocks.py $(CLOCK_SINKS) || status=1; \
+	python3 scripts/check_hold_cells.py $(REPORTS_DIR)/6_hold_cells.txt --def $(RESULTS_DIR)/6_final.def || status=1; \
+	python3 scripts/check_outline.py --start $(RESULTS_DIR)/2_2_pdn.def --placed $(RESULTS_DIR)/3_3_place.def \
+		--final $(RESULTS_DIR)/6_final.def || status=1; \
+	exit $$status
+
+# Each check must find the faults of its crafted input and exit 1, and exit 2 on an input that it
+# cannot read
+targets-fails:
+	@mkdir -p $(TARGETS_DIR)
+	python3 scripts/check_clocks.py tests/cases/clock_sinks_bad.txt | tee $(TARGETS_DIR)/clocks_bad.txt; test $${PIPESTATUS[0]} -eq 1
+	test $$(grep -cE "^MISS (func slow core: skew|func fast s6: insertion|shift slow core\+s6: skew|shift fast: sinks reached by no clock)" \
+		$(TARGETS_DIR)/clocks_bad.txt) -eq 4
+	python3 scripts/check_hold_cells.py tests/cases/hold_cells_bad.txt | tee $(TARGETS_DIR)/hold_cells_bad.txt; test $${PIPESTATUS[0]} -eq 1
+	test $$(grep -cE "^MISS (the causes hold|scan: |hold-fix cells take)" $(TARGETS_DIR)/hold_cells_bad.txt) -eq 3
+	python3 scripts/check_outline.py --start tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def \
+		--final tests/cases/outline_bad.def | tee $(TARGETS_DIR)/outline_bad.txt; test $${PIPESTATUS[0]} -eq 1
+	test $$(grep -cE "^MISS (the die of the placed|the die is|utilization at the start)" $(TARGETS_DIR)/outline_bad.txt) -eq 3
+	python3 scripts/check_clocks.py /dev/null; test $$? -eq 2
+	python3 scripts/check_hold_cells.py /dev/null; test $$? -eq 2
+	python3 scripts/check_outline.py --start /dev/null --placed /dev/null --final /dev/null; test $$? -eq 2

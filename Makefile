@@ -8,11 +8,11 @@ SIGNOFF_OUT ?= build/signoff
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: all test latency ci signoff clean
+.PHONY: all test latency ci clean readme-image
 
 all: place
 
-# The project's test command: design and bench checks of the sign-off tool, then the mutants
+# The project's test command: the sign-off tool's lock, design, bench, coverage and mutant checks
 test:
 	signoff run signoff/mbd.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/test
 
@@ -25,3 +25,9 @@ ci: test latency flow-ci
 
 clean:
 	rm -rf build/*
+
+# The README's layout picture, from the final DEF at 4 um a pixel
+readme-image: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p runs/images
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=runs/images/mbd_final.png \
+		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > $(LOG_DIR)/readme_image.log 2>&1

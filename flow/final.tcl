@@ -18,16 +18,20 @@ proc hold_cell_table {file} {
     if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} continue
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     set cell_area [expr {$cell_area + $area}]
-    if {![string match hold* [$inst getName]]} continue
-    set cause other
+    # Hold repair inserts cells named hold*, and also turns buffers it finds on a short path into
+    # delay cells under their old names, so every delay cell off the clock network counts, whole
+    set delay_cell [string match sg13g2_dlygate* [$master getName]]
+    if {![string match hold* [$inst getName]] && !$delay_cell} continue
     set net [[$inst findITerm X] getNet]
+    if {$delay_cell && $net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
+    set cause other
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
       set next "NULL"
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
-        if {[string match hold* [$load getName]]} {
+        if {[string match hold* [$load getName]] || [string match sg13g2_dlygate* [[$load getMaster] getName]]} {
           set next [[$load findITerm X] getNet]
           continue
         }

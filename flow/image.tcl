@@ -11,4 +11,8 @@ foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist 
   }
 }
 read_def $::env(DEF_FILE)
-save_image -resolution 1.0 $::env(IMAGE_FILE)
+set resolution 1.0
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE_FILE)

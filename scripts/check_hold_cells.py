@@ -1,0 +1,156 @@
+#!/usr/bin/env python3
+"""Hold-fix cells of the final database by cause, against their share of the standard-cell area.
+
+usage: check_hold_cells.py TABLE [--def DEF]
+
+TABLE is reports/6_hold_cells.txt of the final stage. With --def its count and standard-cell area
+are held to the final DEF, where the hold-fix cells are those that hold repair inserted and the
+buffers that it turned into delay cells under their old names.
+Exits 1 on a miss, 2 if an input is missing or cannot be read.
+"""
+import argparse
+import os
+import re
+import sys
+
+from check_floorplan import read_lef
+
+SHARE_LIMIT_PCT = 8.0
+CAUSES = ["sram", "scan", "crossing", "other"]
+MACROS = "RM_IHPSG13_"
+
+# The table prints areas to 0.1 um2 and shares to 0.01%
+AREA_ROUNDING = 0.05
+SHARE_ROUNDING = 0.005
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_table(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    rows = {}
+    cell_area = None
+    for number, line in enumerate(lines, 1):
+        row = re.match(r"(\w+)\s+(\d+)\s+([\d.]+)\s+([\d.]+)%$", line.strip())
+        stated = re.match(r"standard-cell area ([\d.]+) um2", line)
+        if row:
+            cause = row.group(1)
+            if cause in rows:
+                raise Unreadable(f"{path}:{number}: a second row for {cause}")
+            rows[cause] = (int(row.group(2)), float(row.group(3)), float(row.group(4)))
+        elif stated:
+            cell_area = float(stated.group(1))
+        elif not re.match(r"cause\s+cells\s+um2\s+share$", line.strip()):
+            raise Unreadable(f"{path}:{number}: not a table line: {line!r}")
+    absent = [cause for cause in CAUSES + ["total"] if cause not in rows]
+    if absent:
+        raise Unreadable(f"{path}: no row for {', '.join(absent)}")
+    strays = sorted(set(rows) - set(CAUSES) - {"total"})
+    if strays:
+        raise Unreadable(f"{path}: rows for unknown causes {', '.join(strays)}")
+    if not cell_area:
+        raise Unreadable(f"{path}: no standard-cell area")
+    return rows, cell_area
+
+
+def read_components(path):
+    components = []
+    inside = False
+    try:
+        with open(path) as design:
+            for line in design:
+                if line.startswith("COMPONENTS "):
+                    inside = True
+                elif line.startswith("END COMPONENTS"):
+                    return components
+                elif inside:
+                    component = re.match(r"\s*- (\S+) (\S+)", line)
+                    if component:
+                        components.append(component.groups())
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    raise Unreadable(f"{path}: no COMPONENTS section")
+
+
+def audit_def(path):
+    """Standard-cell area without fillers, hold cells, and delay cells under other names. Hold repair
+    also resizes buffers that earlier repairs placed into delay cells and keeps their names."""
+    lef = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef",
+                       "sg13g2_stdcell.lef")
+    cells = read_lef([lef])
+    found = {"area": 0.0, "hold": 0, "resized": 0, "resized_area": 0.0}
+    for name, master in read_components(path):
+        if master.startswith("sg13g2_fill_") or master.startswith(MACROS):
+            continue
+        if master not in cells:
+            raise Unreadable(f"no LEF view of {master}")
+        area = cells[master]["width"] * cells[master]["height"]
+        found["area"] += area
+        if re.match(r"hold\d+$", name):
+            found["hold"] += 1
+        elif master.startswith("sg13g2_dlygate"):
+            found["resized"] += 1
+            found["resized_area"] += area
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("table")
+    parser.add_argument("--def", dest="design")
+    arguments = parser.parse_args()
+
+    try:
+        rows, cell_area = read_table(arguments.table)
+        audit = audit_def(arguments.design) if arguments.design else None
+    except Unreadable as error:
+        print(f"check_hold_cells: cannot check: {error}")
+        return 2
+
+    misses = []
+    total_count, total_area, total_share = rows["total"]
+    count = sum(rows[cause][0] for cause in CAUSES)
+    area = sum(rows[cause][1] for cause in CAUSES)
+    if count != total_count:
+        misses.append(f"the causes hold {count} cells, the total row {total_count}")
+    if abs(area - total_area) > AREA_ROUNDING * (len(CAUSES) + 1):
+        misses.append(f"the causes hold {area:.1f} um2, the total row {total_area:.1f} um2")
+    for cause in CAUSES + ["total"]:
+        stated = rows[cause][2]
+        share = 100.0 * rows[cause][1] / cell_area
+        if abs(share - stated) > SHARE_ROUNDING + 100.0 * AREA_ROUNDING / cell_area:
+            misses.append(f"{cause}: {rows[cause][1]:.1f} um2 is {share:.3f}% of {cell_area:.1f} um2, "
+                          f"the table says {stated:.2f}%")
+    share = 100.0 * total_area / cell_area
+    if audit:
+        in_design = audit["hold"] + audit["resized"]
+        if in_design != total_count:
+            misses.append(f"the final DEF holds {in_design} hold-fix cells ({audit['hold']} inserted, "
+                          f"{audit['resized']} resized into delay cells), the table {total_count}")
+        if abs(audit["area"] - cell_area) > AREA_ROUNDING:
+            misses.append(f"the final DEF holds {audit['area']:.1f} um2 of standard cells, the table says {cell_area:.1f} um2")
+    if share >= SHARE_LIMIT_PCT:
+        misses.append(f"hold-fix cells take {share:.2f}% of the standard-cell area, the limit {SHARE_LIMIT_PCT}%")
+
+    for cause in CAUSES:
+        print(f"hold cells {cause:8s} {rows[cause][0]:6d} cells {rows[cause][1]:10.1f} um2 "
+              f"{100.0 * rows[cause][1] / cell_area:6.3f}%")
+    print(f"hold cells total    {total_count:6d} cells {total_area:10.1f} um2 {100.0 * total_area / cell_area:6.3f}% "
+          f"of {cell_area:.1f} um2")
+    if audit:
+        print(f"hold cells in DEF   {audit['hold']:6d} cells, {audit['area']:.1f} um2 of standard cells, "
+              f"{audit['resized']} delay cells under other names ({audit['resized_area']:.1f} um2)")
+    print(f"hold cells share    {share:.3f}% judged against {SHARE_LIMIT_PCT}%")
+    for miss in misses:
+        print(f"MISS {miss}")
+    print(f"check_hold_cells: {'PASS' if not misses else 'FAIL'}, {len(misses)} misses")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -106,6 +106,16 @@ module mbd_descriptor_queue #(
     end
   end
 
+  // Entries two and three places behind the head. With a depth that is not a power of two an
+  // index past the last entry never occurs, and it reads zeros rather than an unknown value.
+  logic [24:0] entry_read [2:3];
+
+  always_comb begin
+    for (int place = 2; place < 4; place++) begin
+      entry_read[place] = (read_pointer[place] <= LastIndex) ? entry_value[read_pointer[place]] : '0;
+    end
+  end
+
   // Reads two and three places behind the head
   // Each holds its entry as it reads after the edge that loads it, the push of that edge
   // included. After a pop the entry two places behind the head is the one that was three
@@ -119,7 +129,7 @@ module mbd_descriptor_queue #(
         if (push_accept && write_pointer == read_pointer[place]) begin
           read_value[place] <= push_value;
         end else begin
-          read_value[place] <= entry_value[read_pointer[place]];
+          read_value[place] <= entry_read[place];
         end
       end
     end

@@ -153,12 +153,20 @@ $(REPORTS_DIR)/checks_%.txt: flow/check.tcl constraints/mbd_%.sdc $(RESULTS_DIR)
 # Equivalence of the placed netlist, scan stitched, with the RTL. eqcheck takes no link in a path and
 # no input beside its job, so it runs in the real folder with its inputs one folder below. The scan
 # outputs' port buffers are left unconnected before the ports are taken off.
+# An x, z or undriven net in the reference weakens the proof, so the rule stops where the reference
+# findings name one, a case pragma or a read past an end. The descriptor queue's reads are bounded
+# in the RTL and read zeros past the last entry, which the findings still report.
+EQ_KNOWN_X := mbd_descriptor_queue\.sv:[0-9]+: this read of entry_value can pass the end
+EQ_OTHER_X := ^(undriven|z|full_case|parallel_case)[[:blank:]]|can pass the end
+
 $(EQ_DIR)/passed: tools/eqcheck.yaml tools/drop_port.py $(RESULTS_DIR)/3_3_place.odb
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top mbd $(addprefix --lib ,$(VIEW_LIBS)) --remove-port scan_out \
 		--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(LOG_DIR)/eqcheck_ref.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/eqcheck_ref.log; exit 1)
+	test -s $(EQ_DIR)/in/ref.findings
+	grep -v -E "$(EQ_KNOWN_X)" $(EQ_DIR)/in/ref.findings | grep -E "$(EQ_OTHER_X)"; test $$? -eq 1
 	sed -E 's/\.(X|Y)\(scan_out\[[0-9]+\]\)/.\1()/' $(RESULTS_DIR)/3_3_place.v > $(EQ_DIR)/placed.v
 	python3 tools/drop_port.py $(EQ_DIR)/placed.v $(EQ_DIR)/in/net.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
@@ -174,6 +182,8 @@ $(EQ_FINAL_DIR)/passed: tools/eqcheck.yaml tools/drop_port.py $(RESULTS_DIR)/6_f
 	gatesyn ref --top mbd $(addprefix --lib ,$(VIEW_LIBS)) --remove-port scan_out \
 		--findings $(EQ_FINAL_DIR)/in/ref.findings -o $(EQ_FINAL_DIR)/in/ref.v $(RTL_FILES) \
 		> $(LOG_DIR)/eqcheck_final_ref.log 2>&1 || (tail -20 $(LOG_DIR)/eqcheck_final_ref.log; exit 1)
+	test -s $(EQ_FINAL_DIR)/in/ref.findings
+	grep -v -E "$(EQ_KNOWN_X)" $(EQ_FINAL_DIR)/in/ref.findings | grep -E "$(EQ_OTHER_X)"; test $$? -eq 1
 	sed -E 's/\.(X|Y)\(scan_out\[[0-9]+\]\)/.\1()/' $(RESULTS_DIR)/6_final.v > $(EQ_FINAL_DIR)/routed.v
 	python3 tools/drop_port.py $(EQ_FINAL_DIR)/routed.v $(EQ_FINAL_DIR)/in/net.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_FINAL_DIR)/in/stages

@@ -67,12 +67,31 @@ proc clock_domain {iterm} {
   error "no clock domain found for [[$iterm getInst] getName]"
 }
 
-# Loads of a net other than scan inputs
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]
+}
+
+# Loads of a net other than scan inputs, with a port as PORT
+# Timing-driven placement has already buffered some nets, so buffers and inverters are looked
+# through here as the floorplan check does, or a synchronizer's stages would fall apart.
 proc data_loads {net} {
   set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
-      lappend loads $iterm
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    if {$current eq "NULL"} continue
+    if {[$current getBTermCount] > 0} {
+      lappend loads PORT
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend nets [[single_output $inst] getNet]
+      } else {
+        lappend loads $iterm
+      }
     }
   }
   return $loads
@@ -96,7 +115,7 @@ proc follower {flop} {
   set net [[$flop findITerm Q] getNet]
   for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
     set loads [data_loads $net]
-    if {[llength $loads] != 1} {
+    if {[llength $loads] != 1 || $loads eq "PORT"} {
       return ""
     }
     set inst [[lindex $loads 0] getInst]
@@ -120,12 +139,23 @@ proc related {first second} {
   return [expr {$first eq $second || ($first in {core s6} && $second in {core s6})}]
 }
 
+# Back through buffers and inverters to the net that feeds them
+proc source_net {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 # D comes from an unrelated domain's flop or a reset port, straight or through one gate
 proc foreign_fed {flop} {
   set nets [list [[$flop findITerm D] getNet]]
   for {set depth 0} {$depth < 2} {incr depth} {
     set inputs {}
     foreach net $nets {
+      set net [source_net $net]
       if {$net eq "NULL"} continue
       foreach bterm [$net getBTerms] {
         if {[string match rst_*_n [$bterm getName]]} {
@@ -279,15 +309,32 @@ proc stitch_scan_chains {} {
   foreach flop $flops {
     dict set ::domain $flop [clock_domain [$flop findITerm CLK]]
   }
+
+  # Flops fed from another domain claim their followers first, so that no first stage loses its own
+  set fed [dict create]
+  set others {}
+  foreach flop $flops {
+    if {[foreign_fed $flop]} {
+      dict set fed $flop 1
+    } else {
+      lappend others $flop
+    }
+  }
   set first_stage [dict create]
   set next [dict create]
   set previous [dict create]
-  foreach flop $flops {
+  foreach flop [concat [dict keys $fed] $others] {
     set follower [follower $flop]
-    if {$follower eq "" || [dict exists $previous $follower]} continue
+    if {$follower eq ""} continue
+    if {[dict exists $previous $follower]} {
+      if {[dict exists $fed $flop]} {
+        error "[$flop getName] and [[dict get $previous $follower] getName] both feed only [$follower getName]"
+      }
+      continue
+    }
     dict set next $flop $follower
     dict set previous $follower $flop
-    if {[foreign_fed $flop]} {
+    if {[dict exists $fed $flop]} {
       dict set first_stage $flop 1
     }
   }
@@ -315,6 +362,8 @@ proc stitch_scan_chains {} {
       dict set placed $flop 1
       if {![dict exists $next $flop]} break
     }
+    # A ring of flops is cut where the string entered it
+    dict unset next [lindex $string end]
     dict set ::unit_flops $head $string
     dict set ::unit_location $head [location $head]
     dict set unit_domain $head [dict get $::domain $head]
@@ -399,6 +448,21 @@ proc stitch_scan_chains {} {
       lappend flat {*}[dict get $::unit_flops $unit]
     }
     lappend ordered $flat
+  }
+
+  # Strings come out whole, and no first stage follows scan_in or a lockup latch
+  foreach flops $ordered {
+    set last ""
+    foreach flop $flops following [lrange $flops 1 end] {
+      if {[dict exists $next $flop] && [dict get $next $flop] ne $following} {
+        error "[$flop getName] is not followed by [[dict get $next $flop] getName], which it feeds"
+      }
+      set owner [dict get $::domain $flop]
+      if {$owner ne $last && [dict exists $first_stage $flop]} {
+        error "the first stage [$flop getName] comes right after scan_in or a lockup latch"
+      }
+      set last $owner
+    }
   }
 
   # Wiring: scan_in, flop to flop with a lockup latch at each change of domain, scan_out

@@ -132,7 +132,7 @@ $(FLOW_BUILD)/%.png: flow/image.tcl $(RESULTS_DIR)/%.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS_DIR)/$*.def IMAGE_FILE=$@ openroad -no_init -exit flow/image.tcl \
 		> $(LOG_DIR)/image_$*.log 2>&1 || (tail -20 $(LOG_DIR)/image_$*.log; exit 1)
 
-.PHONY: cts route eco final timing gds images
+.PHONY: cts route eco final timing gds images signoff-run
 cts: $(RESULTS_DIR)/4_5_shift.odb
 route: $(RESULTS_DIR)/5_2_route.odb
 eco: $(RESULTS_DIR)/5_5_eco_shift.odb
@@ -219,9 +219,9 @@ check-floorplan-fails:
 flow-ci: flow-checks early eqcheck check-floorplan check-floorplan-fails
 
 # Sign-off of the routed block: every view from a clean build, then the sign-off command
-.PHONY: signoff
-signoff: gds final images
-	signoff run signoff/mbd.toml --out $(SIGNOFF_OUT)/mbd -j $(NUM_CORES)
+.PHONY: signoff-run
+signoff-run: gds final images
+	signoff run signoff/mbd.toml --out $(SIGNOFF_OUT)/mbd -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # Scan shift through every chain of the routed netlist, or of another one given as SCAN_NETLIST,
 # whose layout's scan report lies beside it in reports/

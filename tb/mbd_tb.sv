@@ -425,6 +425,9 @@ module mbd_tb;
     note($sformatf("window of %0d core cycles from cycle %0d, %0d MAC beats", close_cycles - open_cycles,
                    open_cycles, close_beats - open_beats));
     $display("FIGURE ingress_words_per_kcycle %0d", figure);
+    // The block takes one ingress word per core cycle for packets of 256 bytes and up
+    if (figure < 1000)
+      fail($sformatf("ingress took %0d words per 1,000 core cycles, fewer than 1,000", figure));
 
     stop_traffic();
     drain(20000);

@@ -8,7 +8,7 @@ SIGNOFF_OUT ?= build/signoff
 include tools/tools.mk
 -include model/model.mk
 
-.PHONY: all test latency ci clean readme-image
+.PHONY: all test latency ci signoff clean readme-image
 
 all: place
 
@@ -22,6 +22,18 @@ latency:
 
 # What CI runs on every landing
 ci: test latency flow-ci
+
+# Everything from a clean build to GDS, the whole sign-off run, then the project's own checks of
+# what the sign-off tool does not measure. Every part runs, and the target fails if any part fails.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+OWN_CHECKS := latency targets check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
+	xcheck xcheck-fails eqcheck-final
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

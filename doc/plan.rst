@@ -294,6 +294,20 @@ and 1.40 mm2 of macros, so ``A`` = 2.08 mm2 and the outline is about
 2,506 by 1,566 um. The frozen figure is taken from the netlist as placed,
 with scan flops swapped in and no buffering yet.
 
+The outline was frozen with the RTL. The frozen netlist as placed holds
+725,352 um2 of cells and 1,395,543 um2 of macros, which gives:
+
+========  ==================  ==================  ===========
+Outline   Width (um)          Height (um)         Area (um2)
+========  ==================  ==================  ===========
+die       2,549.76            1,602.72            4,086,551
+core      2,530.56            1,580.04            3,998,386
+========  ==================  ==================  ===========
+
+The core is 1.602:1 and starts placement at 53.04%. The die adds 9.6 um (20
+sites) on the east and west sides and 11.34 um (three rows) on the north and
+south sides.
+
 =================  ===========  ==================  ===================
 Macro              Size (um)    Count               Area (mm2)
 =================  ===========  ==================  ===================
@@ -542,10 +556,38 @@ no_credit          both bands out of credit, downgrade with a full queue, zero t
                    entry on one band
 ring_access        every register, errors, frames for other nodes, counter snapshot
                    under traffic, frame while one is held
+small_packets      1- to 8-byte packets behind errored ones with no credit, so that the
+                   descriptor queue and the 16 packet-end records fill and the MAC port
+                   holds back at each record pointer value, then a full-rate part with
+                   frame starts every 100 E-band cycles and a stalling framer
 =================  ===================================================================
 
-``scripts/latency`` prints the latency figure of every packet that met an
-empty block.
+The modulation run also changes the level in the middle of a 1/64 step of a
+4,000-cycle frame, where the reference checks the scaled credit exactly.
+
+``scripts/latency.sh`` runs a separate bench that prints the latency of
+every packet that met an empty block and fails above 11 core cycles.
+
+Three mutants of the sign-off tool's draw survive and cannot change a port.
+Inverting the clock of one descriptor entry's gate loads the same value half
+a cycle early, and the entry is only read at a rising edge. A stuck reset on
+one bit of the MAC side's read-pointer synchronizer is masked, because
+``mac_tready`` is held low by the core-busy flag until after the core has
+left reset. A wrong slot index in the sub-6 read-ahead buffer's reset writes
+a slot that is always written again before it is read. A fourth, bit 30 of
+the over-length drop counter stuck at 0, needs 2\ :sup:`30` dropped packets
+and is not reached by a short run.
+
+RTL freeze
+----------
+
+The RTL was frozen once the first routed layouts and the whole sign-off run
+called for no more change to it. The last changes before the freeze came
+from those runs: one core reset register per unit (placement timing), the
+discard and marker at an E-band reset (the protocol model and the bench),
+and zeros read past the descriptor queue's last entry (the equivalence
+check). The outline was frozen with it (section "Floorplan"). Since then an
+RTL change needs a reason from a report, a review or a failing test.
 
 Bench cases from the models:
 

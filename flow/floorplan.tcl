@@ -34,13 +34,16 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# Core of 1.6:1 at 53%, on whole sites and rows
+# Core of 1.6:1 at 53%, on whole sites and rows, frozen with the RTL. The formula's outline for
+# this netlist is printed beside it, so that a change of the netlist shows.
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {sqrt($aspect_ratio * ($cell_area + $macro_area) / $target_utilization)}]
-set core_height [expr {$core_width / $aspect_ratio}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+set formula_width [expr {sqrt($aspect_ratio * ($cell_area + $macro_area) / $target_utilization)}]
+set formula_width [expr {round($formula_width / $site_width) * $site_width}]
+set formula_height [expr {round($formula_width / $aspect_ratio / $row_height) * $row_height}]
+puts [format "floorplan: the formula gives a core of %.2f x %.2f um" $formula_width $formula_height]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {3 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -13,6 +13,12 @@ set macro_masters {
 # Settings that the floorplan check reads back
 set target_utilization 0.53
 set aspect_ratio 1.6
+
+# Core outline, frozen at RTL freeze. It is what the plan's formula, width = sqrt(1.6 A / 0.53),
+# gave for the frozen netlist as placed: 725,352 um2 of cells with their scan twins and
+# 1,395,543 um2 of SRAMs, on whole sites and rows.
+set frozen_core_width 2530.56
+set frozen_core_height 1580.04
 set macro_halo 10.0
 set signal_layers Metal2-Metal5
 set scan_chains 8

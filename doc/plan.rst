@@ -352,10 +352,13 @@ test, clock and reset pins on the south edge. About 75 pins share each
 Power grid
 ----------
 
-Standard-cell rows get Metal1 rails. Horizontal Metal5 stripes and vertical
-TopMetal1 stripes form the grid above them, and Metal5 stripes are laid
-across each SRAM's Metal4 supply pins. The block's supply pins are its
-TopMetal1 stripes, and TopMetal2 belongs to the chip.
+Standard-cell rows get Metal1 rails, which reach vertical TopMetal1 stripes
+(4 um wide, a VDD and VSS pair every 75.6 um) through via stacks. Horizontal
+Metal5 stripes (1.6 um, a pair every 20.16 um) are laid across each SRAM's
+Metal4 supply pins and joined to TopMetal1. Over the cell rows Metal5 would
+run beside the Metal1 rails and join nothing, so it is left out there. The
+block's supply pins are its TopMetal1 stripes, and TopMetal2 belongs to the
+chip.
 
 The static IR drop is analysed with sources only where the chip's TopMetal2
 straps cross the TopMetal1 stripes, at an assumed strap pitch of 100 um,

@@ -6,6 +6,7 @@ NUM_CORES ?= 8
 SIGNOFF_OUT ?= build/signoff
 
 include tools/tools.mk
+include tools/handoff.mk
 -include model/model.mk
 
 .PHONY: all test latency ci signoff clean readme-image

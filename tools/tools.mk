@@ -31,8 +31,22 @@ VIEW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 # The layout log's words for a constraint that names nothing or does nothing
 SDC_NO_MATCH := STA-0(34[0-9]|35[0-9]|36[0-9]|47[0-9])|STA-3294
 
+# Sources count by content, not by date: each has a stamp under the build folder that is written
+# again only when the source's sha256 sum changes, so a fresh checkout over a kept build folder
+# redoes only the stages whose sources really changed
+STAMP_DIR := $(FLOW_BUILD)/stamps
+by_content = $(addprefix $(STAMP_DIR)/,$(addsuffix .sum,$(1)))
+
+$(STAMP_DIR)/%.sum: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 # Synthesis
-$(SYNTH_DIR)/mbd.v: tools/synth.tcl $(RTL_FILES) $(SDC_FUNC)
+$(SYNTH_DIR)/mbd.v: $(call by_content,tools/synth.tcl $(RTL_FILES) $(SDC_FUNC))
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(LOG_DIR)/1_synth.log 2>&1 \
@@ -40,16 +54,16 @@ $(SYNTH_DIR)/mbd.v: tools/synth.tcl $(RTL_FILES) $(SDC_FUNC)
 	grep -E "FLOW-04[02]" $(LOG_DIR)/1_synth.log || true
 
 # Layout stages, each from the saved result of the one before
-$(RESULTS_DIR)/2_1_floorplan.odb: flow/floorplan.tcl flow/scan.tcl flow/setup.tcl $(SYNTH_DIR)/mbd.v
+$(RESULTS_DIR)/2_1_floorplan.odb: $(call by_content,flow/floorplan.tcl flow/scan.tcl flow/setup.tcl) $(SYNTH_DIR)/mbd.v
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	$(LAYPNR_ENV) $(LAYPNR) flow/floorplan.tcl > $(LOG_DIR)/2_1_floorplan.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/2_1_floorplan.log; exit 1)
 
-$(RESULTS_DIR)/2_2_pdn.odb: flow/pdn.tcl $(RESULTS_DIR)/2_1_floorplan.odb $(SDC_FUNC)
+$(RESULTS_DIR)/2_2_pdn.odb: $(call by_content,flow/pdn.tcl $(SDC_FUNC)) $(RESULTS_DIR)/2_1_floorplan.odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) $(LAYPNR) flow/pdn.tcl > $(LOG_DIR)/2_2_pdn.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/2_2_pdn.log; exit 1)
 
-$(RESULTS_DIR)/3_2_scan.odb: flow/place.tcl flow/scan.tcl $(RESULTS_DIR)/2_2_pdn.odb
+$(RESULTS_DIR)/3_2_scan.odb: $(call by_content,flow/place.tcl flow/scan.tcl) $(RESULTS_DIR)/2_2_pdn.odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) PLACE_STEP=stitch $(LAYPNR) flow/place.tcl > $(LOG_DIR)/3_1_place.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/3_1_place.log; exit 1)
 
@@ -60,12 +74,12 @@ $(RESULTS_DIR)/3_3_place.odb: $(RESULTS_DIR)/3_2_scan.odb
 # Clock trees, then one session for each mode and corner set of the repair
 STAGE_DEPS := flow/setup.tcl flow/scan.tcl flow/clocks.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
-$(RESULTS_DIR)/4_1_cts.odb: flow/cts.tcl $(STAGE_DEPS) $(RESULTS_DIR)/3_3_place.odb
+$(RESULTS_DIR)/4_1_cts.odb: $(call by_content,flow/cts.tcl $(STAGE_DEPS)) $(RESULTS_DIR)/3_3_place.odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) $(LAYPNR) flow/cts.tcl > $(LOG_DIR)/4_1_cts.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/4_1_cts.log; exit 1)
 	grep -A7 "^clocks: legalized" $(LOG_DIR)/4_1_cts.log
 
-$(RESULTS_DIR)/4_2_scan_clock.odb: flow/repair.tcl $(STAGE_DEPS) $(RESULTS_DIR)/4_1_cts.odb
+$(RESULTS_DIR)/4_2_scan_clock.odb: $(call by_content,flow/repair.tcl $(STAGE_DEPS)) $(RESULTS_DIR)/4_1_cts.odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_SHIFT) CORNERS=slow REPAIR_STEP=scan_clock $(LAYPNR) flow/repair.tcl \
 		> $(LOG_DIR)/4_2_scan_clock.log 2>&1 || (tail -20 $(LOG_DIR)/4_2_scan_clock.log; exit 1)
 
@@ -82,7 +96,7 @@ $(RESULTS_DIR)/4_5_shift.odb: $(RESULTS_DIR)/4_4_hold.odb
 		> $(LOG_DIR)/4_5_shift.log 2>&1 || (tail -20 $(LOG_DIR)/4_5_shift.log; exit 1)
 
 # Routing, the ECO round on the routed database, and the final views
-$(RESULTS_DIR)/5_1_grt.odb: flow/route.tcl $(RESULTS_DIR)/4_5_shift.odb
+$(RESULTS_DIR)/5_1_grt.odb: $(call by_content,flow/route.tcl) $(RESULTS_DIR)/4_5_shift.odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) ROUTE_STEP=global $(LAYPNR) flow/route.tcl > $(LOG_DIR)/5_1_grt.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/5_1_grt.log; exit 1)
 	grep -E "GRT-9010|GRT-9011|^wns|^tns|^worst" $(LOG_DIR)/5_1_grt.log
@@ -91,7 +105,7 @@ $(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) ROUTE_STEP=detail $(LAYPNR) flow/route.tcl > $(LOG_DIR)/5_2_route.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/5_2_route.log; exit 1)
 
-$(RESULTS_DIR)/5_3_eco_setup.odb: flow/eco.tcl $(STAGE_DEPS) $(RESULTS_DIR)/5_2_route.odb
+$(RESULTS_DIR)/5_3_eco_setup.odb: $(call by_content,flow/eco.tcl $(STAGE_DEPS)) $(RESULTS_DIR)/5_2_route.odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=slow ECO_STEP=func_slow $(LAYPNR) flow/eco.tcl \
 		> $(LOG_DIR)/5_3_eco_setup.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco_setup.log; exit 1)
 
@@ -103,7 +117,7 @@ $(RESULTS_DIR)/5_5_eco_shift.odb: $(RESULTS_DIR)/5_4_eco_hold.odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_SHIFT) CORNERS="slow fast" ECO_STEP=shift $(LAYPNR) flow/eco.tcl \
 		> $(LOG_DIR)/5_5_eco_shift.log 2>&1 || (tail -20 $(LOG_DIR)/5_5_eco_shift.log; exit 1)
 
-$(RESULTS_DIR)/6_final.odb: flow/final.tcl $(RESULTS_DIR)/5_5_eco_shift.odb
+$(RESULTS_DIR)/6_final.odb: $(call by_content,flow/final.tcl) $(RESULTS_DIR)/5_5_eco_shift.odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) FINAL_STEP=write $(LAYPNR) flow/final.tcl > $(LOG_DIR)/6_1_final.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/6_1_final.log; exit 1)
 
@@ -144,7 +158,7 @@ images: $(FLOW_BUILD)/3_3_place.png $(FLOW_BUILD)/6_final.png
 
 # The placed block in each mode: every endpoint constrained, every constraint matching, macros legal
 # and every supply pin on the grid
-$(REPORTS_DIR)/checks_%.txt: flow/check.tcl constraints/mbd_%.sdc $(RESULTS_DIR)/3_3_place.odb
+$(REPORTS_DIR)/checks_%.txt: $(call by_content,flow/check.tcl constraints/mbd_%.sdc) $(RESULTS_DIR)/3_3_place.odb
 	$(LAYPNR_ENV) SDC_FILE=constraints/mbd_$*.sdc $(LAYPNR) flow/check.tcl > $(LOG_DIR)/check_$*.log 2>&1 \
 		|| (tail -30 $(LOG_DIR)/check_$*.log; exit 1)
 	! grep -E "$(SDC_NO_MATCH)" $(LOG_DIR)/check_$*.log
@@ -263,7 +277,7 @@ xcheck-fails:
 TARGETS_DIR := $(FLOW_BUILD)/targets
 CLOCK_SINKS := $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS_DIR)/6_clock_sinks_$(mode)_$(corner).txt))
 
-$(REPORTS_DIR)/6_clock_sinks_%.txt: flow/clock_sinks.tcl flow/clocks.tcl $(RESULTS_DIR)/6_final.odb
+$(REPORTS_DIR)/6_clock_sinks_%.txt: $(call by_content,flow/clock_sinks.tcl flow/clocks.tcl) $(RESULTS_DIR)/6_final.odb
 	$(LAYPNR_ENV) SDC_FILE=constraints/mbd_$(word 1,$(subst _, ,$*)).sdc CORNERS=$(word 2,$(subst _, ,$*)) \
 		$(LAYPNR) flow/clock_sinks.tcl > $(LOG_DIR)/6_clock_sinks_$*.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/6_clock_sinks_$*.log; exit 1)

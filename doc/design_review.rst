@@ -4,8 +4,8 @@ Heidelberg-MBD design review
 The plan was reviewed against the requirements by readers who had no part in
 it and who worked concrete cases through it. Each row gives the failing case,
 its severity, the fix now in the plan (or why there is none) and the
-testbench run or flow run that covers it. Runs named "planned" are layout
-checks that have not been run yet.
+testbench run or flow run that covers it. Runs are named as in the table of
+runs.
 
 First review
 ------------
@@ -90,7 +90,8 @@ First review
      - The divider is clocked from the root tap, the ``clk_core`` leaves
        target the ``clk_s6`` leaf latency, and the shift path has a delay
        matched to the divider.
-     - skew script in both modes across ``clk_core`` and ``clk_s6`` (planned)
+     - ``scripts/check_clocks.py`` in both modes at both corners, run F1:
+       0.458 ns across ``clk_core`` and ``clk_s6`` at the slow corner
    * - DR-9
      - A 0.3 ns macro clock advance and a 0.35 ns register spread give
        0.65 ns of skew.
@@ -98,21 +99,25 @@ First review
      - The advance is about 0.15 ns and never more than the skew budget
        leaves after the registers' spread. The extra hold padding is about
        2.2% of cell area.
-     - skew script with macro clock pins, hold-fix table by cause (planned)
+     - ``scripts/check_clocks.py`` with the 16 SRAM clock pins counted and
+       the hold-fix table by cause, run F1: 0.458 ns, 1.42% (SRAM pins
+       0.84%)
    * - DR-10
      - An outline of 2,440 by 1,525 um from the synthesized area starts
        placement at about 55.7% once scan flops are swapped in.
      - serious
      - The outline is sized from the netlist as placed, with scan flops and
        no buffering.
-     - utilization script at the start of placement (planned)
+     - ``scripts/check_floorplan.py`` and ``scripts/check_outline.py``, run
+       F1: 53.04% at the start of placement
    * - DR-11
      - The locked cell limit of 64,000 lets a 96,000-cell netlist through.
      - serious as reported
      - None. The limit is a ceiling at twice the estimate because synthesis
        settings alone move the count by half. ``DESC_DEPTH`` set at the first
        synthesis and the frozen outline hold the size.
-     - cell count of every synthesis in the runs table (planned)
+     - cell count of every synthesis in the runs table (S1 to S3, F1:
+       31,047 cells)
    * - DR-12
      - The throughput figure counted MAC beats from the start of the run, so
        a block taking 975 words per 1,000 cycles still reported 1,001 while
@@ -126,7 +131,8 @@ First review
      - minor
      - Sources only at the chip's TopMetal2 crossings, at a 100 um pitch
        stated in the integration notes.
-     - IR run with those sources (planned)
+     - sign-off IR check with 544 sources a rail at the crossings, run F1:
+       0.057%
 
 Second review
 -------------

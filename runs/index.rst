@@ -1,0 +1,33 @@
+Runs
+====
+
+Each run is named by its stage letter and number: S synthesis, P placement,
+R the layout through routing, F the whole sign-off of the frozen design.
+Setup figures are at the slow corner (1.08 V, 125 C) and hold at the fast
+corner (1.32 V, -40 C), both with 5% OCV. Placement figures use ideal
+clocks and placement wires. A dash means the stage does not give the figure.
+Records of the runs that decided something are beside this file.
+
+=====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
+Run    Stage        Cells       WNS (ns)     TNS (ns)    Hold WNS   Overflow   DRC    Area (um2)  Record
+=====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
+S1     synthesis    27,002      --           --          --         --         --     1,887,000   synthesis-and-placement.rst
+P1     placement    27,002      -1.067       -30.2       --         --         --     --          synthesis-and-placement.rst
+S2     synthesis    28,513      --           --          --         --         --     1,917,410   synthesis-and-placement.rst
+P2     placement    28,513      -1.302       -2.948      --         --         --     --          synthesis-and-placement.rst
+S3     synthesis    30,747      --           --          --         --         --     1,949,097   synthesis-and-placement.rst
+P3     placement    30,747      met          0           --         --         --     2,104,919   synthesis-and-placement.rst
+R1     route        30,747      -0.319       -20.7       -0.344     0          0      --          clock-tree-and-routing.rst
+R3     route        --          met          0           met        0          5      733,600     clock-tree-and-routing.rst
+R6     route        --          met          0           met        0          0      739,000     clock-tree-and-routing.rst
+R8     sign-off     --          +0.022       0           +0.071     0          0      749,000     clock-tree-and-routing.rst
+R9     route        --          +0.340       0           +0.075     0          0      743,606     clock-tree-and-routing.rst
+F1     sign-off     31,047      +0.332       0           +0.029     0          0      746,979     signoff.rst
+=====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
+
+Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
+placed design at the start of placement, scan flops in, at 53% of the core.
+Routed areas are standard-cell area alone, fillers left out. R1's hold
+figure is in shift at the slow corner; the others are the worst over both
+modes and corners. R8, R9 and F1 figures are sign-off's, the rest the layout's. F1's sign-off
+figures are also in signoff.csv, which the sign-off tool wrote.

@@ -1,0 +1,83 @@
+Sign-off of the frozen design
+=============================
+
+Run F1 is ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder
+on the frozen RTL and outline (commit b8f83aa; the commits after it up to
+this record touch documents and make rules only). It synthesized, placed,
+built the trees, repaired, routed, ran the ECO rounds and streamed out in a
+few minutes, ran the whole sign-off in about 40 minutes, most of them in
+DRC, then every project check. The sign-off tool's verdict:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  crossings    13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  faults       1 of 1 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mbd: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Its figures, from report.json:
+
+=========================================  ==============
+Figure                                     F1
+=========================================  ==============
+setup slack, func, slow                    +0.332 ns
+setup slack, shift, slow                   +1.078 ns
+hold slack, func, fast                     +0.029 ns
+hold slack, shift, fast                    +0.029 ns
+hold slack, func, slow                     +0.300 ns
+synthesized cells (logic cells)            31,047 (28,950)
+registers                                  6,837
+standard-cell area                         746,979 um2
+utilization, final                         53.58%
+wire length                                3,208,273 um
+DRC and router violations                  0 and 0
+power at the typical corner, workload      85.6 mW (SRAMs 49.0 mW)
+static IR drop, worst rail                 0.057% (0.685 mV)
+port skew                                  0.253 ns
+clock slew, typical                        113 ps
+lines and branches covered                 98.8% and 96.9%
+mutants caught, all and control            93.3% and 90.0%
+ingress words per 1,000 core cycles        1,000
+=========================================  ==============
+
+The project's own checks on the same build:
+
+.. code-block:: text
+
+   clocks func  slow core+s6 skew 0.458 ns, insertion 2.179 ns, 5304 sinks (12 SRAM)
+   clocks shift slow ring    skew 0.102 ns, insertion 2.718 ns, 809 sinks (0 SRAM)
+   check_clocks: PASS, 0 misses
+   hold cells total       974 cells    10599.7 um2  1.419% of 746979.4 um2
+   check_hold_cells: PASS, 0 misses
+   outline core  2530.560 x  1580.040 um,   3998386.0 um2 (3.9984 mm2), aspect 1.602
+   outline utilization 53.04% at the start of placement, 52.87% placed, 53.58% final
+   check_outline: PASS, 0 misses
+   check_floorplan: utilization 53.04%, aspect 1.602, 10 macros, 284 pins, 8 chains [853, 856, 854, 855, 854, 855, 854, 855]
+   SCAN SHIFT PASS
+   XCHECK PASS
+   FIGURE latency_core_cycles 10
+
+Skew is largest on clk_core and clk_s6 together at the slow corner (0.458
+ns of the 0.6 ns limit), and the largest insertion delay is the ring domain
+in shift at the slow corner (2.718 ns of 3.0 ns). Hold-fix cells by cause:
+
+==========  =====  =========  ======
+Cause       Cells  um2        Share
+==========  =====  =========  ======
+SRAM pin    563    6,292.3    0.84%
+scan        14     108.9      0.02%
+crossing    19     174.2      0.02%
+other       378    4,024.3    0.54%
+total       974    10,599.7   1.42%
+==========  =====  =========  ======
+
+Of the 974, 816 were inserted by hold repair and 158 are buffers that it
+turned into delay cells. The fast-corner hold slack, 29 ps, is the thinnest
+margin of the run. The equivalence of the routed netlist with the RTL (eqcheck) passed as part
+of the project checks, and the hand-off views were built and read back
+after the run.

@@ -210,13 +210,18 @@ $(EARLY_DIR)/passed: $(RESULTS_DIR)/3_3_place.odb $(SDC_FUNC) $(SDC_SHIFT)
 	signoff run signoff/mbd.toml --early $(RESULTS_DIR)/3_3_place.def --out $(EARLY_DIR)
 	touch $@
 
-.PHONY: synth floorplan place flow-checks eqcheck eqcheck-final early check-floorplan check-floorplan-fails flow-ci
+.PHONY: synth floorplan place flow-checks eqcheck eqcheck-final routed-equivalence early check-floorplan \
+	check-floorplan-fails flow-ci tools-present
 synth: $(SYNTH_DIR)/mbd.v
 floorplan: $(RESULTS_DIR)/2_2_pdn.odb
 place: $(RESULTS_DIR)/3_3_place.odb
 flow-checks: $(REPORTS_DIR)/checks_func.txt $(REPORTS_DIR)/checks_shift.txt
 eqcheck: $(EQ_DIR)/passed
 eqcheck-final: $(EQ_FINAL_DIR)/passed
+# The names that the Makefile and CI use, free of the tools' own names
+routed-equivalence: eqcheck-final
+tools-present:
+	bash tools/check_tools.sh
 early: $(EARLY_DIR)/passed
 
 check-floorplan: $(RESULTS_DIR)/3_3_place.odb

@@ -79,5 +79,5 @@ total       974    10,599.7   1.42%
 Of the 974, 816 were inserted by hold repair and 158 are buffers that it
 turned into delay cells. The fast-corner hold slack, 29 ps, is the thinnest
 margin of the run. The equivalence of the routed netlist with the RTL, by
-the equivalence checker, passed as part of the project checks, and the hand-off views were built and read back
-after the run.
+the equivalence checker, passed as part of the project checks, and the
+hand-off views were built and read back after the run.

@@ -571,6 +571,11 @@ The modulation run also changes the level in the middle of a 1/64 step of a
 ``scripts/latency.sh`` runs a separate bench that prints the latency of
 every packet that met an empty block and fails above 11 core cycles.
 
+``make random-start`` runs every bench run twice in the simulator from random
+two-state start states of the block (seeds 1 and 2), with the reset held from
+time zero as usual. Every run must pass, and no assertion of the RTL may fire,
+before or after reset.
+
 Three mutants of the sign-off tool's draw survive and cannot change a port.
 Inverting the clock of one descriptor entry's gate loads the same value half
 a cycle early, and the entry is only read at a rising edge. A stuck reset on
@@ -591,6 +596,15 @@ discard and marker at an E-band reset (the protocol model and the bench),
 and zeros read past the descriptor queue's last entry (the equivalence
 check). The outline was frozen with it (section "Floorplan"). Since then an
 RTL change needs a reason from a report, a review or a failing test.
+
+One change came after the freeze, from a failing test. Run from random
+two-state start states (``make random-start``), the bench's runs ended with
+assertion failures in the first core cycles, because each unit's checks were
+enabled by the first cycle of its synchronized reset, and the synchronizers
+give random pulses for up to seven cycles from a random start. Each unit's
+checks now start once its reset has been held for 16 cycles. The change lies
+inside the units' simulation-only check sections, so synthesis reads the same
+code as before.
 
 Bench cases from the models:
 

@@ -186,9 +186,26 @@ module mbd_descriptor_queue #(
     end
   end
 
-  // Invariants
+  // Checks, which start once the reset has been held for 16 cycles. From a random start
+  // state the reset synchronizers give random pulses for up to seven cycles, so a shorter
+  // pulse must not enable the checks.
+`ifndef SYNTHESIS
+  logic [4:0] reset_run = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge clock) begin
     if (!reset) begin
+      reset_run <= '0;
+    end else if (!reset_run[4]) begin
+      reset_run <= reset_run + 5'd1;
+    end
+    if (reset_run[4]) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (checking && !reset) begin
       assert (!pop || head_valid)
         else $error("descriptor queue popped while empty");
       assert (count <= FullCount)
@@ -197,5 +214,6 @@ module mbd_descriptor_queue #(
         else $error("descriptor head valid with an empty queue");
     end
   end
+`endif
 
 endmodule

@@ -407,18 +407,34 @@ module mbd_egress_eb (
     end
   end
 
-  // Checks, which start once the reset has acted
-  logic core_checking;
-  logic eb_checking;
+  // Checks, which start once each reset has been held for 16 cycles. From a random start
+  // state the reset synchronizers give random pulses for up to seven cycles, so a shorter
+  // pulse must not enable the checks.
+`ifndef SYNTHESIS
+  logic [4:0] core_reset_run = '0;
+  logic       core_checking = 1'b0;
 
   always_ff @(posedge clock) begin
-    if (in_reset) begin
+    if (!in_reset) begin
+      core_reset_run <= '0;
+    end else if (!core_reset_run[4]) begin
+      core_reset_run <= core_reset_run + 5'd1;
+    end
+    if (core_reset_run[4]) begin
       core_checking <= 1'b1;
     end
   end
 
+  logic [4:0] eb_reset_run = '0;
+  logic       eb_checking = 1'b0;
+
   always_ff @(posedge eb_clock) begin
-    if (eb_in_reset) begin
+    if (!eb_in_reset) begin
+      eb_reset_run <= '0;
+    end else if (!eb_reset_run[4]) begin
+      eb_reset_run <= eb_reset_run + 5'd1;
+    end
+    if (eb_reset_run[4]) begin
       eb_checking <= 1'b1;
     end
   end
@@ -441,5 +457,6 @@ module mbd_egress_eb (
 
   a_skid_bound : assert property (@(posedge eb_clock) disable iff (eb_checking !== 1'b1 || eb_in_reset)
     outstanding <= 3'd3 && !(displace && skid_after_take == 2'd2));
+`endif
 
 endmodule

@@ -366,18 +366,34 @@ module mbd_egress_s6 (
     end
   end
 
-  // Checks, which start once the reset has acted
-  logic core_checking;
-  logic s6_checking;
+  // Checks, which start once each reset has been held for 16 cycles. From a random start
+  // state the reset synchronizers give random pulses for up to seven cycles, so a shorter
+  // pulse must not enable the checks.
+`ifndef SYNTHESIS
+  logic [4:0] core_reset_run = '0;
+  logic       core_checking = 1'b0;
 
   always_ff @(posedge clock) begin
-    if (in_reset) begin
+    if (!in_reset) begin
+      core_reset_run <= '0;
+    end else if (!core_reset_run[4]) begin
+      core_reset_run <= core_reset_run + 5'd1;
+    end
+    if (core_reset_run[4]) begin
       core_checking <= 1'b1;
     end
   end
 
+  logic [4:0] s6_reset_run = '0;
+  logic       s6_checking = 1'b0;
+
   always_ff @(posedge s6_clock) begin
-    if (s6_in_reset) begin
+    if (!s6_in_reset) begin
+      s6_reset_run <= '0;
+    end else if (!s6_reset_run[4]) begin
+      s6_reset_run <= s6_reset_run + 5'd1;
+    end
+    if (s6_reset_run[4]) begin
       s6_checking <= 1'b1;
     end
   end
@@ -400,5 +416,6 @@ module mbd_egress_s6 (
 
   a_skid_bound : assert property (@(posedge s6_clock) disable iff (s6_checking !== 1'b1 || s6_in_reset)
     outstanding <= 3'd3 && !(displace && skid_after_take == 2'd2));
+`endif
 
 endmodule

@@ -439,9 +439,26 @@ module mbd_fragment_lane #(
     end
   end
 
-  // Invariants
+  // Checks, which start once the reset has been held for 16 cycles. From a random start
+  // state the reset synchronizers give random pulses for up to seven cycles, so a shorter
+  // pulse must not enable the checks.
+`ifndef SYNTHESIS
+  logic [4:0] reset_run = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge clock) begin
     if (!reset) begin
+      reset_run <= '0;
+    end else if (!reset_run[4]) begin
+      reset_run <= reset_run + 5'd1;
+    end
+    if (reset_run[4]) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (checking && !reset) begin
       assert (!command_valid || command_length == command_header[13:0])
         else $error("command length differs from its header");
       assert (!command_valid || command_length != '0 || (command_header[29:28] == 2'b11 && !command_discard))
@@ -456,5 +473,6 @@ module mbd_fragment_lane #(
         else $error("push into a full read-ahead buffer");
     end
   end
+`endif
 
 endmodule

@@ -126,12 +126,29 @@ module mbd_fragmenter (
     end
   end
 
-  // Invariants
+  // Checks, which start once the reset has been held for 16 cycles. From a random start
+  // state the reset synchronizers give random pulses for up to seven cycles, so a shorter
+  // pulse must not enable the checks.
+`ifndef SYNTHESIS
+  logic [4:0] reset_run = '0;
+  logic       checking = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      reset_run <= '0;
+    end else if (!reset_run[4]) begin
+      reset_run <= reset_run + 5'd1;
+    end
+    if (reset_run[4]) begin
+      checking <= 1'b1;
+    end
+  end
+
   logic [11:0] issued_window;
   assign issued_window = issued_end - free_pointer;
 
   always_ff @(posedge clock) begin
-    if (!reset) begin
+    if (checking && !reset) begin
       assert (!(command_valid[0] && command_valid[1]))
         else $error("commands to both lanes at once");
       assert (12'(free_pointer_next - free_pointer) <= issued_window)
@@ -147,5 +164,6 @@ module mbd_fragmenter (
       end
     end
   end
+`endif
 
 endmodule

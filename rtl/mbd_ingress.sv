@@ -493,18 +493,34 @@ module mbd_ingress (
     end
   end
 
-  // Checks, which start once the reset has acted
-  logic core_checking;
-  logic mac_checking;
+  // Checks, which start once each reset has been held for 16 cycles. From a random start
+  // state the reset synchronizers give random pulses for up to seven cycles, so a shorter
+  // pulse must not enable the checks.
+`ifndef SYNTHESIS
+  logic [4:0] core_reset_run = '0;
+  logic       core_checking = 1'b0;
 
   always_ff @(posedge clock) begin
-    if (in_reset) begin
+    if (!in_reset) begin
+      core_reset_run <= '0;
+    end else if (!core_reset_run[4]) begin
+      core_reset_run <= core_reset_run + 5'd1;
+    end
+    if (core_reset_run[4]) begin
       core_checking <= 1'b1;
     end
   end
 
+  logic [4:0] mac_reset_run = '0;
+  logic       mac_checking = 1'b0;
+
   always_ff @(posedge mac_clock) begin
-    if (mac_in_reset) begin
+    if (!mac_in_reset) begin
+      mac_reset_run <= '0;
+    end else if (!mac_reset_run[4]) begin
+      mac_reset_run <= mac_reset_run + 5'd1;
+    end
+    if (mac_reset_run[4]) begin
       mac_checking <= 1'b1;
     end
   end
@@ -533,5 +549,6 @@ module mbd_ingress (
 
   a_no_read_when_empty : assert property (@(posedge clock) disable iff (core_checking !== 1'b1 || in_reset)
     read_enable |-> issue_binary != binary10(write_gray_seen));
+`endif
 
 endmodule

@@ -153,9 +153,26 @@ module mbd_packet_buffer (
     end
   end
 
-  // Invariants
+  // Checks, which start once the reset has been held for 16 cycles. From a random start
+  // state the reset synchronizers give random pulses for up to seven cycles, so a shorter
+  // pulse must not enable the checks.
+`ifndef SYNTHESIS
+  logic [4:0] reset_run = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge clock) begin
     if (!reset) begin
+      reset_run <= '0;
+    end else if (!reset_run[4]) begin
+      reset_run <= reset_run + 5'd1;
+    end
+    if (reset_run[4]) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (checking && !reset) begin
       assert (!(read_grant[0] && read_grant[1] && read_bank[0] == read_bank[1]))
         else $error("both lanes granted one bank");
       assert ((read_grant & ~read_request) == 2'b00)
@@ -164,5 +181,6 @@ module mbd_packet_buffer (
         else $error("read granted on the bank being written");
     end
   end
+`endif
 
 endmodule

@@ -180,11 +180,20 @@ module mbd_parser (
     end
   end
 
-  // Checks, which start once the reset has acted
-  logic checking;
+  // Checks, which start once the reset has been held for 16 cycles. From a random start
+  // state the reset synchronizers give random pulses for up to seven cycles, so a shorter
+  // pulse must not enable the checks.
+`ifndef SYNTHESIS
+  logic [4:0] reset_run = '0;
+  logic       checking = 1'b0;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_run <= '0;
+    end else if (!reset_run[4]) begin
+      reset_run <= reset_run + 5'd1;
+    end
+    if (reset_run[4]) begin
       checking <= 1'b1;
     end
   end
@@ -194,5 +203,6 @@ module mbd_parser (
 
   a_length_range : assert property (@(posedge clock) disable iff (checking !== 1'b1 || reset)
     (finish & ~drop) |-> (finish_length >= 14'd1 && finish_length <= MAX_BYTES));
+`endif
 
 endmodule

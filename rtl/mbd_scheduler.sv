@@ -505,12 +505,27 @@ module mbd_scheduler (
       end
     end
 
-    // Invariants
+    // Invariants, which start once the reset has been held for 16 cycles
+`ifndef SYNTHESIS
+    logic [4:0] band_reset_run = '0;
+    logic       band_checking = 1'b0;
+
+    always_ff @(posedge clock) begin
+      if (!reset) begin
+        band_reset_run <= '0;
+      end else if (!band_reset_run[4]) begin
+        band_reset_run <= band_reset_run + 5'd1;
+      end
+      if (band_reset_run[4]) begin
+        band_checking <= 1'b1;
+      end
+    end
+
     logic [13:0] queued;
     assign queued = {1'b0, fifo_bytes[band]} - {1'b0, room[band]};
 
     always_ff @(posedge clock) begin
-      if (!reset) begin
+      if (band_checking && !reset) begin
         assert (room[band] <= fifo_bytes[band])
           else $error("band %0d queued bytes negative", band);
         assert (frame_spare[band] >= -22'sd4096)
@@ -525,6 +540,7 @@ module mbd_scheduler (
           else $error("band %0d framer took more than was queued", band);
       end
     end
+`endif
   end
 
   // Credit reloads
@@ -664,9 +680,26 @@ module mbd_scheduler (
     end
   end
 
-  // Invariants
+  // Checks, which start once the reset has been held for 16 cycles. From a random start
+  // state the reset synchronizers give random pulses for up to seven cycles, so a shorter
+  // pulse must not enable the checks.
+`ifndef SYNTHESIS
+  logic [4:0] reset_run = '0;
+  logic       checking = 1'b0;
+
   always_ff @(posedge clock) begin
     if (!reset) begin
+      reset_run <= '0;
+    end else if (!reset_run[4]) begin
+      reset_run <= reset_run + 5'd1;
+    end
+    if (reset_run[4]) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (checking && !reset) begin
       assert (!pop || head_valid)
         else $error("pop without a head packet");
       assert (!cut || cut_length != '0)
@@ -685,5 +718,6 @@ module mbd_scheduler (
         else $error("header-only cut in the cycle of another cut");
     end
   end
+`endif
 
 endmodule

@@ -42,10 +42,11 @@ module mbd_ring_master (
   always @(posedge clock) begin
     edge_number++;
 
-    // Collect words in threes
+    // Collect words in threes. Before power-up is done the node's output can hold
+    // anything from the start state, so nothing is collected then.
     if (checking && port_quiet && in_valid !== 1'b0)
       fail($sformatf("ring_out_valid is %b while the ring node is in reset", in_valid));
-    if (in_valid === 1'b1 && !port_quiet) begin
+    if (in_valid === 1'b1 && !port_quiet && checking) begin
       collecting[collected] = in_data;
       collected++;
       if (collected == 3) begin

@@ -277,6 +277,22 @@ xcheck-fails:
 	! sh tools/xcheck.sh $(DFT_DIR)/xcheck_bad/rtl $(DFT_DIR)/xcheck_bad
 	grep -q ' ns: clk_s6_out is x' $(DFT_DIR)/xcheck_bad/xcheck.log
 
+# The bench from random start states of the block, two seeds for each run
+.PHONY: random-start random-start-fails
+random-start:
+	bash tools/random_start.sh rtl $(DFT_DIR)/random_start "1 2"
+
+# With the scheduler's checks enabled by any reset pulse, its invariants must fire before the
+# reset has acted
+random-start-fails:
+	rm -rf $(DFT_DIR)/random_start_bad
+	mkdir -p $(DFT_DIR)/random_start_bad
+	cp -r rtl $(DFT_DIR)/random_start_bad/rtl
+	patch -s -p1 -d $(DFT_DIR)/random_start_bad < tests/cases/checks_before_reset.patch
+	! bash tools/random_start.sh $(DFT_DIR)/random_start_bad/rtl $(DFT_DIR)/random_start_bad/runs "1 2"
+	grep -q 'FAIL .*mbd_scheduler.sv:[0-9]*: packet does not start where the previous one ended' \
+		$(DFT_DIR)/random_start_bad/runs/summary.txt
+
 # Targets that the sign-off command does not measure: skew and insertion delay of the routed trees in
 # each mode at each corner, the hold-fix share by cause and the frozen outline
 TARGETS_DIR := $(FLOW_BUILD)/targets

@@ -36,5 +36,12 @@ missing = [name for name in placed if name not in replaced and layout.cell(name)
 if missing:
     raise RuntimeError("no layout for " + ", ".join(sorted(missing)[:10]))
 
+# The SRAMs' files carry cells that no SRAM uses, which would stand as extra top cells
+unused = [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
+for index in unused:
+    layout.prune_cell(index, -1)
+if len(layout.top_cells()) != 1:
+    raise RuntimeError("top cells left besides %s: %d" % (top.name, len(layout.top_cells()) - 1))
+
 layout.write(os.path.abspath(out))
-print("gds: %s, %d cell layouts" % (out, len(replaced)))
+print("gds: %s, %d cell layouts, %d unused top cells removed" % (out, len(replaced), len(unused)))

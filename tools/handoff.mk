@@ -70,13 +70,13 @@ HANDOFF_CHECK_ENV = FLOW_DIR=flow RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPOR
 	LEF_FILES="$(GDS_LEFS)" RTL_TOP=rtl/mbd.sv DEF_FILE=$(RESULTS_DIR)/6_final.def
 HANDOFF_OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
-# The GDS holds the block as a top cell of the abstract's name and size
+# The GDS holds the block as its only top cell, of the abstract's name and size
 HANDOFF_GDS_CHECK := import re, sys, klayout.db as db; \
 	layout = db.Layout(); layout.read(sys.argv[1]); \
 	size = [float(value) for value in re.search(r"SIZE (\S+) BY (\S+)", open(sys.argv[2]).read()).groups()]; \
 	cell = layout.cell("mbd"); box = cell.dbbox() if cell else db.DBox(); \
-	print(f"GDS: cell mbd spans {box}, beside {len(layout.top_cells()) - 1} unused top cells from the SRAM layouts"); \
-	sys.exit(0 if cell and cell.is_top() and max(abs(box.left), abs(box.bottom), abs(box.right - size[0]), abs(box.top - size[1])) < 1e-3 else 1)
+	print(f"GDS: cell mbd spans {box}, {len(layout.top_cells()) - 1} other top cells"); \
+	sys.exit(0 if cell and cell.is_top() and len(layout.top_cells()) == 1 and max(abs(box.left), abs(box.bottom), abs(box.right - size[0]), abs(box.top - size[1])) < 1e-3 else 1)
 
 $(HANDOFF_CHECK_DIR)/views.passed: flow/handoff_check.tcl rtl/mbd.sv $(RESULTS_DIR)/6_final.odb $(HANDOFF_DIR)/mbd.gds \
 		$(HANDOFF_DIR)/mbd.lef $(foreach suffix,$(HANDOFF_SUFFIXES),$(HANDOFF_DIR)/mbd_$(suffix).lib)

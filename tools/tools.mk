@@ -136,7 +136,7 @@ GDS_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_std
 	$(foreach macro,$(MACROS),$(call macro_view,lef,$(macro)))
 GDS_CELLS := $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(call macro_view,gds,$(macro)))
 
-$(RESULTS_DIR)/6_final.gds: flow/gds.py $(RESULTS_DIR)/6_final.odb
+$(RESULTS_DIR)/6_final.gds: $(call by_content,flow/gds.py) $(RESULTS_DIR)/6_final.odb
 	klayout -zz -rd design=$(RESULTS_DIR)/6_final.def -rd out=$@ -rd lyt=$(FLOW_PLATFORM)/sg13g2.lyt \
 		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -r flow/gds.py > $(LOG_DIR)/6_2_gds.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/6_2_gds.log; exit 1)

@@ -18,7 +18,7 @@ if {$::env(HANDOFF_STEP) eq "lef"} {
 # port's driver into every arc. Only this corner's views are loaded, so that no other corner's
 # clock-to-output reaches the model.
 set corner $::env(CORNERS)
-set library mbd_[lindex [dict get $corner_suffix $corner] 0]
+set library mbd_$::env(HANDOFF_MODE)_[lindex [dict get $corner_suffix $corner] 0]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 read_spef $::env(SPEF_FILE)
@@ -28,12 +28,14 @@ write_timing_model -library_name $library -cell_name mbd $model
 
 # Forwarded clock
 # The model gives clk_s6_out no arc, so the top could not derive the latency of its own clk_s6_out
-# from clk_core. The arc is added from the block's timing of that port at a few loads, without the
-# on-chip variation derates, as the writer's delay arcs are, because the top applies its own to
-# them. As in the writer's groups, the early times stand in the group with an sdf_cond.
+# from the clock port it comes from (clk_core in func, clk_scan in shift). The arc is added from
+# the block's timing of that port at a few loads, without the on-chip variation derates, as the
+# writer's delay arcs are, because the top applies its own to them. As in the writer's groups,
+# the early times stand in the group with an sdf_cond.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set port [get_ports clk_s6_out]
+set source_port [dict get {func clk_core shift clk_scan} $::env(HANDOFF_MODE)]
 set fall_edge [expr {[get_property [get_clocks clk_s6_out] period] / 2}]
 set loads {0.005 0.01 0.03 0.1 0.3}
 set tables [dict create]
@@ -48,7 +50,7 @@ foreach load $loads {
 }
 set arcs ""
 foreach side {min max} {
-  append arcs "      timing() \{\n        related_pin : \"clk_core\";\n        timing_type : rising_edge;\n"
+  append arcs "      timing() \{\n        related_pin : \"$source_port\";\n        timing_type : rising_edge;\n"
   if {$side eq "min"} {
     append arcs "        sdf_cond : \"1'b1\";\n"
   }

@@ -220,7 +220,7 @@ if {$::env(CHECK_STEP) eq "views"} {
 }
 
 # Flat block from the hand-off netlist and parasitics, with the constraints of its models
-set suffix $::env(CORNER_SUFFIX)
+set model_name $::env(MODEL)
 set top_instance u_mbd
 if {$::env(CHECK_STEP) eq "flat"} {
   foreach lef $::env(LEF_FILES) {
@@ -232,7 +232,7 @@ if {$::env(CHECK_STEP) eq "flat"} {
   source $::env(FLOW_DIR)/setup.tcl
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
-  read_spef $handoff/mbd_$suffix.spef
+  read_spef $handoff/mbd_$::env(CORNER_SUFFIX).spef
 
   # Every driver with a load has its parasitics
   with_output_to_variable annotation {
@@ -249,10 +249,10 @@ if {$::env(CHECK_STEP) eq "flat"} {
       incr unloaded
     }
   }
-  puts "SPEF mbd_$suffix.spef: every loaded driver annotated, $unloaded drivers without a load"
+  puts "SPEF mbd_$::env(CORNER_SUFFIX).spef: every loaded driver annotated, $unloaded drivers without a load"
 
   # The constraints as read, for their clocks, uncertainties and exceptions
-  set written $check/flat_$suffix.sdc
+  set written $check/flat_$model_name.sdc
   write_sdc -digits 6 $written
   set in [open $written]
   set lines [split [string map [list "\\\n" " "] [read $in]] \n]
@@ -304,7 +304,7 @@ if {$::env(CHECK_STEP) eq "flat"} {
   # input's arrival, and for an output the delay that leaves its required time as it is. The
   # uncertainty of the block's capture clock is moved into the delay where the top's port clock
   # has another.
-  set table [open $check/flat_$suffix.txt w]
+  set table [open $check/flat_$model_name.txt w]
   set delays {}
   set flat_worst [dict create setup 1e9 hold 1e9]
   foreach port [concat [all_inputs] [all_outputs]] {
@@ -376,7 +376,7 @@ if {$::env(CHECK_STEP) eq "flat"} {
     fault "flat: no port is timed"
   }
 
-  set top_sdc [open $check/top_$suffix.sdc w]
+  set top_sdc [open $check/top_$model_name.sdc w]
   puts $top_sdc [join $top_lines \n]
   foreach clock $port_clocks {
     foreach side {setup hold} {
@@ -386,7 +386,7 @@ if {$::env(CHECK_STEP) eq "flat"} {
   puts $top_sdc "set_propagated_clock \[all_clocks\]"
   puts $top_sdc [join $delays \n]
   close $top_sdc
-  finish "netlist and parasitics at $suffix"
+  finish "netlist and parasitics for the model mbd_$model_name"
 }
 
 # The abstract and the model in a top of their own, under the block's budgets
@@ -395,7 +395,7 @@ if {$::env(CHECK_STEP) eq "top"} {
     read_lef $lef
   }
   read_lef $handoff/mbd.lef
-  read_liberty $handoff/mbd_$suffix.lib
+  read_liberty $handoff/mbd_$model_name.lib
 
   # A top that passes every port of the RTL straight to the block
   set ports [rtl_ports $::env(RTL_TOP)]
@@ -450,12 +450,12 @@ if {$::env(CHECK_STEP) eq "top"} {
       [expr {[$box yMax] / double($dbu)}] [llength [get_pins $top_instance/*]]]
 
   # Each port's slack through the model against the flat block's, and the forwarded clocks' latency
-  read_sdc $check/top_$suffix.sdc
+  read_sdc $check/top_$model_name.sdc
   # The model may read a little more slack than the flat block, and somewhat less where it loses
   # the common clock path of a launch and a capture
   set optimism [expr {double($::env(SLACK_OPTIMISM))}]
   set pessimism [expr {double($::env(SLACK_PESSIMISM))}]
-  set in [open $check/flat_$suffix.txt]
+  set in [open $check/flat_$model_name.txt]
   set rows [split [string trim [read $in]] \n]
   close $in
   set compared 0
@@ -506,7 +506,7 @@ if {$::env(CHECK_STEP) eq "top"} {
       fault "top: no port is timed for $side"
     }
   }
-  finish "the model in a top at $suffix"
+  finish "the model mbd_$model_name in a top"
 }
 
 error "CHECK_STEP is views, flat or top"

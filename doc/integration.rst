@@ -2,8 +2,9 @@ Heidelberg-MBD integration notes
 ================================
 
 Heidelberg-MBD is delivered as one hard block, ``mbd``, with its GDS, an
-abstract LEF, Liberty views at the three corners, the routed netlist, SPEF
-and the constraints of both modes (``make handoff`` collects them). This
+abstract LEF, Liberty timing models for each mode at the three corners, the
+routed netlist, SPEF and the constraints of both modes (``make handoff``
+collects them). This
 note gives what the chip needs to place, feed, clock and time it. The ports,
 registers and protocols are in the interface document.
 
@@ -83,3 +84,35 @@ Scan shift uses ``test_mode`` = 1 and ``scan_en`` = 1, with ``clk_scan``
 on every domain. There are eight chains, ``scan_in[i]`` to ``scan_out[i]``,
 of 853 to 856 flops each, with lockup latches where a chain changes domain.
 The clk_s6 divider is the one register outside the chains.
+
+Views
+-----
+
+======================================  =====================================================
+File                                    Contents
+======================================  =====================================================
+``mbd.gds``                             the layout, with ``mbd`` as its only top cell
+``mbd.lef``                             abstract: pins, TopMetal1 supply stripes, Metal1 to
+                                        Metal5 and TopMetal1 blocked over the whole die
+``mbd_MODE_CORNER.lib``                 timing model for ``func`` or ``shift`` at
+                                        ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
+                                        ``fast_1p32V_m40C``
+``mbd_CORNER.spef``                     parasitics of the routed block at each corner
+``mbd.v``                               the routed netlist
+``mbd_func.sdc``, ``mbd_shift.sdc``     the block's constraints of each mode
+======================================  =====================================================
+
+Each model was written with only its own corner loaded and from constraints
+without ``set_driving_cell``, so that its arcs carry neither another corner's
+delays nor the clock port's driver. The ``shift`` models hold ``test_mode``,
+``scan_en`` and the functional clock ports at their shift values, and time
+every port to ``clk_scan``. ``clk_s6_out`` has an arc from ``clk_core`` in
+``func`` and from ``clk_scan`` in ``shift``, so the chip can derive the
+forwarded clock's latency. The 2 ns bound from each reset port to its
+synchronizer is inside the block and is not in the models.
+
+``make handoff-check`` reads every view back. It compares the abstract's and
+the models' ports with the RTL and the routed layout, times the netlist and
+parasitics flat at each corner in each mode, and times each model in a small
+top under the flat block's port budgets. A model must read within 0.05 ns
+above and 0.25 ns below the flat block's slack at every port.

@@ -22,7 +22,7 @@ latency:
 	bash scripts/latency.sh
 
 # What CI runs on every landing
-ci: test latency flow-ci
+ci: test latency random-start flow-ci
 
 # Everything from a clean build to GDS, the whole sign-off run, then the project's own checks of
 # what the sign-off tool does not measure. Every part runs, and the target fails if any part fails.

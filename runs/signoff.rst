@@ -81,3 +81,54 @@ turned into delay cells. The fast-corner hold slack, 29 ps, is the thinnest
 margin of the run. The equivalence of the routed netlist with the RTL, by
 the equivalence checker, passed as part of the project checks, and the
 hand-off views were built and read back after the run.
+
+Run F3: rebuild after the post-freeze change
+--------------------------------------------
+
+Run F3 is ``make signoff SIGNOFF_FLAGS=--record`` at commit 0160523, from an
+empty build folder in a fresh clone on another machine. It carries the one
+RTL change after the freeze, which lies in the units' simulation-only check
+sections (the plan, section "RTL freeze"), and the GDS stream without the
+SRAM files' 89 unused top cells. Synthesis wrote a netlist byte for byte
+equal to F1's, and every sign-off figure, including those in signoff.csv,
+came out as in F1. An earlier rebuild on this machine (F2) was stopped
+during its DRC, because the RTL was edited under it; it recorded nothing.
+
+In the clone the lock was not beside the checkout, so the sign-off tool
+gave ``N/A lock`` and ``SIGNOFF PASS mbd: 29 passed``. The tool was then
+run again in the project checkout on the same build at commit cd6831d, with
+the lock compared:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  crossings    13 of 13 items passed
+   PASS  drc          3 of 3 items passed, 2027 s
+   PASS  lvs          12 of 12 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  faults       1 of 1 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mbd: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Every other check (design, size, structure, bench, equiv, antenna,
+placement, coverage, parasitics, electrical, corners, grid, power, gatesim,
+constrained, sdc, exceptions, routing, rtl, macros, mutants, goals) passed
+as well.
+
+The project's own checks all passed on F3, with the figures of F1 above,
+and the two new ones:
+
+.. code-block:: text
+
+   RANDOM START PASS: 22 runs
+   GDS: cell mbd spans (0,0;2549.76,1602.72), 0 other top cells
+
+With the scheduler's checks enabled by any reset pulse
+(``tests/cases/checks_before_reset.patch``), the random-start bench failed
+11 of its 22 runs, as it must. The hand-off views, now with a timing model
+for each mode at each corner, were built and read back at commit cd6831d.
+Through the models, port slack was within 0.011 ns above and 0.177 ns below
+the flat block's (``s6_tready`` setup, func, slow), inside the check's
+0.05 and 0.25 ns.

@@ -18,12 +18,14 @@ picture is made by `make readme-image` from the final layout.
 
 ## Targets and results
 
-All figures come from run F1, the whole sign-off of the frozen design at
-commit b8f83aa (later commits change documents and make rules only). Slack
-is the sign-off tool's, with extracted parasitics and 5% OCV; the other rows
-are the project's own checks on the same build.
+All figures come from run F3, `make signoff` from an empty build folder at
+commit 0160523, with the hand-off views checked at commit cd6831d (later
+commits change documents only). F3 repeated every figure of F1, the first
+sign-off of the frozen design. Slack is the sign-off tool's, with extracted
+parasitics and 5% OCV; the other rows are the project's own checks on the
+same build.
 
-| Target | Limit | Measured (F1) | Judged by |
+| Target | Limit | Measured (F3) | Judged by |
 |---|---|---|---|
 | setup, slow corner (1.08 V, 125 C), func / shift | 0 ns | +0.332 / +1.078 ns | sign-off slack |
 | hold, fast corner (1.32 V, -40 C), func / shift | 0 ns | +0.029 / +0.029 ns | sign-off slack |
@@ -43,17 +45,20 @@ are the project's own checks on the same build.
 
 ## Status
 
-The design is signed off: run F1 gave **SIGNOFF PASS** (30 checks passed;
-frozen, rebuilt, levels and record not applicable) and every project check
-passed. `signoff/pending` is empty of rows, so it is not kept. The RTL and the
-outline are frozen (die 2,549.76 by 1,602.72 um, core 2,530.56 by
-1,580.04 um), and an RTL change now needs a reason from a report, a review
-or a failing test.
+The design is signed off: run F3 gave **SIGNOFF PASS** (30 checks passed
+with the lock compared; frozen, rebuilt, levels and record not applicable)
+and every project check passed. `signoff/pending` is empty of rows, so it is
+not kept. The RTL and the outline are frozen (die 2,549.76 by 1,602.72 um,
+core 2,530.56 by 1,580.04 um). One RTL change came after the freeze, from a
+failing test: each unit's assertions now start only after its reset has
+been held for 16 cycles, because from random start states they fired before
+reset had acted. It lies in simulation-only code, and the synthesized
+netlist is unchanged.
 
 Closed: specification, protocol models, RTL, testbench, constraints by mode,
 synthesis, floorplan, grid, scan, clock trees, routing, ECO stage, GDS, the
-hand-off views (`make handoff`), the whole sign-off and the project's own
-checks.
+hand-off views with timing models for both modes (`make handoff`), the whole
+sign-off and the project's own checks.
 
 Known weaknesses, none of which fails a check:
 
@@ -61,13 +66,13 @@ Known weaknesses, none of which fails a check:
 - Three of the drawn mutants survive and cannot change a port, and a fourth
   (bit 30 of a 32-bit drop counter) is not reached by a short run; the plan
   gives the reasons.
-- Some RTL assertions are judged from time zero, before reset has acted;
-  from a random start with another simulator seed than the sign-off tool's
-  they can fire before reset (seen in the fragmenter at 4 ns).
 - The scan shift simulation runs without delays, so it proves the chains'
   connections and lengths; shift timing rests on the shift-mode timing
   analysis.
-- The hand-off timing models cover the functional mode only.
+- The random-start bench draws two start states for each run; other start
+  states are not covered.
+- The timing models leave out the 2 ns bound from each reset port to its
+  synchronizer, which stays inside the block.
 
 
 ## Building and testing
@@ -77,10 +82,11 @@ The test command, which CI runs first, is
     make test
 
 It runs the sign-off tool's lock, design, bench, coverage and mutant checks.
-CI (`.ci/run`) then runs the latency bench and the flow through placement
-(`make ci`): synthesis, floorplan, grid, scan, placement, the constraint
-checks in both modes, early sign-off, equivalence of the placed netlist with
-the RTL, and the floorplan and scan targets.
+CI (`.ci/run`) then runs the latency bench, the random-start bench and the
+flow through placement: synthesis, floorplan, grid, scan, placement, the
+constraint checks in both modes, early sign-off, equivalence of the placed
+netlist with the RTL, and the floorplan and scan targets. `make ci` runs the
+same steps.
 
 | Command | What it does |
 |---|---|
@@ -90,9 +96,11 @@ the RTL, and the floorplan and scan targets.
 | `make place` | synthesis and the layout through placement |
 | `make final gds` | clock trees, repair, routing, ECO, final views and GDS |
 | `make signoff` | everything to GDS, the whole sign-off run and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, constraints for integration |
+| `make handoff` | GDS, LEF, SPEF per corner, Liberty per mode and corner, netlist, constraints |
 | `make targets` | skew, insertion delay, hold-fix share and outline against the targets |
 | `make scan-shift xcheck` | scan shift through every chain; four-state reset check |
+| `make random-start` | every bench run from two random start states; no assertion may fire |
+| `make handoff-check` | reads the hand-off views back and times each model against the flat block |
 
 Build output goes to `build/`. The project needs the sign-off command
 `signoff`, which is its sign-off (only SIGNOFF PASS is signed off), OpenROAD,

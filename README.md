@@ -20,10 +20,10 @@ picture is made by `make readme-image` from the final layout.
 
 All figures come from run F3, `make signoff` from an empty build folder at
 commit 0160523, with the hand-off views checked at commit cd6831d (later
-commits change documents only). F3 repeated every figure of F1, the first
-sign-off of the frozen design. Slack is the sign-off tool's, with extracted
-parasitics and 5% OCV; the other rows are the project's own checks on the
-same build.
+commits change documents and a make alias only). F3 repeated every figure
+of F1, the first sign-off of the frozen design. Slack is the sign-off
+tool's, with extracted parasitics and 5% OCV; the other rows are the
+project's own checks on the same build.
 
 | Target | Limit | Measured (F3) | Judged by |
 |---|---|---|---|

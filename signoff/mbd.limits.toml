@@ -108,3 +108,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_ingress_words_per_kcycle"
 min = 1000
+
+# outline frozen with the RTL: die 2549.76 x 1602.72 um (core 2530.56 x 1580.04 um, 1.6:1 at 53%
+# starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 4086550
+max = 4086552

@@ -29,6 +29,9 @@ set_clock_uncertainty -setup 0.240 [get_clocks clk_mac]
 set_clock_uncertainty -setup 0.300 [get_clocks clk_eb]
 set_clock_uncertainty -setup 1.200 [get_clocks clk_ring]
 set_clock_uncertainty -hold 0.050 [all_clocks]
+# The kit's fast SRAM views are characterized at -55 C, not at the cells' -40 C, and a macro's
+# data-input hold is long, so hold into a macro keeps 0.1 ns more margin than the rest.
+set_clock_uncertainty -hold 0.150 [get_pins {*.u_macro/A_CLK *.u_macro/B_CLK}]
 
 # Mode
 # Every clock mux passes its functional clock.
@@ -104,45 +107,59 @@ set_false_path -hold -from $reset_ports
 
 # Every crossing below is bounded to 2 ns, clock latency excluded, so that the bits of a Gray
 # pointer or a held bundle arrive within one period of the receiving clock of each other. Hold
-# between unrelated clocks has no meaning, so it is not checked on these paths. A synchronizer is
-# named by its first stage, stage[0] of an mbd_sync, within the unit that holds it; the clock at the
-# start picks the direction.
+# between unrelated clocks has no meaning, so it is not checked on these paths. Each exception names
+# a launching clock or register group and the synchronizers' first stages (stage[0] of an mbd_sync)
+# or registers of the other clock. A first stage also takes a synchronous reset from its own
+# domain, so each list holds only the stages clocked by the capturing clock.
 
-# clk_mac and clk_core: ingress FIFO
-# Synchronizers into clk_core: Gray write pointers of the data and the packet-end records, the MAC
-# reset and the packet-open flag
-set mac_to_core [get_pins {u_ingress.*.stage[0]*/D}]
+# clk_mac to clk_core: ingress FIFO
+# Gray write pointers of the data and the packet-end records, the MAC reset and the packet-open flag
+set mac_to_core [get_pins {u_ingress.g_write_pointer_sync*.u_sync.stage[0]*/D
+  u_ingress.g_record_write_pointer_sync*.u_sync.stage[0]*/D u_ingress.u_mac_reset_sync.stage[0]*/D
+  u_ingress.u_packet_open_sync.stage[0]*/D}]
 set_max_delay 2.0 -ignore_clock_latency -from [get_clocks clk_mac] -to $mac_to_core
 set_false_path -hold -from [get_clocks clk_mac] -to $mac_to_core
 # Packet-end records, held in clk_mac flops until the Gray record pointer has passed them over
 set_max_delay 2.0 -ignore_clock_latency -from [get_cells u_ingress.record_memory*] -to [get_clocks clk_core]
 set_false_path -hold -from [get_cells u_ingress.record_memory*] -to [get_clocks clk_core]
-# Synchronizers into clk_mac: Gray read pointers of the data and the records, core reset, core busy
-set core_to_mac [get_pins {u_ingress.*.stage[0]*/D}]
+
+# clk_core to clk_mac: ingress FIFO
+# Gray read pointers of the data and the records, core reset, core busy
+set core_to_mac [get_pins {u_ingress.g_read_pointer_sync*.u_sync.stage[0]*/D
+  u_ingress.g_record_read_pointer_sync*.u_sync.stage[0]*/D u_ingress.u_core_reset_sync.stage[0]*/D
+  u_ingress.u_core_busy_sync.stage[0]*/D}]
 set_max_delay 2.0 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_mac
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_mac
 
-# clk_eb and clk_core: E-band egress FIFO and status handshake
-# Synchronizers into clk_core: Gray taken pointer, E-band reset and band-down flag, the handshake's
-# request and source reset
-set eb_syncs [get_pins {u_egress_eb.*.stage[0]*/D}]
-set_max_delay 2.0 -ignore_clock_latency -from [get_clocks clk_eb] -to $eb_syncs
-set_false_path -hold -from [get_clocks clk_eb] -to $eb_syncs
+# clk_eb to clk_core: E-band egress FIFO and status handshake
+# Gray taken pointer, E-band reset and band-down flag, the handshake's request and source reset
+set eb_to_core [get_pins {u_egress_eb.g_taken_pointer_sync*.u_sync.stage[0]*/D
+  u_egress_eb.u_eb_reset_sync.stage[0]*/D u_egress_eb.u_band_down_sync.stage[0]*/D
+  u_egress_eb.u_status_handshake.u_request_sync.stage[0]*/D
+  u_egress_eb.u_status_handshake.u_source_reset_sync.stage[0]*/D}]
+set_max_delay 2.0 -ignore_clock_latency -from [get_clocks clk_eb] -to $eb_to_core
+set_false_path -hold -from [get_clocks clk_eb] -to $eb_to_core
 # Modulation and frame-start bundle, held from the request until its acknowledge returns
 set eb_bundle [get_cells u_egress_eb.u_status_handshake.held_data*]
 set_max_delay 2.0 -ignore_clock_latency -from $eb_bundle -to [get_clocks clk_core]
 set_false_path -hold -from $eb_bundle -to [get_clocks clk_core]
-# Synchronizers into clk_eb: Gray write pointer, core reset, the handshake's acknowledge and
-# destination reset
-set_max_delay 2.0 -ignore_clock_latency -from [get_clocks clk_core] -to $eb_syncs
-set_false_path -hold -from [get_clocks clk_core] -to $eb_syncs
 
-# clk_ring and clk_core: register ring node
-# Synchronizers into clk_core: the counter request's toggle and the ring reset, the response's
-# acknowledge
-set ring_syncs [get_pins {u_ring_node.*.stage[0]*/D}]
-set_max_delay 2.0 -ignore_clock_latency -from [get_clocks clk_ring] -to $ring_syncs
-set_false_path -hold -from [get_clocks clk_ring] -to $ring_syncs
+# clk_core to clk_eb: E-band egress FIFO and status handshake
+# Gray write pointer, core reset, the handshake's acknowledge and destination reset
+set core_to_eb [get_pins {u_egress_eb.g_write_pointer_sync*.u_sync.stage[0]*/D
+  u_egress_eb.u_core_reset_sync.stage[0]*/D u_egress_eb.u_status_handshake.u_acknowledge_sync.stage[0]*/D
+  u_egress_eb.u_status_handshake.u_destination_reset_sync.stage[0]*/D}]
+set_max_delay 2.0 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_eb
+set_false_path -hold -from [get_clocks clk_core] -to $core_to_eb
+
+# clk_ring to clk_core: register ring node
+# The counter request's toggle and source reset, the response's acknowledge and destination reset
+set ring_to_core [get_pins {u_ring_node.u_request_handshake.u_request_sync.stage[0]*/D
+  u_ring_node.u_request_handshake.u_source_reset_sync.stage[0]*/D
+  u_ring_node.u_response_handshake.u_acknowledge_sync.stage[0]*/D
+  u_ring_node.u_response_handshake.u_destination_reset_sync.stage[0]*/D}]
+set_max_delay 2.0 -ignore_clock_latency -from [get_clocks clk_ring] -to $ring_to_core
+set_false_path -hold -from [get_clocks clk_ring] -to $ring_to_core
 # Counter index, held from the request until its acknowledge returns
 set ring_bundle [get_cells u_ring_node.u_request_handshake.held_data*]
 set_max_delay 2.0 -ignore_clock_latency -from $ring_bundle -to [get_clocks clk_core]
@@ -152,10 +169,15 @@ set_false_path -hold -from $ring_bundle -to [get_clocks clk_core]
 set ring_tables [get_cells {u_ring_node.g_table*.eb_entry* u_ring_node.g_table*.s6_entry*}]
 set_max_delay 2.0 -ignore_clock_latency -from $ring_tables -to [get_clocks clk_core]
 set_false_path -hold -from $ring_tables -to [get_clocks clk_core]
-# Synchronizers into clk_ring: the counter response's toggle and the core reset, the request's
-# acknowledge
-set_max_delay 2.0 -ignore_clock_latency -from [get_clocks clk_core] -to $ring_syncs
-set_false_path -hold -from [get_clocks clk_core] -to $ring_syncs
+
+# clk_core to clk_ring: register ring node
+# The counter response's toggle and source reset, the request's acknowledge and destination reset
+set core_to_ring [get_pins {u_ring_node.u_response_handshake.u_request_sync.stage[0]*/D
+  u_ring_node.u_response_handshake.u_source_reset_sync.stage[0]*/D
+  u_ring_node.u_request_handshake.u_acknowledge_sync.stage[0]*/D
+  u_ring_node.u_request_handshake.u_destination_reset_sync.stage[0]*/D}]
+set_max_delay 2.0 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_ring
+set_false_path -hold -from [get_clocks clk_core] -to $core_to_ring
 # Counter snapshot, held from the response request until its acknowledge returns
 set core_bundle [get_cells u_ring_node.u_response_handshake.held_data*]
 set_max_delay 2.0 -ignore_clock_latency -from $core_bundle -to [get_clocks clk_ring]

@@ -16,6 +16,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Uncertainty: setup 3% of the period, hold 50 ps
 set_clock_uncertainty -setup 1.200 [all_clocks]
 set_clock_uncertainty -hold 0.050 [all_clocks]
+# The kit's fast SRAM views are characterized at -55 C, not at the cells' -40 C, and a macro's
+# data-input hold is long, so hold into a macro keeps 0.1 ns more margin than the rest.
+set_clock_uncertainty -hold 0.150 [get_pins {*.u_macro/A_CLK *.u_macro/B_CLK}]
 
 # Mode
 # Every clock mux passes clk_scan.
@@ -68,9 +71,15 @@ set_false_path -hold -from $reset_ports
 # In shift every flop takes SCD, so what reaches a D input is never captured. Between domains,
 # whose trees clk_scan reaches through separate muxes, such paths would otherwise ask for hold
 # buffers that lengthen the functional crossings past their 2 ns bound. Hold is not checked from
-# the held crossing sources into any D input, nor into the synchronizers' first stages. Scan data
-# (SCD) keeps its hold checks.
-set data_inputs [get_pins */D]
+# the held crossing sources into any flop's D input, nor into the synchronizers' first stages.
+# Scan data keeps its hold checks: every SCD pin, and the D pin of every lockup latch, which lies
+# on the chain.
+set data_inputs {}
+foreach pin [get_pins */D] {
+  if {![string match scan_lockup_* [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend data_inputs $pin
+  }
+}
 set crossing_sources [get_cells {u_ingress.record_memory* u_egress_eb.u_status_handshake.held_data*
   u_ring_node.u_request_handshake.held_data* u_ring_node.u_response_handshake.held_data*
   u_ring_node.g_table*.eb_entry* u_ring_node.g_table*.s6_entry*}]

@@ -1,5 +1,15 @@
 # The placed block under one mode's constraints: constrained endpoints, legal macros, connected supplies
 source $::env(FLOW_DIR)/setup.tcl
+
+# Exceptions are recorded as the constraints set them, for the check below
+set exceptions {}
+foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path} {
+  rename ::$command ::constraint_$command
+  proc ::$command {args} [string map [list @command@ $command] {
+    lappend ::exceptions [list @command@ $args]
+    uplevel 1 [list ::constraint_@command@ {*}$args]
+  }]
+}
 load_stage 3_3_place
 
 set faults 0
@@ -55,6 +65,152 @@ foreach {from_family from_clocks} $families {
     }
   }
 }
+
+# Exceptions: each one names two different clocks, so that no path inside one clock loses its
+# check unproven. Two cases inside one clock stand: the asynchronous reset inputs, which may reach
+# only the first stages of their synchronizers, and a flop's D input while the mode's case analysis
+# holds its SCE at 1, since the flop then takes SCD.
+set asynchronous_inputs {rst_core_n rst_mac_n rst_eb_n rst_ring_n}
+set value_options {-from -to -through -rise_from -fall_from -rise_to -fall_to -rise_through -fall_through -comment}
+set flag_options {-setup -hold -rise -fall -ignore_clock_latency -start -end -reset_path}
+
+proc clock_names {objects} {
+  lmap clock $objects {get_name $clock}
+}
+
+# The clocks at an instance's clock pins
+proc instance_clocks {inst} {
+  set found {}
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin direction] ne "input"} continue
+    foreach clock [get_property $pin clocks] {
+      lappend found [get_name $clock]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc scan_data_taken {pin} {
+  set inst [get_cells -of_objects $pin]
+  if {[get_property $pin lib_pin_name] ne "D"} {
+    return 0
+  }
+  set enable [get_pins -quiet [get_full_name $inst]/SCE]
+  return [expr {[llength $enable] && [sta::pin_sim_logic_value $enable] eq "1"}]
+}
+
+set excepted_endpoints {}
+foreach exception $exceptions {
+  lassign $exception command words
+  set options [dict create]
+  for {set index 0} {$index < [llength $words]} {incr index} {
+    set word [lindex $words $index]
+    if {$word in $value_options} {
+      incr index
+      dict set options $word [lindex $words $index]
+    } elseif {$word in $flag_options} {
+      dict set options $word 1
+    } elseif {![string is double -strict $word] || $command eq "set_false_path"} {
+      fault "$command: cannot read the argument $word"
+    }
+  }
+  foreach option [dict keys $options] {
+    if {$option ni {-from -to -hold -setup -ignore_clock_latency}} {
+      fault "$command: the check does not read $option"
+    }
+  }
+  set from [expr {[dict exists $options -from] ? [dict get $options -from] : {}}]
+  set to [expr {[dict exists $options -to] ? [dict get $options -to] : {}}]
+  set where "$command -from [lmap object [lrange $from 0 0] {get_full_name $object}][expr {[llength $from] > 1 ? " ..." : ""}]\
+      -to [lmap object [lrange $to 0 0] {get_full_name $object}][expr {[llength $to] > 1 ? " ..." : ""}]"
+
+  # Launch: clocks, a register group, or asynchronous input ports
+  set sources {}
+  foreach object $from {
+    switch [sta::object_type $object] {
+      Clock { lappend sources [list "clock [get_name $object]" [get_name $object]] }
+      Instance { lappend sources [list [get_full_name $object] [instance_clocks $object]] }
+      Port {
+        if {[get_name $object] ni $asynchronous_inputs} {
+          fault "$where: the port [get_name $object] is no asynchronous input"
+        }
+        lappend sources [list [get_name $object] asynchronous]
+      }
+      default { fault "$where: cannot read a -from object of type [sta::object_type $object]" }
+    }
+  }
+  if {![llength $from]} {
+    set sources [list [list "any clock" [clock_names [all_clocks]]]]
+  }
+
+  # Endpoints that the exception reaches
+  set path_ends {}
+  set scope [concat [expr {[llength $from] ? [list -from $from] : {}}] [expr {[llength $to] ? [list -to $to] : {}}]]
+  foreach end [find_timing_paths {*}$scope -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set path_ends [lappend path_ends [get_full_name [get_property $end endpoint]]]
+  }
+  set path_ends [lsort -unique $path_ends]
+
+  # Capture: clocks, or endpoints by the clocks of their registers
+  set sinks {}
+  foreach object $to {
+    switch [sta::object_type $object] {
+      Clock { lappend sinks [list "clock [get_name $object]" [get_name $object] {}] }
+      Pin {
+        if {[lsearch -exact -sorted $path_ends [get_full_name $object]] >= 0} {
+          lappend sinks [list [get_full_name $object] [instance_clocks [get_cells -of_objects $object]] $object]
+        }
+      }
+      default { fault "$where: cannot read a -to object of type [sta::object_type $object]" }
+    }
+  }
+
+  # Pairs of launch and capture; without -to, the paths that the exception starts
+  set pairs {}
+  if {[llength $to]} {
+    foreach source $sources {
+      foreach sink $sinks {
+        lappend pairs [concat $source $sink]
+      }
+    }
+  } else {
+    foreach end [find_timing_paths -from $from -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      set start [get_full_name [get_property $end startpoint]]
+      set launch [get_name [get_property $end startpoint_clock]]
+      if {$start in $asynchronous_inputs} {
+        set launch asynchronous
+      }
+      set pin [get_property $end endpoint]
+      lappend pairs [list $start $launch [get_full_name $pin] [get_name [get_property $end endpoint_clock]] $pin]
+    }
+  }
+
+  set ends $path_ends
+
+  set same 0
+  foreach pair $pairs {
+    lassign $pair start launch_clocks name capture_clocks pin
+    if {$launch_clocks eq "asynchronous"} {
+      if {$pin eq "" || ![string match {*reset_sync.stage\[0\]*/D} $name]} {
+        fault "$where: the asynchronous input $start reaches $name, which is no reset synchronizer's first stage"
+      }
+      continue
+    }
+    set shared {}
+    foreach clock $capture_clocks {
+      if {$clock in $launch_clocks} {
+        lappend shared $clock
+      }
+    }
+    if {![llength $shared] || ($pin ne "" && [scan_data_taken $pin])} continue
+    fault "$where: $start to $name, both on [join $shared]"
+    incr same
+  }
+  set ends [lsort -unique $ends]
+  lappend excepted_endpoints {*}$ends
+  puts [format "exceptions: %-100s %5d pins, %d pairs inside one clock" $where [llength $ends] $same]
+}
+puts "exceptions: [llength $exceptions] commands, [llength [lsort -unique $excepted_endpoints]] excepted endpoint pins"
 
 # Macros: placed and fixed, in the core, on the manufacturing grid, R0 or MX, apart
 set core [[block] getCoreArea]

@@ -1,5 +1,6 @@
-# ECO rounds on the routed database with extracted wires, one mode and corner set per session:
-# setup and hold at the slow corner, hold at the fast corner, then scan shift at both
+# ECO rounds on the routed database with wires extracted as sign-off extracts them, one mode and
+# corner per session: setup and hold at the slow corner, hold at the fast corner, then scan shift
+# hold at the fast corner
 source $::env(FLOW_DIR)/setup.tcl
 
 set step $::env(ECO_STEP)
@@ -11,23 +12,25 @@ set stages {
 lassign [dict get $stages $step] from to
 load_stage $from 1
 set_routing_layers -signal $signal_layers -clock $signal_layers
-sram_hold_margin
 
-set extraction [list -ext_model_file $platform/rcx_patterns.rules]
+set extraction [extraction_args $::env(CORNERS)]
 extract_parasitics {*}$extraction -for_timing
+read_constraints_again
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Fillers leave no room for the new cells; they go back in once the round is routed
 remove_fillers
-# Sign-off extracts 12% more capacitance at the slow corner than these rules give, and the delay
-# cells that hold repair puts in front of the SRAMs have slow edges, so slew and load keep a margin
+# The delay cells that hold repair puts in front of the SRAMs have slow edges, and each session
+# sees one corner only, so slew and load keep a margin
 set margins {-cap_margin 15 -slew_margin 15}
+# At the fast corner hold is repaired to 60 ps, so that 50 ps stand at sign-off, whose extraction
+# still reads a few picoseconds faster
 if {$step eq "func_slow"} {
   repair_routed_timing -rounds 3 -setup_margin 0.0 -hold_margin 0.02 -extract_args $extraction \
       -design_args $margins
 } else {
-  repair_routed_timing -rounds 3 -hold_margin 0.02 -extract_args $extraction -design_args $margins
+  repair_routed_timing -rounds 3 -hold_margin 0.06 -extract_args $extraction -design_args $margins
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

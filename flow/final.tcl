@@ -3,14 +3,17 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 
 # Hold-fix cells by cause. A hold cell is followed through the cells that repair put in after it
-# to the pin that it pads: an SRAM input, a scan input (SCD, or a lockup latch), a register that
-# a path from another clock reaches, or anything else.
+# to the pins that it pads: an SRAM input, a scan input (SCD), a lockup latch's D pin or an output
+# port. Where it pads logic instead, the worst early path through it decides, in the hold report's
+# order: a path into one of those pins, from an input port or to an output port, from another
+# clock, or anything else.
 proc hold_cell_table {file} {
-  set counts [dict create]
-  set areas [dict create]
-  foreach cause {sram scan crossing other} {
-    dict set counts $cause 0
-    dict set areas $cause 0.0
+  set causes {sram scan lockup crossing port other}
+  foreach table {counts areas by_repair by_resizing} {
+    set $table [dict create]
+    foreach cause $causes {
+      dict set $table $cause 0
+    }
   }
   set cell_area 0.0
   foreach inst [[block] getInsts] {
@@ -20,50 +23,86 @@ proc hold_cell_table {file} {
     set cell_area [expr {$cell_area + $area}]
     # Hold repair inserts cells named hold*, and also turns buffers it finds on a short path into
     # delay cells under their old names, so every delay cell off the clock network counts, whole
+    set inserted [string match hold* [$inst getName]]
     set delay_cell [string match sg13g2_dlygate* [$master getName]]
-    if {![string match hold* [$inst getName]] && !$delay_cell} continue
+    if {!$inserted && !$delay_cell} continue
     set net [[$inst findITerm X] getNet]
     if {$delay_cell && $net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
-    set cause other
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+
+    # Pins padded straight, through later hold cells
+    set padded {}
+    for {set depth 0} {$depth < 32 && $net ne "NULL" && ![llength $padded]} {incr depth} {
       set next "NULL"
+      if {[$net getBTermCount] > 0} {
+        lappend padded port
+      }
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
         if {[string match hold* [$load getName]] || [string match sg13g2_dlygate* [[$load getMaster] getName]]} {
           set next [[$load findITerm X] getNet]
-          continue
-        }
-        if {[[$load getMaster] isBlock]} {
-          set cause sram
-        } elseif {$pin eq "SCD" || [string match scan_lockup_* [$load getName]]} {
-          set cause scan
-        } elseif {$cause eq "other"} {
-          set endpoint [get_pins "[$load getName]/$pin"]
-          set path [find_timing_paths -to $endpoint -path_delay min]
-          if {[llength $path] && [get_name [get_property $path startpoint_clock]] ne [get_name [get_property $path endpoint_clock]]} {
-            set cause crossing
-          }
+        } elseif {[[$load getMaster] isBlock]} {
+          lappend padded sram
+        } elseif {$pin eq "D" && [string match scan_lockup_* [$load getName]]} {
+          lappend padded lockup
+        } elseif {$pin eq "SCD"} {
+          lappend padded scan
         }
       }
-      if {$cause ne "other" || $next eq "NULL"} break
       set net $next
+    }
+
+    # Logic in between: the worst early path through the cell
+    if {![llength $padded]} {
+      set paths [find_timing_paths -through [get_pins [$inst getName]/X] -path_delay min -sort_by_slack]
+      if {[llength $paths]} {
+        set path [lindex $paths 0]
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        set end_cell [[block] findInst [file dirname $end]]
+        if {$end_cell ne "NULL" && [[$end_cell getMaster] isBlock]} {
+          lappend padded sram
+        } elseif {[string match scan_lockup_*/D $end]} {
+          lappend padded lockup
+        } elseif {[file tail $end] in {SCD SCE}} {
+          lappend padded scan
+        } elseif {[string first / $start] < 0 || [string first / $end] < 0} {
+          lappend padded port
+        } elseif {[get_name [get_property $path startpoint_clock]] ne [get_name [get_property $path endpoint_clock]]} {
+          lappend padded crossing
+        }
+      }
+    }
+    set cause other
+    foreach candidate {sram lockup scan port crossing} {
+      if {$candidate in $padded} {
+        set cause $candidate
+        break
+      }
     }
     dict incr counts $cause
     dict set areas $cause [expr {[dict get $areas $cause] + $area}]
+    dict incr [expr {$inserted ? "by_repair" : "by_resizing"}] $cause
   }
+
+  # Shares of the standard-cell area, with the cells that repair inserted and those it resized
   set out [open $file w]
-  puts $out [format "%-10s %6s %10s %7s" cause cells um2 share]
-  set total_count 0
-  set total_area 0.0
-  foreach cause {sram scan crossing other} {
-    puts $out [format "%-10s %6d %10.1f %6.2f%%" $cause [dict get $counts $cause] [dict get $areas $cause] \
-        [expr {100.0 * [dict get $areas $cause] / $cell_area}]]
-    incr total_count [dict get $counts $cause]
-    set total_area [expr {$total_area + [dict get $areas $cause]}]
+  puts $out [format "%-10s %6s %10s %7s %9s %8s" cause cells um2 share inserted resized]
+  set total [dict create count 0 area 0.0 inserted 0 resized 0]
+  foreach cause $causes {
+    set row [list [dict get $counts $cause] [dict get $areas $cause] [dict get $by_repair $cause] [dict get $by_resizing $cause]]
+    lassign $row count area inserted resized
+    puts $out [format "%-10s %6d %10.1f %6.2f%% %9d %8d" $cause $count $area [expr {100.0 * $area / $cell_area}] \
+        $inserted $resized]
+    foreach key {count area inserted resized} value $row {
+      dict set total $key [expr {[dict get $total $key] + $value}]
+    }
   }
-  puts $out [format "%-10s %6d %10.1f %6.2f%%" total $total_count $total_area [expr {100.0 * $total_area / $cell_area}]]
+  dict with total {
+    puts $out [format "%-10s %6d %10.1f %6.2f%% %9d %8d" total $count $area [expr {100.0 * $area / $cell_area}] \
+        $inserted $resized]
+  }
   puts $out [format "standard-cell area %.1f um2, fillers left out" $cell_area]
   close $out
   puts [read [open $file]]
@@ -77,14 +116,15 @@ if {$::env(FINAL_STEP) eq "write"} {
   write_db $results/6_final.odb
   write_def $results/6_final.def
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $results/6_final.v
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_parasitics {*}[extraction_args typ] -for_timing
   write_spef $results/6_final.spef
   exit
 }
 
-# Timing: the mode's constraints, one corner, extracted wires
+# Timing: the mode's constraints, one corner, wires extracted for that corner
 load_stage 6_final 1
-read_spef $results/6_final.spef
+extract_parasitics {*}[extraction_args $::env(CORNERS)] -for_timing
+read_constraints_again
 set name 6_timing_[file rootname [file tail $::env(SDC_FILE)]]_$::env(CORNERS)
 report_domains "[file tail $::env(SDC_FILE)] at $::env(CORNERS)"
 with_output_to_variable setup {

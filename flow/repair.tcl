@@ -14,7 +14,6 @@ set stages {
 lassign [dict get $stages $step] from to
 load_stage $from 1
 estimate_parasitics -placement
-sram_hold_margin
 
 switch $step {
   scan_clock {

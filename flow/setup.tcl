@@ -102,24 +102,72 @@ proc load_stage {name {tree_built 0}} {
   set_routing_layers -signal $::signal_layers
 }
 
+# The port budgets count from a register near the mean clock arrival, which the constraints pick
+# when they are read. Read once more after the wires are extracted, they pick it as sign-off does.
+proc read_constraints_again {} {
+  read_sdc $::env(SDC_FILE)
+}
+
 proc save_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def
 }
 
-# SRAM hold margin
-# The SRAMs' data-input hold is large and their fast views are for -55 C, so hold into a macro is
-# repaired to 0.1 ns more than elsewhere. This stays in the layout sessions; the mode constraints
-# keep the specification's 50 ps.
-proc sram_hold_margin {} {
-  set pins {}
-  foreach inst [[block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin {A_CLK B_CLK} {
-      if {[$inst findITerm $pin] ne "NULL"} {
-        lappend pins [get_pins [$inst getName]/$pin]
-      }
+# Extraction as sign-off extracts, for one corner. The platform's set_layer_rc gives each via a
+# tenth of the kit's resistance, which the extractor then takes, so the cut layers get the
+# technology LEF's values back. The kit's rules are nominal, and sign-off takes every capacitance
+# 12% up at the slow corner and 12% down at the fast one, so a copy of the rules with the coupling
+# and fringe tables scaled alike is written beside the results. Wire resistance stays nominal.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc kit_via_resistance {} {
+  set in [open $::platform/lef/sg13g2_tech.lef]
+  set layer ""
+  set cut 0
+  set count 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      incr count
+      set cut 0
     }
   }
-  set_clock_uncertainty -hold 0.15 $pins
+  close $in
+  if {$count < 7} {
+    error "only $count cut layers with a resistance in the technology LEF"
+  }
+}
+
+proc extraction_args {corner} {
+  kit_via_resistance
+  return [list -ext_model_file [corner_rules $corner]]
+}
+
+proc corner_rules {corner} {
+  set scale [dict get $::capacitance_scale $corner]
+  set file $::results/rcx_$corner.rules
+  set in [open $::platform/rcx_patterns.rules]
+  set out [open $file.new w]
+  set section ""
+  while {[gets $in line] >= 0} {
+    if {[string match "Metal *" $line]} {
+      set section $line
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 4 && [string is double -strict [lindex $fields 0]] && ![string match *RESOVER* $section]} {
+      lset fields 1 [expr {[lindex $fields 1] * $scale}]
+      lset fields 2 [expr {[lindex $fields 2] * $scale}]
+      set line [join $fields " "]
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  file rename -force $file.new $file
+  return $file
 }

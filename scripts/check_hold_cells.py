@@ -3,9 +3,9 @@
 
 usage: check_hold_cells.py TABLE [--def DEF]
 
-TABLE is reports/6_hold_cells.txt of the final stage. With --def its count and standard-cell area
-are held to the final DEF, where the hold-fix cells are those that hold repair inserted and the
-buffers that it turned into delay cells under their old names.
+TABLE is reports/6_hold_cells.txt of the final stage: for each cause the cells, their area and share,
+and how many of them hold repair inserted and how many are buffers that it turned into delay cells
+under their old names. With --def its counts and standard-cell area are held to the final DEF.
 Exits 1 on a miss, 2 if an input is missing or cannot be read.
 """
 import argparse
@@ -16,7 +16,7 @@ import sys
 from check_floorplan import read_lef
 
 SHARE_LIMIT_PCT = 8.0
-CAUSES = ["sram", "scan", "crossing", "other"]
+CAUSES = ["sram", "scan", "lockup", "crossing", "port", "other"]
 MACROS = "RM_IHPSG13_"
 
 # The table prints areas to 0.1 um2 and shares to 0.01%
@@ -36,16 +36,17 @@ def read_table(path):
     rows = {}
     cell_area = None
     for number, line in enumerate(lines, 1):
-        row = re.match(r"(\w+)\s+(\d+)\s+([\d.]+)\s+([\d.]+)%$", line.strip())
+        row = re.match(r"(\w+)\s+(\d+)\s+([\d.]+)\s+([\d.]+)%\s+(\d+)\s+(\d+)$", line.strip())
         stated = re.match(r"standard-cell area ([\d.]+) um2", line)
         if row:
             cause = row.group(1)
             if cause in rows:
                 raise Unreadable(f"{path}:{number}: a second row for {cause}")
-            rows[cause] = (int(row.group(2)), float(row.group(3)), float(row.group(4)))
+            rows[cause] = (int(row.group(2)), float(row.group(3)), float(row.group(4)), int(row.group(5)),
+                           int(row.group(6)))
         elif stated:
             cell_area = float(stated.group(1))
-        elif not re.match(r"cause\s+cells\s+um2\s+share$", line.strip()):
+        elif not re.match(r"cause\s+cells\s+um2\s+share\s+inserted\s+resized$", line.strip()):
             raise Unreadable(f"{path}:{number}: not a table line: {line!r}")
     absent = [cause for cause in CAUSES + ["total"] if cause not in rows]
     if absent:
@@ -113,13 +114,22 @@ def main():
         return 2
 
     misses = []
-    total_count, total_area, total_share = rows["total"]
+    total_count, total_area, total_share, total_inserted, total_resized = rows["total"]
     count = sum(rows[cause][0] for cause in CAUSES)
     area = sum(rows[cause][1] for cause in CAUSES)
     if count != total_count:
         misses.append(f"the causes hold {count} cells, the total row {total_count}")
     if abs(area - total_area) > AREA_ROUNDING * (len(CAUSES) + 1):
         misses.append(f"the causes hold {area:.1f} um2, the total row {total_area:.1f} um2")
+    for column, name, stated in ((3, "inserted", total_inserted), (4, "resized", total_resized)):
+        summed = sum(rows[cause][column] for cause in CAUSES)
+        if summed != stated:
+            misses.append(f"{name} cells add up to {summed} over the causes, the total row says {stated}")
+    for cause in CAUSES + ["total"]:
+        cells, _, _, inserted, resized = rows[cause]
+        if inserted + resized != cells:
+            misses.append(f"{cause}: {inserted} inserted and {resized} resized cells make {inserted + resized}, "
+                          f"the row counts {cells}")
     for cause in CAUSES + ["total"]:
         stated = rows[cause][2]
         share = 100.0 * rows[cause][1] / cell_area
@@ -132,6 +142,9 @@ def main():
         if in_design != total_count:
             misses.append(f"the final DEF holds {in_design} hold-fix cells ({audit['hold']} inserted, "
                           f"{audit['resized']} resized into delay cells), the table {total_count}")
+        elif (audit["hold"], audit["resized"]) != (total_inserted, total_resized):
+            misses.append(f"the final DEF holds {audit['hold']} inserted and {audit['resized']} resized cells, "
+                          f"the table {total_inserted} and {total_resized}")
         if abs(audit["area"] - cell_area) > AREA_ROUNDING:
             misses.append(f"the final DEF holds {audit['area']:.1f} um2 of standard cells, the table says {cell_area:.1f} um2")
     if share >= SHARE_LIMIT_PCT:
@@ -139,9 +152,9 @@ def main():
 
     for cause in CAUSES:
         print(f"hold cells {cause:8s} {rows[cause][0]:6d} cells {rows[cause][1]:10.1f} um2 "
-              f"{100.0 * rows[cause][1] / cell_area:6.3f}%")
+              f"{100.0 * rows[cause][1] / cell_area:6.3f}%, {rows[cause][3]} inserted, {rows[cause][4]} resized")
     print(f"hold cells total    {total_count:6d} cells {total_area:10.1f} um2 {100.0 * total_area / cell_area:6.3f}% "
-          f"of {cell_area:.1f} um2")
+          f"of {cell_area:.1f} um2, {total_inserted} inserted, {total_resized} resized")
     if audit:
         print(f"hold cells in DEF   {audit['hold']:6d} cells, {audit['area']:.1f} um2 of standard cells, "
               f"{audit['resized']} delay cells under other names ({audit['resized_area']:.1f} um2)")

@@ -114,7 +114,7 @@ $(RESULTS_DIR)/5_4_eco_hold.odb: $(RESULTS_DIR)/5_3_eco_setup.odb
 		> $(LOG_DIR)/5_4_eco_hold.log 2>&1 || (tail -20 $(LOG_DIR)/5_4_eco_hold.log; exit 1)
 
 $(RESULTS_DIR)/5_5_eco_shift.odb: $(RESULTS_DIR)/5_4_eco_hold.odb
-	$(LAYPNR_ENV) SDC_FILE=$(SDC_SHIFT) CORNERS="slow fast" ECO_STEP=shift $(LAYPNR) flow/eco.tcl \
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_SHIFT) CORNERS=fast ECO_STEP=shift $(LAYPNR) flow/eco.tcl \
 		> $(LOG_DIR)/5_5_eco_shift.log 2>&1 || (tail -20 $(LOG_DIR)/5_5_eco_shift.log; exit 1)
 
 $(RESULTS_DIR)/6_final.odb: $(call by_content,flow/final.tcl) $(RESULTS_DIR)/5_5_eco_shift.odb
@@ -163,6 +163,19 @@ $(REPORTS_DIR)/checks_%.txt: $(call by_content,flow/check.tcl constraints/mbd_%.
 		|| (tail -30 $(LOG_DIR)/check_$*.log; exit 1)
 	! grep -E "$(SDC_NO_MATCH)" $(LOG_DIR)/check_$*.log
 	cp $(LOG_DIR)/check_$*.log $@
+
+# The same check must fail on constraints that except paths inside one clock: crossing lists that
+# hold the first stages of both directions (func), and hold removed from the lockup latches (shift)
+CHECK_FAILS_DIR := $(FLOW_BUILD)/checks_fails
+.PHONY: flow-checks-fails
+flow-checks-fails: $(RESULTS_DIR)/3_3_place.odb
+	@mkdir -p $(CHECK_FAILS_DIR)
+	! $(LAYPNR_ENV) SDC_FILE=tests/cases/func_same_clock.sdc REPORTS_DIR=$(CHECK_FAILS_DIR) $(LAYPNR) flow/check.tcl \
+		> $(CHECK_FAILS_DIR)/func.log 2>&1
+	grep -q 'clock clk_mac to u_ingress.g_read_pointer_sync.*both on clk_mac' $(CHECK_FAILS_DIR)/func.log
+	! $(LAYPNR_ENV) SDC_FILE=tests/cases/shift_lockup_excepted.sdc REPORTS_DIR=$(CHECK_FAILS_DIR) $(LAYPNR) flow/check.tcl \
+		> $(CHECK_FAILS_DIR)/shift.log 2>&1
+	grep -q 'to scan_lockup_[0-9_]*/D, both on clk_scan' $(CHECK_FAILS_DIR)/shift.log
 
 # Equivalence of the placed netlist, scan stitched, with the RTL. eqcheck takes no link in a path and
 # no input beside its job, so it runs in the real folder with its inputs one folder below. The scan
@@ -235,7 +248,7 @@ check-floorplan-fails:
 
 # CI: synthesis and layout through global placement, their checks, early sign-off, equivalence and
 # the floorplan targets
-flow-ci: flow-checks early eqcheck check-floorplan check-floorplan-fails
+flow-ci: flow-checks flow-checks-fails early eqcheck check-floorplan check-floorplan-fails
 
 # Sign-off of the routed block: every view from a clean build, then the sign-off command
 .PHONY: signoff-run
@@ -310,7 +323,7 @@ targets: targets-fails $(CLOCK_SINKS) $(RESULTS_DIR)/6_final.odb
 	python3 scripts/check_clocks.py $(CLOCK_SINKS) || status=1; \
 	python3 scripts/check_hold_cells.py $(REPORTS_DIR)/6_hold_cells.txt --def $(RESULTS_DIR)/6_final.def || status=1; \
 	python3 scripts/check_outline.py --start $(RESULTS_DIR)/2_2_pdn.def --placed $(RESULTS_DIR)/3_3_place.def \
-		--final $(RESULTS_DIR)/6_final.def || status=1; \
+		--final $(RESULTS_DIR)/6_final.def --plan doc/plan.rst || status=1; \
 	exit $$status
 
 # Each check must find the faults of its crafted input and exit 1, and exit 2 on an input that it
@@ -321,10 +334,68 @@ targets-fails:
 	test $$(grep -cE "^MISS (func slow core: skew|func fast s6: insertion|shift slow core\+s6: skew|shift fast: sinks reached by no clock)" \
 		$(TARGETS_DIR)/clocks_bad.txt) -eq 4
 	python3 scripts/check_hold_cells.py tests/cases/hold_cells_bad.txt | tee $(TARGETS_DIR)/hold_cells_bad.txt; test $${PIPESTATUS[0]} -eq 1
-	test $$(grep -cE "^MISS (the causes hold|scan: |hold-fix cells take)" $(TARGETS_DIR)/hold_cells_bad.txt) -eq 3
+	test $$(grep -cE "^MISS (the causes hold|inserted cells add up|lockup: |scan: |hold-fix cells take)" $(TARGETS_DIR)/hold_cells_bad.txt) -eq 5
 	python3 scripts/check_outline.py --start tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def \
-		--final tests/cases/outline_bad.def | tee $(TARGETS_DIR)/outline_bad.txt; test $${PIPESTATUS[0]} -eq 1
+		--final tests/cases/outline_bad.def --plan doc/plan.rst | tee $(TARGETS_DIR)/outline_bad.txt; test $${PIPESTATUS[0]} -eq 1
 	test $$(grep -cE "^MISS (the die of the placed|the die is|utilization at the start)" $(TARGETS_DIR)/outline_bad.txt) -eq 3
+	python3 scripts/check_outline.py --start tests/cases/outline_moved.def --placed tests/cases/outline_moved.def \
+		--final tests/cases/outline_moved.def --plan doc/plan.rst | tee $(TARGETS_DIR)/outline_moved.txt; test $${PIPESTATUS[0]} -eq 1
+	test $$(grep -cE "^MISS the final (die|core) (width|height) is " $(TARGETS_DIR)/outline_moved.txt) -eq 4
 	python3 scripts/check_clocks.py /dev/null; test $$? -eq 2
 	python3 scripts/check_hold_cells.py /dev/null; test $$? -eq 2
-	python3 scripts/check_outline.py --start /dev/null --placed /dev/null --final /dev/null; test $$? -eq 2
+	python3 scripts/check_outline.py --start /dev/null --placed /dev/null --final /dev/null --plan doc/plan.rst; test $$? -eq 2
+	python3 scripts/check_outline.py --start tests/cases/outline_moved.def --placed tests/cases/outline_moved.def \
+		--final tests/cases/outline_moved.def --plan tests/cases/plan_no_core.rst | tee $(TARGETS_DIR)/outline_no_plan.txt; \
+		test $${PIPESTATUS[0]} -eq 2
+	grep -q "no core row in section Floorplan" $(TARGETS_DIR)/outline_no_plan.txt
+
+# Hold endpoints of the routed block by cause, each mode at each corner in a session of its own on
+# the hand-off parasitics of that corner. A shift session fails when a lockup latch's D pin has no
+# hold check, and its summary is then removed.
+hold_spef = $(FLOW_BUILD)/handoff/mbd_$(if $(filter fast,$(1)),fast_1p32V_m40C,slow_1p08V_125C).spef
+HOLD_CLASSES := $(foreach mode,func shift,$(foreach corner,fast slow,$(REPORTS_DIR)/6_hold_classes_$(mode)_$(corner).txt))
+
+define hold_report_rule
+$(REPORTS_DIR)/6_hold_classes_$(1)_$(2).txt: $(call by_content,flow/hold_report.tcl flow/clocks.tcl constraints/mbd_$(1).sdc) \
+		$(RESULTS_DIR)/6_final.odb $(call hold_spef,$(2))
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	$(LAYPNR_ENV) SDC_FILE=constraints/mbd_$(1).sdc CORNERS=$(2) SPEF_FILE=$(call hold_spef,$(2)) \
+		$(LAYPNR) flow/hold_report.tcl > $(LOG_DIR)/6_hold_classes_$(1)_$(2).log 2>&1 \
+		|| (tail -5 $(LOG_DIR)/6_hold_classes_$(1)_$(2).log; rm -f $$@; exit 1)
+endef
+$(foreach mode,func shift,$(foreach corner,fast slow,$(eval $(call hold_report_rule,$(mode),$(corner)))))
+
+.PHONY: hold-report hold-report-fails
+hold-report: $(HOLD_CLASSES)
+	@for report in $(HOLD_CLASSES); do echo "$$report"; cat "$$report"; done
+
+# Shift constraints whose crossing-source exception also takes the hold checks off lockup latches'
+# D pins must fail the report, which names those pins
+HOLD_BAD_DIR := $(TARGETS_DIR)/hold_lockup_excepted
+hold-report-fails: $(call by_content,flow/hold_report.tcl flow/clocks.tcl) $(RESULTS_DIR)/6_final.odb $(call hold_spef,fast)
+	@mkdir -p $(HOLD_BAD_DIR)
+	! $(LAYPNR_ENV) REPORTS_DIR=$(HOLD_BAD_DIR) SDC_FILE=tests/cases/shift_lockup_excepted.sdc CORNERS=fast \
+		SPEF_FILE=$(call hold_spef,fast) $(LAYPNR) flow/hold_report.tcl > $(HOLD_BAD_DIR)/hold_report.log 2>&1
+	test -s $(HOLD_BAD_DIR)/6_hold_classes_shift_fast.txt
+	grep -E "^hold report: [1-9][0-9]* of [0-9]+ lockup latch D pins have no hold check in shift" \
+		$(HOLD_BAD_DIR)/hold_report.log
+
+# The pin table of the integration notes, from the abstract of the routed block
+PIN_LEF ?= $(FLOW_BUILD)/handoff/mbd.lef
+
+.PHONY: pin-table pin-table-check pin-table-check-fails
+pin-table: $(PIN_LEF)
+	python3 scripts/pin_table.py $(PIN_LEF) --output doc/pins.rst
+
+pin-table-check: $(PIN_LEF)
+	python3 scripts/pin_table.py $(PIN_LEF) --check doc/pins.rst
+
+# A small abstract whose clk_eb has moved from the east edge to the south must fail against the
+# table of its unmoved form on that pin alone, and an abstract that cannot be read must exit 2
+pin-table-check-fails:
+	@mkdir -p $(TARGETS_DIR)
+	python3 scripts/pin_table.py tests/cases/pins_moved.lef --check tests/cases/pins_small.rst \
+		| tee $(TARGETS_DIR)/pins_moved.txt; test $${PIPESTATUS[0]} -eq 1
+	test $$(grep -c "^MISS" $(TARGETS_DIR)/pins_moved.txt) -eq 1
+	grep -q "^MISS clk_eb is on the south edge in the LEF, the east edge in" $(TARGETS_DIR)/pins_moved.txt
+	python3 scripts/pin_table.py /dev/null --check tests/cases/pins_small.rst; test $$? -eq 2

@@ -3,7 +3,8 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clocks.tcl
 
 load_stage 6_final 1
-read_spef $results/6_final.spef
+extract_parasitics {*}[extraction_args $::env(CORNERS)] -for_timing
+read_constraints_again
 set mode [string map {mbd_ ""} [file rootname [file tail $::env(SDC_FILE)]]]
 set corner $::env(CORNERS)
 

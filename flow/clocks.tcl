@@ -422,7 +422,28 @@ proc pad_domain {domain pin reference {prefix ""}} {
   }
 }
 
-# clk_scan from its port to each domain's mux: a strong buffer at the port and one at each mux
+# The buffers on a functional clock's way from its port to its mux, nearest the mux first
+proc port_path_stops {mux} {
+  set stops {}
+  set net [[[[block] findInst $mux] findITerm A0] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    lappend stops [pin_location [$inst findITerm A]]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $stops
+}
+
+# clk_scan from its port to each domain's mux: a strong buffer at the port, one at each mux and
+# repeaters between. The tree builder puts the core mux at the middle of the core tree, up to 1 mm
+# north of the south edge behind the bank column, and repeaters on the straight line to it were
+# pushed into the channels between the banks, so that their wires went round the column and took
+# 1.4 ns at the slow corner. The core and sub-6 muxes, which stand side by side, are reached along
+# the way that the tree builder found for clk_core, with a repeater at each of its buffers. The
+# others get repeaters at most 500 um apart on the straight line.
 proc distribute_scan_clock {} {
   set port_net [[[block] findBTerm clk_scan] getNet]
   set box [[[block] findBTerm clk_scan] getBBox]
@@ -432,17 +453,27 @@ proc distribute_scan_clock {} {
       -buffer_name scan_clock_root -net_name scan_clock_root
   set root_x $x
   set root_y $y
+  set core_stops [port_path_stops [dict get $::domain_muxes core]]
   dict for {domain mux} $::domain_muxes {
     set inst [[block] findInst $mux]
     lassign [pin_location [$inst findITerm A1]] x y
+    if {$domain in {core s6}} {
+      set stops [concat [list [list $x $y]] $core_stops]
+    } else {
+      set stops {}
+      set hops [expr {int((abs($x - $root_x) + abs($y - $root_y)) / 500.0)}]
+      for {set hop 0} {$hop <= $hops} {incr hop} {
+        set share [expr {double($hop) / ($hops + 1)}]
+        lappend stops [list [expr {$x + ($root_x - $x) * $share}] [expr {$y + ($root_y - $y) * $share}]]
+      }
+    }
     set pin $mux/A1
-    set hops [expr {int((abs($x - $root_x) + abs($y - $root_y)) / 500.0)}]
-    for {set hop 0} {$hop <= $hops} {incr hop} {
-      set share [expr {double($hop) / ($hops + 1)}]
-      set at [list [expr {$x + ($root_x - $x) * $share}] [expr {$y + ($root_y - $y) * $share}]]
-      set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] -location $at \
+    set hop 0
+    foreach at $stops {
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pin] -location $at \
           -buffer_name scan_clock_${domain}_$hop -net_name scan_clock_${domain}_$hop]
       set pin [get_full_name $buffer]/A
+      incr hop
     }
   }
   estimate_parasitics -placement

@@ -1,11 +1,14 @@
 # ECO rounds on the routed database with wires extracted as sign-off extracts them, one mode and
-# corner per session: setup and hold at the slow corner, hold at the fast corner, then scan shift
-# hold at the fast corner
+# corner per session: the scan clock's branches in shift at the slow corner, setup and hold at the
+# slow corner, hold at the fast corner, then scan shift hold at the fast corner
 source $::env(FLOW_DIR)/setup.tcl
+
+source $::env(FLOW_DIR)/clocks.tcl
 
 set step $::env(ECO_STEP)
 set stages {
-  func_slow {5_2_route 5_3_eco_setup}
+  scan_branches {5_2_route 5_2_branches}
+  func_slow {5_2_branches 5_3_eco_setup}
   func_fast {5_3_eco_setup 5_4_eco_hold}
   shift {5_4_eco_hold 5_5_eco_shift}
 }
@@ -26,7 +29,46 @@ remove_fillers
 set margins {-cap_margin 15 -slew_margin 15}
 # At the fast corner hold is repaired to 60 ps, so that 50 ps stand at sign-off, whose extraction
 # still reads a few picoseconds faster
-if {$step eq "func_slow"} {
+if {$step eq "scan_branches"} {
+  # The scan clock's branches were padded to the core registers' mean arrival on estimated wires,
+  # which put the large core tree about 0.35 ns later than it routed, so the padded branches end
+  # up later than core and past the insertion delay limit. On extracted wires at the slow corner,
+  # each branch gives back its last pads while that brings its mean nearer the core registers'.
+  report_domains "shift, routed"
+  unset_dont_touch [get_cells [dict values $domain_muxes]]
+  global_route -start_incremental
+  set touched {}
+  foreach domain {s6 mac eb ring} {
+    set gap [expr {[register_mean $domain] - [register_mean core]}]
+    set pads {}
+    foreach inst [[block] getInsts] {
+      if {[string match scan_${domain}_clock_delay_* [$inst getName]]} {
+        lappend pads [$inst getName]
+      }
+    }
+    set removed 0
+    foreach name [lsort -dictionary -decreasing $pads] {
+      set delay [expr {[arrival $name/X] - [arrival $name/A]}]
+      if {abs($gap - $delay) >= abs($gap)} break
+      set input [[[[block] findInst $name] findITerm A] getNet]
+      unset_dont_touch [get_cells $name]
+      unbuffer [[block] findInst $name]
+      lappend touched [$input getName]
+      set gap [expr {$gap - $delay}]
+      incr removed
+    }
+    puts [format "clocks: %s branch %.3f ns from core after %d of %d pads taken out" $domain $gap \
+        $removed [llength $pads]]
+  }
+  foreach name [lsort -unique $touched] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set_dont_touch [get_cells [dict values $domain_muxes]]
+} elseif {$step eq "func_slow"} {
   repair_routed_timing -rounds 3 -setup_margin 0.0 -hold_margin 0.02 -extract_args $extraction \
       -design_args $margins
 } else {
@@ -39,6 +81,9 @@ detailed_route -output_drc $reports/${to}_drc.rpt -verbose 1
 check_antennas -report_file $reports/${to}_antennas.txt
 
 extract_parasitics {*}$extraction -for_timing
+if {$step eq "scan_branches"} {
+  report_domains "shift, routed, branches trimmed"
+}
 puts "eco: $step"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -105,7 +105,12 @@ $(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) ROUTE_STEP=detail $(LAYPNR) flow/route.tcl > $(LOG_DIR)/5_2_route.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/5_2_route.log; exit 1)
 
-$(RESULTS_DIR)/5_3_eco_setup.odb: $(call by_content,flow/eco.tcl $(STAGE_DEPS)) $(RESULTS_DIR)/5_2_route.odb
+$(RESULTS_DIR)/5_2_branches.odb: $(call by_content,flow/eco.tcl $(STAGE_DEPS)) $(RESULTS_DIR)/5_2_route.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_SHIFT) CORNERS=slow ECO_STEP=scan_branches $(LAYPNR) flow/eco.tcl \
+		> $(LOG_DIR)/5_2_branches.log 2>&1 || (tail -20 $(LOG_DIR)/5_2_branches.log; exit 1)
+	grep -E "^clocks: .* pads taken out" $(LOG_DIR)/5_2_branches.log
+
+$(RESULTS_DIR)/5_3_eco_setup.odb: $(RESULTS_DIR)/5_2_branches.odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=slow ECO_STEP=func_slow $(LAYPNR) flow/eco.tcl \
 		> $(LOG_DIR)/5_3_eco_setup.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco_setup.log; exit 1)
 

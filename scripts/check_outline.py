@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """The block outline from the placement start to the final database, and the starting utilization.
 
-usage: check_outline.py --start DEF --placed DEF --final DEF
+usage: check_outline.py --start DEF --placed DEF --final DEF --plan doc/plan.rst
 
---start is the design at the start of placement, as for check_floorplan.py. Exits 1 on a miss, 2 if
-an input is missing or cannot be read.
+--start is the design at the start of placement, as for check_floorplan.py. The final die and core
+are also held to the frozen outline in the plan's section "Floorplan". Exits 1 on a miss, 2 if an
+input is missing or cannot be read.
 """
 import argparse
 import os
@@ -16,6 +17,8 @@ from check_floorplan import (ASPECT, ASPECT_TOLERANCE, UTILIZATION, UTILIZATION_
 
 STAGES = ["start", "placed", "final"]
 UNCOUNTED = ("sg13g2_fill", "sg13g2_decap")
+PLAN_SECTION = "Floorplan"
+PLAN_ROW = re.compile(r"(die|core)\s+(\d[\d,]*\.\d+)\s+(\d[\d,]*\.\d+)\s+(\d[\d,]*)")
 
 
 def read_outline(path):
@@ -50,9 +53,45 @@ def read_outline(path):
         raise Unreadable(f"{path}: no UNITS or rectangular DIEAREA")
     if not inside:
         raise Unreadable(f"{path}: no COMPONENTS section")
+    design["scale"] = scale
     design["die"] = tuple(int(value) / scale for value in die.groups())
     design["core"] = core_box(design)
     return design
+
+
+def read_plan(path):
+    """Width and height of the frozen die and core, from the outline table of the plan."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    headings = [number for number in range(len(lines) - 1)
+                if lines[number].strip() and not lines[number][0].isspace()
+                and re.fullmatch(r"([-=~^])\1{2,}", lines[number + 1])
+                and len(lines[number + 1]) >= len(lines[number].rstrip())]
+    starts = [number for number in headings if lines[number].strip() == PLAN_SECTION]
+    if len(starts) != 1:
+        raise Unreadable(f"{path}: {len(starts)} sections named {PLAN_SECTION}")
+    following = [number for number in headings if number > starts[0]]
+    section = lines[starts[0] + 2:following[0] if following else len(lines)]
+
+    outline = {}
+    for line in section:
+        row = PLAN_ROW.fullmatch(line.strip())
+        if not row:
+            continue
+        part = row.group(1)
+        if part in outline:
+            raise Unreadable(f"{path}: two {part} rows in section {PLAN_SECTION}")
+        width, height, area = (float(value.replace(",", "")) for value in row.groups()[1:])
+        # The area is rounded to um2, so it only guards against a misread row
+        if abs(width * height - area) > 1.0:
+            raise Unreadable(f"{path}: the {part} row gives {width} x {height} um but {area:.0f} um2")
+        outline[part] = (width, height)
+    missing = [part for part in ("die", "core") if part not in outline]
+    if missing:
+        raise Unreadable(f"{path}: no {' or '.join(missing)} row in section {PLAN_SECTION}")
+    return outline
 
 
 def shape(box):
@@ -75,6 +114,7 @@ def main():
     parser = argparse.ArgumentParser()
     for stage in STAGES:
         parser.add_argument(f"--{stage}", required=True)
+    parser.add_argument("--plan", required=True)
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
@@ -85,6 +125,7 @@ def main():
         lefs.append(own if os.path.exists(own) else os.path.join(kit, macro + ".lef"))
 
     try:
+        frozen = read_plan(arguments.plan)
         cells = read_lef(lefs)
         designs = {stage: read_outline(getattr(arguments, stage)) for stage in STAGES}
         filled = {stage: utilization(design, cells) for stage, design in designs.items()}
@@ -107,6 +148,14 @@ def main():
             misses.append(f"the {part} is {width:.3f} um wide and {height:.3f} um tall, not wider east-west")
         if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
             misses.append(f"the {part} aspect is {aspect:.3f}, the target {ASPECT}")
+    for part in ("die", "core"):
+        measured = shape(final[part])[:2]
+        print(f"outline {part:4s} frozen at {frozen[part][0]:.3f} x {frozen[part][1]:.3f} um in the plan")
+        for name, value, target in zip(("width", "height"), measured, frozen[part]):
+            units = round((value - target) * final["scale"])
+            if abs(units) > 1:
+                misses.append(f"the final {part} {name} is {value:.3f} um, the frozen outline's {target:.3f} um "
+                              f"({units:+d} database units)")
     print(f"outline utilization {100 * filled['start']:.2f}% at the start of placement, "
           f"{100 * filled['placed']:.2f}% placed, {100 * filled['final']:.2f}% final, fillers left out")
     if abs(filled["start"] - UTILIZATION) > UTILIZATION_TOLERANCE:

@@ -28,7 +28,8 @@ ci: test latency random-start flow-ci
 # what the sign-off tool does not measure. Every part runs, and the target fails if any part fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := latency targets check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
-	xcheck xcheck-fails random-start random-start-fails routed-equivalence
+	xcheck xcheck-fails random-start random-start-fails routed-equivalence hold-report hold-report-fails \
+	pin-table-check pin-table-check-fails
 
 signoff:
 	status=0; \

@@ -272,3 +272,82 @@ changed design.
        credit. Room comes back as the framer drains, frame credit only at a
        frame start.
      - workload (figure), no_credit
+
+Closure review
+--------------
+
+After the first sign-off (run F3) the constraints, flow scripts and run
+records were read again as a chip team receiving the block would read them.
+Each fault below is fixed at its cause and shown by a check that fails on
+the old constraints or script, or by the closure run F4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - CR-1
+     - In shift, the crossing sources' hold exception ran to every ``D``
+       pin, the lockup latches' included. A latch is clocked by the sender's
+       branch but placed at the receiver, so the hold check from the last
+       flop of a domain into its latch is real, and six of the 19 latches
+       had none.
+     - serious
+     - The exception ends at flops' ``D`` pins only, which take nothing
+       while ``scan_en`` holds ``SCE`` at 1. Every latch's ``D`` pin is
+       timed for hold in shift at both corners.
+     - make flow-checks-fails, make hold-report-fails, F4 (lockup table
+       in the hold-closure record)
+   * - CR-2
+     - In func, each unit's crossing list held the first stages of both
+       directions, and each ``-from`` clock exception took the whole list.
+       A first stage's synchronous reset from its own domain lost its hold
+       check and got a 2 ns bound, on 138 pairs inside one clock.
+     - serious
+     - One list for each direction, by the capturing clock. The exception
+       check lists every excepted path whose start and end clocks are the
+       same and fails on it, apart from the reset inputs into their
+       synchronizers and flops whose ``SCE`` the mode holds at 1.
+     - make flow-checks (CI), make flow-checks-fails; sign-off's excepted
+       endpoints 1,226 in F3, 1,082 in F4
+   * - CR-3
+     - The extra 0.1 ns of hold margin at the SRAM clock pins, for the
+       SRAMs' fast views at -55 C, was set only in the layout sessions.
+       Sign-off judged SRAM hold with the specification's 50 ps alone.
+     - moderate
+     - Both mode constraints set 0.15 ns of hold uncertainty on the SRAM
+       clock pins, with the reason, and the layout sessions take it from
+       there.
+     - F4, SRAM rows of the hold-closure record
+   * - CR-4
+     - The README gave shift hold at the slow corner as +0.300 ns with no
+       record behind it, and the plan and integration notes put every
+       clock and reset on the south edge.
+     - minor
+     - Every figure is taken from the report of the run that it names. The
+       pin table is generated from the abstract LEF, and ``make
+       pin-table-check`` fails when the two differ.
+     - make pin-table-check, make pin-table-check-fails
+   * - CR-5
+     - The outline check compared the stages of one build with each other,
+       so a moved outline still passed.
+     - minor
+     - The check also compares the final die and core width and height with
+       the frozen figures in the plan, to one database unit.
+     - make targets, make targets-fails (moved outline)
+   * - CR-6
+     - Fast-corner hold stood at +29 ps. The layout repaired hold on
+       nominal capacitance with a tenth of the kit's via resistance, where
+       sign-off takes 12% less capacitance at the fast corner, and its port
+       budgets counted from a reference register picked before the wires
+       were extracted.
+     - moderate
+     - The ECO rounds and the routed timing extract as sign-off does, with
+       the kit's via resistance and capacitance scaled for the corner, and
+       read the constraints again on the extracted wires. Fast-corner hold
+       is repaired to 60 ps in each mode.
+     - F4

@@ -4,44 +4,65 @@ Heidelberg-MBD integration notes
 Heidelberg-MBD is delivered as one hard block, ``mbd``, with its GDS, an
 abstract LEF, Liberty timing models for each mode at the three corners, the
 routed netlist, SPEF and the constraints of both modes (``make handoff``
-collects them). This
-note gives what the chip needs to place, feed, clock and time it. The ports,
-registers and protocols are in the interface document.
+collects them). This note gives what the chip needs to place, feed, clock,
+reset, test and time it. The ports, registers and protocols are in the
+interface document (Heidelberg-MBD interface). Measured figures come from
+run F3, the signed-off build.
 
 Outline and pins
 ----------------
 
 The die is 2,549.76 by 1,602.72 um, wider east-west, and is placed in the
-R0 or MX orientation of the chip's rows. Signal pins are on Metal2 to Metal5
-at the die edge:
+R0 or MX orientation of the chip's rows. Each interface has its pins at the
+mouth of its SRAM channel: the MAC in the middle of the west edge, the
+E-band framer in the upper half of the east edge and the sub-6 framer in its
+lower half. The MAC and the E-band framer bring their clock and reset in
+among their data pins, because the block places the clock mux and reset
+synchronizer of each of these domains near that edge, and ``clk_s6_out``
+leaves among the sub-6 pins. The register ring, ``clk_core``,
+``rst_core_n``, ``clk_scan``, ``test_mode`` and the scan pins are on the
+south edge below the middle of the die, where the ``clk_core`` tree has its
+root. The north edge has no pins.
 
-======  ============================================================
-Edge    Pins
-======  ============================================================
-west    ``mac_*`` at the mouth of the ingress SRAM channel, about mid-height
-east    ``eb_*`` at the E-band channel (upper half), ``s6_*`` and
-        ``clk_s6_out`` at the sub-6 channel (lower half)
-south   ``ring_*``, ``scan_*``, ``test_mode``, clocks and resets
-======  ============================================================
+The table is generated from the abstract LEF by ``make pin-table``, and
+``make pin-table-check`` fails when it no longer matches the abstract.
+Positions are pin centres in um from the die's lower left corner at R0, y on
+the west and east edges and x on the south edge. A bus takes one row that
+spans its outermost bits, and its bits are not in index order along the
+edge.
 
-Nothing of the block is on TopMetal2, which is free for the chip's routing
-and straps.
+.. include:: pins.rst
+
+Signal pins are 0.2 by 0.72 um, on Metal3 on the west and east edges and on
+Metal2 on the south edge. Nothing of the block is on TopMetal2, which is
+free for the chip's routing and straps.
 
 Power
 -----
 
 The block's VDD and VSS pins are its vertical TopMetal1 stripes, 4 um wide,
 one pair every 75.6 um across the core (34 stripes a net). The chip feeds
-them from horizontal TopMetal2 straps that cross them. The block's own IR
-analysis assumes a strap pair every 100 um, VDD straps at y = 25 + 100k um
-and VSS straps at y = 75 + 100k um from the die's south edge, with a source
-at every crossing. With that feed the static drop from the crossings to the
-cell rails is about 0.06% of the supply on each rail, against the block's
-share of 1.5% of the 3% limit. A chip with a coarser strap pitch must repeat
-the analysis (``scripts/power_sources.py --pitch``).
+them from horizontal TopMetal2 straps that cross them. The block's static IR
+analysis assumes this feed:
 
-Clocks and resets
------------------
+==================  ==========================================================
+Item                Assumed or found in the block's analysis
+==================  ==========================================================
+strap pitch         one VDD and one VSS strap every 100 um
+VDD straps          y = 25 + 100k um from the die's south edge
+VSS straps          y = 75 + 100k um
+sources             one at every crossing of a strap and a stripe, 544 a net
+budget              1.5% of the supply, the block's share of the 3% per rail
+result (F3)         0.057% (0.685 mV) on the worse rail
+==================  ==========================================================
+
+The drops of the block and of the chip add, so the chip must keep its own
+drop to the crossings within the other 1.5%. A chip with a coarser strap
+pitch must repeat the analysis with the feed points that
+``scripts/power_sources.py --pitch`` writes for the sign-off configuration.
+
+Clocks
+------
 
 =============  ==========  ===================================================
 Port           Period      Source and relation
@@ -53,20 +74,107 @@ Port           Period      Source and relation
 ``clk_scan``   40.0 ns     the tester, replaces every clock in scan shift
 =============  ==========  ===================================================
 
-``clk_s6`` is made on the block by dividing ``clk_core`` by two and leaves
-on ``clk_s6_out``, which must clock the sub-6 framer. The block balances it
-to its own ``clk_s6`` registers, and the sub-6 port budgets count from it.
-Insertion delay inside the block is at most 3.0 ns on every clock. The four
-resets are active low and asynchronous; each is synchronized on the block.
-``rst_core_n`` must be held low for at least 16 ``clk_core`` cycles at
-power-on, and every reset low for at least four cycles of its own clock.
+``clk_scan`` must be held low in functional operation, and the four
+functional clocks must be held low in scan shift. ``clk_s6`` is made on the
+block by dividing ``clk_core`` by two and leaves on ``clk_s6_out``.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The chip's clock trees balance against the block's insertion delay. The
+table gives the late clock arrival from each clock port at the block's
+registers and at its SRAM clock pins, as mean (minimum to maximum) in ns,
+with extracted parasitics and the 5% OCV derate. ``clk_s6`` is counted from
+the ``clk_core`` port, and in shift each domain's branch is counted from
+``clk_scan``. The port budgets count from a register near the register mean,
+so a neighbour's clock should reach its own port registers at about that
+mean. The SRAM clock pins are reached about 0.15 ns ahead of the registers
+on purpose, to ease hold into the SRAMs. The figures are from run F3, and
+``scripts/insertion_table.py build/flow/reports/6_clock_sinks_*.txt`` prints
+the table again from a later build. Fast-corner figures at the SRAM pins
+rest on the SRAMs' -55 C views and are estimates.
+
+=====  ======  ===============  ======================  ======================
+Mode   Corner  Clock            Registers (ns)          SRAM clock pins (ns)
+=====  ======  ===============  ======================  ======================
+func   slow    clk_core         2.074 (1.943 to 2.179)  1.940 (1.721 to 2.053)
+func   slow    clk_s6           2.138 (2.093 to 2.178)  1.990 (1.990 to 1.990)
+func   slow    clk_mac          1.156 (1.123 to 1.177)  0.991 (0.991 to 0.991)
+func   slow    clk_eb           1.115 (1.087 to 1.159)  0.985 (0.974 to 0.996)
+func   slow    clk_ring         1.503 (1.442 to 1.543)  none
+func   fast    clk_core         0.963 (0.912 to 1.053)  0.901 (0.848 to 0.947)
+func   fast    clk_s6           0.953 (0.933 to 0.970)  0.887 (0.887 to 0.887)
+func   fast    clk_mac          0.499 (0.493 to 0.515)  0.439 (0.439 to 0.439)
+func   fast    clk_eb           0.481 (0.472 to 0.498)  0.412 (0.407 to 0.417)
+func   fast    clk_ring         0.648 (0.621 to 0.664)  none
+shift  slow    clk_scan (core)  2.293 (2.162 to 2.398)  2.159 (1.940 to 2.272)
+shift  slow    clk_scan (s6)    2.342 (2.297 to 2.382)  2.194 (2.194 to 2.194)
+shift  slow    clk_scan (mac)   2.412 (2.379 to 2.434)  2.247 (2.247 to 2.248)
+shift  slow    clk_scan (eb)    2.375 (2.348 to 2.419)  2.245 (2.234 to 2.256)
+shift  slow    clk_scan (ring)  2.677 (2.616 to 2.718)  none
+shift  fast    clk_scan (core)  1.049 (0.998 to 1.139)  0.987 (0.934 to 1.034)
+shift  fast    clk_scan (s6)    1.034 (1.014 to 1.051)  0.968 (0.968 to 0.968)
+shift  fast    clk_scan (mac)   1.040 (1.034 to 1.056)  0.980 (0.980 to 0.980)
+shift  fast    clk_scan (eb)    1.035 (1.026 to 1.053)  0.966 (0.961 to 0.971)
+shift  fast    clk_scan (ring)  1.146 (1.119 to 1.162)  none
+=====  ======  ===============  ======================  ======================
+
+The largest arrival, 2.718 ns on the ring branch in shift at slow, is within
+the 3.0 ns limit of the specification.
+
+Forwarded sub-6 clock
+~~~~~~~~~~~~~~~~~~~~~
+
+The sub-6 framer must clock its port logic from ``clk_s6_out`` and from no
+other copy of ``clk_core`` divided by two, because the block's divider sets
+the phase at each core reset. The clock leaves from a leaf of the block's
+``clk_s6`` tree at about the mean arrival of the sub-6 registers. With a
+10 fF load the models put it 2.21 ns after the ``clk_core`` port at slow and
+0.93 ns at fast, against register means of 2.14 and 0.95 ns. It stops low
+while the core reset is asserted and starts again in a fixed phase to
+``clk_core``. In shift it carries ``clk_scan``.
+
+The ``s6_*`` budgets count from the ``clk_s6_out`` edge at the block's pin,
+6.5 ns each way of the 16.276 ns period. For data that the framer sends,
+its insertion delay from that pin, its clock to output and both wires must
+fit in 6.5 ns. For data that it takes, the wire and its setup time must fit
+in 6.5 ns plus its insertion delay. The block holds its outputs only until
+the ``clk_s6_out`` edge at its pin (a minimum output delay of 0), so the
+framer's insertion delay and hold time must be covered by the data wire or
+by hold padding on the framer's side. We suggest routing ``clk_s6_out``
+beside the ``s6_*`` wires to keep both short.
+
+Resets
+------
+
+The four resets are active low. Each is synchronized by two flops of its own
+clock and then used as a synchronous reset, so a reset acts only while its
+clock runs. A reset may be asserted and released at any time and in any
+order. Every two-clock FIFO and handshake leaves reset only after both its
+sides have, and no port offers or takes a transfer while the logic behind it
+is in reset. The power-on sequence is:
+
+1. Hold the four resets, ``test_mode``, ``scan_en`` and ``clk_scan`` low.
+2. Start ``clk_core``, ``clk_mac``, ``clk_eb`` and ``clk_ring``.
+3. Keep ``rst_core_n`` low for at least 16 ``clk_core`` cycles, which clears
+   the ``clk_s6`` divider once and sets the phase of ``clk_s6_out``. Keep
+   each other reset low for at least four cycles of its own clock.
+4. Release the resets. A released reset must stay high for at least 16
+   cycles of its own clock, so that the block sees each pulse as one reset.
+5. Write the payload tables over the ring. A band gets credit at its first
+   frame start after that.
+
+In operation a reset of one domain alone is allowed, and its outcome at the
+ports is in the interface document, section "Reset of one domain". A core
+reset shorter than 12 ``clk_core`` cycles resets the logic but leaves the
+divider running in its phase.
 
 Timing at the ports
 -------------------
 
 Every data port is timed to its neighbour's clock, counted from the mean
-clock arrival at the block's port registers, with the neighbour's drive
-(``sg13g2_buf_4``) and a 10 fF load:
+clock arrival at the block's registers of that clock, with the neighbour's
+drive (``sg13g2_buf_4``) and a 10 fF load:
 
 ==============  ==============  ================================
 Ports           Clock           Input and output delay (max)
@@ -77,13 +185,55 @@ Ports           Clock           Input and output delay (max)
 ``ring_*``      ``clk_ring``    18.0 ns
 ==============  ==============  ================================
 
-Test
-----
+The minimum input and output delay is 0 on every port.
 
-Scan shift uses ``test_mode`` = 1 and ``scan_en`` = 1, with ``clk_scan``
-on every domain. There are eight chains, ``scan_in[i]`` to ``scan_out[i]``,
-of 853 to 856 flops each, with lockup latches where a chain changes domain.
-The clk_s6 divider is the one register outside the chains.
+Scan test
+---------
+
+Scan shift runs with ``test_mode`` = 1, which makes every domain's clock mux
+pass ``clk_scan``, and ``scan_en`` = 1. ``test_mode`` must stay static for
+the whole test. There are eight chains, each from ``scan_in[i]`` to
+``scan_out[i]``. Every chain begins and ends in ``clk_core`` and has a
+lockup latch wherever it passes from one domain's tree to another's. A
+latch passes its data half a shift cycle later and adds no shift cycle. The
+``clk_s6`` divider is the one register outside the chains.
+
+=====  =====  ==============  ===========================
+Chain  Flops  Lockup latches  Domains from scan_in
+=====  =====  ==============  ===========================
+0      853    2               core, mac, core
+1      856    3               core, mac, ring, core
+2      854    2               core, ring, core
+3      855    2               core, ring, core
+4      854    2               core, ring, core
+5      855    3               core, ring, eb, core
+6      854    3               core, eb, s6, core
+7      855    2               core, s6, core
+=====  =====  ==============  ===========================
+
+The ports of the test interface are timed as follows:
+
+======================================  ================  ===============================
+Ports                                   Mode and clock    Input and output delay (max)
+======================================  ================  ===============================
+every data port, scan ports included    shift, clk_scan   16.0 ns (40% of the period)
+``scan_in``, ``scan_out``               func, clk_core    3.3 ns
+======================================  ================  ===============================
+
+In shift the resets are timed to ``clk_scan`` as well. Capture, with ``scan_en`` low and ``clk_scan`` on every domain, is
+not timed as a mode of its own.
+
+SRAM views at the fast corner
+-----------------------------
+
+The kit's fast Liberty views of the SRAMs are characterized at 1.32 V and
+-55 C, the nearest it offers to the cells' fast corner of 1.32 V and -40 C,
+so every fast-corner figure that involves an SRAM is an estimate. To allow
+for the difference, hold into the SRAMs keeps 0.1 ns more margin than the
+rest of the block. The mode constraints of both func and shift carry it as
+``set_clock_uncertainty -hold 0.15`` on the SRAM clock pins (``A_CLK`` and
+``B_CLK``), against 0.05 ns elsewhere, and the layout repairs hold into the
+SRAMs to that figure.
 
 Views
 -----

@@ -344,10 +344,23 @@ queue and scheduler go north of it and the ring node, clocking and resets
 south, next to the south pins. Data runs west to east through the channels,
 and Metal5 carries the horizontal wires over the macros.
 
-The MAC pins sit on the west edge in the ingress channel mouth, the E-band
-and sub-6 pins on the east edge in their pairs' channel mouths, and the ring,
-test, clock and reset pins on the south edge. About 75 pins share each
-100 um mouth, at 1.2 um pitch on Metal3 and Metal5.
+The MAC pins sit on the west edge in the ingress channel mouth, and the
+E-band and sub-6 pins on the east edge in their pairs' channel mouths. The
+two asynchronous interfaces bring their clock and reset in with their data,
+``clk_mac`` and ``rst_mac_n`` on the west edge and ``clk_eb`` and
+``rst_eb_n`` on the east edge. Their clock muxes and reset synchronizers are
+placed near those edges, so each tree starts close to its sinks, which lie
+mostly in the ingress and E-band columns, and the branch to the port
+registers stays short. ``clk_s6_out`` leaves among the sub-6 pins, so the
+framer gets it beside the data it times. The south edge holds, from west to
+east, the ring pins with ``clk_ring`` and ``rst_ring_n``, then
+``rst_core_n``, ``clk_scan`` and ``clk_core``, then ``test_mode`` and the
+scan pins, all under the bank column. ``clk_core`` reaches the whole die, so
+it enters at the middle of the south edge, below the core clock mux, and
+``clk_scan`` enters beside it because it feeds every domain's mux. About 75
+pins share each channel mouth, in the 80 um between the halos, at a pitch of
+0.84 um or more on Metal3. The south pins are on Metal2. The pin table in
+the integration notes is generated from the abstract of the routed block.
 
 Power grid
 ----------

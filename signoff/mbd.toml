@@ -5,10 +5,14 @@ patience = 3
 related_clocks = [["clk_core", "clk_s6"]]
 
 
+# The layout build folder; another one can be judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/mbd.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "$flow/synth/mbd.v"
+def = "$flow/results/6_final.def"
+gds = "$flow/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -140,6 +144,15 @@ reason = "handshake bundles, held by the source from its request toggle until th
 scheme = "static"
 from = ["u_ring_node.g_table[*].eb_entry", "u_ring_node.g_table[*].s6_entry"]
 reason = "payload tables, quasi-static ring registers written only while their level is not in use and read in clk_core at a reload, under a 2 ns maximum delay"
+
+# Hand-off views committed in views/, against those of the last hand-off build
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$flow/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$flow/handoff/*.lib"
 
 # Static IR drop: fed only where the chip's TopMetal2 straps cross the TopMetal1 stripes, at an
 # assumed strap pitch of 100 um. Written by

@@ -29,7 +29,7 @@ ci: test latency random-start flow-ci
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := latency targets check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
 	xcheck xcheck-fails random-start random-start-fails routed-equivalence hold-report hold-report-fails \
-	pin-table-check pin-table-check-fails
+	pin-table-check pin-table-check-fails sram-hold sram-hold-fails
 
 signoff:
 	status=0; \
@@ -45,3 +45,17 @@ readme-image: $(RESULTS_DIR)/6_final.odb
 	@mkdir -p runs/images
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=runs/images/mbd_final.png \
 		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > $(LOG_DIR)/readme_image.log 2>&1
+
+# Hold requirements of the SRAM inputs, from the views that the layout reads
+.PHONY: sram-hold sram-hold-fails
+sram-hold:
+	@python3 scripts/sram_hold.py --lib-dirs $(PLATFORM_LIB) $(KIT_LIB)/sg13g2_sram/lib --macros $(MACROS)
+
+# A hold table with a values line that cannot be read must exit 2 and name that line, and so must a
+# missing view; an unknown option exits 1
+sram-hold-fails:
+	output=$$(python3 scripts/sram_hold.py --lib-dirs tests/cases --macros sram_hold_bad 2>&1); status=$$?; \
+		echo "$$output"; test $$status -eq 2 && \
+		grep -q "^sram_hold: tests/cases/sram_hold_bad_slow_1p08V_125C.lib:25: values line" <<< "$$output"
+	python3 scripts/sram_hold.py --lib-dirs tests/cases --macros sram_hold_missing; test $$? -eq 2
+	python3 scripts/sram_hold.py --corner fast; test $$? -eq 1

@@ -412,6 +412,26 @@ At fast the same pair gives about 0.3 ns against 0.16 ns needed. There are
 624 timed SRAM inputs (address, data and enables of the ports in use),
 and 624 pairs of 23.6 um2 come to about 14,700 um2, 2.2% of the cell area.
 
+Because the fast SRAM views are at -55 C rather than at the cells' -40 C,
+both mode constraints set 0.15 ns of hold uncertainty on the SRAM clock pins,
+0.1 ns more than elsewhere, and sign-off and the layout judge SRAM hold with
+it. We did not try to show from the views that -55 C is the pessimistic
+temperature for hold, so the margin stands in for that proof.
+
+Every crossing exception names two different clocks: the launching clock (or
+a group of held registers) and the first stages of the synchronizers that
+the other clock captures with. A synchronizer's first stage also takes a
+synchronous reset from its own domain, which keeps its full-period setup and
+its hold check. Two kinds of exception stay inside one clock, and the
+placed-block check (``make flow-checks``) proves both on the netlist. The
+reset inputs are asynchronous and reach only the first stages of their
+reset synchronizers. In shift, hold is not checked from the held crossing
+registers into flops' ``D`` pins, nor into the synchronizers' first stages,
+because ``scan_en`` holds every one of those flops' ``SCE`` at 1 and the flop
+takes ``SCD``. Lockup latches and every ``SCD`` pin keep their hold checks.
+The check fails on any other excepted path whose start and end clocks are
+the same.
+
 =========================================================  =====================
 Item                                                       Budget
 =========================================================  =====================

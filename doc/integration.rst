@@ -7,7 +7,7 @@ routed netlist, SPEF and the constraints of both modes (``make handoff``
 collects them). This note gives what the chip needs to place, feed, clock,
 reset, test and time it. The ports, registers and protocols are in the
 interface document (Heidelberg-MBD interface). Measured figures come from
-run F3, the signed-off build.
+run F4, the signed-off build.
 
 Outline and pins
 ----------------
@@ -53,7 +53,7 @@ VDD straps          y = 25 + 100k um from the die's south edge
 VSS straps          y = 75 + 100k um
 sources             one at every crossing of a strap and a stripe, 544 a net
 budget              1.5% of the supply, the block's share of the 3% per rail
-result (F3)         0.057% (0.685 mV) on the worse rail
+result (F4)         0.088% (1.058 mV) on the worse rail
 ==================  ==========================================================
 
 The drops of the block and of the chip add, so the chip must keep its own
@@ -84,12 +84,16 @@ Insertion delay
 The chip's clock trees balance against the block's insertion delay. The
 table gives the late clock arrival from each clock port at the block's
 registers and at its SRAM clock pins, as mean (minimum to maximum) in ns,
-with extracted parasitics and the 5% OCV derate. ``clk_s6`` is counted from
-the ``clk_core`` port, and in shift each domain's branch is counted from
-``clk_scan``. The port budgets count from a register near the register mean,
-so a neighbour's clock should reach its own port registers at about that
-mean. The SRAM clock pins are reached about 0.15 ns ahead of the registers
-on purpose, to ease hold into the SRAMs. The figures are from run F3, and
+with the 5% OCV derate on wires extracted as sign-off extracts them. That
+extraction takes the kit's via resistance, and it scales every capacitance
+12% up at the slow corner and 12% down at the fast corner. ``clk_s6`` is
+counted from the ``clk_core`` port, and in shift each domain's branch is
+counted from ``clk_scan``. The port budgets count from a register near the
+register mean, so a neighbour's clock should reach its own port registers at
+about that mean. Every SRAM clock pin is reached ahead of the registers
+that drive that port's inputs on purpose, to ease hold into the SRAMs. The
+advance is 0.04 to 0.19 ns at the slow corner and 0.02 to 0.10 ns at the
+fast corner. The figures are from run F4, and
 ``scripts/insertion_table.py build/flow/reports/6_clock_sinks_*.txt`` prints
 the table again from a later build. Fast-corner figures at the SRAM pins
 rest on the SRAMs' -55 C views and are estimates.
@@ -97,30 +101,30 @@ rest on the SRAMs' -55 C views and are estimates.
 =====  ======  ===============  ======================  ======================
 Mode   Corner  Clock            Registers (ns)          SRAM clock pins (ns)
 =====  ======  ===============  ======================  ======================
-func   slow    clk_core         2.074 (1.943 to 2.179)  1.940 (1.721 to 2.053)
-func   slow    clk_s6           2.138 (2.093 to 2.178)  1.990 (1.990 to 1.990)
-func   slow    clk_mac          1.156 (1.123 to 1.177)  0.991 (0.991 to 0.991)
-func   slow    clk_eb           1.115 (1.087 to 1.159)  0.985 (0.974 to 0.996)
-func   slow    clk_ring         1.503 (1.442 to 1.543)  none
-func   fast    clk_core         0.963 (0.912 to 1.053)  0.901 (0.848 to 0.947)
-func   fast    clk_s6           0.953 (0.933 to 0.970)  0.887 (0.887 to 0.887)
-func   fast    clk_mac          0.499 (0.493 to 0.515)  0.439 (0.439 to 0.439)
-func   fast    clk_eb           0.481 (0.472 to 0.498)  0.412 (0.407 to 0.417)
-func   fast    clk_ring         0.648 (0.621 to 0.664)  none
-shift  slow    clk_scan (core)  2.293 (2.162 to 2.398)  2.159 (1.940 to 2.272)
-shift  slow    clk_scan (s6)    2.342 (2.297 to 2.382)  2.194 (2.194 to 2.194)
-shift  slow    clk_scan (mac)   2.412 (2.379 to 2.434)  2.247 (2.247 to 2.248)
-shift  slow    clk_scan (eb)    2.375 (2.348 to 2.419)  2.245 (2.234 to 2.256)
-shift  slow    clk_scan (ring)  2.677 (2.616 to 2.718)  none
-shift  fast    clk_scan (core)  1.049 (0.998 to 1.139)  0.987 (0.934 to 1.034)
-shift  fast    clk_scan (s6)    1.034 (1.014 to 1.051)  0.968 (0.968 to 0.968)
-shift  fast    clk_scan (mac)   1.040 (1.034 to 1.056)  0.980 (0.980 to 0.980)
-shift  fast    clk_scan (eb)    1.035 (1.026 to 1.053)  0.966 (0.961 to 0.971)
-shift  fast    clk_scan (ring)  1.146 (1.119 to 1.162)  none
+func   slow    clk_core         2.346 (2.252 to 2.441)  2.257 (2.190 to 2.324)
+func   slow    clk_s6           2.391 (2.357 to 2.427)  2.224 (2.211 to 2.236)
+func   slow    clk_mac          1.156 (1.129 to 1.270)  1.047 (1.047 to 1.047)
+func   slow    clk_eb           1.324 (1.270 to 1.352)  1.133 (1.128 to 1.137)
+func   slow    clk_ring         1.378 (1.337 to 1.402)  none
+func   fast    clk_core         1.046 (1.010 to 1.087)  1.011 (0.980 to 1.036)
+func   fast    clk_s6           1.072 (1.048 to 1.093)  1.001 (0.993 to 1.009)
+func   fast    clk_mac          0.498 (0.481 to 0.527)  0.434 (0.434 to 0.434)
+func   fast    clk_eb           0.586 (0.549 to 0.613)  0.490 (0.485 to 0.495)
+func   fast    clk_ring         0.592 (0.563 to 0.607)  none
+shift  slow    clk_scan (core)  2.821 (2.727 to 2.916)  2.732 (2.665 to 2.799)
+shift  slow    clk_scan (s6)    2.799 (2.765 to 2.836)  2.633 (2.620 to 2.645)
+shift  slow    clk_scan (mac)   2.769 (2.743 to 2.883)  2.661 (2.660 to 2.661)
+shift  slow    clk_scan (eb)    2.796 (2.742 to 2.824)  2.605 (2.600 to 2.609)
+shift  slow    clk_scan (ring)  2.761 (2.721 to 2.786)  none
+shift  fast    clk_scan (core)  1.277 (1.240 to 1.317)  1.241 (1.210 to 1.266)
+shift  fast    clk_scan (s6)    1.303 (1.279 to 1.324)  1.231 (1.224 to 1.239)
+shift  fast    clk_scan (mac)   1.207 (1.190 to 1.235)  1.143 (1.143 to 1.143)
+shift  fast    clk_scan (eb)    1.236 (1.199 to 1.262)  1.140 (1.135 to 1.145)
+shift  fast    clk_scan (ring)  1.192 (1.163 to 1.207)  none
 =====  ======  ===============  ======================  ======================
 
-The largest arrival, 2.718 ns on the ring branch in shift at slow, is within
-the 3.0 ns limit of the specification.
+The largest arrival, 2.916 ns from ``clk_scan`` to the core registers in
+shift at the slow corner, is within the 3.0 ns limit of the specification.
 
 Forwarded sub-6 clock
 ~~~~~~~~~~~~~~~~~~~~~
@@ -129,8 +133,8 @@ The sub-6 framer must clock its port logic from ``clk_s6_out`` and from no
 other copy of ``clk_core`` divided by two, because the block's divider sets
 the phase at each core reset. The clock leaves from a leaf of the block's
 ``clk_s6`` tree at about the mean arrival of the sub-6 registers. With a
-10 fF load the models put it 2.21 ns after the ``clk_core`` port at slow and
-0.93 ns at fast, against register means of 2.14 and 0.95 ns. It stops low
+10 fF load the models put it 2.41 ns after the ``clk_core`` port at slow and
+1.07 ns at fast, against register means of 2.39 and 1.07 ns. It stops low
 while the core reset is asserted and starts again in a fixed phase to
 ``clk_core``. In shift it carries ``clk_scan``.
 
@@ -201,8 +205,8 @@ latch passes its data half a shift cycle later and adds no shift cycle. The
 =====  =====  ==============  ===========================
 Chain  Flops  Lockup latches  Domains from scan_in
 =====  =====  ==============  ===========================
-0      853    2               core, mac, core
-1      856    3               core, mac, ring, core
+0      854    2               core, mac, core
+1      855    3               core, mac, ring, core
 2      854    2               core, ring, core
 3      855    2               core, ring, core
 4      854    2               core, ring, core

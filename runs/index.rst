@@ -24,13 +24,20 @@ R8     sign-off     --          +0.022       0           +0.071     0          0
 R9     route        --          +0.340       0           +0.075     0          0      743,606     clock-tree-and-routing.rst
 F1     sign-off     31,047      +0.332       0           +0.029     0          0      746,979     signoff.rst
 F3     sign-off     31,047      +0.332       0           +0.029     0          0      746,979     signoff.rst
+C1     timing       --          +0.354       0           +0.034     --         --     --          hold-closure.rst
+C2     timing       --          +0.354       0           +0.047     --         --     --          hold-closure.rst
+C3     timing       --          +0.354       0           +0.107     --         --     --          hold-closure.rst
+C4     route        --          --           --          --         --         --     --          hold-closure.rst
+F4     sign-off     31,140       +0.283       0           +0.063     0          0      749,320     hold-closure.rst, signoff.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
 placed design at the start of placement, scan flops in, at 53% of the core.
 Routed areas are standard-cell area alone, fillers left out. R1's hold
 figure is in shift at the slow corner; the others are the worst over both
-modes and corners. R8, R9, F1 and F3 figures are sign-off's, the rest the
+modes and corners. C1 to C4 are layouts of the hold closure, judged by the
+sign-off tool's timing checks alone (C4 only by its clock arrivals, and
+stopped there). R8, R9, F1 and F3 figures are sign-off's, the rest the
 layout's. F3 rebuilt the design after the post-freeze change to the RTL's
 check sections and gave the same figures as F1. They are also in
 signoff.csv, which the sign-off tool wrote.

@@ -1,16 +1,16 @@
 name,figure,value
 mbd,bench_ingress_words_per_kcycle,1000
 mbd,bench_s6_words_per_kcycle_during_eb_reset,496
-mbd,cell_area_um2,746979
+mbd,cell_area_um2,749320
 mbd,core_area_um2,3.99839e+06
 mbd,die_area_um2,4.08655e+06
-mbd,excepted_endpoints,1226
+mbd,excepted_endpoints,1082
 mbd,exceptions,36
-mbd,hold_slack_ns,0.028597
+mbd,hold_slack_ns,0.063173
 mbd,max_delays_ns,2
 mbd,period_ns,8.138
-mbd,power_mw,85.6177
-mbd,setup_slack_ns,0.331929
-mbd,synth_cells,31047
+mbd,power_mw,85.512
+mbd,setup_slack_ns,0.283199
+mbd,synth_cells,31140
 mbd,timed_endpoints,29102
-mbd,wire_length_um,3.20827e+06
+mbd,wire_length_um,3.12307e+06

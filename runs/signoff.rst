@@ -132,3 +132,76 @@ for each mode at each corner, were built and read back at commit cd6831d.
 Through the models, port slack was within 0.011 ns above and 0.177 ns below
 the flat block's (``s6_tready`` setup, func, slow), inside the check's
 0.05 and 0.25 ns.
+
+Run F4: hold closure
+--------------------
+
+Run F4 is ``make final gds handoff``, ``make views`` and ``make signoff
+SIGNOFF_FLAGS=--record`` at commit a4d5c84, from an empty build folder in a
+clone of the repository with the lock beside it. It carries the narrowed
+constraints, the layout's extraction as sign-off's, the hold repair to
+60 ps at the fast corner and the new ``clk_scan`` distribution; the record
+of cause and fix is in hold-closure.rst. Synthesis reads the constraints,
+so the netlist changed with them (31,140 cells against 31,047), and the
+placer put the pins at other places along the same edges. The verdict:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 3 s
+   PASS  slack        30 of 30 items passed, 148 s
+   PASS  constrained  19 of 19 items passed, 342 s
+   PASS  clocks       22 of 22 items passed, 342 s
+   PASS  exceptions   3 of 3 items passed, 342 s
+   PASS  drc          3 of 3 items passed, 1840 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mbd: 31 passed; not applicable: frozen, levels, record
+
+All the other checks passed as well. Its figures, from report.json:
+
+=========================================  ===================
+Figure                                     F4
+=========================================  ===================
+setup slack, func / shift, slow            +0.283 / +1.447 ns
+hold slack, func / shift, fast             +0.063 / +0.063 ns
+hold slack, func / shift, slow             +0.328 / +0.214 ns
+hold slack, func / shift, typical          +0.175 / +0.143 ns
+excepted endpoints                         1,082
+synthesized cells (logic cells)            31,140 (28,900)
+registers                                  6,837
+standard-cell area                         749,320 um2
+utilization, final                         53.64%
+wire length                                3,123,069 um
+DRC and router violations                  0 and 0
+power at the typical corner, workload      85.5 mW (SRAMs 49.0 mW)
+static IR drop, worst rail                 0.088% (1.058 mV)
+port skew                                  0.107 ns
+clock slew, typical                        96 ps
+lines and branches covered                 98.8% and 96.8%
+mutants caught, all and control            93.3% and 90.0%
+ingress words per 1,000 core cycles        1,000
+=========================================  ===================
+
+The project's own checks on the same build:
+
+.. code-block:: text
+
+   clocks shift slow core+s6 skew 0.296 ns, insertion 2.916 ns, 5304 sinks (12 SRAM)
+   check_clocks: PASS, 0 misses
+   hold cells total      1096 cells    12100.2 um2  1.615% of 749320.0 um2, 858 inserted, 238 resized
+   check_hold_cells: PASS, 0 misses
+   outline utilization 53.06% at the start of placement, 52.81% placed, 53.64% final, fillers left out
+   check_outline: PASS, 0 misses
+   check_floorplan: PASS, 0 misses
+   SCAN SHIFT PASS
+   XCHECK PASS
+   RANDOM START PASS: 22 runs
+   FIGURE latency_core_cycles 10
+
+Each check's bad input failed it as it must, the routed netlist was proved
+equal to the RTL, and the hold report passed in both modes at both corners
+(its old-constraints case found 5 of the 19 lockup latches without a hold
+check on this layout). One own check failed: ``make pin-table-check``,
+because the committed pin table was still F3's and the pins had moved. The
+table was written again from F4's abstract (``make pin-table``) and passes
+against it.

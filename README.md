@@ -18,51 +18,65 @@ picture is made by `make readme-image` from the final layout.
 
 ## Targets and results
 
-All figures come from run F3, `make signoff` from an empty build folder at
-commit 0160523, with the hand-off views checked at commit cd6831d (later
-commits change documents and a make alias only). F3 repeated every figure
-of F1, the first sign-off of the frozen design. Slack is the sign-off
-tool's, with extracted parasitics and 5% OCV; the other rows are the
-project's own checks on the same build.
+All figures come from run F4, the hold closure: `make final gds handoff`,
+`make views` and `make signoff SIGNOFF_FLAGS=--record` from an empty build
+folder at commit a4d5c84 (later commits change documents, the committed
+views and make rules for own checks). Slack is the sign-off tool's, with
+its extracted parasitics and 5% OCV; the other rows are the project's own
+checks on the same build. `runs/hold-closure.rst` gives cause and fix.
 
-| Target | Limit | Measured (F3) | Judged by |
+| Target | Limit | Measured (F4) | Judged by |
 |---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), func / shift | 0 ns | +0.332 / +1.078 ns | sign-off slack |
-| hold, fast corner (1.32 V, -40 C), func / shift | 0 ns | +0.029 / +0.029 ns | sign-off slack |
-| hold, slow corner, func / shift | 0 ns | +0.300 / +0.300 ns | sign-off slack |
+| setup, slow corner (1.08 V, 125 C), func / shift | 0 ns | +0.283 / +1.447 ns | sign-off slack |
+| hold, fast corner (1.32 V, -40 C), func / shift | 0 ns, aim +0.050 ns | +0.063 / +0.063 ns | sign-off slack |
+| hold, slow corner, func / shift | 0 ns | +0.328 / +0.214 ns | sign-off slack |
 | uncertainty, port budgets, 2 ns crossing bound | as specified | met | sign-off sdc, constrained |
-| skew in each domain and across clk_core and clk_s6 | 0.6 ns | 0.458 ns (core and s6, slow) | `scripts/check_clocks.py` |
-| insertion delay | 3.0 ns | 2.718 ns (ring, shift, slow) | `scripts/check_clocks.py` |
-| hold-fix cells | under 8% of cell area | 1.42% (974 cells) | `scripts/check_hold_cells.py` |
-| outline 1.6:1, 53% at the start of placement | 1.6, 53% | 1.602, 53.04% | `scripts/check_outline.py` |
+| exceptions inside one clock | proved | 0 unproved | `make flow-checks` (placed block) |
+| skew in each domain and across clk_core and clk_s6 | 0.6 ns | 0.296 ns (core and s6, shift, slow) | `scripts/check_clocks.py` |
+| insertion delay | 3.0 ns | 2.916 ns (core, shift, slow) | `scripts/check_clocks.py` |
+| hold-fix cells | under 8% of cell area | 1.61% (1,096 cells) | `scripts/check_hold_cells.py` |
+| outline 1.6:1, 53% at the start of placement | 1.6, 53% | 1.602, 53.06% | `scripts/check_outline.py` |
+| frozen outline, die and core | as frozen | die 2,549.76 x 1,602.72 um, core 2,530.56 x 1,580.04 um | lock goal, `scripts/check_outline.py` |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no TopMetal2 | met | sign-off routing, `check_floorplan.py` |
-| static IR drop per rail | 3% | 0.057% | sign-off ir |
+| static IR drop per rail | 3% | 0.088% | sign-off ir |
 | latency, last ingress read to first egress write | 11 core cycles | 10 | `make latency` |
 | ingress rate, 256-byte packets | 1,000 words / 1,000 cycles | 1,000 | bench workload, sign-off goal |
 | DRC, LVS, antennas | 0 | 0, pass, pass | sign-off drc, lvs, antenna |
-| size (planned about 32,000 cells) | 64,000 | 31,047 | sign-off size |
+| size (planned about 32,000 cells) | 64,000 | 31,140 | sign-off size |
 
 
 ## Status
 
-The design is signed off: run F3 gave **SIGNOFF PASS** (30 checks passed
-with the lock compared; frozen, rebuilt, levels and record not applicable)
-and every project check passed. `signoff/pending` is empty of rows, so it is
-not kept. The RTL and the outline are frozen (die 2,549.76 by 1,602.72 um,
-core 2,530.56 by 1,580.04 um). One RTL change came after the freeze, from a
-failing test: each unit's assertions now start only after its reset has
-been held for 16 cycles, because from random start states they fired before
-reset had acted. It lies in simulation-only code, and the synthesized
-netlist is unchanged.
+The design is signed off: run F4 gave **SIGNOFF PASS** (31 checks passed
+with the lock compared; frozen, levels and record not applicable), and
+every project check passed but the pin-table check, which then still held
+F3's pin table; the table was written again from F4's abstract.
+`signoff/pending` is empty of rows, so it is not kept. The RTL and the
+outline are frozen. The one RTL change after the freeze lies in
+simulation-only code (each unit's assertions start once its reset has been
+held 16 cycles), and the synthesized netlist did not change with it.
 
-Closed: specification, protocol models, RTL, testbench, constraints by mode,
-synthesis, floorplan, grid, scan, clock trees, routing, ECO stage, GDS, the
-hand-off views with timing models for both modes (`make handoff`), the whole
-sign-off and the project's own checks.
+Since F3 the constraints were narrowed: every crossing exception names two
+different clocks, the lockup latches keep their hold checks in shift, and
+the SRAM clock pins carry 0.15 ns of hold uncertainty in both modes. The
+layout now extracts as sign-off does and repairs fast-corner hold to 60 ps,
+and `clk_scan` reaches the core mux along `clk_core`'s way. Synthesis reads
+the constraints, so the netlist changed with them (31,140 cells), and the
+pins moved along their edges. The abstract and the six timing models are
+committed in `views/`, and sign-off compares them with each build.
+
+Closed: specification, protocol models, RTL, testbench, constraints by mode
+with their exceptions proved, synthesis, floorplan, grid, scan, clock trees,
+routing, ECO stages, GDS, the hand-off views (`make handoff`, `views/`),
+the whole sign-off and the project's own checks.
 
 Known weaknesses, none of which fails a check:
 
-- Fast-corner hold slack is 29 ps, the thinnest margin of the run.
+- Fast-corner hold slack is 63 ps, on an SRAM data pin; 26 SRAM inputs are
+  within 100 ps.
+- The SRAMs' fast views are at -55 C. That this is the pessimistic
+  temperature for hold was not shown; 0.1 ns of extra hold uncertainty at
+  their clock pins stands in for it.
 - Three of the drawn mutants survive and cannot change a port, and a fourth
   (bit 30 of a 32-bit drop counter) is not reached by a short run; the plan
   gives the reasons.
@@ -73,6 +87,9 @@ Known weaknesses, none of which fails a check:
   states are not covered.
 - The timing models leave out the 2 ns bound from each reset port to its
   synchronizer, which stays inside the block.
+- The hold report reads the shift-mode port inputs at the slow corner 16 ps
+  better than sign-off, because it picks another reference register for the
+  port budgets.
 
 
 ## Building and testing
@@ -84,7 +101,8 @@ The test command, which CI runs first, is
 It runs the sign-off tool's lock, design, bench, coverage and mutant checks.
 CI (`.ci/run`) then runs the latency bench, the random-start bench and the
 flow through placement: synthesis, floorplan, grid, scan, placement, the
-constraint checks in both modes, early sign-off, equivalence of the placed
+constraint and exception checks in both modes (and their failure on the old
+constraints), early sign-off, equivalence of the placed
 netlist with the RTL, and the floorplan and scan targets. `make ci` runs the
 same steps.
 
@@ -101,6 +119,10 @@ same steps.
 | `make scan-shift xcheck` | scan shift through every chain; four-state reset check |
 | `make random-start` | every bench run from two random start states; no assertion may fire |
 | `make handoff-check` | reads the hand-off views back and times each model against the flat block |
+| `make views` | copies the abstract and the timing models into `views/`, which sign-off compares |
+| `make hold-report` | hold endpoints by cause, each mode at each corner, within 50 and 100 ps |
+| `make pin-table-check` | the integration notes' pin table against the abstract |
+| `make sram-hold` | the SRAMs' input hold requirements from their views |
 
 Build output goes to `build/`. The project needs the sign-off command
 `signoff`, which is its sign-off (only SIGNOFF PASS is signed off), OpenROAD,
@@ -115,3 +137,4 @@ the steps they run.
 - `doc/design_review.rst`: the review table and the test or run that covers each row
 - `doc/integration.rst`: what the chip needs to place, feed, clock and time the block
 - `runs/index.rst`: the table of runs and the records of the runs that decided something
+- `runs/hold-closure.rst`: hold closure by cause, SRAM pins, clk_core and clk_s6, scan

@@ -224,8 +224,9 @@ every data port, scan ports included    shift, clk_scan   16.0 ns (40% of the pe
 ``scan_in``, ``scan_out``               func, clk_core    3.3 ns
 ======================================  ================  ===============================
 
-In shift the resets are timed to ``clk_scan`` as well. Capture, with ``scan_en`` low and ``clk_scan`` on every domain, is
-not timed as a mode of its own.
+In shift the resets are timed to ``clk_scan`` as well. Capture, with
+``scan_en`` low and ``clk_scan`` on every domain, is not timed as a mode of
+its own.
 
 SRAM views at the fast corner
 -----------------------------
@@ -255,6 +256,12 @@ File                                    Contents
 ``mbd.v``                               the routed netlist
 ``mbd_func.sdc``, ``mbd_shift.sdc``     the block's constraints of each mode
 ======================================  =====================================================
+
+The abstract and the six models of the release are also kept in the
+repository, in ``views/``, each with a first line that names the make rule
+that writes it. Sign-off builds them again and compares the two, so the
+committed files are those of the signed-off layout. GDS, netlist and SPEF
+are built by ``make handoff``.
 
 Each model was written with only its own corner loaded and from constraints
 without ``set_driving_cell``, so that its arcs carry neither another corner's

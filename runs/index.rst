@@ -28,7 +28,8 @@ C1     timing       --          +0.354       0           +0.034     --         -
 C2     timing       --          +0.354       0           +0.047     --         --     --          hold-closure.rst
 C3     timing       --          +0.354       0           +0.107     --         --     --          hold-closure.rst
 C4     route        --          --           --          --         --         --     --          hold-closure.rst
-F4     sign-off     31,140       +0.283       0           +0.063     0          0      749,320     hold-closure.rst, signoff.rst
+F4     sign-off     31,140      +0.283       0           +0.063     0          0      749,320     hold-closure.rst, signoff.rst
+F5     release      31,140      +0.283       0           +0.063     0          0      749,320     release-1.0.rst, signoff.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
@@ -37,7 +38,7 @@ Routed areas are standard-cell area alone, fillers left out. R1's hold
 figure is in shift at the slow corner; the others are the worst over both
 modes and corners. C1 to C4 are layouts of the hold closure, judged by the
 sign-off tool's timing checks alone (C4 only by its clock arrivals, and
-stopped there). R8, R9, F1 and F3 figures are sign-off's, the rest the
+stopped there). R8, R9 and the F runs' figures are sign-off's, the rest the
 layout's. F3 rebuilt the design after the post-freeze change to the RTL's
 check sections and gave the same figures as F1. They are also in
 signoff.csv, which the sign-off tool wrote.

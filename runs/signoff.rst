@@ -205,3 +205,14 @@ check on this layout). One own check failed: ``make pin-table-check``,
 because the committed pin table was still F3's and the pins had moved. The
 table was written again from F4's abstract (``make pin-table``) and passes
 against it.
+
+Run F5: release 1.0
+-------------------
+
+Run F5 is ``make signoff SIGNOFF_FLAGS=--release`` at commit c165f6b, from
+an empty build folder in a fresh clone with the lock beside it. It gave
+``SIGNOFF PASS mbd: 32 passed; not applicable: frozen, levels``, with the
+``record`` check comparing every figure with F4's (17 of 17 within bounds)
+and ``rebuilt`` passing on the committed views. Every figure in its report
+equals F4's, and every project check passed, the pin-table check included.
+The record of the release is release-1.0.rst.

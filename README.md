@@ -18,14 +18,16 @@ picture is made by `make readme-image` from the final layout.
 
 ## Targets and results
 
-All figures come from run F4, the hold closure: `make final gds handoff`,
-`make views` and `make signoff SIGNOFF_FLAGS=--record` from an empty build
-folder at commit a4d5c84 (later commits change documents, the committed
-views and make rules for own checks). Slack is the sign-off tool's, with
-its extracted parasitics and 5% OCV; the other rows are the project's own
-checks on the same build. `runs/hold-closure.rst` gives cause and fix.
+This is release 1.0, commit c165f6b. All figures come from run F5, the
+release run: `make signoff SIGNOFF_FLAGS=--release` from an empty build
+folder in a fresh clone of that commit, which gave SIGNOFF PASS and equalled
+F4, the hold closure, figure for figure (later commits change documents
+only). Slack is the sign-off tool's, with its extracted parasitics and 5%
+OCV; the other rows are the project's own checks on the same build.
+`runs/release-1.0.rst` records the release and `runs/hold-closure.rst` the
+closure.
 
-| Target | Limit | Measured (F4) | Judged by |
+| Target | Limit | Measured (F5) | Judged by |
 |---|---|---|---|
 | setup, slow corner (1.08 V, 125 C), func / shift | 0 ns | +0.283 / +1.447 ns | sign-off slack |
 | hold, fast corner (1.32 V, -40 C), func / shift | 0 ns, aim +0.050 ns | +0.063 / +0.063 ns | sign-off slack |
@@ -47,10 +49,11 @@ checks on the same build. `runs/hold-closure.rst` gives cause and fix.
 
 ## Status
 
-The design is signed off: run F4 gave **SIGNOFF PASS** (31 checks passed
-with the lock compared; frozen, levels and record not applicable), and
-every project check passed but the pin-table check, which then still held
-F3's pin table; the table was written again from F4's abstract.
+Release 1.0 is signed off: run F5 gave **SIGNOFF PASS** with the release
+bars (32 checks passed with the lock compared, the figures compared with
+`runs/signoff.csv` and the committed views compared with the built ones;
+frozen and levels not applicable), and every project check passed,
+including the read-back of the hand-off views. Nothing is open, and
 `signoff/pending` is empty of rows, so it is not kept. The RTL and the
 outline are frozen. The one RTL change after the freeze lies in
 simulation-only code (each unit's assertions start once its reset has been
@@ -82,7 +85,7 @@ Known weaknesses, none of which fails a check:
   gives the reasons.
 - The scan shift simulation runs without delays, so it proves the chains'
   connections and lengths; shift timing rests on the shift-mode timing
-  analysis.
+  analysis. Scan capture is not timed as a mode of its own.
 - The random-start bench draws two start states for each run; other start
   states are not covered.
 - The timing models leave out the 2 ns bound from each reset port to its
@@ -90,6 +93,9 @@ Known weaknesses, none of which fails a check:
 - The hold report reads the shift-mode port inputs at the slow corner 16 ps
   better than sign-off, because it picks another reference register for the
   port budgets.
+- The pins moved along their edges between F3 and F4, because synthesis
+  reads the constraints and the netlist changed with them; the abstract in
+  `views/` and the generated pin table are the release's.
 
 
 ## Building and testing

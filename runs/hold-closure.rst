@@ -74,15 +74,15 @@ skew, largest (own, ns)                        0.458 [1]_  0.296
 Runs on the way, each a layout from synthesis with sign-off's timing
 checks (``signoff run --only slack,...``):
 
-=====  =====================================================  ===========  ==========
-Run    Change                                                 Hold, fast   Insertion
-=====  =====================================================  ===========  ==========
-C1     constraints narrowed, SRAM pins' margin in both modes  +0.034       --
-C2     ECO extraction as sign-off's, hold repaired to 60 ps    +0.047       --
-C3     constraints read again on extracted wires              +0.107       3.117 (miss)
-C4     straight-line ``clk_scan`` repeaters on buf_16          --           3.11 (core mean)
-F4     ``clk_scan`` along ``clk_core``'s way, branches trimmed +0.063       2.916
-=====  =====================================================  ===========  ==========
+=====  =======================================================  ===========  ================
+Run    Change                                                   Hold, fast   Insertion
+=====  =======================================================  ===========  ================
+C1     constraints narrowed, SRAM pins' margin in both modes    +0.034       --
+C2     ECO extraction as sign-off's, hold repaired to 60 ps     +0.047       --
+C3     constraints read again on extracted wires                +0.107       3.117 (miss)
+C4     straight-line ``clk_scan`` repeaters on buf_16           --           3.11 (core mean)
+F4     ``clk_scan`` along ``clk_core``'s way, branches trimmed  +0.063       2.916
+=====  =======================================================  ===========  ================
 
 The ECO rounds repair to 60 ps as the layout reads it, and how far they
 overshoot varies from layout to layout: C3 ended at +107 ps and F4 at

@@ -7,6 +7,7 @@ SIGNOFF_OUT ?= build/signoff
 
 include tools/tools.mk
 include tools/handoff.mk
+include tools/eco1.mk
 -include model/model.mk
 
 .PHONY: all test latency ci signoff clean readme-image

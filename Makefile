@@ -8,6 +8,8 @@ SIGNOFF_OUT ?= build/signoff
 include tools/tools.mk
 include tools/handoff.mk
 include tools/eco1.mk
+-include tools/eco1_bench.mk
+-include tools/power.mk
 -include model/model.mk
 
 .PHONY: all test latency ci signoff clean readme-image

@@ -12,7 +12,7 @@ flow = "build/eco1/flow"
 
 # The reference is the patched copy's netlist, synthesized by the 1.0 script
 [files]
-synth = "build/eco1/synth/mbd.v"
+synth = "$flow/synth/mbd.v"
 def = "$flow/results/6_final.def"
 gds = "$flow/results/6_final.gds"
 

@@ -147,6 +147,42 @@ scheme = "static"
 from = ["u_ring_node.g_table[*].eb_entry", "u_ring_node.g_table[*].s6_entry"]
 reason = "payload tables, quasi-static ring registers written only while their level is not in use and read in clk_core at a reload, under a 2 ns maximum delay"
 
+# The ECO against the 1.0 final layout. Logic, netlist and base_layers cannot hold for a functional
+# change that adds gates, and are not kept.
+[frozen]
+start = "build/flow/results/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The grid's top layers and their vias, which the ECO leaves alone
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.1 adds a gate in front of each changed endpoint on the routed 1.0 database, with every 1.0 cell locked in place"
+
+# The ECO's own bounds. Every 1.0 cell stays where it is, and the patch removes none.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The 38 changed endpoints take 26 gates: one for each enable net of each SRAM (12 for the four
+# single-port banks, 12 for the six two-port FIFOs, whose write and read enables share their nets)
+# and two for the ring output register. The timing rounds found nothing to mend and add none.
+[[goal]]
+figure = "cells_added"
+max = 26
+
+# The patch reroutes 34 nets whose pins changed (26 gate outputs, the enable and ring nets that
+# feed the gates, and the scan_en and decode nets that they tap), and the router may move as many
+# neighbours again to make room
+[[goal]]
+figure = "nets_rerouted"
+max = 68
+
 # Static IR drop: fed only where the chip's TopMetal2 straps cross the TopMetal1 stripes, at an
 # assumed strap pitch of 100 um. Written by
 #   python3 scripts/power_sources.py build/flow/results/6_final.def --pitch 100 --offset 25

@@ -176,12 +176,12 @@ max = 0
 figure = "cells_added"
 max = 26
 
-# The patch reroutes 34 nets whose pins changed (26 gate outputs, the enable and ring nets that
-# feed the gates, and the scan_en and decode nets that they tap), and the router may move as many
-# neighbours again to make room
+# The patch routes its 26 new nets, and routes again the 34 nets whose pins changed (the enable and
+# ring nets that feed the gates, and the scan_en and decode nets that they tap): 60. The router may
+# move a few neighbours aside, and up to 12 are allowed for, one for each SRAM and ring gate group.
 [[goal]]
 figure = "nets_rerouted"
-max = 68
+max = 72
 
 # Static IR drop: fed only where the chip's TopMetal2 straps cross the TopMetal1 stripes, at an
 # assumed strap pitch of 100 um. Written by

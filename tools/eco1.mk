@@ -27,8 +27,9 @@ $(ECO1_SRC)/patched: $(call by_content,$(ECO1_PATCHES) $(ECO1_SOURCES))
 
 ECO1_RTL_FILES = $(sort $(wildcard $(ECO1_SRC)/rtl/*.sv))
 
-# Synthesis of the copy, by the script and constraints of 1.0
-$(ECO1_SYNTH)/mbd.v: $(call by_content,tools/synth.tcl $(SDC_FUNC)) $(ECO1_SRC)/patched
+# Synthesis of the copy, by the script and constraints of 1.0. It follows the RTL patch and the RTL,
+# so that a bench change leaves the netlist and the layout as they are.
+$(ECO1_SYNTH)/mbd.v: $(call by_content,tools/synth.tcl $(SDC_FUNC) eco/eco1/rtl.patch $(RTL_FILES)) | $(ECO1_SRC)/patched
 	@mkdir -p $(ECO1_SYNTH) $(ECO1_LOGS)
 	rm -rf $(ECO1_SYNTH)/stages
 	gatesyn tools/synth.tcl $(ECO1_SYNTH) $(SDC_FUNC) $(ECO1_RTL_FILES) > $(ECO1_LOGS)/1_synth.log 2>&1 \

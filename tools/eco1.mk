@@ -96,7 +96,7 @@ $(foreach when,before after,$(foreach mode,func shift,$(foreach corner,slow fast
 $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/5_5_eco_shift.odb
 	$(ECO1_MAKE) final
 
-.PHONY: eco1-src eco1-synth eco1-cones eco1-patch eco1 eco1-final eco1-pins eco1-views
+.PHONY: eco1-src eco1-synth eco1-cones eco1-patch eco1 eco1-final eco1-pins eco1-handoff eco1-views
 eco1-src: $(ECO1_SRC)/patched
 eco1-synth: $(ECO1_SYNTH)/mbd.v
 eco1-cones: $(ECO1_RESULTS)/cones.txt
@@ -106,6 +106,47 @@ eco1: $(ECO1_RESULTS)/5_5_eco_shift.odb
 # The ECO's final database, timing, GDS, pictures and hand-off, by the 1.0 rules
 eco1-final: $(ECO1_RESULTS)/5_5_eco_shift.odb
 	$(ECO1_MAKE) final gds $(ECO1_FLOW)/6_final.png handoff
+
+# The committed views of release 1.1 stand in a folder of their own, beside 1.0's views/
+ECO1_VIEWS := eco/eco1/views
+
+eco1-handoff: $(ECO1_RESULTS)/5_5_eco_shift.odb
+	$(ECO1_MAKE) handoff
+
+eco1-views: eco1-handoff
+	@mkdir -p $(ECO1_VIEWS)
+	rm -f $(ECO1_VIEWS)/*.lef $(ECO1_VIEWS)/*.lib
+	sed $(HANDOFF_LEF_SED) $(ECO1_FLOW)/handoff/mbd.lef > $(ECO1_VIEWS)/mbd.lef
+	for model in $(HANDOFF_MODELS); do \
+		sed $(HANDOFF_LIB_SED) $(ECO1_FLOW)/handoff/mbd_$$model.lib > $(ECO1_VIEWS)/mbd_$$model.lib || exit 1; \
+	done
+	head -qn1 $(ECO1_VIEWS)/*.lef $(ECO1_VIEWS)/*.lib
+
+# Sign-off of release 1.1: the ECO from the 1.0 database, every view, then the sign-off command
+.PHONY: eco1-signoff-run eco1-test eco1-targets eco1-hold-report eco1-routed-equivalence eco1-pin-table-check \
+	eco1-handoff-check
+eco1-signoff-run: eco1-final
+	signoff run signoff/mbd_eco1.toml --out $(SIGNOFF_OUT)/mbd_eco1 -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+# CI: the ECO configuration's lock, design and every bench run on the patched copy
+eco1-test: $(ECO1_SRC)/patched
+	signoff run signoff/mbd_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco1-test
+
+# The 1.0 checks of what sign-off does not measure, on the ECO's build
+eco1-targets: $(ECO1_RESULTS)/5_5_eco_shift.odb
+	$(ECO1_MAKE) targets
+
+eco1-hold-report: $(ECO1_RESULTS)/5_5_eco_shift.odb
+	$(ECO1_MAKE) hold-report
+
+eco1-routed-equivalence: $(ECO1_RESULTS)/5_5_eco_shift.odb
+	$(ECO1_MAKE) routed-equivalence
+
+eco1-pin-table-check: $(ECO1_RESULTS)/5_5_eco_shift.odb
+	$(ECO1_MAKE) pin-table-check
+
+eco1-handoff-check: $(ECO1_RESULTS)/5_5_eco_shift.odb
+	$(ECO1_MAKE) handoff-check
 
 eco1-pins: $(ECO1_PIN_REPORTS)
 	@for report in $(ECO1_PIN_REPORTS); do echo "$$report"; cat "$$report"; done

@@ -25,7 +25,7 @@ latency:
 	bash scripts/latency.sh
 
 # What CI runs on every landing
-ci: test latency random-start flow-ci
+ci: test eco1-test latency random-start flow-ci
 
 # Everything from a clean build to GDS, the whole sign-off run, then the project's own checks of
 # what the sign-off tool does not measure. Every part runs, and the target fails if any part fails.
@@ -34,10 +34,16 @@ OWN_CHECKS := latency targets check-floorplan check-floorplan-fails scan-shift s
 	xcheck xcheck-fails random-start random-start-fails routed-equivalence hold-report hold-report-fails \
 	pin-table-check pin-table-check-fails sram-hold sram-hold-fails
 
+# Release 1.1 follows on the same build: the ECO on the 1.0 database, its sign-off and its checks
+ECO1_CHECKS := eco1-pins eco1-targets eco1-hold-report eco1-routed-equivalence eco1-pin-table-check \
+	eco1-scan-shift eco1-scan-shift-fails scan-enable-check scan-enable-check-fails eco1-xcheck eco1-random-start
+
 signoff:
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) eco1-signoff-run || status=1; \
+	$(MAKE) -k $(ECO1_CHECKS) || status=1; \
 	exit $$status
 
 clean:

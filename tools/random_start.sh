@@ -1,13 +1,14 @@
 #!/bin/bash
 # The top-level bench in poppy from random two-state start states of the block: every run must
 # finish with BENCH PASS and no assertion of the RTL may fire, before or after reset.
-# Usage: tools/random_start.sh [RTL folder] [build folder] [seeds]
+# Usage: tools/random_start.sh [RTL folder] [build folder] [seeds] [design JSON]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 rtl=${1:-rtl}
 out=${2:-build/dft/random_start}
 seeds=${3:-"1 2"}
+design=${4:-design.json}
 jobs=${SIM_JOBS:-4}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -19,11 +20,11 @@ fi
 rm -rf "$out"
 mkdir -p "$out"
 
-# Bench files and runs as design.json lists them
-bench_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-tests=$(python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+# Bench files and runs as the design's JSON lists them
+bench_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design")
+tests=$(python3 -c 'import json, sys; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 if [ -z "$bench_files" ] || [ -z "$tests" ]; then
-  echo "random start: no bench files or runs in design.json"
+  echo "random start: no bench files or runs in $design"
   exit 1
 fi
 

@@ -1,17 +1,18 @@
 #!/bin/sh
 # Scan shift simulation of a stitched netlist in poppy, with the kit's cell and SRAM models.
-# Usage: tools/scan_shift.sh [netlist] [scan report] [build folder]
+# Usage: tools/scan_shift.sh [netlist] [scan report] [build folder] [bench]
 set -e
 cd "$(dirname "$0")/.."
 
 netlist=${1:-build/flow/results/6_final.v}
 report=${2:-$(dirname "$netlist")/../reports/scan_chains.txt}
 out=${3:-build/dft/scan_shift}
+bench=${4:-tb/mbd_scan_shift_tb.sv}
 threads=${SIM_THREADS:-4}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-for file in "$netlist" "$report"; do
+for file in "$netlist" "$report" "$bench"; do
   if [ ! -f "$file" ]; then
     echo "scan shift: $file not found"
     exit 1
@@ -34,7 +35,7 @@ poppy sim -nospecify +define+FUNCTIONAL --threads "$threads" --build-threads "$t
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-  "$netlist" tb/mbd_scan_shift_tb.sv $lengths > "$out/scan_shift.log" 2>&1 || status=$?
+  "$netlist" "$bench" $lengths > "$out/scan_shift.log" 2>&1 || status=$?
 
 # A failing design can repeat its own assertion messages by the thousand
 if [ "$(wc -l < "$out/scan_shift.log")" -gt 80 ]; then

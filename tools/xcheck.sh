@@ -1,17 +1,22 @@
 #!/bin/sh
 # Four-state poppy run of the RTL through a reset held from time zero: no control output unknown.
-# Usage: tools/xcheck.sh [RTL folder] [build folder]
+# Usage: tools/xcheck.sh [RTL folder] [build folder] [bench]
 set -e
 cd "$(dirname "$0")/.."
 
 rtl=${1:-rtl}
 out=${2:-build/dft/xcheck}
+bench=${3:-tb/mbd_xcheck_tb.sv}
 threads=${SIM_THREADS:-4}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 if [ ! -f "$rtl/mbd.sv" ]; then
   echo "xcheck: no mbd.sv in $rtl"
+  exit 1
+fi
+if [ ! -f "$bench" ]; then
+  echo "xcheck: $bench not found"
   exit 1
 fi
 mkdir -p "$out"
@@ -25,7 +30,7 @@ poppy sim +define+FUNCTIONAL --threads "$threads" --build-threads "$threads" --t
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-  "$rtl"/*.sv tb/mbd_xcheck_tb.sv > "$out/xcheck.log" 2>&1 || status=$?
+  "$rtl"/*.sv "$bench" > "$out/xcheck.log" 2>&1 || status=$?
 
 # A failing design can repeat its own assertion messages by the thousand
 if [ "$(wc -l < "$out/xcheck.log")" -gt 80 ]; then

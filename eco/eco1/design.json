@@ -95,7 +95,8 @@
       "+test=modulation",
       "+test=no_credit",
       "+test=ring_access",
-      "+test=small_packets"
+      "+test=small_packets",
+      "+test=scan_enable"
     ],
     "timescale": "1ns/1ps"
   },

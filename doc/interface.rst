@@ -23,7 +23,7 @@ rst_mac_n               1      in     any          MAC-side reset, low active
 rst_eb_n                1      in     any          E-band side reset, low active
 rst_ring_n              1      in     any          ring reset, low active
 test_mode               1      in     static       1 selects clk_scan for every domain
-scan_en                 1      in     clk_scan     1 shifts the scan chains
+scan_en                 1      in     clk_scan     1 shifts the scan chains, and from release 1.1 holds every SRAM idle
 scan_in                 8      in     clk_scan     chain inputs
 scan_out                8      out    clk_scan     chain outputs
 mac_tdata               64     in     clk_mac      packet data
@@ -65,6 +65,15 @@ must stay low for at least four cycles of its own clock (16 for
 ``rst_core_n`` at power-on, which sets the ``clk_s6_out`` phase), and once
 released it must stay high for at least 16 cycles of its own clock, so that
 the block sees every pulse as one reset.
+
+While ``scan_en`` is high, from release 1.1 on, every SRAM is idle. Each
+wrapper holds its macro's enables low (``A_MEN``, ``A_WEN`` and ``A_REN`` on
+the packet-buffer banks, ``A_MEN``, ``A_WEN``, ``B_MEN`` and ``B_REN`` on the
+FIFOs), so scan shift neither reads nor writes them and their contents
+survive it. The block's state is arbitrary after a shift, as in release
+1.0, and every reset must be applied before traffic starts again. With
+``scan_en`` low the two releases behave the same, apart from the identity
+register.
 
 MAC port
 --------
@@ -232,7 +241,7 @@ answer, so the ring master keeps one frame on the ring at a time.
 =============  ======  ======  ============================================
 Register       Access  Reset   Contents
 =============  ======  ======  ============================================
-0x00           R       fixed   identity, 0x4D42_4401
+0x00           R       fixed   identity: 0x4D42_4401 in release 1.0, 0x4D42_4402 in release 1.1
 0x10 to 0x1F   R/W     ring    E-band payload bytes per frame, levels 0 to 15, bits 19:0
 0x20 to 0x2F   R/W     ring    sub-6 payload bytes per frame, levels 0 to 15, bits 19:0
 0x30           R       core    E-band fragments cut

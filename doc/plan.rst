@@ -477,6 +477,13 @@ descriptor entries, the payload tables, the ring registers and each idle
 lane. ``scan_out`` is tied to 0 in the RTL and the chains are stitched in
 layout.
 
+In release 1.0 each SRAM's enables follow the flops behind them, which shift
+random bits, so every ``clk_scan`` cycle of a shift reads or writes each
+SRAM at a random address. Release 1.1 adds one gate in front of each enable
+net of each SRAM (``enable AND NOT scan_en``), which holds every SRAM idle in
+shift. It is made as an ECO on the routed 1.0 layout, described in the
+release's run record.
+
 Protocol models
 ---------------
 

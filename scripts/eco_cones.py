@@ -9,17 +9,21 @@ whose words differ has changed. The cones of the changed endpoints in the new ne
 out, down to those named sources, for the layout's ECO script to build.
 
 Random words find a changed endpoint only where the change shows under random inputs, so the
-result is proved afterwards by the equivalence checks of the final netlist.
+result is proved afterwards by the equivalence checks of the final netlist. A rare condition (a wide
+decode) shows in few uniform words, so the words come in five runs: uniform, and with each source
+one a quarter, three quarters, an eighth and seven eighths of the time.
 """
 
 import argparse
+import subprocess
 import fnmatch
 import random
 import re
 import sys
 from collections import defaultdict
 
-WIDTH = 4096
+SEGMENT = 4096
+WIDTH = 5 * SEGMENT
 
 
 def parse_liberty(paths):
@@ -184,6 +188,110 @@ class Netlist:
         return found
 
 
+class Prover:
+    """Proves two cone functions equal for every input with an SMT solver (z3), the sources taken
+    as free inputs, as the random words take them"""
+
+    def __init__(self, old, new):
+        self.netlists = {'o': old, 'n': new}
+        self.symbols = {}
+        self.calls = 0
+
+    def symbol(self, key):
+        if key not in self.symbols:
+            self.symbols[key] = f'v{len(self.symbols)}'
+        return self.symbols[key]
+
+    def define(self, side, net, lines, seen):
+        """Definitions of a net and everything behind it, in order"""
+        netlist = self.netlists[side]
+        stack = [(net, False)]
+        while stack:
+            current, ready = stack.pop()
+            key = (side, current)
+            if key in seen:
+                continue
+            if current in netlist.sources:
+                seen.add(key)
+                source = self.symbol(('source',) + netlist.sources[current])
+                if source not in seen:
+                    seen.add(source)
+                    lines.append(f'(declare-const {source} Bool)')
+                lines.append(f'(define-fun {self.symbol(key)} () Bool {source})')
+                continue
+            name, pin = netlist.driver[current]
+            master, pins = netlist.instances[name]
+            outputs, inputs, _ = netlist.cells[master]
+            if not ready:
+                stack.append((current, True))
+                stack.extend((pins[input_pin], False) for input_pin in inputs if input_pin in pins)
+                continue
+            seen.add(key)
+            lines.append(f'(define-fun {self.symbol(key)} () Bool {self.expression(outputs[pin], side, pins)})')
+
+    def expression(self, function, side, pins):
+        tokens = re.findall(r'[A-Za-z_][A-Za-z0-9_]*|[01]|[!*+^()]', function)
+        position = 0
+
+        def parse_or():
+            nonlocal position
+            terms = [parse_xor()]
+            while position < len(tokens) and tokens[position] == '+':
+                position += 1
+                terms.append(parse_xor())
+            return terms[0] if len(terms) == 1 else '(or ' + ' '.join(terms) + ')'
+
+        def parse_xor():
+            nonlocal position
+            terms = [parse_and()]
+            while position < len(tokens) and tokens[position] == '^':
+                position += 1
+                terms.append(parse_and())
+            result = terms[0]
+            for term in terms[1:]:
+                result = f'(xor {result} {term})'
+            return result
+
+        def parse_and():
+            nonlocal position
+            terms = [parse_unary()]
+            while position < len(tokens) and tokens[position] == '*':
+                position += 1
+                terms.append(parse_unary())
+            return terms[0] if len(terms) == 1 else '(and ' + ' '.join(terms) + ')'
+
+        def parse_unary():
+            nonlocal position
+            token = tokens[position]
+            position += 1
+            if token == '!':
+                return f'(not {parse_unary()})'
+            if token == '(':
+                inner = parse_or()
+                position += 1
+                return inner
+            if token in ('0', '1'):
+                return 'true' if token == '1' else 'false'
+            return self.symbol((side, pins[token]))
+
+        return parse_or()
+
+    def equal(self, left, right):
+        """left and right are (expression builder, [(side, net)]): true when proved equal"""
+        lines = []
+        seen = set()
+        for side, net in left[1] + right[1]:
+            self.define(side, net, lines, seen)
+        lines.append(f'(assert (not (= {left[0](self.symbol)} {right[0](self.symbol)})))')
+        lines.append('(check-sat)')
+        self.calls += 1
+        result = subprocess.run(['z3', '-in', '-T:60'], input='\n'.join(lines), capture_output=True, text=True)
+        answer = result.stdout.strip()
+        if answer not in ('sat', 'unsat'):
+            raise SystemExit(f'eco_cones: the solver gave no answer ({answer or result.stderr.strip()})')
+        return answer == 'unsat'
+
+
 MASK = (1 << WIDTH) - 1
 
 
@@ -207,7 +315,13 @@ def main():
 
     def words(source):
         if source not in words_of:
-            words_of[source] = generator.getrandbits(WIDTH)
+            draw = [generator.getrandbits(SEGMENT) for _ in range(3)]
+            segments = [draw[0], draw[0] & draw[1], draw[0] | draw[1], draw[0] & draw[1] & draw[2],
+                        draw[0] | draw[1] | draw[2]]
+            word = 0
+            for segment in segments:
+                word = (word << SEGMENT) | segment
+            words_of[source] = word
         return words_of[source]
 
     old_sources = set(old.sources.values())
@@ -236,7 +350,7 @@ def main():
     # could match by chance (a wide decode, say), so only nets that toggle often are reused.
     by_words = defaultdict(list)
     for net, word in old_values.items():
-        share = bin(word).count('1') / WIDTH
+        share = bin(word >> (WIDTH - SEGMENT)).count('1') / SEGMENT
         if 0.02 < share < 0.98 or word in (0, MASK):
             by_words[word].append(net)
     old_loads = old.loads()
@@ -247,6 +361,8 @@ def main():
         found = by_words.get(new_values[net], [])
         on_endpoint = [candidate for candidate in found if candidate in changed_nets]
         return on_endpoint or found
+
+    prover = Prover(old, new)
 
     # Where an endpoint only loses ones, or only gains them, one gate in front of it serves: the old
     # function AND NOT a net x, or OR x, with x an old net that covers exactly the change there
@@ -264,13 +380,24 @@ def main():
             form = 'or'
         else:
             found = []
-        if found:
-            # The shared function first, so that all its copies (a buffer tree) are offered
-            found.sort(key=lambda net: (-sum(1 for other in found if old_values[other] == old_values[net]), net))
-            best = old_values[found[0]]
-            found = [net for net in found if old_values[net] == best]
-            lines.append(f'gated {kind} {" ".join(place)} {form} {old.endpoints[endpoint]} ' + ' '.join(found))
-            gated.append(endpoint)
+        # Each function that the words allow is proved, the most shared first, so that all copies
+        # of a buffer tree are offered; the first that holds serves
+        functions = defaultdict(list)
+        for net in found:
+            functions[old_values[net]].append(net)
+        old_net = old.endpoints[endpoint]
+        new_net = new.endpoints[endpoint]
+        for nets in sorted(functions.values(), key=lambda nets: (-len(nets), nets[0]))[:20]:
+            x_net = nets[0]
+            if form == 'and_not':
+                patched = (lambda symbol, x_net=x_net: f'(and {symbol(("o", old_net))} (not {symbol(("o", x_net))}))')
+            else:
+                patched = (lambda symbol, x_net=x_net: f'(or {symbol(("o", old_net))} {symbol(("o", x_net))})')
+            if prover.equal((patched, [('o', old_net), ('o', x_net)]),
+                            (lambda symbol: symbol(('n', new_net)), [('n', new_net)])):
+                lines.append(f'gated {kind} {" ".join(place)} {form} {old_net} ' + ' '.join(sorted(nets)))
+                gated.append(endpoint)
+                break
     print(f'eco_cones: {len(gated)} endpoints take one gate in front')
 
     # Each other changed endpoint's new cone, cut wherever the old netlist has a net of the same function
@@ -285,8 +412,15 @@ def main():
             continue
         found = candidates(net)
         if found and not (net in new.driver and net in [new.endpoints[endpoint] for endpoint in cones]):
-            reused[net] = found
-            continue
+            proved = [candidate for candidate in found
+                      if prover.equal((lambda symbol, candidate=candidate: symbol(('o', candidate)), [('o', candidate)]),
+                                      (lambda symbol: symbol(('n', net)), [('n', net)]))]
+            if proved:
+                reused[net] = proved
+                continue
+            if net not in new.driver:
+                print(f'eco_cones: source {net} of the new netlist is not proved equal to any net of the old one')
+                return 1
         if net not in new.driver:
             print(f'eco_cones: source {net} of the new netlist has no net of its function in the old one')
             return 1
@@ -316,6 +450,7 @@ def main():
         out.write('# and, for each net where the cone stops, the old nets that carry its function\n')
         out.write('\n'.join(lines) + '\n')
     print(f'eco_cones: the new cones take {len(gates)} gates, and stop at {len(reused)} nets of the old netlist')
+    print(f'eco_cones: {prover.calls} proofs by the solver')
     return 0
 
 

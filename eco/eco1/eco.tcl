@@ -81,12 +81,21 @@ proc fillers_by_row {} {
   foreach inst [[block] getInsts] {
     if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] [$inst getOrient]]
   }
   dict for {row fillers} $rows {
     dict set rows $row [lsort -integer -index 0 $fillers]
   }
   return $rows
+}
+
+# The place of a removed cell is free for a new one, as a filler's is
+proc free_slot {inst} {
+  set box [$inst getBBox]
+  set row [$box yMin]
+  set slots [expr {[dict exists $::fillers $row] ? [dict get $::fillers $row] : {}}]
+  lappend slots [list [$box xMin] [$box xMax] "" [$inst getOrient]]
+  dict set ::fillers $row [lsort -integer -index 0 $slots]
 }
 
 proc take_fillers {x y width} {
@@ -115,10 +124,10 @@ proc take_fillers {x y width} {
   set orient ""
   set removed {}
   foreach filler [lrange $fillers $first $last] {
-    set inst [[block] findInst [lindex $filler 2]]
-    set orient [$inst getOrient]
-    lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
+    lassign $filler - - name orient
+    if {$name eq ""} continue
+    lappend removed $name
+    odb::dbInst_destroy [[block] findInst $name]
   }
   dict set ::fillers $row [lreplace $fillers $first $last]
   return [list $start $row $orient $removed]
@@ -129,11 +138,16 @@ proc take_fillers {x y width} {
 # and the endpoint becomes OLD_NET AND NOT X (FORM and_not) or OLD_NET OR X (FORM or), where each
 # X_NET carries the same function: the copy whose driver is nearest to the endpoint is taken.
 proc read_gated {file} {
+  set ::cone_lines {}
   set groups [dict create]
   set in [open $file]
   while {[gets $in line] >= 0} {
     if {[string match #* $line] || ![llength $line]} continue
     set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] in {endpoint gate net}} {
+      lappend ::cone_lines $fields
+      continue
+    }
     if {[lindex $fields 0] ne "gated" || [lindex $fields 1] ne "pin"} {
       error "eco: cannot build this line of $file: $line"
     }
@@ -202,6 +216,223 @@ proc build_gates {groups} {
   puts "eco: $index gates added, [llength $::removed_fillers] fillers taken out around them"
 }
 
+# Endpoints whose change no single gate can make take their new cone, copied gate by gate from the
+# synthesized netlist. Lines read
+#   endpoint pin INSTANCE PIN NET
+#   gate NAME MASTER PIN NET ...
+#   net NEW_NET OLD_NET...
+# where a net named eco1_net* is new and any other is the new netlist's name for a net that the
+# old layout carries as one of the OLD_NETs (proved equal), of which the nearest is taken. The old
+# cone is then swept: every cell behind the endpoint that drives nothing any more is removed.
+proc sequential {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  foreach pattern {sg13g2_*df* sg13g2_dllrq* sg13g2_*lgcp*} {
+    if {[string match $pattern [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc old_cone {net} {
+  set cone {}
+  set stack [list $net]
+  set seen {}
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[sequential $inst]} continue
+      lappend cone [$inst getName]
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend stack [$input getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $cone]
+}
+
+proc build_cones {} {
+  set mapped [dict create]
+  set endpoints {}
+  foreach fields $::cone_lines {
+    switch [lindex $fields 0] {
+      net {
+        dict set mapped [lindex $fields 1] [lrange $fields 2 end]
+      }
+      endpoint {
+        lassign $fields - - instance pin net
+        lappend endpoints [list [endpoint_iterm $instance $pin] $net]
+      }
+    }
+  }
+  if {![llength $endpoints]} {
+    return
+  }
+  set spot [location [lindex $endpoints 0 0]]
+
+  # Old cones, before the endpoints leave them
+  set candidates {}
+  foreach endpoint $endpoints {
+    lappend candidates {*}[old_cone [[lindex $endpoint 0] getNet]]
+  }
+
+  # The endpoints leave their old cones, and every cell there that drives nothing any more goes
+  set nets [dict create]
+  foreach endpoint $endpoints {
+    lassign $endpoint iterm net_name
+    if {![dict exists $nets $net_name]} {
+      dict set nets $net_name [odb::dbNet_create [block] $net_name]
+    }
+    $iterm disconnect
+    $iterm connect [dict get $nets $net_name]
+  }
+  set kept [dict create]
+  dict for {net_name old_names} $mapped {
+    foreach old_name $old_names {
+      dict set kept $old_name 1
+    }
+  }
+  set ::removed_cells {}
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach name [lsort -unique $candidates] {
+      set inst [[block] findInst $name]
+      if {$inst eq "NULL"} continue
+      set used 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        # A net that the new cones take over stays, with what drives it
+        if {[$net getBTermCount] > 0 || [dict exists $kept [$net getName]]} {
+          set used 1
+        }
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            set used 1
+          }
+        }
+      }
+      if {$used} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend ::touched_nets [[$iterm getNet] getName]
+        }
+      }
+      lappend ::removed_cells $name
+      free_slot $inst
+      odb::dbInst_destroy $inst
+      set changed 1
+    }
+  }
+
+  # New gates, each placed when its inputs are: at the middle of its inputs' drivers, so that the
+  # long wire is the one to the endpoint and the old nets keep their loads near them
+  set gates {}
+  foreach fields $::cone_lines {
+    if {[lindex $fields 0] eq "gate"} {
+      lappend gates $fields
+    }
+  }
+  set drivers [dict create]
+  while {[llength $gates]} {
+    set waiting {}
+    foreach fields $gates {
+      lassign $fields - name master
+      set master_object [[ord::get_db] findMaster $master]
+      set output_pins [lmap mterm [$master_object getMTerms] {
+        expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}
+      }]
+      set points {}
+      set ready 1
+      foreach {pin net_name} [lrange $fields 3 end] {
+        if {$pin in $output_pins} continue
+        if {[string match eco1_net* $net_name]} {
+          if {![dict exists $drivers $net_name]} {
+            set ready 0
+            break
+          }
+          lappend points [dict get $drivers $net_name]
+        } else {
+          set best ""
+          foreach old_name [dict get $mapped $net_name] {
+            set old [find_net $old_name]
+            set gap [distance [driver_location $old] $spot]
+            if {$best eq "" || $gap < $best_gap} {
+              set best $old
+              set best_gap $gap
+            }
+          }
+          lappend points [driver_location $best]
+        }
+      }
+      if {!$ready} {
+        lappend waiting $fields
+        continue
+      }
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+      set gate [odb::dbInst_create [block] $master_object $name]
+      foreach {pin net_name} [lrange $fields 3 end] {
+        if {[string match eco1_net* $net_name]} {
+          if {![dict exists $nets $net_name]} {
+            dict set nets $net_name [odb::dbNet_create [block] $net_name]
+          }
+          set net [dict get $nets $net_name]
+        } else {
+          set best ""
+          foreach old_name [dict get $mapped $net_name] {
+            set old [find_net $old_name]
+            set gap [distance [driver_location $old] [list $x $y]]
+            if {$best eq "" || $gap < $best_gap} {
+              set best $old
+              set best_gap $gap
+            }
+          }
+          set net $best
+        }
+        [$gate findITerm $pin] connect $net
+        lappend ::touched_nets [$net getName]
+      }
+      lassign [take_fillers $x $y [$master_object getWidth]] left row orient removed
+      lappend ::removed_fillers {*}$removed
+      $gate setOrient $orient
+      $gate setLocation $left $row
+      $gate setPlacementStatus PLACED
+      lappend ::added $name
+      foreach {pin net_name} [lrange $fields 3 end] {
+        if {$pin in $output_pins} {
+          dict set drivers $net_name [list $left $row]
+        }
+      }
+    }
+    if {[llength $waiting] == [llength $gates]} {
+      error "eco: the new cones have a loop or an input that no line drives"
+    }
+    set gates $waiting
+  }
+  puts "eco: [dict size $nets] nets and [llength [lsearch -all $::cone_lines gate*]] gates of new cones for [llength $endpoints] endpoints"
+
+  # Nets of the old cones that connect nothing any more
+  foreach name [lsort -unique $::touched_nets] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [$net getBTermCount] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "eco: [llength $::removed_cells] cells of the old cones removed: [lsort $::removed_cells]"
+}
+
 # Wires of the nets whose pins changed are taken off, and the router lays them again
 proc reroute {nets} {
   global_route -start_incremental
@@ -265,6 +496,7 @@ if {$step eq "patch"} {
   set groups [read_gated $::env(CONES_FILE)]
   set fillers [fillers_by_row]
   build_gates $groups
+  build_cones
   foreach name $::added {
     set inst [[block] findInst $name]
     puts [format "eco: %s placed at %.2f %.2f" $name [microns [lindex [$inst getLocation] 0]] \

@@ -77,7 +77,7 @@ $(ECO1_RESULTS)/5_5_eco_shift.odb: $(ECO1_RESULTS)/7_4_eco_shift.odb
 	for file in $(ECO1_INHERITED); do ln -sf $$(realpath $(RESULTS_DIR)/$$file) $(ECO1_RESULTS)/$$file; done
 	ln -sf $$(realpath $(REPORTS_DIR)/scan_chains.txt) $(ECO1_REPORTS)/scan_chains.txt
 
-ECO1_MAKE = $(MAKE) FLOW_BUILD=$(ECO1_FLOW) RTL_FILES="$(ECO1_RTL_FILES)" -o $(ECO1_RESULTS)/5_5_eco_shift.odb
+ECO1_MAKE = $(MAKE) FLOW_BUILD=$(ECO1_FLOW) RTL_FILES="$(ECO1_RTL_FILES)" -o $(ECO1_RESULTS)/5_4_eco_hold.odb
 
 # Setup and hold of the gated pins in each mode at each corner, before and after the ECO
 ECO1_PIN_REPORTS := $(foreach when,before after,$(foreach mode,func shift,$(foreach corner,slow fast,\

@@ -291,7 +291,7 @@
      end
 --- a/tb/mbd_tb.sv
 +++ b/tb/mbd_tb.sv
-@@ -808,6 +808,144 @@
+@@ -808,6 +808,146 @@
      finish_traffic(4000);
    endtask
  
@@ -300,6 +300,8 @@
 +  // takes the word its SRAM gave last, again and again. A netlist with scan
 +  // chains shifts every flop from scan_in instead, which shows at scan_out,
 +  // and its outputs are then judged only after every reset has acted again.
++  // Its clk_s6_out is not judged in the window either, because the divider's
++  // clear comes from shifted flops.
 +  localparam int SCAN_WINDOW_CYCLES = 3000;
 +  localparam int SCAN_SETTLE_CYCLES = 400;
 +
@@ -328,6 +330,7 @@
 +    eb.raw_capture = 1;
 +    s6.raw_capture = 1;
 +    ring.checking = 0;
++    s6_check = 0;
 +
 +    // The clock gates are open while scan_en is high, so gated registers load
 +    // on every edge and the design's own checks see broken invariants until
@@ -364,7 +367,6 @@
 +    s6.stop_frames();
 +    ring.set_reset(1);
 +    note("every reset asserted");
-+    s6_check = 0;
 +    guard_wait();
 +    mac.port_quiet = 1;
 +    eb.port_quiet = 1;
@@ -436,7 +438,7 @@
    // Modulation changes. The band whose credit binds is checked exactly while
    // the other runs at its framer's rate: E-band changes in frames 0 to 4,
    // sub-6 changes in frames 5 to 9, exact from frame 6 once the queue of its
-@@ -1208,6 +1346,7 @@
+@@ -1208,6 +1348,7 @@
        "no_credit": test_no_credit();
        "ring_access": test_ring_access();
        "small_packets": test_small_packets();

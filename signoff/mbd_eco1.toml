@@ -154,34 +154,49 @@ start = "build/flow/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The grid's top layers and their vias, which the ECO leaves alone
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.1 adds a gate in front of each changed endpoint on the routed 1.0 database, with every 1.0 cell locked in place"
+# The 65 gates of the ring output register's old read-data cones for bits 0 and 1, which drive
+# nothing once the register takes its new cones, are removed by the patch
+except = [
+  "_43908_", "_43929_", "_43930_", "_43931_", "_43932_", "_43933_", "_43934_", "_43935_",
+  "_43938_", "_43939_", "_43940_", "_43941_", "_43942_", "_43943_", "_43944_", "_43947_",
+  "_43950_", "_43955_", "_43956_", "_43958_", "_43959_", "_43960_", "_43961_", "_43964_",
+  "_43965_", "_43966_", "_43967_", "_43968_", "_43969_", "_43973_", "_43974_", "_43975_",
+  "_43976_", "_43977_", "_43978_", "_43979_", "_43980_", "_43981_", "_43982_", "_43983_",
+  "_43984_", "_43985_", "_43986_", "_43987_", "_43988_", "_43989_", "_43990_", "_43991_",
+  "_43992_", "_43993_", "_43994_", "_43995_", "_43998_", "_44002_", "_44008_", "_44009_",
+  "_44010_", "_44021_", "_44022_", "_44023_", "_44024_", "_44025_", "_44027_", "remap21272",
+  "remap21273",
+]
+reason = "release 1.1 changes 38 endpoints on the routed 1.0 database with every 1.0 cell locked in place; the cells that the patch leaves driving nothing are removed"
 
-# The ECO's own bounds. Every 1.0 cell stays where it is, and the patch removes none.
+# The ECO's own bounds, from the cone list of the netlist comparison. Every 1.0 cell stays where it
+# is and keeps its size.
 [[goal]]
 figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
 max = 0
 
 [[goal]]
 figure = "cells_resized"
 max = 0
 
-# The 38 changed endpoints take 26 gates: one for each enable net of each SRAM (12 for the four
-# single-port banks, 12 for the six two-port FIFOs, whose write and read enables share their nets)
-# and two for the ring output register. The timing rounds found nothing to mend and add none.
+# The patch removes the 65 cells listed above and nothing else
+[[goal]]
+figure = "cells_removed"
+max = 65
+
+# 36 SRAM enables take 24 gates, one for each enable net of each SRAM (12 for the four single-port
+# banks, 12 for the six two-port FIFOs, whose write and read enables share their nets). The ring
+# output register's bits 0 and 1 take new cones of 69 gates. The timing rounds found nothing to
+# mend and add none.
 [[goal]]
 figure = "cells_added"
-max = 26
+max = 93
 
-# The patch routes its 26 new nets, and routes again the 34 nets whose pins changed (the enable and
-# ring nets that feed the gates, and the scan_en and decode nets that they tap): 60. The router may
-# move a few neighbours aside, and up to 12 are allowed for, one for each SRAM and ring gate group.
+# The patch routes its 93 new nets and routes again the 197 nets whose pins changed: 290. The
+# router may move neighbours aside, up to half as many again.
 [[goal]]
 figure = "nets_rerouted"
-max = 72
+max = 435
 
 # Static IR drop: fed only where the chip's TopMetal2 straps cross the TopMetal1 stripes, at an
 # assumed strap pitch of 100 um. Written by

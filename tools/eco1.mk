@@ -148,6 +148,11 @@ eco1-pin-table-check: $(ECO1_RESULTS)/5_5_eco_shift.odb
 eco1-handoff-check: $(ECO1_RESULTS)/5_5_eco_shift.odb
 	$(ECO1_MAKE) handoff-check
 
+# Shift power of the ECO's routed netlist, by the rules that measure 1.0's
+.PHONY: eco1-shift-power
+eco1-shift-power: eco1-handoff $(ECO1_SRC)/patched
+	$(MAKE) FLOW_BUILD=$(ECO1_FLOW) shift-power
+
 eco1-pins: $(ECO1_PIN_REPORTS)
 	@for report in $(ECO1_PIN_REPORTS); do echo "$$report"; cat "$$report"; done
 

@@ -36,7 +36,8 @@ OWN_CHECKS := latency targets check-floorplan check-floorplan-fails scan-shift s
 
 # Release 1.1 follows on the same build: the ECO on the 1.0 database, its sign-off and its checks
 ECO1_CHECKS := eco1-pins eco1-targets eco1-hold-report eco1-routed-equivalence eco1-pin-table-check \
-	eco1-scan-shift eco1-scan-shift-fails scan-enable-check scan-enable-check-fails eco1-xcheck eco1-random-start
+	eco1-handoff-check eco1-scan-shift eco1-scan-shift-fails scan-enable-check scan-enable-check-fails \
+	scan-enable-run-fails eco1-xcheck eco1-random-start shift-power eco1-shift-power shift-power-fails
 
 signoff:
 	status=0; \

@@ -71,6 +71,11 @@ output_ns = [0.0, 16.0]
 patch = "tests/cases/parser_bubble_eco1.patch"
 fails = "bench:run/test=workload"
 
+# A read port that scan_en does not hold off must fail the scan_enable run's held-read check
+[[fault]]
+patch = "tests/cases/sram_read_ungated_eco1.patch"
+fails = "bench:run/test=scan_enable"
+
 # Netlist structure
 [[allow]]
 what = "latch"

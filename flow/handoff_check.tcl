@@ -111,6 +111,76 @@ proc microns_of {value units} {
   return [format %.3f [expr {double($value) / $units}]]
 }
 
+# One mode's hand-off constraints on the hand-off netlist and one corner's parasitics, with nothing
+# else read. Any message of the constraints' reader fails, and so does a port without a delay that
+# is neither a clock nor held by case analysis.
+if {$::env(CHECK_STEP) eq "sdc"} {
+  set corner $::env(CORNER_SUFFIX)
+  foreach file [split $::env(LIBERTY_FILES) ,] {
+    read_liberty $file
+  }
+  read_verilog $handoff/mbd.v
+  link_design mbd
+  read_spef $handoff/mbd_$corner.spef
+
+  set sdc $handoff/mbd_$::env(MODE).sdc
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc} error]
+  set messages [string trim [sta::redirect_string_end]]
+  if {$failed} {
+    fault "[file tail $sdc]: $error"
+  }
+  foreach line [split $messages \n] {
+    if {$line ne ""} {
+      fault "[file tail $sdc]: $line"
+    }
+  }
+  puts "SDC [file tail $sdc]: read with [llength [all_clocks]] clocks"
+
+  # Ports without a delay, as check_setup lists them, less the forwarded clock's output
+  sta::redirect_string_begin
+  check_setup -verbose -no_input_delay -no_output_delay
+  set missing [sta::redirect_string_end]
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  set listed 0
+  set named 0
+  foreach line [split $missing \n] {
+    if {[regexp {^\s+(\S+)$} $line -> port]} {
+      incr named
+      if {$port ni $clock_ports} {
+        fault "[file tail $sdc]: port $port has no delay"
+      }
+    }
+    incr listed [regexp {^Warning: There (is|are) \d+ (input|output) ports? missing} $line]
+  }
+  if {$listed && !$named} {
+    fault "[file tail $sdc]: check_setup warns of ports without a delay but names none"
+  }
+
+  # Worst port slack, from every port that has a path
+  set timed 0
+  set worst [dict create max 1e9 min 1e9]
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set found 0
+    foreach side {max min} {
+      set path [find_timing_paths $option $port -path_delay $side]
+      if {[llength $path]} {
+        dict set worst $side [expr {min([dict get $worst $side], [get_property $path slack])}]
+        set found 1
+      }
+    }
+    incr timed $found
+  }
+  puts [format "SDC %s: %s worst port slack, setup %.3f ns, hold %.3f ns" [file tail $sdc] $corner \
+      [dict get $worst max] [dict get $worst min]]
+  puts "SDC [file tail $sdc]: $timed of [llength [concat [all_inputs] [all_outputs]]] ports timed, $listed check_setup warnings on ports"
+  if {!$timed} {
+    fault "[file tail $sdc]: no port is timed"
+  }
+  finish "the hand-off constraints [file tail $sdc] alone"
+}
+
 # Ports and shapes of the abstract and the per-corner models
 if {$::env(CHECK_STEP) eq "views"} {
   read_lef [lindex $::env(LEF_FILES) 0]

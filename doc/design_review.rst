@@ -351,3 +351,56 @@ the old constraints or script, or by the closure run F4.
        read the constraints again on the extracted wires. Fast-corner hold
        is repaired to 60 ps in each mode.
      - F4
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read again as the chip team receiving it would read it: the
+mode constraints, the hand-off rules and views, the ECO stages, the run
+records and the layout picture. The first two findings are answered by
+release 1.1, the third by none yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - RR-1
+     - Both mode constraints begin by sourcing the sign-off installation's
+       helper for the port budgets' reference register, and the hand-off
+       copied them unchanged. A timing session without that installation
+       stops at the first line, so the hand-off constraints were not usable
+       as delivered.
+     - serious
+     - The hand-off constraints of each release are generated from its
+       final database, with every port budget's clock and reference pin
+       written out, and name no file. The flow and sign-off still read
+       ``constraints/``.
+     - make handoff-check (read back in a session that sources nothing
+       else, and a check that fails on any path outside the hand-off
+       folder), make handoff-check-fails (the 1.0 copies)
+   * - RR-2
+     - Every SRAM's enables follow the flops behind them, which shift
+       random bits in scan shift, so each ``clk_scan`` cycle reads or writes
+       each of the ten SRAMs at a random address. Their contents do not
+       survive scan, and the macros draw access current on top of the shift
+       current.
+     - minor
+     - Release 1.1, a functional ECO on the 1.0 database: each wrapper holds
+       its macro's enables low while ``scan_en`` is high. Function mode is
+       unchanged.
+     - make eco1-scan-shift and eco1-scan-shift-fails (every enable pin
+       low at every shift edge, failing on the 1.0 netlist), make
+       scan-enable-check and scan-enable-check-fails, bench run
+       scan_enable, sign-off of mbd_eco1
+   * - RR-3
+     - The block has no spare cells, so any change after tape-out needs
+       every layer again.
+     - minor
+     - None in release 1.1. Release 1.1's own ECO changes Metal1 to Metal5
+       and keeps the grid's top layers.
+     - --

@@ -203,6 +203,15 @@ max = 93
 figure = "nets_rerouted"
 max = 435
 
+# Hand-off views of release 1.1, committed in eco/eco1/views/, against those of the ECO's hand-off build
+[[rebuilt]]
+committed = "eco/eco1/views/*.lef"
+built = "$flow/handoff/*.lef"
+
+[[rebuilt]]
+committed = "eco/eco1/views/*.lib"
+built = "$flow/handoff/*.lib"
+
 # Static IR drop: fed only where the chip's TopMetal2 straps cross the TopMetal1 stripes, at an
 # assumed strap pitch of 100 um. Written by
 #   python3 scripts/power_sources.py build/flow/results/6_final.def --pitch 100 --offset 25

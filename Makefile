@@ -32,7 +32,7 @@ ci: test eco1-test latency random-start flow-ci
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 OWN_CHECKS := latency targets check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
 	xcheck xcheck-fails random-start random-start-fails routed-equivalence hold-report hold-report-fails \
-	pin-table-check pin-table-check-fails sram-hold sram-hold-fails
+	pin-table-check pin-table-check-fails sram-hold sram-hold-fails handoff-check handoff-check-fails
 
 # Release 1.1 follows on the same build: the ECO on the 1.0 database, its sign-off and its checks
 ECO1_CHECKS := eco1-pins eco1-targets eco1-hold-report eco1-routed-equivalence eco1-pin-table-check \

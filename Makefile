@@ -12,7 +12,7 @@ include tools/eco1.mk
 -include tools/power.mk
 -include model/model.mk
 
-.PHONY: all test latency ci signoff clean readme-image
+.PHONY: all test latency ci signoff clean readme-image readme-image-eco1
 
 all: place
 
@@ -55,6 +55,12 @@ readme-image: $(RESULTS_DIR)/6_final.odb
 	@mkdir -p runs/images
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=runs/images/mbd_final.png \
 		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > $(LOG_DIR)/readme_image.log 2>&1
+
+# The same picture of release 1.1's final layout
+readme-image-eco1: build/eco1/flow/results/6_final.odb
+	@mkdir -p runs/images
+	QT_QPA_PLATFORM=offscreen DEF_FILE=build/eco1/flow/results/6_final.def IMAGE_FILE=runs/images/mbd_eco1_final.png \
+		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > build/eco1/flow/logs/readme_image.log 2>&1
 
 # Hold requirements of the SRAM inputs, from the views that the layout reads
 .PHONY: sram-hold sram-hold-fails

@@ -62,6 +62,33 @@ proc find_net {name} {
   return $net
 }
 
+# Of the nets that carry one function, the one whose driver is nearest to a point and that can take
+# one more load within the cells' fanout limit of 8
+set max_fanout 8
+
+proc nearest_net {names point} {
+  set best ""
+  foreach name $names {
+    set net [find_net $name]
+    set loads [$net getBTermCount]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= $::max_fanout} continue
+    set gap [distance [driver_location $net] $point]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} {
+    error "eco: every net of [lindex $names 0]'s function has $::max_fanout loads already"
+  }
+  return [list $best $best_gap]
+}
+
 proc endpoint_iterm {instance pin} {
   set inst [[block] findInst $instance]
   if {$inst eq "NULL"} {
@@ -177,15 +204,7 @@ proc build_gates {groups} {
     set x_nets [lindex $endpoints 0 1]
 
     # The nearest copy of X
-    set best ""
-    foreach name $x_nets {
-      set net [find_net $name]
-      set gap [distance [driver_location $net] $spot]
-      if {$best eq "" || $gap < $best_gap} {
-        set best $net
-        set best_gap $gap
-      }
-    }
+    lassign [nearest_net $x_nets $spot] best best_gap
 
     set master [expr {$form eq "and_not" ? "sg13g2_nor2b_1" : "sg13g2_or2_1"}]
     set pins [expr {$form eq "and_not" ? {B_N A} : {A B}}]
@@ -364,16 +383,7 @@ proc build_cones {} {
           }
           lappend points [dict get $drivers $net_name]
         } else {
-          set best ""
-          foreach old_name [dict get $mapped $net_name] {
-            set old [find_net $old_name]
-            set gap [distance [driver_location $old] $spot]
-            if {$best eq "" || $gap < $best_gap} {
-              set best $old
-              set best_gap $gap
-            }
-          }
-          lappend points [driver_location $best]
+          lappend points [driver_location [lindex [nearest_net [dict get $mapped $net_name] $spot] 0]]
         }
       }
       if {!$ready} {
@@ -390,16 +400,7 @@ proc build_cones {} {
           }
           set net [dict get $nets $net_name]
         } else {
-          set best ""
-          foreach old_name [dict get $mapped $net_name] {
-            set old [find_net $old_name]
-            set gap [distance [driver_location $old] [list $x $y]]
-            if {$best eq "" || $gap < $best_gap} {
-              set best $old
-              set best_gap $gap
-            }
-          }
-          set net $best
+          set net [lindex [nearest_net [dict get $mapped $net_name] [list $x $y]] 0]
         }
         [$gate findITerm $pin] connect $net
         lappend ::touched_nets [$net getName]

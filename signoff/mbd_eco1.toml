@@ -197,11 +197,11 @@ max = 65
 figure = "cells_added"
 max = 93
 
-# The patch routes its 93 new nets and routes again the 197 nets whose pins changed: 290. The
+# The patch routes its 93 new nets and routes again the 202 nets whose pins changed: 295. The
 # router may move neighbours aside, up to half as many again.
 [[goal]]
 figure = "nets_rerouted"
-max = 435
+max = 442
 
 # Hand-off views of release 1.1, committed in eco/eco1/views/, against those of the ECO's hand-off build
 [[rebuilt]]

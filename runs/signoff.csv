@@ -14,3 +14,18 @@ mbd,setup_slack_ns,0.283199
 mbd,synth_cells,31140
 mbd,timed_endpoints,29102
 mbd,wire_length_um,3.12307e+06
+mbd_eco1,bench_ingress_words_per_kcycle,1000
+mbd_eco1,bench_s6_words_per_kcycle_during_eb_reset,496
+mbd_eco1,cell_area_um2,749567
+mbd_eco1,core_area_um2,3.99839e+06
+mbd_eco1,die_area_um2,4.08655e+06
+mbd_eco1,excepted_endpoints,1082
+mbd_eco1,exceptions,36
+mbd_eco1,hold_slack_ns,0.062905
+mbd_eco1,max_delays_ns,2
+mbd_eco1,period_ns,8.138
+mbd_eco1,power_mw,85.5245
+mbd_eco1,setup_slack_ns,0.264178
+mbd_eco1,synth_cells,31175
+mbd_eco1,timed_endpoints,28478
+mbd_eco1,wire_length_um,3.13381e+06

@@ -200,7 +200,11 @@ the whole test. There are eight chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. Every chain begins and ends in ``clk_core`` and has a
 lockup latch wherever it passes from one domain's tree to another's. A
 latch passes its data half a shift cycle later and adds no shift cycle. The
-``clk_s6`` divider is the one register outside the chains.
+``clk_s6`` divider is the one register outside the chains. In release 1.0
+the SRAMs are read and written at random addresses during shift, since their
+enables follow the shifted flops. From release 1.1 every SRAM is idle while
+``scan_en`` is high, so the SRAMs keep their contents through a shift and
+draw no access current in it.
 
 =====  =====  ==============  ===========================
 Chain  Flops  Lockup latches  Domains from scan_in
@@ -258,11 +262,19 @@ File                                    Contents
                                         the routed block
 ======================================  =====================================================
 
-The abstract and the six models of the release are also kept in the
+The abstract and the six models of release 1.0 are also kept in the
 repository, in ``views/``, each with a first line that names the make rule
 that writes it. Sign-off builds them again and compares the two, so the
 committed files are those of the signed-off layout. GDS, netlist and SPEF
 are built by ``make handoff``.
+
+Release 1.1 is delivered the same way from the ECO's build folder. ``make
+eco1-handoff`` writes its views to ``build/eco1/flow/handoff/``, and its
+abstract and models are kept in ``eco/eco1/views/`` (written by ``make
+eco1-views``), which its own sign-off compares. Its abstract equals release
+1.0's, pins, outline and grid included, so the chip can take 1.1 in place of
+1.0 without a floorplan change. Its models differ from 1.0's only in the
+ring output paths and by a few picoseconds elsewhere.
 
 Each model was written with only its own corner loaded and from constraints
 without ``set_driving_cell``, so that its arcs carry neither another corner's
@@ -299,18 +311,21 @@ the sign-off installation that the chip does not have. The hand-off
 constraints name it instead. For each clock they give one register clock pin
 as the ``-reference_pin`` of every budget, the one whose arrival is nearest
 the mean at the slow, typ and fast corners together. In release 1.0 it lies
-within 4.4 ps of the mean at every corner.
+within 4.4 ps of the mean at every corner. The ECO of release 1.1 leaves the
+clock trees as they are, but its extracted wires move the means by a few
+picoseconds, so its ``clk_eb`` pin is another register of nearly the same
+arrival.
 
-==========  ===============  ========================================================================
-Mode        Budget clock     Reference pin (release 1.0)
-==========  ===============  ========================================================================
-func        ``clk_mac``      ``u_ingress.record_memory[13][7]$_DFFE_PP_/CLK``
-func        ``clk_eb``       ``u_egress_eb.g_write_pointer_sync[3].u_sync.stage[1]$_DFF_P_/CLK``
-func        ``clk_ring``     ``u_ring_node.g_table[15].eb_entry[14]$_SDFF_PP0_/CLK``
-func        ``clk_core``     ``u_scheduler.spare[1][10]$_SDFF_PP0_/CLK`` (scan ports)
-func        ``clk_s6_out``   none, the budgets count from the clock's edge at its pin
-shift       ``clk_scan``     ``u_packet_buffer.bank_output[33]$_DFF_P_/CLK``
-==========  ===============  ========================================================================
+==========  ===============  ====================================================================  ====================================================================
+Mode        Budget clock     Reference pin, release 1.0                                            Reference pin, release 1.1
+==========  ===============  ====================================================================  ====================================================================
+func        ``clk_mac``      ``u_ingress.record_memory[13][7]$_DFFE_PP_/CLK``                      the same
+func        ``clk_eb``       ``u_egress_eb.g_write_pointer_sync[3].u_sync.stage[1]$_DFF_P_/CLK``   ``u_egress_eb.g_write_pointer_sync[0].u_sync.stage[0]$_DFF_P_/CLK``
+func        ``clk_ring``     ``u_ring_node.g_table[15].eb_entry[14]$_SDFF_PP0_/CLK``               the same
+func        ``clk_core``     ``u_scheduler.spare[1][10]$_SDFF_PP0_/CLK`` (scan ports)              the same
+func        ``clk_s6_out``   none, the budgets count from the clock's edge at its pin              the same
+shift       ``clk_scan``     ``u_packet_buffer.bank_output[33]$_DFF_P_/CLK``                       the same
+==========  ===============  ====================================================================  ====================================================================
 
 Note that the timer credits the clock path that a port's register shares
 with the reference pin, so a port's slack depends on which pin is named, not

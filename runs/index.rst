@@ -30,6 +30,13 @@ C3     timing       --          +0.354       0           +0.107     --         -
 C4     route        --          --           --          --         --         --     --          hold-closure.rst
 F4     sign-off     31,140      +0.283       0           +0.063     0          0      749,320     hold-closure.rst, signoff.rst
 F5     release      31,140      +0.283       0           +0.063     0          0      749,320     release-1.0.rst, signoff.rst
+E1     ECO          31,175      +0.267       0           +0.328     --         0      --          eco1.rst
+E2     ECO          31,175      -0.068       --          +0.328     --         0      --          eco1.rst
+E3     ECO          31,175      +0.249       0           +0.328     --         0      --          eco1.rst
+F6     sign-off     31,175      +0.264       0           +0.063     0          0      749,567     eco1.rst
+E4     ECO          31,175      +0.249       0           +0.328     --         0      --          eco1.rst
+F8     sign-off     31,175      +0.264       0           +0.063     0          0      749,567     eco1.rst, release-1.1.rst
+F9     release      31,175      +0.264       0           +0.063     0          0      749,567     release-1.1.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
@@ -42,3 +49,10 @@ stopped there). R8, R9 and the F runs' figures are sign-off's, the rest the
 layout's. F3 rebuilt the design after the post-freeze change to the RTL's
 check sections and gave the same figures as F1. They are also in
 signoff.csv, which the sign-off tool wrote.
+
+E1 to E4 are layouts of the release 1.1 ECO on the routed 1.0 database,
+judged by the layout's own timing at the slow corner (setup, and hold at
+that corner), and by sign-off's ``equiv`` for E1. The F runs from F6 on
+give release 1.1's figures (``mbd_eco1``); each also rebuilt and signed off
+1.0 with F5's figures. F6 failed ``electrical`` on release 1.1, with two
+nets at a fanout of 9, which E4 mends.

@@ -14,15 +14,18 @@ and about 31,000 cells.
 The SRAMs stand in three columns of face-to-face pairs: the ingress FIFO on the
 west edge at the MAC pins, the four packet-buffer banks in the middle, the
 E-band and sub-6 egress FIFOs on the east edge at their framers' pins. The
-picture is made by `make readme-image` from the final layout.
+picture is made by `make readme-image` from the final layout of release
+1.0. Release 1.1's (`runs/images/mbd_eco1_final.png`, `make
+readme-image-eco1`) looks the same at this scale, since its ECO moves no
+cell.
 
 ## Targets and results
 
 There are two releases. Release 1.0 (commit c165f6b) is the block as first
 signed off. Release 1.1 is a functional ECO on 1.0's routed database: every
 SRAM is idle while `scan_en` is high, and the identity register reads
-0x4D42_4402. It is commit d9e8e03, whose sources are those of a121397 with the figures
-that its record run wrote. Release 1.1 keeps 1.0's pins, outline,
+0x4D42_4402. It is commit d9e8e03, whose sources are those of a121397,
+with the figures that its record run wrote. Release 1.1 keeps 1.0's pins, outline,
 placement, clock trees and grid, so the chip can take either.
 
 All figures come from run F8, `make signoff SIGNOFF_FLAGS=--record` from an
@@ -60,8 +63,8 @@ checks on the same build. `runs/release-1.1.rst` records the release and
 
 Both releases are signed off: run F9 gave **SIGNOFF PASS** for `mbd` and for
 `mbd_eco1` with the release bars, and in run F8 every project check passed
-on both builds. Nothing is open, and `signoff/pending` is empty of rows, so it is
-not kept. The RTL, bench, constraints and layout scripts of 1.0 are as
+on both builds. Nothing is open, and `signoff/pending` is empty of rows, so
+it is not kept. The RTL, bench, constraints and layout scripts of 1.0 are as
 released, and `make signoff` rebuilds and signs off 1.0 before the ECO.
 
 Release 1.1 is made the way the specification asks for an ECO. The RTL and

@@ -12,7 +12,7 @@ include tools/eco1.mk
 -include tools/power.mk
 -include model/model.mk
 
-.PHONY: all test latency ci signoff clean readme-image readme-image-eco1
+.PHONY: all test latency eco1-latency ci signoff clean readme-image readme-image-eco1
 
 all: place
 
@@ -20,9 +20,12 @@ all: place
 test:
 	signoff run signoff/mbd.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/test
 
-# Latency from a packet's last ingress read to its first egress write
+# Latency from a packet's last ingress read to its first egress write, of 1.0 and of 1.1's copy
 latency:
 	bash scripts/latency.sh
+
+eco1-latency: $(ECO1_SRC)/patched
+	bash scripts/latency.sh 11 $(ECO1_SRC)
 
 # What CI runs on every landing
 ci: test eco1-test latency random-start flow-ci
@@ -35,7 +38,7 @@ OWN_CHECKS := latency targets check-floorplan check-floorplan-fails scan-shift s
 	pin-table-check pin-table-check-fails sram-hold sram-hold-fails handoff-check handoff-check-fails
 
 # Release 1.1 follows on the same build: the ECO on the 1.0 database, its sign-off and its checks
-ECO1_CHECKS := eco1-pins eco1-targets eco1-hold-report eco1-routed-equivalence eco1-pin-table-check \
+ECO1_CHECKS := eco1-latency eco1-pins eco1-targets eco1-hold-report eco1-routed-equivalence eco1-pin-table-check \
 	eco1-handoff-check eco1-scan-shift eco1-scan-shift-fails scan-enable-check scan-enable-check-fails \
 	scan-enable-run-fails eco1-xcheck eco1-random-start shift-power eco1-shift-power shift-power-fails
 

@@ -63,7 +63,9 @@ The picture of release 1.1's final layout is ``runs/images/mbd_eco1_final.png``
 (``make readme-image-eco1``). At 4 um a pixel it looks as 1.0's does, since
 the ECO moves no cell and adds 93 small ones.
 
-The other checks of both passed as well. ``levels`` has nothing to judge,
+The other checks of both passed as well. The latency bench of the patched
+copy (``make eco1-latency``, added to 1.1's checks after F8 and run on its
+own) gives 10 core cycles, as 1.0's. ``levels`` has nothing to judge,
 because the block holds no hardened partition, and 1.0's configuration
 freezes nothing. In F8 every project check passed on both builds, each
 crafted bad input failed its check, and the hand-off views and constraints
@@ -84,6 +86,7 @@ insertion delay                                  3.0 ns                2.916 ns 
 hold-fix cells                                   under 8% of area      1.61% (1,096 cells)   1.61% (1,096 cells)
 die area (frozen)                                4,086,551.3 um2       4,086,551.3 um2       4,086,551.3 um2
 static IR drop, worst rail                       3%                    0.088%                0.088%
+latency, last ingress read to first egress       11 core cycles        10                    10 (after F8)
 ingress rate, 256-byte packets                   1,000 words           1,000                 1,000
 DRC, LVS, antennas                               0                     0, pass, pass         0, pass, pass
 logic cells, sign-off's size (planned 32,000)    64,000                28,900                28,968

@@ -52,7 +52,7 @@ checks on the same build. `runs/release-1.1.rst` records the release and
 | frozen outline, die and core | as frozen | die 2,549.76 x 1,602.72 um, core 2,530.56 x 1,580.04 um | the same | lock goal, `scripts/check_outline.py` |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no TopMetal2 | met | met | sign-off routing, `check_floorplan.py` |
 | static IR drop per rail | 3% | 0.088% | 0.088% | sign-off ir |
-| latency, last ingress read to first egress write | 11 core cycles | 10 | not run | `make latency` |
+| latency, last ingress read to first egress write | 11 core cycles | 10 | 10 (run after F8) | `make latency`, `make eco1-latency` |
 | ingress rate, 256-byte packets | 1,000 words / 1,000 cycles | 1,000 | 1,000 | bench workload, sign-off goal |
 | DRC, LVS, antennas | 0 | 0, pass, pass | 0, pass, pass | sign-off drc, lvs, antenna |
 | size (planned about 32,000 cells) | 64,000 | 28,900 logic cells (31,140 with buffers and ties) | 28,968 (31,175) | sign-off size |

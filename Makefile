@@ -8,11 +8,12 @@ SIGNOFF_OUT ?= build/signoff
 include tools/tools.mk
 include tools/handoff.mk
 include tools/eco1.mk
+include tools/eco2.mk
 -include tools/eco1_bench.mk
 -include tools/power.mk
 -include model/model.mk
 
-.PHONY: all test latency eco1-latency ci signoff clean readme-image readme-image-eco1
+.PHONY: all test latency eco1-latency ci signoff clean readme-image readme-image-eco1 readme-image-eco2
 
 all: place
 
@@ -28,7 +29,7 @@ eco1-latency: $(ECO1_SRC)/patched
 	bash scripts/latency.sh 11 $(ECO1_SRC)
 
 # What CI runs on every landing
-ci: test eco1-test latency random-start flow-ci
+ci: test eco1-test eco2-test latency random-start flow-ci
 
 # Everything from a clean build to GDS, the whole sign-off run, then the project's own checks of
 # what the sign-off tool does not measure. Every part runs, and the target fails if any part fails.
@@ -42,12 +43,19 @@ ECO1_CHECKS := eco1-latency eco1-pins eco1-targets eco1-hold-report eco1-routed-
 	eco1-handoff-check eco1-scan-shift eco1-scan-shift-fails scan-enable-check scan-enable-check-fails \
 	scan-enable-run-fails eco1-xcheck eco1-random-start shift-power eco1-shift-power shift-power-fails
 
+# Release 1.2 follows on the same build again: the spares on the 1.1 database, its sign-off and its
+# checks
+ECO2_CHECKS := spare-check spare-check-fails spare-report spare-timing spare-timing-fails eco2-targets \
+	eco2-hold-report eco2-routed-equivalence eco2-pin-table-check eco2-handoff-check
+
 signoff:
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) eco1-signoff-run || status=1; \
 	$(MAKE) -k $(ECO1_CHECKS) || status=1; \
+	$(MAKE) eco2-signoff-run || status=1; \
+	$(MAKE) -k $(ECO2_CHECKS) || status=1; \
 	exit $$status
 
 clean:
@@ -64,6 +72,12 @@ readme-image-eco1: build/eco1/flow/results/6_final.odb
 	@mkdir -p runs/images
 	QT_QPA_PLATFORM=offscreen DEF_FILE=build/eco1/flow/results/6_final.def IMAGE_FILE=runs/images/mbd_eco1_final.png \
 		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > build/eco1/flow/logs/readme_image.log 2>&1
+
+# The same picture of release 1.2's final layout
+readme-image-eco2: build/eco2/flow/results/6_final.odb
+	@mkdir -p runs/images
+	QT_QPA_PLATFORM=offscreen DEF_FILE=build/eco2/flow/results/6_final.def IMAGE_FILE=runs/images/mbd_eco2_final.png \
+		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > build/eco2/flow/logs/readme_image.log 2>&1
 
 # Hold requirements of the SRAM inputs, from the views that the layout reads
 .PHONY: sram-hold sram-hold-fails

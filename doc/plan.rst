@@ -484,6 +484,140 @@ net of each SRAM (``enable AND NOT scan_en``), which holds every SRAM idle in
 shift. It is made as an ECO on the routed 1.0 layout, described in the
 release's run record.
 
+Spare cells
+-----------
+
+Releases 1.0 and 1.1 have no spare cells, so a fix after the base layers
+are made would need every mask again. Release 1.2 puts groups of spare
+cells into the filler space of the routed 1.1 layout, with no cell moved,
+so that the next fix can be made in the metal layers alone.
+
+**Mix.** A group holds what the likely fixes of this block take, in the
+kinds that its own netlist uses most. The routed 1.1 netlist has 6,836
+scan flops with reset (``sdfrbpq``), 6,147 ``a22oi``, 6,325 inverters,
+2,286 ``nand2``, 2,137 ``o21ai``, 1,260 ``nor2``, 926 ``xnor2`` and
+``xor2``, 861 ``a21oi``, 547 ``nor2b`` and buffers of every size. The fixes
+that a block like this most often needs, and what each takes:
+
+- a gate in front of a register's enable or a macro enable: a ``nand2`` or
+  ``nor2`` with an inverter, or one ``nor2b`` (release 1.1's ECO put 24 of
+  them in front of the SRAM enables);
+- an inverted or masked condition: an inverter, ``nand2``, ``nor2``,
+  ``a21oi`` or ``o21ai``;
+- a muxed data bit: a ``mux2``, or an ``a22oi`` with an inverter, as the
+  synthesized muxes are built;
+- a changed compare or parity: an ``xnor2``;
+- a new register bit: a scan flop with reset, ``sdfrbpq_1``, the block's
+  own flop, which can join a scan chain later. Two a group, so that a
+  two-bit field or a flop and its pipeline copy fit;
+- a wire of a few hundred micrometres to a distant pin: a ``buf_4``.
+
+================  =========  ======  ==========================================
+Cell              Per group  Inputs  Use
+================  =========  ======  ==========================================
+sg13g2_nand2_1    2          2       gate, masked condition
+sg13g2_nor2_1     2          2       gate, masked condition
+sg13g2_inv_1      2          1       inverted condition, with a gate
+sg13g2_nor2b_1    1          2       enable AND NOT condition in one cell
+sg13g2_a21oi_1    1          3       AND-OR-invert
+sg13g2_o21ai_1    1          3       OR-AND-invert
+sg13g2_mux2_1     1          3       muxed data bit
+sg13g2_xnor2_1    1          2       compare, parity
+sg13g2_buf_4      1          1       drive of a few hundred micrometres
+sg13g2_sdfrbpq_1  1          5       new register bit, scan-ready, with reset
+sg13g2_tielo      4          0       ties: 29 inputs at up to 8 loads each
+================  =========  ======  ==========================================
+
+A group has 13 spares and 4 tie cells, 207 um2 in all.
+
+**Ties and outputs.** Every spare input is held low by a tie cell of its
+own group: the gates' inputs, each flop's clock, data, scan data and scan
+enable, and its reset, which is active low and so held asserted. Every
+output is left open. No tie net has more than 8 loads, the cells' fanout
+limit, so 38 inputs take five ``tielo`` cells. No spare is on a clock tree,
+a scan chain or a supply other than the rails that it sits on. Spares and
+ties are ``dont_touch``, so that repair and fill leave them.
+
+**Names.** Each cell is ``spare_gNN_KIND_I``: the group number, the kind (the
+cell name without its library prefix and drive) and an index within the
+group, such as ``spare_g07_nand2_1``. The tie cells are
+``spare_gNN_tielo_I`` and their nets ``spare_gNN_tie_I``. A later fix
+finds the spares by the prefix ``spare_g`` and the nearest group by place.
+
+**Reach and spread.** A spare used in a fix stands between a driver and
+its loads, so its wire is the price of the fix. ``scripts/spares.py cost``
+prints it from the kit's slow Liberty and the platform's signal wire values
+(2.07 ohm and 0.194 fF a micrometre, the capacitance 12% up as sign-off
+takes it at the slow corner), for an input slew of 0.15 ns and a size-1
+load:
+
+================  ===========  ===============  ===============  ===============
+Driver            Beside it    Through 100 um   Through 140 um   Through 150 um
+================  ===========  ===============  ===============  ===============
+sg13g2_nand2_1    0.111 ns     0.272 ns         0.327 ns         0.341 ns
+sg13g2_inv_1      0.085 ns     0.205 ns         0.242 ns         0.251 ns
+sg13g2_buf_4      0.185 ns     0.213 ns         0.225 ns         0.228 ns
+================  ===========  ===============  ===============  ===============
+
+Against that stand the slacks of release 1.1 in the functional mode at the
+slow corner (``make spare-timing``'s endpoint files of 1.1): the scheduler's
+1,285 endpoints start at +0.249 ns, and 17 of them have less slack than a
+``nand2`` through 150 um, one less than through 100 um. The ring node's and
+the parser's endpoints have 1 ns and more (tenth percentile 3.9 ns and
+2.4 ns). So:
+
+- every logic cell lies within 150 um of a complete group, the
+  specification's reach;
+- the scheduler's registers, around its select loop, lie within 100 um,
+  where a gate and its wire still fit into the slack of all but one
+  endpoint;
+- the ring node's and the parser's registers, the likeliest to change, lie
+  within 140 um, which puts more groups where they are.
+
+Reach is the Manhattan distance from a logic cell's centre to the centre of
+its nearest complete group (the mean of its cells' centres), and no cell of
+a group lies more than 50 um from that centre. The centres are found on the
+1.1 layout by ``scripts/spares.py sites``: the logic cells' demands (5 um
+bins, each at its reach less an allowance of 8 um for the placement of the
+group around its centre) are covered from candidate centres on a 10 um grid
+that lie clear of every keep-out and have a group's area of fillers within
+20 um, first on the diamond lattice that the Manhattan reach makes, then
+by a greedy cover and a local search with a fixed seed, which takes out
+centres and covers their demands again while that needs no more of them.
+It gives 103 groups. No spare goes inside a placement blockage (the macro
+halos and the channel mouths, where the buses and the east and west pins
+come in) or within 20 um of a pin.
+
+**Placement and routing.** The insertion stage (``eco/eco2/spares.tcl``)
+places each group's cells in the filler runs nearest to its centre, every
+1.1 cell where it was, and only where each pin that a tie net reaches lies
+clear of 1.1's Metal1 and Metal2 by 0.48 um, so that it can be reached
+without coming near a 1.1 wire. The tie nets are then routed alone in a
+scratch session in which every 1.1 net is made special, its wire turned
+into fixed special wires of the same shapes, so that the router can neither
+move nor reroute it. The ties use Metal1 to Metal3: Metal2 runs
+north-south and the cells' own Metal1 closes Metal1 across a row, so a tie
+net that joins pins along a row needs Metal3 there. Their wiring is then
+spliced into the placed layout, and nothing else changes.
+
+========================================  =====
+Figure                                    Value
+========================================  =====
+reach (um)                                150
+reach in the scheduler (um)               100
+reach in the ring node and parser (um)    140
+group allowance (um)                      8
+group spread (um)                         50
+pin keep-out (um)                         20
+least area share (%)                      1.5
+greatest area share (%)                   3.0
+tie fanout                                8
+========================================  =====
+
+The area share is taken of the standard-cell area without fillers and
+spares, which is release 1.1's (749,567 um2 in run F8); it is to lie
+between 1.5% and 3%. The 103 groups take 21,300 um2, 2.84%.
+
 Protocol models
 ---------------
 

@@ -16,10 +16,19 @@ proc hold_cell_table {file} {
     }
   }
   set cell_area 0.0
+  set spare_count 0
+  set spare_area 0.0
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} continue
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    # Spare cells and their ties (release 1.2) are a class of their own: no hold fix, and not in
+    # the standard-cell area that the shares are taken of
+    if {[string match spare_g* [$inst getName]]} {
+      incr spare_count
+      set spare_area [expr {$spare_area + $area}]
+      continue
+    }
     set cell_area [expr {$cell_area + $area}]
     # Hold repair inserts cells named hold*, and also turns buffers it finds on a short path into
     # delay cells under their old names, so every delay cell off the clock network counts, whole
@@ -103,7 +112,8 @@ proc hold_cell_table {file} {
     puts $out [format "%-10s %6d %10.1f %6.2f%% %9d %8d" total $count $area [expr {100.0 * $area / $cell_area}] \
         $inserted $resized]
   }
-  puts $out [format "standard-cell area %.1f um2, fillers left out" $cell_area]
+  puts $out [format "standard-cell area %.1f um2, fillers and spare cells left out" $cell_area]
+  puts $out [format "spare cells %d, %.1f um2, no hold fix" $spare_count $spare_area]
   close $out
   puts [read [open $file]]
 }

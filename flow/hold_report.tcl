@@ -32,6 +32,10 @@ proc hold_class {start end start_clock end_clock} {
     set cell ""
     set pin ""
   }
+  # Spare cells (release 1.2) are a class of their own: tied off, no hold fix
+  if {[string match spare_g* $cell]} {
+    return {spare {tied spare}}
+  }
   set start_cell [expr {[regexp {^(.*)/[^/]+$} $start -> found] ? $found : ""}]
   if {[dict exists $::macros $cell]} {
     if {[regexp {^[AB]_DIN} $pin]} {
@@ -82,7 +86,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 10000000 -endp
 }
 
 # Counts by class and by kind
-set classes {sram lockup scan crossing port other}
+set classes {sram lockup scan crossing port other spare}
 set slacks [dict create]
 foreach class $classes {
   dict set slacks $class {}

@@ -5,7 +5,9 @@ usage: check_hold_cells.py TABLE [--def DEF]
 
 TABLE is reports/6_hold_cells.txt of the final stage: for each cause the cells, their area and share,
 and how many of them hold repair inserted and how many are buffers that it turned into delay cells
-under their old names. With --def its counts and standard-cell area are held to the final DEF.
+under their old names. Spare cells and their ties (named spare_g*) are a class of their own: they
+are no hold-fix cells and are left out of the standard-cell area that the shares are taken of. With
+--def the table's counts, spare cells and standard-cell area are held to the final DEF.
 Exits 1 on a miss, 2 if an input is missing or cannot be read.
 """
 import argparse
@@ -35,10 +37,14 @@ def read_table(path):
         raise Unreadable(f"{path}: {error.strerror}")
     rows = {}
     cell_area = None
+    spares = None
     for number, line in enumerate(lines, 1):
         row = re.match(r"(\w+)\s+(\d+)\s+([\d.]+)\s+([\d.]+)%\s+(\d+)\s+(\d+)$", line.strip())
         stated = re.match(r"standard-cell area ([\d.]+) um2", line)
-        if row:
+        spare = re.match(r"spare cells (\d+), ([\d.]+) um2, no hold fix$", line.strip())
+        if spare:
+            spares = (int(spare.group(1)), float(spare.group(2)))
+        elif row:
             cause = row.group(1)
             if cause in rows:
                 raise Unreadable(f"{path}:{number}: a second row for {cause}")
@@ -56,7 +62,9 @@ def read_table(path):
         raise Unreadable(f"{path}: rows for unknown causes {', '.join(strays)}")
     if not cell_area:
         raise Unreadable(f"{path}: no standard-cell area")
-    return rows, cell_area
+    if spares is None:
+        raise Unreadable(f"{path}: no spare cell line")
+    return rows, cell_area, spares
 
 
 def read_components(path):
@@ -84,13 +92,17 @@ def audit_def(path):
     lef = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef",
                        "sg13g2_stdcell.lef")
     cells = read_lef([lef])
-    found = {"area": 0.0, "hold": 0, "resized": 0, "resized_area": 0.0}
+    found = {"area": 0.0, "hold": 0, "resized": 0, "resized_area": 0.0, "spares": 0, "spare_area": 0.0}
     for name, master in read_components(path):
         if master.startswith("sg13g2_fill_") or master.startswith(MACROS):
             continue
         if master not in cells:
             raise Unreadable(f"no LEF view of {master}")
         area = cells[master]["width"] * cells[master]["height"]
+        if name.startswith("spare_g"):
+            found["spares"] += 1
+            found["spare_area"] += area
+            continue
         found["area"] += area
         if re.match(r"hold\d+$", name):
             found["hold"] += 1
@@ -107,7 +119,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        rows, cell_area = read_table(arguments.table)
+        rows, cell_area, spares = read_table(arguments.table)
         audit = audit_def(arguments.design) if arguments.design else None
     except Unreadable as error:
         print(f"check_hold_cells: cannot check: {error}")
@@ -145,6 +157,9 @@ def main():
         elif (audit["hold"], audit["resized"]) != (total_inserted, total_resized):
             misses.append(f"the final DEF holds {audit['hold']} inserted and {audit['resized']} resized cells, "
                           f"the table {total_inserted} and {total_resized}")
+        if audit["spares"] != spares[0] or abs(audit["spare_area"] - spares[1]) > AREA_ROUNDING:
+            misses.append(f"the final DEF holds {audit['spares']} spare cells of {audit['spare_area']:.1f} um2, "
+                          f"the table {spares[0]} of {spares[1]:.1f} um2")
         if abs(audit["area"] - cell_area) > AREA_ROUNDING:
             misses.append(f"the final DEF holds {audit['area']:.1f} um2 of standard cells, the table says {cell_area:.1f} um2")
     if share >= SHARE_LIMIT_PCT:
@@ -158,6 +173,8 @@ def main():
     if audit:
         print(f"hold cells in DEF   {audit['hold']:6d} cells, {audit['area']:.1f} um2 of standard cells, "
               f"{audit['resized']} delay cells under other names ({audit['resized_area']:.1f} um2)")
+    print(f"spare cells         {spares[0]:6d} cells {spares[1]:10.1f} um2, a class of their own, not in the "
+          f"hold-fix count nor in the {cell_area:.1f} um2")
     print(f"hold cells share    {share:.3f}% judged against {SHARE_LIMIT_PCT}%")
     for miss in misses:
         print(f"MISS {miss}")

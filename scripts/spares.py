@@ -1,0 +1,821 @@
+#!/usr/bin/env python3
+"""Spare-cell groups of the mbd block: where they go, whether they are right, and their list.
+
+usage:
+  spares.py sites  --def FINAL.def --lef LEF... --plan doc/plan.rst --out SITES
+  spares.py check  --def FINAL.def --lef LEF... --plan doc/plan.rst [--sites SITES]
+  spares.py report --def FINAL.def --lef LEF... --plan doc/plan.rst --out LIST
+  spares.py cost   --liberty SLOW.lib --plan doc/plan.rst
+  spares.py splice --def PLACED.def --ties ROUTED.def --out SPLICED.def
+
+sites   picks the group centres on the 1.1 layout by the plan's spread rule (section "Spare cells"):
+        every logic cell within the effective reach of a centre, the registers of the likeliest
+        units within the shorter reach, centres outside every placement blockage and pin keep-out.
+check   reads a final layout and checks each group's mix against the plan, every spare input on a
+        tie net of its group, every spare output open, no spare pin on a clock, scan or reset
+        net, the reach from every logic cell to its nearest complete group, the keep-outs and the
+        area share. Prints one line per item and a MISS line per failure; exits 1 on a miss, 2 when
+        an input cannot be read.
+report  writes the spare list (name, kind, group, location, tie net) of a final layout.
+cost    prints what a wire of the plan's reach costs behind a size-1 gate at the slow corner.
+splice  puts the tie nets' wiring of the scratch route into the placed layout, and nothing else.
+"""
+
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+
+PLAN_SECTION = "Spare cells"
+PREFIX = "spare_g"
+NAME = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_(\d+)$")
+FILLER = re.compile(r"^sg13g2_fill_\d+$")
+TIES = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+# Units whose registers the plan gives a shorter reach: the scheduler, whose select loop has the
+# least slack, and the ring node and parser, the likeliest to change
+SCHEDULER = ("u_scheduler.",)
+LIKELY_UNITS = ("u_scheduler.", "u_ring_node.", "u_parser.")
+
+
+class Unreadable(Exception):
+    pass
+
+
+# ---------------------------------------------------------------------------------------------
+# Inputs
+
+
+def kind_of(master):
+    """sg13g2_nand2_1 -> nand2, sg13g2_tielo -> tielo"""
+    name = master[len("sg13g2_"):] if master.startswith("sg13g2_") else master
+    return re.sub(r"_\d+$", "", name)
+
+
+def read_plan(path):
+    """The mix table and the figures table of the plan's section on spare cells."""
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        raise Unreadable(f"cannot read the plan: {error}")
+    start = None
+    for index in range(len(lines) - 1):
+        if lines[index].strip() == PLAN_SECTION and re.match(r"^-{4,}$", lines[index + 1]):
+            start = index + 2
+            break
+    if start is None:
+        raise Unreadable(f"the plan has no section \"{PLAN_SECTION}\"")
+    end = len(lines)
+    for index in range(start, len(lines) - 1):
+        if lines[index].strip() and re.match(r"^-{4,}$", lines[index + 1]) and index > start:
+            end = index
+            break
+    tables = []
+    index = start
+    while index < end:
+        if re.match(r"^=+( +=+)+$", lines[index]):
+            rule = lines[index]
+            columns = [(m.start(), m.end()) for m in re.finditer(r"=+", rule)]
+            body = []
+            index += 1
+            rules = 1
+            while index < end and rules < 3:
+                line = lines[index]
+                if line == rule:
+                    rules += 1
+                elif line.strip():
+                    cells = []
+                    for number, (left, right) in enumerate(columns):
+                        stop = columns[number + 1][0] if number + 1 < len(columns) else len(line)
+                        cells.append(line[left:stop].strip())
+                    body.append(cells)
+                index += 1
+            tables.append(body)
+        else:
+            index += 1
+    mix = None
+    figures = None
+    for body in tables:
+        if not body:
+            continue
+        header = [cell.lower() for cell in body[0]]
+        if header[:3] == ["cell", "per group", "inputs"]:
+            mix = {}
+            for row in body[1:]:
+                if not row[0]:
+                    continue
+                try:
+                    mix[row[0]] = (int(row[1]), int(row[2]))
+                except ValueError:
+                    raise Unreadable(f"cannot read the plan's mix row {row}")
+        elif header[:2] == ["figure", "value"]:
+            figures = {}
+            for row in body[1:]:
+                if not row[0]:
+                    continue
+                try:
+                    figures[row[0]] = float(row[1].replace(",", ""))
+                except ValueError:
+                    raise Unreadable(f"cannot read the plan's figure row {row}")
+    if not mix:
+        raise Unreadable("the plan's section on spare cells has no mix table (Cell, Per group, Inputs)")
+    if figures is None:
+        raise Unreadable("the plan's section on spare cells has no figures table (Figure, Value)")
+    need = ["reach (um)", "reach in the scheduler (um)", "reach in the ring node and parser (um)", "group spread (um)", "group allowance (um)", "pin keep-out (um)",
+            "least area share (%)", "greatest area share (%)", "tie fanout"]
+    missing = [key for key in need if key not in figures]
+    if missing:
+        raise Unreadable(f"the plan's figures table lacks {', '.join(missing)}")
+    return mix, figures
+
+
+def read_lef(paths):
+    """Size of each macro, and the direction of each pin."""
+    sizes = {}
+    pins = {}
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise Unreadable(f"cannot read {path}: {error}")
+        macro = None
+        pin = None
+        for line in text.split("\n"):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "MACRO":
+                macro = fields[1]
+                pins[macro] = {}
+            elif macro and fields[0] == "SIZE":
+                sizes[macro] = (float(fields[1]), float(fields[3]))
+            elif macro and fields[0] == "PIN":
+                pin = fields[1]
+            elif macro and pin and fields[0] == "DIRECTION":
+                pins[macro][pin] = fields[1].rstrip(";")
+            elif macro and fields[0] == "END" and len(fields) > 1:
+                if fields[1] == pin:
+                    pin = None
+                elif fields[1] == macro:
+                    macro = None
+    return sizes, pins
+
+
+class Layout:
+    """What the checks need of a DEF: cells, pins, blockages, nets."""
+
+    def __init__(self, path):
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise Unreadable(f"cannot read {path}: {error}")
+        units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+        if not units:
+            raise Unreadable(f"{path} has no UNITS line")
+        self.dbu = float(units.group(1))
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        if not die:
+            raise Unreadable(f"{path} has no DIEAREA")
+        self.die = [int(value) / self.dbu for value in die.groups()]
+        self.cells = {}
+        self.pins = {}
+        self.blockages = []
+        self.nets = {}
+        self.net_use = {}
+        self.pin_net = {}
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) ", text, re.M):
+            self.rows.append((int(match.group(1)) / self.dbu, int(match.group(2)) / self.dbu))
+        self._components(self._section(text, "COMPONENTS"))
+        self._pins(self._section(text, "PINS"))
+        self._blockages(self._section(text, "BLOCKAGES", required=False))
+        self._nets(self._section(text, "NETS"))
+
+    @staticmethod
+    def _section(text, name, required=True):
+        match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
+        if not match:
+            if required:
+                raise Unreadable(f"the DEF has no {name} section")
+            return ""
+        return match.group(1)
+
+    @staticmethod
+    def _statements(body):
+        for statement in body.split(";"):
+            statement = statement.strip()
+            if statement.startswith("-"):
+                yield statement
+
+    def _components(self, body):
+        for statement in self._statements(body):
+            match = re.match(r"- (\S+) (\S+)", statement)
+            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+            if not match:
+                raise Unreadable(f"cannot read the component line {statement[:80]}")
+            name = match.group(1).replace("\\", "")
+            if place:
+                x, y = int(place.group(2)) / self.dbu, int(place.group(3)) / self.dbu
+                orient = place.group(4)
+                status = place.group(1)
+            else:
+                x = y = None
+                orient = status = None
+            self.cells[name] = {"master": match.group(2), "x": x, "y": y, "orient": orient, "status": status}
+
+    def _pins(self, body):
+        for statement in self._statements(body):
+            match = re.match(r"- (\S+)", statement)
+            place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+            if match and place:
+                self.pins[match.group(1)] = (int(place.group(2)) / self.dbu, int(place.group(3)) / self.dbu)
+
+    def _blockages(self, body):
+        for statement in self._statements(body):
+            if not statement.startswith("- PLACEMENT"):
+                continue
+            rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+            if not rect:
+                raise Unreadable(f"cannot read the blockage {statement}")
+            box = [int(value) / self.dbu for value in rect.groups()]
+            self.blockages.append((box, "SOFT" in statement))
+
+    def _nets(self, body):
+        for statement in self._statements(body):
+            match = re.match(r"- (\S+)", statement)
+            if not match:
+                continue
+            name = match.group(1).replace("\\", "")
+            head = statement.split("+", 1)[0]
+            connections = []
+            for instance, pin in re.findall(r"\( (\S+) (\S+) \)", head):
+                instance = instance.replace("\\", "")
+                connections.append((instance, pin))
+                if instance != "PIN":
+                    self.pin_net[(instance, pin)] = name
+            use = re.search(r"\+ USE (\S+)", statement)
+            self.nets[name] = connections
+            self.net_use[name] = use.group(1) if use else "SIGNAL"
+
+
+def centre(cell, sizes):
+    width, height = sizes.get(cell["master"], (0.0, 0.0))
+    if cell["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return cell["x"] + width / 2, cell["y"] + height / 2
+
+
+def box_of(cell, sizes):
+    width, height = sizes[cell["master"]]
+    return cell["x"], cell["y"], cell["x"] + width, cell["y"] + height
+
+
+def is_macro(master, sizes):
+    return master.startswith("RM_IHPSG13")
+
+
+def logic_cells(layout, sizes):
+    """Every placed standard cell but fillers and spares, with its centre."""
+    cells = {}
+    for name, cell in layout.cells.items():
+        master = cell["master"]
+        if cell["x"] is None or FILLER.match(master) or is_macro(master, sizes) or name.startswith(PREFIX):
+            continue
+        if master not in sizes:
+            raise Unreadable(f"no LEF size for {master} ({name})")
+        cells[name] = centre(cell, sizes)
+    return cells
+
+
+def keep_outs(layout, figures):
+    """Boxes that no spare may touch: every placement blockage (the macro halos, which are hard, and
+    the channel mouths, which are soft) and a square of the plan's pin keep-out around each pin."""
+    boxes = [(box, "soft blockage" if soft else "blockage") for box, soft in layout.blockages]
+    margin = figures["pin keep-out (um)"]
+    for name, (x, y) in layout.pins.items():
+        boxes.append(([x - margin, y - margin, x + margin, y + margin], f"keep-out of pin {name}"))
+    return boxes
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+# ---------------------------------------------------------------------------------------------
+# sites
+
+
+def sites(arguments):
+    import numpy
+
+    mix, figures = read_plan(arguments.plan)
+    sizes, _ = read_lef(arguments.lef)
+    layout = Layout(arguments.def_file)
+    cells = logic_cells(layout, sizes)
+    allowance = figures["group allowance (um)"]
+    reach = figures["reach (um)"] - allowance
+    likely_reach = figures["reach in the ring node and parser (um)"] - allowance
+    scheduler_reach = figures["reach in the scheduler (um)"] - allowance
+    group_area = sum(sizes[master][0] * sizes[master][1] * count for master, (count, _) in mix.items())
+
+    # Demands: each logic cell at the reach, and each register of the likeliest units also at the
+    # shorter reach, binned to 5 um
+    step = 5.0
+    demands = defaultdict(int)
+    for name, (x, y) in cells.items():
+        key = (round(x / step), round(y / step))
+        demands[key + (reach,)] += 1
+        if name.startswith(SCHEDULER):
+            demands[key + (scheduler_reach,)] += 1
+        elif name.startswith(LIKELY_UNITS):
+            demands[key + (likely_reach,)] += 1
+    keys = list(demands)
+    demand_x = numpy.array([key[0] * step for key in keys])
+    demand_y = numpy.array([key[1] * step for key in keys])
+    demand_r = numpy.array([key[2] for key in keys])
+    # Every bin counts once: the fewest centres that reach every bin
+    weight = numpy.ones(len(keys))
+
+    # Free space: filler area in 10 um bins
+    free = defaultdict(float)
+    for name, cell in layout.cells.items():
+        if FILLER.match(cell["master"]):
+            width, height = sizes[cell["master"]]
+            free[(int(cell["x"] // 10), int(cell["y"] // 10))] += width * height
+
+    # Candidate centres on a 10 um grid: 10 um clear of every keep-out, inside the rows, and with a
+    # group's area of fillers within 20 um
+    boxes = keep_outs(layout, figures)
+    rows_y = sorted({y for _, y in layout.rows})
+    x0, y0 = min(x for x, _ in layout.rows), rows_y[0]
+    x1, y1 = layout.die[2] - x0, rows_y[-1] + 3.78
+    candidates = []
+    for gx in numpy.arange(x0 + allowance, x1 - allowance, 10.0):
+        for gy in numpy.arange(y0 + allowance, y1 - allowance, 10.0):
+            area = [gx - 10.0, gy - 10.0, gx + 10.0, gy + 10.0]
+            if any(overlaps(area, box) for box, _ in boxes):
+                continue
+            space = sum(free.get((int(gx // 10) + i, int(gy // 10) + j), 0.0)
+                        for i in range(-2, 2) for j in range(-2, 2))
+            if space < group_area:
+                continue
+            candidates.append((gx, gy))
+    if not candidates:
+        raise Unreadable("no candidate centre for a spare group")
+    site_x = numpy.array([c[0] for c in candidates])
+    site_y = numpy.array([c[1] for c in candidates])
+
+    covers = numpy.zeros((len(candidates), len(keys)), dtype=bool)
+    for first in range(0, len(candidates), 512):
+        last = min(first + 512, len(candidates))
+        distance = (numpy.abs(site_x[first:last, None] - demand_x[None, :])
+                    + numpy.abs(site_y[first:last, None] - demand_y[None, :]))
+        covers[first:last] = distance <= demand_r[None, :]
+    never = ~covers.any(axis=0)
+    if never.any():
+        worst = [(demand_x[i], demand_y[i]) for i in numpy.nonzero(never)[0][:5]]
+        raise Unreadable(f"{int(never.sum())} demand bins have no candidate centre in reach, first {worst}")
+
+    # A diamond of Manhattan radius r is a square in the coordinates u = x + y, v = x - y, and such
+    # squares of side 2r tile the plane. The lattice is shifted to the offset that leaves the fewest
+    # lattice points with logic in their diamond; each such point's bins are a cluster.
+    demand_u = demand_x + demand_y
+    demand_v = demand_x - demand_y
+    pitch = 2 * reach
+    best = None
+    for offset_u in numpy.arange(0, pitch, pitch / 16):
+        for offset_v in numpy.arange(0, pitch, pitch / 16):
+            cluster = numpy.stack([numpy.round((demand_u - offset_u) / pitch),
+                                   numpy.round((demand_v - offset_v) / pitch)], axis=1)
+            count = len(numpy.unique(cluster, axis=0))
+            if best is None or count < best[0]:
+                best = (count, cluster)
+    clusters = defaultdict(list)
+    for index, key in enumerate(map(tuple, best[1])):
+        clusters[key].append(index)
+
+    # Each cluster takes the candidate that reaches the most of its bins, the nearest to their middle
+    # among equals; bins that none of these reach take the greedy cover's centres
+    chosen = []
+    unmet = numpy.ones(len(keys), dtype=bool)
+    for key in sorted(clusters):
+        members = numpy.array(clusters[key])
+        met = covers[:, members].sum(axis=1)
+        middle_x, middle_y = demand_x[members].mean(), demand_y[members].mean()
+        spread = numpy.abs(site_x - middle_x) + numpy.abs(site_y - middle_y)
+        index = int(numpy.lexsort((spread, -met))[0])
+        chosen.append(index)
+        unmet &= ~covers[index]
+    while unmet.any():
+        score = covers[:, unmet] @ weight[unmet]
+        index = int(numpy.argmax(score))
+        chosen.append(index)
+        unmet &= ~covers[index]
+    # Local search, with a fixed seed: take out a centre and its nearest neighbours, cover what they
+    # alone met again by the greedy rule, and keep the result when it needs no more centres
+    def greedy(start):
+        chosen = list(start)
+        unmet = ~covers[chosen].any(axis=0) if chosen else numpy.ones(len(keys), dtype=bool)
+        while unmet.any():
+            index = int(numpy.argmax(covers[:, unmet] @ weight[unmet]))
+            chosen.append(index)
+            unmet &= ~covers[index]
+        return chosen
+
+    def prune(chosen):
+        count = covers[chosen].sum(axis=0)
+        for index in sorted(set(chosen), key=lambda i: covers[i] @ weight):
+            if (count[covers[index]] >= 2).all():
+                chosen = [i for i in chosen if i != index]
+                count -= covers[index]
+        return chosen
+
+    chosen = prune(list(dict.fromkeys(chosen)))
+    random = numpy.random.default_rng(1)
+    for _ in range(600):
+        pick = chosen[int(random.integers(len(chosen)))]
+        gap = numpy.abs(site_x[chosen] - site_x[pick]) + numpy.abs(site_y[chosen] - site_y[pick])
+        out = {chosen[i] for i in numpy.argsort(gap)[:int(random.integers(2, 5))]}
+        trial = prune(greedy([i for i in chosen if i not in out]))
+        if len(trial) <= len(chosen):
+            chosen = trial
+    chosen.sort(key=lambda i: (-site_y[i], site_x[i]))
+    with open(arguments.out, "w") as out:
+        out.write("# Spare group centres, written by scripts/spares.py sites from the 1.1 final layout\n")
+        out.write(f"# reach {reach:.0f} um, {scheduler_reach:.0f} um in the scheduler, {likely_reach:.0f} um in the ring "
+                  f"node and parser, after the group allowance\n")
+        for master, (count, inputs) in mix.items():
+            out.write(f"cell {master} {count} {inputs}\n")
+        for number, index in enumerate(chosen):
+            out.write(f"group {number:02d} {site_x[index]:.2f} {site_y[index]:.2f}\n")
+    print(f"spares sites: {len(chosen)} groups for {len(cells)} logic cells, "
+          f"{group_area:.1f} um2 a group, {len(chosen) * group_area:.0f} um2 in all")
+    return 0
+
+
+# ---------------------------------------------------------------------------------------------
+# check and report
+
+
+def spare_groups(layout):
+    groups = defaultdict(list)
+    for name, cell in layout.cells.items():
+        if name.startswith(PREFIX):
+            match = NAME.match(name)
+            groups[match.group(1) if match else None].append(name)
+    return groups
+
+
+def check(arguments):
+    import numpy
+
+    mix, figures = read_plan(arguments.plan)
+    sizes, directions = read_lef(arguments.lef)
+    layout = Layout(arguments.def_file)
+    misses = []
+
+    def miss(text):
+        misses.append(text)
+        print(f"MISS {text}")
+
+    groups = spare_groups(layout)
+    if None in groups:
+        for name in groups.pop(None):
+            miss(f"{name} has the spare prefix but not the form spare_gNN_KIND_I")
+    if not groups:
+        miss("the layout has no spare group (no cell named spare_g*)")
+
+    kinds = {kind_of(master): master for master in mix}
+    expected = {master: count for master, (count, _) in mix.items()}
+    complete = []
+    for group in sorted(groups):
+        names = groups[group]
+        found = defaultdict(int)
+        fault = False
+        for name in names:
+            cell = layout.cells[name]
+            kind = NAME.match(name).group(2)
+            if kind not in kinds or kinds[kind] != cell["master"]:
+                miss(f"{name} is a {cell['master']}, which the plan's mix has not under the kind {kind}")
+                fault = True
+            found[cell["master"]] += 1
+            if cell["x"] is None or cell["status"] not in ("PLACED", "FIXED"):
+                miss(f"{name} is not placed")
+                fault = True
+        for master, count in expected.items():
+            if found[master] != count:
+                miss(f"group {group} has {found[master]} {master}, the plan {count}")
+                fault = True
+        for master in found:
+            if master not in expected:
+                miss(f"group {group} has {master}, which the plan's mix has not")
+                fault = True
+        if not fault:
+            complete.append(group)
+        print(f"group {group}: {len(names)} cells, {'complete' if not fault else 'incomplete'}")
+
+    # Pins: inputs on a tie net of the group, outputs open, ties within the fanout limit
+    fanout = int(figures["tie fanout"])
+    spare_names = [name for names in groups.values() for name in names]
+    tie_loads = defaultdict(int)
+    for name in spare_names:
+        cell = layout.cells[name]
+        group = NAME.match(name).group(1) if NAME.match(name) else None
+        master = cell["master"]
+        if master not in directions:
+            miss(f"no LEF pins for {master}")
+            continue
+        for pin, direction in sorted(directions[master].items()):
+            net = layout.pin_net.get((name, pin))
+            if direction == "INOUT":
+                continue
+            if master in TIES:
+                if direction == "OUTPUT":
+                    if net is None:
+                        miss(f"{name}/{pin} drives no net")
+                    elif not net.startswith(f"{PREFIX}{group}_tie_"):
+                        miss(f"{name}/{pin} drives {net}, which is not a tie net of group {group}")
+                continue
+            if direction == "OUTPUT":
+                if net is not None:
+                    miss(f"{name}/{pin} is not open: it drives {net}")
+                continue
+            if net is None:
+                miss(f"{name}/{pin} is open: a spare input must be on a tie net")
+                continue
+            use = layout.net_use.get(net, "SIGNAL")
+            lowered = net.lower()
+            if use in ("CLOCK", "SCAN", "RESET") or "scan" in lowered or "clk" in lowered or "rst" in lowered:
+                miss(f"{name}/{pin} is on {net} (use {use}), a clock, scan or reset net")
+            drivers = [(instance, p) for instance, p in layout.nets.get(net, [])
+                       if instance != "PIN" and layout.cells.get(instance, {}).get("master") in TIES]
+            if len(drivers) != 1 or not drivers[0][0].startswith(f"{PREFIX}{group}_tie"):
+                miss(f"{name}/{pin} is on {net}, which no tie cell of group {group} drives")
+                continue
+            others = [(instance, p) for instance, p in layout.nets[net]
+                      if instance == "PIN" or not instance.startswith(f"{PREFIX}{group}_")]
+            if others:
+                miss(f"tie net {net} also reaches {others[0][0]}/{others[0][1]}")
+            tie_loads[net] += 1
+    for net, loads in sorted(tie_loads.items()):
+        if loads > fanout:
+            miss(f"tie net {net} has {loads} loads, over the fanout limit of {fanout}")
+    for name, connections in layout.nets.items():
+        if name.startswith(PREFIX):
+            for instance, pin in connections:
+                if instance == "PIN" or not instance.startswith(PREFIX):
+                    miss(f"tie net {name} reaches {instance}/{pin}, outside the spares")
+
+    # Keep-outs
+    for name in spare_names:
+        cell = layout.cells[name]
+        if cell["x"] is None or cell["master"] not in sizes:
+            continue
+        box = box_of(cell, sizes)
+        for other, what in keep_outs(layout, figures):
+            if overlaps(box, other):
+                miss(f"{name} lies in a {what} at {other}")
+                break
+
+    # Spread of each group about its centre (the mean of its cells' centres), and reach: from each
+    # logic cell to the centre of its nearest complete group
+    cells = logic_cells(layout, sizes)
+    names = list(cells)
+    cell_x = numpy.array([cells[n][0] for n in names])
+    cell_y = numpy.array([cells[n][1] for n in names])
+    reach = figures["reach (um)"]
+    likely_reach = figures["reach in the ring node and parser (um)"]
+    scheduler_reach = figures["reach in the scheduler (um)"]
+    spread_limit = figures["group spread (um)"]
+    centres = {}
+    widest = (0.0, None)
+    for group in sorted(groups):
+        members = [centre(layout.cells[n], sizes) for n in groups[group] if layout.cells[n]["x"] is not None]
+        if not members:
+            continue
+        cx = sum(x for x, _ in members) / len(members)
+        cy = sum(y for _, y in members) / len(members)
+        centres[group] = (cx, cy)
+        spread = max(abs(x - cx) + abs(y - cy) for x, y in members)
+        widest = max(widest, (spread, group), key=lambda item: item[0])
+        if spread > spread_limit:
+            miss(f"group {group} spreads {spread:.1f} um from its centre, over {spread_limit:.0f} um")
+    if widest[1] is not None:
+        print(f"spread: widest group {widest[1]}, {widest[0]:.1f} um from its centre to its farthest cell centre")
+    if complete and names:
+        nearest = numpy.full(len(names), numpy.inf)
+        for group in complete:
+            cx, cy = centres[group]
+            nearest = numpy.minimum(nearest, numpy.abs(cell_x - cx) + numpy.abs(cell_y - cy))
+        worst = int(numpy.argmax(nearest))
+        print(f"reach: worst {nearest[worst]:.1f} um, from {names[worst]} to its nearest group's centre, "
+              f"against {reach:.0f} um")
+        for index in numpy.nonzero(nearest > reach)[0][:20]:
+            miss(f"{names[index]} at ({cell_x[index]:.1f}, {cell_y[index]:.1f}) is {nearest[index]:.1f} um "
+                 f"from the centre of its nearest complete group, over {reach:.0f} um")
+        over = int((nearest > reach).sum())
+        if over > 20:
+            miss(f"{over - 20} more logic cells are out of reach")
+        for label, units, bound in (("the scheduler", SCHEDULER, scheduler_reach),
+                                    ("the ring node and parser", ("u_ring_node.", "u_parser."), likely_reach)):
+            chosen = numpy.array([n.startswith(units) for n in names])
+            if chosen.any():
+                print(f"reach of the registers of {label}: worst {float(nearest[chosen].max()):.1f} um, "
+                      f"against {bound:.0f} um")
+                for index in numpy.nonzero(chosen & (nearest > bound))[0][:10]:
+                    miss(f"{names[index]} is {nearest[index]:.1f} um from the centre of its nearest complete group, "
+                         f"over {bound:.0f} um")
+    elif names:
+        miss("no complete group, so no logic cell is in reach")
+
+    # Area share, of the standard-cell area without the spares and fillers
+    spare_area = sum(sizes[layout.cells[n]["master"]][0] * sizes[layout.cells[n]["master"]][1]
+                     for n in spare_names if layout.cells[n]["master"] in sizes)
+    cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for n, c in layout.cells.items()
+                    if n in cells)
+    share = 100.0 * spare_area / cell_area if cell_area else 0.0
+    low, high = figures["least area share (%)"], figures["greatest area share (%)"]
+    print(f"area: {len(spare_names)} spare and tie cells, {spare_area:.1f} um2, {share:.2f}% of the "
+          f"{cell_area:.1f} um2 of standard cells without spares and fillers (plan {low:g}% to {high:g}%)")
+    if not low <= share <= high:
+        miss(f"the spares take {share:.2f}% of the standard-cell area, outside {low:g}% to {high:g}%")
+
+    print(f"spare-check: {len(groups)} groups, {len(complete)} complete, {len(misses)} misses")
+    return 1 if misses else 0
+
+
+def report(arguments):
+    _, figures = read_plan(arguments.plan)
+    sizes, directions = read_lef(arguments.lef)
+    layout = Layout(arguments.def_file)
+    groups = spare_groups(layout)
+    if not groups or None in groups:
+        raise Unreadable("the layout has no spare groups, or a spare whose name is not spare_gNN_KIND_I")
+    with open(arguments.out, "w") as out:
+        out.write("# Spare cells of the mbd block, written by scripts/spares.py report from the final layout.\n")
+        out.write("# Each spare's inputs are on its group's tie net(s); every output is open. Location is the\n")
+        out.write("# cell's lower left corner in um, with its orientation.\n")
+        out.write(f"# {'name':<24} {'kind':<8} {'group':>5} {'x':>9} {'y':>9} {'orient':>6}  tie nets\n")
+        count = 0
+        for group in sorted(groups):
+            for name in sorted(groups[group], key=lambda n: (NAME.match(n).group(2), int(NAME.match(n).group(3)))):
+                cell = layout.cells[name]
+                master = cell["master"]
+                ties = sorted({layout.pin_net[(name, pin)] for pin, d in directions.get(master, {}).items()
+                               if (name, pin) in layout.pin_net})
+                out.write(f"{name:<26} {kind_of(master):<8} {group:>5} {cell['x']:9.2f} {cell['y']:9.2f} "
+                          f"{cell['orient']:>6}  {' '.join(ties)}\n")
+                count += 1
+    print(f"spare-report: {count} cells in {len(groups)} groups written to {arguments.out}")
+    return 0
+
+
+# ---------------------------------------------------------------------------------------------
+# cost
+
+
+def liberty_table(text, cell, pin, kind):
+    """The index_1, index_2 and values of one timing table of one pin of one cell."""
+    start = re.search(rf"cell\s*\(\s*\"?{cell}\"?\s*\)", text)
+    if not start:
+        raise Unreadable(f"no cell {cell} in the Liberty file")
+    body = text[start.end():]
+    following = re.search(r"\n\s*cell\s*\(", body)
+    body = body[:following.start()] if following else body
+    pin_start = re.search(rf"pin\s*\(\s*\"?{pin}\"?\s*\)", body)
+    if not pin_start:
+        raise Unreadable(f"no pin {pin} on {cell}")
+    body = body[pin_start.end():]
+    table = re.search(rf"{kind}\s*\([^)]*\)\s*\{{(.*?)\}}", body, re.S)
+    if not table:
+        raise Unreadable(f"no {kind} table on {cell}/{pin}")
+
+    def numbers(name):
+        found = re.search(rf"{name}\s*\(\s*\"([^\)]*)\"\s*\)", table.group(1), re.S)
+        if not found:
+            raise Unreadable(f"no {name} in {cell}/{pin} {kind}")
+        return [[float(v) for v in row.split(",")] for row in re.findall(r"\"([^\"]*)\"", found.group(0))]
+
+    index_1 = numbers("index_1")[0]
+    index_2 = numbers("index_2")[0]
+    values = re.search(r"values\s*\((.*?)\)\s*;", table.group(1), re.S).group(1)
+    rows = [[float(v) for v in row.split(",")] for row in re.findall(r"\"([^\"]*)\"", values)]
+    return index_1, index_2, rows
+
+
+def interpolate(table, slew, load):
+    index_1, index_2, rows = table
+
+    def bracket(axis, value):
+        for i in range(len(axis) - 1):
+            if value <= axis[i + 1]:
+                return i
+        return len(axis) - 2
+
+    i = bracket(index_1, slew)
+    j = bracket(index_2, load)
+    fx = (slew - index_1[i]) / (index_1[i + 1] - index_1[i])
+    fy = (load - index_2[j]) / (index_2[j + 1] - index_2[j])
+    return ((1 - fx) * (1 - fy) * rows[i][j] + fx * (1 - fy) * rows[i + 1][j]
+            + (1 - fx) * fy * rows[i][j + 1] + fx * fy * rows[i + 1][j + 1])
+
+
+def cost(arguments):
+    _, figures = read_plan(arguments.plan)
+    text = open(arguments.liberty).read()
+    # The platform's signal wire values (set_wire_rc -signal), capacitance 12% up at the slow corner
+    ohm_per_um = 2.07259
+    farad_per_um = 1.73072e-16 * 1.12
+    pin_c = 0.004  # pF, a size-1 input
+    slew = 0.15  # ns at the gate's input
+    reaches = [figures["reach in the scheduler (um)"], figures["reach in the ring node and parser (um)"],
+               figures["reach (um)"]]
+    for cell, pin in (("sg13g2_nand2_1", "Y"), ("sg13g2_inv_1", "Y"), ("sg13g2_buf_4", "X")):
+        tables = [liberty_table(text, cell, pin, kind) for kind in ("cell_rise", "cell_fall")]
+        beside = max(interpolate(table, slew, pin_c) for table in tables)
+        parts = [f"{cell}: {beside:.3f} ns into one size-1 input beside it"]
+        for reach in reaches:
+            wire_c = reach * farad_per_um * 1e12  # pF
+            wire_r = reach * ohm_per_um
+            gate = max(interpolate(table, slew, pin_c + wire_c) for table in tables)
+            elmore = wire_r * (wire_c * 1e-12 / 2 + pin_c * 1e-12) * 1e9  # ns
+            parts.append(f"{gate + elmore:.3f} ns through {reach:.0f} um (+{gate + elmore - beside:.3f})")
+        print(", ".join(parts))
+    print(f"wire values: {ohm_per_um:.3f} ohm/um, {farad_per_um * 1e15:.3f} fF/um at the slow corner; "
+          f"input slew {slew} ns, load pin {pin_c * 1000:.0f} fF")
+    return 0
+
+
+def net_entries(text, path):
+    """The NETS section of a DEF cut into its entries, by net name, with the text around it."""
+    match = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
+    if not match:
+        raise Unreadable(f"{path} has no NETS section")
+    entries = re.split(r"(?m)^(?=    - )", match.group(1))
+    named = {}
+    order = []
+    for entry in entries:
+        if not entry.strip():
+            continue
+        name = re.match(r"    - (\S+)", entry)
+        if not name:
+            raise Unreadable(f"cannot read a net entry of {path}: {entry[:60]!r}")
+        named[name.group(1)] = entry
+        order.append(name.group(1))
+    return match, named, order
+
+
+def splice(arguments):
+    try:
+        placed = open(arguments.def_file).read()
+        routed = open(arguments.ties).read()
+    except OSError as error:
+        raise Unreadable(str(error))
+    match, placed_nets, order = net_entries(placed, arguments.def_file)
+    _, routed_nets, _ = net_entries(routed, arguments.ties)
+    ties = [name for name in order if name.startswith(PREFIX)]
+    if not ties:
+        raise Unreadable(f"{arguments.def_file} has no tie nets")
+    for name in ties:
+        entry = routed_nets.get(name)
+        if entry is None or "+ ROUTED" not in entry:
+            raise Unreadable(f"the scratch route left {name} unrouted")
+        head = lambda text: re.sub(r"\s+", " ", text.split("+", 1)[0]).strip()
+        if head(entry) != head(placed_nets[name]):
+            raise Unreadable(f"{name} connects other pins in the scratch route")
+        placed_nets[name] = entry
+    body = "".join(placed_nets[name] for name in order)
+    with open(arguments.out, "w") as out:
+        out.write(placed[:match.start(1)] + body + placed[match.end(1):])
+    print(f"spares splice: the wiring of {len(ties)} tie nets put into {arguments.out}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("command", choices=["sites", "check", "report", "cost", "splice"])
+    parser.add_argument("--ties")
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--lef", nargs="+", default=[])
+    parser.add_argument("--plan")
+    parser.add_argument("--out")
+    parser.add_argument("--liberty")
+    arguments = parser.parse_args()
+    try:
+        if arguments.command != "splice" and not arguments.plan:
+            raise Unreadable(f"{arguments.command} needs --plan")
+        if arguments.command in ("sites", "check", "report") and (not arguments.def_file or not arguments.lef):
+            raise Unreadable(f"{arguments.command} needs --def and --lef")
+        if arguments.command == "splice" and not (arguments.def_file and arguments.ties and arguments.out):
+            raise Unreadable("splice needs --def, --ties and --out")
+        if arguments.command in ("sites", "report") and not arguments.out:
+            raise Unreadable(f"{arguments.command} needs --out")
+        commands = {"sites": sites, "check": check, "report": report, "cost": cost, "splice": splice}
+        return commands[arguments.command](arguments)
+    except Unreadable as error:
+        print(f"spares: cannot run: {error}")
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -244,6 +244,63 @@ rest of the block. The mode constraints of both func and shift carry it as
 ``B_CLK``), against 0.05 ns elsewhere, and the layout repairs hold into the
 SRAMs to that figure.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries spare-cell groups, inserted on the routed
+1.1 layout with no cell moved, so that a later fix can be made in the metal
+layers alone. The plan (section "Spare cells") gives the mix, the spread
+and the reasons. Each of the 103 groups holds 13 spares and 4 tie cells:
+
+================  =========  ====================================================
+Cell              Per group  Use
+================  =========  ====================================================
+sg13g2_nand2_1    2          gate, masked condition
+sg13g2_nor2_1     2          gate, masked condition
+sg13g2_inv_1      2          inverted condition
+sg13g2_nor2b_1    1          enable AND NOT condition in one cell
+sg13g2_a21oi_1    1          AND-OR-invert
+sg13g2_o21ai_1    1          OR-AND-invert
+sg13g2_mux2_1     1          muxed data bit
+sg13g2_xnor2_1    1          compare, parity
+sg13g2_buf_4      1          drive of a few hundred micrometres
+sg13g2_sdfrbpq_1  1          new register bit: scan flop with reset
+sg13g2_tielo      4          ties, up to 8 inputs each
+================  =========  ====================================================
+
+**Names and how to find them.** Every spare and tie cell is named
+``spare_gNN_KIND_I`` (group, kind as the cell name without library prefix
+and drive, index), and each group's tie nets ``spare_gNN_tie_I``. A query
+for instances named ``spare_g*`` finds them all; the group number finds a
+group. ``make spare-report`` writes the list (name, kind, group, place,
+orientation and tie net of each) to ``mbd_spares.txt`` in the hand-off
+folder, with the table by kind and region that ends this section. Every
+spare and tie cell and every tie net is ``dont_touch`` in the database, so
+repair and fill leave them.
+
+**State.** Every spare input is held low by a tie cell of its group: the
+gates' inputs and each flop's ``D``, ``SCD``, ``SCE``, ``CLK`` and
+``RESET_B``, so each spare flop is held in reset with its clock low. Every
+spare output is open. No spare is on a clock tree, a scan chain or a reset
+net, and the spare flops are not in the scan chains. The spares draw only
+leakage.
+
+**A metal-only change.** To use a spare, the change cuts the spare's input
+from its tie net (the Metal1 or Metal2 stub and the Via1 onto the pin),
+wires the input to the new signal and the spare's output to its loads; a
+tie cell whose loads are all taken stays, driving nothing. A spare flop
+used as a register gets its ``CLK`` from the nearest leaf of the right
+clock tree and its ``RESET_B`` from the domain's synchronized reset; it can
+join a scan chain by its ``SCD`` and ``SCE`` pins. The cell layers, Metal1
+under the spares and the grid stay as they are; the change is drawn in the
+signal layers, Metal1 to Metal5, and their vias. The tie nets of release
+1.2 run on Metal1 to Metal3.
+
+**Reach.** Every logic cell lies within 150 um (Manhattan) of a group's
+centre, the scheduler's registers within 100 um and the ring node's and the
+parser's within 140 um. At the slow corner a ``nand2`` driving 150 um of
+wire costs 0.341 ns, against 0.111 ns beside its load.
+
 Views
 -----
 

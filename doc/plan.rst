@@ -591,7 +591,7 @@ come in) or within 20 um of a pin.
 **Placement and routing.** The insertion stage (``eco/eco2/spares.tcl``)
 places each group's cells in the filler runs nearest to its centre, every
 1.1 cell where it was, and only where each pin that a tie net reaches lies
-clear of 1.1's Metal1 and Metal2 by 0.48 um, so that it can be reached
+clear of 1.1's Metal1 and Metal2 by 0.36 um, so that it can be reached
 without coming near a 1.1 wire. The tie nets are then routed alone in a
 scratch session in which every 1.1 net is made special, its wire turned
 into fixed special wires of the same shapes, so that the router can neither

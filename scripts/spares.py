@@ -667,6 +667,42 @@ def report(arguments):
                           f"{cell['orient']:>6}  {' '.join(ties)}\n")
                 count += 1
     print(f"spare-report: {count} cells in {len(groups)} groups written to {arguments.out}")
+
+    # Counts by kind and by region: the die in thirds, west to east and south to north, each group
+    # in the region of its centre
+    width, height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+    columns = ("west", "centre", "east")
+    rows = ("south", "middle", "north")
+    regions = {}
+    for group, names in groups.items():
+        members = [centre(layout.cells[n], sizes) for n in names]
+        cx = sum(x for x, _ in members) / len(members)
+        cy = sum(y for _, y in members) / len(members)
+        regions[group] = (rows[min(2, int(3 * cy / height))], columns[min(2, int(3 * cx / width))])
+    kinds = sorted({kind_of(layout.cells[n]["master"]) for names in groups.values() for n in names})
+    table = [["region", "groups"] + kinds]
+    for row in reversed(rows):
+        for column in columns:
+            chosen = [g for g in groups if regions[g] == (row, column)]
+            counts = defaultdict(int)
+            for group in chosen:
+                for name in groups[group]:
+                    counts[kind_of(layout.cells[name]["master"])] += 1
+            table.append([f"{row} {column}", str(len(chosen))] + [str(counts[k]) for k in kinds])
+    totals = defaultdict(int)
+    for names in groups.values():
+        for name in names:
+            totals[kind_of(layout.cells[name]["master"])] += 1
+    table.append(["all", str(len(groups))] + [str(totals[k]) for k in kinds])
+    widths = [max(len(row[i]) for row in table) for i in range(len(table[0]))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(c.ljust(w) for c, w in zip(table[0], widths)), rule]
+    lines += ["  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip() for row in table[1:]]
+    lines.append(rule)
+    with open(arguments.out, "a") as out:
+        out.write("\n# Spares by kind and region (die in thirds; a group counts where its centre lies)\n")
+        out.write("\n".join("# " + line for line in lines) + "\n")
+    print("\n".join(lines))
     return 0
 
 

@@ -57,7 +57,7 @@ proc kept_clear {x1 y1 x2 y2} {
 # (half a Via1 landing and the Metal2 spacing), merged and sorted: a spare goes only where each of
 # its pins that a tie net reaches lies wholly outside them, so that it can be reached from Metal2
 # without coming near a 1.1 wire
-set wire_margin 0.48
+set wire_margin 0.36
 set row_height 3780
 
 proc wire_intervals {} {

@@ -592,10 +592,15 @@ come in) or within 20 um of a pin.
 places each group's cells in the filler runs nearest to its centre, every
 1.1 cell where it was, and only where each pin that a tie net reaches lies
 clear of 1.1's Metal1 and Metal2 by 0.36 um, so that it can be reached
-without coming near a 1.1 wire. The tie nets are then routed alone in a
+without coming near a 1.1 wire. Where that puts a cell more than 40 um from
+its aim, a nearer place where each such pin has some clear point is taken.
+Each cell aims at the point that brings its group's mean back onto the
+centre, so that the reach measured from the mean is the one planned. The tie nets are then routed alone in a
 scratch session in which every 1.1 net is made special, its wire turned
 into fixed special wires of the same shapes, so that the router can neither
-move nor reroute it. The ties use Metal1 to Metal3: Metal2 runs
+move nor reroute it. A group whose tie nets the route cannot close is placed
+again, with its cells taken narrowest first or its centre moved 8 um east or
+west, up to three times. The ties use Metal1 to Metal3: Metal2 runs
 north-south and the cells' own Metal1 closes Metal1 across a row, so a tie
 net that joins pins along a row needs Metal3 there. Their wiring is then
 spliced into the placed layout, and nothing else changes.

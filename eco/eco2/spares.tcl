@@ -99,7 +99,8 @@ proc wire_intervals {} {
   return $merged
 }
 
-# Whether an x range of a row lies wholly outside 1.1's wires there
+# Whether an x range of a row lies wholly outside 1.1's wires there (rule whole), or has a point
+# outside them (rule point)
 proc reachable {row a b} {
   if {![dict exists $::wires $row]} {
     return 1
@@ -109,8 +110,13 @@ proc reachable {row a b} {
   if {$index < 0} {
     return 1
   }
-  # the last interval that starts at or before b must end before a
-  return [expr {[lindex $intervals $index 1] <= $a}]
+  if {$::pin_rule eq "whole"} {
+    # the last interval that starts at or before b must end before a
+    return [expr {[lindex $intervals $index 1] <= $a}]
+  }
+  # some point: no one interval covers the range
+  set index [lsearch -sorted -integer -bisect -index 0 $intervals $a]
+  return [expr {$index < 0 || [lindex $intervals $index 1] < $b}]
 }
 
 # The x ranges of a cell's pins that a tie net reaches (inputs, and a tie cell's output), on its
@@ -200,7 +206,7 @@ proc free_windows {} {
 # The free window nearest to a point that is wide enough for a cell, rows taken in order of
 # distance; the cell goes on the site grid at the point or the window's nearer end, the fillers
 # under it are removed, and the rest of the window stays free
-proc take_place {master x y} {
+proc find_place {master x y} {
   set width [[[ord::get_db] findMaster $master] getWidth]
   set best ""
   set rows [lsort -integer -index 1 [lmap row $::rows_by_y {list $row [expr {abs($row - $y)}]}]]
@@ -227,6 +233,24 @@ proc take_place {master x y} {
           break
         }
       }
+    }
+  }
+  return $best
+}
+
+# A cell's pins must lie wholly clear of 1.1's wires; where that puts it more than 40 um from its
+# aim, a place where each pin has some clear point is taken if it is nearer
+proc take_place {master x y} {
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set ::pin_rule whole
+  set best [find_place $master $x $y]
+  if {$best eq "" || [lindex $best 0] > [dbu 40.0]} {
+    set ::pin_rule point
+    set near [find_place $master $x $y]
+    if {$near ne "" && ($best eq "" || [lindex $near 0] < [lindex $best 0])} {
+      puts [format "spares: %s placed %.1f um from its aim, where each pin has a clear point" $master \
+          [microns [lindex $near 0]]]
+      set best $near
     }
   }
   if {$best eq ""} {
@@ -432,6 +456,7 @@ if {$step eq "place"} {
     set row_origin [expr {min($row_origin, [lindex [$row getOrigin] 1])}]
   }
   set pin_ranges [dict create]
+  set pin_rule whole
   set wires [wire_intervals]
   set windows [free_windows]
   set fillers_removed 0

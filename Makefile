@@ -45,7 +45,7 @@ ECO1_CHECKS := eco1-latency eco1-pins eco1-targets eco1-hold-report eco1-routed-
 
 # Release 1.2 follows on the same build again: the spares on the 1.1 database, its sign-off and its
 # checks
-ECO2_CHECKS := spare-check spare-check-fails spare-report spare-timing spare-timing-fails eco2-targets \
+ECO2_CHECKS := spare-check spare-check-fails spare-report spare-timing spare-timing-fails spare-endpoints-fails eco2-targets \
 	eco2-hold-report eco2-routed-equivalence eco2-pin-table-check eco2-handoff-check
 
 signoff:

@@ -358,7 +358,7 @@ Review of release 1.0
 Release 1.0 was read again as the chip team receiving it would read it: the
 mode constraints, the hand-off rules and views, the ECO stages, the run
 records and the layout picture. The first two findings are answered by
-release 1.1, the third by none yet.
+release 1.1, the third by release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +401,17 @@ release 1.1, the third by none yet.
      - The block has no spare cells, so any change after tape-out needs
        every layer again.
      - minor
-     - None in release 1.1. Release 1.1's own ECO changes Metal1 to Metal5
-       and keeps the grid's top layers.
-     - --
+     - Release 1.2: 103 spare-cell groups (13 spares and 4 tie cells
+       each: nand2, nor2, inverters, nor2b, a21oi, o21ai, mux2, xnor2,
+       buf_4 and a scan flop with reset) in the filler space of the routed
+       1.1 layout, every 1.1 cell and wire as it was. Every logic cell lies
+       within 150 um of a group's centre, the scheduler's registers within
+       100 um and the ring node's and parser's within 140 um; the spares
+       take 2.84% of the standard-cell area. Their inputs are tied low by
+       their own group's tie cells and their outputs are open, so a fix can
+       be drawn in the signal layers alone.
+     - make spare-check (mix, ties, open outputs, keep-outs, reach, area
+       share), failing on the 1.1 layout and on a copy with one spare input
+       cut from its tie net (make spare-check-fails); make spare-timing (no
+       endpoint's slack falls by more than 5 ps in any mode at any corner);
+       sign-off of mbd_eco2 with its frozen table and goals

@@ -298,8 +298,32 @@ signal layers, Metal1 to Metal5, and their vias. The tie nets of release
 
 **Reach.** Every logic cell lies within 150 um (Manhattan) of a group's
 centre, the scheduler's registers within 100 um and the ring node's and the
-parser's within 140 um. At the slow corner a ``nand2`` driving 150 um of
-wire costs 0.341 ns, against 0.111 ns beside its load.
+parser's within 140 um, and no cell of a group lies more than 50 um from its
+centre. At the slow corner a ``nand2`` driving 150 um of wire costs
+0.341 ns, against 0.111 ns beside its load.
+
+**By region.** The die in thirds, west to east and south to north, each
+group counted where its centre lies (``make spare-report``, release 1.2's
+layout):
+
+=============  ======  =====  ===  ===  ====  =====  ====  =====  =====  =======  =====  =====
+Region         Groups  a21oi  buf  inv  mux2  nand2  nor2  nor2b  o21ai  sdfrbpq  tielo  xnor2
+=============  ======  =====  ===  ===  ====  =====  ====  =====  =====  =======  =====  =====
+north west     14      14     14   28   14    28     28    14     14     14       56     14
+north centre   9       9      9    18   9     18     18    9      9      9        36     9
+north east     9       9      9    18   9     18     18    9      9      9        36     9
+middle west    8       8      8    16   8     16     16    8      8      8        32     8
+middle centre  8       8      8    16   8     16     16    8      8      8        32     8
+middle east    12      12     12   24   12    24     24    12     12     12       48     12
+south west     14      14     14   28   14    28     28    14     14     14       56     14
+south centre   20      20     20   40   20    40     40    20     20     20       80     20
+south east     9       9      9    18   9     18     18    9      9      9        36     9
+all            103     103    103  206  103   206    206   103    103    103      412    103
+=============  ======  =====  ===  ===  ====  =====  ====  =====  =====  =======  =====  =====
+
+The south centre, under the bank column, holds the ring node, the clocking
+and the reset synchronizers; the north centre the descriptor queue and the
+scheduler; the west gap the parser.
 
 Views
 -----
@@ -332,6 +356,14 @@ eco1-views``), which its own sign-off compares. Its abstract equals release
 1.0's, pins, outline and grid included, so the chip can take 1.1 in place of
 1.0 without a floorplan change. Its models differ from 1.0's only in the
 ring output paths and by a few picoseconds elsewhere.
+
+Release 1.2 is delivered from the spare build in the same way: ``make
+eco2-handoff`` writes its views to ``build/eco2/flow/handoff/``, ``make
+spare-report`` adds the spare list there, and its abstract and models are
+kept in ``eco/eco2/views/`` (written by ``make eco2-views``). Its abstract
+holds the same pins and shapes as release 1.1's, in another order (compared
+pin by pin), and its models are written by the same rules from the 1.2
+layout.
 
 Each model was written with only its own corner loaded and from constraints
 without ``set_driving_cell``, so that its arcs carry neither another corner's

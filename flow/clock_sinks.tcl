@@ -20,7 +20,9 @@ foreach inst [[block] getInsts] {
         incr expected
       }
     }
-  } elseif {[string match sg13g2_sdf* [$master getName]]} {
+  } elseif {[string match sg13g2_sdf* [$master getName]] && ![string match spare_g* [$inst getName]]} {
+    # Spare flops (release 1.2) have their clock tied low and belong to no tree; the spare check
+    # judges their ties
     incr expected
   }
 }

@@ -13,7 +13,7 @@ include tools/eco2.mk
 -include tools/power.mk
 -include model/model.mk
 
-.PHONY: all test latency eco1-latency ci signoff clean readme-image readme-image-eco1 readme-image-eco2
+.PHONY: all test latency eco1-latency ci signoff clean readme-image readme-image-eco1 readme-image-eco2 readme-image-spares
 
 all: place
 
@@ -78,6 +78,12 @@ readme-image-eco2: build/eco2/flow/results/6_final.odb
 	@mkdir -p runs/images
 	QT_QPA_PLATFORM=offscreen DEF_FILE=build/eco2/flow/results/6_final.def IMAGE_FILE=runs/images/mbd_eco2_final.png \
 		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > build/eco2/flow/logs/readme_image.log 2>&1
+
+# Release 1.2's spare groups over the logic, from its final DEF at 4 um a pixel
+readme-image-spares: build/eco2/flow/results/6_final.odb
+	@mkdir -p runs/images
+	python3 scripts/spares.py map --def build/eco2/flow/results/6_final.def \
+		--lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef --plan doc/plan.rst --out runs/images/mbd_eco2_spares.png
 
 # Hold requirements of the SRAM inputs, from the views that the layout reads
 .PHONY: sram-hold sram-hold-fails

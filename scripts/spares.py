@@ -7,6 +7,7 @@ usage:
   spares.py report --def FINAL.def --lef LEF... --plan doc/plan.rst --out LIST
   spares.py cost   --liberty SLOW.lib --plan doc/plan.rst
   spares.py splice --def PLACED.def --ties ROUTED.def --out SPLICED.def
+  spares.py map    --def FINAL.def --lef LEF... --plan doc/plan.rst --out PICTURE.png
 
 sites   picks the group centres on the 1.1 layout by the plan's spread rule (section "Spare cells"):
         every logic cell within the effective reach of a centre, the registers of the likeliest
@@ -19,6 +20,9 @@ check   reads a final layout and checks each group's mix against the plan, every
 report  writes the spare list (name, kind, group, location, tie net) of a final layout.
 cost    prints what a wire of the plan's reach costs behind a size-1 gate at the slow corner.
 splice  puts the tie nets' wiring of the scratch route into the placed layout, and nothing else.
+map     draws the layout at 4 um a pixel: blockages (blue, soft ones brown), logic cells (grey),
+        the scheduler's, ring node's and parser's registers (green), spares (red) and each group's
+        centre (white).
 """
 
 import argparse
@@ -782,6 +786,53 @@ def cost(arguments):
     return 0
 
 
+def write_png(path, pixels):
+    import struct
+    import zlib
+    height, width = len(pixels), len(pixels[0]) // 3
+    raw = b"".join(b"\x00" + bytes(row) for row in pixels)
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+                  + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+def draw_map(arguments):
+    sizes, _ = read_lef(arguments.lef)
+    layout = Layout(arguments.def_file)
+    scale = 4.0
+    width, height = int(layout.die[2] / scale) + 1, int(layout.die[3] / scale) + 1
+    pixels = [bytearray(3 * width) for _ in range(height)]
+
+    def put(x, y, colour, half=0):
+        for dy in range(-half, half + 1):
+            for dx in range(-half, half + 1):
+                column, row = int(x / scale) + dx, height - 1 - int(y / scale) - dy
+                if 0 <= column < width and 0 <= row < height:
+                    pixels[row][3 * column:3 * column + 3] = bytes(colour)
+
+    for box, soft in layout.blockages:
+        for y in range(int(max(0, box[1]) / scale), int(box[3] / scale)):
+            for x in range(int(max(0, box[0]) / scale), int(box[2] / scale)):
+                put(x * scale, y * scale, (110, 60, 40) if soft else (40, 50, 110))
+    for name, (x, y) in logic_cells(layout, sizes).items():
+        put(x, y, (60, 180, 60) if name.startswith(LIKELY_UNITS) else (120, 120, 120))
+    groups = spare_groups(layout)
+    for group, names in groups.items():
+        members = [centre(layout.cells[n], sizes) for n in names]
+        for x, y in members:
+            put(x, y, (230, 40, 40), 1)
+    for group, names in groups.items():
+        members = [centre(layout.cells[n], sizes) for n in names]
+        put(sum(x for x, _ in members) / len(members), sum(y for _, y in members) / len(members), (255, 255, 255), 2)
+    write_png(arguments.out, pixels)
+    print(f"spares map: {len(groups)} groups drawn to {arguments.out}")
+    return 0
+
+
 def net_entries(text, path):
     """The NETS section of a DEF cut into its entries, by net name, with the text around it."""
     match = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
@@ -829,7 +880,7 @@ def splice(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("command", choices=["sites", "check", "report", "cost", "splice"])
+    parser.add_argument("command", choices=["sites", "check", "report", "cost", "splice", "map"])
     parser.add_argument("--ties")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--lef", nargs="+", default=[])
@@ -840,13 +891,14 @@ def main():
     try:
         if arguments.command != "splice" and not arguments.plan:
             raise Unreadable(f"{arguments.command} needs --plan")
-        if arguments.command in ("sites", "check", "report") and (not arguments.def_file or not arguments.lef):
+        if arguments.command in ("sites", "check", "report", "map") and (not arguments.def_file or not arguments.lef):
             raise Unreadable(f"{arguments.command} needs --def and --lef")
         if arguments.command == "splice" and not (arguments.def_file and arguments.ties and arguments.out):
             raise Unreadable("splice needs --def, --ties and --out")
-        if arguments.command in ("sites", "report") and not arguments.out:
+        if arguments.command in ("sites", "report", "map") and not arguments.out:
             raise Unreadable(f"{arguments.command} needs --out")
-        commands = {"sites": sites, "check": check, "report": report, "cost": cost, "splice": splice}
+        commands = {"sites": sites, "check": check, "report": report, "cost": cost, "splice": splice,
+                    "map": draw_map}
         return commands[arguments.command](arguments)
     except Unreadable as error:
         print(f"spares: cannot run: {error}")

@@ -65,7 +65,8 @@ How it got there
 Each try was read at the spare check, by a comparison of every 1.1 net's
 wiring in the DEF, and by the layout's own timing at the slow corner (func,
 worst setup and hold). E5 to E9 ran on copies outside the build folder, with
-earlier group centres (102 groups); E10 and E11 in the build.
+earlier group centres (109 groups in E5, 102 in E6 to E9); E10 and E11 in
+the build, with the final 103.
 
 =====  ===========================================  =========  ======  ==============  ====================================
 Run    Change                                       1.1 nets   Viol.   Setup / hold    Seen
@@ -74,8 +75,8 @@ Run    Change                                       1.1 nets   Viol.   Setup / h
 E5     ties routed in place, incrementally          2,004      0       +0.183 / --     the router moved 1.1 wires aside
 E6     1.1 nets held as special wiring; each        0          0       +0.249 / +0.328 groups spread up to 221 um
        cell's whole footprint clear of 1.1 wires
-E7     held; each tie pin with some clear point     0          65      --              Metal1 and Metal2 alone: no access
-                                                                                       to 20 pins; with Metal3: 65 left
+E7     held; each tie pin with some clear point     0          65      --              Metal1 and Metal2 alone: pins with
+                                                                                       no access; Metal1 to Metal3: 65 left
 E8     in place again, ties on Metal2 alone         803        0       --              global routing moved neighbours
 E9     held; each tie pin wholly clear, 0.36 um     0          2       --              two violations in one group
 E10    build: 0.48 um, variants for failing         0          0       +0.249 / +0.328 one group's flop 87 um from its
@@ -87,7 +88,9 @@ E11    build: 0.36 um, and the nearer place with    0          0       +0.249 / 
 
 E5 showed why 1.1's wires must be held: the router reroutes nets whose
 guides changed and moves neighbours, and the moved nets cost 66 ps of setup.
-With every 1.1 net held as special wiring (E6 on), no 1.1 wire changed in any
+Held wires with the groups placed by E5's rule, blind to the wires, left 20
+tie pins with no access point under 1.1's Metal2, which led to the pin rules
+of E6 on. With every 1.1 net held as special wiring (E6 on), no 1.1 wire changed in any
 run, and the layout's slack stayed at 1.1's (+0.249 / +0.328 ns). The rest
 was pin access: a tie pin under a 1.1 Metal2 wire cannot be reached without
 moving that wire. In E11, 6 of 103 flops took the nearer place, and the

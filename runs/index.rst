@@ -37,6 +37,15 @@ F6     sign-off     31,175      +0.264       0           +0.063     0          0
 E4     ECO          31,175      +0.249       0           +0.328     --         0      --          eco1.rst
 F8     sign-off     31,175      +0.264       0           +0.063     0          0      749,567     eco1.rst, release-1.1.rst
 F9     release      31,175      +0.264       0           +0.063     0          0      749,567     release-1.1.rst
+E5     spares       31,175      +0.183       --          --         --         0      --          eco2.rst
+E6     spares       31,175      +0.249       --          +0.328     --         0      --          eco2.rst
+E7     spares       31,175      --           --          --         --         65     --          eco2.rst
+E8     spares       31,175      --           --          --         --         0      --          eco2.rst
+E9     spares       31,175      --           --          --         --         2      --          eco2.rst
+E10    spares       31,175      +0.249       0           +0.328     --         0      --          eco2.rst
+E11    spares       31,175      +0.249       0           +0.328     --         0      749,567     eco2.rst
+F10    sign-off     31,175      +0.264       0           +0.063     0          0      749,567     eco2.rst, release-1.2.rst
+F11    release      31,175      +0.264       0           +0.063     0          0      749,567     release-1.2.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
@@ -56,3 +65,11 @@ that corner), and by sign-off's ``equiv`` for E1. The F runs from F6 on
 give release 1.1's figures (``mbd_eco1``); each also rebuilt and signed off
 1.0 with F5's figures. F6 failed ``electrical`` on release 1.1, with two
 nets at a fanout of 9, which E4 mends.
+
+E5 to E11 are layouts of the release 1.2 spare insertion on the routed 1.1
+database, judged by the layout's own timing at the slow corner (setup, and
+hold at that corner), by the router's violation count on the tie nets (DRC
+column) and by a comparison of every 1.1 net's wiring; E11's area is the
+standard-cell area without the spares. F10 and F11 give release 1.2's
+figures (``mbd_eco2``) and rebuilt and signed off 1.0 and 1.1 with F8's
+figures.

@@ -56,7 +56,8 @@ nets (29 inputs a group, at most 8 on a tie net). They take 21,304.7 um2,
 4. ``scripts/spares.py splice`` puts the tie nets' wiring into the placed
    layout and nothing else; step ``final`` reads it, marks the spares, ties
    and tie nets ``dont_touch``, checks the placement and antennas, and
-   writes the database. The 1.0 rules then write the final database,
+   writes the database (a query of the final database finds all 1,751
+   cells and 412 tie nets ``dont_touch``). The 1.0 rules then write the final database,
    timing reports, GDS and hand-off views, as for 1.1.
 
 How it got there

@@ -494,7 +494,7 @@ so that the next fix can be made in the metal layers alone.
 
 **Mix.** A group holds what the likely fixes of this block take, in the
 kinds that its own netlist uses most. The routed 1.1 netlist has 6,836
-scan flops with reset (``sdfrbpq``), 6,147 ``a22oi``, 6,325 inverters,
+scan flops with reset (``sdfrbpq``), 6,147 ``a22oi``, 6,358 inverters,
 2,286 ``nand2``, 2,137 ``o21ai``, 1,260 ``nor2``, 926 ``xnor2`` and
 ``xor2``, 861 ``a21oi``, 547 ``nor2b`` and buffers of every size. The fixes
 that a block like this most often needs, and what each takes:
@@ -504,12 +504,13 @@ that a block like this most often needs, and what each takes:
   them in front of the SRAM enables);
 - an inverted or masked condition: an inverter, ``nand2``, ``nor2``,
   ``a21oi`` or ``o21ai``;
-- a muxed data bit: a ``mux2``, or an ``a22oi`` with an inverter, as the
-  synthesized muxes are built;
+- a muxed data bit: a ``mux2``, which does in one cell what the netlist
+  builds from an ``a22oi`` and an inverter;
 - a changed compare or parity: an ``xnor2``;
 - a new register bit: a scan flop with reset, ``sdfrbpq_1``, the block's
-  own flop, which can join a scan chain later. Two a group, so that a
-  two-bit field or a flop and its pipeline copy fit;
+  own flop, which can join a scan chain later. One a group: a flop is
+  nearly a third of a group's area, and a second one (with its fifth tie)
+  would take the share to 3.8% at this spread, over the 3% bound;
 - a wire of a few hundred micrometres to a distant pin: a ``buf_4``.
 
 ================  =========  ======  ==========================================
@@ -534,7 +535,7 @@ A group has 13 spares and 4 tie cells, 207 um2 in all.
 own group: the gates' inputs, each flop's clock, data, scan data and scan
 enable, and its reset, which is active low and so held asserted. Every
 output is left open. No tie net has more than 8 loads, the cells' fanout
-limit, so 38 inputs take five ``tielo`` cells. No spare is on a clock tree,
+limit, so 29 inputs take four ``tielo`` cells. No spare is on a clock tree,
 a scan chain or a supply other than the rails that it sits on. Spares and
 ties are ``dont_touch``, so that repair and fill leave them.
 
@@ -563,7 +564,7 @@ Against that stand the slacks of release 1.1 in the functional mode at the
 slow corner (``make spare-timing``'s endpoint files of 1.1): the scheduler's
 1,285 endpoints start at +0.249 ns, and 17 of them have less slack than a
 ``nand2`` through 150 um, one less than through 100 um. The ring node's and
-the parser's endpoints have 1 ns and more (tenth percentile 3.9 ns and
+the parser's endpoints have 1.0 ns and more (tenth percentile 3.9 ns and
 2.4 ns). So:
 
 - every logic cell lies within 150 um of a complete group, the

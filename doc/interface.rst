@@ -72,8 +72,9 @@ the packet-buffer banks, ``A_MEN``, ``A_WEN``, ``B_MEN`` and ``B_REN`` on the
 FIFOs), so scan shift neither reads nor writes them and their contents
 survive it. The block's state is arbitrary after a shift, as in release
 1.0, and every reset must be applied before traffic starts again. With
-``scan_en`` low the two releases behave the same, apart from the identity
-register.
+``scan_en`` low the releases behave the same, apart from the identity
+register. Release 1.2 adds only spare cells, tied off and open, to 1.1, so
+its ports and registers behave as 1.1's.
 
 MAC port
 --------
@@ -241,7 +242,7 @@ answer, so the ring master keeps one frame on the ring at a time.
 =============  ======  ======  ============================================
 Register       Access  Reset   Contents
 =============  ======  ======  ============================================
-0x00           R       fixed   identity: 0x4D42_4401 in release 1.0, 0x4D42_4402 in release 1.1
+0x00           R       fixed   identity: 0x4D42_4401 in release 1.0, 0x4D42_4402 in releases 1.1 and 1.2
 0x10 to 0x1F   R/W     ring    E-band payload bytes per frame, levels 0 to 15, bits 19:0
 0x20 to 0x2F   R/W     ring    sub-6 payload bytes per frame, levels 0 to 15, bits 19:0
 0x30           R       core    E-band fragments cut

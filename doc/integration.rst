@@ -341,6 +341,8 @@ File                                    Contents
 ``mbd.v``                               the routed netlist
 ``mbd_func.sdc``, ``mbd_shift.sdc``     the block's constraints of each mode, written from
                                         the routed block
+``mbd_spares.txt``                      release 1.2: every spare and tie cell with its kind,
+                                        group, place and tie net, and the table by region
 ======================================  =====================================================
 
 The abstract and the six models of release 1.0 are also kept in the

@@ -29,3 +29,18 @@ mbd_eco1,setup_slack_ns,0.264178
 mbd_eco1,synth_cells,31175
 mbd_eco1,timed_endpoints,28478
 mbd_eco1,wire_length_um,3.13381e+06
+mbd_eco2,bench_ingress_words_per_kcycle,1000
+mbd_eco2,bench_s6_words_per_kcycle_during_eb_reset,496
+mbd_eco2,cell_area_um2,770871
+mbd_eco2,core_area_um2,3.99839e+06
+mbd_eco2,die_area_um2,4.08655e+06
+mbd_eco2,excepted_endpoints,1082
+mbd_eco2,exceptions,36
+mbd_eco2,hold_slack_ns,0.062891
+mbd_eco2,max_delays_ns,2
+mbd_eco2,period_ns,8.138
+mbd_eco2,power_mw,85.5287
+mbd_eco2,setup_slack_ns,0.26425
+mbd_eco2,synth_cells,31175
+mbd_eco2,timed_endpoints,28478
+mbd_eco2,wire_length_um,3.14804e+06

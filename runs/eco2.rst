@@ -102,9 +102,11 @@ first and group 07 with its centre 8 um east.
 Figures
 -------
 
-Figures are from the build of E11 and its sign-off run (``signoff run
-signoff/mbd_eco2.toml``, the same configuration as the record run), against
-F8's release 1.1.
+Figures are run F10's, ``make signoff SIGNOFF_FLAGS=--record`` from an empty
+build folder, which rebuilt 1.0 and 1.1 with F8's figures and then made the
+spare stage and its sign-off; 1.1's figures are from the same run. E11's
+build and its own sign-off run gave the same figures, placement, variants
+and routing. The endpoint comparison further down is E11's.
 
 Spare check (``make spare-check``):
 
@@ -141,7 +143,7 @@ TopMetal2. The tie nets take 615 um of Metal1, 10,383 um of Metal2 and
 Metal5 are 1.1's to the micrometre. A comparison of every net's wiring in the
 DEF finds no 1.1 net changed.
 
-Slack by sign-off, each mode at each corner (ns), 1.1 (F8) against 1.2, by
+Slack by sign-off, each mode at each corner (ns), 1.1 against 1.2 (F10), by
 ``make spare-timing``:
 
 ==========================  =================  =================  ==========

@@ -138,7 +138,11 @@ nets rerouted            412    412: the tie nets that the stage creates
 
 Ports, pins, pin order, outline, clock tree, placement and logic (the
 spares under ``except`` by their prefix) are kept, and so are Via3 to
-TopMetal2. The tie nets take 615 um of Metal1, 10,383 um of Metal2 and
+TopMetal2. No legalizer runs in the stage, so no 1.1 cell can move; the
+spares take the places of fillers alone. Sign-off's structure, equivalence,
+RTL, crossing, clock and constraint checks passed with the spares in the
+netlist and needed no ``[[allow]]`` entry for them: the tied spare flops are
+not counted as registers of any clock, and the open outputs drive no net. The tie nets take 615 um of Metal1, 10,383 um of Metal2 and
 3,232 um of Metal3 (sign-off's wire lengths, 1.2 less 1.1); Metal4 and
 Metal5 are 1.1's to the micrometre. A comparison of every net's wiring in the
 DEF finds no 1.1 net changed.

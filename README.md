@@ -16,85 +16,112 @@ west edge at the MAC pins, the four packet-buffer banks in the middle, the
 E-band and sub-6 egress FIFOs on the east edge at their framers' pins. The
 picture is made by `make readme-image` from the final layout of release
 1.0. Release 1.1's (`runs/images/mbd_eco1_final.png`, `make
-readme-image-eco1`) looks the same at this scale, since its ECO moves no
-cell.
+readme-image-eco1`) and release 1.2's (`runs/images/mbd_eco2_final.png`,
+`make readme-image-eco2`) look the same at this scale, since neither moves a
+cell. Release 1.2's spare groups are drawn below over the logic (`make
+readme-image-spares`): spares red with each group's centre white, logic
+grey, the scheduler's, ring node's and parser's registers green, macro halos
+blue and channel mouths brown.
+
+![Release 1.2's spare groups over the logic](runs/images/mbd_eco2_spares.png)
 
 ## Targets and results
 
-There are two releases. Release 1.0 (commit c165f6b) is the block as first
-signed off. Release 1.1 is a functional ECO on 1.0's routed database: every
-SRAM is idle while `scan_en` is high, and the identity register reads
-0x4D42_4402. It is commit d9e8e03, whose sources are those of a121397,
-with the figures that its record run wrote. Release 1.1 keeps 1.0's pins, outline,
-placement, clock trees and grid, so the chip can take either.
+There are three releases. Release 1.0 (commit c165f6b) is the block as first
+signed off. Release 1.1 (commit d9e8e03) is a functional ECO on 1.0's routed
+database: every SRAM is idle while `scan_en` is high, and the identity
+register reads 0x4D42_4402. Release 1.2 (commit 3d8a08d) adds 103
+groups of spare cells to 1.1's routed database, with no cell moved and no
+1.1 wire changed, so that the next fix can be made in the metal layers
+alone. Each release keeps its predecessor's pins, outline, placement, clock
+trees and grid, so the chip can take any of them.
 
-All figures come from run F8, `make signoff SIGNOFF_FLAGS=--record` from an
-empty build folder in a fresh clone of a121397. It rebuilt 1.0 from its
-sources, signed it off, made the ECO on 1.0's final database, signed that
-off and ran every project check of both. Run F9 then signed off both
-configurations with the release bars on F8's build, and its figures equal
-F8's; the 1.0 figures equal F5's. Slack is the sign-off tool's, with its
-extracted parasitics and 5% OCV; the other rows are the project's own
-checks on the same build. `runs/release-1.1.rst` records the release and
-`runs/eco1.rst` the ECO.
+The 1.0 and 1.1 figures come from run F8 (`make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone of
+a121397) and run F9 (sign-off with the release bars on F8's build). The 1.2
+figures come from run F10, the same command from an empty build folder in a
+fresh clone, which rebuilt 1.0 and 1.1 with F8's figures, inserted the
+spares on 1.1's final database and signed all three off, and from run F11,
+sign-off of all three with the release bars on F10's build. Slack is the
+sign-off tool's, with its extracted parasitics and 5% OCV; the other rows
+are the project's own checks on the same build. `runs/release-1.2.rst`
+records the release and `runs/eco2.rst` the insertion.
 
-| Target | Limit | 1.0 | 1.1 | Judged by |
-|---|---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), func / shift | 0 ns | +0.283 / +1.447 ns | +0.264 / +1.447 ns | sign-off slack |
-| hold, fast corner (1.32 V, -40 C), func / shift | 0 ns, aim +0.050 ns | +0.063 / +0.063 ns | +0.063 / +0.086 ns | sign-off slack |
-| hold, slow corner, func / shift | 0 ns | +0.328 / +0.214 ns | +0.328 / +0.212 ns | sign-off slack |
-| uncertainty, port budgets, 2 ns crossing bound | as specified | met | met | sign-off sdc, constrained |
-| exceptions inside one clock | proved | 0 unproved | the same constraints | `make flow-checks` (placed block) |
-| skew in each domain and across clk_core and clk_s6 | 0.6 ns | 0.296 ns (core and s6, shift, slow) | 0.296 ns | `scripts/check_clocks.py` |
-| insertion delay | 3.0 ns | 2.916 ns (core, shift, slow) | 2.916 ns | `scripts/check_clocks.py` |
-| hold-fix cells | under 8% of cell area | 1.61% (1,096 cells) | 1.61% (1,096 cells) | `scripts/check_hold_cells.py` |
-| outline 1.6:1, 53% at the start of placement | 1.6, 53% | 1.602, 53.06% | 1.602, 53.06% | `scripts/check_outline.py` |
-| frozen outline, die and core | as frozen | die 2,549.76 x 1,602.72 um, core 2,530.56 x 1,580.04 um | the same | lock goal, `scripts/check_outline.py` |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no TopMetal2 | met | met | sign-off routing, `check_floorplan.py` |
-| static IR drop per rail | 3% | 0.088% | 0.088% | sign-off ir |
-| latency, last ingress read to first egress write | 11 core cycles | 10 | 10 (run after F8) | `make latency`, `make eco1-latency` |
-| ingress rate, 256-byte packets | 1,000 words / 1,000 cycles | 1,000 | 1,000 | bench workload, sign-off goal |
-| DRC, LVS, antennas | 0 | 0, pass, pass | 0, pass, pass | sign-off drc, lvs, antenna |
-| size (planned about 32,000 cells) | 64,000 | 28,900 logic cells (31,140 with buffers and ties) | 28,968 (31,175) | sign-off size |
-| ECO: cells moved, removed, added; nets rerouted | 0, 65, 93; 442 | -- | 0, 65, 93; 411 | sign-off frozen, goals |
-| shift power at the typical corner, SRAMs apart | -- | 19.13 mW, SRAMs 2.12 mW | 17.77 mW, SRAMs 0.76 mW | `make shift-power` (estimate) |
+| Target | Limit | 1.0 | 1.1 | 1.2 | Judged by |
+|---|---|---|---|---|---|
+| setup, slow corner (1.08 V, 125 C), func / shift | 0 ns | +0.283 / +1.447 ns | +0.264 / +1.447 ns | +0.264 / +1.447 ns | sign-off slack |
+| hold, fast corner (1.32 V, -40 C), func / shift | 0 ns, aim +0.050 ns | +0.063 / +0.063 ns | +0.063 / +0.086 ns | +0.063 / +0.085 ns | sign-off slack |
+| hold, slow corner, func / shift | 0 ns | +0.328 / +0.214 ns | +0.328 / +0.212 ns | +0.328 / +0.212 ns | sign-off slack |
+| uncertainty, port budgets, 2 ns crossing bound | as specified | met | met | met | sign-off sdc, constrained |
+| exceptions inside one clock | proved | 0 unproved | the same constraints | the same | `make flow-checks` (placed block) |
+| skew in each domain and across clk_core and clk_s6 | 0.6 ns | 0.296 ns (core and s6, shift, slow) | 0.296 ns | 0.296 ns | `scripts/check_clocks.py` |
+| insertion delay | 3.0 ns | 2.916 ns (core, shift, slow) | 2.916 ns | 2.916 ns | `scripts/check_clocks.py` |
+| hold-fix cells | under 8% of cell area | 1.61% (1,096 cells) | 1.61% (1,096 cells) | 1.61% (1,096 cells) | `scripts/check_hold_cells.py` |
+| outline 1.6:1, 53% at the start of placement | 1.6, 53% | 1.602, 53.06% | 1.602, 53.06% | 1.602, 53.06% | `scripts/check_outline.py` |
+| frozen outline, die and core | as frozen | die 2,549.76 x 1,602.72 um, core 2,530.56 x 1,580.04 um | the same | the same | lock goal, `scripts/check_outline.py` |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no TopMetal2 | met | met | met | sign-off routing, `check_floorplan.py` |
+| static IR drop per rail | 3% | 0.088% | 0.088% | 0.088% | sign-off ir |
+| latency, last ingress read to first egress write | 11 core cycles | 10 | 10 | 10 (1.1's RTL) | `make latency`, `make eco1-latency` |
+| ingress rate, 256-byte packets | 1,000 words / 1,000 cycles | 1,000 | 1,000 | 1,000 | bench workload, sign-off goal |
+| DRC, LVS, antennas | 0 | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off drc, lvs, antenna |
+| size (planned about 32,000 cells) | 64,000 | 28,900 logic cells (31,140 with buffers and ties) | 28,968 (31,175) | 28,968 (31,175), spares apart | sign-off size |
+| ECO: cells moved, removed, added; nets rerouted | 1.1: 0, 65, 93; 442. 1.2: 0, 0, 1,751; 412 | -- | 0, 65, 93; 411 | 0, 0, 1,751; 412 | sign-off frozen, goals |
+| spare groups: reach, spread, area share | 150 um (scheduler 100, ring node and parser 140), 50 um, 1.5% to 3% | -- | -- | 103 groups: 149.2 um (97.3, 132.5), 41.5 um, 2.84% | `make spare-check` |
+| slack fall from 1.1, each mode and corner | 5 ps | -- | -- | 0.4 ps at most | `make spare-timing` (sign-off's figures) |
+| power at the typical corner, workload; leakage | -- | 85.5 mW | 85.525 mW; 12.35 uW | 85.529 mW; 12.59 uW | sign-off power |
+| shift power at the typical corner, SRAMs apart | -- | 19.13 mW, SRAMs 2.12 mW | 17.77 mW, SRAMs 0.76 mW | not measured | `make shift-power` (estimate) |
+
+The hold-fix share is taken of the standard-cell area without fillers and
+without spares, 749,567 um2 in 1.1 and 1.2; the spares (1,751 cells,
+21,305 um2) are a class of their own in the hold table and count as no hold
+fix.
 
 ## Status
 
-Both releases are signed off: run F9 gave **SIGNOFF PASS** for `mbd` and for
-`mbd_eco1` with the release bars, and in run F8 every project check passed
-on both builds. Nothing is open, and `signoff/pending` is empty of rows, so
-it is not kept. The RTL, bench, constraints and layout scripts of 1.0 are as
-released, and `make signoff` rebuilds and signs off 1.0 before the ECO.
+All three releases are signed off: run F11 gave **SIGNOFF PASS** for `mbd`,
+`mbd_eco1` and `mbd_eco2` with the release bars, and in run F10 every
+project check passed on all three builds. Nothing is open, and
+`signoff/pending` is empty of rows, so it is not kept. The sources of 1.0
+and 1.1 are as released, and `make signoff` rebuilds and signs off 1.0 and
+1.1 before the spares go in.
 
-Release 1.1 is made the way the specification asks for an ECO. The RTL and
-bench changes are patches in `eco/eco1/`, applied to a copy under
-`build/eco1/src` and synthesized by 1.0's script. The cone list compares
-the routed 1.0 netlist with the 1.1 netlist by function and proves every
-gate and reused net with z3: 38 endpoints changed. The ECO stage
-(`eco/eco1/eco.tcl`) puts one gate in front of each SRAM enable net (24
-gates) and copies the ring output register's new cones for bits 0 and 1 (69
-gates, 65 old cells removed), with every 1.0 cell locked, routes the touched
-nets again and runs one timing round for each mode and corner, none of which
-had anything to mend. Its own sign-off configuration
-(`signoff/mbd_eco1.toml`) holds the same locked limits, a `[frozen]` table
-with 1.0's final layout as start, and goals on the cells added, removed,
-resized and moved and the nets rerouted.
-
-The hand-off constraints of each release are now generated from its final
-database with every port budget's reference pin written out, and stand
-alone; `make handoff-check` reads them back in a session that sources
-nothing else.
+Release 1.2 is built as the plan's section "Spare cells" lays out. Each of
+the 103 groups holds two `nand2`, two `nor2`, two inverters, a `nor2b`, an
+`a21oi`, an `o21ai`, a `mux2`, an `xnor2`, a `buf_4` and a scan flop with
+reset, and four `tielo` cells that hold every input low (a flop's clock low
+and its reset asserted); every output is open. The centres are a cover of
+the logic cells at the plan's reaches (`scripts/spares.py sites`). The
+stage (`eco/eco2/spares.tcl`) places the groups in filler runs with every
+1.1 cell in place, then routes the 412 tie nets alone in a scratch session
+in which every 1.1 net is held as fixed special wiring, and splices their
+wiring in. The tie nets run on Metal1 to Metal3; Via3 to TopMetal2 are 1.1's.
+Its configuration (`signoff/mbd_eco2.toml`) keeps ports, pins, pin order,
+outline, clock tree, placement and logic (spares excepted by their prefix),
+with goals of 0 cells moved, removed and resized, exactly 1,751 added and at
+most 412 nets rerouted. The integration notes say how the spares are named,
+found and used in a metal-only change.
 
 Closed: specification, protocol models, RTL, testbench, constraints by mode
 with their exceptions proved, synthesis, floorplan, grid, scan, clock trees,
-routing, ECO stages, GDS, the hand-off views of both releases (`views/`,
-`eco/eco1/views/`), the hand-off constraints, the release 1.1 ECO, the
-whole sign-off of both and the project's own checks.
+routing, ECO stages, GDS, the hand-off views of all three releases
+(`views/`, `eco/eco1/views/`, `eco/eco2/views/`), the hand-off constraints,
+the release 1.1 ECO, the release 1.2 spare cells (finding RR-3), the whole
+sign-off of all three and the project's own checks.
 
-Known weaknesses, none of which fails a check:
+Known weaknesses:
 
-- Fast-corner hold slack is 63 ps in both releases, on an SRAM data pin;
+- Listed miss: `make spare-endpoints`, which compares every endpoint's slack
+  of 1.1 and 1.2 by the layout's own timing, misses its 5 ps bound at 1,283
+  endpoint figures. The tie wires couple to their 1.1 neighbours: register
+  paths lose up to 15.7 ps at the slow corner, and the scan ports in shift
+  move by up to 72.5 ps through their budgets' reference, whose move was not
+  traced. Every such endpoint keeps at least 0.44 ns of slack, and sign-off's
+  slack of each mode at each corner falls by 0.4 ps at most. It is not part
+  of `make signoff`.
+- The spares have not been used in a trial fix; that a fix fits into a group
+  rests on the mix and the reach. Reach is judged to each group's centre, and
+  a group's cells lie within 42 um of it.
+- Fast-corner hold slack is 63 ps in all releases, on an SRAM data pin;
   26 SRAM inputs are within 100 ps.
 - The SRAMs' fast views are at -55 C. That this is the pessimistic
   temperature for hold was not shown; 0.1 ns of extra hold uncertainty at
@@ -113,9 +140,9 @@ Known weaknesses, none of which fails a check:
   edge; shift timing rests on the shift-mode timing analysis. Scan capture
   is not timed as a mode of its own.
 - Shift power is an estimate from 200 shift cycles of a zero-delay
-  simulation. The power analysis evaluates an SRAM clock pin's state
-  conditions from each pin's duty alone, which undercounts 1.0's SRAM power
-  (see `runs/eco1.rst`).
+  simulation, and was not measured on release 1.2. The power analysis
+  evaluates an SRAM clock pin's state conditions from each pin's duty alone,
+  which undercounts 1.0's SRAM power (see `runs/eco1.rst`).
 - The random-start bench draws two start states for each run; other start
   states are not covered.
 - The timing models leave out the 2 ns bound from each reset port to its
@@ -127,8 +154,6 @@ Known weaknesses, none of which fails a check:
 - The hold report reads the shift-mode port inputs at the slow corner 16 ps
   better than sign-off, because it picks another reference register for the
   port budgets.
-- The block has no spare cells, so a change after tape-out needs every
-  layer again (finding RR-3).
 
 
 ## Building and testing
@@ -139,7 +164,8 @@ The test command, which CI runs first, is
 
 It runs the sign-off tool's lock, design, bench, coverage and mutant checks.
 CI (`.ci/run`) then runs release 1.1's configuration on its patched copy
-(lock, design and all twelve bench runs), the latency bench, the random-start bench and the
+(lock, design and all twelve bench runs), release 1.2's configuration (lock
+and design), the latency bench, the random-start bench and the
 flow through placement: synthesis, floorplan, grid, scan, placement, the
 constraint and exception checks in both modes (and their failure on the old
 constraints), early sign-off, equivalence of the placed
@@ -170,6 +196,13 @@ same steps.
 | `make scan-enable-check` | the `scan_enable` bench run with every SRAM enable pin watched while `scan_en` is high |
 | `make eco1-scan-shift` | scan shift of the 1.1 netlist, every SRAM enable low at each shift edge |
 | `make shift-power`, `make eco1-shift-power` | shift power at the typical corner of each release, SRAMs apart |
+| `make eco2` | release 1.2: group centres, placement and scratch route of the ties, splice, final step |
+| `make eco2-final` | release 1.2's final database, timing, GDS, picture and hand-off, by the 1.0 rules |
+| `make eco2-test` | sign-off tool on release 1.2's configuration: lock and design; in CI |
+| `make spare-check` | mix, ties, open outputs, keep-outs, reach, spread and area share of the spares |
+| `make spare-report` | the spare list and the table by kind and region, into the hand-off |
+| `make spare-timing` | sign-off's slack of each mode and corner, 1.1 against 1.2, 5 ps bound |
+| `make spare-endpoints` | every endpoint's slack, 1.1 against 1.2, by the layout's timing (a listed miss) |
 
 Build output goes to `build/`. The project needs the sign-off command
 `signoff`, which is its sign-off (only SIGNOFF PASS is signed off), OpenROAD,
@@ -186,5 +219,6 @@ the steps they run.
 - `doc/integration.rst`: what the chip needs to place, feed, clock and time the block
 - `runs/index.rst`: the table of runs and the records of the runs that decided something
 - `runs/eco1.rst`: the release 1.1 ECO, its figures before and after, and shift power
-- `runs/release-1.0.rst`, `runs/release-1.1.rst`: the release runs
+- `runs/eco2.rst`: the release 1.2 spare cells, how the stage got there, figures before and after
+- `runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-1.2.rst`: the release runs
 - `runs/hold-closure.rst`: hold closure by cause, SRAM pins, clk_core and clk_s6, scan

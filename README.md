@@ -81,9 +81,11 @@ fix.
 All three releases are signed off: run F11 gave **SIGNOFF PASS** for `mbd`,
 `mbd_eco1` and `mbd_eco2` with the release bars, and in run F10 every
 project check passed on all three builds. Nothing is open, and
-`signoff/pending` is empty of rows, so it is not kept. The sources of 1.0
-and 1.1 are as released, and `make signoff` rebuilds and signs off 1.0 and
-1.1 before the spares go in.
+`signoff/pending` is empty of rows, so it is not kept. The RTL, bench,
+constraints and layout stages of 1.0 and 1.1 are as released (three of 1.0's
+report scripts, the hold table, the hold report and the clock-sink count,
+learnt the spares' class and give 1.0's and 1.1's figures unchanged), and
+`make signoff` rebuilds and signs off 1.0 and 1.1 before the spares go in.
 
 Release 1.2 is built as the plan's section "Spare cells" lays out. Each of
 the 103 groups holds two `nand2`, two `nor2`, two inverters, a `nor2b`, an

@@ -17,11 +17,16 @@ POWER_THREADS ?= 4
 # Set to hold the functional clocks low in the window, as a tester would; the bench runs them
 POWER_QUIET_CLOCKS ?=
 
-# Release 1.1 runs its own copy of the bench, from the patched source, which also holds every SRAM
-# enable low at each shift edge. Its ECO keeps the 1.0 chains unless its layout reports its own.
-ifneq ($(filter build/eco1/%,$(FLOW_BUILD)),)
+# Releases 1.1 and 1.2 run 1.1's copy of the bench, from the patched source, which also holds every
+# SRAM enable low at each shift edge, and 1.3 runs its own. Their ECOs keep the 1.0 chains unless
+# their layouts report their own.
+ifneq ($(filter build/eco1/% build/eco2/%,$(FLOW_BUILD)),)
 POWER_BENCH ?= $(ECO1_SRC)/tb/mbd_scan_shift_tb.sv
 POWER_BENCH_SOURCE := $(ECO1_SRC)/patched
+POWER_CHAINS := $(firstword $(wildcard $(REPORTS_DIR)/scan_chains.txt) build/flow/reports/scan_chains.txt)
+else ifneq ($(filter build/eco3/%,$(FLOW_BUILD)),)
+POWER_BENCH ?= $(ECO3_SRC)/tb/mbd_scan_shift_tb.sv
+POWER_BENCH_SOURCE := $(ECO3_SRC)/patched
 POWER_CHAINS := $(firstword $(wildcard $(REPORTS_DIR)/scan_chains.txt) build/flow/reports/scan_chains.txt)
 else
 POWER_BENCH ?= tb/mbd_scan_shift_tb.sv

@@ -9,11 +9,14 @@ include tools/tools.mk
 include tools/handoff.mk
 include tools/eco1.mk
 include tools/eco2.mk
+include tools/eco3.mk
 -include tools/eco1_bench.mk
+-include tools/eco3_bench.mk
 -include tools/power.mk
+include scripts/masks.mk
 -include model/model.mk
 
-.PHONY: all test latency eco1-latency ci signoff clean readme-image readme-image-eco1 readme-image-eco2 readme-image-spares
+.PHONY: all test latency eco1-latency eco3-latency ci signoff clean readme-image readme-image-eco1 readme-image-eco2 readme-image-spares
 
 all: place
 
@@ -28,8 +31,11 @@ latency:
 eco1-latency: $(ECO1_SRC)/patched
 	bash scripts/latency.sh 11 $(ECO1_SRC)
 
+eco3-latency: $(ECO3_SRC)/patched
+	bash scripts/latency.sh 11 $(ECO3_SRC)
+
 # What CI runs on every landing
-ci: test eco1-test eco2-test latency random-start flow-ci
+ci: test eco1-test eco2-test eco3-test latency random-start flow-ci
 
 # Everything from a clean build to GDS, the whole sign-off run, then the project's own checks of
 # what the sign-off tool does not measure. Every part runs, and the target fails if any part fails.
@@ -48,6 +54,14 @@ ECO1_CHECKS := eco1-latency eco1-pins eco1-targets eco1-hold-report eco1-routed-
 ECO2_CHECKS := spare-check spare-check-fails spare-report spare-timing spare-timing-fails spare-endpoints-fails eco2-targets \
 	eco2-hold-report eco2-routed-equivalence eco2-pin-table-check eco2-handoff-check
 
+# Release 1.3 follows on the same build once more: the metal-only change on the 1.2 database, its
+# sign-off and its checks
+ECO3_CHECKS := eco3-latency eco3-changes-check eco3-spare-check eco3-spare-check-fails eco3-spare-report \
+	eco3-timing eco3-timing-fails eco3-slack-causes eco3-slack-causes-fails mask-diff mask-diff-fails \
+	port-reference port-reference-fails eco3-targets eco3-hold-report eco3-routed-equivalence \
+	eco3-pin-table-check eco3-handoff-check eco3-scan-shift eco3-random-start eco3-xcheck \
+	eco2-shift-power eco3-shift-power
+
 signoff:
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
@@ -56,6 +70,8 @@ signoff:
 	$(MAKE) -k $(ECO1_CHECKS) || status=1; \
 	$(MAKE) eco2-signoff-run || status=1; \
 	$(MAKE) -k $(ECO2_CHECKS) || status=1; \
+	$(MAKE) eco3-signoff-run || status=1; \
+	$(MAKE) -k $(ECO3_CHECKS) || status=1; \
 	exit $$status
 
 clean:

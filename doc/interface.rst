@@ -72,9 +72,11 @@ the packet-buffer banks, ``A_MEN``, ``A_WEN``, ``B_MEN`` and ``B_REN`` on the
 FIFOs), so scan shift neither reads nor writes them and their contents
 survive it. The block's state is arbitrary after a shift, as in release
 1.0, and every reset must be applied before traffic starts again. With
-``scan_en`` low the releases behave the same, apart from the identity
-register. Release 1.2 adds only spare cells, tied off and open, to 1.1, so
-its ports and registers behave as 1.1's.
+``scan_en`` low releases 1.0 to 1.2 behave the same, apart from the
+identity register. Release 1.2 adds only spare cells, tied off and open, to
+1.1, so its ports and registers behave as 1.1's. Release 1.3 changes the
+counter of a dropped packet that is both too long and errored (see "MAC
+port") and the identity register, and nothing else.
 
 MAC port
 --------
@@ -93,13 +95,22 @@ offers them.
 
 A packet is dropped whole and counted in exactly one register when:
 
-======================================  ==============================
-Condition                               Counter
-======================================  ==============================
-longer than 9,216 bytes                 0x36 (whatever ``mac_tuser``)
-``mac_tuser`` = 1 on the last beat      0x35
-cut by a MAC-side reset, see below      0x37
-======================================  ==============================
+============================================  =====================  ==============
+Condition                                     Counter in 1.0 to 1.2  Counter in 1.3
+============================================  =====================  ==============
+longer than 9,216 bytes, ``mac_tuser`` = 0    0x36                   0x36
+longer than 9,216 bytes, ``mac_tuser`` = 1    0x36                   0x35
+9,216 bytes or shorter, ``mac_tuser`` = 1     0x35                   0x35
+cut by a MAC-side reset, see below            0x37                   0x37
+============================================  =====================  ==============
+
+``mac_tuser`` is the value on the last beat. Up to release 1.2 the length
+check outranks the error flag. In release 1.3 the error flag outranks it, so
+that 0x35 agrees with the MAC's own count of the frames it marked bad. For
+example, a 9,300-byte packet with ``mac_tuser`` = 1 counts in 0x36 on a 1.2
+block and in 0x35 on a 1.3 block. Packets lost to a MAC-side reset are
+dropped before the parser judges their length or flag, so in every release
+they count in 0x37 only, as "Reset of one domain" gives.
 
 Every other packet is delivered, in the order the MAC sent it, and counted
 in 0x34 when its descriptor is queued.
@@ -242,7 +253,7 @@ answer, so the ring master keeps one frame on the ring at a time.
 =============  ======  ======  ============================================
 Register       Access  Reset   Contents
 =============  ======  ======  ============================================
-0x00           R       fixed   identity: 0x4D42_4401 in release 1.0, 0x4D42_4402 in releases 1.1 and 1.2
+0x00           R       fixed   identity: 0x4D42_4401 in release 1.0, 0x4D42_4402 in releases 1.1 and 1.2, 0x4D42_4403 in release 1.3
 0x10 to 0x1F   R/W     ring    E-band payload bytes per frame, levels 0 to 15, bits 19:0
 0x20 to 0x2F   R/W     ring    sub-6 payload bytes per frame, levels 0 to 15, bits 19:0
 0x30           R       core    E-band fragments cut
@@ -250,9 +261,9 @@ Register       Access  Reset   Contents
 0x32           R       core    sub-6 fragments cut
 0x33           R       core    sub-6 egress bytes cut
 0x34           R       core    packets accepted
-0x35           R       core    packets dropped, ``mac_tuser``
-0x36           R       core    packets dropped, longer than 9,216 bytes
-0x37           R       core    packets dropped by a MAC-side reset
+0x35           R       core    packets dropped, ``mac_tuser`` (rule per release under "MAC port")
+0x36           R       core    packets dropped, longer than 9,216 bytes (rule per release under "MAC port")
+0x37           R       core    packets dropped by a MAC-side reset, one count per reset
 =============  ======  ======  ============================================
 
 Table bits 31:20 read as 0. Counters are 32 bits, wrap, and are not cleared
@@ -280,8 +291,8 @@ core        Everything in flight is lost: ingress FIFO, packet buffer,
 MAC         The ingress FIFO is emptied and ``mac_tready`` is low. Packets that
             had not reached the packet buffer whole are lost, which is one run
             of consecutive packets ending with the one in progress at the port.
-            The packet the parser was writing is dropped and counted in 0x37,
-            once. The first beat after the reset starts a new packet.
+            0x37 counts one for each such reset that loses a packet, however
+            many it loses. The first beat after the reset starts a new packet.
 E-band      The E-band FIFO is emptied, ``eb_tvalid`` is low and a fragment in
             transfer is cut short. The E-band gets no credit and no new
             fragment. Fragments already cut to it are discarded with their

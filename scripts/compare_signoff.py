@@ -2,15 +2,17 @@
 """Sign-off's figures of two releases side by side: slack in each mode at each corner, and the
 clock, power and drop figures.
 
-usage: compare_signoff.py --before REPORT.json --after REPORT.json [--limit NS]
+usage: compare_signoff.py --before REPORT.json --after REPORT.json [--limit NS] [--floor PATTERN=NS ...]
 
 Each REPORT.json is the report that the sign-off command writes into its output folder. Every
 setup_slack_MODE_CORNER_ns and hold_slack_MODE_CORNER_ns figure of the before report must be in the
-after report and must not fall by more than the limit (default 0.005 ns). The other figures are
-printed, before and after, and not judged. Exits 1 on a miss, 2 if a report is missing, cannot be
-read or has no slack figure.
+after report and must not fall by more than the limit (0.005 ns unless floors are given). With
+--floor, each after figure whose name matches the pattern must be at least the floor instead,
+such as hold_slack_*_fast_*=0.05. The other figures are printed, before and after, and not judged.
+Exits 1 on a miss, 2 if a report is missing, cannot be read or has no slack figure.
 """
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -35,8 +37,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
-    parser.add_argument("--limit", type=float, default=0.005)
+    parser.add_argument("--limit", type=float)
+    parser.add_argument("--floor", action="append", default=[])
     arguments = parser.parse_args()
+    floors = []
+    for floor in arguments.floor:
+        pattern, _, value = floor.partition("=")
+        try:
+            floors.append((pattern, float(value)))
+        except ValueError:
+            print(f"compare_signoff: cannot run: the floor {floor} is not PATTERN=NS")
+            return 2
+    if arguments.limit is None and not floors:
+        arguments.limit = 0.005
     try:
         before_name, before_verdict, before = figures(arguments.before)
         after_name, after_verdict, after = figures(arguments.after)
@@ -57,14 +70,23 @@ def main():
             continue
         change = after[key] - before[key]
         verdict = "ok"
-        if change < -arguments.limit - 1e-9:
+        bound = [value for pattern, value in floors if fnmatch.fnmatchcase(key, pattern)]
+        if arguments.limit is not None and change < -arguments.limit - 1e-9:
             verdict = "MISS"
-            misses += 1
-        print(f"{verdict:4s} {key:42s} {before[key]:+.3f} -> {after[key]:+.3f} ns ({change * 1000:+.1f} ps)")
+        if bound and after[key] < max(bound) - 1e-9:
+            verdict = "MISS"
+        misses += verdict == "MISS"
+        floor_text = f", floor {max(bound):+.3f} ns" if bound else ""
+        print(f"{verdict:4s} {key:42s} {before[key]:+.3f} -> {after[key]:+.3f} ns ({change * 1000:+.1f} ps{floor_text})")
     for key in SHOWN:
         if key in before or key in after:
             print(f"     {key:42s} {before.get(key)} -> {after.get(key)}")
-    print(f"compare_signoff: {len(slacks)} slack figures, {misses} fall by more than {arguments.limit * 1000:.0f} ps")
+    judged = []
+    if arguments.limit is not None:
+        judged.append(f"fall by more than {arguments.limit * 1000:.0f} ps")
+    if floors:
+        judged.append("lie below their floor")
+    print(f"compare_signoff: {len(slacks)} slack figures, {misses} " + " or ".join(judged))
     return 1 if misses else 0
 
 

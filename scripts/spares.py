@@ -3,8 +3,8 @@
 
 usage:
   spares.py sites  --def FINAL.def --lef LEF... --plan doc/plan.rst --out SITES
-  spares.py check  --def FINAL.def --lef LEF... --plan doc/plan.rst [--sites SITES]
-  spares.py report --def FINAL.def --lef LEF... --plan doc/plan.rst --out LIST
+  spares.py check  --def FINAL.def --lef LEF... --plan doc/plan.rst [--sites SITES] [--changes CHANGES]
+  spares.py report --def FINAL.def --lef LEF... --plan doc/plan.rst --out LIST [--changes CHANGES]
   spares.py cost   --liberty SLOW.lib --plan doc/plan.rst
   spares.py splice --def PLACED.def --ties ROUTED.def --out SPLICED.def
   spares.py map    --def FINAL.def --lef LEF... --plan doc/plan.rst --out PICTURE.png
@@ -16,8 +16,12 @@ check   reads a final layout and checks each group's mix against the plan, every
         tie net of its group, every spare output open, no spare pin on a clock, scan or reset
         net, the reach from every logic cell to its nearest complete group, the keep-outs and the
         area share. Prints one line per item and a MISS line per failure; exits 1 on a miss, 2 when
-        an input cannot be read.
-report  writes the spare list (name, kind, group, location, tie net) of a final layout.
+        an input cannot be read. With --changes, the spares that a change list uses are judged
+        against it instead (each pin on its listed net, none on a tie net, the kind as listed, each
+        cut pin on its new net), and the reach of every kind from every region of the die is given
+        before and after they are taken out. A REACH line marks a region that lost reach for a kind.
+report  writes the spare list (name, kind, group, location, tie net) of a final layout; with
+        --changes, each used spare is marked with its function and the net of each pin.
 cost    prints what a wire of the plan's reach costs behind a size-1 gate at the slow corner.
 splice  puts the tie nets' wiring of the scratch route into the placed layout, and nothing else.
 map     draws the layout at 4 um a pixel: blockages (blue, soft ones brown), logic cells (grey),
@@ -34,12 +38,15 @@ from collections import defaultdict
 PLAN_SECTION = "Spare cells"
 PREFIX = "spare_g"
 NAME = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_(\d+)$")
+TIE_NET = re.compile(r"^spare_g(\d+)_tie_(\d+)$")
 FILLER = re.compile(r"^sg13g2_fill_\d+$")
 TIES = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 # Units whose registers the plan gives a shorter reach: the scheduler, whose select loop has the
 # least slack, and the ring node and parser, the likeliest to change
 SCHEDULER = ("u_scheduler.",)
 LIKELY_UNITS = ("u_scheduler.", "u_ring_node.", "u_parser.")
+ROWS = ("south", "middle", "north")
+COLUMNS = ("west", "centre", "east")
 
 
 class Unreadable(Exception):
@@ -163,6 +170,50 @@ def read_lef(paths):
                 elif fields[1] == macro:
                     macro = None
     return sizes, pins
+
+
+def read_changes(path):
+    """The spares that a change list uses, their pins' nets, the pins it cuts and the nets it routes.
+    Names are kept as the layout keeps them, without DEF's backslashes."""
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        raise Unreadable(f"cannot read the change list: {error}")
+    uses = {}
+    pins = {}
+    cuts = []
+    routes = set()
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        fields = [field.replace("\\", "") for field in fields]
+        where = f"{path} line {number}"
+        if fields[0] == "use" and len(fields) == 10 and fields[2::2] == ["group", "kind", "function", "distance"] \
+                and fields[3].isdigit():
+            try:
+                distance = float(fields[9])
+            except ValueError:
+                raise Unreadable(f"{where}: the distance {fields[9]} is not a number")
+            if fields[1] in uses:
+                raise Unreadable(f"{where}: {fields[1]} is used a second time")
+            uses[fields[1]] = {"group": int(fields[3]), "kind": fields[5], "function": fields[7],
+                               "distance": distance}
+        elif fields[0] == "pin" and len(fields) == 5 and fields[3] == "tie" and "/" in fields[1]:
+            instance, pin = fields[1].rsplit("/", 1)
+            if (instance, pin) in pins:
+                raise Unreadable(f"{where}: {fields[1]} has a second pin line")
+            pins[(instance, pin)] = {"net": fields[2], "tie": fields[4]}
+        elif fields[0] == "cut" and len(fields) == 4 and "/" in fields[1]:
+            instance, pin = fields[1].rsplit("/", 1)
+            cuts.append((instance, pin, fields[2], fields[3]))
+        elif fields[0] == "route" and len(fields) == 2:
+            routes.add(fields[1])
+        else:
+            raise Unreadable(f"{where} cannot be read: {line.strip()}")
+    if not uses:
+        raise Unreadable(f"{path} uses no spare")
+    return {"uses": uses, "pins": pins, "cuts": cuts, "routes": routes}
 
 
 class Layout:
@@ -303,6 +354,29 @@ def keep_outs(layout, figures):
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def region_of(layout, x, y):
+    """The die in thirds, west to east and south to north."""
+    width, height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+    return ROWS[min(2, int(3 * y / height))], COLUMNS[min(2, int(3 * x / width))]
+
+
+def table_lines(table):
+    widths = [max(len(row[i]) for row in table) for i in range(len(table[0]))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(c.ljust(w) for c, w in zip(table[0], widths)), rule]
+    lines += ["  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip() for row in table[1:]]
+    lines.append(rule)
+    return lines
+
+
+def is_tie_net(layout, net):
+    """A tie net of the spares: named as one, or driven by a spare tie cell."""
+    if TIE_NET.match(net):
+        return True
+    return any(instance.startswith(PREFIX) and layout.cells.get(instance, {}).get("master") in TIES
+               for instance, _ in layout.nets.get(net, []))
 
 
 # ---------------------------------------------------------------------------------------------
@@ -475,6 +549,8 @@ def check(arguments):
 
     mix, figures = read_plan(arguments.plan)
     sizes, directions = read_lef(arguments.lef)
+    changes = read_changes(arguments.changes) if arguments.changes else None
+    used = changes["uses"] if changes else {}
     layout = Layout(arguments.def_file)
     misses = []
 
@@ -516,13 +592,17 @@ def check(arguments):
                 fault = True
         if not fault:
             complete.append(group)
-        print(f"group {group}: {len(names)} cells, {'complete' if not fault else 'incomplete'}")
+        taken = sorted(name[len(f"{PREFIX}{group}_"):] for name in names if name in used)
+        taken = f", used {' '.join(taken)}" if taken else ""
+        print(f"group {group}: {len(names)} cells, {'complete' if not fault else 'incomplete'}{taken}")
 
     # Pins: inputs on a tie net of the group, outputs open, ties within the fanout limit
     fanout = int(figures["tie fanout"])
     spare_names = [name for names in groups.values() for name in names]
     tie_loads = defaultdict(int)
     for name in spare_names:
+        if name in used:
+            continue
         cell = layout.cells[name]
         group = NAME.match(name).group(1) if NAME.match(name) else None
         master = cell["master"]
@@ -564,11 +644,18 @@ def check(arguments):
     for net, loads in sorted(tie_loads.items()):
         if loads > fanout:
             miss(f"tie net {net} has {loads} loads, over the fanout limit of {fanout}")
+    # A new net of the change may take a name with the spare prefix
+    listed = set()
+    if changes:
+        listed = {pin["net"] for pin in changes["pins"].values()} | {cut[3] for cut in changes["cuts"]}
     for name, connections in layout.nets.items():
-        if name.startswith(PREFIX):
+        if name.startswith(PREFIX) and name not in listed:
             for instance, pin in connections:
                 if instance == "PIN" or not instance.startswith(PREFIX):
                     miss(f"tie net {name} reaches {instance}/{pin}, outside the spares")
+
+    if changes:
+        check_changes(layout, directions, changes, miss)
 
     # Keep-outs
     for name in spare_names:
@@ -631,6 +718,8 @@ def check(arguments):
                          f"over {bound:.0f} um")
     elif names:
         miss("no complete group, so no logic cell is in reach")
+    if changes and complete and names:
+        print_cover(layout, sizes, groups, complete, centres, cells, mix, used)
 
     # Area share, of the standard-cell area without the spares and fillers
     spare_area = sum(sizes[layout.cells[n]["master"]][0] * sizes[layout.cells[n]["master"]][1]
@@ -644,70 +733,213 @@ def check(arguments):
     if not low <= share <= high:
         miss(f"the spares take {share:.2f}% of the standard-cell area, outside {low:g}% to {high:g}%")
 
-    print(f"spare-check: {len(groups)} groups, {len(complete)} complete, {len(misses)} misses")
+    taken = f", {len(used)} spares used" if changes else ""
+    print(f"spare-check: {len(groups)} groups, {len(complete)} complete{taken}, {len(misses)} misses")
     return 1 if misses else 0
+
+
+def check_changes(layout, directions, changes, miss):
+    """The used spares and the cut pins against the change list."""
+    uses, pins = changes["uses"], changes["pins"]
+
+    # Used spares: kind and group as listed, every pin on its listed net, none on a tie net
+    touched = set()
+    for name in sorted(uses):
+        use = uses[name]
+        cell = layout.cells.get(name)
+        match = NAME.match(name)
+        if cell is None or not match:
+            miss(f"{name}, used by the change list, is no spare of the layout")
+            continue
+        master = cell["master"]
+        if int(match.group(1)) != use["group"]:
+            miss(f"{name} is of group {match.group(1)}, the change list says group {use['group']:02d}")
+        if kind_of(master) != use["kind"] or match.group(2) != use["kind"]:
+            miss(f"{name} is a {master}, the change list uses it as a {use['kind']}")
+        if master not in directions:
+            miss(f"no LEF pins for {master}")
+            continue
+        joined = []
+        for pin, direction in sorted(directions[master].items()):
+            if direction == "INOUT":
+                continue
+            net = layout.pin_net.get((name, pin))
+            entry = pins.get((name, pin))
+            if entry is None:
+                miss(f"{name}/{pin} has no pin line in the change list")
+                continue
+            touched.add(entry["net"])
+            if entry["tie"] != "-":
+                touched.add(entry["tie"])
+            if is_tie_net(layout, entry["net"]):
+                miss(f"the change list puts {name}/{pin} on the tie net {entry['net']}")
+            if net is None:
+                miss(f"{name}/{pin} is open, the change list puts it on {entry['net']}")
+            elif is_tie_net(layout, net):
+                miss(f"{name}/{pin} is still on the tie net {net}, the change list puts it on {entry['net']}")
+            elif net != entry["net"]:
+                miss(f"{name}/{pin} is on {net}, the change list puts it on {entry['net']}")
+            tie = TIE_NET.match(entry["tie"])
+            if direction == "OUTPUT" and entry["tie"] != "-":
+                miss(f"the change list says that the output {name}/{pin} left {entry['tie']}, but outputs were open")
+            elif direction != "OUTPUT" and (not tie or int(tie.group(1)) != use["group"]):
+                miss(f"the change list says that {name}/{pin} left {entry['tie']}, which is no tie net of its group")
+            if direction == "OUTPUT" and net is not None:
+                drivers = [(instance, p) for instance, p in layout.nets.get(net, []) if instance != "PIN"
+                           and directions.get(layout.cells.get(instance, {}).get("master"), {}).get(p) == "OUTPUT"]
+                if len(drivers) > 1:
+                    others = ", ".join(f"{i}/{p}" for i, p in drivers if i != name)
+                    miss(f"{name}/{pin} drives {net}, which {others} also drives")
+            joined.append(f"{pin}={net or 'open'}")
+        print(f"used {name}: {use['kind']} of group {use['group']:02d} as {use['function']}, "
+              f"{use['distance']:.1f} um, {' '.join(joined)}")
+    for instance, pin in sorted(pins):
+        master = layout.cells.get(instance, {}).get("master")
+        if instance not in uses:
+            miss(f"the change list gives a net for {instance}/{pin}, but no use line takes {instance}")
+        elif master in directions and directions[master].get(pin, "INOUT") == "INOUT":
+            miss(f"the change list gives a net for {instance}/{pin}, but {master} has no signal pin {pin}")
+
+    # Cut pins on their new nets
+    for instance, pin, old, new in changes["cuts"]:
+        net = layout.pin_net.get((instance, pin))
+        touched.update((old, new))
+        if instance not in layout.cells:
+            miss(f"{instance}, cut by the change list, is not in the layout")
+        elif net != new:
+            miss(f"{instance}/{pin} is on {net or 'no net'}, the change list moves it from {old} to {new}")
+        else:
+            print(f"cut {instance}/{pin}: from {old} to {new}")
+
+    # Every net that the list touches is among those it routes
+    for net in sorted(touched - changes["routes"]):
+        miss(f"{net} is touched by the change list but has no route line")
+    print(f"changes: {len(uses)} spares used, {len(changes['cuts'])} pins cut, {len(changes['routes'])} nets routed")
+
+
+def print_cover(layout, sizes, groups, complete, centres, cells, mix, used):
+    """Reach of every kind from every region, before and after the used spares are taken out: from
+    the region's farthest logic cell to the centre of the nearest complete group that has the kind."""
+    import numpy
+
+    names = list(cells)
+    cell_x = numpy.array([cells[n][0] for n in names])
+    cell_y = numpy.array([cells[n][1] for n in names])
+    regions = numpy.array([" ".join(region_of(layout, x, y)) for x, y in zip(cell_x, cell_y)])
+    distance = numpy.stack([numpy.abs(cell_x - centres[g][0]) + numpy.abs(cell_y - centres[g][1])
+                            for g in complete], axis=1)
+    kinds = sorted(kind_of(master) for master in mix if master not in TIES)
+    left = {kind: numpy.array([any(kind_of(layout.cells[n]["master"]) == kind and n not in used for n in groups[g])
+                               for g in complete]) for kind in kinds}
+
+    print("cover: spares left by kind and region (a group counts where its centre lies)")
+    for line in count_table(layout, sizes, groups, used):
+        print(line)
+
+    print("cover: reach in um by kind and region after the change (farthest logic cell of the region to "
+          "the nearest group with the kind left)")
+    table = [["region"] + kinds]
+    losses = []
+    for row in reversed(ROWS):
+        for column in COLUMNS:
+            region = f"{row} {column}"
+            inside = regions == region
+            line = [region]
+            if not inside.any():
+                table.append(line + ["-"] * len(kinds))
+                continue
+            before = float(distance[inside].min(axis=1).max())
+            for kind in kinds:
+                after = float(distance[inside][:, left[kind]].min(axis=1).max()) if left[kind].any() else math.inf
+                line.append(f"{after:.1f}")
+                if round(after, 1) > round(before, 1):
+                    losses.append((region, kind, after, before))
+            table.append(line)
+    for line in table_lines(table):
+        print(line)
+    for region, kind, after, before in losses:
+        print(f"REACH region {region} kind {kind} now {after:.1f} um (was {before:.1f} um)")
+    print(f"cover: {len(losses)} of {(len(table) - 1) * len(kinds)} region and kind pairs lost reach")
 
 
 def report(arguments):
     _, figures = read_plan(arguments.plan)
     sizes, directions = read_lef(arguments.lef)
+    used = read_changes(arguments.changes)["uses"] if arguments.changes else {}
     layout = Layout(arguments.def_file)
     groups = spare_groups(layout)
     if not groups or None in groups:
         raise Unreadable("the layout has no spare groups, or a spare whose name is not spare_gNN_KIND_I")
+    absent = sorted(name for name in used if name not in layout.cells)
+    if absent:
+        raise Unreadable(f"the change list uses {', '.join(absent)}, which the layout has not")
     with open(arguments.out, "w") as out:
         out.write("# Spare cells of the mbd block, written by scripts/spares.py report from the final layout.\n")
-        out.write("# Each spare's inputs are on its group's tie net(s); every output is open. Location is the\n")
+        if used:
+            out.write("# An unused spare has its inputs on its group's tie net(s) and every output open. A used\n")
+            out.write("# spare is marked 'used' with its function and the net of each pin. Location is the\n")
+        else:
+            out.write("# Each spare's inputs are on its group's tie net(s); every output is open. Location is the\n")
         out.write("# cell's lower left corner in um, with its orientation.\n")
-        out.write(f"# {'name':<24} {'kind':<8} {'group':>5} {'x':>9} {'y':>9} {'orient':>6}  tie nets\n")
+        out.write(f"# {'name':<24} {'kind':<8} {'group':>5} {'x':>9} {'y':>9} {'orient':>6}  "
+                  f"{'tie nets, or function and nets' if used else 'tie nets'}\n")
         count = 0
         for group in sorted(groups):
             for name in sorted(groups[group], key=lambda n: (NAME.match(n).group(2), int(NAME.match(n).group(3)))):
                 cell = layout.cells[name]
                 master = cell["master"]
-                ties = sorted({layout.pin_net[(name, pin)] for pin, d in directions.get(master, {}).items()
-                               if (name, pin) in layout.pin_net})
+                pins = sorted(pin for pin, direction in directions.get(master, {}).items()
+                              if direction != "INOUT" and (name, pin) in layout.pin_net)
+                if name in used:
+                    nets = " ".join(f"{pin}={layout.pin_net[(name, pin)]}" for pin in pins)
+                    what = f"used {used[name]['function']}: {nets}"
+                else:
+                    what = " ".join(sorted({layout.pin_net[(name, pin)] for pin in pins}))
                 out.write(f"{name:<26} {kind_of(master):<8} {group:>5} {cell['x']:9.2f} {cell['y']:9.2f} "
-                          f"{cell['orient']:>6}  {' '.join(ties)}\n")
+                          f"{cell['orient']:>6}  {what}\n")
                 count += 1
-    print(f"spare-report: {count} cells in {len(groups)} groups written to {arguments.out}")
+    marked = f", {len(used)} marked used" if used else ""
+    print(f"spare-report: {count} cells in {len(groups)} groups written to {arguments.out}{marked}")
 
-    # Counts by kind and by region: the die in thirds, west to east and south to north, each group
-    # in the region of its centre
-    width, height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
-    columns = ("west", "centre", "east")
-    rows = ("south", "middle", "north")
+    # Counts by kind and by region, each group in the region of its centre
+    lines = count_table(layout, sizes, groups, used)
+    with open(arguments.out, "a") as out:
+        if used:
+            out.write("\n# Spares left by kind and region after the change (die in thirds; a group counts where its "
+                      "centre lies)\n")
+        else:
+            out.write("\n# Spares by kind and region (die in thirds; a group counts where its centre lies)\n")
+        out.write("\n".join("# " + line for line in lines) + "\n")
+    print("\n".join(lines))
+    return 0
+
+
+def count_table(layout, sizes, groups, used):
+    """The spares not used, by kind and by the region of their group's centre."""
     regions = {}
     for group, names in groups.items():
         members = [centre(layout.cells[n], sizes) for n in names]
         cx = sum(x for x, _ in members) / len(members)
         cy = sum(y for _, y in members) / len(members)
-        regions[group] = (rows[min(2, int(3 * cy / height))], columns[min(2, int(3 * cx / width))])
+        regions[group] = region_of(layout, cx, cy)
     kinds = sorted({kind_of(layout.cells[n]["master"]) for names in groups.values() for n in names})
     table = [["region", "groups"] + kinds]
-    for row in reversed(rows):
-        for column in columns:
+    for row in reversed(ROWS):
+        for column in COLUMNS:
             chosen = [g for g in groups if regions[g] == (row, column)]
             counts = defaultdict(int)
             for group in chosen:
                 for name in groups[group]:
-                    counts[kind_of(layout.cells[name]["master"])] += 1
+                    if name not in used:
+                        counts[kind_of(layout.cells[name]["master"])] += 1
             table.append([f"{row} {column}", str(len(chosen))] + [str(counts[k]) for k in kinds])
     totals = defaultdict(int)
     for names in groups.values():
         for name in names:
-            totals[kind_of(layout.cells[name]["master"])] += 1
+            if name not in used:
+                totals[kind_of(layout.cells[name]["master"])] += 1
     table.append(["all", str(len(groups))] + [str(totals[k]) for k in kinds])
-    widths = [max(len(row[i]) for row in table) for i in range(len(table[0]))]
-    rule = "  ".join("=" * w for w in widths)
-    lines = [rule, "  ".join(c.ljust(w) for c, w in zip(table[0], widths)), rule]
-    lines += ["  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip() for row in table[1:]]
-    lines.append(rule)
-    with open(arguments.out, "a") as out:
-        out.write("\n# Spares by kind and region (die in thirds; a group counts where its centre lies)\n")
-        out.write("\n".join("# " + line for line in lines) + "\n")
-    print("\n".join(lines))
-    return 0
+    return table_lines(table)
 
 
 # ---------------------------------------------------------------------------------------------
@@ -860,7 +1092,13 @@ def splice(arguments):
         raise Unreadable(str(error))
     match, placed_nets, order = net_entries(placed, arguments.def_file)
     _, routed_nets, _ = net_entries(routed, arguments.ties)
-    ties = [name for name in order if name.startswith(PREFIX)]
+    if arguments.changes:
+        wanted = {name.replace("\\", "") for name in read_changes(arguments.changes)["routes"]}
+        ties = [name for name in order if name.replace("\\", "") in wanted]
+        if len(ties) != len(wanted):
+            raise Unreadable(f"{arguments.def_file} lacks nets that the change list routes")
+    else:
+        ties = [name for name in order if name.startswith(PREFIX)]
     if not ties:
         raise Unreadable(f"{arguments.def_file} has no tie nets")
     for name in ties:
@@ -874,7 +1112,7 @@ def splice(arguments):
     body = "".join(placed_nets[name] for name in order)
     with open(arguments.out, "w") as out:
         out.write(placed[:match.start(1)] + body + placed[match.end(1):])
-    print(f"spares splice: the wiring of {len(ties)} tie nets put into {arguments.out}")
+    print(f"spares splice: the wiring of {len(ties)} {'listed' if arguments.changes else 'tie'} nets put into {arguments.out}")
     return 0
 
 
@@ -887,6 +1125,7 @@ def main():
     parser.add_argument("--plan")
     parser.add_argument("--out")
     parser.add_argument("--liberty")
+    parser.add_argument("--changes")
     arguments = parser.parse_args()
     try:
         if arguments.command != "splice" and not arguments.plan:
@@ -897,6 +1136,8 @@ def main():
             raise Unreadable("splice needs --def, --ties and --out")
         if arguments.command in ("sites", "report", "map") and not arguments.out:
             raise Unreadable(f"{arguments.command} needs --out")
+        if arguments.changes and arguments.command not in ("check", "report", "splice"):
+            raise Unreadable("--changes goes with check, report and splice only")
         commands = {"sites": sites, "check": check, "report": report, "cost": cost, "splice": splice,
                     "map": draw_map}
         return commands[arguments.command](arguments)

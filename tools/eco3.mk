@@ -209,6 +209,63 @@ endef
 $(foreach release,eco2 eco3,$(foreach mode,func shift,$(foreach corner,slow typ fast,\
 	$(eval $(call eco3_slack_rule,$(release),$(mode),$(corner))))))
 
+# Endpoint slack of 1.2 against 1.3 by cause. Every endpoint that falls by more than 5 ps is traced
+# on its worst setup and hold path in 1.3, as are the endpoints in the fanout of the cut pins and
+# used spares; the report names the nets on each path that the change routed or whose capacitance
+# in the corner's hand-off SPEF moved, and fails on a fall outside the changed cones with neither.
+ECO3_CAUSES := $(ECO3_REPORTS)/slack_causes
+ECO3_CAUSE_PATHS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(ECO3_CAUSES)/paths_$(mode)_$(corner).txt))
+ECO3_CAUSE_SPEFS := $(foreach release,$(ECO2_FLOW) $(ECO3_FLOW),\
+	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(release)/handoff/mbd_$(corner).spef))
+ECO3_CAUSE_ARGS := --changes $(ECO3_CHANGES) --spef-before $(ECO2_FLOW)/handoff/mbd --spef-after $(ECO3_FLOW)/handoff/mbd
+
+define eco3_cause_rule
+$(ECO3_CAUSES)/endpoints_$(1)_$(2).txt: scripts/slack_causes.py $(ECO3_CHANGES) \
+		$(ECO3_REPORTS)/slacks_eco2_$(1)_$(2).txt $(ECO3_REPORTS)/slacks_eco3_$(1)_$(2).txt
+	@mkdir -p $(ECO3_CAUSES)
+	python3 scripts/slack_causes.py endpoints --before $(ECO3_REPORTS)/slacks_eco2_$(1)_$(2).txt \
+		--after $(ECO3_REPORTS)/slacks_eco3_$(1)_$(2).txt --changes $(ECO3_CHANGES) --output $$@ || (rm -f $$@; exit 1)
+
+$(ECO3_CAUSES)/paths_$(1)_$(2).txt: $(call by_content,eco/eco3/path_nets.tcl) $(call eco3_sdc,$(1)) \
+		$(ECO3_CAUSES)/endpoints_$(1)_$(2).txt $(ECO3_RESULTS)/6_final.odb
+	@mkdir -p $(ECO3_LOGS) $(ECO3_FLOW)/path_nets/$(1)_$(2)
+	FLOW_DIR=flow RESULTS_DIR=$(ECO3_FLOW)/path_nets/$(1)_$(2) REPORTS_DIR=$(ECO3_CAUSES) NUM_CORES=$(NUM_CORES) \
+		SDC_FILE=$(call eco3_sdc,$(1)) CORNERS=$(2) START_DB=$(ECO3_RESULTS)/6_final.odb \
+		ENDPOINTS_FILE=$(ECO3_CAUSES)/endpoints_$(1)_$(2).txt REPORT_FILE=$$@ $(LAYPNR) eco/eco3/path_nets.tcl \
+		> $(ECO3_LOGS)/path_nets_$(1)_$(2).log 2>&1 || (tail -20 $(ECO3_LOGS)/path_nets_$(1)_$(2).log; rm -f $$@; exit 1)
+	grep "^path nets:" $(ECO3_LOGS)/path_nets_$(1)_$(2).log
+endef
+$(foreach mode,func shift,$(foreach corner,slow typ fast,$(eval $(call eco3_cause_rule,$(mode),$(corner)))))
+
+.PHONY: eco3-slack-causes eco3-slack-causes-fails
+eco3-slack-causes: scripts/slack_causes.py $(ECO3_SLACKS) $(ECO3_CAUSE_PATHS) $(ECO3_CAUSE_SPEFS)
+	python3 scripts/slack_causes.py report --before $(ECO3_REPORTS)/slacks_eco2 --after $(ECO3_REPORTS)/slacks_eco3 \
+		--paths $(ECO3_CAUSES)/paths $(ECO3_CAUSE_ARGS) > $(ECO3_REPORTS)/slack_causes.txt; \
+		status=$$?; sed -n '/^Summary/,$$p;/cannot run/p' $(ECO3_REPORTS)/slack_causes.txt; exit $$status
+
+# Seen to fail on a crafted pair in which u_egress_s6.skid_count[0] falls by 20 ps with nothing of
+# the change on its path, and to stop on a missing slack file
+ECO3_CAUSES_BAD := $(ECO3_REPORTS)/slack_causes_fails
+eco3-slack-causes-fails: scripts/slack_causes.py $(call by_content,eco/eco3/path_nets.tcl) $(call eco3_sdc,func) \
+		$(ECO3_RESULTS)/6_final.odb $(ECO3_CAUSE_SPEFS)
+	@mkdir -p $(ECO3_CAUSES_BAD) $(ECO3_LOGS) $(ECO3_FLOW)/path_nets/fails
+	python3 scripts/slack_causes.py endpoints --before tests/cases/slack_causes_before_func_slow.txt \
+		--after tests/cases/slack_causes_after_func_slow.txt --changes $(ECO3_CHANGES) \
+		--output $(ECO3_CAUSES_BAD)/endpoints_func_slow.txt
+	FLOW_DIR=flow RESULTS_DIR=$(ECO3_FLOW)/path_nets/fails REPORTS_DIR=$(ECO3_CAUSES_BAD) NUM_CORES=$(NUM_CORES) \
+		SDC_FILE=$(call eco3_sdc,func) CORNERS=slow START_DB=$(ECO3_RESULTS)/6_final.odb \
+		ENDPOINTS_FILE=$(ECO3_CAUSES_BAD)/endpoints_func_slow.txt REPORT_FILE=$(ECO3_CAUSES_BAD)/paths_func_slow.txt \
+		$(LAYPNR) eco/eco3/path_nets.tcl > $(ECO3_LOGS)/path_nets_fails.log 2>&1 \
+		|| (tail -20 $(ECO3_LOGS)/path_nets_fails.log; exit 1)
+	python3 scripts/slack_causes.py report --before tests/cases/slack_causes_before \
+		--after tests/cases/slack_causes_after --paths $(ECO3_CAUSES_BAD)/paths $(ECO3_CAUSE_ARGS) \
+		--modes func --corners slow > $(ECO3_CAUSES_BAD)/crafted.txt; test $$? -eq 1
+	grep "^NO CAUSE" $(ECO3_CAUSES_BAD)/crafted.txt
+	grep -q '^NO CAUSE func slow setup u_egress_s6.skid_count\[0\]' $(ECO3_CAUSES_BAD)/crafted.txt
+	python3 scripts/slack_causes.py report --before tests/cases/slack_causes_before \
+		--after tests/cases/slack_causes_missing --paths $(ECO3_CAUSES_BAD)/paths $(ECO3_CAUSE_ARGS) \
+		--modes func --corners slow; test $$? -eq 2
+
 # Reference register of each port budget, release beside release, in each mode at each corner, as
 # the endpoint slack step times each database with the mode's own constraints. The table fails
 # where a reference arrival moves by more than 5 ps from one release to the next.

@@ -58,11 +58,65 @@ proc net_name {pin} {
   return [get_full_name $net]
 }
 
+# The slew at a data pin is the worst over its cell's inputs, so a side input whose slew moved
+# moves the path too. From each side input we walk back over the input with the worst slew,
+# up to side_levels nets, and stop at a register, a macro or a port.
+set side_levels 3
+
+proc sequential {instance} {
+  if {[get_property $instance is_macro]} {
+    return 1
+  }
+  foreach pin [get_pins -of_objects $instance] {
+    if {[get_property $pin is_register_clock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc input_pins {instance} {
+  return [get_pins -of_objects $instance -filter "direction == input"]
+}
+
+proc write_side {out pin side} {
+  set property [expr {$side eq "setup" ? "slew_max" : "slew_min"}]
+  for {set level 0} {$level < $::side_levels} {incr level} {
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} {
+      return
+    }
+    puts $out "point side [get_full_name $pin] [get_full_name $net]"
+    set driver ""
+    foreach candidate [get_pins -of_objects $net] {
+      if {[$candidate is_driver]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "" || [sequential [$driver instance]]} {
+      return
+    }
+    set next ""
+    foreach input [input_pins [$driver instance]] {
+      set slew [get_property $input $property]
+      if {$next eq "" || ($side eq "setup" ? $slew > $worst : $slew < $worst)} {
+        set next $input
+        set worst $slew
+      }
+    }
+    if {$next eq ""} {
+      return
+    }
+    set pin $next
+  }
+}
+
 proc ns {time} {
   return [format %.6f [sta::time_sta_ui $time]]
 }
 
-# One path: the data points, then the launch clock's pins ahead of them, then the capture clock's
+# One path: the data points, the launch clock's pins ahead of them, the capture clock's, and the
+# side inputs of the cells on the data path
 proc write_path {out name side object} {
   set delay [expr {$side eq "setup" ? "max" : "min"}]
   set worst ""
@@ -91,6 +145,15 @@ proc write_path {out name side object} {
   if {$capture ne "NULL" && $capture ne ""} {
     foreach pin [$capture pins] {
       puts $out "point capture [get_full_name $pin] [net_name $pin]"
+    }
+  }
+  foreach point [lrange [$worst points] 0 end-1] {
+    set pin [$point pin]
+    if {[$pin is_top_level_port] || ![$pin is_load] || [sequential [$pin instance]]} continue
+    foreach input [input_pins [$pin instance]] {
+      if {![dict exists $data [get_full_name $input]]} {
+        write_side $out $input $side
+      }
     }
   }
 }

@@ -575,7 +575,7 @@ def main():
         if slack is None:
             print(f'eco_patch: no slack for {instance}/{pin} in {arguments.slacks}')
             return 2
-        function_name = f'{arguments.prefix}_{index}'
+        function_name = re.sub(r'\W', '', instance.split('.')[-1].split('$')[0])
         nets = dict(operands)
         nets['out'] = f'{arguments.prefix}_n{index}'
         lines.append(f'# {instance}/{pin}: at {cut_instance}/{cut_pin}, {depth} gates before the endpoint, '

@@ -415,3 +415,81 @@ release 1.1, the third by release 1.2.
        cut from its tie net (make spare-check-fails); make spare-timing (no
        endpoint's slack falls by more than 5 ps in any mode at any corner);
        sign-off of mbd_eco2 with its frozen table and goals
+
+Review of releases 1.1 and 1.2
+------------------------------
+
+Releases 1.1 and 1.2 were read as a chip team receiving a change to a
+released block would read them: the stages, the sign-off configurations with
+their frozen tables and goals, the checks with their failing inputs, the slack
+comparisons and the records. RR-3 was closed by release 1.2. The other
+findings are answered by release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - RV-1
+     - Each mode has one hand-off constraint file with one reference pin for
+       all corners, so the chip reads port slacks up to 0.06 ns (func) and
+       0.21 ns (shift) away from sign-off's.
+     - minor
+     - Open. The three-corner pick that the hand-off constraints name was
+       the same register in shift in 1.0, 1.1 and 1.2 (the RV-2 trace), so
+       the offset is stable from release to release, but it stays. A
+       constraint set per mode and corner would remove it. Listed in the
+       README as a known weakness.
+     - --
+   * - RV-2
+     - In shift, the scan ports' slacks move by up to 72.5 ps between 1.1
+       and 1.2, although no clocked cell and no clock wire changed.
+     - minor
+     - Traced. The tie wires of 1.2 added 0.03 to 5.9 ps to every clk_scan
+       sink, 0.2 ps to the mean. With 227 registers within 1 ps of the mean,
+       that was enough for the reference pick to move to another register
+       at every corner in shift. The layout's timer credits an output port
+       only with the part of the reference's clock path that the port's own
+       register shares, and the new reference sits behind another clock
+       gate: ``scan_out[6]`` lost 72.3 ps of credit. The reference's own
+       arrival moved 0.2 ps. Sign-off's timer gives no such credit, and its
+       port slacks moved by 3 ps at most. The cause sits in the shared mode
+       constraints and the sign-off's own helper, which every release reads,
+       so it is fixed where the project compares releases: 1.2 and 1.3 are
+       both timed against 1.2's hand-off constraints, which name one
+       reference picked at the three corners. Port moves then come down to
+       the coupling of the data path.
+     - make port-reference (reference register, early and late arrival and
+       mean of each mode and corner in 1.1, 1.2 and 1.3; fails on a move
+       over 5 ps), failing on a crafted pair and on 1.1 against 1.2 with
+       ``--same-reference`` (make port-reference-fails); the 1.3 slack
+       rules
+   * - RV-3
+     - The tie wires of 1.2 couple to their 1.1 neighbours, and a register
+       path lost 15.7 ps at the slow corner against a premise of no fall.
+     - minor
+     - Release 1.3 reports the endpoint comparison by cone, and every fall
+       over 5 ps outside the changed cones with the routed, reloaded or
+       recoupled net on its worst path.
+     - make eco3-slack-causes, failing on a crafted fall with no changed
+       net on its path (make eco3-slack-causes-fails)
+   * - RV-4
+     - Shift power was not measured on release 1.2.
+     - minor
+     - Measured on 1.2 and 1.3 beside 1.1's.
+     - make eco2-shift-power and eco3-shift-power
+   * - RV-5
+     - No fix had been drawn with the spares, so that a change fits a group
+       in the metal layers alone rested on the mix and the reach.
+     - minor
+     - Release 1.3: the drop-counter rule and the identity changed with
+       seven spares of three groups and 22 nets on Metal1 to Metal3, every
+       1.2 cell as it was and the base layers kept.
+     - sign-off of mbd_eco3 (frozen: base_layers, placement, no cell
+       added); make mask-diff (no layer below Metal1 differs), failing on
+       1.1 against 1.2 (make mask-diff-fails); make eco3-spare-check,
+       failing on the 1.2 layout (make eco3-spare-check-fails)

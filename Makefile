@@ -16,7 +16,8 @@ include tools/eco3.mk
 include scripts/masks.mk
 -include model/model.mk
 
-.PHONY: all test latency eco1-latency eco3-latency ci signoff clean readme-image readme-image-eco1 readme-image-eco2 readme-image-spares
+.PHONY: all test latency eco1-latency eco3-latency ci signoff clean readme-image readme-image-eco1 readme-image-eco2 \
+	readme-image-eco3 readme-image-spares
 
 all: place
 
@@ -94,6 +95,12 @@ readme-image-eco2: build/eco2/flow/results/6_final.odb
 	@mkdir -p runs/images
 	QT_QPA_PLATFORM=offscreen DEF_FILE=build/eco2/flow/results/6_final.def IMAGE_FILE=runs/images/mbd_eco2_final.png \
 		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > build/eco2/flow/logs/readme_image.log 2>&1
+
+# The same picture of release 1.3's final layout
+readme-image-eco3: build/eco3/flow/results/6_final.odb
+	@mkdir -p runs/images
+	QT_QPA_PLATFORM=offscreen DEF_FILE=build/eco3/flow/results/6_final.def IMAGE_FILE=runs/images/mbd_eco3_final.png \
+		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > build/eco3/flow/logs/readme_image.log 2>&1
 
 # Release 1.2's spare groups over the logic, from its final DEF at 4 um a pixel
 readme-image-spares: build/eco2/flow/results/6_final.odb

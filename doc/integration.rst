@@ -341,8 +341,12 @@ File                                    Contents
 ``mbd.v``                               the routed netlist
 ``mbd_func.sdc``, ``mbd_shift.sdc``     the block's constraints of each mode, written from
                                         the routed block
-``mbd_spares.txt``                      release 1.2: every spare and tie cell with its kind,
-                                        group, place and tie net, and the table by region
+``mbd_spares.txt``                      from release 1.2: every spare and tie cell with its
+                                        kind, group, place and tie net, and the table by
+                                        region; from 1.3 the used spares are marked with
+                                        their function and nets
+``mbd_mask_changes.txt``                release 1.3: the layers that differ from release 1.2,
+                                        with the count of differing shapes on each
 ======================================  =====================================================
 
 The abstract and the six models of release 1.0 are also kept in the
@@ -366,6 +370,15 @@ kept in ``eco/eco2/views/`` (written by ``make eco2-views``). Its abstract
 holds the same pins and shapes as release 1.1's, in another order (compared
 pin by pin), and its models are written by the same rules from the 1.2
 layout.
+
+Release 1.3 is delivered from its own build folder in the same way (``make
+eco3-handoff``, ``make eco3-spare-report``, ``make mask-diff``; abstract and
+models in ``eco/eco3/views/``). It changes the drop-counter rule and the
+identity (the interface document gives both per release) and is drawn with
+seven spares of groups 26, 29 and 78 in the signal layers alone. A chip made
+to release 1.2 needs new masks for Metal1 to Metal4 and Via1 to Via3; every
+layer below Metal1 and Via4 to TopMetal2 are 1.2's. Its pins, outline, grid
+and clock trees are 1.2's, so it drops into a 1.2 floorplan unchanged.
 
 Each model was written with only its own corner loaded and from constraints
 without ``set_driving_cell``, so that its arcs carry neither another corner's
@@ -417,6 +430,10 @@ func        ``clk_core``     ``u_scheduler.spare[1][10]$_SDFF_PP0_/CLK`` (scan p
 func        ``clk_s6_out``   none, the budgets count from the clock's edge at its pin              the same
 shift       ``clk_scan``     ``u_packet_buffer.bank_output[33]$_DFF_P_/CLK``                       the same
 ==========  ===============  ====================================================================  ====================================================================
+
+Releases 1.2 and 1.3 name the pins of release 1.1, except for ``clk_core``,
+whose budgets count from ``u_scheduler.frame_spare[1][13]$_SDFFE_PP0P_/CLK``
+in both.
 
 Note that the timer credits the clock path that a port's register shares
 with the reference pin, so a port's slack depends on which pin is named, not

@@ -44,3 +44,18 @@ mbd_eco2,setup_slack_ns,0.26425
 mbd_eco2,synth_cells,31175
 mbd_eco2,timed_endpoints,28478
 mbd_eco2,wire_length_um,3.14804e+06
+mbd_eco3,bench_ingress_words_per_kcycle,1000
+mbd_eco3,bench_s6_words_per_kcycle_during_eb_reset,496
+mbd_eco3,cell_area_um2,770871
+mbd_eco3,core_area_um2,3.99839e+06
+mbd_eco3,die_area_um2,4.08655e+06
+mbd_eco3,excepted_endpoints,1082
+mbd_eco3,exceptions,36
+mbd_eco3,hold_slack_ns,0.06289
+mbd_eco3,max_delays_ns,2
+mbd_eco3,period_ns,8.138
+mbd_eco3,power_mw,85.5292
+mbd_eco3,setup_slack_ns,0.264251
+mbd_eco3,synth_cells,31079
+mbd_eco3,timed_endpoints,28478
+mbd_eco3,wire_length_um,3.14919e+06

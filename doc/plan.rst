@@ -183,7 +183,10 @@ arrive and, from the 9,217th byte on, stops writing and drops the rest up to
 ``mac_tlast``. It then rewinds its write pointer to the packet start, so a
 long packet holds at most 1,152 buffer words while it passes. A packet with
 ``mac_tuser`` set on its last beat is dropped the same way. A packet that is
-both too long and errored is counted once, as too long. A 9,216-byte packet
+both too long and errored is counted once, as too long, up to release 1.2.
+Release 1.3 counts it as errored instead, so that the error count agrees
+with the MAC's own count of bad frames (the interface document gives both
+rules). A 9,216-byte packet
 takes 1,152 words, so two of them fit in the buffer at once.
 
 Resets of one domain
@@ -744,6 +747,15 @@ small_packets      1- to 8-byte packets behind errored ones with no credit, so t
                    holds back at each record pointer value, then a full-rate part with
                    frame starts every 100 E-band cycles and a stalling framer
 =================  ===================================================================
+
+Release 1.1 adds the run ``scan_enable``, which shifts with ``scan_en`` high
+in the middle of traffic and checks that no SRAM is read or written.
+Release 1.3 adds ``drop_rules``: good packets, short errored packets,
+packets over 9,216 bytes with ``mac_tuser`` at 0 and at 1 on the last beat,
+then 0x34 to 0x37 and the identity read through the ring, a MAC-side reset
+in an errored packet and the counters read again. The design check allows
+twelve runs, so in 1.3 ``ring_access`` and ``reset_ring`` run one after the
+other in one run.
 
 The modulation run also changes the level in the middle of a 1/64 step of a
 4,000-cycle frame, where the reference checks the scaled credit exactly.

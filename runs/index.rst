@@ -46,6 +46,13 @@ E10    spares       31,175      +0.249       0           +0.328     --         0
 E11    spares       31,175      +0.249       0           +0.328     --         0      749,567     eco2.rst
 F10    sign-off     31,175      +0.264       0           +0.063     0          0      749,567     eco2.rst, release-1.2.rst
 F11    release      31,175      +0.264       0           +0.063     0          0      749,567     release-1.2.rst
+E12    change       31,175      --           --          --         --         2      --          eco3.rst
+E13    change       31,175      --           --          --         --         --     --          eco3.rst
+E14    change       31,175      --           --          --         --         2      --          eco3.rst
+E15    change       31,175      --           --          --         --         1      --          eco3.rst
+E16    change       31,175      +0.249       0           +0.328     --         0      749,567     eco3.rst
+F12    sign-off     31,175      +0.264       0           +0.063     0          0      749,567     eco3.rst, release-1.3.rst
+F13    release      31,175      +0.264       0           +0.063     0          0      749,567     release-1.3.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
@@ -73,3 +80,11 @@ column) and by a comparison of every 1.1 net's wiring; E11's area is the
 standard-cell area without the spares. F10 and F11 give release 1.2's
 figures (``mbd_eco2``) and rebuilt and signed off 1.0 and 1.1 with F8's
 figures.
+
+E12 to E16 are routes of release 1.3's 22 nets in the scratch session on
+the routed 1.2 database, judged by the router's violation count on those
+nets (DRC column); E13 gives no count, since its kept wires were routed
+again whole or, held as special wiring, stopped the router, and E16's timing is the
+layout's at the slow corner in func, with the standard-cell area without the
+spares. F12 and F13 give release 1.3's figures (``mbd_eco3``) and rebuilt and
+signed off 1.0, 1.1 and 1.2 with their released figures.

@@ -16,8 +16,9 @@ west edge at the MAC pins, the four packet-buffer banks in the middle, the
 E-band and sub-6 egress FIFOs on the east edge at their framers' pins. The
 picture is made by `make readme-image` from the final layout of release
 1.0. Release 1.1's (`runs/images/mbd_eco1_final.png`, `make
-readme-image-eco1`) and release 1.2's (`runs/images/mbd_eco2_final.png`,
-`make readme-image-eco2`) look the same at this scale, since neither moves a
+readme-image-eco1`), release 1.2's (`runs/images/mbd_eco2_final.png`,
+`make readme-image-eco2`) and release 1.3's (`runs/images/mbd_eco3_final.png`,
+`make readme-image-eco3`) look the same at this scale, since none moves a
 cell. Release 1.2's spare groups are drawn below over the logic (`make
 readme-image-spares`): spares red with each group's centre white, logic
 grey, the scheduler's, ring node's and parser's registers green, macro halos
@@ -27,102 +28,140 @@ blue and channel mouths brown.
 
 ## Targets and results
 
-There are three releases. Release 1.0 (commit c165f6b) is the block as first
+There are four releases. Release 1.0 (commit c165f6b) is the block as first
 signed off. Release 1.1 (commit d9e8e03) is a functional ECO on 1.0's routed
 database: every SRAM is idle while `scan_en` is high, and the identity
 register reads 0x4D42_4402. Release 1.2 (commit 3d8a08d) adds 103
 groups of spare cells to 1.1's routed database, with no cell moved and no
 1.1 wire changed, so that the next fix can be made in the metal layers
-alone. Each release keeps its predecessor's pins, outline, placement, clock
-trees and grid, so the chip can take any of them.
+alone. Release 1.3 (commit 0b82305) is that fix, drawn with 1.2's spares on
+1.2's routed database: a dropped packet that is both too long and errored is
+counted as errored (0x35), and the identity register reads 0x4D42_4403. It
+adds, removes, moves and resizes no cell and keeps every layer below Metal1,
+so a chip made to 1.2's base layers needs new Metal1 to Metal4 and Via1 to
+Via3 masks only. Each release keeps its predecessor's pins, outline,
+placement, clock trees and grid, so the chip can take any of them.
 
 The 1.0 and 1.1 figures come from run F8 (`make signoff
 SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone of
-a121397) and run F9 (sign-off with the release bars on F8's build). The 1.2
-figures come from run F10, the same command from an empty build folder in a
-fresh clone, which rebuilt 1.0 and 1.1 with F8's figures, inserted the
-spares on 1.1's final database and signed all three off, and from run F11,
-sign-off of all three with the release bars on F10's build. Slack is the
-sign-off tool's, with its extracted parasitics and 5% OCV; the other rows
-are the project's own checks on the same build. `runs/release-1.2.rst`
-records the release and `runs/eco2.rst` the insertion.
+a121397) and run F9 (sign-off with the release bars on F8's build), the 1.2
+figures from runs F10 and F11, made the same way. The 1.3 figures come from
+run F12, the same command from an empty build folder in a fresh clone (the
+sources of d8085fc, which the release commit holds with F12's figures), which
+rebuilt 1.0, 1.1 and 1.2 with their released figures, drew the change on
+1.2's final database and signed all four off, and from run F13, sign-off of
+all four with the release bars on F12's build. Slack is the sign-off tool's,
+with its extracted parasitics and 5% OCV; the other rows are the project's
+own checks on the same build. `runs/release-1.3.rst` records the release and
+`runs/eco3.rst` the change.
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | Judged by |
-|---|---|---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), func / shift | 0 ns | +0.283 / +1.447 ns | +0.264 / +1.447 ns | +0.264 / +1.447 ns | sign-off slack |
-| hold, fast corner (1.32 V, -40 C), func / shift | 0 ns, aim +0.050 ns | +0.063 / +0.063 ns | +0.063 / +0.086 ns | +0.063 / +0.085 ns | sign-off slack |
-| hold, slow corner, func / shift | 0 ns | +0.328 / +0.214 ns | +0.328 / +0.212 ns | +0.328 / +0.212 ns | sign-off slack |
-| uncertainty, port budgets, 2 ns crossing bound | as specified | met | met | met | sign-off sdc, constrained |
-| exceptions inside one clock | proved | 0 unproved | the same constraints | the same | `make flow-checks` (placed block) |
-| skew in each domain and across clk_core and clk_s6 | 0.6 ns | 0.296 ns (core and s6, shift, slow) | 0.296 ns | 0.296 ns | `scripts/check_clocks.py` |
-| insertion delay | 3.0 ns | 2.916 ns (core, shift, slow) | 2.916 ns | 2.916 ns | `scripts/check_clocks.py` |
-| hold-fix cells | under 8% of cell area | 1.61% (1,096 cells) | 1.61% (1,096 cells) | 1.61% (1,096 cells) | `scripts/check_hold_cells.py` |
-| outline 1.6:1, 53% at the start of placement | 1.6, 53% | 1.602, 53.06% | 1.602, 53.06% | 1.602, 53.06% | `scripts/check_outline.py` |
-| frozen outline, die and core | as frozen | die 2,549.76 x 1,602.72 um, core 2,530.56 x 1,580.04 um | the same | the same | lock goal, `scripts/check_outline.py` |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no TopMetal2 | met | met | met | sign-off routing, `check_floorplan.py` |
-| static IR drop per rail | 3% | 0.088% | 0.088% | 0.088% | sign-off ir |
-| latency, last ingress read to first egress write | 11 core cycles | 10 | 10 | 10 (1.1's RTL) | `make latency`, `make eco1-latency` |
-| ingress rate, 256-byte packets | 1,000 words / 1,000 cycles | 1,000 | 1,000 | 1,000 | bench workload, sign-off goal |
-| DRC, LVS, antennas | 0 | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off drc, lvs, antenna |
-| size (planned about 32,000 cells) | 64,000 | 28,900 logic cells (31,140 with buffers and ties) | 28,968 (31,175) | 28,968 (31,175), spares apart | sign-off size |
-| ECO: cells moved, removed, added; nets rerouted | 1.1: 0, 65, 93; 442. 1.2: 0, 0, 1,751; 412 | -- | 0, 65, 93; 411 | 0, 0, 1,751; 412 | sign-off frozen, goals |
-| spare groups: reach, spread, area share | 150 um (scheduler 100, ring node and parser 140), 50 um, 1.5% to 3% | -- | -- | 103 groups: 149.2 um (97.3, 132.5), 41.5 um, 2.84% | `make spare-check` |
-| slack fall from 1.1, each mode and corner | 5 ps | -- | -- | 0.4 ps at most | `make spare-timing` (sign-off's figures) |
-| power at the typical corner, workload; leakage | -- | 85.5 mW | 85.525 mW; 12.35 uW | 85.529 mW; 12.59 uW | sign-off power |
-| shift power at the typical corner, SRAMs apart | -- | 19.13 mW, SRAMs 2.12 mW | 17.77 mW, SRAMs 0.76 mW | not measured | `make shift-power` (estimate) |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | Judged by |
+|---|---|---|---|---|---|---|
+| setup, slow corner (1.08 V, 125 C), func / shift | 0 ns | +0.283 / +1.447 ns | +0.264 / +1.447 ns | +0.264 / +1.447 ns | +0.264 / +1.447 ns | sign-off slack |
+| hold, fast corner (1.32 V, -40 C), func / shift | 0 ns, aim +0.050 ns | +0.063 / +0.063 ns | +0.063 / +0.086 ns | +0.063 / +0.085 ns | +0.063 / +0.085 ns | sign-off slack |
+| hold, slow corner, func / shift | 0 ns | +0.328 / +0.214 ns | +0.328 / +0.212 ns | +0.328 / +0.212 ns | +0.328 / +0.215 ns | sign-off slack |
+| uncertainty, port budgets, 2 ns crossing bound | as specified | met | met | met | met | sign-off sdc, constrained |
+| exceptions inside one clock | proved | 0 unproved | the same constraints | the same | the same | `make flow-checks` (placed block) |
+| skew in each domain and across clk_core and clk_s6 | 0.6 ns | 0.296 ns (core and s6, shift, slow) | 0.296 ns | 0.296 ns | 0.296 ns | `scripts/check_clocks.py` |
+| insertion delay | 3.0 ns | 2.916 ns (core, shift, slow) | 2.916 ns | 2.916 ns | 2.916 ns | `scripts/check_clocks.py` |
+| hold-fix cells | under 8% of cell area | 1.61% (1,096 cells) | 1.61% (1,096 cells) | 1.61% (1,096 cells) | 1.61% (1,096 cells) | `scripts/check_hold_cells.py` |
+| outline 1.6:1, 53% at the start of placement | 1.6, 53% | 1.602, 53.06% | 1.602, 53.06% | 1.602, 53.06% | 1.602, 53.06% | `scripts/check_outline.py` |
+| frozen outline, die and core | as frozen | die 2,549.76 x 1,602.72 um, core 2,530.56 x 1,580.04 um | the same | the same | the same | lock goal, `scripts/check_outline.py` |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no TopMetal2 | met | met | met | met | sign-off routing, `check_floorplan.py` |
+| static IR drop per rail | 3% | 0.088% | 0.088% | 0.088% | 0.088% | sign-off ir |
+| latency, last ingress read to first egress write | 11 core cycles | 10 | 10 | 10 (1.1's RTL) | 10 | `make latency`, `make eco1-latency`, `make eco3-latency` |
+| ingress rate, 256-byte packets | 1,000 words / 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 | bench workload, sign-off goal |
+| DRC, LVS, antennas | 0 | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off drc, lvs, antenna |
+| size (planned about 32,000 cells) | 64,000 | 28,900 logic cells (31,140 with buffers and ties) | 28,968 (31,175) | 28,968 (31,175), spares apart | 28,767 (31,079) in the 1.3 netlist; the layout keeps 1.2's cells | sign-off size |
+| ECO: cells moved, removed, added; nets rerouted | 1.1: 0, 65, 93; 442. 1.2: 0, 0, 1,751; 412. 1.3: 0, 0, 0; 22 | -- | 0, 65, 93; 411 | 0, 0, 1,751; 412 | 0, 0, 0 (and 0 resized); 22 | sign-off frozen, goals |
+| layers kept from the release before | 1.3: every layer below Metal1 | -- | -- | Via3 to TopMetal2 | base layers, Via4 to TopMetal2; Metal1 to Metal4 and Via1 to Via3 change | sign-off frozen, `make mask-diff` |
+| spare groups: reach, spread, area share | 150 um (scheduler 100, ring node and parser 140), 50 um, 1.5% to 3% | -- | -- | 103 groups: 149.2 um (97.3, 132.5), 41.5 um, 2.84% | 7 spares used; 2 of 90 region and kind pairs lose reach (238.4 and 170.4 um) | `make spare-check`, `make eco3-spare-check` |
+| slack against the release before, each mode and corner | 1.2: 5 ps fall. 1.3: the targets, fast hold aim | -- | -- | 0.4 ps at most | every target met; 2.5 ps at most | `make spare-timing`, `make eco3-timing` (sign-off's figures) |
+| power at the typical corner, workload; leakage | -- | 85.5 mW | 85.525 mW; 12.35 uW | 85.529 mW; 12.59 uW | 85.529 mW; 12.59 uW | sign-off power |
+| shift power at the typical corner, SRAMs apart | -- | 19.13 mW, SRAMs 2.12 mW | 17.77 mW, SRAMs 0.76 mW | 17.77 mW, SRAMs 0.76 mW | 17.77 mW, SRAMs 0.76 mW | `make shift-power`, `eco1-`, `eco2-`, `eco3-shift-power` (estimate) |
 
 The hold-fix share is taken of the standard-cell area without fillers and
-without spares, 749,567 um2 in 1.1 and 1.2; the spares (1,751 cells,
+without spares, 749,567 um2 in 1.1, 1.2 and 1.3; the spares (1,751 cells,
 21,305 um2) are a class of their own in the hold table and count as no hold
 fix.
 
 ## Status
 
-All three releases are signed off: run F11 gave **SIGNOFF PASS** for `mbd`,
-`mbd_eco1` and `mbd_eco2` with the release bars, and in run F10 every
-project check passed on all three builds. Nothing is open, and
+All four releases are signed off: run F13 gave **SIGNOFF PASS** for `mbd`,
+`mbd_eco1`, `mbd_eco2` and `mbd_eco3` with the release bars, and in run F12
+every project check passed on all four builds. Nothing is open, and
 `signoff/pending` is empty of rows, so it is not kept. The RTL, bench,
-constraints and layout stages of 1.0 and 1.1 are as released (three of 1.0's
-report scripts, the hold table, the hold report and the clock-sink count,
-learnt the spares' class and give 1.0's and 1.1's figures unchanged), and
-`make signoff` rebuilds and signs off 1.0 and 1.1 before the spares go in.
+constraints and layout stages of 1.0, 1.1 and 1.2 are as released (three of
+1.0's report scripts learnt the spares' class in 1.2 and give 1.0's and
+1.1's figures unchanged), and `make signoff` rebuilds and signs off 1.0, 1.1
+and 1.2 before the change is drawn.
 
 Release 1.2 is built as the plan's section "Spare cells" lays out. Each of
 the 103 groups holds two `nand2`, two `nor2`, two inverters, a `nor2b`, an
 `a21oi`, an `o21ai`, a `mux2`, an `xnor2`, a `buf_4` and a scan flop with
 reset, and four `tielo` cells that hold every input low (a flop's clock low
-and its reset asserted); every output is open. The centres are a cover of
-the logic cells at the plan's reaches (`scripts/spares.py sites`). The
-stage (`eco/eco2/spares.tcl`) places the groups in filler runs with every
-1.1 cell in place, then routes the 412 tie nets alone in a scratch session
-in which every 1.1 net is held as fixed special wiring, and splices their
-wiring in. The tie nets run on Metal1 to Metal3; Via3 to TopMetal2 are 1.1's.
-Its configuration (`signoff/mbd_eco2.toml`) keeps ports, pins, pin order,
-outline, clock tree, placement and logic (spares excepted by their prefix),
-with goals of 0 cells moved, removed and resized, exactly 1,751 added and at
-most 412 nets rerouted. The integration notes say how the spares are named,
-found and used in a metal-only change.
+and its reset asserted); every output is open. The stage
+(`eco/eco2/spares.tcl`) places the groups in filler runs with every 1.1 cell
+in place, then routes the 412 tie nets alone in a scratch session in which
+every 1.1 net is held as fixed special wiring, and splices their wiring in.
+The integration notes say how the spares are named, found and used in a
+metal-only change.
+
+Release 1.3 is drawn with seven of those spares. The patched RTL is
+synthesized by the 1.0 script, `scripts/eco_cones.py` finds the three
+changed endpoints by function (the parser's two drop counters and bit 0 of
+the ring node's output register), and `scripts/eco_patch.py` finds for each
+a patch of the spare kinds at a pin up to three gates before it, proves it
+with z3 and assigns the nearest spares. Its change list,
+`eco/eco3/changes.txt`, names each spare with its group, distance and pins,
+the three 1.2 pins that are cut and the 22 nets to route. The stage
+(`eco/eco3/eco.tcl`) rewires those pins on 1.2's final database and routes
+the 22 nets alone on Metal1 to Metal3 in a scratch session, every other net
+held, on a grid of half the track pitch (on the stock grid, two pins beside
+1.2's off-grid wires could not be reached cleanly). Its configuration
+(`signoff/mbd_eco3.toml`) keeps ports, pins, pin order, outline, clock tree,
+placement, base layers and Via4 to TopMetal2, with goals of no cell added,
+removed, moved or resized and at most 22 nets rerouted.
 
 Closed: specification, protocol models, RTL, testbench, constraints by mode
 with their exceptions proved, synthesis, floorplan, grid, scan, clock trees,
-routing, ECO stages, GDS, the hand-off views of all three releases
-(`views/`, `eco/eco1/views/`, `eco/eco2/views/`), the hand-off constraints,
-the release 1.1 ECO, the release 1.2 spare cells (finding RR-3), the whole
-sign-off of all three and the project's own checks.
+routing, ECO stages, GDS, the hand-off views of all four releases
+(`views/`, `eco/eco1/views/`, `eco/eco2/views/`, `eco/eco3/views/`), the
+hand-off constraints, the release 1.1 ECO, the release 1.2 spare cells
+(finding RR-3), the release 1.3 metal-only change (findings RV-2 to RV-5),
+the whole sign-off of all four and the project's own checks.
 
 Known weaknesses:
 
-- Listed miss: `make spare-endpoints`, which compares every endpoint's slack
-  of 1.1 and 1.2 by the layout's own timing, misses its 5 ps bound at 1,283
-  endpoint figures. The tie wires couple to their 1.1 neighbours: register
-  paths lose up to 15.7 ps at the slow corner, and the scan ports in shift
-  move by up to 72.5 ps through their budgets' reference, whose move was not
-  traced. Every such endpoint keeps at least 0.44 ns of slack, and sign-off's
-  slack of each mode at each corner falls by 0.4 ps at most. It is not part
-  of `make signoff`.
-- The spares have not been used in a trial fix; that a fix fits into a group
-  rests on the mix and the reach. Reach is judged to each group's centre, and
-  a group's cells lie within 42 um of it.
+- Release 1.3 changes the Via3 and Metal4 masks as well as Metal1 to Metal3
+  and Via1 and Via2: two nets that the change must route,
+  `u_ingress.head[14]` and `_02938_`, had a Metal4 segment in 1.2, and the
+  router takes up a net's whole wire, so both are routed again on Metal1 to
+  Metal3 and lose two Metal4 segments and five Via3 cuts. Via4 and every
+  layer above are 1.2's.
+- After 1.3, the south-west region's farthest logic cell lies 238.4 um from
+  a group with a `nand2` left, and the north-west's 170.4 um from one with a
+  `nor2b`, against the plan's 150 um; every other kind keeps its reach.
+- Outside the changed cones, 735 endpoint figures of 1.2 and 1.3 fall by
+  more than 5 ps by the layout's own timing, up to 128.3 ps (a scan input
+  behind `u_ingress.head[14]`, which now carries 17 fF more). Each has the
+  routed, reloaded or recoupled net on its worst path (`make
+  eco3-slack-causes`), the smallest slack among them is 0.369 ns, and
+  sign-off's slack of each mode at each corner moves by 2.5 ps at most.
+- Listed miss of 1.2, kept as it was: `make spare-endpoints`, which compares
+  every endpoint's slack of 1.1 and 1.2 by the layout's own timing, misses
+  its 5 ps bound at 1,283 endpoint figures. Register paths lose up to
+  15.7 ps at the slow corner to the tie wires' coupling; the scan ports' 72.5
+  ps in shift was traced in 1.3 to the layout's timer picking another
+  reference register for the port budgets (RV-2 in `runs/eco3.rst`), which
+  sign-off does not share. It is not part of `make signoff`.
+- The layout's own timing sessions pick the port budgets' reference register
+  afresh among hundreds within 1 ps of the mean, so their port slacks can
+  move between releases with no clocked cell changed. Release comparisons now
+  read both releases with the older one's hand-off constraints; the mode
+  constraints and the sign-off's helper are unchanged.
+- One MAC-side reset adds 1 to 0x37 however many packets it loses, in
+  every release; the interface document says so.
 - Fast-corner hold slack is 63 ps in all releases, on an SRAM data pin;
   26 SRAM inputs are within 100 ps.
 - The SRAMs' fast views are at -55 C. That this is the pessimistic
@@ -142,7 +181,7 @@ Known weaknesses:
   edge; shift timing rests on the shift-mode timing analysis. Scan capture
   is not timed as a mode of its own.
 - Shift power is an estimate from 200 shift cycles of a zero-delay
-  simulation, and was not measured on release 1.2. The power analysis
+  simulation. The power analysis
   evaluates an SRAM clock pin's state conditions from each pin's duty alone,
   which undercounts 1.0's SRAM power (see `runs/eco1.rst`).
 - The random-start bench draws two start states for each run; other start
@@ -150,7 +189,7 @@ Known weaknesses:
 - The timing models leave out the 2 ns bound from each reset port to its
   synchronizer, which stays inside the block.
 - One hand-off constraints file per mode names one reference pin for all
-  corners. Sign-off picks the pin at each corner, so the chip's port slacks
+  corners (finding RV-1, open). Sign-off picks the pin at each corner, so the chip's port slacks
   read up to 0.06 ns (func) and 0.21 ns (shift, scan and sub-6 ports)
   different from sign-off's.
 - The hold report reads the shift-mode port inputs at the slow corner 16 ps
@@ -167,7 +206,8 @@ The test command, which CI runs first, is
 It runs the sign-off tool's lock, design, bench, coverage and mutant checks.
 CI (`.ci/run`) then runs release 1.1's configuration on its patched copy
 (lock, design and all twelve bench runs), release 1.2's configuration (lock
-and design), the latency bench, the random-start bench and the
+and design), release 1.3's configuration on its patched copy (lock, design
+and its twelve bench runs), the latency bench, the random-start bench and the
 flow through placement: synthesis, floorplan, grid, scan, placement, the
 constraint and exception checks in both modes (and their failure on the old
 constraints), early sign-off, equivalence of the placed
@@ -205,11 +245,21 @@ same steps.
 | `make spare-report` | the spare list and the table by kind and region, into the hand-off |
 | `make spare-timing` | sign-off's slack of each mode and corner, 1.1 against 1.2, 5 ps bound |
 | `make spare-endpoints` | every endpoint's slack, 1.1 against 1.2, by the layout's timing (a listed miss) |
+| `make eco3-changes` | release 1.3's change list from the cones, the 1.2 layout and its slacks; `eco3-changes-check` compares |
+| `make eco3` | release 1.3: the patched copy, its synthesis and the stage on the 1.2 database |
+| `make eco3-final` | release 1.3's final database, timing, GDS, picture and hand-off, by the 1.0 rules |
+| `make eco3-test` | sign-off tool on release 1.3's patched copy: lock, design, bench (twelve runs); in CI |
+| `make mask-diff` | 1.2 against 1.3, layer by layer; fails if a layer below Metal1 differs |
+| `make eco3-spare-check` | unused spares as in 1.2, used spares against the change list, reach left by kind and region |
+| `make eco3-timing` | sign-off's slack of each mode and corner, 1.2 against 1.3, against the targets |
+| `make eco3-slack-causes` | every endpoint's slack, 1.2 against 1.3, the changed cones apart and each fall by cause |
+| `make port-reference` | the port budgets' reference register and arrival, each mode and corner, 1.1 to 1.3 |
 
 Build output goes to `build/`. The project needs the sign-off command
 `signoff`, which is its sign-off (only SIGNOFF PASS is signed off), OpenROAD,
-KLayout, Verilator, Python 3 and z3 (Debian package `z3`, for the ECO's
-cone list), and the team's synthesis, layout, simulation
+KLayout (with its Python module, for the mask comparison), Verilator,
+Python 3 and z3 (Debian package `z3`, for the ECOs' cone lists and patches),
+and the team's synthesis, layout, simulation
 and equivalence tools, which `tools/README.rst` names with their versions and
 the steps they run.
 
@@ -222,5 +272,6 @@ the steps they run.
 - `runs/index.rst`: the table of runs and the records of the runs that decided something
 - `runs/eco1.rst`: the release 1.1 ECO, its figures before and after, and shift power
 - `runs/eco2.rst`: the release 1.2 spare cells, how the stage got there, figures before and after
-- `runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-1.2.rst`: the release runs
+- `runs/eco3.rst`: the release 1.3 change, its change list, masks, slack by cause and the port budgets' reference
+- `runs/release-1.0.rst` to `runs/release-1.3.rst`: the release runs
 - `runs/hold-closure.rst`: hold closure by cause, SRAM pins, clk_core and clk_s6, scan

@@ -50,6 +50,11 @@ spare's function after the register it patches in the change list, and
 change documents and the picture rule of 1.3; none changes a rule or a source
 that 1.0, 1.1 or 1.2 is built from.
 
+After the release commit, the plan's text gained 1.3's drop rule and bench
+runs. The 1.2 spare stage reads the plan for its figures, so its group
+centres and spare check were run again from the new text; both came out the
+same as F12's.
+
 Run F13 then ran sign-off of all four configurations with the release bars
 on F12's build, each in a folder of its own:
 

@@ -149,6 +149,18 @@ eco3-pin-table-check: $(ECO3_RESULTS)/5_5_eco_shift.odb
 eco3-handoff-check: $(ECO3_RESULTS)/5_5_eco_shift.odb
 	$(ECO3_MAKE) handoff-check
 
+# Hand-off constraints of each mode and corner from release 1.3's final database, checked against
+# sign-off of mbd_eco3
+.PHONY: eco3-handoff-corners eco3-handoff-corners-check eco3-handoff-corners-check-fails
+eco3-handoff-corners: $(ECO3_RESULTS)/5_5_eco_shift.odb
+	$(ECO3_MAKE) handoff-corners
+
+eco3-handoff-corners-check: $(ECO3_RESULTS)/5_5_eco_shift.odb
+	$(ECO3_MAKE) HANDOFF_SIGNOFF_LEVEL=mbd_eco3 handoff-corners-check
+
+eco3-handoff-corners-check-fails: $(ECO3_RESULTS)/5_5_eco_shift.odb
+	$(ECO3_MAKE) HANDOFF_SIGNOFF_LEVEL=mbd_eco3 handoff-corners-check-fails
+
 endif
 endif
 endif

@@ -249,3 +249,147 @@ handoff-check-fails: $(HANDOFF_CHECK_DIR)/views.passed $(HANDOFF_CHECK_DIR)/top_
 	python3 scripts/check_handoff_paths.py $(HANDOFF_BAD_DIR)/paths --require mbd_func.sdc > $(HANDOFF_BAD_DIR)/paths.log; \
 		test $$? -eq 1
 	grep "^FAIL mbd_func.sdc:2: source /opt/signoff/sdc.tcl " $(HANDOFF_BAD_DIR)/paths.log
+
+# Stand-alone constraints of each mode at each corner, named like the timing models. Each file comes
+# from a session that loads the routed block at its corner alone and picks the port budgets'
+# reference pins there, as sign-off does at each corner.
+HANDOFF_CORNER_SDC_DIR := $(FLOW_BUILD)/handoff_corner_sdc
+HANDOFF_CORNER_SDCS := $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/mbd_$(model).sdc)
+handoff_corner_env = $(LAYPNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_CORNER_SDC_DIR)/$(1) \
+	HANDOFF_MODE=$(call model_mode,$(1)) CORNERS=$(call handoff_corner,$(call model_suffix,$(1)))
+
+define handoff_corner_sdc_rule
+$(HANDOFF_DIR)/mbd_$(1).sdc: flow/handoff_sdc.tcl flow/setup.tcl tools/handoff.mk constraints/mbd_$(call model_mode,$(1)).sdc \
+		$(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_CORNER_SDC_DIR)/$(1) $(LOG_DIR)
+	$(call handoff_corner_env,$(1)) SDC_FILE=constraints/mbd_$(call model_mode,$(1)).sdc HANDOFF_SDC_STEP=corner \
+		$(LAYPNR) flow/handoff_sdc.tcl > $(LOG_DIR)/handoff_sdc_$(1).log 2>&1 \
+		|| (tail -20 $(LOG_DIR)/handoff_sdc_$(1).log; rm -f $$@; exit 1)
+	grep "^handoff sdc:" $(LOG_DIR)/handoff_sdc_$(1).log
+endef
+$(foreach model,$(HANDOFF_MODELS),$(eval $(call handoff_corner_sdc_rule,$(model))))
+
+.PHONY: handoff-corners handoff-corners-check handoff-corners-check-fails
+handoff-corners: $(HANDOFF_CORNER_SDCS)
+	head -qn1 $(HANDOFF_CORNER_SDCS)
+
+# Sign-off's timing and parasitics of this build's level at each corner
+HANDOFF_SIGNOFF_LEVEL ?= $(if $(filter build/flow,$(FLOW_BUILD)),mbd,mbd_$(notdir $(patsubst %/flow,%,$(FLOW_BUILD))))
+HANDOFF_SIGNOFF_DIR = $(SIGNOFF_OUT)/$(HANDOFF_SIGNOFF_LEVEL)
+handoff_signoff_facts = $(HANDOFF_SIGNOFF_DIR)/timing/$(call model_mode,$(1))/$(call model_suffix,$(1))/sta.tsv
+handoff_signoff_spef = $(HANDOFF_SIGNOFF_DIR)/parasitics/$(call model_suffix,$(1)).spef
+
+# Each port's slack through its corner's file is compared with sign-off's twice: on sign-off's own
+# parasitics, where only the constraints differ, and on the hand-off SPEF, as the chip reads it. On
+# release 1.3 the first comparison differed by 0.6, 1.5 and 1.2 ps in func and by 3.0, 3.5 and 1.8 ps
+# in shift (slow, typ, fast). Every port of a clock moved by the same amount, the arrival of the
+# file's reference pin against the pin that sign-off picks, so 5 ps is allowed. The mode files, with
+# one pin for all corners, differed by up to 5.6 ps, and the fast shift file read at slow by 28 ps.
+# The second comparison adds the gap between the two extractions, at most 0.113 ns at slow, 0.061 ns
+# at typ and 0.035 ns at fast. Each of these is on the 19-stage setup path from ring_in_valid, where
+# the hand-off SPEF holds about 2% more capacitance per net, so 0.15 ns is allowed.
+HANDOFF_CORNER_TOLERANCE ?= 0.005
+HANDOFF_CORNER_PARASITICS_TOLERANCE ?= 0.15
+handoff_corner_check_env = $(call handoff_sdc_check_env,$(call model_suffix,$(1))) HANDOFF_DIR=$(HANDOFF_DIR) \
+	SIGNOFF_FACTS=$(call handoff_signoff_facts,$(1)) SIGNOFF_SPEF=$(call handoff_signoff_spef,$(1)) \
+	SLACK_TOLERANCE=$(HANDOFF_CORNER_TOLERANCE) PARASITICS_TOLERANCE=$(HANDOFF_CORNER_PARASITICS_TOLERANCE)
+
+# For each file: the read-back of the stand-alone constraints, every slack the same as with the
+# mode's own constraints in the session that wrote it, and every port's slack against sign-off's
+define handoff_corner_check_rule
+$(HANDOFF_CHECK_DIR)/corner_read_$(1).passed: flow/handoff_check.tcl $(HANDOFF_DIR)/mbd_$(1).sdc $(HANDOFF_DIR)/mbd.v \
+		$(HANDOFF_DIR)/mbd_$(call model_suffix,$(1)).spef
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	$(call handoff_sdc_check_env,$(call model_suffix,$(1))) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(HANDOFF_CHECK_DIR) \
+		MODE=$(1) $(HANDOFF_STA) flow/handoff_check.tcl > $(HANDOFF_CHECK_DIR)/corner_read_$(1).log 2>&1 \
+		|| (grep -E "FAIL|Error" $(HANDOFF_CHECK_DIR)/corner_read_$(1).log | head -40; exit 1)
+	grep -E "^SDC|PASS" $(HANDOFF_CHECK_DIR)/corner_read_$(1).log
+	touch $$@
+
+$(HANDOFF_CHECK_DIR)/corner_equal_$(1).passed: $(HANDOFF_DIR)/mbd_$(1).sdc
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	$(call handoff_corner_env,$(1)) SDC_FILE=$$< HANDOFF_SDC_STEP=compare $(LAYPNR) flow/handoff_sdc.tcl \
+		> $(HANDOFF_CHECK_DIR)/corner_equal_$(1).log 2>&1 \
+		|| (grep -E "^FAIL|^handoff sdc|Error" $(HANDOFF_CHECK_DIR)/corner_equal_$(1).log | head -20; exit 1)
+	grep "^handoff sdc:" $(HANDOFF_CHECK_DIR)/corner_equal_$(1).log
+	touch $$@
+
+$(HANDOFF_CHECK_DIR)/corner_signoff_$(1).passed: flow/handoff_corner_check.tcl $(HANDOFF_DIR)/mbd_$(1).sdc \
+		$(HANDOFF_DIR)/mbd.v $(HANDOFF_DIR)/mbd_$(call model_suffix,$(1)).spef \
+		$(wildcard $(call handoff_signoff_facts,$(1)) $(call handoff_signoff_spef,$(1)))
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	$(call handoff_corner_check_env,$(1)) SDC_FILE=$(HANDOFF_DIR)/mbd_$(1).sdc \
+		TABLE_FILE=$(HANDOFF_CHECK_DIR)/corner_signoff_$(1).txt $(HANDOFF_STA) flow/handoff_corner_check.tcl \
+		> $(HANDOFF_CHECK_DIR)/corner_signoff_$(1).log 2>&1 \
+		|| (grep -E "^FAIL|^CANNOT|^corner|Error" $(HANDOFF_CHECK_DIR)/corner_signoff_$(1).log | head -40; exit 1)
+	grep -E "^corner|PASS" $(HANDOFF_CHECK_DIR)/corner_signoff_$(1).log
+	touch $$@
+endef
+$(foreach model,$(HANDOFF_MODELS),$(eval $(call handoff_corner_check_rule,$(model))))
+
+# No file of the six may name a path outside the hand-off folder
+$(HANDOFF_CHECK_DIR)/corner_paths.passed: scripts/check_handoff_paths.py $(HANDOFF_CORNER_SDCS)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	python3 scripts/check_handoff_paths.py $(HANDOFF_DIR) --require $(notdir $(HANDOFF_CORNER_SDCS)) \
+		> $(HANDOFF_CHECK_DIR)/corner_paths.log 2>&1 || (cat $(HANDOFF_CHECK_DIR)/corner_paths.log; exit 1)
+	tail -1 $(HANDOFF_CHECK_DIR)/corner_paths.log
+	touch $@
+
+.SECONDARY: $(HANDOFF_CORNER_SDCS)
+
+handoff-corners-check: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_CHECK_DIR)/corner_read_$(model).passed \
+	$(HANDOFF_CHECK_DIR)/corner_equal_$(model).passed $(HANDOFF_CHECK_DIR)/corner_signoff_$(model).passed) \
+	$(HANDOFF_CHECK_DIR)/corner_paths.passed
+
+# Each check of the six files must fail on a bad input: the writer given two corners, a fast func
+# file without the ring outputs' delays, a slow shift file whose scan budgets count from the clock
+# port instead of the reference pin, the fast shift file read at slow, a sign-off slack row that
+# cannot be read and a missing one (both exit 2), and a slow func file that sources the helper
+HANDOFF_CORNER_BAD_DIR := $(HANDOFF_CHECK_DIR)/corner_bad
+HANDOFF_CORNER_BAD_SHIFT := $(HANDOFF_CORNER_BAD_DIR)/reference/mbd_shift_slow_1p08V_125C.sdc
+handoff-corners-check-fails: $(HANDOFF_CORNER_SDCS) $(HANDOFF_DIR)/mbd.v $(HANDOFF_DIR)/mbd_fast_1p32V_m40C.spef \
+		$(HANDOFF_DIR)/mbd_slow_1p08V_125C.spef
+	rm -rf $(HANDOFF_CORNER_BAD_DIR)
+	mkdir -p $(addprefix $(HANDOFF_CORNER_BAD_DIR)/,writer read reference equal paths)
+	! $(LAYPNR_ENV) HANDOFF_DIR=$(HANDOFF_CORNER_BAD_DIR)/writer HANDOFF_WORK=$(HANDOFF_CORNER_BAD_DIR)/writer \
+		HANDOFF_MODE=func CORNERS="slow fast" SDC_FILE=constraints/mbd_func.sdc HANDOFF_SDC_STEP=corner \
+		$(LAYPNR) flow/handoff_sdc.tcl > $(HANDOFF_CORNER_BAD_DIR)/writer.log 2>&1
+	grep "need one corner in CORNERS, not 'slow fast'" $(HANDOFF_CORNER_BAD_DIR)/writer.log
+	sed -f tests/cases/handoff_sdc_broken.sed $(HANDOFF_DIR)/mbd_func_fast_1p32V_m40C.sdc \
+		> $(HANDOFF_CORNER_BAD_DIR)/read/mbd_func_fast_1p32V_m40C.sdc
+	ln -sf $(abspath $(HANDOFF_DIR))/mbd.v $(abspath $(HANDOFF_DIR))/mbd_fast_1p32V_m40C.spef $(HANDOFF_CORNER_BAD_DIR)/read/
+	! $(call handoff_sdc_check_env,fast_1p32V_m40C) HANDOFF_DIR=$(HANDOFF_CORNER_BAD_DIR)/read \
+		CHECK_DIR=$(HANDOFF_CORNER_BAD_DIR)/read MODE=func_fast_1p32V_m40C $(HANDOFF_STA) flow/handoff_check.tcl \
+		> $(HANDOFF_CORNER_BAD_DIR)/read.log 2>&1
+	grep "^FAIL mbd_func_fast_1p32V_m40C.sdc: port ring_out_valid has no delay" $(HANDOFF_CORNER_BAD_DIR)/read.log
+	sed -f tests/cases/handoff_corner_no_reference.sed $(HANDOFF_DIR)/mbd_shift_slow_1p08V_125C.sdc > $(HANDOFF_CORNER_BAD_SHIFT)
+	! cmp -s $(HANDOFF_DIR)/mbd_shift_slow_1p08V_125C.sdc $(HANDOFF_CORNER_BAD_SHIFT)
+	cp $(HANDOFF_CORNER_SDC_DIR)/shift_slow_1p08V_125C/mbd_shift_helper.slack $(HANDOFF_CORNER_BAD_DIR)/equal/
+	! $(call handoff_corner_env,shift_slow_1p08V_125C) HANDOFF_WORK=$(HANDOFF_CORNER_BAD_DIR)/equal \
+		SDC_FILE=$(HANDOFF_CORNER_BAD_SHIFT) HANDOFF_SDC_STEP=compare $(LAYPNR) flow/handoff_sdc.tcl \
+		> $(HANDOFF_CORNER_BAD_DIR)/equal.log 2>&1
+	grep -E "^handoff sdc: [0-9]+ slacks compared, [0-9]+ of them at ports, [1-9][0-9]* differ" $(HANDOFF_CORNER_BAD_DIR)/equal.log
+	$(call handoff_corner_check_env,shift_slow_1p08V_125C) SDC_FILE=$(HANDOFF_CORNER_BAD_SHIFT) \
+		TABLE_FILE=$(HANDOFF_CORNER_BAD_DIR)/reference.txt $(HANDOFF_STA) flow/handoff_corner_check.tcl \
+		> $(HANDOFF_CORNER_BAD_DIR)/reference.log 2>&1; test $$? -eq 1
+	grep -m1 "^FAIL scan_in\[0\] max: .* with sign-off's parasitics" $(HANDOFF_CORNER_BAD_DIR)/reference.log
+	grep -m1 "^FAIL scan_in\[0\] max: .* with the hand-off SPEF" $(HANDOFF_CORNER_BAD_DIR)/reference.log
+	$(call handoff_corner_check_env,shift_slow_1p08V_125C) SDC_FILE=$(HANDOFF_DIR)/mbd_shift_fast_1p32V_m40C.sdc \
+		TABLE_FILE=$(HANDOFF_CORNER_BAD_DIR)/wrong_corner.txt $(HANDOFF_STA) flow/handoff_corner_check.tcl \
+		> $(HANDOFF_CORNER_BAD_DIR)/wrong_corner.log 2>&1; test $$? -eq 1
+	grep -m3 "^FAIL .* with sign-off's parasitics" $(HANDOFF_CORNER_BAD_DIR)/wrong_corner.log
+	sed -f tests/cases/handoff_corner_facts_unreadable.sed $(call handoff_signoff_facts,func_slow_1p08V_125C) \
+		> $(HANDOFF_CORNER_BAD_DIR)/sta.tsv
+	$(call handoff_corner_check_env,func_slow_1p08V_125C) SIGNOFF_FACTS=$(HANDOFF_CORNER_BAD_DIR)/sta.tsv \
+		SDC_FILE=$(HANDOFF_DIR)/mbd_func_slow_1p08V_125C.sdc TABLE_FILE=$(HANDOFF_CORNER_BAD_DIR)/unreadable.txt \
+		$(HANDOFF_STA) flow/handoff_corner_check.tcl > $(HANDOFF_CORNER_BAD_DIR)/unreadable.log 2>&1; test $$? -eq 2
+	grep "^CANNOT RUN: sta.tsv:[0-9]*: a slack row that cannot be read" $(HANDOFF_CORNER_BAD_DIR)/unreadable.log
+	$(call handoff_corner_check_env,func_slow_1p08V_125C) SIGNOFF_FACTS=$(HANDOFF_CORNER_BAD_DIR)/missing.tsv \
+		SDC_FILE=$(HANDOFF_DIR)/mbd_func_slow_1p08V_125C.sdc TABLE_FILE=$(HANDOFF_CORNER_BAD_DIR)/missing.txt \
+		$(HANDOFF_STA) flow/handoff_corner_check.tcl > $(HANDOFF_CORNER_BAD_DIR)/missing.log 2>&1; test $$? -eq 2
+	grep "^CANNOT RUN: no sign-off timing at " $(HANDOFF_CORNER_BAD_DIR)/missing.log
+	sed -f tests/cases/handoff_corner_helper.sed $(HANDOFF_DIR)/mbd_func_slow_1p08V_125C.sdc \
+		> $(HANDOFF_CORNER_BAD_DIR)/paths/mbd_func_slow_1p08V_125C.sdc
+	python3 scripts/check_handoff_paths.py $(HANDOFF_CORNER_BAD_DIR)/paths --require mbd_func_slow_1p08V_125C.sdc \
+		> $(HANDOFF_CORNER_BAD_DIR)/paths.log; test $$? -eq 1
+	grep "^FAIL mbd_func_slow_1p08V_125C.sdc:2: source /opt/signoff/sdc.tcl " $(HANDOFF_CORNER_BAD_DIR)/paths.log

@@ -18,13 +18,13 @@ POWER_THREADS ?= 4
 POWER_QUIET_CLOCKS ?=
 
 # Releases 1.1 and 1.2 run 1.1's copy of the bench, from the patched source, which also holds every
-# SRAM enable low at each shift edge, and 1.3 runs its own. Their ECOs keep the 1.0 chains unless
+# SRAM enable low at each shift edge, and 1.3 and the derivative run 1.3's. Their ECOs keep the 1.0 chains unless
 # their layouts report their own.
 ifneq ($(filter build/eco1/% build/eco2/%,$(FLOW_BUILD)),)
 POWER_BENCH ?= $(ECO1_SRC)/tb/mbd_scan_shift_tb.sv
 POWER_BENCH_SOURCE := $(ECO1_SRC)/patched
 POWER_CHAINS := $(firstword $(wildcard $(REPORTS_DIR)/scan_chains.txt) build/flow/reports/scan_chains.txt)
-else ifneq ($(filter build/eco3/%,$(FLOW_BUILD)),)
+else ifneq ($(filter build/eco3/% build/compact/%,$(FLOW_BUILD)),)
 POWER_BENCH ?= $(ECO3_SRC)/tb/mbd_scan_shift_tb.sv
 POWER_BENCH_SOURCE := $(ECO3_SRC)/patched
 POWER_CHAINS := $(firstword $(wildcard $(REPORTS_DIR)/scan_chains.txt) build/flow/reports/scan_chains.txt)

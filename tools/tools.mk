@@ -17,7 +17,15 @@ LOG_DIR := $(FLOW_BUILD)/logs
 EQ_DIR := $(FLOW_BUILD)/eqcheck
 EARLY_DIR := $(FLOW_BUILD)/early
 
-LAYPNR_ENV := FLOW_DIR=flow RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
+# Layout scripts: a level's own folder (FLOW_SCRIPTS) holds its settings and whichever stage scripts
+# differ from 1.0's, and every other stage runs 1.0's script with those settings
+FLOW_SCRIPTS ?= flow
+flow_script = $(firstword $(wildcard $(FLOW_SCRIPTS)/$(1)) flow/$(1))
+FLOW_SETTINGS := $(sort flow/setup.tcl $(wildcard $(FLOW_SCRIPTS)/setup.tcl))
+CTS_FROM ?= 3_3_place
+SIGNOFF_CONFIG ?= signoff/mbd.toml
+
+LAYPNR_ENV := FLOW_DIR=$(FLOW_SCRIPTS) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
 	NUM_CORES=$(NUM_CORES) NETLIST=$(SYNTH_DIR)/mbd.v
 LAYPNR := laypnr -exit -no_init -threads $(NUM_CORES)
 
@@ -54,13 +62,14 @@ $(SYNTH_DIR)/mbd.v: $(call by_content,tools/synth.tcl $(RTL_FILES) $(SDC_FUNC))
 	grep -E "FLOW-04[02]" $(LOG_DIR)/1_synth.log || true
 
 # Layout stages, each from the saved result of the one before
-$(RESULTS_DIR)/2_1_floorplan.odb: $(call by_content,flow/floorplan.tcl flow/scan.tcl flow/setup.tcl) $(SYNTH_DIR)/mbd.v
+$(RESULTS_DIR)/2_1_floorplan.odb: $(call by_content,$(call flow_script,floorplan.tcl) flow/scan.tcl $(FLOW_SETTINGS)) \
+		$(SYNTH_DIR)/mbd.v
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
-	$(LAYPNR_ENV) $(LAYPNR) flow/floorplan.tcl > $(LOG_DIR)/2_1_floorplan.log 2>&1 \
+	$(LAYPNR_ENV) $(LAYPNR) $(call flow_script,floorplan.tcl) > $(LOG_DIR)/2_1_floorplan.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/2_1_floorplan.log; exit 1)
 
-$(RESULTS_DIR)/2_2_pdn.odb: $(call by_content,flow/pdn.tcl $(SDC_FUNC)) $(RESULTS_DIR)/2_1_floorplan.odb
-	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) $(LAYPNR) flow/pdn.tcl > $(LOG_DIR)/2_2_pdn.log 2>&1 \
+$(RESULTS_DIR)/2_2_pdn.odb: $(call by_content,$(call flow_script,pdn.tcl) $(SDC_FUNC)) $(RESULTS_DIR)/2_1_floorplan.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) $(LAYPNR) $(call flow_script,pdn.tcl) > $(LOG_DIR)/2_2_pdn.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/2_2_pdn.log; exit 1)
 
 $(RESULTS_DIR)/3_2_scan.odb: $(call by_content,flow/place.tcl flow/scan.tcl) $(RESULTS_DIR)/2_2_pdn.odb
@@ -72,10 +81,10 @@ $(RESULTS_DIR)/3_3_place.odb: $(RESULTS_DIR)/3_2_scan.odb
 		|| (tail -20 $(LOG_DIR)/3_3_place.log; exit 1)
 
 # Clock trees, then one session for each mode and corner set of the repair
-STAGE_DEPS := flow/setup.tcl flow/scan.tcl flow/clocks.tcl $(SDC_FUNC) $(SDC_SHIFT)
+STAGE_DEPS := $(FLOW_SETTINGS) flow/scan.tcl flow/clocks.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
-$(RESULTS_DIR)/4_1_cts.odb: $(call by_content,flow/cts.tcl $(STAGE_DEPS)) $(RESULTS_DIR)/3_3_place.odb
-	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) $(LAYPNR) flow/cts.tcl > $(LOG_DIR)/4_1_cts.log 2>&1 \
+$(RESULTS_DIR)/4_1_cts.odb: $(call by_content,flow/cts.tcl $(STAGE_DEPS)) $(RESULTS_DIR)/$(CTS_FROM).odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CTS_FROM=$(CTS_FROM) $(LAYPNR) flow/cts.tcl > $(LOG_DIR)/4_1_cts.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/4_1_cts.log; exit 1)
 	grep -A7 "^clocks: legalized" $(LOG_DIR)/4_1_cts.log
 
@@ -224,8 +233,8 @@ $(EQ_FINAL_DIR)/passed: tools/eqcheck.yaml tools/drop_port.py $(RESULTS_DIR)/6_f
 	touch $@
 
 # Sign-off's early checks on the placed DEF
-$(EARLY_DIR)/passed: $(RESULTS_DIR)/3_3_place.odb $(SDC_FUNC) $(SDC_SHIFT)
-	signoff run signoff/mbd.toml --early $(RESULTS_DIR)/3_3_place.def --out $(EARLY_DIR)
+$(EARLY_DIR)/passed: $(RESULTS_DIR)/$(CTS_FROM).odb $(SDC_FUNC) $(SDC_SHIFT)
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/$(CTS_FROM).def --out $(EARLY_DIR)
 	touch $@
 
 .PHONY: synth floorplan place flow-checks eqcheck eqcheck-final routed-equivalence early check-floorplan \
@@ -242,14 +251,51 @@ tools-present:
 	bash tools/check_tools.sh
 early: $(EARLY_DIR)/passed
 
-check-floorplan: $(RESULTS_DIR)/3_3_place.odb
-	python3 scripts/check_floorplan.py --start $(RESULTS_DIR)/2_2_pdn.def --placed $(RESULTS_DIR)/3_3_place.def \
-		--settings flow/setup.tcl
+# The level whose targets the floorplan and outline checks hold this build to, and the plan's
+# section with its frozen outline. A level's settings are 1.0's with its own folder's over them.
+# The placed design is the one that the clock trees start from, spares included.
+CHECK_LEVEL ?= mbd
+CHECK_PLAN ?= doc/plan.rst
+PLAN_SECTION ?= $(if $(filter mbd_compact,$(CHECK_LEVEL)),Compact derivative,Floorplan)
+CHECK_TARGETS = --level $(CHECK_LEVEL) --plan $(CHECK_PLAN) --section "$(PLAN_SECTION)"
+CHECK_SETTINGS = flow/setup.tcl $(filter-out flow/setup.tcl,$(wildcard $(FLOW_SCRIPTS)/setup.tcl))
 
-# The floorplan check must find the faults of a crafted layout, and exit 1 there
+check-floorplan: $(RESULTS_DIR)/$(CTS_FROM).odb
+	python3 scripts/check_floorplan.py $(CHECK_TARGETS) --start $(RESULTS_DIR)/2_2_pdn.def \
+		--placed $(RESULTS_DIR)/$(CTS_FROM).def --settings $(CHECK_SETTINGS)
+
+# The floorplan check must find the faults of a crafted layout, and exit 1 there. Each level's
+# targets must also fail on the other level's outline, and the derivative's on a crafted layout
+# with a far clk_core read wire, a narrow pin-row channel and two west pins out of 1.3's order,
+# where a clk_s6 read wire of 385 um stays within its own bound and the spare flop must not count
+# as a scan flop, and on the turned macro of the first layout. The crafted plan holds both
+# outlines and the plan's read-wire bounds. A plan without the derivative's section cannot be
+# checked.
+FLOORPLAN_FAILS_DIR := $(FLOW_BUILD)/floorplan_fails
+LEVELS_PLAN := tests/cases/plan_compact.rst
+START_OF = --start tests/cases/$(1).def --placed tests/cases/$(1).def --settings flow/setup.tcl
+
 check-floorplan-fails:
 	python3 scripts/check_floorplan.py --start tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def \
 		--settings flow/setup.tcl; test $$? -eq 1
+	@mkdir -p $(FLOORPLAN_FAILS_DIR)
+	python3 scripts/check_floorplan.py --level mbd --plan doc/plan.rst $(call START_OF,floorplan_compact) \
+		| tee $(FLOORPLAN_FAILS_DIR)/mbd_on_compact.txt; test $${PIPESTATUS[0]} -eq 1
+	test $$(grep -cE "^MISS the (die|core) of the start design is" $(FLOORPLAN_FAILS_DIR)/mbd_on_compact.txt) -eq 2
+	python3 scripts/check_floorplan.py --level mbd_compact --plan $(LEVELS_PLAN) $(call START_OF,outline_mbd) \
+		| tee $(FLOORPLAN_FAILS_DIR)/compact_on_mbd.txt; test $${PIPESTATUS[0]} -eq 1
+	test $$(grep -cE "^MISS the (die|core) of the start design is" $(FLOORPLAN_FAILS_DIR)/compact_on_mbd.txt) -eq 2
+	python3 scripts/check_floorplan.py --level mbd_compact --plan $(LEVELS_PLAN) $(call START_OF,floorplan_compact) \
+		| tee $(FLOORPLAN_FAILS_DIR)/compact.txt; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^MISS A_DOUT\[1\] of u_packet_buffer.u_bank0.u_macro is 467.1 um from" $(FLOORPLAN_FAILS_DIR)/compact.txt
+	test $$(grep -c "^MISS the pin row on the [a-z]* edge of u_egress_s6" $(FLOORPLAN_FAILS_DIR)/compact.txt) -eq 2
+	grep -q "^MISS pins on the west edge leave release 1.3's order at mac_tdata\[61\]" $(FLOORPLAN_FAILS_DIR)/compact.txt
+	! grep -E "^MISS (the (die|core) of the start design|.*scan flops|B_DOUT\[0\] of u_egress_s6)" $(FLOORPLAN_FAILS_DIR)/compact.txt
+	python3 scripts/check_floorplan.py --level mbd_compact --plan $(LEVELS_PLAN) $(call START_OF,floorplan_bad) \
+		| tee $(FLOORPLAN_FAILS_DIR)/compact_bad.txt; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^MISS u_ingress.u_sram_high.u_macro is E, a macro is R0 (N) or MX (FS)" $(FLOORPLAN_FAILS_DIR)/compact_bad.txt
+	python3 scripts/check_floorplan.py --level mbd_compact --plan tests/cases/plan_no_core.rst \
+		$(call START_OF,floorplan_compact); test $$? -eq 2
 
 # CI: synthesis and layout through global placement, their checks, early sign-off, equivalence and
 # the floorplan targets
@@ -262,23 +308,24 @@ signoff-run: gds final images
 
 # Scan shift through every chain of the routed netlist, or of another one given as SCAN_NETLIST,
 # whose layout's scan report lies beside it in reports/
-DFT_DIR := build/dft
+DFT_DIR ?= build/dft
 SIM_THREADS ?= 4
 SCAN_NETLIST ?= $(RESULTS_DIR)/6_final.v
 SCAN_REPORT ?= $(dir $(SCAN_NETLIST))../reports/scan_chains.txt
+SCAN_BENCH ?= tb/mbd_scan_shift_tb.sv
 export SIM_THREADS
 
 $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb
 
 .PHONY: scan-shift scan-shift-fails xcheck xcheck-fails
 scan-shift: $(SCAN_NETLIST)
-	sh tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(DFT_DIR)/scan_shift
+	sh tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(DFT_DIR)/scan_shift $(SCAN_BENCH)
 
 # With scan_in[3] cut, chain 3 must fail and the seven others pass
 scan-shift-fails: $(SCAN_NETLIST)
 	@mkdir -p $(DFT_DIR)/scan_shift_cut
 	sed -f tests/cases/scan_in_cut.sed $(SCAN_NETLIST) > $(DFT_DIR)/scan_shift_cut/mbd.v
-	! sh tools/scan_shift.sh $(DFT_DIR)/scan_shift_cut/mbd.v $(SCAN_REPORT) $(DFT_DIR)/scan_shift_cut
+	! sh tools/scan_shift.sh $(DFT_DIR)/scan_shift_cut/mbd.v $(SCAN_REPORT) $(DFT_DIR)/scan_shift_cut $(SCAN_BENCH)
 	grep -q '^chain 3: pattern never seen' $(DFT_DIR)/scan_shift_cut/scan_shift.log
 	grep -q 'SCAN SHIFT FAIL: 1 of 8 chains' $(DFT_DIR)/scan_shift_cut/scan_shift.log
 
@@ -327,12 +374,13 @@ targets: targets-fails $(CLOCK_SINKS) $(RESULTS_DIR)/6_final.odb
 	status=0; \
 	python3 scripts/check_clocks.py $(CLOCK_SINKS) || status=1; \
 	python3 scripts/check_hold_cells.py $(REPORTS_DIR)/6_hold_cells.txt --def $(RESULTS_DIR)/6_final.def || status=1; \
-	python3 scripts/check_outline.py --start $(RESULTS_DIR)/2_2_pdn.def --placed $(RESULTS_DIR)/3_3_place.def \
-		--final $(RESULTS_DIR)/6_final.def --plan doc/plan.rst || status=1; \
+	python3 scripts/check_outline.py $(CHECK_TARGETS) --start $(RESULTS_DIR)/2_2_pdn.def \
+		--placed $(RESULTS_DIR)/$(CTS_FROM).def --final $(RESULTS_DIR)/6_final.def || status=1; \
 	exit $$status
 
 # Each check must find the faults of its crafted input and exit 1, and exit 2 on an input that it
-# cannot read
+# cannot read. The outline check must also fail on the other level's frozen outline, and on neither
+# level's own.
 targets-fails:
 	@mkdir -p $(TARGETS_DIR)
 	python3 scripts/check_clocks.py tests/cases/clock_sinks_bad.txt | tee $(TARGETS_DIR)/clocks_bad.txt; test $${PIPESTATUS[0]} -eq 1
@@ -353,6 +401,24 @@ targets-fails:
 		--final tests/cases/outline_moved.def --plan tests/cases/plan_no_core.rst | tee $(TARGETS_DIR)/outline_no_plan.txt; \
 		test $${PIPESTATUS[0]} -eq 2
 	grep -q "no core row in section Floorplan" $(TARGETS_DIR)/outline_no_plan.txt
+	python3 scripts/check_outline.py --level mbd --plan doc/plan.rst --start tests/cases/floorplan_compact.def \
+		--placed tests/cases/floorplan_compact.def --final tests/cases/floorplan_compact.def \
+		| tee $(TARGETS_DIR)/outline_mbd_on_compact.txt; test $${PIPESTATUS[0]} -eq 1
+	test $$(grep -cE "^MISS the final (die|core) (width|height) is " $(TARGETS_DIR)/outline_mbd_on_compact.txt) -eq 4
+	python3 scripts/check_outline.py --level mbd_compact --plan $(LEVELS_PLAN) --start tests/cases/outline_mbd.def \
+		--placed tests/cases/outline_mbd.def --final tests/cases/outline_mbd.def \
+		| tee $(TARGETS_DIR)/outline_compact_on_mbd.txt; test $${PIPESTATUS[0]} -eq 1
+	test $$(grep -cE "^MISS the final (die|core) (width|height) is " $(TARGETS_DIR)/outline_compact_on_mbd.txt) -eq 4
+	python3 scripts/check_outline.py --level mbd --plan doc/plan.rst --start tests/cases/outline_mbd.def \
+		--placed tests/cases/outline_mbd.def --final tests/cases/outline_mbd.def > $(TARGETS_DIR)/outline_mbd.txt; \
+		test $$? -eq 1
+	python3 scripts/check_outline.py --level mbd_compact --plan $(LEVELS_PLAN) --start tests/cases/floorplan_compact.def \
+		--placed tests/cases/floorplan_compact.def --final tests/cases/floorplan_compact.def \
+		> $(TARGETS_DIR)/outline_compact.txt; test $$? -eq 1
+	! grep -E "^MISS the (final (die|core)|(die|core) aspect)" $(TARGETS_DIR)/outline_mbd.txt $(TARGETS_DIR)/outline_compact.txt
+	python3 scripts/check_outline.py --level mbd_compact --plan tests/cases/plan_no_core.rst \
+		--start tests/cases/floorplan_compact.def --placed tests/cases/floorplan_compact.def \
+		--final tests/cases/floorplan_compact.def; test $$? -eq 2
 
 # Hold endpoints of the routed block by cause, each mode at each corner in a session of its own on
 # the hand-off parasitics of that corner. A shift session fails when a lockup latch's D pin has no
@@ -389,11 +455,12 @@ hold-report-fails: $(call by_content,flow/hold_report.tcl flow/clocks.tcl) $(RES
 PIN_LEF ?= $(FLOW_BUILD)/handoff/mbd.lef
 
 .PHONY: pin-table pin-table-check pin-table-check-fails
+PIN_TABLE ?= doc/pins.rst
 pin-table: $(PIN_LEF)
-	python3 scripts/pin_table.py $(PIN_LEF) --output doc/pins.rst
+	python3 scripts/pin_table.py $(PIN_LEF) --output $(PIN_TABLE)
 
 pin-table-check: $(PIN_LEF)
-	python3 scripts/pin_table.py $(PIN_LEF) --check doc/pins.rst
+	python3 scripts/pin_table.py $(PIN_LEF) --check $(PIN_TABLE)
 
 # A small abstract whose clk_eb has moved from the east edge to the south must fail against the
 # table of its unmoved form on that pin alone, and an abstract that cannot be read must exit 2

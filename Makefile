@@ -10,6 +10,7 @@ include tools/handoff.mk
 include tools/eco1.mk
 include tools/eco2.mk
 include tools/eco3.mk
+include tools/compact.mk
 -include tools/eco1_bench.mk
 -include tools/eco3_bench.mk
 -include tools/power.mk
@@ -61,10 +62,32 @@ ECO3_CHECKS := eco3-latency eco3-changes-check eco3-spare-check eco3-spare-check
 	eco3-timing eco3-timing-fails eco3-slack-causes eco3-slack-causes-fails mask-diff mask-diff-fails \
 	port-reference port-reference-fails eco3-targets eco3-hold-report eco3-routed-equivalence \
 	eco3-pin-table-check eco3-handoff-check eco3-scan-shift eco3-random-start eco3-xcheck \
-	eco2-shift-power eco3-shift-power
+	eco2-shift-power eco3-shift-power eco3-handoff-corners-check eco3-handoff-corners-check-fails
+
+# The derivative's checks of what sign-off does not measure, on its own build
+COMPACT_CHECKS := compact-targets compact-check-floorplan compact-check-floorplan-fails compact-spare-check \
+	compact-spare-check-fails compact-spare-report compact-wires compact-scan-shift compact-hold-report \
+	compact-routed-equivalence compact-pin-table-check compact-handoff-check compact-handoff-corners-check \
+	compact-handoff-corners-check-fails compact-shift-power
+
+# The derivative's build, sign-off and checks; the 1.x chain runs beside it
+.PHONY: compact-signoff
+compact-signoff:
+	status=0; \
+	$(MAKE) $(COMPACT_KEEP) compact-signoff-run || status=1; \
+	$(MAKE) $(COMPACT_KEEP) -k $(COMPACT_CHECKS) || status=1; \
+	exit $$status
+
+# Release 1.4, the compact derivative, builds from RTL beside the 1.x chain with threads of its own.
+# The patched copy that both read is made first, and the derivative's chain takes it as it is.
+COMPACT_KEEP := -o $(ECO1_SRC)/patched -o $(ECO3_SRC)/patched
+COMPACT_CHAIN_LOG := $(COMPACT_DIR)/signoff_chain.log
 
 signoff:
 	status=0; \
+	$(MAKE) $(ECO1_SRC)/patched $(ECO3_SRC)/patched || exit 1; \
+	mkdir -p $(COMPACT_DIR); \
+	$(MAKE) $(COMPACT_KEEP) compact-signoff > $(COMPACT_CHAIN_LOG) 2>&1 & compact=$$!; \
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) eco1-signoff-run || status=1; \
@@ -73,6 +96,8 @@ signoff:
 	$(MAKE) -k $(ECO2_CHECKS) || status=1; \
 	$(MAKE) eco3-signoff-run || status=1; \
 	$(MAKE) -k $(ECO3_CHECKS) || status=1; \
+	wait $$compact || { status=1; echo "signoff: the derivative's chain failed, see $(COMPACT_CHAIN_LOG)"; }; \
+	grep -E "^SIGNOFF|^make.*Error" $(COMPACT_CHAIN_LOG); \
 	exit $$status
 
 clean:

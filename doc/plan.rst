@@ -627,6 +627,126 @@ The area share is taken of the standard-cell area without fillers and
 spares, which is release 1.1's (749,567 um2 in run F8); it is to lie
 between 1.5% and 3%. The 103 groups take 21,300 um2, 2.84%.
 
+Compact derivative
+------------------
+
+Release 1.4 adds a second level, ``mbd_compact``, for a radio chip that
+has room for 85% of the 1.x die. It is release 1.3's function laid out
+again from RTL: the RTL is ``rtl/`` with the 1.1 and 1.3 patches applied to
+a copy, synthesized by the 1.0 script, so the ports, registers, identity
+(0x4D42_4403), clocks, modes, the pipeline of 10 edges, ``DESC_DEPTH`` and
+the benches are 1.3's. Only the layout is new. Every limit of the
+specification holds as for 1.x, except the outline, which the chip fixes:
+
+========  ==================  ==================  ===========
+Outline   Width (um)          Height (um)         Area (um2)
+========  ==================  ==================  ===========
+die       2,355.84            1,474.20            3,472,979
+core      2,336.64            1,451.52            3,391,680
+========  ==================  ==================  ===========
+
+The core holds 384 rows of 4,868 sites and is 1.610:1. The die adds the
+1.x margins (20 sites east and west, three rows north and south). The 1.3
+netlist as placed holds 725,633 um2 of cells with their scan twins and
+1,395,543 um2 of macros, which start placement at 62.54%, and 63.2% once
+the spares are in. The derivative's layout scripts are in
+``flow/compact``: its settings, floorplan, spare stage and reports, over
+1.0's scripts for every other stage.
+
+**Why the 1.x arrangement is tight here.** The SRAMs block Metal1 to Metal4
+for vertical wires (Metal1 and Metal3 wholly, Metal2 mostly, and Metal4
+carries their supply pins), so every north-south wire runs in a gap between
+macro columns or beside the die edge, and Metal5 carries the east-west
+wires over the macros. The three 1.x columns are 685 + 784 + 703 = 2,172 um
+wide, which leaves 164 um of the 2,337 um core for both gaps together,
+about 84 um west and 80 um east with the halos, against 160 and 174 um in
+1.x. After the router's reserve (65% of Metal2, 15% of Metal4), an 80 um
+gap holds about 200 vertical tracks, and the crossbar from the banks to the
+lanes alone needs about 230. Tried at placement and global routing, that
+arrangement overflowed 11,828 tracks, with both gaps the hottest areas, and
+missed setup by 0.94 ns (``runs/compact.rst``).
+
+**Arrangement.** The macros stay in three columns, as face-to-face pairs at
+R0 and MX with a 100 um channel along every pin row, but the columns are
+staggered in height so that the west and centre columns overlap only over
+the top 200 um of the bank column:
+
+=============  ==================  ===========  ==========================================
+Column         Pair                Pair size    Place
+=============  ==================  ===========  ==========================================
+west           ingress             685 x 540    flush with the north-west corner
+centre         banks 0 and 1       784 x 483    50 um east of the ingress pair, upper half
+centre         banks 2 and 3       784 x 483    below them, 120 um above the south edge
+east           E-band              685 x 540    flush with the north-east corner
+east           sub-6               703 x 374    flush with the south-east corner
+=============  ==================  ===========  ==========================================
+
+The open west column below the ingress pair (685 by 900 um) then holds the
+parser and the ring node, right at the west mouths of both bank channels,
+and the ingress channel opens east into the north band. Where the ingress
+and bank columns overlap, the 50 um west gap is kept free of cells as a
+corridor for the ingress read data and the parser's writes. The east gap is
+114 um wide where the bank column faces the E-band pair (the top 200 um) or
+the sub-6 pair (its lowest 260 um), and the whole east column is open
+between the two pairs, so the crossbar spreads east there. The north band
+(940 by 340 um, between the ingress and E-band pairs) holds the descriptor
+queue, the south band under the bank column the scheduler, clocking and
+resets, beside the south pins, and the E-band and sub-6 fragmenter lanes
+sit in the open east column and the east gap, at their pairs' channel
+mouths.
+
+=============================  ==========  ===============  ==============================
+North-south gap                Width (um)  Tracks, Metal2   Tracks after the reserve
+                                           and Metal4
+=============================  ==========  ===============  ==============================
+west, beside the bank column   50          208              125
+east, beside the E-band pair   114         474              284
+east, beside the sub-6 pair    114         474              284
+east, between the two pairs    840         open             open
+=============================  ==========  ===============  ==============================
+
+**Pins.** Each side keeps release 1.3's pins in 1.3's order, read from
+1.3's abstract (``eco/eco3/views/mbd.lef``) by the floorplan script: MAC
+west, the E-band and sub-6 framers east, ring, clocks, resets and test
+south. Each interface keeps its pins' spacing and moves as a block, the MAC
+pins to the ingress channel mouth, the framers' to their pairs' mouths and
+the south pins under the bank column, as in 1.x.
+
+**Power grid.** The 1.x grid: Metal1 rails, TopMetal1 stripes (4 um, a
+pair every 75.6 um) as the supply pins, and Metal5 stripes over the SRAMs'
+Metal4 supply pins. The drop is judged from the same assumed 100 um strap
+pitch of the chip's TopMetal2.
+
+**SRAM read wire.** The pipeline is fixed, so every wire of this
+arrangement must close within the existing stages, and the SRAM read
+binds. At slow, with the largest clock slew and load and the 5% derate,
+clock to ``DOUT`` of a 2P 512x32 is 6.86 x 1.05 = 7.20 ns, against 7.894 ns
+plus the 0.15 ns macro clock advance, which leaves about 0.84 ns for the
+wire to the capture register and its setup. The capture registers of the
+``clk_core`` reads (ingress and banks) must therefore lie within 300 um of
+their ``DOUT`` pin; those read in ``clk_eb`` and ``clk_s6`` have 1.9 ns and
+more to spare and are held to 500 um. The floorplan check holds the placed
+design to both bounds. The longest register-to-register span of the
+arrangement runs about 1,680 um, from the packet buffer's read register in
+the bank column to the E-band lane's write register, with 3.2 ns of slack
+at slow (``runs/compact.rst``).
+
+**Spares.** The derivative has the 1.2 mix, reach and area share (section
+Spare cells), designed in: the groups are placed after scan stitching and
+before clock tree synthesis, so that repair and the clock trees place
+around them, and the stitcher and the project's scan and floorplan checks
+leave them out by name.
+
+====================================================  ====================
+Figure                                                Value
+====================================================  ====================
+starting utilization, cells and macros (%)            62.5
+DOUT to capture register, ``clk_core`` reads (um)     300
+DOUT to capture register, other reads (um)            500
+west gap (um)                                         50
+south band (um)                                       120
+====================================================  ====================
+
 Protocol models
 ---------------
 

@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/clocks.tcl
-load_stage 3_3_place
+load_stage $::env(CTS_FROM)
 estimate_parasitics -placement
 
 set core_mux [[block] findInst u_clocking.u_core_clock_mux.u_cell]

@@ -297,8 +297,9 @@ proc prune {net} {
 proc stitch_scan_chains {} {
   set twins [dict values $::scan_twin]
   set flops {}
+  # Spare flops are scan twins with every pin tied, so they are left out by name
   foreach inst [[block] getInsts] {
-    if {[[$inst getMaster] getName] in $twins} {
+    if {[[$inst getMaster] getName] in $twins && ![string match spare_g* [$inst getName]]} {
       lappend flops $inst
     }
   }

@@ -1,29 +1,28 @@
 #!/usr/bin/env python3
 """The block outline from the placement start to the final database, and the starting utilization.
 
-usage: check_outline.py --start DEF --placed DEF --final DEF --plan doc/plan.rst
+usage: check_outline.py [--level mbd|mbd_compact] [--section NAME] --start DEF --placed DEF --final DEF
+                        --plan doc/plan.rst
 
 --start is the design at the start of placement, as for check_floorplan.py. The final die and core
-are also held to the frozen outline in the plan's section "Floorplan". Exits 1 on a miss, 2 if an
-input is missing or cannot be read.
+are also held to the frozen outline in the level's section of the plan ("Floorplan" for mbd,
+"Compact derivative" for mbd_compact). Exits 1 on a miss, 2 if an input is missing or cannot be read.
 """
 import argparse
 import os
 import re
 import sys
 
-from check_floorplan import (ASPECT, ASPECT_TOLERANCE, UTILIZATION, UTILIZATION_TOLERANCE, Unreadable,
-                             core_box, read_lef)
+from check_floorplan import (ASPECT_TOLERANCE, LEVELS, UTILIZATION_TOLERANCE, Unreadable, core_box, frozen_outline,
+                             is_spare, plan_section, read_lef)
 
 STAGES = ["start", "placed", "final"]
 UNCOUNTED = ("sg13g2_fill", "sg13g2_decap")
-PLAN_SECTION = "Floorplan"
-PLAN_ROW = re.compile(r"(die|core)\s+(\d[\d,]*\.\d+)\s+(\d[\d,]*\.\d+)\s+(\d[\d,]*)")
 
 
 def read_outline(path):
     """Die, rows and the masters of every component, read line by line since the routed DEF is large."""
-    design = {"rows": [], "masters": []}
+    design = {"rows": [], "masters": [], "spares": []}
     scale = die = None
     inside = False
     try:
@@ -35,6 +34,8 @@ def read_outline(path):
                     component = re.match(r"\s*- (\S+) (\S+)", line)
                     if component:
                         design["masters"].append(component.group(2))
+                        if is_spare(component.group(1)):
+                            design["spares"].append(component.group(2))
                     continue
                 if line.startswith("COMPONENTS "):
                     inside = True
@@ -59,55 +60,24 @@ def read_outline(path):
     return design
 
 
-def read_plan(path):
-    """Width and height of the frozen die and core, from the outline table of the plan."""
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        raise Unreadable(f"{path}: {error.strerror}")
-    headings = [number for number in range(len(lines) - 1)
-                if lines[number].strip() and not lines[number][0].isspace()
-                and re.fullmatch(r"([-=~^])\1{2,}", lines[number + 1])
-                and len(lines[number + 1]) >= len(lines[number].rstrip())]
-    starts = [number for number in headings if lines[number].strip() == PLAN_SECTION]
-    if len(starts) != 1:
-        raise Unreadable(f"{path}: {len(starts)} sections named {PLAN_SECTION}")
-    following = [number for number in headings if number > starts[0]]
-    section = lines[starts[0] + 2:following[0] if following else len(lines)]
-
-    outline = {}
-    for line in section:
-        row = PLAN_ROW.fullmatch(line.strip())
-        if not row:
-            continue
-        part = row.group(1)
-        if part in outline:
-            raise Unreadable(f"{path}: two {part} rows in section {PLAN_SECTION}")
-        width, height, area = (float(value.replace(",", "")) for value in row.groups()[1:])
-        # The area is rounded to um2, so it only guards against a misread row
-        if abs(width * height - area) > 1.0:
-            raise Unreadable(f"{path}: the {part} row gives {width} x {height} um but {area:.0f} um2")
-        outline[part] = (width, height)
-    missing = [part for part in ("die", "core") if part not in outline]
-    if missing:
-        raise Unreadable(f"{path}: no {' or '.join(missing)} row in section {PLAN_SECTION}")
-    return outline
-
-
 def shape(box):
     width, height = box[2] - box[0], box[3] - box[1]
     return width, height, width * height, width / height
 
 
-def utilization(design, cells):
+def used_area(masters, cells):
     used = 0.0
-    for master in design["masters"]:
+    for master in masters:
         if master.startswith(UNCOUNTED):
             continue
         if master not in cells:
             raise Unreadable(f"no LEF view of {master}")
         used += cells[master]["width"] * cells[master]["height"]
-    return used / shape(design["core"])[2]
+    return used
+
+
+def utilization(design, cells):
+    return used_area(design["masters"], cells) / shape(design["core"])[2]
 
 
 def main():
@@ -115,7 +85,11 @@ def main():
     for stage in STAGES:
         parser.add_argument(f"--{stage}", required=True)
     parser.add_argument("--plan", required=True)
+    parser.add_argument("--level", choices=sorted(LEVELS), default="mbd")
+    parser.add_argument("--section")
     arguments = parser.parse_args()
+    targets = LEVELS[arguments.level]
+    section_name = arguments.section or targets["section"]
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
@@ -125,10 +99,15 @@ def main():
         lefs.append(own if os.path.exists(own) else os.path.join(kit, macro + ".lef"))
 
     try:
-        frozen = read_plan(arguments.plan)
+        frozen = frozen_outline(arguments.plan, section_name, plan_section(arguments.plan, section_name))
         cells = read_lef(lefs)
         designs = {stage: read_outline(getattr(arguments, stage)) for stage in STAGES}
         filled = {stage: utilization(design, cells) for stage, design in designs.items()}
+        # Spares join after scan stitching, so the start figure leaves them out and the placed design gives them
+        start_core = shape(designs["start"]["core"])[2]
+        filled["start"] -= used_area(designs["start"]["spares"], cells) / start_core
+        spares = designs["start"]["spares"] or designs["placed"]["spares"]
+        with_spares = filled["start"] + used_area(spares, cells) / start_core
     except Unreadable as error:
         print(f"check_outline: cannot check: {error}")
         return 2
@@ -146,8 +125,8 @@ def main():
               f"aspect {aspect:.3f}")
         if width <= height:
             misses.append(f"the {part} is {width:.3f} um wide and {height:.3f} um tall, not wider east-west")
-        if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
-            misses.append(f"the {part} aspect is {aspect:.3f}, the target {ASPECT}")
+        if abs(aspect - targets["aspect"]) > ASPECT_TOLERANCE * targets["aspect"]:
+            misses.append(f"the {part} aspect is {aspect:.3f}, the target {targets['aspect']}")
     for part in ("die", "core"):
         measured = shape(final[part])[:2]
         print(f"outline {part:4s} frozen at {frozen[part][0]:.3f} x {frozen[part][1]:.3f} um in the plan")
@@ -156,11 +135,12 @@ def main():
             if abs(units) > 1:
                 misses.append(f"the final {part} {name} is {value:.3f} um, the frozen outline's {target:.3f} um "
                               f"({units:+d} database units)")
-    print(f"outline utilization {100 * filled['start']:.2f}% at the start of placement, "
+    spare_note = f" ({100 * with_spares:.2f}% with the spares, {len(spares)} cells)" if spares else ""
+    print(f"outline utilization {100 * filled['start']:.2f}% at the start of placement{spare_note}, "
           f"{100 * filled['placed']:.2f}% placed, {100 * filled['final']:.2f}% final, fillers left out")
-    if abs(filled["start"] - UTILIZATION) > UTILIZATION_TOLERANCE:
+    if abs(filled["start"] - targets["utilization"]) > UTILIZATION_TOLERANCE:
         misses.append(f"utilization at the start of placement is {100 * filled['start']:.2f}%, "
-                      f"the target {100 * UTILIZATION:.0f}%")
+                      f"the target {100 * targets['utilization']:g}%")
 
     for miss in misses:
         print(f"MISS {miss}")

@@ -2,16 +2,19 @@
 """Spare-cell groups of the mbd block: where they go, whether they are right, and their list.
 
 usage:
-  spares.py sites  --def FINAL.def --lef LEF... --plan doc/plan.rst --out SITES
-  spares.py check  --def FINAL.def --lef LEF... --plan doc/plan.rst [--sites SITES] [--changes CHANGES]
-  spares.py report --def FINAL.def --lef LEF... --plan doc/plan.rst --out LIST [--changes CHANGES]
-  spares.py cost   --liberty SLOW.lib --plan doc/plan.rst
-  spares.py splice --def PLACED.def --ties ROUTED.def --out SPLICED.def
-  spares.py map    --def FINAL.def --lef LEF... --plan doc/plan.rst --out PICTURE.png
+  spares.py sites    --def LAYOUT.def --lef LEF... --plan doc/plan.rst --out SITES
+  spares.py check    --def FINAL.def --lef LEF... --plan doc/plan.rst [--sites SITES] [--changes CHANGES]
+  spares.py report   --def FINAL.def --lef LEF... --plan doc/plan.rst --out LIST [--changes CHANGES]
+  spares.py capacity --def FINAL.def --lef LEF... --plan doc/plan.rst [--changes CHANGES]
+  spares.py cost     --liberty SLOW.lib --plan doc/plan.rst
+  spares.py splice   --def PLACED.def --ties ROUTED.def --out SPLICED.def
+  spares.py map      --def FINAL.def --lef LEF... --plan doc/plan.rst --out PICTURE.png
 
-sites   picks the group centres on the 1.1 layout by the plan's spread rule (section "Spare cells"):
-        every logic cell within the effective reach of a centre, the registers of the likeliest
-        units within the shorter reach, centres outside every placement blockage and pin keep-out.
+sites   picks the group centres by the plan's spread rule (section "Spare cells"), on the 1.1 final
+        layout for release 1.2: every logic cell within the effective reach of a centre, the
+        registers of the likeliest units within the shorter reach, centres outside every placement
+        blockage and pin keep-out. On a placed layout that has no fillers yet, free row space stands
+        in for the fillers, and a cell left over a macro counts at the edge of its blockage.
 check   reads a final layout and checks each group's mix against the plan, every spare input on a
         tie net of its group, every spare output open, no spare pin on a clock, scan or reset
         net, the reach from every logic cell to its nearest complete group, the keep-outs and the
@@ -22,6 +25,11 @@ check   reads a final layout and checks each group's mix against the plan, every
         before and after they are taken out. A REACH line marks a region that lost reach for a kind.
 report  writes the spare list (name, kind, group, location, tie net) of a final layout; with
         --changes, each used spare is marked with its function and the net of each pin.
+capacity
+        counts, for each region of the die and each kind, the uses of the kind that the region can
+        take while every logic cell in it keeps a spare of that kind within its reach: when each use
+        takes a spare whose loss leaves the region covered, and when the uses fall anywhere. With
+        --changes, the spares that the list uses are already taken.
 cost    prints what a wire of the plan's reach costs behind a size-1 gate at the slow corner.
 splice  puts the tie nets' wiring of the scratch route into the placed layout, and nothing else.
 map     draws the layout at 4 um a pixel: blockages (blue, soft ones brown), logic cells (grey),
@@ -40,6 +48,7 @@ PREFIX = "spare_g"
 NAME = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_(\d+)$")
 TIE_NET = re.compile(r"^spare_g(\d+)_tie_(\d+)$")
 FILLER = re.compile(r"^sg13g2_fill_\d+$")
+ROW_HEIGHT = 3.78
 TIES = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 # Units whose registers the plan gives a shorter reach: the scheduler, whose select loop has the
 # least slack, and the ring node and parser, the likeliest to change
@@ -241,6 +250,10 @@ class Layout:
         self.rows = []
         for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) ", text, re.M):
             self.rows.append((int(match.group(1)) / self.dbu, int(match.group(2)) / self.dbu))
+        self.row_spans = []
+        for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+            x, y = int(match.group(1)) / self.dbu, int(match.group(2)) / self.dbu
+            self.row_spans.append((x, x + int(match.group(3)) * int(match.group(4)) / self.dbu, y))
         self._components(self._section(text, "COMPONENTS"))
         self._pins(self._section(text, "PINS"))
         self._blockages(self._section(text, "BLOCKAGES", required=False))
@@ -395,6 +408,9 @@ def sites(arguments):
     likely_reach = figures["reach in the ring node and parser (um)"] - allowance
     scheduler_reach = figures["reach in the scheduler (um)"] - allowance
     group_area = sum(sizes[master][0] * sizes[master][1] * count for master, (count, _) in mix.items())
+    filled = any(FILLER.match(cell["master"]) for cell in layout.cells.values())
+    if not filled:
+        cells, moved = out_of_blockages(layout, cells)
 
     # Demands: each logic cell at the reach, and each register of the likeliest units also at the
     # shorter reach, binned to 5 um
@@ -414,19 +430,23 @@ def sites(arguments):
     # Every bin counts once: the fewest centres that reach every bin
     weight = numpy.ones(len(keys))
 
-    # Free space: filler area in 10 um bins
-    free = defaultdict(float)
-    for name, cell in layout.cells.items():
-        if FILLER.match(cell["master"]):
-            width, height = sizes[cell["master"]]
-            free[(int(cell["x"] // 10), int(cell["y"] // 10))] += width * height
+    # Free space: filler area in 10 um bins, or the row space that no cell covers where the layout
+    # is placed but not yet filled
+    if filled:
+        free = defaultdict(float)
+        for name, cell in layout.cells.items():
+            if FILLER.match(cell["master"]):
+                width, height = sizes[cell["master"]]
+                free[(int(cell["x"] // 10), int(cell["y"] // 10))] += width * height
+    else:
+        free = free_row_space(layout, sizes)
 
     # Candidate centres on a 10 um grid: 10 um clear of every keep-out, inside the rows, and with a
-    # group's area of fillers within 20 um
+    # group's area of free space within 20 um
     boxes = keep_outs(layout, figures)
     rows_y = sorted({y for _, y in layout.rows})
     x0, y0 = min(x for x, _ in layout.rows), rows_y[0]
-    x1, y1 = layout.die[2] - x0, rows_y[-1] + 3.78
+    x1, y1 = layout.die[2] - x0, rows_y[-1] + ROW_HEIGHT
     candidates = []
     for gx in numpy.arange(x0 + allowance, x1 - allowance, 10.0):
         for gy in numpy.arange(y0 + allowance, y1 - allowance, 10.0):
@@ -519,16 +539,94 @@ def sites(arguments):
             chosen = trial
     chosen.sort(key=lambda i: (-site_y[i], site_x[i]))
     with open(arguments.out, "w") as out:
-        out.write("# Spare group centres, written by scripts/spares.py sites from the 1.1 final layout\n")
+        if filled:
+            out.write("# Spare group centres, written by scripts/spares.py sites from the 1.1 final layout\n")
+        else:
+            out.write("# Spare group centres, written by scripts/spares.py sites from the placed layout before "
+                      "filling, with free row space in place of fillers\n")
         out.write(f"# reach {reach:.0f} um, {scheduler_reach:.0f} um in the scheduler, {likely_reach:.0f} um in the ring "
                   f"node and parser, after the group allowance\n")
         for master, (count, inputs) in mix.items():
             out.write(f"cell {master} {count} {inputs}\n")
         for number, index in enumerate(chosen):
             out.write(f"group {number:02d} {site_x[index]:.2f} {site_y[index]:.2f}\n")
+    share = ""
+    if not filled:
+        cell_area = sum(sizes[layout.cells[name]["master"]][0] * sizes[layout.cells[name]["master"]][1]
+                        for name in cells)
+        share = (f", {100.0 * len(chosen) * group_area / cell_area:.2f}% of the {cell_area:.0f} um2 of logic cells "
+                 f"placed; {moved} cells taken from macro blockages to their edges")
     print(f"spares sites: {len(chosen)} groups for {len(cells)} logic cells, "
-          f"{group_area:.1f} um2 a group, {len(chosen) * group_area:.0f} um2 in all")
+          f"{group_area:.1f} um2 a group, {len(chosen) * group_area:.0f} um2 in all{share}")
     return 0
+
+
+def out_of_blockages(layout, cells):
+    """A global placement leaves some cells over the macros and their halos. Each is counted at the
+    nearest point past the edge of the hard blockages, straight east, west, north or south and
+    within the rows, where the legalizer will take it."""
+    hard = [box for box, soft in layout.blockages if not soft]
+    if not layout.row_spans:
+        raise Unreadable("the layout has no rows that can be read")
+    core = (min(x0 for x0, _, _ in layout.row_spans), min(y for _, _, y in layout.row_spans),
+            max(x1 for _, x1, _ in layout.row_spans), max(y for _, _, y in layout.row_spans) + ROW_HEIGHT)
+
+    def blocking(x, y):
+        for box in hard:
+            if box[0] <= x < box[2] and box[1] <= y < box[3]:
+                return box
+        return None
+
+    kept = {}
+    moved = 0
+    for name, (x, y) in cells.items():
+        if blocking(x, y) is None:
+            kept[name] = (x, y)
+            continue
+        best = None
+        for dx, dy in ((1, 0), (-1, 0), (0, 1), (0, -1)):
+            px, py = x, y
+            box = blocking(px, py)
+            while box is not None:
+                px = box[2] + 0.01 if dx > 0 else box[0] - 0.01 if dx < 0 else px
+                py = box[3] + 0.01 if dy > 0 else box[1] - 0.01 if dy < 0 else py
+                box = blocking(px, py)
+            if core[0] <= px < core[2] and core[1] <= py < core[3]:
+                distance = abs(px - x) + abs(py - y)
+                if best is None or distance < best[0]:
+                    best = (distance, px, py)
+        if best is None:
+            raise Unreadable(f"{name} at ({x:.1f}, {y:.1f}) lies in the hard blockages with no way out")
+        kept[name] = best[1:]
+        moved += 1
+    return kept, moved
+
+
+def free_row_space(layout, sizes):
+    """Row area less the area of the placed standard cells, in 10 um bins. Cells of a global placement
+    overlap and stand off the sites, so each takes its box's overlap with every bin it covers."""
+    step = 10.0
+    free = defaultdict(float)
+
+    def add(box, sign):
+        for i in range(int(box[0] // step), int(math.ceil(box[2] / step))):
+            width = min(box[2], (i + 1) * step) - max(box[0], i * step)
+            for j in range(int(box[1] // step), int(math.ceil(box[3] / step))):
+                height = min(box[3], (j + 1) * step) - max(box[1], j * step)
+                if width > 0 and height > 0:
+                    free[(i, j)] += sign * width * height
+
+    if not layout.row_spans:
+        raise Unreadable("the layout has no rows that can be read")
+    for x0, x1, y in layout.row_spans:
+        add((x0, y, x1, y + ROW_HEIGHT), 1.0)
+    for name, cell in layout.cells.items():
+        if cell["x"] is None or is_macro(cell["master"], sizes):
+            continue
+        if cell["master"] not in sizes:
+            raise Unreadable(f"no LEF size for {cell['master']} ({name})")
+        add(box_of(cell, sizes), -1.0)
+    return free
 
 
 # ---------------------------------------------------------------------------------------------
@@ -943,6 +1041,113 @@ def count_table(layout, sizes, groups, used):
 
 
 # ---------------------------------------------------------------------------------------------
+# capacity
+
+
+def fewest_groups(rows):
+    """The fewest columns of a boolean matrix that meet every row, rows given as bit masks. Rows that
+    contain another row are met with it, so only the least ones are searched, by branch and bound."""
+    rows = sorted(set(rows), key=lambda row: row.bit_count())
+    least = [row for index, row in enumerate(rows) if not any(other & row == other for other in rows[:index])]
+    best = [len(least) + 1]
+
+    def search(open_rows, count):
+        if not open_rows:
+            best[0] = min(best[0], count)
+            return
+        if count + 1 >= best[0]:
+            return
+        row = min(open_rows, key=lambda row: row.bit_count())
+        columns = [1 << bit for bit in range(row.bit_length()) if row >> bit & 1]
+        columns.sort(key=lambda column: -sum(1 for other in open_rows if other & column))
+        for column in columns:
+            search([other for other in open_rows if not other & column], count + 1)
+
+    search(least, 0)
+    return best[0]
+
+
+def capacity(arguments):
+    import numpy
+
+    mix, figures = read_plan(arguments.plan)
+    sizes, _ = read_lef(arguments.lef)
+    used = read_changes(arguments.changes)["uses"] if arguments.changes else {}
+    layout = Layout(arguments.def_file)
+    groups = spare_groups(layout)
+    if not groups or None in groups:
+        raise Unreadable("the layout has no spare groups, or a spare whose name is not spare_gNN_KIND_I")
+    absent = sorted(name for name in used if name not in layout.cells)
+    if absent:
+        raise Unreadable(f"the change list uses {', '.join(absent)}, which the layout has not")
+    cells = logic_cells(layout, sizes)
+    if not any(FILLER.match(cell["master"]) for cell in layout.cells.values()):
+        cells, _ = out_of_blockages(layout, cells)
+    names = list(cells)
+    cell_x = numpy.array([cells[n][0] for n in names])
+    cell_y = numpy.array([cells[n][1] for n in names])
+    bound = numpy.array([figures["reach in the scheduler (um)"] if n.startswith(SCHEDULER)
+                         else figures["reach in the ring node and parser (um)"] if n.startswith(LIKELY_UNITS)
+                         else figures["reach (um)"] for n in names])
+    regions = numpy.array([" ".join(region_of(layout, x, y)) for x, y in zip(cell_x, cell_y)])
+
+    numbers = sorted(groups)
+    centres = []
+    for group in numbers:
+        members = [centre(layout.cells[n], sizes) for n in groups[group]]
+        centres.append((sum(x for x, _ in members) / len(members), sum(y for _, y in members) / len(members)))
+    inside = numpy.stack([numpy.abs(cell_x - cx) + numpy.abs(cell_y - cy) for cx, cy in centres], axis=1) \
+        <= bound[:, None]
+    kinds = sorted(kind_of(master) for master in mix if master not in TIES)
+    left = {kind: numpy.array([sum(1 for n in groups[g] if kind_of(layout.cells[n]["master"]) == kind and n not in used)
+                               for g in numbers]) for kind in kinds}
+
+    # For each region and kind: the spares of the kind within reach of the region's cells, less one
+    # in each of the fewest groups that keep every cell in reach (a choice that weighs reach), and
+    # the fewest within reach of any one cell, less one (any choice)
+    chosen = [["region"] + kinds]
+    anywhere = [["region"] + kinds]
+    lost = 0
+    for row in reversed(ROWS):
+        for column in COLUMNS:
+            region = f"{row} {column}"
+            members = regions == region
+            chosen.append([region])
+            anywhere.append([region])
+            if not members.any():
+                chosen[-1] += ["-"] * len(kinds)
+                anywhere[-1] += ["-"] * len(kinds)
+                continue
+            for kind in kinds:
+                reached = inside[members][:, left[kind] > 0]
+                counts = left[kind][left[kind] > 0]
+                per_cell = reached @ counts
+                if per_cell.min() == 0:
+                    chosen[-1].append("lost")
+                    anywhere[-1].append("lost")
+                    lost += 1
+                    continue
+                useful = reached.any(axis=0)
+                masks = [int("".join("1" if bit else "0" for bit in pattern[useful]), 2)
+                         for pattern in numpy.unique(reached, axis=0)]
+                chosen[-1].append(str(int(counts[useful].sum()) - fewest_groups(masks)))
+                anywhere[-1].append(str(int(per_cell.min()) - 1))
+
+    taken = f" after the {len(used)} uses of the change list" if used else ""
+    print(f"capacity: uses of each kind that a region can take{taken} while every logic cell in it keeps a "
+          f"spare of the kind within its reach ({figures['reach (um)']:.0f} um, {figures['reach in the scheduler (um)']:.0f} um "
+          f"for the scheduler, {figures['reach in the ring node and parser (um)']:.0f} um for the ring node and parser)")
+    print("capacity: each use takes a spare whose loss leaves the region in reach")
+    for line in table_lines(chosen):
+        print(line)
+    print("capacity: the uses fall anywhere")
+    for line in table_lines(anywhere):
+        print(line)
+    print(f"capacity: {len(groups)} groups, {len(names)} logic cells, {lost} region and kind pairs already out of reach")
+    return 0
+
+
+# ---------------------------------------------------------------------------------------------
 # cost
 
 
@@ -1118,7 +1323,7 @@ def splice(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("command", choices=["sites", "check", "report", "cost", "splice", "map"])
+    parser.add_argument("command", choices=["sites", "check", "report", "capacity", "cost", "splice", "map"])
     parser.add_argument("--ties")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--lef", nargs="+", default=[])
@@ -1130,16 +1335,16 @@ def main():
     try:
         if arguments.command != "splice" and not arguments.plan:
             raise Unreadable(f"{arguments.command} needs --plan")
-        if arguments.command in ("sites", "check", "report", "map") and (not arguments.def_file or not arguments.lef):
+        if arguments.command in ("sites", "check", "report", "capacity", "map") and (not arguments.def_file or not arguments.lef):
             raise Unreadable(f"{arguments.command} needs --def and --lef")
         if arguments.command == "splice" and not (arguments.def_file and arguments.ties and arguments.out):
             raise Unreadable("splice needs --def, --ties and --out")
         if arguments.command in ("sites", "report", "map") and not arguments.out:
             raise Unreadable(f"{arguments.command} needs --out")
-        if arguments.changes and arguments.command not in ("check", "report", "splice"):
-            raise Unreadable("--changes goes with check, report and splice only")
-        commands = {"sites": sites, "check": check, "report": report, "cost": cost, "splice": splice,
-                    "map": draw_map}
+        if arguments.changes and arguments.command not in ("check", "report", "capacity", "splice"):
+            raise Unreadable("--changes goes with check, report, capacity and splice only")
+        commands = {"sites": sites, "check": check, "report": report, "capacity": capacity, "cost": cost,
+                    "splice": splice, "map": draw_map}
         return commands[arguments.command](arguments)
     except Unreadable as error:
         print(f"spares: cannot run: {error}")

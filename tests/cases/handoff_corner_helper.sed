@@ -1,0 +1,2 @@
+1a\
+source /opt/signoff/sdc.tcl

@@ -12,7 +12,7 @@ COMPACT_LOGS := $(COMPACT_FLOW)/logs
 COMPACT_CORES ?= 6
 
 COMPACT_MAKE = $(MAKE) FLOW_BUILD=$(COMPACT_FLOW) FLOW_SCRIPTS=flow/compact RTL_FILES="$(ECO3_RTL_FILES)" \
-	CTS_FROM=3_4_spares NUM_CORES=$(COMPACT_CORES) SIGNOFF_CONFIG=signoff/mbd_compact.toml CHECK_LEVEL=mbd_compact \
+	CTS_FROM=3_4_spares FINAL_FROM=5_6_rerouted NUM_CORES=$(COMPACT_CORES) SIGNOFF_CONFIG=signoff/mbd_compact.toml CHECK_LEVEL=mbd_compact \
 	DFT_DIR=$(COMPACT_DIR)/dft SCAN_BENCH=$(ECO3_SRC)/tb/mbd_scan_shift_tb.sv PIN_TABLE=doc/pins_compact.rst
 
 ifeq ($(FLOW_BUILD),$(COMPACT_FLOW))
@@ -27,6 +27,13 @@ $(RESULTS_DIR)/3_4_spares.odb: $(call by_content,flow/compact/spares.tcl $(FLOW_
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) SITES_FILE=$(RESULTS_DIR)/sites.txt $(LAYPNR) flow/compact/spares.tcl \
 		> $(LOG_DIR)/3_4_spares.log 2>&1 || (tail -20 $(LOG_DIR)/3_4_spares.log; exit 1)
 	grep "^spares:" $(LOG_DIR)/3_4_spares.log
+
+# Nets whose wiring a DEF reader took for open, routed again alone after the last repair round
+$(RESULTS_DIR)/5_6_rerouted.odb: $(call by_content,flow/compact/reroute.tcl flow/compact/reroute_nets.txt) \
+		$(RESULTS_DIR)/5_5_eco_shift.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=slow REROUTE_NETS=flow/compact/reroute_nets.txt \
+		$(LAYPNR) flow/compact/reroute.tcl > $(LOG_DIR)/5_6_rerouted.log 2>&1 || (tail -20 $(LOG_DIR)/5_6_rerouted.log; exit 1)
+	grep "^reroute:" $(LOG_DIR)/5_6_rerouted.log
 
 # The floorplan takes its pin order from release 1.3's abstract
 $(RESULTS_DIR)/2_1_floorplan.odb: $(call by_content,eco/eco3/views/mbd.lef)

@@ -23,6 +23,7 @@ FLOW_SCRIPTS ?= flow
 flow_script = $(firstword $(wildcard $(FLOW_SCRIPTS)/$(1)) flow/$(1))
 FLOW_SETTINGS := $(sort flow/setup.tcl $(wildcard $(FLOW_SCRIPTS)/setup.tcl))
 CTS_FROM ?= 3_3_place
+FINAL_FROM ?= 5_5_eco_shift
 SIGNOFF_CONFIG ?= signoff/mbd.toml
 
 LAYPNR_ENV := FLOW_DIR=$(FLOW_SCRIPTS) RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) \
@@ -131,8 +132,8 @@ $(RESULTS_DIR)/5_5_eco_shift.odb: $(RESULTS_DIR)/5_4_eco_hold.odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_SHIFT) CORNERS=fast ECO_STEP=shift $(LAYPNR) flow/eco.tcl \
 		> $(LOG_DIR)/5_5_eco_shift.log 2>&1 || (tail -20 $(LOG_DIR)/5_5_eco_shift.log; exit 1)
 
-$(RESULTS_DIR)/6_final.odb: $(call by_content,flow/final.tcl) $(RESULTS_DIR)/5_5_eco_shift.odb
-	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) FINAL_STEP=write $(LAYPNR) flow/final.tcl > $(LOG_DIR)/6_1_final.log 2>&1 \
+$(RESULTS_DIR)/6_final.odb: $(call by_content,flow/final.tcl) $(RESULTS_DIR)/$(FINAL_FROM).odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) FINAL_STEP=write FINAL_FROM=$(FINAL_FROM) $(LAYPNR) flow/final.tcl > $(LOG_DIR)/6_1_final.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/6_1_final.log; exit 1)
 
 # Routed timing with extracted wires, each mode at each corner in a session of its own

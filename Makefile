@@ -18,7 +18,7 @@ include scripts/masks.mk
 -include model/model.mk
 
 .PHONY: all test latency eco1-latency eco3-latency ci signoff clean readme-image readme-image-eco1 readme-image-eco2 \
-	readme-image-eco3 readme-image-spares
+	readme-image-eco3 readme-image-spares readme-image-compact
 
 all: place
 
@@ -126,6 +126,12 @@ readme-image-eco3: build/eco3/flow/results/6_final.odb
 	@mkdir -p runs/images
 	QT_QPA_PLATFORM=offscreen DEF_FILE=build/eco3/flow/results/6_final.def IMAGE_FILE=runs/images/mbd_eco3_final.png \
 		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > build/eco3/flow/logs/readme_image.log 2>&1
+
+# The same picture of the compact derivative's final layout
+readme-image-compact: build/compact/flow/results/6_final.odb
+	@mkdir -p runs/images
+	QT_QPA_PLATFORM=offscreen DEF_FILE=build/compact/flow/results/6_final.def IMAGE_FILE=runs/images/mbd_compact_final.png \
+		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > build/compact/flow/logs/readme_image.log 2>&1
 
 # Release 1.2's spare groups over the logic, from its final DEF at 4 um a pixel
 readme-image-spares: build/eco2/flow/results/6_final.odb

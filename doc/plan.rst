@@ -664,7 +664,7 @@ about 84 um west and 80 um east with the halos, against 160 and 174 um in
 gap holds about 200 vertical tracks, and the crossbar from the banks to the
 lanes alone needs about 230. Tried at placement and global routing, that
 arrangement overflowed 11,828 tracks, with both gaps the hottest areas, and
-missed setup by 0.94 ns (``runs/compact.rst``).
+missed setup by 0.94 ns (run record of the compact derivative).
 
 **Arrangement.** The macros stay in three columns, as face-to-face pairs at
 R0 and MX with a 100 um channel along every pin row, but the columns are
@@ -682,18 +682,18 @@ east           sub-6               703 x 374    flush with the south-east corner
 =============  ==================  ===========  ==========================================
 
 The open west column below the ingress pair (685 by 900 um) then holds the
-parser and the ring node, right at the west mouths of both bank channels,
-and the ingress channel opens east into the north band. Where the ingress
-and bank columns overlap, the 50 um west gap is kept free of cells as a
-corridor for the ingress read data and the parser's writes. The east gap is
-114 um wide where the bank column faces the E-band pair (the top 200 um) or
-the sub-6 pair (its lowest 260 um), and the whole east column is open
-between the two pairs, so the crossbar spreads east there. The north band
-(940 by 340 um, between the ingress and E-band pairs) holds the descriptor
-queue, the south band under the bank column the scheduler, clocking and
-resets, beside the south pins, and the E-band and sub-6 fragmenter lanes
-sit in the open east column and the east gap, at their pairs' channel
-mouths.
+parser, right at the west mouths of both bank channels, and the ring node in
+its south part, beside the ring pins. The ingress channel opens east into
+the north band. Where the ingress and bank columns overlap, the 50 um west
+gap is kept free of cells as a corridor for the ingress read data and the
+parser's writes. The east gap is 114 um wide where the bank column faces
+the E-band pair (its top 200 um) or the sub-6 pair (its lowest 260 um), and
+the east column is open between the two pairs, so the crossbar spreads
+east there. The north band (940 by 340 um, between the ingress and E-band
+pairs) holds the descriptor queue, and the south band and the south of the
+west column the scheduler, clocking and resets. The E-band lane sits in the
+open east column between the pairs and the sub-6 lane in the east gap and
+the south band, each at its pair's channel mouth.
 
 =============================  ==========  ===============  ==============================
 North-south gap                Width (um)  Tracks, Metal2   Tracks after the reserve
@@ -726,16 +726,49 @@ wire to the capture register and its setup. The capture registers of the
 ``clk_core`` reads (ingress and banks) must therefore lie within 300 um of
 their ``DOUT`` pin; those read in ``clk_eb`` and ``clk_s6`` have 1.9 ns and
 more to spare and are held to 500 um. The floorplan check holds the placed
-design to both bounds. The longest register-to-register span of the
-arrangement runs about 1,680 um, from the packet buffer's read register in
-the bank column to the E-band lane's write register, with 3.2 ns of slack
-at slow (``runs/compact.rst``).
+design to both bounds. The longest functional register-to-register span of
+the arrangement runs 1,683 um, from the packet buffer's read register in
+the bank column to the E-band lane's write register. At slow its data
+takes 3.3 ns from the launching register's output, through the lane's
+select logic and repeaters, with 3.4 ns of slack. The longest span of all,
+2,076 um, is a scan path from the E-band FIFO's read register to a lockup
+latch, with 1.1 ns of delay (run record of the compact derivative).
 
 **Spares.** The derivative has the 1.2 mix, reach and area share (section
-Spare cells), designed in: the groups are placed after scan stitching and
-before clock tree synthesis, so that repair and the clock trees place
-around them, and the stitcher and the project's scan and floorplan checks
-leave them out by name.
+Spare cells), designed in. The groups are placed on the final placement,
+after scan stitching and before clock tree synthesis, so that the clock
+trees and repair place round them. Placed on the stitched design before the
+final placement, they lost reach when the incremental placement moved the
+logic round them (180 cells out of reach on a trial of the 1.0 netlist).
+The centres are found by the 1.2 rule with the free row space standing in
+for the fillers, which gives 92 groups, 2.54% of the cell area. The
+stitcher and the project's scan and floorplan checks leave the spares out
+by name, since the spare flop is a scan-twin master.
+
+A fix takes spares from the groups near its pins, and each use can leave
+some logic cell without a spare of that kind within its reach. The table
+gives, for each region of the die (the core in thirds each way), how many
+uses of each kind it can take while every logic cell in it keeps reach,
+when each use takes a spare whose loss keeps the region covered
+(``spares.py capacity``). If a fix takes its spares without weighing reach,
+one use of an inverter, ``nand2`` or ``nor2``, or of any other kind, can
+already cost a region its reach, so the patch search must prefer the spare
+whose use leaves every region covered.
+
+=============  ==========================================  ======================
+Region         a21oi, buf_4, mux2, nor2b, o21ai, sdfrbpq,  inv, nand2, nor2
+               xnor2
+=============  ==========================================  ======================
+north west     1                                           9
+north centre   1                                           14
+north east     1                                           7
+middle west    5                                           27
+middle centre  3                                           15
+middle east    3                                           23
+south west     6                                           33
+south centre   5                                           22
+south east     2                                           18
+=============  ==========================================  ======================
 
 ====================================================  ====================
 Figure                                                Value

@@ -119,7 +119,7 @@ proc hold_cell_table {file} {
 }
 
 if {$::env(FINAL_STEP) eq "write"} {
-  load_stage 5_5_eco_shift 1
+  load_stage $::env(FINAL_FROM) 1
   check_placement
   estimate_parasitics -placement
   hold_cell_table $reports/6_hold_cells.txt

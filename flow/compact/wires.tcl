@@ -33,7 +33,9 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200000 -endpoi
   set to [[block] findInst [get_full_name [get_cells -of_objects $end]]]
   if {$from eq "NULL" || $to eq "NULL"} continue
   set span [distance [centre $from] [centre $to]]
-  lappend spans [list $span [get_full_name $start] [get_full_name $end] [get_property $path slack]]
+  set launch [expr {max([get_property $start arrival_max_rise], [get_property $start arrival_max_fall])}]
+  set delay [expr {[get_property $path arrival] - $launch}]
+  lappend spans [list $span [get_full_name $start] [get_full_name $end] [get_property $path slack] $delay]
 }
 
 # SRAM read: every DOUT pin to the register that captures it
@@ -54,10 +56,10 @@ foreach inst [[block] getInsts] {
 
 set out [open $::env(REPORT_FILE) w]
 puts $out "# [file tail $::env(SDC_FILE)] at $::env(CORNERS): span (um), start, end, slack (ns)"
-puts $out "longest register-to-register spans"
+puts $out "longest register-to-register spans, with the data delay from the launch pin"
 foreach entry [lrange [lsort -real -decreasing -index 0 $spans] 0 9] {
-  lassign $entry span start end slack
-  puts $out [format "  %7.1f  %s -> %s  slack %.3f" $span $start $end $slack]
+  lassign $entry span start end slack delay
+  puts $out [format "  %7.1f  %s -> %s  delay %.3f slack %.3f" $span $start $end $delay $slack]
 }
 puts $out "SRAM DOUT to capture register, longest of each macro"
 set worst [dict create]

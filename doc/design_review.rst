@@ -493,3 +493,122 @@ findings are answered by release 1.3.
        added); make mask-diff (no layer below Metal1 differs), failing on
        1.1 against 1.2 (make mask-diff-fails); make eco3-spare-check,
        failing on the 1.2 layout (make eco3-spare-check-fails)
+
+Review of the compact derivative plan
+-------------------------------------
+
+The plan's section on the compact derivative (release 1.4) was read with the
+requirements and the facts of the built block by a reader who had no part in
+it, hunting failures against the budgets. Four faults were found and the
+plan was fixed for each before the layout began. The two findings of the
+1.1 and 1.2 review still open after release 1.3 (RV-1, and RV-7 from the
+release 1.3 record) and RV-6 are answered here too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - CD-1
+     - At 85% of the 1.x die the core starts at 62.5% (63.2% with the
+       spares), while the 1.x outline row and the project's outline and
+       floorplan checks hold 53%. The derivative had no outline target of
+       its own, so the checks would fail it or be loosened for it.
+     - serious
+     - The plan's section "Compact derivative" gives the derivative's
+       outline as its own target in place of the 1.x row, which still holds
+       for 1.0 to 1.3. The outline and floorplan checks take ``--level``
+       and read the target of the level that they judge: 53%, 1.6:1 and
+       section "Floorplan" for ``mbd``, 62.5%, 1.610:1 and section "Compact
+       derivative" for ``mbd_compact``.
+     - make compact-targets and compact-check-floorplan (62.54% at the start
+       of placement, 1.610); make targets-fails and check-floorplan-fails,
+       where each level's targets fail on a layout of the other level's
+       outline and pass on one of their own
+   * - CD-2
+     - The plan gave the die only as a bound. A legal die of 383 rows meets
+       it with a core of 1.618:1, outside the 1% band, and the outline
+       check holds the final layout to an outline the plan did not give.
+     - serious
+     - The outline is fixed: die 2,355.84 x 1,474.20 um, core 2,336.64 x
+       1,451.52 um (384 rows of 4,868 sites, 1.610:1), set by
+       ``flow/compact/setup.tcl`` and given in the plan's outline table.
+       The lock holds the die area as a goal with a minimum and a maximum.
+     - the die-area goal in every sign-off of ``mbd_compact``; the outline
+       check against the plan's figures at the start of placement, after
+       the spares and on the final layout
+   * - CD-3
+     - The plan kept a spare latency cycle for a longer crossing, but the RTL
+       is 1.3's and fixed at 10 edges, so an added register would fail
+       equivalence. What binds is the SRAM read: 7.20 ns from clock to
+       ``DOUT`` at slow leaves about 0.84 ns for the wire to the capture
+       register and its setup.
+     - serious
+     - The plan states that the pipeline is fixed, keeps a channel along
+       every SRAM pin row, and bounds the distance from every ``DOUT`` pin
+       to its capture register: 300 um for the ``clk_core`` reads and 500
+       um for the reads in ``clk_eb`` and ``clk_s6``. The floorplan check
+       holds the placed design to both. The longest register-to-register
+       span is stated with its delay.
+     - sign-off setup at slow in both modes; the floorplan check's read-wire
+       bounds (longest ``clk_core`` read 255 um), failing on a crafted read
+       of 467 um (make check-floorplan-fails); make compact-wires. The
+       latency bench was not run on the derivative's netlist: it probes
+       the SRAM wrappers' enables, which a flat netlist does not have, and
+       the bench cannot change in this release. Latency is measured on
+       1.3's copy of the RTL (make eco3-latency, 10 edges), and the
+       derivative's routed netlist is proved equivalent to that RTL (make
+       compact-routed-equivalence, sign-off equiv).
+   * - CD-4
+     - The spare mix holds a scan-twin master (``sg13g2_sdfrbpq_1``). Spares
+       present when the chains are stitched would join them and lose their
+       ties, and after stitching the floorplan check would take them for
+       scan flops with no clock domain and no chain.
+     - serious
+     - Spares are placed after stitching and before clock tree synthesis,
+       on the final placement, and the stitcher (``flow/scan.tcl``) and the
+       project's scan and floorplan checks leave ``spare_g*`` out by name.
+     - make compact-scan-shift (all eight chains of the derivative's routed
+       netlist, and chain 3 failing when cut); make compact-spare-check,
+       failing on an untied spare input and on a spare flop's input moved
+       to the scan enable (make compact-spare-check-fails)
+   * - RV-1
+     - Each mode had one hand-off constraint file with one reference pin for
+       all corners.
+     - minor
+     - Release 1.4 adds one stand-alone file per mode and corner, for 1.3
+       and for the derivative, each written from the final database in a
+       session with that corner alone, marked as generated, and read back in
+       a session that loads the netlist, that corner's views and SPEF and
+       nothing else. Timed on sign-off's parasitics, every port's slack is
+       within 5 ps of sign-off's at that corner. On the hand-off SPEF, ports
+       still read up to 0.11 ns from sign-off's, because the two extractions
+       differ (listed as a weakness). The 0.06 and 0.21 ns of the finding
+       were the layout timer's credit for a shared clock path, which
+       sign-off and the chip's timer do not give.
+     - make eco3-handoff-corners-check and compact-handoff-corners-check,
+       failing on a file without a port's delays, on a dropped reference
+       pin, on a file read at the wrong corner, on a file that sources the
+       helper and on an unreadable sign-off row (the -fails targets)
+   * - RV-6
+     - The 1.3 change reached Via3 and Metal4, because nets that only gained
+       or lost a pin were routed whole again.
+     - minor
+     - For the next metal-only change; the derivative is laid out from RTL
+       and has no earlier layout to keep.
+     - make mask-diff on the next metal-only change
+   * - RV-7
+     - After the 1.3 change two regions lost reach for a kind, and the patch
+       search does not weigh the reach that a use leaves.
+     - minor
+     - The derivative's spare plan gives, for each of nine regions, the uses
+       of each kind that the region can take before it loses reach, when
+       each use takes the spare whose loss keeps the region covered. A later
+       patch search must prefer such spares.
+     - make compact-spare-check (92 groups, reach 149.7 um, scheduler 94.6
+       um, ring node and parser 134.6 um, 2.54%); make compact-spare-report
+       (the capacity table)

@@ -460,3 +460,59 @@ corners is the same to 1 fs (88,863 figures in func and 88,713 in shift).
 Every hand-off file (SDC, LEF, Liberty, netlist and SPEF) is searched for a
 file or folder outside the hand-off folder, such as a ``source`` line, an
 include or an absolute path, and the check fails on each one it finds.
+
+Compact derivative (release 1.4)
+--------------------------------
+
+Release 1.4 adds a second block, ``mbd_compact``, for a chip that has room
+for 85% of the 1.x die. It has release 1.3's function, ports, registers and
+constraints, and reads the same identity (0x4D42_4403), so a chip's software
+and testbench see no difference between it and release 1.3. Its top cell is
+``mbd`` like every release's, so a chip takes either one or the other. It is
+laid out from RTL with its own floorplan (the plan's section "Compact
+derivative") and delivered from ``build/compact/flow/handoff/`` by ``make
+compact-final``, with the same views as the 1.x releases and the spare list
+(``make compact-spare-report``). Its abstract and models are kept in
+``views/compact/`` and compared by its own sign-off.
+
+The die is 2,355.84 by 1,474.20 um and is placed at R0 or MX like 1.x's.
+Every interface keeps the edge it has in 1.x and the order of its pins
+along that edge, pin by pin, but the positions differ, because each
+interface sits at the mouth of its SRAM channel in the new floorplan. The
+MAC pins and the E-band framer's pins are near the north end of the west
+and east edges, the sub-6 framer's near the south end of the east edge, and
+the ring, clock, reset and test pins in the middle of the south edge. The
+table is generated from the derivative's abstract by ``make
+compact-pin-table`` and checked by ``make compact-pin-table-check``. Pin
+sizes and layers are 1.x's.
+
+.. include:: pins_compact.rst
+
+The power pins are the same TopMetal1 stripes, 4 um wide, one pair every
+75.6 um (31 stripes a net), fed by the chip's TopMetal2 straps at the 100 um
+pitch assumed for 1.x: 465 VDD and 434 VSS crossings. The derivative's spare
+groups are designed in, 92 of them with the 1.2 mix and names, placed before
+the clock trees; they are used as in 1.2 and listed with the capacity of each
+region in the plan.
+
+Constraints of each mode and corner
+-----------------------------------
+
+From release 1.4 the hand-off also holds one constraint file for each mode
+and corner, for release 1.3 (``make eco3-handoff-corners``) and for the
+derivative (``make compact-final``): ``mbd_func_slow_1p08V_125C.sdc`` and the
+other five. Each is written from the final database in a session that holds
+that corner alone, and names as each budget's reference pin the register
+whose arrival is nearest the mean at that corner, which is where sign-off
+counts from. The first line marks it as generated. The per-mode files stay
+as they were for the releases before.
+
+The chip should time each corner with that corner's file. ``make
+eco3-handoff-corners-check`` and ``make compact-handoff-corners-check`` read
+each file back in a session that loads the netlist, the corner's Liberty and
+SPEF and nothing else, and compare every port's slack with sign-off's at
+that corner. With sign-off's own parasitics the two agree within 5 ps. With
+the hand-off SPEF they agree within 0.15 ns: the layout's extraction, which
+writes the hand-off SPEF, reads up to about 0.11 ns away from sign-off's on
+the longest port paths (``ring_in_valid``, 19 stages). A chip that needs
+sign-off's port figures closer than that should extract the block itself.

@@ -211,8 +211,11 @@ and its twelve bench runs), the latency bench, the random-start bench and the
 flow through placement: synthesis, floorplan, grid, scan, placement, the
 constraint and exception checks in both modes (and their failure on the old
 constraints), early sign-off, equivalence of the placed
-netlist with the RTL, and the floorplan and scan targets. `make ci` runs the
-same steps.
+netlist with the RTL, and the floorplan and scan targets. Last, it runs the
+compact derivative's configuration on 1.3's patched copy (lock, design and
+its twelve bench runs), its flow through placement and spares, early
+sign-off on the placed design and the placed-design checks against the
+derivative's targets (`make compact-ci`). `make ci` runs the same steps.
 
 | Command | What it does |
 |---|---|
@@ -254,6 +257,16 @@ same steps.
 | `make eco3-timing` | sign-off's slack of each mode and corner, 1.2 against 1.3, against the targets |
 | `make eco3-slack-causes` | every endpoint's slack, 1.2 against 1.3, the changed cones apart and each fall by cause |
 | `make port-reference` | the port budgets' reference register and arrival, each mode and corner, 1.1 to 1.3 |
+| `make eco3-handoff-corners-check` | release 1.3's constraints of each mode and corner, read back alone against sign-off's port slacks |
+| `make compact-try-NAME` | a floorplan arrangement of the derivative through global routing, in a folder of its own |
+| `make compact-place` | the derivative through placement and its spare groups |
+| `make compact-final` | the derivative's final database, timing, GDS, picture, hand-off and constraints per corner |
+| `make compact-signoff` | the derivative's sign-off and checks; `make signoff` runs it beside the 1.x chain |
+| `make compact-test` | sign-off tool on the derivative's configuration: lock, design, bench (twelve runs); in CI |
+| `make compact-targets`, `compact-check-floorplan` | the 1.0 checks against the derivative's targets |
+| `make compact-spare-check`, `compact-spare-report` | the derivative's spares; the spare list and the capacity of each region |
+| `make compact-wires` | the derivative's SRAM read wires and longest register spans |
+| `make readme-image-compact` | the picture of the derivative's final layout |
 
 Build output goes to `build/`. The project needs the sign-off command
 `signoff`, which is its sign-off (only SIGNOFF PASS is signed off), OpenROAD,
@@ -273,5 +286,6 @@ the steps they run.
 - `runs/eco1.rst`: the release 1.1 ECO, its figures before and after, and shift power
 - `runs/eco2.rst`: the release 1.2 spare cells, how the stage got there, figures before and after
 - `runs/eco3.rst`: the release 1.3 change, its change list, masks, slack by cause and the port budgets' reference
-- `runs/release-1.0.rst` to `runs/release-1.3.rst`: the release runs
+- `runs/compact.rst`: the compact derivative, its floorplan tries, the layout chosen and its figures beside 1.3's
+- `runs/release-1.0.rst` to `runs/release-1.4.rst`: the release runs
 - `runs/hold-closure.rst`: hold closure by cause, SRAM pins, clk_core and clk_s6, scan

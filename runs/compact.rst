@@ -35,11 +35,24 @@ D5     staggered_fenced     50.0       113.8      met        6,393 (2,571)     0
 D6     staggered            50.0       113.8      met        3,580 (1,120)     0.4%     +0.056      3,967
 =====  ===================  =========  =========  =========  ================  =======  ==========  ============
 
+The worst setup path of each try at global route, by the layout's timing
+at the slow corner (for D4 to D6 the tightest path is a 2 ns crossing bound
+with room to spare)::
+
+  D1  -0.938  u_scheduler.command_valid[0] -> u_packet_buffer.u_bank1.u_macro
+  D2  -0.456  u_ingress.u_sram_high.u_macro -> u_ingress.held_data[46]
+  D3  -1.704  u_descriptor_queue.head_length[6] -> u_scheduler.frame_spare[0][20]
+  D4  +0.363  u_ingress.record_memory[6][10] -> u_ingress.head[10]
+  D5  +0.321  u_ring_node.g_table[15].eb_entry[8] -> u_scheduler.g_reload[0].multiplicand[8]
+  D6  +0.361  u_ring_node.g_table[14].eb_entry[11] -> u_scheduler.reload_value[11]
+
 **D1, the 1.x arrangement.** The three columns fit, with gaps of 85 and
 79 um. Both gaps are the hottest areas of the congestion map (the west gap
 by x 600 to 800 um, y 400 to 1,000 um, and the east gap beside the banks),
 since every north-south wire of the parser and of the crossbar must pass
-through them. The worst setup paths cross the gaps.
+through them. The worst path runs from the scheduler to an input of bank 1,
+and the E-band port paths (``eb_tready`` to ``eb_tdata``, -0.650 ns) come
+next.
 
 **D2, staggered.** The ingress and E-band pairs go to the north corners and
 the bank column sits against the ingress column (20 um of halos), so that
@@ -137,3 +150,79 @@ The upper ingress macro's capture registers sit below the lower macro, in
 the west column, 256 um from their pins. That is within the 300 um bound
 and leaves 0.38 ns, the tightest read. Release 1.0's placement had its
 ingress reads at 318 and 335 um.
+
+Closing the chosen build
+------------------------
+
+D7 met every mode and corner in the layout's own timing at its first pass,
+so no timing fix was needed after the floorplan: the repair stages of 1.0,
+run unchanged on the derivative, closed it. Its first sign-off failed one
+check:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed
+         fail slow_1p08V_125C: 1 of 42546 loaded nets have no or partial parasitics
+         (unrouted or open?): spare_g88_tie_3
+
+The net is a tie net of spare group 88. Sign-off reads the layout from the
+DEF, and its extraction left the spare flop's clock pin out of the net's
+wiring, although the layout's own extraction joins it and sign-off's LVS
+passed on the same build. The router had begun that net's wiring with two
+Metal2 patches. ``flow/compact/reroute.tcl`` now routes the nets listed in
+``flow/compact/reroute_nets.txt`` again alone after the last repair round
+(stage ``5_6_rerouted``, with no router violation), and the net then reads
+whole. Any other net with the same wiring would again show only at
+sign-off's extraction, since the project has no check of its own for it.
+The second sign-off of the working build passed every check but the
+record, which needs the first ``--record`` run.
+
+Final figures
+-------------
+
+The derivative's figures are sign-off's on run F14 (the release build,
+which repeated D7 file for file) and the project's checks on the same
+build; release 1.3's are run F12's. Slack is sign-off's with its extracted
+parasitics and 5% OCV.
+
+==========================================  ============================  ============================
+Figure                                      Release 1.3                   Compact derivative
+==========================================  ============================  ============================
+die (um)                                    2,549.76 x 1,602.72           2,355.84 x 1,474.20
+core (um)                                   2,530.56 x 1,580.04           2,336.64 x 1,451.52
+utilization at the start of placement       53.06%                        62.54% (63.10% with spares)
+utilization, final, fillers apart           54.2%                         63.8%
+setup, func: slow / typ / fast (ns)         +0.264 / +0.938 / +1.320      +0.383 / +0.995 / +1.351
+hold, func: slow / typ / fast (ns)          +0.328 / +0.175 / +0.063      +0.370 / +0.194 / +0.096
+setup, shift: slow / typ / fast (ns)        +1.447 / +1.660 / +1.785      +1.211 / +1.541 / +1.713
+hold, shift: slow / typ / fast (ns)         +0.215 / +0.142 / +0.085      +0.352 / +0.192 / +0.096
+skew, worst domain or pair                  0.296 ns                      0.391 ns (core and s6, shift,
+                                                                          slow)
+insertion delay, worst                      2.916 ns                      2.715 ns (core, shift, slow)
+hold-fix cells                              1.61%                         1.83%: SRAM 1.20, port 0.41,
+                                                                          scan 0.18, crossing 0.03,
+                                                                          lockup 0.00, other 0
+IR drop, worse rail                         0.088%                        0.066%
+power on the workload, typical; leakage     85.529 mW; 12.59 uW           85.782 mW; 12.52 uW
+shift power, typical; SRAMs                 17.774 mW; 0.759 mW           17.809 mW; 0.709 mW
+spare groups; reach (scheduler, ring        103 from 1.2; 149.2 um        92; 149.7 um (94.6, 134.6);
+node and parser); area share                (97.3, 132.5); 2.84%          2.54%
+cells: logic; synthesized; standard-cell    28,767; 31,079; 770,871 um2   28,767; 31,079; 767,215 um2
+area with spares
+wire length                                 3,149 mm                      3,089 mm
+latency (core cycles)                       10                            10 (1.3's RTL, equivalent)
+ingress rate (words per 1,000 cycles)       1,000                         1,000
+DRC, LVS, antennas                          0, pass, pass                 0, pass, pass
+==========================================  ============================  ============================
+
+Setup at slow improves by 119 ps in func, because the floorplan puts the
+parser beside both bank channels and the crossbar in open core. Shift
+setup falls by 236 ps but keeps 1.2 ns. The wire is shorter by 2%, and the
+clock power higher by 0.27 mW, most of the 0.25 mW that the total rises.
+
+What was not checked: the latency bench on the derivative's netlist (it
+probes the SRAM wrappers' enables, which the flat netlist does not have,
+and the bench is locked for this release; latency is taken from 1.3's RTL
+and carried over by the routed equivalence); the random-start and X-check
+benches, which run on the RTL and are 1.3's; and the stricter antenna deck
+of the layout notes, which was not run on any release.

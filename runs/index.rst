@@ -53,6 +53,13 @@ E15    change       31,175      --           --          --         --         1
 E16    change       31,175      +0.249       0           +0.328     --         0      749,567     eco3.rst
 F12    sign-off     31,175      +0.264       0           +0.063     0          0      749,567     eco3.rst, release-1.3.rst
 F13    release      31,175      +0.264       0           +0.063     0          0      749,567     release-1.3.rst
+D1     floorplan    --          -0.938       -2.18       +0.039     11,828     --     --          compact.rst
+D2     floorplan    --          -0.456       -0.67       +0.005     6,243      --     --          compact.rst
+D3     floorplan    --          -1.704       -196.9      -0.001     2,758      --     --          compact.rst
+D4     floorplan    --          met          0           -0.009     3,213      --     --          compact.rst
+D5     floorplan    --          met          0           -0.041     6,393      --     --          compact.rst
+D6     floorplan    --          met          0           +0.056     3,580      0      --          compact.rst
+D7     route        --          met          0           met        3,800      0      748,186     compact.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
@@ -88,3 +95,11 @@ again whole or, held as special wiring, stopped the router, and E16's timing is 
 layout's at the slow corner in func, with the standard-cell area without the
 spares. F12 and F13 give release 1.3's figures (``mbd_eco3``) and rebuilt and
 signed off 1.0, 1.1 and 1.2 with their released figures.
+
+D1 to D6 are floorplan tries of the compact derivative (``mbd_compact``),
+each through global routing without spares, judged by the layout's timing
+at the slow corner; the overflow column is in tracks over the router's
+adjusted capacity. D6 was also routed as a trial (DRC column). D7 is the
+chosen floorplan with its spares, routed and repaired, by the layout's
+timing on extracted wires; its area is the standard-cell area without the
+spares.

@@ -14,6 +14,21 @@ mbd,setup_slack_ns,0.283199
 mbd,synth_cells,31140
 mbd,timed_endpoints,29102
 mbd,wire_length_um,3.12307e+06
+mbd_compact,bench_ingress_words_per_kcycle,1000
+mbd_compact,bench_s6_words_per_kcycle_during_eb_reset,496
+mbd_compact,cell_area_um2,767215
+mbd_compact,core_area_um2,3.39168e+06
+mbd_compact,die_area_um2,3.47298e+06
+mbd_compact,excepted_endpoints,1082
+mbd_compact,exceptions,36
+mbd_compact,hold_slack_ns,0.095901
+mbd_compact,max_delays_ns,2
+mbd_compact,period_ns,8.138
+mbd_compact,power_mw,85.7821
+mbd_compact,setup_slack_ns,0.383478
+mbd_compact,synth_cells,31079
+mbd_compact,timed_endpoints,28478
+mbd_compact,wire_length_um,3.08902e+06
 mbd_eco1,bench_ingress_words_per_kcycle,1000
 mbd_eco1,bench_s6_words_per_kcycle_during_eb_reset,496
 mbd_eco1,cell_area_um2,749567

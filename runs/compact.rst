@@ -181,7 +181,7 @@ Final figures
 -------------
 
 The derivative's figures are sign-off's on run F14 (the release build,
-which repeated D7 file for file) and the project's checks on the same
+whose figures repeat D7's) and the project's checks on the same
 build; release 1.3's are run F12's. Slack is sign-off's with its extracted
 parasitics and 5% OCV.
 

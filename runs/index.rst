@@ -60,6 +60,8 @@ D4     floorplan    --          met          0           -0.009     3,213      -
 D5     floorplan    --          met          0           -0.041     6,393      --     --          compact.rst
 D6     floorplan    --          met          0           +0.056     3,580      0      --          compact.rst
 D7     route        --          met          0           met        3,800      0      748,186     compact.rst
+F14    sign-off     31,079      +0.383       0           +0.096     3,800      0      748,186     compact.rst, release-1.4.rst
+F15    release      31,079      +0.383       0           +0.096     3,800      0      748,186     release-1.4.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
@@ -103,3 +105,8 @@ adjusted capacity. D6 was also routed as a trial (DRC column). D7 is the
 chosen floorplan with its spares, routed and repaired, by the layout's
 timing on extracted wires; its area is the standard-cell area without the
 spares.
+
+F14 and F15 give release 1.4's figures for the derivative (F14 rebuilt and
+signed off 1.0 to 1.3 with their released figures beside it); their
+overflow column is D7's global routing, on the same layout, and the cells
+are those of the derivative's netlist, spares apart.

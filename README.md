@@ -26,9 +26,17 @@ blue and channel mouths brown.
 
 ![Release 1.2's spare groups over the logic](runs/images/mbd_eco2_spares.png)
 
+The compact derivative, `mbd_compact` (release 1.4), holds the same ten
+SRAMs in 85% of the area: the ingress and E-band pairs in the north corners,
+the sub-6 pair in the south-east corner and the bank column between them,
+staggered so that most north-south wires run through open core (`make
+readme-image-compact`).
+
+![The compact derivative](runs/images/mbd_compact_final.png)
+
 ## Targets and results
 
-There are four releases. Release 1.0 (commit c165f6b) is the block as first
+There are five releases. Release 1.0 (commit c165f6b) is the block as first
 signed off. Release 1.1 (commit d9e8e03) is a functional ECO on 1.0's routed
 database: every SRAM is idle while `scan_en` is high, and the identity
 register reads 0x4D42_4402. Release 1.2 (commit 3d8a08d) adds 103
@@ -39,8 +47,12 @@ alone. Release 1.3 (commit 0b82305) is that fix, drawn with 1.2's spares on
 counted as errored (0x35), and the identity register reads 0x4D42_4403. It
 adds, removes, moves and resizes no cell and keeps every layer below Metal1,
 so a chip made to 1.2's base layers needs new Metal1 to Metal4 and Via1 to
-Via3 masks only. Each release keeps its predecessor's pins, outline,
-placement, clock trees and grid, so the chip can take any of them.
+Via3 masks only. Each of these keeps its predecessor's pins, outline,
+placement, clock trees and grid, so the chip can take any of them. Release
+1.4 (commit 4ab5b3a) adds the compact derivative, `mbd_compact`, for a second chip:
+release 1.3's function laid out from RTL in a fixed die of 2,355.84 by
+1,474.20 um, 85% of the 1.x die, with its own floorplan, designed-in spares
+and sign-off, beside the four 1.x releases, which stay as they are.
 
 The 1.0 and 1.1 figures come from run F8 (`make signoff
 SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone of
@@ -50,47 +62,55 @@ run F12, the same command from an empty build folder in a fresh clone (the
 sources of d8085fc, which the release commit holds with F12's figures), which
 rebuilt 1.0, 1.1 and 1.2 with their released figures, drew the change on
 1.2's final database and signed all four off, and from run F13, sign-off of
-all four with the release bars on F12's build. Slack is the sign-off tool's,
+all four with the release bars on F12's build. The derivative's figures come
+from run F14, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from an empty
+build folder in a fresh clone of 7ab6ae0, which built the derivative from
+RTL beside the 1.x chain and rebuilt 1.0 to 1.3 with their released figures,
+and from run F15, sign-off of all five with the release bars on F14's build.
+Slack is the sign-off tool's,
 with its extracted parasitics and 5% OCV; the other rows are the project's
 own checks on the same build. `runs/release-1.3.rst` records the release and
-`runs/eco3.rst` the change.
+`runs/eco3.rst` the change, `runs/release-1.4.rst` and `runs/compact.rst`
+the derivative.
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | Judged by |
-|---|---|---|---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), func / shift | 0 ns | +0.283 / +1.447 ns | +0.264 / +1.447 ns | +0.264 / +1.447 ns | +0.264 / +1.447 ns | sign-off slack |
-| hold, fast corner (1.32 V, -40 C), func / shift | 0 ns, aim +0.050 ns | +0.063 / +0.063 ns | +0.063 / +0.086 ns | +0.063 / +0.085 ns | +0.063 / +0.085 ns | sign-off slack |
-| hold, slow corner, func / shift | 0 ns | +0.328 / +0.214 ns | +0.328 / +0.212 ns | +0.328 / +0.212 ns | +0.328 / +0.215 ns | sign-off slack |
-| uncertainty, port budgets, 2 ns crossing bound | as specified | met | met | met | met | sign-off sdc, constrained |
-| exceptions inside one clock | proved | 0 unproved | the same constraints | the same | the same | `make flow-checks` (placed block) |
-| skew in each domain and across clk_core and clk_s6 | 0.6 ns | 0.296 ns (core and s6, shift, slow) | 0.296 ns | 0.296 ns | 0.296 ns | `scripts/check_clocks.py` |
-| insertion delay | 3.0 ns | 2.916 ns (core, shift, slow) | 2.916 ns | 2.916 ns | 2.916 ns | `scripts/check_clocks.py` |
-| hold-fix cells | under 8% of cell area | 1.61% (1,096 cells) | 1.61% (1,096 cells) | 1.61% (1,096 cells) | 1.61% (1,096 cells) | `scripts/check_hold_cells.py` |
-| outline 1.6:1, 53% at the start of placement | 1.6, 53% | 1.602, 53.06% | 1.602, 53.06% | 1.602, 53.06% | 1.602, 53.06% | `scripts/check_outline.py` |
-| frozen outline, die and core | as frozen | die 2,549.76 x 1,602.72 um, core 2,530.56 x 1,580.04 um | the same | the same | the same | lock goal, `scripts/check_outline.py` |
-| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no TopMetal2 | met | met | met | met | sign-off routing, `check_floorplan.py` |
-| static IR drop per rail | 3% | 0.088% | 0.088% | 0.088% | 0.088% | sign-off ir |
-| latency, last ingress read to first egress write | 11 core cycles | 10 | 10 | 10 (1.1's RTL) | 10 | `make latency`, `make eco1-latency`, `make eco3-latency` |
-| ingress rate, 256-byte packets | 1,000 words / 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 | bench workload, sign-off goal |
-| DRC, LVS, antennas | 0 | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off drc, lvs, antenna |
-| size (planned about 32,000 cells) | 64,000 | 28,900 logic cells (31,140 with buffers and ties) | 28,968 (31,175) | 28,968 (31,175), spares apart | 28,767 (31,079) in the 1.3 netlist; the layout keeps 1.2's cells | sign-off size |
-| ECO: cells moved, removed, added; nets rerouted | 1.1: 0, 65, 93; 442. 1.2: 0, 0, 1,751; 412. 1.3: 0, 0, 0; 22 | -- | 0, 65, 93; 411 | 0, 0, 1,751; 412 | 0, 0, 0 (and 0 resized); 22 | sign-off frozen, goals |
-| layers kept from the release before | 1.3: every layer below Metal1 | -- | -- | Via3 to TopMetal2 | base layers, Via4 to TopMetal2; Metal1 to Metal4 and Via1 to Via3 change | sign-off frozen, `make mask-diff` |
-| spare groups: reach, spread, area share | 150 um (scheduler 100, ring node and parser 140), 50 um, 1.5% to 3% | -- | -- | 103 groups: 149.2 um (97.3, 132.5), 41.5 um, 2.84% | 7 spares used; 2 of 90 region and kind pairs lose reach (238.4 and 170.4 um) | `make spare-check`, `make eco3-spare-check` |
-| slack against the release before, each mode and corner | 1.2: 5 ps fall. 1.3: the targets, fast hold aim | -- | -- | 0.4 ps at most | every target met; 2.5 ps at most | `make spare-timing`, `make eco3-timing` (sign-off's figures) |
-| power at the typical corner, workload; leakage | -- | 85.5 mW | 85.525 mW; 12.35 uW | 85.529 mW; 12.59 uW | 85.529 mW; 12.59 uW | sign-off power |
-| shift power at the typical corner, SRAMs apart | -- | 19.13 mW, SRAMs 2.12 mW | 17.77 mW, SRAMs 0.76 mW | 17.77 mW, SRAMs 0.76 mW | 17.77 mW, SRAMs 0.76 mW | `make shift-power`, `eco1-`, `eco2-`, `eco3-shift-power` (estimate) |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 compact | Judged by |
+|---|---|---|---|---|---|---|---|
+| setup, slow corner (1.08 V, 125 C), func / shift | 0 ns | +0.283 / +1.447 ns | +0.264 / +1.447 ns | +0.264 / +1.447 ns | +0.264 / +1.447 ns | +0.383 / +1.211 ns | sign-off slack |
+| hold, fast corner (1.32 V, -40 C), func / shift | 0 ns, aim +0.050 ns | +0.063 / +0.063 ns | +0.063 / +0.086 ns | +0.063 / +0.085 ns | +0.063 / +0.085 ns | +0.096 / +0.096 ns | sign-off slack |
+| hold, slow corner, func / shift | 0 ns | +0.328 / +0.214 ns | +0.328 / +0.212 ns | +0.328 / +0.212 ns | +0.328 / +0.215 ns | +0.370 / +0.352 ns | sign-off slack |
+| uncertainty, port budgets, 2 ns crossing bound | as specified | met | met | met | met | met | sign-off sdc, constrained |
+| exceptions inside one clock | proved | 0 unproved | the same constraints | the same | the same | the same constraints | `make flow-checks` (placed block) |
+| skew in each domain and across clk_core and clk_s6 | 0.6 ns | 0.296 ns (core and s6, shift, slow) | 0.296 ns | 0.296 ns | 0.296 ns | 0.391 ns (core and s6, shift, slow) | `scripts/check_clocks.py` |
+| insertion delay | 3.0 ns | 2.916 ns (core, shift, slow) | 2.916 ns | 2.916 ns | 2.916 ns | 2.715 ns (core, shift, slow) | `scripts/check_clocks.py` |
+| hold-fix cells | under 8% of cell area | 1.61% (1,096 cells) | 1.61% (1,096 cells) | 1.61% (1,096 cells) | 1.61% (1,096 cells) | 1.83% (1,444 cells) | `scripts/check_hold_cells.py` |
+| outline 1.6:1, 53% at the start of placement | 1.6, 53% | 1.602, 53.06% | 1.602, 53.06% | 1.602, 53.06% | 1.602, 53.06% | the derivative's own: 1.610, 62.54% (target 62.5%) | `scripts/check_outline.py` |
+| frozen outline, die and core | as frozen | die 2,549.76 x 1,602.72 um, core 2,530.56 x 1,580.04 um | the same | the same | the same | die 2,355.84 x 1,474.20 um, core 2,336.64 x 1,451.52 um (its own) | lock goal, `scripts/check_outline.py` |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no TopMetal2 | met | met | met | met | met | sign-off routing, `check_floorplan.py` |
+| static IR drop per rail | 3% | 0.088% | 0.088% | 0.088% | 0.088% | 0.066% | sign-off ir |
+| latency, last ingress read to first egress write | 11 core cycles | 10 | 10 | 10 (1.1's RTL) | 10 | 10 (1.3's RTL) | `make latency`, `make eco1-latency`, `make eco3-latency` |
+| ingress rate, 256-byte packets | 1,000 words / 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 | bench workload, sign-off goal |
+| DRC, LVS, antennas | 0 | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off drc, lvs, antenna |
+| size (planned about 32,000 cells) | 64,000 | 28,900 logic cells (31,140 with buffers and ties) | 28,968 (31,175) | 28,968 (31,175), spares apart | 28,767 (31,079) in the 1.3 netlist; the layout keeps 1.2's cells | 28,767 (31,079) | sign-off size |
+| ECO: cells moved, removed, added; nets rerouted | 1.1: 0, 65, 93; 442. 1.2: 0, 0, 1,751; 412. 1.3: 0, 0, 0; 22 | -- | 0, 65, 93; 411 | 0, 0, 1,751; 412 | 0, 0, 0 (and 0 resized); 22 | -- (laid out from RTL) | sign-off frozen, goals |
+| layers kept from the release before | 1.3: every layer below Metal1 | -- | -- | Via3 to TopMetal2 | base layers, Via4 to TopMetal2; Metal1 to Metal4 and Via1 to Via3 change | -- | sign-off frozen, `make mask-diff` |
+| spare groups: reach, spread, area share | 150 um (scheduler 100, ring node and parser 140), 50 um, 1.5% to 3% | -- | -- | 103 groups: 149.2 um (97.3, 132.5), 41.5 um, 2.84% | 7 spares used; 2 of 90 region and kind pairs lose reach (238.4 and 170.4 um) | 92 groups: 149.7 um (94.6, 134.6), 12.7 um, 2.54% | `make spare-check`, `make eco3-spare-check` |
+| slack against the release before, each mode and corner | 1.2: 5 ps fall. 1.3: the targets, fast hold aim | -- | -- | 0.4 ps at most | every target met; 2.5 ps at most | -- | `make spare-timing`, `make eco3-timing` (sign-off's figures) |
+| power at the typical corner, workload; leakage | -- | 85.5 mW | 85.525 mW; 12.35 uW | 85.529 mW; 12.59 uW | 85.529 mW; 12.59 uW | 85.782 mW; 12.52 uW | sign-off power |
+| shift power at the typical corner, SRAMs apart | -- | 19.13 mW, SRAMs 2.12 mW | 17.77 mW, SRAMs 0.76 mW | 17.77 mW, SRAMs 0.76 mW | 17.77 mW, SRAMs 0.76 mW | 17.81 mW, SRAMs 0.71 mW | `make shift-power`, `eco1-`, `eco2-`, `eco3-shift-power` (estimate) |
 
 The hold-fix share is taken of the standard-cell area without fillers and
 without spares, 749,567 um2 in 1.1, 1.2 and 1.3; the spares (1,751 cells,
 21,305 um2) are a class of their own in the hold table and count as no hold
-fix.
+fix. The derivative's base is 748,186 um2, its spares 1,564 cells and
+19,029 um2.
 
 ## Status
 
-All four releases are signed off: run F13 gave **SIGNOFF PASS** for `mbd`,
-`mbd_eco1`, `mbd_eco2` and `mbd_eco3` with the release bars, and in run F12
-every project check passed on all four builds. Nothing is open, and
-`signoff/pending` is empty of rows, so it is not kept. The RTL, bench,
+All five levels are signed off: run F15 gave **SIGNOFF PASS** for `mbd`,
+`mbd_eco1`, `mbd_eco2`, `mbd_eco3` and `mbd_compact` with the release bars,
+and in run F14 every project check passed on all five builds. Nothing is
+open, and `signoff/pending` is empty of rows, so it is not kept. Before
+that, run F13 signed off the four 1.x releases on F12's build. The RTL, bench,
 constraints and layout stages of 1.0, 1.1 and 1.2 are as released (three of
 1.0's report scripts learnt the spares' class in 1.2 and give 1.0's and
 1.1's figures unchanged), and `make signoff` rebuilds and signs off 1.0, 1.1
@@ -123,13 +143,28 @@ held, on a grid of half the track pitch (on the stock grid, two pins beside
 placement, base layers and Via4 to TopMetal2, with goals of no cell added,
 removed, moved or resized and at most 22 nets rerouted.
 
+The derivative is built as the plan's section "Compact derivative" lays
+out. Six floorplans were tried at placement and global routing, the 1.x
+columns among them (runs D1 to D6 in `runs/compact.rst`). The chosen one
+staggers the three macro columns in height, which takes the routing
+overflow from 11,828 tracks (the 1.x columns) to 3,580 and meets setup at
+global routing where the 1.x columns missed it by 0.94 ns. Its 92 spare
+groups are placed on the final placement, before the clock trees. Its pins
+keep release 1.3's side and order, read from 1.3's abstract. One tie net,
+which sign-off's extraction read as open although LVS joins it, is routed
+again alone before the final step. The project's outline and floorplan
+checks judge each level against its own targets.
+
 Closed: specification, protocol models, RTL, testbench, constraints by mode
 with their exceptions proved, synthesis, floorplan, grid, scan, clock trees,
 routing, ECO stages, GDS, the hand-off views of all four releases
 (`views/`, `eco/eco1/views/`, `eco/eco2/views/`, `eco/eco3/views/`), the
 hand-off constraints, the release 1.1 ECO, the release 1.2 spare cells
 (finding RR-3), the release 1.3 metal-only change (findings RV-2 to RV-5),
-the whole sign-off of all four and the project's own checks.
+the release 1.4 derivative (findings CD-1 to CD-4, RV-7), hand-off
+constraints of each mode and corner for 1.3 and the derivative (RV-1), the
+whole sign-off of all five and the project's own checks. RV-6 is left for
+the next metal-only change.
 
 Known weaknesses:
 
@@ -188,10 +223,33 @@ Known weaknesses:
   states are not covered.
 - The timing models leave out the 2 ns bound from each reset port to its
   synchronizer, which stays inside the block.
-- One hand-off constraints file per mode names one reference pin for all
-  corners (finding RV-1, open). Sign-off picks the pin at each corner, so the chip's port slacks
-  read up to 0.06 ns (func) and 0.21 ns (shift, scan and sub-6 ports)
-  different from sign-off's.
+- The per-mode hand-off constraints of 1.0 to 1.3 name one reference pin for
+  all corners. Release 1.4 adds a file for each mode and corner for 1.3 and
+  the derivative, whose port slacks agree with sign-off's within 5 ps on
+  sign-off's parasitics. On the hand-off SPEF, written by the layout's
+  extraction, ports still read up to 0.11 ns from sign-off's, because the
+  two extractions differ on the longest port paths.
+- The derivative's spare reach is 149.7 um against 150 um, and its
+  scheduler and ring node reaches 94.6 and 134.6 um against 100 and 140 um,
+  so a small change of its placement can cost reach.
+- In the derivative's first sign-off, the extraction, which reads the
+  layout from DEF, took one spare tie net for open although LVS joined it;
+  that net is routed again by a listed step. The project has no check of
+  its own that would find another such net before sign-off.
+- The latency bench was not run on the derivative's netlist, since it
+  probes the SRAM wrappers' enables, which a flat netlist does not have;
+  latency is taken from 1.3's RTL, to which the netlist is proved equal.
+- The derivative's tightest read is the upper ingress macro's, captured
+  256 um from its pins (0.383 ns of slack at slow), in the west column
+  below the lower macro; the capture fences that would hold it in the
+  channel cost twice the routing overflow and were left out.
+- Each floorplan try was one run. Between two tries that differed only in
+  the sub-6 pair's place (D2, D3), the placer spread the scheduler's
+  registers differently and setup moved by 1.2 ns, so a try's slack at
+  global routing says less than its congestion map.
+- The check that each per-corner constraint file fails when read at
+  another corner relies on the two corners' reference picks being far
+  enough apart on the build at hand.
 - The hold report reads the shift-mode port inputs at the slow corner 16 ps
   better than sign-off, because it picks another reference register for the
   port budgets.

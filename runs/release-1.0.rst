@@ -96,3 +96,16 @@ Known weaknesses
 - The pins moved along their edges between F3 and F4, because synthesis
   reads the constraints and the netlist changed with them. The abstract in
   ``views/`` and the pin table of the integration notes are the release's.
+
+Release notes
+-------------
+
+The picture of 1.0's final layout is ``runs/images/mbd_final.png`` (``make
+readme-image``). The SRAMs stand in three columns of face-to-face pairs: the
+ingress FIFO on the west edge at the MAC pins, the four packet-buffer banks in
+the middle, and the E-band and sub-6 egress FIFOs on the east edge at their
+framers' pins.
+
+Runs F8, F10, F12 and F14 rebuilt 1.0 from its own sources and found its
+figures unchanged, and runs F9, F11, F13 and F15 signed it off again with the
+release bars. The README's targets table gives 1.0's figures from F8 and F9.

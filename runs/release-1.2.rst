@@ -155,3 +155,21 @@ the missing spares. New with 1.2:
 - No fix has yet been drawn with the spares. The tie nets use Metal3 besides
   Metal1 and Metal2.
 - Shift power was not measured on 1.2.
+
+Release notes
+-------------
+
+Release 1.2 is built as the plan's section "Spare cells" lays out. Each of
+the 103 groups holds two ``nand2``, two ``nor2``, two inverters, a ``nor2b``,
+an ``a21oi``, an ``o21ai``, a ``mux2``, an ``xnor2``, a ``buf_4`` and a scan
+flop with reset, and four ``tielo`` cells that hold every input low (a flop's
+clock low and its reset asserted). Every output is open. The stage
+(``eco/eco2/spares.tcl``) places the groups in filler runs with every 1.1
+cell in place. It then routes the 412 tie nets alone in a scratch session, in
+which every 1.1 net is held as fixed special wiring, and splices their wiring
+in. The integration notes say how the spares are named, found and used in a
+metal-only change.
+
+In ``runs/images/mbd_eco2_spares.png`` the spares are red with each group's
+centre white, the logic is grey, the registers of the scheduler, ring node and
+parser are green, macro halos are blue and channel mouths brown.

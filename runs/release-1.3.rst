@@ -185,3 +185,27 @@ unmeasured shift power. New with 1.3:
   0.369 ns.
 - The route of the 22 nets uses a grid of half the track pitch on Metal1 to
   Metal3, tried on this change alone.
+
+Release notes
+-------------
+
+The change is drawn with seven of 1.2's spares. The patched RTL is
+synthesized by the 1.0 script, and ``scripts/eco_cones.py`` finds the three
+changed endpoints by function (the parser's two drop counters and bit 0 of
+the ring node's output register). For each of them, ``scripts/eco_patch.py``
+finds a patch of the spare kinds at a pin up to three gates before it, proves
+it with z3 and assigns the nearest spares. Its change list,
+``eco/eco3/changes.txt``, names each spare with its group, distance and pins,
+the three 1.2 pins that are cut and the 22 nets to route.
+
+The stage (``eco/eco3/eco.tcl``) rewires those pins on 1.2's final database
+and routes the 22 nets alone on Metal1 to Metal3 in a scratch session, with
+every other net held. It routes on a grid of half the track pitch, because on
+the stock grid two pins beside 1.2's off-grid wires could not be reached
+cleanly. The configuration (``signoff/mbd_eco3.toml``) keeps ports, pins, pin
+order, outline, clock tree, placement, base layers and Via4 to TopMetal2, with
+goals of no cell added, removed, moved or resized and at most 22 nets
+rerouted.
+
+Releases 1.1, 1.2 and 1.3 each keep their predecessor's pins, outline,
+placement, clock trees and grid, so the chip can take any of them.

@@ -114,3 +114,21 @@ with 1.4:
   with 0.383 ns of slack at slow.
 - Each floorplan try was one run, and the placer's spread of one unit moved
   setup by 1.2 ns between two similar tries.
+
+Release notes
+-------------
+
+The derivative is built as the plan's section "Compact derivative" lays out.
+Six floorplans were tried at placement and global routing, the 1.x columns
+among them (runs D1 to D6 in ``runs/compact.rst``). The chosen one staggers
+the three macro columns in height. That takes the routing overflow from
+11,828 tracks (the 1.x columns) to 3,580 and meets setup at global routing,
+where the 1.x columns missed it by 0.94 ns. The 92 spare groups are placed on
+the final placement, before the clock trees. The pins keep release 1.3's side
+and order, read from 1.3's abstract. One tie net, which sign-off's extraction
+read as open although LVS joins it, is routed again alone before the final
+step. The project's outline and floorplan checks judge each level against its
+own targets.
+
+The picture of the derivative's final layout is
+``runs/images/mbd_compact_final.png`` (``make readme-image-compact``).

@@ -1,0 +1,116 @@
+Heidelberg-MBD known weaknesses
+===============================
+
+This is the list of known weaknesses and limits of every release of
+Heidelberg-MBD, from 1.0 to the compact derivative of 1.4. Each item stands
+under the release that brought it, with its figures and the run or check that
+gives them. Each release record in ``runs/`` also keeps the list as it stood
+at that release.
+
+Release 1.0
+-----------
+
+- Fast-corner hold slack is 63 ps in releases 1.0 to 1.3, on an SRAM data
+  pin, and 26 SRAM inputs are within 100 ps.
+- The SRAMs' fast views are at -55 C. We did not show that this is the
+  pessimistic temperature for hold, so 0.1 ns of extra hold uncertainty at
+  their clock pins stands in for it.
+- The hold report (``make hold-report``) reads the shift-mode port inputs at
+  the slow corner 16 ps better than sign-off, because it picks another
+  reference register for the port budgets.
+- One MAC-side reset adds 1 to 0x37 however many packets it loses. This holds
+  in every release, and the interface document says so.
+- Three of the drawn mutants survive and cannot change a port. A fourth (bit
+  30 of a 32-bit drop counter) is not reached by a short run. The plan gives
+  the reasons.
+- The scan shift simulation runs without delays. It proves the chains'
+  connections and lengths and that every SRAM enable is low at each shift
+  edge, but shift timing rests on the shift-mode timing analysis. Scan
+  capture is not timed as a mode of its own.
+- The random-start bench draws two start states for each run, and other
+  start states are not covered.
+- The timing models leave out the 2 ns bound from each reset port to its
+  synchronizer, which stays inside the block.
+
+Release 1.1
+-----------
+
+- Sign-off's bench may not look inside the block, so its ``scan_enable`` run
+  judges the gating at the ports. It catches a FIFO read port left open while
+  ``scan_en`` is high, but not an open write port or packet-buffer bank,
+  because no port shows their effect before the resets that must follow a
+  shift. Those are checked inside the block by ``make scan-enable-check`` and
+  by the scan shift simulation, which both reach the macro pins.
+- Shift power is an estimate from 200 shift cycles of a zero-delay
+  simulation. The power analysis evaluates an SRAM clock pin's state
+  conditions from each pin's duty alone, which undercounts 1.0's SRAM power
+  (``runs/eco1.rst``).
+- The per-mode hand-off constraints of 1.0 to 1.3 name one reference pin for
+  all corners. Release 1.4 adds a file for each mode and corner (see 1.4
+  below).
+
+Release 1.2
+-----------
+
+- ``make spare-endpoints``, which compares every endpoint's slack of 1.1 and
+  1.2 by the layout's own timing, misses its 5 ps bound at 1,283 endpoint
+  figures. This is a listed miss of 1.2 and is kept as it was. Register paths
+  lose up to 15.7 ps at the slow corner to the coupling of the tie wires. The
+  scan ports' 72.5 ps in shift was traced in 1.3 to the layout's timer picking
+  another reference register for the port budgets (RV-2 in
+  ``runs/eco3.rst``), which sign-off does not share. The check is not part of
+  ``make signoff``.
+
+Release 1.3
+-----------
+
+- The change alters the Via3 and Metal4 masks as well as Metal1 to Metal3 and
+  Via1 and Via2. Two nets that it must route, ``u_ingress.head[14]`` and
+  ``_02938_``, had a Metal4 segment in 1.2. The router takes up a net's whole
+  wire, so both are routed again on Metal1 to Metal3 and lose two Metal4
+  segments and five Via3 cuts. Via4 and every layer above are 1.2's.
+- After the change, the south-west region's farthest logic cell lies
+  238.4 um from a group with a ``nand2`` left, and the north-west's 170.4 um
+  from one with a ``nor2b``, against the plan's 150 um. Every other kind keeps
+  its reach.
+- Outside the changed cones, 735 endpoint figures of 1.2 and 1.3 fall by
+  more than 5 ps by the layout's own timing, up to 128.3 ps (a scan input
+  behind ``u_ingress.head[14]``, which now carries 17 fF more). Each has the
+  routed, reloaded or recoupled net on its worst path (``make
+  eco3-slack-causes``). The smallest slack among them is 0.369 ns, and
+  sign-off's slack of each mode at each corner moves by 2.5 ps at most.
+- The layout's own timing sessions pick the port budgets' reference register
+  afresh among hundreds within 1 ps of the mean, so their port slacks can
+  move between releases with no clocked cell changed. Release comparisons
+  now read both releases with the older one's hand-off constraints. The mode
+  constraints and sign-off's own ``at_mean_arrival`` are unchanged.
+
+Release 1.4
+-----------
+
+- Release 1.4 adds hand-off constraints for each mode and corner for 1.3 and
+  the derivative, whose port slacks agree with sign-off's within 5 ps on
+  sign-off's parasitics. On the hand-off SPEF, which the layout's extraction
+  writes, ports still read up to 0.11 ns from sign-off's, because the two
+  extractions differ on the longest port paths.
+- The check that each per-corner constraint file fails when read at another
+  corner relies on the two corners' reference picks being far enough apart
+  on the build at hand.
+- The derivative's spare reach is 149.7 um against 150 um, and its scheduler
+  and ring node reaches are 94.6 and 134.6 um against 100 and 140 um. A small
+  change of its placement can therefore cost reach.
+- In the derivative's first sign-off, the extraction, which reads the layout
+  from DEF, took one spare tie net for open although LVS joined it. That net
+  is routed again by a listed step. The project has no check of its own that
+  would find another such net before sign-off.
+- The latency bench was not run on the derivative's netlist, since it probes
+  the SRAM wrappers' enables, which a flat netlist does not have. Latency is
+  taken from 1.3's RTL, to which the netlist is proved equal.
+- The derivative's tightest read is the upper ingress macro's, captured
+  256 um from its pins (0.383 ns of slack at slow) in the west column below
+  the lower macro. The capture fences that would hold it in the channel cost
+  twice the routing overflow and were left out.
+- Each floorplan try was one run. Between two tries that differed only in the
+  place of the sub-6 pair (D2 and D3), the placer spread the scheduler's
+  registers differently and setup moved by 1.2 ns. A try's slack at global
+  routing therefore says less than its congestion map.

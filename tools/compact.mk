@@ -15,7 +15,8 @@ COMPACT_MAKE = $(MAKE) FLOW_BUILD=$(COMPACT_FLOW) FLOW_SCRIPTS=flow/compact RTL_
 	CTS_FROM=3_4_spares FINAL_FROM=5_6_rerouted NUM_CORES=$(COMPACT_CORES) SIGNOFF_CONFIG=signoff/mbd_compact.toml CHECK_LEVEL=mbd_compact \
 	DFT_DIR=$(COMPACT_DIR)/dft SCAN_BENCH=$(ECO3_SRC)/tb/mbd_scan_shift_tb.sv PIN_TABLE=doc/pins_compact.rst
 
-ifeq ($(FLOW_BUILD),$(COMPACT_FLOW))
+# The spare groups are placed alike in the power-recovered level's build
+ifneq ($(filter $(FLOW_BUILD),$(COMPACT_FLOW) build/compact_lp/flow),)
 
 # Spare groups on the final placement, before the clock trees. The cover search runs on one
 # thread, so that it repeats exactly.
@@ -27,6 +28,10 @@ $(RESULTS_DIR)/3_4_spares.odb: $(call by_content,flow/compact/spares.tcl $(FLOW_
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) SITES_FILE=$(RESULTS_DIR)/sites.txt $(LAYPNR) flow/compact/spares.tcl \
 		> $(LOG_DIR)/3_4_spares.log 2>&1 || (tail -20 $(LOG_DIR)/3_4_spares.log; exit 1)
 	grep "^spares:" $(LOG_DIR)/3_4_spares.log
+
+endif
+
+ifeq ($(FLOW_BUILD),$(COMPACT_FLOW))
 
 # Nets whose wiring a DEF reader took for open, routed again alone after the last repair round
 $(RESULTS_DIR)/5_6_rerouted.odb: $(call by_content,flow/compact/reroute.tcl flow/compact/reroute_nets.txt) \

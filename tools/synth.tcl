@@ -46,6 +46,15 @@ set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -off
 
+# The power-recovered level turns register enables into clock gates. sg13g2_slgcp_1 is the kit's
+# only gate with a test enable, so its Liberty's dont_use is lifted here and for the clock tree
+# alone. A gate takes at most 8 registers, the fanout that clock nets are held to, so that no
+# buffer stands behind it. Layout puts every gate's test enable on scan_en.
+if {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING)} {
+  unset_dont_use sg13g2_slgcp_1
+  set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8
+}
+
 read_rtl -top mbd $rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
@@ -54,3 +63,9 @@ synthesize -effort medium -stages $out_dir/stages
 report_results
 report_cell_usage -flat
 write_netlist $out_dir/mbd.v
+
+# The equivalence checker pairs gated registers by these hints, which hold the stages too
+if {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING)} {
+  file delete -force $out_dir/hints
+  write_hints $out_dir/hints
+}

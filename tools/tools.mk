@@ -54,11 +54,12 @@ $(STAMP_DIR)/%.sum: FORCE
 .PHONY: FORCE
 FORCE:
 
-# Synthesis
+# Synthesis; a level's own settings come in SYNTH_ENV
+SYNTH_ENV ?=
 $(SYNTH_DIR)/mbd.v: $(call by_content,tools/synth.tcl $(RTL_FILES) $(SDC_FUNC))
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(LOG_DIR)/1_synth.log 2>&1 \
+	$(SYNTH_ENV) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(LOG_DIR)/1_synth.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/1_synth.log; exit 1)
 	grep -E "FLOW-04[02]" $(LOG_DIR)/1_synth.log || true
 
@@ -124,8 +125,10 @@ $(RESULTS_DIR)/5_3_eco_setup.odb: $(RESULTS_DIR)/5_2_branches.odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=slow ECO_STEP=func_slow $(LAYPNR) flow/eco.tcl \
 		> $(LOG_DIR)/5_3_eco_setup.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_eco_setup.log; exit 1)
 
-$(RESULTS_DIR)/5_4_eco_hold.odb: $(RESULTS_DIR)/5_3_eco_setup.odb
-	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=fast ECO_STEP=func_fast $(LAYPNR) flow/eco.tcl \
+# A level may put a stage of its own before the hold round
+HOLD_FROM ?= 5_3_eco_setup
+$(RESULTS_DIR)/5_4_eco_hold.odb: $(RESULTS_DIR)/$(HOLD_FROM).odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=fast ECO_STEP=func_fast ECO_FROM=$(HOLD_FROM) $(LAYPNR) flow/eco.tcl \
 		> $(LOG_DIR)/5_4_eco_hold.log 2>&1 || (tail -20 $(LOG_DIR)/5_4_eco_hold.log; exit 1)
 
 $(RESULTS_DIR)/5_5_eco_shift.odb: $(RESULTS_DIR)/5_4_eco_hold.odb
@@ -192,7 +195,8 @@ flow-checks-fails: $(RESULTS_DIR)/3_3_place.odb
 		> $(CHECK_FAILS_DIR)/shift.log 2>&1
 	grep -q 'to scan_lockup_[0-9_]*/D, both on clk_scan' $(CHECK_FAILS_DIR)/shift.log
 
-# Equivalence of the placed netlist, scan stitched, with the RTL. eqcheck takes no link in a path and
+# Equivalence of the placed netlist, scan stitched, with the RTL. A synthesis with clock gates leaves
+# hints with its stages, and the keys that the job then needs head their file. eqcheck takes no link in a path and
 # no input beside its job, so it runs in the real folder with its inputs one folder below. The scan
 # outputs' port buffers are left unconnected before the ports are taken off.
 # An x, z or undriven net in the reference weakens the proof, so the rule stops where the reference
@@ -211,8 +215,9 @@ $(EQ_DIR)/passed: tools/eqcheck.yaml tools/drop_port.py $(RESULTS_DIR)/3_3_place
 	grep -v -E "$(EQ_KNOWN_X)" $(EQ_DIR)/in/ref.findings | grep -E "$(EQ_OTHER_X)"; test $$? -eq 1
 	sed -E 's/\.(X|Y)\(scan_out\[[0-9]+\]\)/.\1()/' $(RESULTS_DIR)/3_3_place.v > $(EQ_DIR)/placed.v
 	python3 tools/drop_port.py $(EQ_DIR)/placed.v $(EQ_DIR)/in/net.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	if [ -d $(SYNTH_DIR)/hints ]; then cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/stages; else cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages; fi
 	sed -e "s|@LIBS@|$(foreach lib,$(VIEW_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	sed -n 's/^# the job needs //p' $(EQ_DIR)/in/stages/hints.lec >> $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
 	touch $@
 
@@ -228,8 +233,9 @@ $(EQ_FINAL_DIR)/passed: tools/eqcheck.yaml tools/drop_port.py $(RESULTS_DIR)/6_f
 	grep -v -E "$(EQ_KNOWN_X)" $(EQ_FINAL_DIR)/in/ref.findings | grep -E "$(EQ_OTHER_X)"; test $$? -eq 1
 	sed -E 's/\.(X|Y)\(scan_out\[[0-9]+\]\)/.\1()/' $(RESULTS_DIR)/6_final.v > $(EQ_FINAL_DIR)/routed.v
 	python3 tools/drop_port.py $(EQ_FINAL_DIR)/routed.v $(EQ_FINAL_DIR)/in/net.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQ_FINAL_DIR)/in/stages
+	if [ -d $(SYNTH_DIR)/hints ]; then cp -r $(SYNTH_DIR)/hints $(EQ_FINAL_DIR)/in/stages; else cp -r $(SYNTH_DIR)/stages $(EQ_FINAL_DIR)/in/stages; fi
 	sed -e "s|@LIBS@|$(foreach lib,$(VIEW_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck.yaml > $(EQ_FINAL_DIR)/job.yaml
+	sed -n 's/^# the job needs //p' $(EQ_FINAL_DIR)/in/stages/hints.lec >> $(EQ_FINAL_DIR)/job.yaml
 	cd $$(realpath $(EQ_FINAL_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
 	touch $@
 
@@ -257,7 +263,7 @@ early: $(EARLY_DIR)/passed
 # The placed design is the one that the clock trees start from, spares included.
 CHECK_LEVEL ?= mbd
 CHECK_PLAN ?= doc/plan.rst
-PLAN_SECTION ?= $(if $(filter mbd_compact,$(CHECK_LEVEL)),Compact derivative,Floorplan)
+PLAN_SECTION ?= $(if $(filter mbd_compact mbd_compact_lp,$(CHECK_LEVEL)),Compact derivative,Floorplan)
 CHECK_TARGETS = --level $(CHECK_LEVEL) --plan $(CHECK_PLAN) --section "$(PLAN_SECTION)"
 CHECK_SETTINGS = flow/setup.tcl $(filter-out flow/setup.tcl,$(wildcard $(FLOW_SCRIPTS)/setup.tcl))
 

@@ -1,0 +1,204 @@
+# Release 1.5: the power-recovered compact derivative, release 1.3's function with one more RTL patch,
+# laid out from RTL in release 1.4's die with 1.4's pins and macro places. Included by the top
+# Makefile after compact.mk; every path is relative to the repository root.
+#
+# The 1.0 rules run on the level's own build folder through a sub-make, with the derivative's
+# layout scripts and these settings: clock gating in synthesis, pins read from 1.4's abstract and
+# kept in place, the upper ingress macro's capture registers fenced, and a downsizing stage after
+# the routed setup round.
+
+LP_DIR := build/compact_lp
+LP_SRC := $(LP_DIR)/src
+LP_FLOW := $(LP_DIR)/flow
+LP_RESULTS := $(LP_FLOW)/results
+LP_REPORTS := $(LP_FLOW)/reports
+LP_LOGS := $(LP_FLOW)/logs
+LP_CORES ?= 6
+LP_PATCHES := eco/lp/rtl.patch
+
+# The patched copy: release 1.3's, and the power patch over it
+$(LP_SRC)/patched: $(call by_content,$(LP_PATCHES)) $(ECO3_SRC)/patched
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r $(ECO3_SRC)/rtl $(ECO3_SRC)/tb $(ECO3_SRC)/model $(LP_SRC)/
+	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_SRC) < $$patch || exit 1; done
+	touch $@
+
+LP_RTL_FILES = $(sort $(wildcard $(LP_SRC)/rtl/*.sv))
+
+LP_SETTINGS := PIN_REFERENCE=views/compact/mbd.lef PIN_PLACES=reference CAPTURE_FENCES="ingress_upper ingress_lower" \
+	CTS_ROOT_BUFFER=sg13g2_buf_4 BANK_CLOCK_ADVANCE=0.25
+LP_MAKE = $(LP_SETTINGS) $(MAKE) FLOW_BUILD=$(LP_FLOW) FLOW_SCRIPTS=flow/compact RTL_FILES="$(LP_RTL_FILES)" \
+	SYNTH_ENV=SYNTH_CLOCK_GATING=1 CTS_FROM=3_4_spares HOLD_FROM=5_3_downsized FINAL_FROM=5_5_eco_shift \
+	NUM_CORES=$(LP_CORES) SIGNOFF_CONFIG=signoff/mbd_compact_lp.toml CHECK_LEVEL=mbd_compact_lp \
+	DFT_DIR=$(LP_DIR)/dft SCAN_BENCH=$(LP_SRC)/tb/mbd_scan_shift_tb.sv PIN_TABLE=doc/pins_compact.rst \
+	POWER_SOURCE=$(LP_SRC)
+
+ifeq ($(FLOW_BUILD),$(LP_FLOW))
+
+# Cells downsized where the routed setup round left slack, before the hold rounds
+$(RESULTS_DIR)/5_3_downsized.odb: $(call by_content,flow/eco.tcl $(STAGE_DEPS)) $(RESULTS_DIR)/5_3_eco_setup.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=slow ECO_STEP=downsize $(LAYPNR) flow/eco.tcl \
+		> $(LOG_DIR)/5_3_downsized.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_downsized.log; exit 1)
+	grep -E "^eco: downsize" -A3 $(LOG_DIR)/5_3_downsized.log
+
+endif
+
+.PHONY: lp-synth lp-floorplan lp-place lp-grt lp-route lp-final lp lp-source
+lp-source: $(LP_SRC)/patched
+
+lp-synth: $(LP_SRC)/patched
+	$(LP_MAKE) synth
+
+lp-floorplan: $(LP_SRC)/patched
+	$(LP_MAKE) floorplan
+
+lp-place: $(LP_SRC)/patched
+	$(LP_MAKE) $(LP_RESULTS)/3_4_spares.odb $(LP_FLOW)/3_4_spares.png
+
+lp-grt: $(LP_SRC)/patched
+	$(LP_MAKE) $(LP_RESULTS)/5_1_grt.odb
+
+lp-route: $(LP_SRC)/patched
+	$(LP_MAKE) route
+
+lp-final: $(LP_SRC)/patched
+	$(LP_MAKE) final gds $(LP_FLOW)/6_final.png handoff handoff-corners
+
+.PHONY: lp-signoff-run lp-test lp-early lp-ci
+lp-signoff-run: lp-final
+	signoff run signoff/mbd_compact_lp.toml --out $(SIGNOFF_OUT)/mbd_compact_lp -j $(LP_CORES) $(SIGNOFF_FLAGS)
+
+# CI: the configuration's lock, design and bench runs on the level's patched copy
+lp-test: $(LP_SRC)/patched
+	signoff run signoff/mbd_compact_lp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/lp-test
+
+lp-early: $(LP_SRC)/patched
+	$(LP_MAKE) early
+
+# CI: the level through global placement, sign-off's early checks, the placed-design checks and
+# the proof of the placed netlist against the level's RTL
+lp-ci: lp-test lp-early
+	$(LP_MAKE) flow-checks check-floorplan lp-floorplan-reference lp-floorplan-reference-fails eqcheck
+
+# The committed views of the level
+LP_VIEWS := views/compact_lp
+.PHONY: lp-views
+lp-views: lp-final
+	@mkdir -p $(LP_VIEWS)
+	rm -f $(LP_VIEWS)/*.lef $(LP_VIEWS)/*.lib
+	sed $(HANDOFF_LEF_SED) $(LP_FLOW)/handoff/mbd.lef > $(LP_VIEWS)/mbd.lef
+	for model in $(HANDOFF_MODELS); do \
+		sed $(HANDOFF_LIB_SED) $(LP_FLOW)/handoff/mbd_$$model.lib > $(LP_VIEWS)/mbd_$$model.lib || exit 1; \
+	done
+	head -qn1 $(LP_VIEWS)/*.lef $(LP_VIEWS)/*.lib
+
+# The level's checks of what sign-off does not measure, on its own build
+.PHONY: lp-targets lp-check-floorplan lp-hold-report lp-routed-equivalence lp-scan-shift lp-handoff-check \
+	lp-pin-table-check lp-handoff-corners-check lp-shift-power lp-latency lp-random-start lp-xcheck lp-wires
+lp-targets: $(LP_SRC)/patched
+	$(LP_MAKE) targets
+
+lp-check-floorplan: $(LP_SRC)/patched
+	$(LP_MAKE) check-floorplan
+
+lp-hold-report: $(LP_SRC)/patched
+	$(LP_MAKE) hold-report
+
+lp-routed-equivalence: $(LP_SRC)/patched
+	$(LP_MAKE) routed-equivalence
+
+lp-scan-shift: $(LP_SRC)/patched
+	$(LP_MAKE) scan-shift
+
+lp-handoff-check: $(LP_SRC)/patched
+	$(LP_MAKE) handoff-check
+
+lp-pin-table-check: $(LP_SRC)/patched
+	$(LP_MAKE) pin-table-check
+
+lp-handoff-corners-check: $(LP_SRC)/patched
+	$(LP_MAKE) handoff-corners-check
+
+lp-shift-power: $(LP_SRC)/patched
+	$(LP_MAKE) shift-power
+
+lp-latency: $(LP_SRC)/patched
+	bash scripts/latency.sh 11 $(LP_SRC)
+
+lp-random-start: $(LP_SRC)/patched
+	bash tools/random_start.sh $(LP_SRC)/rtl $(LP_DIR)/dft/random_start "1 2"
+
+lp-xcheck: $(LP_SRC)/patched
+	sh tools/xcheck.sh $(LP_SRC)/rtl $(LP_DIR)/dft/xcheck
+
+# Power by group and unit of release 1.4 and of this level, on both workloads, each database
+# measured alike
+.PHONY: lp-power compact-power
+compact-power: $(ECO3_SRC)/patched
+	$(MAKE) FLOW_BUILD=$(COMPACT_FLOW) POWER_SOURCE=$(ECO3_SRC) power-workload-sim power-idle-sim power-breakdown
+
+lp-power: $(LP_SRC)/patched
+	$(LP_MAKE) power-workload-sim power-idle-sim power-breakdown
+
+# Release 1.4's outline, rows, macro places and grid, from its floorplan, and the check that holds
+# this level to them and to 1.4's abstract. The check must fail on one moved pin and one moved
+# macro, each named.
+.PHONY: compact-floorplan-reference lp-floorplan-reference lp-floorplan-reference-fails
+compact-floorplan-reference: $(COMPACT_RESULTS)/2_2_pdn.odb
+	python3 scripts/floorplan_reference.py $(COMPACT_RESULTS)/2_2_pdn.def --output doc/floorplan_compact.rst
+
+lp-floorplan-reference: $(LP_RESULTS)/2_2_pdn.odb
+	python3 scripts/floorplan_reference.py $(LP_RESULTS)/2_2_pdn.def --check doc/floorplan_compact.rst \
+		--lef views/compact/mbd.lef
+
+LP_REFERENCE_BAD := $(LP_REPORTS)/floorplan_reference_fails
+lp-floorplan-reference-fails: $(LP_RESULTS)/2_2_pdn.odb
+	@mkdir -p $(LP_REFERENCE_BAD)
+	sed -f tests/cases/floorplan_moved_pin_macro.sed $(LP_RESULTS)/2_2_pdn.def > $(LP_REFERENCE_BAD)/moved.def
+	python3 scripts/floorplan_reference.py $(LP_REFERENCE_BAD)/moved.def --check doc/floorplan_compact.rst \
+		--lef views/compact/mbd.lef | tee $(LP_REFERENCE_BAD)/moved.txt; test $${PIPESTATUS[0]} -eq 1
+	test $$(grep -c "^MISS" $(LP_REFERENCE_BAD)/moved.txt) -eq 2
+	grep -q "^MISS macro u_packet_buffer.u_bank2.u_macro is " $(LP_REFERENCE_BAD)/moved.txt
+	grep -q "^MISS pin clk_eb has 1 shapes" $(LP_REFERENCE_BAD)/moved.txt
+	python3 scripts/floorplan_reference.py /dev/null --check doc/floorplan_compact.rst --lef views/compact/mbd.lef; \
+		test $$? -eq 2
+
+# The spares of the level, as for the derivative: each group against the plan, every input on a
+# tie of its group, reach, keep-outs and share, and the uses that each region can take
+.PHONY: lp-spare-check lp-spare-report
+lp-spare-check: $(LP_RESULTS)/6_final.odb
+	$(SPARES) check --def $(LP_RESULTS)/6_final.def --lef $(ECO2_LEFS) --plan doc/plan.rst \
+		| tee $(LP_REPORTS)/spare_check.txt; test $${PIPESTATUS[0]} -eq 0
+
+lp-spare-report: $(LP_RESULTS)/6_final.odb
+	@mkdir -p $(LP_FLOW)/handoff
+	$(SPARES) report --def $(LP_RESULTS)/6_final.def --lef $(ECO2_LEFS) --plan doc/plan.rst \
+		--out $(LP_FLOW)/handoff/mbd_spares.txt
+	$(SPARES) capacity --def $(LP_RESULTS)/6_final.def --lef $(ECO2_LEFS) --plan doc/plan.rst \
+		| tee $(LP_REPORTS)/spare_capacity.txt
+
+# The longest register-to-register spans and every SRAM read wire of the routed level
+LP_WIRES := $(LP_REPORTS)/wires_func_slow.txt
+$(LP_WIRES): $(call by_content,flow/compact/wires.tcl) $(LP_RESULTS)/6_final.odb
+	FLOW_DIR=flow/compact RESULTS_DIR=$(LP_RESULTS) REPORTS_DIR=$(LP_REPORTS) NUM_CORES=$(LP_CORES) \
+		SDC_FILE=$(SDC_FUNC) CORNERS=slow REPORT_FILE=$@ $(LAYPNR) flow/compact/wires.tcl \
+		> $(LP_LOGS)/wires_func_slow.log 2>&1 || (tail -20 $(LP_LOGS)/wires_func_slow.log; rm -f $@; exit 1)
+
+lp-wires: $(LP_WIRES)
+	cat $<
+
+# The idle target: at most half of release 1.4's idle power, both by the same script on the same
+# stimulus; the peak figures of both are printed beside it
+.PHONY: lp-power-targets lp-power-targets-fails
+lp-power-targets:
+	python3 scripts/power_targets.py --before $(COMPACT_REPORTS) --after $(LP_REPORTS)
+
+lp-power-targets-fails:
+	python3 scripts/power_targets.py --before tests/cases/power_before --after tests/cases/power_after_high; \
+		test $$? -eq 1
+	python3 scripts/power_targets.py --before tests/cases/power_before --after /dev/null; test $$? -eq 2
+
+.PHONY: lp-power-breakdown-fails
+lp-power-breakdown-fails: $(LP_SRC)/patched
+	$(LP_MAKE) power-breakdown-fails

@@ -11,9 +11,11 @@ include tools/eco1.mk
 include tools/eco2.mk
 include tools/eco3.mk
 include tools/compact.mk
+include tools/lp.mk
 -include tools/eco1_bench.mk
 -include tools/eco3_bench.mk
 -include tools/power.mk
+-include tools/power_workloads.mk
 include scripts/masks.mk
 -include model/model.mk
 
@@ -70,16 +72,32 @@ COMPACT_CHECKS := compact-targets compact-check-floorplan compact-check-floorpla
 	compact-routed-equivalence compact-pin-table-check compact-handoff-check compact-handoff-corners-check \
 	compact-handoff-corners-check-fails compact-shift-power
 
-# The derivative's build, sign-off and checks; the 1.x chain runs beside it
-.PHONY: compact-signoff
+# The power-recovered level's checks of what sign-off does not measure, on its own build, and the
+# power of both derivatives on the peak and idle workloads
+LP_CHECKS := lp-targets lp-check-floorplan lp-floorplan-reference lp-floorplan-reference-fails lp-spare-check \
+	lp-spare-report lp-wires lp-scan-shift lp-hold-report lp-routed-equivalence lp-pin-table-check lp-handoff-check \
+	lp-handoff-corners-check lp-shift-power lp-latency lp-random-start lp-xcheck compact-power lp-power \
+	lp-power-breakdown-fails lp-power-targets lp-power-targets-fails
+
+# The derivative's build, sign-off and checks, then the power-recovered level's; the 1.x chain runs
+# beside them
+.PHONY: compact-signoff lp-signoff
 compact-signoff:
 	status=0; \
 	$(MAKE) $(COMPACT_KEEP) compact-signoff-run || status=1; \
 	$(MAKE) $(COMPACT_KEEP) -k $(COMPACT_CHECKS) || status=1; \
+	$(MAKE) $(COMPACT_KEEP) lp-signoff || status=1; \
 	exit $$status
 
-# Release 1.4, the compact derivative, builds from RTL beside the 1.x chain with threads of its own.
-# The patched copy that both read is made first, and the derivative's chain takes it as it is.
+lp-signoff:
+	status=0; \
+	$(MAKE) $(COMPACT_KEEP) lp-signoff-run || status=1; \
+	$(MAKE) $(COMPACT_KEEP) -k $(LP_CHECKS) || status=1; \
+	exit $$status
+
+# Release 1.4, the compact derivative, builds from RTL beside the 1.x chain with threads of its own,
+# and release 1.5, its power-recovered level, follows it on the same threads. The patched copy
+# that all of them read is made first, and the derivatives' chain takes it as it is.
 COMPACT_KEEP := -o $(ECO1_SRC)/patched -o $(ECO3_SRC)/patched
 COMPACT_CHAIN_LOG := $(COMPACT_DIR)/signoff_chain.log
 

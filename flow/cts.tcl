@@ -33,8 +33,11 @@ detailed_placement
 # Trees
 # Fanout 8 is the kit's limit on clock nets too. Gate copies would break the pairing of registers and
 # gates by name, so none are made, and no tree waits for another one to spare hold cells.
-set tree_options {-sink_clustering_size 8 -max_slew 0.16 -max_skew 0.2 -no_gate_clones -no_tree_balance
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16}
+# The tree builder puts a root buffer behind every clock gate too. A level with many small gates
+# takes a smaller one (CTS_ROOT_BUFFER), since the domain roots are made strong below anyway.
+set root_buffer [expr {[info exists ::env(CTS_ROOT_BUFFER)] ? $::env(CTS_ROOT_BUFFER) : "sg13g2_buf_16"}]
+set tree_options [list -sink_clustering_size 8 -max_slew 0.16 -max_skew 0.2 -no_gate_clones -no_tree_balance \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf $root_buffer]
 clock_tree_synthesis {*}$tree_options
 
 # Divider tap
@@ -99,6 +102,9 @@ report_domains "core and sub-6 balanced"
 # flop's clock to output, so this saves hold buffers on every input and gives the read path the
 # same time.
 set macro_advance 0.15
+# A level whose bank write registers sit behind clock gates sets the banks further ahead
+# (BANK_CLOCK_ADVANCE): the gated branches, balanced at the slow corner, come earlier at the fast one
+set bank_advance [expr {[info exists ::env(BANK_CLOCK_ADVANCE)] ? $::env(BANK_CLOCK_ADVANCE) : $macro_advance}]
 set macros {}
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -109,7 +115,7 @@ foreach inst $macros {
   foreach pin {A_CLK B_CLK} {
     set iterm [$inst findITerm $pin]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      advance_macro_clock $iterm $macro_advance
+      advance_macro_clock $iterm [expr {[string match u_packet_buffer.* [$inst getName]] ? $bank_advance : $macro_advance}]
     }
   }
 }

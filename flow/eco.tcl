@@ -11,8 +11,13 @@ set stages {
   func_slow {5_2_branches 5_3_eco_setup}
   func_fast {5_3_eco_setup 5_4_eco_hold}
   shift {5_4_eco_hold 5_5_eco_shift}
+  downsize {5_3_eco_setup 5_3_downsized}
 }
 lassign [dict get $stages $step] from to
+# A level with a stage of its own between two rounds names it here
+if {[info exists ::env(ECO_FROM)]} {
+  set from $::env(ECO_FROM)
+}
 load_stage $from 1
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
@@ -68,6 +73,20 @@ if {$step eq "scan_branches"} {
   }
   global_route -end_incremental
   set_dont_touch [get_cells [dict values $domain_muxes]]
+} elseif {$step eq "downsize"} {
+  # Cells on paths with slack to spare are sized down, keeping 0.15 ns of setup slack for the hold
+  # rounds and the wires that follow. Sizing alone, so that no hold buffer is taken out, and in place.
+  set before [sta::worst_slack -max]
+  with_output_to_variable power_before {report_power -digits 4}
+  global_route -start_incremental
+  repair_timing -recover_power 100 -setup_margin 0.15 -skip_buffer_removal -skip_cell_moves -skip_gate_cloning
+  # A smaller driver can leave its net over the capacitance limit at this corner
+  repair_design {*}$margins
+  global_route -end_incremental
+  with_output_to_variable power_after {report_power -digits 4}
+  puts "eco: downsize, setup slack [format %.3f $before] ns before"
+  puts "power at the slow corner before:\n$power_before"
+  puts "power at the slow corner after:\n$power_after"
 } elseif {$step eq "func_slow"} {
   repair_routed_timing -rounds 3 -setup_margin 0.0 -hold_margin 0.02 -extract_args $extraction \
       -design_args $margins

@@ -44,6 +44,34 @@ proc swap_scan_flops {} {
     incr count
   }
   puts "scan: $count flops swapped for their scan twins"
+  connect_gate_test_enables
+}
+
+# Clock gates from synthesis come with the test enable tied low. It goes to scan_en, as on the
+# wrappers' own gates, so that every gated register shifts.
+proc connect_gate_test_enables {} {
+  set gates {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend gates $inst
+    }
+  }
+  set count 0
+  foreach inst $gates {
+    set enable [$inst findITerm SCE]
+    set net [$enable getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    $enable disconnect
+    $enable connect [scan_enable_net]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+    }
+    incr count
+  }
+  puts "scan: $count clock gates get scan_en on their test enable"
 }
 
 # Clock domain of a clock pin: back through clock gates and buffers to a clock mux

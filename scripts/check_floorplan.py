@@ -24,7 +24,10 @@ LEVELS = {
     "mbd": {"section": "Floorplan", "utilization": 0.53, "aspect": 1.6, "chain_spread": 0.05,
             "pairs": True, "pin_reference": None},
     "mbd_compact": {"section": "Compact derivative", "utilization": 0.625, "aspect": 1.610, "chain_spread": 0.10,
-                    "pairs": False, "pin_reference": "eco/eco3/views/mbd.lef"},
+                    "pairs": False, "pin_reference": "eco/eco3/views/mbd.lef", "reference_release": "1.3"},
+    # Release 1.4's die and pins; clock gating shrinks the cells, so the start is only reported
+    "mbd_compact_lp": {"section": "Compact derivative", "utilization": None, "aspect": 1.610, "chain_spread": 0.10,
+                       "pairs": False, "pin_reference": "views/compact/mbd.lef", "reference_release": "1.4"},
 }
 HALO_UM = 10.0
 CHANNEL_UM = (80.0, 120.0)
@@ -288,8 +291,9 @@ def as_float(value):
 
 def check_settings(check, settings, targets):
     utilization, aspect = targets["utilization"], targets["aspect"]
-    check.expect(as_float(settings.get("target_utilization")) == utilization,
-                 f"settings: target_utilization is {settings.get('target_utilization')}, the target {utilization}")
+    if utilization is not None:
+        check.expect(as_float(settings.get("target_utilization")) == utilization,
+                     f"settings: target_utilization is {settings.get('target_utilization')}, the target {utilization}")
     check.expect(as_float(settings.get("aspect_ratio")) == aspect,
                  f"settings: aspect_ratio is {settings.get('aspect_ratio')}, the target {aspect}")
     halo = settings.get("macro_halo")
@@ -317,9 +321,10 @@ def check_outline(check, start, placed, cells, targets, frozen):
     core_area = (x2 - x1) * (y2 - y1)
     used = cell_area(cells, [component for name, component in start["components"].items() if not is_spare(name)])
     utilization = used / core_area
-    check.expect(abs(utilization - targets["utilization"]) <= UTILIZATION_TOLERANCE,
-                 f"utilization at the start of placement is {100 * utilization:.2f}%, "
-                 f"the target {100 * targets['utilization']:g}%")
+    if targets["utilization"] is not None:
+        check.expect(abs(utilization - targets["utilization"]) <= UTILIZATION_TOLERANCE,
+                     f"utilization at the start of placement is {100 * utilization:.2f}%, "
+                     f"the target {100 * targets['utilization']:g}%")
     # Spares join after stitching, so the placed design gives their area
     spares = [component for name, component in placed["components"].items() if is_spare(name)]
     with_spares = (used + cell_area(cells, spares)) / core_area if spares else None
@@ -484,7 +489,7 @@ def check_pins(check, design, boxes, targets):
     return sides
 
 
-def check_pin_order(check, design, sides, reference):
+def check_pin_order(check, design, sides, reference, release="1.3"):
     """Each side's pins in the order of the reference abstract, whatever their positions."""
     try:
         _, width, height, pins = pin_table.read_lef(reference)
@@ -493,9 +498,9 @@ def check_pin_order(check, design, sides, reference):
     except pin_table.Unreadable as error:
         raise Unreadable(f"{reference}: {error}")
     missing = sorted(set(edges) - set(sides))
-    check.expect(not missing, f"{len(missing)} pins of release 1.3's abstract are missing, such as {missing[:1]}")
+    check.expect(not missing, f"{len(missing)} pins of release {release}'s abstract are missing, such as {missing[:1]}")
     extra = sorted(set(sides) - set(edges))
-    check.expect(not extra, f"{len(extra)} pins are not in release 1.3's abstract, such as {extra[:1]}")
+    check.expect(not extra, f"{len(extra)} pins are not in release {release}'s abstract, such as {extra[:1]}")
     for side in pin_table.EDGES:
         along = "y" if side in ("west", "east") else "x"
         placed = [name for name in sorted(sides, key=lambda name: design["pins"][name][along])
@@ -505,8 +510,8 @@ def check_pin_order(check, design, sides, reference):
         for index, (name, reference_name) in enumerate(zip(placed, wanted)):
             if name != reference_name:
                 moved = sum(first != second for first, second in zip(placed, wanted))
-                check.misses.append(f"pins on the {side} edge leave release 1.3's order at {name} (pin {index + 1} "
-                                    f"from the {'south' if along == 'y' else 'west'}), where 1.3 has "
+                check.misses.append(f"pins on the {side} edge leave release {release}'s order at {name} (pin {index + 1} "
+                                    f"from the {'south' if along == 'y' else 'west'}), where {release} has "
                                     f"{reference_name}; {moved} of {len(placed)} pins differ")
                 break
 
@@ -847,7 +852,8 @@ def main():
         check_cells_in_halos(check, placed, cells, boxes)
         sides = check_pins(check, placed, boxes, targets)
         if targets["pin_reference"]:
-            check_pin_order(check, placed, sides, os.path.join(repository, targets["pin_reference"]))
+            check_pin_order(check, placed, sides, os.path.join(repository, targets["pin_reference"]),
+                            targets["reference_release"])
         check_supplies(check, start)
         stitched, lengths = check_chains(check, placed, cells, arguments.chains_optional, targets["chain_spread"])
         if arguments.plan:

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """The block outline from the placement start to the final database, and the starting utilization.
 
-usage: check_outline.py [--level mbd|mbd_compact] [--section NAME] --start DEF --placed DEF --final DEF
+usage: check_outline.py [--level mbd|mbd_compact|mbd_compact_lp] [--section NAME] --start DEF --placed DEF --final DEF
                         --plan doc/plan.rst
 
 --start is the design at the start of placement, as for check_floorplan.py. The final die and core
@@ -138,7 +138,10 @@ def main():
     spare_note = f" ({100 * with_spares:.2f}% with the spares, {len(spares)} cells)" if spares else ""
     print(f"outline utilization {100 * filled['start']:.2f}% at the start of placement{spare_note}, "
           f"{100 * filled['placed']:.2f}% placed, {100 * filled['final']:.2f}% final, fillers left out")
-    if abs(filled["start"] - targets["utilization"]) > UTILIZATION_TOLERANCE:
+    # A level whose cells shrank in a die fixed by the chip reports its start and holds no target
+    if targets["utilization"] is None:
+        print("outline utilization at the start of placement is reported, not held, for this level")
+    elif abs(filled["start"] - targets["utilization"]) > UTILIZATION_TOLERANCE:
         misses.append(f"utilization at the start of placement is {100 * filled['start']:.2f}%, "
                       f"the target {100 * targets['utilization']:g}%")
 

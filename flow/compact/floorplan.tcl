@@ -253,6 +253,11 @@ proc reference_pins {lef} {
   return $pins
 }
 
+# The power-recovered level takes every pin exactly where release 1.4's abstract has it
+if {[info exists ::env(PIN_REFERENCE)]} {
+  set pin_reference $::env(PIN_REFERENCE)
+}
+set pins_kept [expr {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) eq "reference"}]
 set reference [reference_pins $pin_reference]
 lassign $reference_size reference_width reference_height
 set groups {
@@ -301,7 +306,7 @@ foreach {group side patterns} $groups {
     set high [expr {max($high, $centre)}]
   }
   set pitch [dict get $track [lindex [dict get $members $group] 0 1]]
-  set shift [expr {round(([dict get $anchor $group] - ($low + $high) / 2) / $pitch) * $pitch}]
+  set shift [expr {$pins_kept ? 0.0 : round(([dict get $anchor $group] - ($low + $high) / 2) / $pitch) * $pitch}]
   foreach pin [dict get $members $group] {
     lassign $pin name layer x1 y1 x2 y2
     set size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
@@ -323,13 +328,17 @@ set_routing_layers -signal $signal_layers
 
 swap_scan_flops
 
-# SRAM read capture fences, tried in one arrangement only
+# SRAM read capture fences
 # Clock to DOUT leaves about 0.84 ns at slow for the wire to the capture register and its setup.
-# The try fenced each macro's capture registers into a strip of its channel along its pin row;
+# One try fenced each macro's capture registers into a strip of its channel along its pin row;
 # that doubled the routing overflow, so the chosen arrangement leaves them to the placer and the
-# floorplan check holds their distance instead.
+# floorplan check holds their distance instead. A level may fence single macros (CAPTURE_FENCES).
 set capture_depth 30.0
-foreach slot [expr {$arrangement eq "staggered_fenced" ? [dict keys $macro] : {}}] {
+set fenced [expr {$arrangement eq "staggered_fenced" ? [dict keys $macro] : {}}]
+if {[info exists ::env(CAPTURE_FENCES)]} {
+  set fenced $::env(CAPTURE_FENCES)
+}
+foreach slot $fenced {
   set inst [dict get $macro $slot]
   set box [$inst getBBox]
   set halo [dbu $macro_halo]

@@ -16,7 +16,8 @@ COMPACT_MAKE = $(MAKE) FLOW_BUILD=$(COMPACT_FLOW) FLOW_SCRIPTS=flow/compact RTL_
 	DFT_DIR=$(COMPACT_DIR)/dft SCAN_BENCH=$(ECO3_SRC)/tb/mbd_scan_shift_tb.sv PIN_TABLE=doc/pins_compact.rst
 
 # The spare groups are placed alike in the power-recovered level's build
-ifneq ($(filter $(FLOW_BUILD),$(COMPACT_FLOW) build/compact_lp/flow),)
+LP_DIR ?= build/compact_lp
+ifneq ($(filter $(FLOW_BUILD),$(COMPACT_FLOW) $(LP_DIR)/flow),)
 
 # Spare groups on the final placement, before the clock trees. The cover search runs on one
 # thread, so that it repeats exactly.

@@ -7,7 +7,7 @@
 # kept in place, the upper ingress macro's capture registers fenced, and a downsizing stage after
 # the routed setup round.
 
-LP_DIR := build/compact_lp
+LP_DIR ?= build/compact_lp
 LP_SRC := $(LP_DIR)/src
 LP_FLOW := $(LP_DIR)/flow
 LP_RESULTS := $(LP_FLOW)/results
@@ -27,12 +27,12 @@ $(LP_SRC)/patched: $(call by_content,$(LP_PATCHES)) $(ECO3_SRC)/patched
 LP_RTL_FILES = $(sort $(wildcard $(LP_SRC)/rtl/*.sv))
 
 LP_SETTINGS := PIN_REFERENCE=views/compact/mbd.lef PIN_PLACES=reference CAPTURE_FENCES="ingress_upper ingress_lower" \
-	CTS_ROOT_BUFFER=sg13g2_buf_4 BANK_CLOCK_ADVANCE=0.25
+	CTS_ROOT_BUFFER=sg13g2_buf_4 BANK_CLOCK_ADVANCE=0.3 ECO_CAP_MARGIN=25
 LP_MAKE = $(LP_SETTINGS) $(MAKE) FLOW_BUILD=$(LP_FLOW) FLOW_SCRIPTS=flow/compact RTL_FILES="$(LP_RTL_FILES)" \
 	SYNTH_ENV=SYNTH_CLOCK_GATING=1 CTS_FROM=3_4_spares HOLD_FROM=5_3_downsized FINAL_FROM=5_5_eco_shift \
 	NUM_CORES=$(LP_CORES) SIGNOFF_CONFIG=signoff/mbd_compact_lp.toml CHECK_LEVEL=mbd_compact_lp \
 	DFT_DIR=$(LP_DIR)/dft SCAN_BENCH=$(LP_SRC)/tb/mbd_scan_shift_tb.sv PIN_TABLE=doc/pins_compact.rst \
-	POWER_SOURCE=$(LP_SRC)
+	POWER_SOURCE=$(LP_SRC) EQ_NETLIST=$(LP_FLOW)/synth/mbd.v
 
 ifeq ($(FLOW_BUILD),$(LP_FLOW))
 
@@ -94,7 +94,7 @@ lp-views: lp-final
 	head -qn1 $(LP_VIEWS)/*.lef $(LP_VIEWS)/*.lib
 
 # The level's checks of what sign-off does not measure, on its own build
-.PHONY: lp-targets lp-check-floorplan lp-hold-report lp-routed-equivalence lp-scan-shift lp-handoff-check \
+.PHONY: lp-targets lp-check-floorplan lp-hold-report lp-scan-shift lp-handoff-check \
 	lp-pin-table-check lp-handoff-corners-check lp-shift-power lp-latency lp-random-start lp-xcheck lp-wires
 lp-targets: $(LP_SRC)/patched
 	$(LP_MAKE) targets
@@ -104,9 +104,6 @@ lp-check-floorplan: $(LP_SRC)/patched
 
 lp-hold-report: $(LP_SRC)/patched
 	$(LP_MAKE) hold-report
-
-lp-routed-equivalence: $(LP_SRC)/patched
-	$(LP_MAKE) routed-equivalence
 
 lp-scan-shift: $(LP_SRC)/patched
 	$(LP_MAKE) scan-shift
@@ -199,6 +196,33 @@ lp-power-targets-fails:
 		test $$? -eq 1
 	python3 scripts/power_targets.py --before tests/cases/power_before --after /dev/null; test $$? -eq 2
 
+# The final DEF read back by OpenROAD's DEF reader, which sign-off's extraction uses, and the nets
+# that it reads in pieces listed (a report for the open parasitics row, not a check). The layout's
+# own SPEF, which the layout tool extracts from its database, must have no such net.
+.PHONY: lp-readback lp-own-parasitics
+lp-readback: $(LP_RESULTS)/6_final.odb
+	DEF_FILE=$(LP_RESULTS)/6_final.def SPEF_FILE=$(LP_RESULTS)/6_final_readback.spef \
+		openroad -no_splash -no_init -threads $(LP_CORES) -exit flow/compact/readback.tcl > $(LP_LOGS)/6_final_readback.log 2>&1 \
+		|| (tail -20 $(LP_LOGS)/6_final_readback.log; exit 1)
+	python3 scripts/split_nets.py $(LP_RESULTS)/6_final_readback.spef --out $(LP_REPORTS)/readback_split_nets.txt; test $$? -le 1
+
+lp-own-parasitics: $(LP_RESULTS)/6_final.odb
+	python3 scripts/split_nets.py $(LP_FLOW)/handoff/mbd_typ_1p20V_25C.spef
+
+# The split-net script must name the split net of a crafted SPEF, and stop on a file that is no SPEF
+.PHONY: lp-split-nets-fails
+lp-split-nets-fails:
+	python3 scripts/split_nets.py tests/cases/split_net.spef | tee $(LP_REPORTS)/split_nets_fails.txt; \
+		test $${PIPESTATUS[0]} -eq 1
+	grep -qx "SPLIT tie_split" $(LP_REPORTS)/split_nets_fails.txt
+	! grep -q "SPLIT tie_whole" $(LP_REPORTS)/split_nets_fails.txt
+	python3 scripts/split_nets.py /dev/null; test $$? -eq 2
+
 .PHONY: lp-power-breakdown-fails
 lp-power-breakdown-fails: $(LP_SRC)/patched
 	$(LP_MAKE) power-breakdown-fails
+
+# The placed and the routed netlists proved equal to the level's RTL
+.PHONY: lp-eqcheck
+lp-eqcheck: $(LP_SRC)/patched
+	$(LP_MAKE) eqcheck

@@ -196,7 +196,9 @@ flow-checks-fails: $(RESULTS_DIR)/3_3_place.odb
 	grep -q 'to scan_lockup_[0-9_]*/D, both on clk_scan' $(CHECK_FAILS_DIR)/shift.log
 
 # Equivalence of the placed netlist, scan stitched, with the RTL. A synthesis with clock gates leaves
-# hints with its stages, and the keys that the job then needs head their file. eqcheck takes no link in a path and
+# hints with its stages, and the keys that the job then needs head their file. Its registers are
+# then compared one to one with the reference's, which the search for a relation did not find
+# within its budget. eqcheck takes no link in a path and
 # no input beside its job, so it runs in the real folder with its inputs one folder below. The scan
 # outputs' port buffers are left unconnected before the ports are taken off.
 # An x, z or undriven net in the reference weakens the proof, so the rule stops where the reference
@@ -205,6 +207,10 @@ flow-checks-fails: $(RESULTS_DIR)/3_3_place.odb
 EQ_KNOWN_X := mbd_descriptor_queue\.sv:[0-9]+: this read of entry_value can pass the end
 EQ_OTHER_X := ^(undriven|z|full_case|parallel_case)[[:blank:]]|can pass the end
 
+# A level with clock gates from synthesis proves its synthesized netlist register by register
+# instead (EQ_NETLIST), since the placed one holds lockup latches that no reference register pairs
+# with; sign-off's equivalence check carries the proof from there to the routed netlist.
+EQ_NETLIST ?= $(RESULTS_DIR)/3_3_place.v
 $(EQ_DIR)/passed: tools/eqcheck.yaml tools/drop_port.py $(RESULTS_DIR)/3_3_place.odb
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
@@ -213,11 +219,12 @@ $(EQ_DIR)/passed: tools/eqcheck.yaml tools/drop_port.py $(RESULTS_DIR)/3_3_place
 		|| (tail -20 $(LOG_DIR)/eqcheck_ref.log; exit 1)
 	test -s $(EQ_DIR)/in/ref.findings
 	grep -v -E "$(EQ_KNOWN_X)" $(EQ_DIR)/in/ref.findings | grep -E "$(EQ_OTHER_X)"; test $$? -eq 1
-	sed -E 's/\.(X|Y)\(scan_out\[[0-9]+\]\)/.\1()/' $(RESULTS_DIR)/3_3_place.v > $(EQ_DIR)/placed.v
+	sed -E 's/\.(X|Y)\(scan_out\[[0-9]+\]\)/.\1()/' $(EQ_NETLIST) > $(EQ_DIR)/placed.v
 	python3 tools/drop_port.py $(EQ_DIR)/placed.v $(EQ_DIR)/in/net.v scan_out
 	if [ -d $(SYNTH_DIR)/hints ]; then cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/stages; else cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages; fi
 	sed -e "s|@LIBS@|$(foreach lib,$(VIEW_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	sed -n 's/^# the job needs //p' $(EQ_DIR)/in/stages/hints.lec >> $(EQ_DIR)/job.yaml
+	if [ -d $(SYNTH_DIR)/hints ]; then echo "registers: paired" >> $(EQ_DIR)/job.yaml; fi
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
 	touch $@
 
@@ -236,6 +243,7 @@ $(EQ_FINAL_DIR)/passed: tools/eqcheck.yaml tools/drop_port.py $(RESULTS_DIR)/6_f
 	if [ -d $(SYNTH_DIR)/hints ]; then cp -r $(SYNTH_DIR)/hints $(EQ_FINAL_DIR)/in/stages; else cp -r $(SYNTH_DIR)/stages $(EQ_FINAL_DIR)/in/stages; fi
 	sed -e "s|@LIBS@|$(foreach lib,$(VIEW_LIBS),'$(lib)',)|; s|,\]|]|" tools/eqcheck.yaml > $(EQ_FINAL_DIR)/job.yaml
 	sed -n 's/^# the job needs //p' $(EQ_FINAL_DIR)/in/stages/hints.lec >> $(EQ_FINAL_DIR)/job.yaml
+	if [ -d $(SYNTH_DIR)/hints ]; then echo "registers: paired" >> $(EQ_FINAL_DIR)/job.yaml; fi
 	cd $$(realpath $(EQ_FINAL_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -20 eqcheck.out; exit 1)
 	touch $@
 

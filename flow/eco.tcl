@@ -31,7 +31,9 @@ report_worst_slack -min -digits 3
 remove_fillers
 # The delay cells that hold repair puts in front of the SRAMs have slow edges, and each session
 # sees one corner only, so slew and load keep a margin
-set margins {-cap_margin 15 -slew_margin 15}
+# A level whose fast rounds leave nets over the limit at the slow corner sets a wider capacitance
+# margin (ECO_CAP_MARGIN): the fast corner reads 0.88 of the nominal capacitance, the slow one 1.12
+set margins [list -cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 15}] -slew_margin 15]
 # At the fast corner hold is repaired to 60 ps, so that 50 ps stand at sign-off, whose extraction
 # still reads a few picoseconds faster
 if {$step eq "scan_branches"} {

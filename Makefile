@@ -170,3 +170,8 @@ sram-hold-fails:
 		grep -q "^sram_hold: tests/cases/sram_hold_bad_slow_1p08V_125C.lib:25: values line" <<< "$$output"
 	python3 scripts/sram_hold.py --lib-dirs tests/cases --macros sram_hold_missing; test $$? -eq 2
 	python3 scripts/sram_hold.py --corner fast; test $$? -eq 1
+
+# Every clock gate of the power-recovered level with its registers and open share on both workloads
+.PHONY: lp-gate-table
+lp-gate-table:
+	python3 scripts/gate_table.py $(LP_REPORTS)/power_peak.txt $(LP_REPORTS)/power_idle.txt --out runs/lp-gates.rst

@@ -612,3 +612,102 @@ release 1.3 record) and RV-6 are answered here too.
      - make compact-spare-check (92 groups, reach 149.7 um, scheduler 94.6
        um, ring node and parser 134.6 um, 2.54%); make compact-spare-report
        (the capacity table)
+
+Review of release 1.4 and of the power recovery plan
+----------------------------------------------------
+
+Release 1.4 was read as a chip team taking a derivative in a new outline
+would read it, and the plan's section on power recovery (release 1.5) was read
+with the requirements and the facts of the built block by a reader who had no
+part in it. One serious and seven minor faults were found. RV-6 stays open for
+the next metal-only change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - PR-1
+     - The plan ruled the SRAMs out of recovery, although each data-in bit
+       draws energy on every edge whether its bank is enabled or not, and
+       the packet buffer sends one write bus to all four banks: about
+       1.9 mW at peak.
+     - serious
+     - The breakdown splits SRAM power into clock, address and control, and
+       data-in pins. Each bank now has its own write register, loaded only
+       with a write to that bank on the same edge as before, and a bank's
+       read enable is high only on a read (peak data-in 3.18 to 1.27 mW,
+       SRAM clock pins 45.72 to 38.90 mW).
+     - make compact-power and lp-power (runs L1 and L7); sign-off's bench
+       and mutants on the level; make lp-latency
+   * - PR-2
+     - Removing hold muxes shrinks the cells in a fixed die, so the start of
+       placement falls outside the derivative's 62.5% band and the floorplan
+       check would fail a better design.
+     - minor
+     - The level's starting utilization is reported from its own netlist
+       and held to no target (62.06% in L7); the die stays fixed.
+     - make lp-targets and lp-check-floorplan (outline and floorplan checks
+       at level mbd_compact_lp)
+   * - PR-3
+     - The grid draws Metal5 stripes per macro, so a grid exactly 1.4's and
+       macros that may move could not both hold.
+     - minor
+     - The macros keep 1.4's places and orientations exactly, and so do the
+       die, rows, pins and grid.
+     - make lp-floorplan-reference, against ``doc/floorplan_compact.rst``
+       and 1.4's abstract, failing on one moved pin and one moved macro
+       (lp-floorplan-reference-fails); make lp-pin-table-check
+   * - PR-4
+     - The kit's only gate with a test enable is ``dont_use`` and synthesis
+       had gating off, so nothing would be inferred, and a gate of 16 or
+       more registers needs a buffer behind it that neither the tree nor the
+       enable timing budgets.
+     - minor
+     - The gate is allowed in synthesis alone and inferred gates take at
+       most eight registers; the patch's egress gates take eight each. The
+       RTL's own gates and the record and beat gates take more, and the tree
+       builder balances the level behind each against its domain. Every
+       gate's enable is timed to its clock pin. The deeper gated branches
+       cost insertion delay, which is open (3.442 ns against 3.0 ns).
+     - sign-off's electrical, clocks and slack checks; make lp-targets
+       (insertion delay open in ``signoff/pending``)
+   * - RV-8
+     - A spare tie net read as open by sign-off's extraction was fixed with
+       a list of net names and no cause.
+     - minor
+     - Cause found in part: sign-off's DEF reader builds a net's tree by the
+       order of the listed wires, and splits a net with a crowded Metal2
+       junction for certain orders only. Routing such nets again alone gives
+       the same wiring on this level, so three nets stay split and the
+       parasitics check stands as a ``tool:`` row. No list of net names is
+       used.
+     - make lp-readback (the nets that the reader splits); make
+       lp-own-parasitics (the layout's own SPEF, no net split); sign-off lvs
+   * - RV-9
+     - The derivative's worst setup path was an ingress read captured 256 um
+       from the macro's pins, with 0.383 ns.
+     - minor
+     - Both ingress macros' capture registers are fenced in their channel.
+       The ingress reads are now at most 64.3 um long with 0.702 ns of slack.
+     - make lp-wires, beside make compact-wires; sign-off slack at slow
+   * - RV-10
+     - The derivative's spare reach was 149.7 um against 150 um.
+     - minor
+     - Not acted on: the level's spares are placed by 1.4's search with the
+       plan's 8 um allowance. Its reach is 148.7 um (1.3 um margin), the
+       scheduler's 93.5 um (6.5 um) and the ring node's and parser's
+       134.8 um (5.2 um). The main margin stays small and is listed.
+     - make lp-spare-check
+   * - RV-11
+     - The README was 349 lines with three pictures, mostly history and
+       weaknesses.
+     - minor
+     - The README is short, with one picture and the targets table; the
+       history moved to the release records and the weaknesses to
+       ``doc/weaknesses.rst``.
+     - the README at release 1.5

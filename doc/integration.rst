@@ -516,3 +516,31 @@ the hand-off SPEF they agree within 0.15 ns: the layout's extraction, which
 writes the hand-off SPEF, reads up to about 0.11 ns away from sign-off's on
 the longest port paths (``ring_in_valid``, 19 stages). A chip that needs
 sign-off's port figures closer than that should extract the block itself.
+
+Power-recovered derivative (release 1.5)
+----------------------------------------
+
+Release 1.5, ``mbd_compact_lp``, replaces release 1.4 in the same slot. Its top
+cell is ``mbd``, its die, pins, supply pins and abstract pins are 1.4's exactly
+(``views/compact_lp/mbd.lef`` differs from ``views/compact/mbd.lef`` only in the
+antenna figures), and it reads the same identity (0x4D42_4403), with the same
+function, latency and constraints. A chip that has placed 1.4's abstract takes
+1.5's views from ``build/compact_lp/flow/handoff/`` (``make lp-final``) with no
+change of its floorplan or software. The spares are designed in as in 1.4,
+96 groups with the 1.2 mix and names.
+
+Power at the typical corner, both estimates on the kit's typical views:
+
+============================================  ============  ============
+Workload                                      Release 1.4   Release 1.5
+============================================  ============  ============
+sustained bench workload, sign-off's check    85.782 mW     66.758 mW
+sustained bench workload, project's script    77.376 mW     62.701 mW
+idle (framers ready, no MAC traffic)          17.719 mW     8.593 mW
+============================================  ============  ============
+
+The block gates most of its registers' clocks, so its current at idle is about
+half of 1.4's, and it rises within a cycle when traffic starts. Its clock
+insertion delay is up to 3.442 ns at the slow corner (1.4: 2.715 ns), which
+the chip's clock balancing must allow for; this misses the 3.0 ns target and
+is listed as open.

@@ -780,6 +780,63 @@ west gap (um)                                         50
 south band (um)                                       120
 ====================================================  ====================
 
+Power recovery (release 1.5)
+----------------------------
+
+The second chip that takes the compact derivative has a tight power budget, so
+release 1.5 adds ``mbd_compact_lp``: the derivative with its power recovered,
+built from RTL beside ``mbd_compact``, which stays as released. The chip has
+already placed release 1.4's abstract, so the die, core, rows, pins (shape,
+layer, place and order), supply pins, grid and macro places and orientations
+are 1.4's exactly. The function is release 1.3's at every port and ring
+register: identity 0x4D42_4403, latency 10 edges and one ingress word per core
+cycle.
+
+**Targets.** At most 83.2 mW on the bench's sustained workload by sign-off's
+power check (3% below 1.4's 85.782 mW), and at most half of 1.4's power on the
+idle workload by the project's own breakdown, which measures both databases
+alike. The idle workload is the block configured, both framers ready, frame
+starts arriving and no MAC traffic for 12,000 core cycles after the last
+fragment has left (``tb/mbd_idle_tb.sv``). Every other target of 1.4 stands,
+but the starting utilization, which is reported from the level's own netlist,
+since the die is fixed and gating removes hold muxes.
+
+**Clock gating.** Synthesis turns register enables into ``sg13g2_slgcp_1``
+gates of at most eight registers, the fanout that clock nets are held to. The
+gate is allowed for synthesis and the tree alone and stays ``dont_use`` in
+layout. Layout ties every inferred gate's test enable to ``scan_en``, so that
+every gated register shifts. Registers whose enable comes from a port or whose
+hold path lies under a crossing exception are not gated by synthesis, so the
+RTL gates them through the ``mbd_clock_gate`` wrapper: the ingress record
+entries (15 registers each), the MAC beat (73) and the E-band and sub-6 skid
+and output registers (one gate for each byte).
+
+**RTL changes.** One patch over release 1.3's copy (``eco/lp/rtl.patch``),
+each change keeping every value wherever it is read:
+
+================================  =============================================  ==================
+Registers or pins                 Loaded or asserted only                        Answers
+================================  =============================================  ==================
+bank read enable ``A_REN``        with the bank enabled for a read               SRAM clock pins
+bank write data, one per bank     with a write to that bank                      SRAM data inputs
+DOUT capture registers            after a read of their macro                    register clock pins
+FIFO pointers                     with a write, a read or an issue               register clock pins
+queue read copies, last push      with a push or a pop                           register clock pins
+scheduler band state              with a cut, a marker, taken words or a reload  register clock pins
+ring counters, cut bytes          with a count, a carry or a cut                 register clock pins
+record entries, beat, egress      with their write, accept or load               register clock pins
+================================  =============================================  ==================
+
+**Layout settings.** The derivative's scripts run with settings of this level
+(``tools/lp.mk``): pins placed at 1.4's abstract's places, both ingress macros'
+capture registers fenced in their channel, a ``buf_4`` behind each gate, the
+banks' clocks 0.3 ns ahead of their interface registers (0.15 ns for the other
+SRAMs), because the gated write registers come earlier at the fast corner than
+at the slow one, where the tree is balanced, a downsizing stage after the
+routed setup round that keeps 0.15 ns of setup, and a 25% capacitance margin
+in the fast-corner repair rounds.
+
+
 Protocol models
 ---------------
 

@@ -26,7 +26,7 @@ $(LP_SRC)/patched: $(call by_content,$(LP_PATCHES)) $(ECO3_SRC)/patched
 
 LP_RTL_FILES = $(sort $(wildcard $(LP_SRC)/rtl/*.sv))
 
-LP_SETTINGS := PIN_REFERENCE=views/compact/mbd.lef PIN_PLACES=reference CAPTURE_FENCES="ingress_upper ingress_lower" \
+LP_SETTINGS := PIN_REFERENCE=views/compact/mbd.lef PIN_PLACES=reference CAPTURE_FENCES="ingress_upper ingress_lower s6_upper" \
 	CTS_ROOT_BUFFER=sg13g2_buf_4 BANK_CLOCK_ADVANCE=0.3 ECO_CAP_MARGIN=25
 LP_MAKE = $(LP_SETTINGS) $(MAKE) FLOW_BUILD=$(LP_FLOW) FLOW_SCRIPTS=flow/compact RTL_FILES="$(LP_RTL_FILES)" \
 	SYNTH_ENV=SYNTH_CLOCK_GATING=1 CTS_FROM=3_4_spares HOLD_FROM=5_3_downsized FINAL_FROM=5_5_eco_shift \

@@ -114,3 +114,39 @@ Release 1.4
   place of the sub-6 pair (D2 and D3), the placer spread the scheduler's
   registers differently and setup moved by 1.2 ns. A try's slack at global
   routing therefore says less than its congestion map.
+
+Release 1.5
+-----------
+
+- The power-recovered level misses the 3.0 ns insertion delay: 3.442 ns in
+  shift and 3.201 ns in func at the slow corner, against 2.715 ns in 1.4.
+  Every gated branch carries the gate and a buffer, the tree builder
+  balances the other branches to them, and shift pads the other domains to
+  the core. Three tries missed, and the row stands in ``signoff/pending``.
+- Its skew between clk_core and clk_s6 sinks is 0.641 ns at slow in func,
+  against 0.6 ns.
+- One sub-6 read wire is 557.7 um long against the floorplan check's 500 um
+  bound (it meets setup with 9.1 ns).
+- Sign-off's extraction reads three spare tie nets in pieces, although LVS
+  and the layout's own extraction join them. The cause is order-dependent
+  tree building in sign-off's DEF reader at a crowded Metal2 junction, and
+  routing the nets again gives the same wiring, so the flow has no fix. The
+  row is a ``tool:`` row.
+- The project's power script reads register power lower than sign-off's
+  check on the same database (14.37 against 22.94 mW on 1.4), so its peak
+  figures are for comparing groups and databases, not for the target.
+- Both power figures rest on the kit's typical views and on zero-delay
+  activity, so glitch power is left out.
+- The spare reach is 148.7 um against 150 um, a margin of 1.3 um (RV-10 asked
+  for a margin, and none was designed in).
+- Hold at the fast corner is 57 ps on a bank data input, with the banks'
+  clocks set 0.3 ns ahead of their interface registers because the gated
+  write registers come earlier at fast than at slow.
+- The equivalence checker proves the level's synthesized netlist, not its
+  placed netlist, since no reference register pairs with the lockup latches
+  when registers are paired; sign-off's equivalence check carries the proof
+  to the routed netlist.
+- Mutant survivors on the level's RTL: a clock gate's clock pin inverted, a
+  pointer synchronizer's reset stuck at 0 and a loop constant in a buffer
+  reset; no better test was written for them.
+- The latency bench runs on the level's RTL copy, not its netlist.

@@ -62,6 +62,14 @@ D6     floorplan    --          met          0           +0.056     3,580      0
 D7     route        --          met          0           met        3,800      0      748,186     compact.rst
 F14    sign-off     31,079      +0.383       0           +0.096     3,800      0      748,186     compact.rst, release-1.4.rst
 F15    release      31,079      +0.383       0           +0.096     3,800      0      748,186     release-1.4.rst
+L1     route        31,079      +0.383       0           +0.096     3,800      0      748,186     lp.rst
+L2     route        --          +0.251       --          +0.109     3,721      0      --          lp.rst
+L3     sign-off     27,911      +0.144       0           -0.046     3,798      0      --          lp.rst
+L4     route        27,911      +0.184       0           +0.057     3,749      0      --          lp.rst
+L5     route        --          --           --          --         3,928      --     --          lp.rst
+L6     route        26,477      met          0           -0.033     --         0      --          lp.rst
+L7     sign-off     26,477      +0.184       0           +0.057     3,713      0      748,357     lp.rst
+L8     route        --          met          0           --         --         0      --          lp.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
@@ -110,3 +118,11 @@ F14 and F15 give release 1.4's figures for the derivative (F14 rebuilt and
 signed off 1.0 to 1.3 with their released figures beside it); their
 overflow column is D7's global routing, on the same layout, and the cells
 are those of the derivative's netlist, spares apart.
+
+L1 to L8 are the power recovery builds of ``mbd_compact_lp`` (release 1.5),
+each the whole layout with the level's own timing unless the stage column
+says sign-off. L1 is release 1.4 rebuilt from its sources, which the
+breakdown started from, with F14's figures. L5 was routed and measured for
+power but left at its clock tree's 3.62 ns latest arrival, and L6 and L8 at
+the project's clock checks (insertion delay). L7 is the working build that F16 repeats. The cells column is the
+synthesized netlist's, spares and buffers apart.

@@ -118,17 +118,15 @@ Release 1.4
 Release 1.5
 -----------
 
-- The power-recovered level misses the 3.0 ns insertion delay: 3.442 ns in
-  shift and 3.201 ns in func at the slow corner, against 2.715 ns in 1.4.
+- The power-recovered level misses the 3.0 ns insertion delay: 3.641 ns in
+  shift and 3.371 ns in func at the slow corner, against 2.715 ns in 1.4.
   Every gated branch carries the gate and a buffer, the tree builder
   balances the other branches to them, and shift pads the other domains to
   the core. Three tries missed, and the row stands in ``signoff/pending``.
-- Its skew between clk_core and clk_s6 sinks is 0.641 ns at slow in func,
-  against 0.6 ns.
-- One sub-6 read wire is 557.7 um long against the floorplan check's 500 um
-  bound (it meets setup with 9.1 ns).
-- Sign-off's extraction reads three spare tie nets in pieces, although LVS
-  and the layout's own extraction join them. The cause is order-dependent
+- Its skew between clk_core and clk_s6 sinks is 0.619 ns at slow in both
+  modes, against 0.6 ns.
+- Sign-off's extraction reads a spare tie net in pieces, although LVS
+  and the layout's own extraction join it. The cause is order-dependent
   tree building in sign-off's DEF reader at a crowded Metal2 junction, and
   routing the nets again gives the same wiring, so the flow has no fix. The
   row is a ``tool:`` row.
@@ -137,7 +135,7 @@ Release 1.5
   figures are for comparing groups and databases, not for the target.
 - Both power figures rest on the kit's typical views and on zero-delay
   activity, so glitch power is left out.
-- The spare reach is 148.7 um against 150 um, a margin of 1.3 um (RV-10 asked
+- The spare reach is 147.9 um against 150 um, a margin of 2.1 um (RV-10 asked
   for a margin, and none was designed in).
 - Hold at the fast corner is 57 ps on a bank data input, with the banks'
   clocks set 0.3 ns ahead of their interface registers because the gated

@@ -70,6 +70,8 @@ L5     route        --          --           --          --         3,928      -
 L6     route        26,477      met          0           -0.033     --         0      --          lp.rst
 L7     sign-off     26,477      +0.184       0           +0.057     3,713      0      748,357     lp.rst
 L8     route        --          met          0           --         --         0      --          lp.rst
+L9     route        26,477      met          0           met        6,885      0      --          lp.rst
+L10    route        26,477      met          0           met        4,688      0      --          lp.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
@@ -119,10 +121,11 @@ signed off 1.0 to 1.3 with their released figures beside it); their
 overflow column is D7's global routing, on the same layout, and the cells
 are those of the derivative's netlist, spares apart.
 
-L1 to L8 are the power recovery builds of ``mbd_compact_lp`` (release 1.5),
+L1 to L10 are the power recovery builds of ``mbd_compact_lp`` (release 1.5),
 each the whole layout with the level's own timing unless the stage column
 says sign-off. L1 is release 1.4 rebuilt from its sources, which the
 breakdown started from, with F14's figures. L5 was routed and measured for
 power but left at its clock tree's 3.62 ns latest arrival, and L6 and L8 at
-the project's clock checks (insertion delay). L7 is the working build that F16 repeats. The cells column is the
+the project's clock checks (insertion delay), L9 at the floorplan check (an
+E-band read of 1,284 um). L10 is the working build that F16 repeats. The cells column is the
 synthesized netlist's, spares and buffers apart.

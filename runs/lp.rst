@@ -1,5 +1,5 @@
-Power recovery (runs L1 to L8, F16, F17)
-========================================
+Power recovery (runs L1 to L10, F16, F17)
+=========================================
 
 Release 1.5 is the compact derivative with its power recovered, built from RTL as the level
 ``mbd_compact_lp`` in release 1.4's die, with 1.4's pins, supply pins, grid and macro places
@@ -85,11 +85,13 @@ L4     bank clock advance, fences, repair         10.591      63.781      563   
 L5     RTL patch, record, beat and egress gates   8.359       62.781      589        84.1%    insertion 3.62 (CTS)
 L6     egress gates cut to eight registers        8.610       62.742      635        83.6%    -0.033 hold, 3.47
 L7     bank advance 0.3 ns, cap margin 25%        8.593       62.701      635        83.6%    +0.184 / +0.057
+L10    upper sub-6 captures fenced too            see F16     see F16     635        --       see F16
 =====  =========================================  ==========  ==========  =========  =======  ====================
 
 Peak is this script's. Gated is the share of register clock pins behind a gate. Timing is
 sign-off's setup at slow / hold at fast where sign-off was run (L1, L3, L4, L7), the layout's
-own figure otherwise, and for L5 and L6 the insertion delay that stopped them.
+own figure otherwise, and for L5 and L6 the insertion delay that stopped them. L10 is the
+working build, which F16 repeats.
 
 **L2, clock gating by synthesis** (idle −3.10 mW, peak −3.25 mW). The synthesis script lifts the
 Liberty's ``dont_use`` of ``sg13g2_slgcp_1`` and turns register enables into gates of at most
@@ -131,6 +133,12 @@ at clock tree synthesis).
 25% capacitance margin, since the fast corner reads 0.88 of the nominal capacitance and the slow
 one 1.12. Every mode and corner meets setup and hold (+0.184 ns setup, +0.057 ns hold by
 sign-off), and the power targets are met. Insertion delay and core/sub-6 skew are not (below).
+
+**L9 and L10, sub-6 read wires.** In L7 the floorplan check found one sub-6 read captured
+557.7 um from its pins, over its 500 um bound (it met setup with 9.1 ns). L9 fenced both
+sub-6 macros' capture registers as well as the ingress ones: the E-band reads went to 1,284 um
+and the overflow to 6,885 tracks, so it was dropped. L10 fences the upper sub-6 macro's
+(``u_sram_low``) alone and passes the check; its insertion delay is 3.641 ns in shift.
 
 Two more tries, both rejected: L8 took the sub-6 egress file back to its first-part form, and
 reached 3.38 ns in shift with clk_mac skew 0.645 ns; a clock tree try that let every gate of up to

@@ -673,7 +673,7 @@ the next metal-only change.
        RTL's own gates and the record and beat gates take more, and the tree
        builder balances the level behind each against its domain. Every
        gate's enable is timed to its clock pin. The deeper gated branches
-       cost insertion delay, which is open (3.442 ns against 3.0 ns).
+       cost insertion delay, which is open (3.641 ns against 3.0 ns).
      - sign-off's electrical, clocks and slack checks; make lp-targets
        (insertion delay open in ``signoff/pending``)
    * - RV-8
@@ -683,8 +683,8 @@ the next metal-only change.
      - Cause found in part: sign-off's DEF reader builds a net's tree by the
        order of the listed wires, and splits a net with a crowded Metal2
        junction for certain orders only. Routing such nets again alone gives
-       the same wiring on this level, so three nets stay split and the
-       parasitics check stands as a ``tool:`` row. No list of net names is
+       the same wiring on this level, so one net stays split in run F16 and
+       the parasitics check stands as a ``tool:`` row. No list of net names is
        used.
      - make lp-readback (the nets that the reader splits); make
        lp-own-parasitics (the layout's own SPEF, no net split); sign-off lvs
@@ -693,15 +693,16 @@ the next metal-only change.
        from the macro's pins, with 0.383 ns.
      - minor
      - Both ingress macros' capture registers are fenced in their channel.
-       The ingress reads are now at most 64.3 um long with 0.702 ns of slack.
+       The ingress reads are now at most 68.2 um long with 0.722 ns of slack
+       (run F16).
      - make lp-wires, beside make compact-wires; sign-off slack at slow
    * - RV-10
      - The derivative's spare reach was 149.7 um against 150 um.
      - minor
      - Not acted on: the level's spares are placed by 1.4's search with the
-       plan's 8 um allowance. Its reach is 148.7 um (1.3 um margin), the
-       scheduler's 93.5 um (6.5 um) and the ring node's and parser's
-       134.8 um (5.2 um). The main margin stays small and is listed.
+       plan's 8 um allowance. Its reach is 147.9 um (2.1 um margin), the
+       scheduler's 94.3 um (5.7 um) and the ring node's and parser's
+       130.8 um (9.2 um), in run F16. The main margin stays small and is listed.
      - make lp-spare-check
    * - RV-11
      - The README was 349 lines with three pictures, mostly history and

@@ -527,20 +527,21 @@ antenna figures), and it reads the same identity (0x4D42_4403), with the same
 function, latency and constraints. A chip that has placed 1.4's abstract takes
 1.5's views from ``build/compact_lp/flow/handoff/`` (``make lp-final``) with no
 change of its floorplan or software. The spares are designed in as in 1.4,
-96 groups with the 1.2 mix and names.
+94 groups with the 1.2 mix and names.
 
-Power at the typical corner, both estimates on the kit's typical views:
+Power at the typical corner, both estimates on the kit's typical views (sign-off's
+figure from run F16, the project's script's from the working build L7):
 
 ============================================  ============  ============
 Workload                                      Release 1.4   Release 1.5
 ============================================  ============  ============
-sustained bench workload, sign-off's check    85.782 mW     66.758 mW
+sustained bench workload, sign-off's check    85.782 mW     66.812 mW
 sustained bench workload, project's script    77.376 mW     62.701 mW
 idle (framers ready, no MAC traffic)          17.719 mW     8.593 mW
 ============================================  ============  ============
 
 The block gates most of its registers' clocks, so its current at idle is about
 half of 1.4's, and it rises within a cycle when traffic starts. Its clock
-insertion delay is up to 3.442 ns at the slow corner (1.4: 2.715 ns), which
+insertion delay is up to 3.641 ns at the slow corner (1.4: 2.715 ns), which
 the chip's clock balancing must allow for; this misses the 3.0 ns target and
 is listed as open.

@@ -167,21 +167,23 @@ sign-off's timing, the tightest of the patch's gates with 3.36 ns of margin befo
 Final figures
 -------------
 
-See the table in ``runs/release-1.5.rst``, which gives F16's figures of 1.5 beside F14's of 1.4.
+``runs/release-1.5.rst`` gives F16's figures of 1.5 beside F14's of 1.4: 66.812 mW by sign-off's
+power check, setup +0.230 ns func and +1.200 ns shift at slow, hold -0.005 ns func and +0.112 ns
+shift at fast, hold-fix cells 2.71%, IR drop 0.072%.
 
 What is open
 ------------
 
-- **Insertion delay** 3.442 ns in shift and 3.201 ns in func at slow, against 3.0 ns (1.4:
-  2.715 ns). Every gated branch carries the gate and a buffer, and the tree balances the rest
+- **Hold** at fast in func misses by 5 ps on two bank data inputs in F16 (-0.005 ns), which
+  the layout's own timing read as met.
+- **Insertion delay** 3.641 ns in shift and 3.371 ns in func at slow in F16, against 3.0 ns
+  (1.4: 2.715 ns). Every gated branch carries the gate and a buffer, and the tree balances the rest
   to them; shift pads the other domains to the core. The three tries are L4's smaller root
   buffer, L6's gates of eight registers, and gates driving their registers directly.
-- **Skew** between clk_core and clk_s6 sinks 0.641 ns at slow in func against 0.6 ns, from the
-  same later sub-6 branches.
-- **A sub-6 read wire** of 557.7 um (``B_DOUT[0]`` of ``u_egress_s6.u_sram_low``) against the
-  floorplan check's 500 um bound. It meets setup with 9.1 ns.
-- **Sign-off's parasitics check** reads three spare tie nets (``spare_g16_tie_3``,
-  ``spare_g53_tie_3``, ``spare_g68_tie_3``) in pieces. This is the fault of RV-8, and it stands
+- **Skew** 0.619 ns within clk_core and across clk_core and clk_s6 at slow in both modes in
+  F16, against 0.6 ns, from the same deeper gated branches.
+- **Sign-off's parasitics check** reads a spare tie net in pieces (``spare_g66_tie_3`` in F16,
+  three nets in L7). This is the fault of RV-8, and it stands
   as a ``tool:`` row. The cause found: sign-off reads the layout from the DEF with its own
   OpenROAD, whose reader builds a net's tree by the order of the listed wires. In 1.4's net
   ``spare_g88_tie_3`` the flop's clock pin is reached through a via, not a patch. The net splits
@@ -189,8 +191,8 @@ What is open
   two that end there and a via), and the same shapes listed in another order read whole. Routing
   such nets again alone gave the same wiring here, so the level needs no list of net names but
   has no fix in the flow either. ``make lp-readback`` reads the DEF back with OpenROAD and lists
-  the nets that it splits. ``make lp-own-parasitics`` checks the layout's own SPEF, in which all
-  39,328 nets are whole, and LVS passes.
+  the nets that it splits. ``make lp-own-parasitics`` checks the layout's own SPEF, in which
+  every net is whole, and LVS passes.
 
 What was not checked
 --------------------

@@ -4,8 +4,8 @@
 #
 # The 1.0 rules run on the level's own build folder through a sub-make, with the derivative's
 # layout scripts and these settings: clock gating in synthesis, pins read from 1.4's abstract and
-# kept in place, the upper ingress macro's capture registers fenced, and a downsizing stage after
-# the routed setup round.
+# kept in place, the capture registers of the ingress macros and the upper sub-6 macro fenced, and
+# a downsizing stage after the routed setup round.
 
 LP_DIR ?= build/compact_lp
 LP_SRC := $(LP_DIR)/src

@@ -828,8 +828,8 @@ record entries, beat, egress      with their write, accept or load              
 ================================  =============================================  ==================
 
 **Layout settings.** The derivative's scripts run with settings of this level
-(``tools/lp.mk``): pins placed at 1.4's abstract's places, both ingress macros'
-capture registers fenced in their channel, a ``buf_4`` behind each gate, the
+(``tools/lp.mk``): pins placed at 1.4's abstract's places, the capture registers
+of both ingress macros and of the upper sub-6 macro fenced in their channels, a ``buf_4`` behind each gate, the
 banks' clocks 0.3 ns ahead of their interface registers (0.15 ns for the other
 SRAMs), because the gated write registers come earlier at the fast corner than
 at the slow one, where the tree is balanced, a downsizing stage after the

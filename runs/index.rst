@@ -72,6 +72,7 @@ L7     sign-off     26,477      +0.184       0           +0.057     3,713      0
 L8     route        --          met          0           --         --         0      --          lp.rst
 L9     route        26,477      met          0           met        6,885      0      --          lp.rst
 L10    route        26,477      met          0           met        4,688      0      --          lp.rst
+F16    sign-off     26,477      +0.230       0           -0.005     4,688      0      743,801     lp.rst, release-1.5.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
@@ -127,5 +128,7 @@ says sign-off. L1 is release 1.4 rebuilt from its sources, which the
 breakdown started from, with F14's figures. L5 was routed and measured for
 power but left at its clock tree's 3.62 ns latest arrival, and L6 and L8 at
 the project's clock checks (insertion delay), L9 at the floorplan check (an
-E-band read of 1,284 um). L10 is the working build that F16 repeats. The cells column is the
+E-band read of 1,284 um). L10 is the working build that F16 repeats. F16's row is the
+power-recovered level's; F16 also rebuilt 1.0 to 1.4, and the verdicts that it
+had given when release 1.5 was recorded are in ``release-1.5.rst``. The cells column is the
 synthesized netlist's, spares and buffers apart.

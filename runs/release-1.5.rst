@@ -34,15 +34,24 @@ Verdicts of F16 at the time of this record:
 
    SIGNOFF PASS mbd: 31 passed; not applicable: frozen, levels, record
    SIGNOFF PASS mbd_eco1: 32 passed; not applicable: levels, record
+   SIGNOFF PASS mbd_eco2: 32 passed; not applicable: levels, record
    SIGNOFF PASS mbd_compact: 31 passed; not applicable: frozen, levels, record
    SIGNOFF FAIL mbd_compact_lp (not signed off): 29 passed; failed: slack;
        open: parasitics; not applicable: frozen, levels, record
 
 The hold row (``mbd_compact_lp:slack``) was added to ``signoff/pending`` after
-this verdict, so a later run reads it as open. The 1.1 to 1.3 sign-offs of F16
-(``mbd_eco2``, ``mbd_eco3``) and run F17, sign-off with the release bars, had not
-ended when this record was written, so they are not recorded here; the rows of
-1.0 to 1.4 in ``runs/signoff.csv`` are those of F14.
+this verdict, so a later run reads it as open. F16's sign-off of 1.3
+(``mbd_eco3``), the power-recovered level's project checks after its sign-off,
+and run F17, sign-off of ``mbd``, ``mbd_eco1`` and ``mbd_compact`` with the
+release bars on F16's build, had not ended when this record was written, so
+they are not recorded here, and neither is F16's total time. The rows of 1.0 to
+1.4 in ``runs/signoff.csv`` are those of F14.
+
+CI (``.ci/run``) on a clean clone of bb9ef85 with an empty HOME printed
+``ci: 9 passed, 0 failed`` after 11 minutes 38 seconds, with F16 running on the
+same machine. The level's part (``make lp-ci``) runs its lock, design and bench
+checks, its flow through placement and spares, early sign-off, the placed-design
+and floorplan reference checks, and the proof of its synthesized netlist.
 
 Figures
 -------

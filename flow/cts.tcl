@@ -90,6 +90,48 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_domains "tree as built"
 
+# Gate roots
+# A level with a small root buffer (CTS_ROOT_BUFFER) gets it behind every gate, also where the gate
+# feeds a spread subtree, whose slew then passes the tree's own bound and whose registers come late
+# (run F16: 0.361 ns behind clockgate$_33, whose registers were the latest of clk_core, 0.19 ns
+# after the domain's mean). With GATE_ROOT_SLEW set, such a buffer takes the smallest larger size
+# that keeps its output slew within that bound at the slow corner; the balancing below follows.
+proc size_gate_roots {bound} {
+  set sized 0
+  set left {}
+  foreach inst [[block] getInsts] {
+    if {![string match sg13g2_*gcp_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+      set pin [get_pins [$buffer getName]/X]
+      set before [get_property $pin slew_max]
+      if {$before <= $bound} continue
+      set from [[$buffer getMaster] getName]
+      set sizes {sg13g2_buf_8 sg13g2_buf_16}
+      foreach cell [lrange $sizes [expr {[lsearch $sizes $from] + 1}] end] {
+        $buffer swapMaster [cell_master $cell]
+        estimate_parasitics -placement
+        if {[get_property $pin slew_max] <= $bound} break
+      }
+      set after [get_property $pin slew_max]
+      puts [format "clocks: gate root %s %s to %s, slew %.3f to %.3f ns" [$buffer getName] $from \
+          [[$buffer getMaster] getName] $before $after]
+      incr sized
+      if {$after > $bound} {
+        lappend left [$buffer getName]
+      }
+    }
+  }
+  puts "clocks: $sized gate roots sized up, [llength $left] still over $bound ns: $left"
+}
+if {[info exists ::env(GATE_ROOT_SLEW)]} {
+  size_gate_roots $::env(GATE_ROOT_SLEW)
+  report_domains "gate roots sized"
+}
+
 # clk_core against clk_s6
 # The sub-6 registers sit behind the divider and the sub-6 mux, the core registers behind the core
 # tree. The earlier of the two gets delay buffers at its root until the means agree.

@@ -2,7 +2,7 @@
 """Spare-cell groups of the mbd block: where they go, whether they are right, and their list.
 
 usage:
-  spares.py sites    --def LAYOUT.def --lef LEF... --plan doc/plan.rst --out SITES
+  spares.py sites    --def LAYOUT.def --lef LEF... --plan doc/plan.rst --out SITES [--margin UM]
   spares.py check    --def FINAL.def --lef LEF... --plan doc/plan.rst [--sites SITES] [--changes CHANGES]
   spares.py report   --def FINAL.def --lef LEF... --plan doc/plan.rst --out LIST [--changes CHANGES]
   spares.py capacity --def FINAL.def --lef LEF... --plan doc/plan.rst [--changes CHANGES]
@@ -14,12 +14,13 @@ sites   picks the group centres by the plan's spread rule (section "Spare cells"
         layout for release 1.2: every logic cell within the effective reach of a centre, the
         registers of the likeliest units within the shorter reach, centres outside every placement
         blockage and pin keep-out. On a placed layout that has no fillers yet, free row space stands
-        in for the fillers, and a cell left over a macro counts at the edge of its blockage.
+        in for the fillers, and a cell left over a macro counts at the edge of its blockage. With
+        --margin, every reach is taken that many um shorter, so that the groups keep a margin.
 check   reads a final layout and checks each group's mix against the plan, every spare input on a
         tie net of its group, every spare output open, no spare pin on a clock, scan or reset
-        net, the reach from every logic cell to its nearest complete group, the keep-outs and the
-        area share. Prints one line per item and a MISS line per failure; exits 1 on a miss, 2 when
-        an input cannot be read. With --changes, the spares that a change list uses are judged
+        net, the reach from every logic cell to its nearest complete group with the margin left
+        below each reach, the keep-outs and the area share. Prints one line per item and a MISS
+        line per failure; exits 1 on a miss, 2 when an input cannot be read. With --changes, the spares that a change list uses are judged
         against it instead (each pin on its listed net, none on a tie net, the kind as listed, each
         cut pin on its new net), and the reach of every kind from every region of the die is given
         before and after they are taken out. A REACH line marks a region that lost reach for a kind.
@@ -404,9 +405,12 @@ def sites(arguments):
     layout = Layout(arguments.def_file)
     cells = logic_cells(layout, sizes)
     allowance = figures["group allowance (um)"]
-    reach = figures["reach (um)"] - allowance
-    likely_reach = figures["reach in the ring node and parser (um)"] - allowance
-    scheduler_reach = figures["reach in the scheduler (um)"] - allowance
+    # A level may aim its groups a margin further in than the plan's reaches (--margin), so that
+    # the later changes of placement leave that much of each reach in hand
+    margin = arguments.margin
+    reach = figures["reach (um)"] - allowance - margin
+    likely_reach = figures["reach in the ring node and parser (um)"] - allowance - margin
+    scheduler_reach = figures["reach in the scheduler (um)"] - allowance - margin
     group_area = sum(sizes[master][0] * sizes[master][1] * count for master, (count, _) in mix.items())
     filled = any(FILLER.match(cell["master"]) for cell in layout.cells.values())
     if not filled:
@@ -545,7 +549,8 @@ def sites(arguments):
             out.write("# Spare group centres, written by scripts/spares.py sites from the placed layout before "
                       "filling, with free row space in place of fillers\n")
         out.write(f"# reach {reach:.0f} um, {scheduler_reach:.0f} um in the scheduler, {likely_reach:.0f} um in the ring "
-                  f"node and parser, after the group allowance\n")
+                  f"node and parser, after the group allowance"
+                  f"{f' and a margin of {margin:g} um' if margin else ''}\n")
         for master, (count, inputs) in mix.items():
             out.write(f"cell {master} {count} {inputs}\n")
         for number, index in enumerate(chosen):
@@ -798,7 +803,7 @@ def check(arguments):
             nearest = numpy.minimum(nearest, numpy.abs(cell_x - cx) + numpy.abs(cell_y - cy))
         worst = int(numpy.argmax(nearest))
         print(f"reach: worst {nearest[worst]:.1f} um, from {names[worst]} to its nearest group's centre, "
-              f"against {reach:.0f} um")
+              f"against {reach:.0f} um, margin {reach - nearest[worst]:.1f} um")
         for index in numpy.nonzero(nearest > reach)[0][:20]:
             miss(f"{names[index]} at ({cell_x[index]:.1f}, {cell_y[index]:.1f}) is {nearest[index]:.1f} um "
                  f"from the centre of its nearest complete group, over {reach:.0f} um")
@@ -810,7 +815,7 @@ def check(arguments):
             chosen = numpy.array([n.startswith(units) for n in names])
             if chosen.any():
                 print(f"reach of the registers of {label}: worst {float(nearest[chosen].max()):.1f} um, "
-                      f"against {bound:.0f} um")
+                      f"against {bound:.0f} um, margin {bound - float(nearest[chosen].max()):.1f} um")
                 for index in numpy.nonzero(chosen & (nearest > bound))[0][:10]:
                     miss(f"{names[index]} is {nearest[index]:.1f} um from the centre of its nearest complete group, "
                          f"over {bound:.0f} um")
@@ -1331,6 +1336,8 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--liberty")
     parser.add_argument("--changes")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="sites: um by which the groups are aimed inside each reach of the plan")
     arguments = parser.parse_args()
     try:
         if arguments.command != "splice" and not arguments.plan:
@@ -1341,6 +1348,10 @@ def main():
             raise Unreadable("splice needs --def, --ties and --out")
         if arguments.command in ("sites", "report", "map") and not arguments.out:
             raise Unreadable(f"{arguments.command} needs --out")
+        if arguments.margin and arguments.command != "sites":
+            raise Unreadable("--margin goes with sites only")
+        if arguments.margin < 0:
+            raise Unreadable("--margin must not be negative")
         if arguments.changes and arguments.command not in ("check", "report", "capacity", "splice"):
             raise Unreadable("--changes goes with check, report, capacity and splice only")
         commands = {"sites": sites, "check": check, "report": report, "capacity": capacity, "cost": cost,

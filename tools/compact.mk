@@ -20,10 +20,10 @@ LP_DIR ?= build/compact_lp
 ifneq ($(filter $(FLOW_BUILD),$(COMPACT_FLOW) $(LP_DIR)/flow),)
 
 # Spare groups on the final placement, before the clock trees. The cover search runs on one
-# thread, so that it repeats exactly.
+# thread, so that it repeats exactly. A level may aim them a margin inside each reach (SPARE_MARGIN).
 $(RESULTS_DIR)/sites.txt: $(call by_content,scripts/spares.py doc/plan.rst) $(RESULTS_DIR)/3_3_place.odb
 	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(SPARES) sites --def $(RESULTS_DIR)/3_3_place.def \
-		--lef $(ECO2_LEFS) --plan doc/plan.rst --out $@
+		--lef $(ECO2_LEFS) --plan doc/plan.rst --out $@ $(if $(SPARE_MARGIN),--margin $(SPARE_MARGIN))
 
 $(RESULTS_DIR)/3_4_spares.odb: $(call by_content,flow/compact/spares.tcl $(FLOW_SETTINGS)) $(RESULTS_DIR)/sites.txt
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) SITES_FILE=$(RESULTS_DIR)/sites.txt $(LAYPNR) flow/compact/spares.tcl \

@@ -4,8 +4,10 @@
 #
 # The 1.0 rules run on the level's own build folder through a sub-make, with the derivative's
 # layout scripts and these settings: clock gating in synthesis, pins read from 1.4's abstract and
-# kept in place, the capture registers of the ingress macros and the upper sub-6 macro fenced, and
-# a downsizing stage after the routed setup round.
+# kept in place, the capture registers of the ingress macros and the upper sub-6 macro fenced, spare
+# groups aimed 6 um inside each reach, gate root buffers sized to the tree's slew bound, banks
+# clocked 0.25 ns ahead, a downsizing stage after the routed setup round, and a last stage after
+# the shift round for stray repair buffers and hold at the fast corner.
 
 LP_DIR ?= build/compact_lp
 LP_SRC := $(LP_DIR)/src
@@ -27,9 +29,9 @@ $(LP_SRC)/patched: $(call by_content,$(LP_PATCHES)) $(ECO3_SRC)/patched
 LP_RTL_FILES = $(sort $(wildcard $(LP_SRC)/rtl/*.sv))
 
 LP_SETTINGS := PIN_REFERENCE=views/compact/mbd.lef PIN_PLACES=reference CAPTURE_FENCES="ingress_upper ingress_lower s6_upper" \
-	CTS_ROOT_BUFFER=sg13g2_buf_4 BANK_CLOCK_ADVANCE=0.3 ECO_CAP_MARGIN=25
+	CTS_ROOT_BUFFER=sg13g2_buf_4 GATE_ROOT_SLEW=0.16 BANK_CLOCK_ADVANCE=0.25 ECO_CAP_MARGIN=25
 LP_MAKE = $(LP_SETTINGS) $(MAKE) FLOW_BUILD=$(LP_FLOW) FLOW_SCRIPTS=flow/compact RTL_FILES="$(LP_RTL_FILES)" \
-	SYNTH_ENV=SYNTH_CLOCK_GATING=1 CTS_FROM=3_4_spares HOLD_FROM=5_3_downsized FINAL_FROM=5_5_eco_shift \
+	SYNTH_ENV=SYNTH_CLOCK_GATING=1 SPARE_MARGIN=6 CTS_FROM=3_4_spares HOLD_FROM=5_3_downsized FINAL_FROM=5_6_touch \
 	NUM_CORES=$(LP_CORES) SIGNOFF_CONFIG=signoff/mbd_compact_lp.toml CHECK_LEVEL=mbd_compact_lp \
 	DFT_DIR=$(LP_DIR)/dft SCAN_BENCH=$(LP_SRC)/tb/mbd_scan_shift_tb.sv PIN_TABLE=doc/pins_compact.rst \
 	POWER_SOURCE=$(LP_SRC) EQ_NETLIST=$(LP_FLOW)/synth/mbd.v
@@ -41,6 +43,15 @@ $(RESULTS_DIR)/5_3_downsized.odb: $(call by_content,flow/eco.tcl $(STAGE_DEPS)) 
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=slow ECO_STEP=downsize $(LAYPNR) flow/eco.tcl \
 		> $(LOG_DIR)/5_3_downsized.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_downsized.log; exit 1)
 	grep -E "^eco: downsize" -A3 $(LOG_DIR)/5_3_downsized.log
+
+# The last stage: stray repair buffers back beside their pins, then delay cells in front of the
+# ends that the repair rounds left under the hold aim at the fast corner in func, each end keeping
+# 0.5 ns of setup at that corner
+$(RESULTS_DIR)/5_6_touch.odb: $(call by_content,flow/touch.tcl $(STAGE_DEPS)) $(RESULTS_DIR)/5_5_eco_shift.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=fast TOUCH_FROM=5_5_eco_shift TOUCH_TO=5_6_touch SPARE_REACH=150 STRAY_LIMIT=100 \
+		HOLD_TOUCH_AIM=0.065 HOLD_TOUCH_SETUP_KEEP=0.5 $(LAYPNR) flow/touch.tcl \
+		> $(LOG_DIR)/5_6_touch.log 2>&1 || (tail -20 $(LOG_DIR)/5_6_touch.log; exit 1)
+	grep -E "^touch: [0-9]|^touch: hold, [0-9]|^touch: hold, routed, [0-9]" $(LOG_DIR)/5_6_touch.log
 
 endif
 

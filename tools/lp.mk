@@ -53,6 +53,20 @@ $(RESULTS_DIR)/5_6_touch.odb: $(call by_content,flow/touch.tcl $(STAGE_DEPS)) $(
 		> $(LOG_DIR)/5_6_touch.log 2>&1 || (tail -20 $(LOG_DIR)/5_6_touch.log; exit 1)
 	grep -E "^touch: [0-9]|^touch: hold, [0-9]|^touch: hold, routed, [0-9]" $(LOG_DIR)/5_6_touch.log
 
+# RV-8: the final DEF is read back by OpenROAD, as sign-off reads it; the nets that its reader leaves
+# in pieces are found by their wiring, and their paths are written again as trees grown from a pin.
+# The shapes stay as they are; make lp-readback then requires every net whole.
+$(RESULTS_DIR)/6_final.ordered: $(call by_content,scripts/order_wires.py scripts/split_nets.py flow/compact/readback.tcl) \
+		$(RESULTS_DIR)/6_final.odb
+	DEF_FILE=$(RESULTS_DIR)/6_final.def SPEF_FILE=$(RESULTS_DIR)/6_final_written.spef \
+		openroad -no_splash -no_init -threads $(NUM_CORES) -exit flow/compact/readback.tcl > $(LOG_DIR)/6_final_written.log 2>&1 \
+		|| (tail -20 $(LOG_DIR)/6_final_written.log; exit 1)
+	python3 scripts/split_nets.py $(RESULTS_DIR)/6_final_written.spef --out $(REPORTS_DIR)/written_split_nets.txt; test $$? -le 1
+	python3 scripts/order_wires.py $(RESULTS_DIR)/6_final.def --nets $(REPORTS_DIR)/written_split_nets.txt \
+		--out $(RESULTS_DIR)/6_final_ordered.def
+	mv $(RESULTS_DIR)/6_final_ordered.def $(RESULTS_DIR)/6_final.def
+	touch $@
+
 endif
 
 .PHONY: lp-synth lp-floorplan lp-place lp-grt lp-route lp-final lp lp-source
@@ -74,7 +88,7 @@ lp-route: $(LP_SRC)/patched
 	$(LP_MAKE) route
 
 lp-final: $(LP_SRC)/patched
-	$(LP_MAKE) final gds $(LP_FLOW)/6_final.png handoff handoff-corners
+	$(LP_MAKE) final $(LP_RESULTS)/6_final.ordered gds $(LP_FLOW)/6_final.png handoff handoff-corners
 
 .PHONY: lp-signoff-run lp-test lp-early lp-ci
 lp-signoff-run: lp-final
@@ -207,15 +221,15 @@ lp-power-targets-fails:
 		test $$? -eq 1
 	python3 scripts/power_targets.py --before tests/cases/power_before --after /dev/null; test $$? -eq 2
 
-# The final DEF read back by OpenROAD's DEF reader, which sign-off's extraction uses, and the nets
-# that it reads in pieces listed (a report for the open parasitics row, not a check). The layout's
-# own SPEF, which the layout tool extracts from its database, must have no such net.
+# The final DEF, after its split nets were written as trees, read back by OpenROAD's DEF reader,
+# which sign-off's extraction uses: every net must read whole. The layout's own SPEF, which the
+# layout tool extracts from its database, must have no split net either.
 .PHONY: lp-readback lp-own-parasitics
-lp-readback: $(LP_RESULTS)/6_final.odb
+lp-readback: $(LP_RESULTS)/6_final.ordered
 	DEF_FILE=$(LP_RESULTS)/6_final.def SPEF_FILE=$(LP_RESULTS)/6_final_readback.spef \
 		openroad -no_splash -no_init -threads $(LP_CORES) -exit flow/compact/readback.tcl > $(LP_LOGS)/6_final_readback.log 2>&1 \
 		|| (tail -20 $(LP_LOGS)/6_final_readback.log; exit 1)
-	python3 scripts/split_nets.py $(LP_RESULTS)/6_final_readback.spef --out $(LP_REPORTS)/readback_split_nets.txt; test $$? -le 1
+	python3 scripts/split_nets.py $(LP_RESULTS)/6_final_readback.spef --out $(LP_REPORTS)/readback_split_nets.txt
 
 lp-own-parasitics: $(LP_RESULTS)/6_final.odb
 	python3 scripts/split_nets.py $(LP_FLOW)/handoff/mbd_typ_1p20V_25C.spef
@@ -228,6 +242,21 @@ lp-split-nets-fails:
 	grep -qx "SPLIT tie_split" $(LP_REPORTS)/split_nets_fails.txt
 	! grep -q "SPLIT tie_whole" $(LP_REPORTS)/split_nets_fails.txt
 	python3 scripts/split_nets.py /dev/null; test $$? -eq 2
+
+# The wire order script must write a net listed out of order as a tree that starts at a pin's via,
+# stop on a net whose paths do not join, and on a file that is no DEF
+.PHONY: lp-order-wires-fails
+lp-order-wires-fails:
+	@mkdir -p $(LP_REPORTS)
+	printf 'tie_order\n' > $(LP_REPORTS)/order_wires_nets.txt
+	python3 scripts/order_wires.py tests/cases/order_wires.def --nets $(LP_REPORTS)/order_wires_nets.txt \
+		--out $(LP_REPORTS)/order_wires_ordered.def
+	grep -A1 -- "- tie_order " $(LP_REPORTS)/order_wires_ordered.def | grep -q "+ ROUTED Metal1 ( 1000 2000 ) Via1_XY"
+	printf 'tie_apart\n' > $(LP_REPORTS)/order_wires_nets.txt
+	python3 scripts/order_wires.py tests/cases/order_wires.def --nets $(LP_REPORTS)/order_wires_nets.txt \
+		--out $(LP_REPORTS)/order_wires_apart.def | tee $(LP_REPORTS)/order_wires_fails.txt; test $${PIPESTATUS[0]} -eq 1
+	grep -q "tie_apart: its paths do not all join" $(LP_REPORTS)/order_wires_fails.txt
+	python3 scripts/order_wires.py /dev/null --nets $(LP_REPORTS)/order_wires_nets.txt --out /dev/null; test $$? -eq 2
 
 .PHONY: lp-power-breakdown-fails
 lp-power-breakdown-fails: $(LP_SRC)/patched

@@ -148,8 +148,9 @@ lp-shift-power: $(LP_SRC)/patched
 lp-latency: $(LP_SRC)/patched
 	bash scripts/latency.sh 11 $(LP_SRC)
 
+# The level's bench runs, with release 1.3's bench patch (identity 0x4D42_4403), as its design lists them
 lp-random-start: $(LP_SRC)/patched
-	bash tools/random_start.sh $(LP_SRC)/rtl $(LP_DIR)/dft/random_start "1 2"
+	bash tools/random_start.sh $(LP_SRC)/rtl $(LP_DIR)/dft/random_start "1 2" eco/lp/design.json
 
 lp-xcheck: $(LP_SRC)/patched
 	sh tools/xcheck.sh $(LP_SRC)/rtl $(LP_DIR)/dft/xcheck
@@ -225,7 +226,8 @@ lp-power-targets-fails:
 # which sign-off's extraction uses: every net must read whole. The layout's own SPEF, which the
 # layout tool extracts from its database, must have no split net either.
 .PHONY: lp-readback lp-own-parasitics
-lp-readback: $(LP_RESULTS)/6_final.ordered
+lp-readback: $(LP_SRC)/patched
+	$(LP_MAKE) $(LP_RESULTS)/6_final.ordered
 	DEF_FILE=$(LP_RESULTS)/6_final.def SPEF_FILE=$(LP_RESULTS)/6_final_readback.spef \
 		openroad -no_splash -no_init -threads $(LP_CORES) -exit flow/compact/readback.tcl > $(LP_LOGS)/6_final_readback.log 2>&1 \
 		|| (tail -20 $(LP_LOGS)/6_final_readback.log; exit 1)

@@ -105,7 +105,8 @@ power-breakdown-idle:
 	grep "^power breakdown: " $(POWER_WORKLOAD_DIR)/breakdown_idle.log
 
 # The breakdown must stop on a missing dump, on a file that is no dump, and on a dump whose scope
-# names nothing in the design, so that no pin takes its activity from it
+# names nothing in the design, so that no pin takes its activity from it: the activity reader
+# refuses such a scope (STA-0800), or the annotation falls under 95%
 POWER_BREAKDOWN_BAD := $(POWER_WORKLOAD_DIR)/breakdown_fails
 power-breakdown-fails:
 	@mkdir -p $(POWER_BREAKDOWN_BAD)
@@ -117,4 +118,5 @@ power-breakdown-fails:
 	grep -qE "power breakdown: (.*cannot be read|.* pins annotated from .*, under 95%)" $(POWER_BREAKDOWN_BAD)/unreadable.log
 	! $(POWER_BREAKDOWN_ENV) VCD_FILE=$(POWER_IDLE_VCD) VCD_SCOPE=mbd_idle_tb/no_such_block WORKLOAD=idle \
 		POWER_REPORT=$(POWER_BREAKDOWN_BAD)/scope.txt $(POWER_BREAKDOWN) > $(POWER_BREAKDOWN_BAD)/scope.log 2>&1
-	grep -q "^FAIL .* pins annotated from .*, under 95%" $(POWER_BREAKDOWN_BAD)/scope.txt
+	grep -qE "power breakdown: .* cannot be read: .*|power breakdown: .* pins annotated from .*, under 95%" \
+		$(POWER_BREAKDOWN_BAD)/scope.log

@@ -20,7 +20,7 @@ include scripts/masks.mk
 -include model/model.mk
 
 .PHONY: all test latency eco1-latency eco3-latency ci signoff clean readme-image readme-image-eco1 readme-image-eco2 \
-	readme-image-eco3 readme-image-spares readme-image-compact
+	readme-image-eco3 readme-image-spares readme-image-compact readme-image-lp
 
 all: place
 
@@ -39,7 +39,7 @@ eco3-latency: $(ECO3_SRC)/patched
 	bash scripts/latency.sh 11 $(ECO3_SRC)
 
 # What CI runs on every landing
-ci: test eco1-test eco2-test eco3-test latency random-start flow-ci
+ci: test eco1-test eco2-test eco3-test latency random-start flow-ci compact-ci lp-ci
 
 # Everything from a clean build to GDS, the whole sign-off run, then the project's own checks of
 # what the sign-off tool does not measure. Every part runs, and the target fails if any part fails.
@@ -150,6 +150,12 @@ readme-image-compact: build/compact/flow/results/6_final.odb
 	@mkdir -p runs/images
 	QT_QPA_PLATFORM=offscreen DEF_FILE=build/compact/flow/results/6_final.def IMAGE_FILE=runs/images/mbd_compact_final.png \
 		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > build/compact/flow/logs/readme_image.log 2>&1
+
+# The same picture of release 1.5's final layout
+readme-image-lp: build/compact_lp/flow/results/6_final.odb
+	@mkdir -p runs/images
+	QT_QPA_PLATFORM=offscreen DEF_FILE=build/compact_lp/flow/results/6_final.def IMAGE_FILE=runs/images/mbd_compact_lp_final.png \
+		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > build/compact_lp/flow/logs/readme_image.log 2>&1
 
 # Release 1.2's spare groups over the logic, from its final DEF at 4 um a pixel
 readme-image-spares: build/eco2/flow/results/6_final.odb

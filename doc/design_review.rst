@@ -200,7 +200,7 @@ Architecture change: first-word outputs and next-band commit
 ------------------------------------------------------------
 
 The second review added ``eb_tfirst`` and ``s6_tfirst`` and made the header's
-band bit name the next band. We worked the following cases through the
+band bit name the next band. The following cases were worked through the
 changed design.
 
 .. list-table::
@@ -650,7 +650,8 @@ the next metal-only change.
        check would fail a better design.
      - minor
      - The level's starting utilization is reported from its own netlist
-       and held to no target (62.06% in L7); the die stays fixed.
+       and held to no target (62.06% in L7 and in run F18); the die stays
+       fixed.
      - make lp-targets and lp-check-floorplan (outline and floorplan checks
        at level mbd_compact_lp)
    * - PR-3
@@ -673,36 +674,43 @@ the next metal-only change.
        RTL's own gates and the record and beat gates take more, and the tree
        builder balances the level behind each against its domain. Every
        gate's enable is timed to its clock pin. The deeper gated branches
-       cost insertion delay, which is open (3.641 ns against 3.0 ns).
+       cost insertion delay, which is open (3.605 ns against 3.0 ns in run
+       F18).
      - sign-off's electrical, clocks and slack checks; make lp-targets
        (insertion delay open in ``signoff/pending``)
    * - RV-8
      - A spare tie net read as open by sign-off's extraction was fixed with
        a list of net names and no cause.
      - minor
-     - Cause found in part: sign-off's DEF reader builds a net's tree by the
-       order of the listed wires, and splits a net with a crowded Metal2
-       junction for certain orders only. Routing such nets again alone gives
-       the same wiring on this level, so one net stays split in run F16 and
-       the parasitics check stands as a ``tool:`` row. No list of net names is
-       used.
-     - make lp-readback (the nets that the reader splits); make
-       lp-own-parasitics (the layout's own SPEF, no net split); sign-off lvs
+     - Cause found: OpenROAD's DEF reader, which sign-off's extraction uses,
+       joins each path of a net to the paths listed before it, and the
+       router lists a spare tie net's Metal2 patch and Metal3 stubs before
+       the pin vias that they start from, so the net reads in pieces
+       although its shapes join. The flow now reads the final DEF back, finds
+       such nets by their wiring and writes their paths again as a tree
+       grown from a pin (``scripts/order_wires.py``); the shapes stay. No
+       list of net names is used. The reader itself is unchanged.
+     - make lp-readback (every net whole, run F18); sign-off's parasitics
+       check (passed in F18); make lp-order-wires-fails; make
+       lp-own-parasitics; sign-off lvs
    * - RV-9
      - The derivative's worst setup path was an ingress read captured 256 um
        from the macro's pins, with 0.383 ns.
      - minor
      - Both ingress macros' capture registers are fenced in their channel.
-       The ingress reads are now at most 68.2 um long with 0.722 ns of slack
-       (run F16).
+       The ingress reads are now at most 68.7 um long with 0.759 ns of slack
+       (run F18; 68.2 um and 0.722 ns in F16).
      - make lp-wires, beside make compact-wires; sign-off slack at slow
    * - RV-10
      - The derivative's spare reach was 149.7 um against 150 um.
      - minor
-     - Not acted on: the level's spares are placed by 1.4's search with the
-       plan's 8 um allowance. Its reach is 147.9 um (2.1 um margin), the
-       scheduler's 94.3 um (5.7 um) and the ring node's and parser's
-       130.8 um (9.2 um), in run F16. The main margin stays small and is listed.
+     - The level's groups are aimed 6 um inside each reach on top of the
+       plan's 8 um allowance (105 groups, 2.92% of the cell area), and the
+       spare check prints the margin left below each reach. A buffer that a
+       routed repair round leaves out of every group's reach, far outside its
+       own pins' box, goes back to that box in the last stage. Run F18:
+       reach 142.4 um (margin 7.6 um), scheduler 86.9 um (13.1 um), ring
+       node and parser 125.0 um (15.0 um); run F16 had 2.1, 5.7 and 9.2 um.
      - make lp-spare-check
    * - RV-11
      - The README was 349 lines with three pictures, mostly history and

@@ -145,8 +145,8 @@ fit in 6.5 ns. For data that it takes, the wire and its setup time must fit
 in 6.5 ns plus its insertion delay. The block holds its outputs only until
 the ``clk_s6_out`` edge at its pin (a minimum output delay of 0), so the
 framer's insertion delay and hold time must be covered by the data wire or
-by hold padding on the framer's side. We suggest routing ``clk_s6_out``
-beside the ``s6_*`` wires to keep both short.
+by hold padding on the framer's side. Routing ``clk_s6_out``
+beside the ``s6_*`` wires keeps both short.
 
 Resets
 ------
@@ -527,21 +527,25 @@ antenna figures), and it reads the same identity (0x4D42_4403), with the same
 function, latency and constraints. A chip that has placed 1.4's abstract takes
 1.5's views from ``build/compact_lp/flow/handoff/`` (``make lp-final``) with no
 change of its floorplan or software. The spares are designed in as in 1.4,
-94 groups with the 1.2 mix and names.
+with the 1.2 mix and names, in 105 groups aimed 6 um inside each reach.
 
-Power at the typical corner, both estimates on the kit's typical views (sign-off's
-figure from run F16, the project's script's from the working build L7):
+Power at the typical corner, both estimates on the kit's typical views, from
+run F18:
 
 ============================================  ============  ============
 Workload                                      Release 1.4   Release 1.5
 ============================================  ============  ============
-sustained bench workload, sign-off's check    85.782 mW     66.812 mW
-sustained bench workload, project's script    77.376 mW     62.701 mW
-idle (framers ready, no MAC traffic)          17.719 mW     8.593 mW
+sustained bench workload, sign-off's check    85.782 mW     66.73 mW
+sustained bench workload, project's script    77.376 mW     62.676 mW
+idle (framers ready, no MAC traffic)          17.719 mW     8.529 mW
+scan shift, project's script                  17.81 mW      18.99 mW
 ============================================  ============  ============
 
 The block gates most of its registers' clocks, so its current at idle is about
-half of 1.4's, and it rises within a cycle when traffic starts. Its clock
-insertion delay is up to 3.641 ns at the slow corner (1.4: 2.715 ns), which
-the chip's clock balancing must allow for; this misses the 3.0 ns target and
-is listed as open.
+half of 1.4's, and it rises within a cycle when traffic starts. In scan shift
+every gate is open, so shift draws a little more than 1.4's. Its clock
+insertion delay is up to 3.605 ns at the slow corner in shift and 3.245 ns in
+func (1.4: 2.715 ns), which the chip's clock balancing must allow for; this
+misses the 3.0 ns target and is listed as open. The hand-off constraints of
+func at the typical corner put the scan ports' budgets 5 ps from sign-off's
+figures, one step over the project's own tolerance, which is also listed.

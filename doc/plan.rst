@@ -418,7 +418,7 @@ and 624 pairs of 23.6 um2 come to about 14,700 um2, 2.2% of the cell area.
 Because the fast SRAM views are at -55 C rather than at the cells' -40 C,
 both mode constraints set 0.15 ns of hold uncertainty on the SRAM clock pins,
 0.1 ns more than elsewhere, and sign-off and the layout judge SRAM hold with
-it. We did not try to show from the views that -55 C is the pessimistic
+it. No attempt was made to show from the views that -55 C is the pessimistic
 temperature for hold, so the margin stands in for that proof.
 
 Every crossing exception names two different clocks: the launching clock (or
@@ -829,12 +829,19 @@ record entries, beat, egress      with their write, accept or load              
 
 **Layout settings.** The derivative's scripts run with settings of this level
 (``tools/lp.mk``): pins placed at 1.4's abstract's places, the capture registers
-of both ingress macros and of the upper sub-6 macro fenced in their channels, a ``buf_4`` behind each gate, the
-banks' clocks 0.3 ns ahead of their interface registers (0.15 ns for the other
+of both ingress macros and of the upper sub-6 macro fenced in their channels,
+spare groups aimed 6 um inside each reach, a ``buf_4`` behind each gate, sized
+up where its output slew passes the tree's 0.16 ns bound at slow, the banks'
+clocks 0.25 ns ahead of their interface registers (0.15 ns for the other
 SRAMs), because the gated write registers come earlier at the fast corner than
 at the slow one, where the tree is balanced, a downsizing stage after the
 routed setup round that keeps 0.15 ns of setup, and a 25% capacitance margin
-in the fast-corner repair rounds.
+in the fast-corner repair rounds. A last stage after the shift round moves a
+buffer that a routed repair round left out of every spare group's reach, far
+outside its own pins' box, back to that box, and puts delay cells in front of
+the ends left under 65 ps of hold at fast in func, each keeping 0.5 ns of
+setup at that corner. The final DEF is read back as sign-off reads it, and the
+nets that read in pieces are written again as trees grown from a pin.
 
 
 Protocol models
@@ -892,7 +899,7 @@ What the models found, and what had to be decided:
   waiting on the E-band, and packet 1 is never delivered. A far end that
   remembers the outage instead skips to sub-6 after a reset that lost
   nothing, while both packets go to the E-band, and waits there for ever.
-  The link state does not say which fragments were lost, so we replaced it
+  The link state does not say which fragments were lost, so it was replaced
   with the header-only marker and the sequence-number rule.
 * The marker's sequence field carries the E-band number of the next E-band
   fragment, so the far end knows which E-band fragments came before it. The

@@ -2,7 +2,7 @@ Heidelberg-MBD known weaknesses
 ===============================
 
 This is the list of known weaknesses and limits of every release of
-Heidelberg-MBD, from 1.0 to the compact derivative of 1.4. Each item stands
+Heidelberg-MBD, from 1.0 to the power-recovered derivative of 1.5. Each item stands
 under the release that brought it, with its figures and the run or check that
 gives them. Each release record in ``runs/`` also keeps the list as it stood
 at that release.
@@ -12,7 +12,7 @@ Release 1.0
 
 - Fast-corner hold slack is 63 ps in releases 1.0 to 1.3, on an SRAM data
   pin, and 26 SRAM inputs are within 100 ps.
-- The SRAMs' fast views are at -55 C. We did not show that this is the
+- The SRAMs' fast views are at -55 C. It is not shown that this is the
   pessimistic temperature for hold, so 0.1 ns of extra hold uncertainty at
   their clock pins stands in for it.
 - The hold report (``make hold-report``) reads the shift-mode port inputs at
@@ -118,28 +118,29 @@ Release 1.4
 Release 1.5
 -----------
 
-- The power-recovered level misses the 3.0 ns insertion delay: 3.641 ns in
-  shift and 3.371 ns in func at the slow corner, against 2.715 ns in 1.4.
-  Every gated branch carries the gate and a buffer, the tree builder
-  balances the other branches to them, and shift pads the other domains to
-  the core. Three tries missed, and the row stands in ``signoff/pending``.
-- Its skew between clk_core and clk_s6 sinks is 0.619 ns at slow in both
-  modes, against 0.6 ns.
-- Sign-off's extraction reads a spare tie net in pieces, although LVS
-  and the layout's own extraction join it. The cause is order-dependent
-  tree building in sign-off's DEF reader at a crowded Metal2 junction, and
-  routing the nets again gives the same wiring, so the flow has no fix. The
-  row is a ``tool:`` row.
+- The power-recovered level misses the 3.0 ns insertion delay: 3.605 ns in
+  shift and 3.245 ns in func at the slow corner in run F18, against 2.715 ns
+  in 1.4. Every gated branch carries the gate and the tree level behind it,
+  the core root is padded to the sub-6 branch behind the divider and its mux,
+  and in shift the scan clock's way to the domain muxes is 0.36 ns longer than
+  clk_core's. Four tries missed, and the row stands in ``signoff/pending``.
+- OpenROAD's DEF reader, which sign-off's extraction uses, still joins a
+  net's paths in the order in which they are listed. The level's flow reads
+  its final DEF back and writes the nets that read in pieces as trees (RV-8);
+  a layout built by another flow would need the same step.
+- The routed repair rounds can leave a buffer far outside the box of its own
+  pins (1,360 um in build L14). The last stage moves such a buffer only when it
+  is out of every spare group's reach; others stay where the round put them
+  and cost wire.
 - The project's power script reads register power lower than sign-off's
   check on the same database (14.37 against 22.94 mW on 1.4), so its peak
   figures are for comparing groups and databases, not for the target.
 - Both power figures rest on the kit's typical views and on zero-delay
   activity, so glitch power is left out.
-- The spare reach is 147.9 um against 150 um, a margin of 2.1 um (RV-10 asked
-  for a margin, and none was designed in).
-- Hold at the fast corner is 57 ps on a bank data input, with the banks'
-  clocks set 0.3 ns ahead of their interface registers because the gated
-  write registers come earlier at fast than at slow.
+- The gated bank write registers reach their clock earlier at the fast corner
+  than at the slow one, where the tree is balanced, so hold into the banks'
+  data inputs at fast rests on the last stage's delay cells as well as on
+  the banks' 0.25 ns clock advance.
 - The equivalence checker proves the level's synthesized netlist, not its
   placed netlist, since no reference register pairs with the lockup latches
   when registers are paired; sign-off's equivalence check carries the proof

@@ -8,7 +8,7 @@ across the clock domains, the SRAM pins and the scan chains on the
 constraints of the closure review (the design review, section "Closure
 review"). Slack figures in the first table are sign-off's. The class tables
 come from the hold report (``make hold-report``, ``flow/hold_report.tcl``),
-which we ran on a build byte-identical to F4's layout with the parasitics
+run on a build byte-identical to F4's layout with the parasitics
 that sign-off extracted for it. Its worst slack at each corner agrees with sign-off's to 1 ps,
 except shift at the slow corner, where it reads the port inputs 16 ps better
 (0.230 against 0.214 ns) because it picks another reference register for the

@@ -73,6 +73,11 @@ L8     route        --          met          0           --         --         0
 L9     route        26,477      met          0           met        6,885      0      --          lp.rst
 L10    route        26,477      met          0           met        4,688      0      --          lp.rst
 F16    sign-off     26,477      +0.230       0           -0.005     4,688      0      743,801     lp.rst, release-1.5.rst
+L11    sign-off     26,477      met          0           met        4,766      --     747,293     lp.rst
+L13    route        26,477      met          0           met        4,484      0      743,231     lp.rst
+L14    sign-off     26,477      +0.231       0           +0.091     4,484      0      743,231     lp.rst
+F18    sign-off     26,477      +0.231       0           +0.091     4,484      0      743,231     lp.rst, release-1.5.rst
+F19    release      26,477      +0.231       0           +0.091     4,484      0      743,231     release-1.5.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
@@ -121,6 +126,16 @@ F14 and F15 give release 1.4's figures for the derivative (F14 rebuilt and
 signed off 1.0 to 1.3 with their released figures beside it); their
 overflow column is D7's global routing, on the same layout, and the cells
 are those of the derivative's netlist, spares apart.
+
+L11 to L14 answer the misses of F16 (``lp.rst``). L11's sign-off was stopped
+during its DRC: its slack check passed in every mode and corner, failing only
+on the hold row that it had made stale, so its slack is written as met, and
+its parasitics check still read ``spare_g66_tie_3`` in pieces. Its overflow,
+like every overflow here, is that of global routing. L12 was stopped for L13. L14
+is the build that F18 repeats. F17, the release bars on F16's build, was
+stopped with the session before it ended and is not recorded. F18 is ``make
+signoff`` from an empty build folder in a fresh clone, and F19 the release
+bars on its build (``release-1.5.rst``).
 
 L1 to L10 are the power recovery builds of ``mbd_compact_lp`` (release 1.5),
 each the whole layout with the level's own timing unless the stage column

@@ -1,5 +1,5 @@
-Power recovery (runs L1 to L10, F16, F17)
-=========================================
+Power recovery (runs L1 to L14, F16 to F19)
+===========================================
 
 Release 1.5 is the compact derivative with its power recovered, built from RTL as the level
 ``mbd_compact_lp`` in release 1.4's die, with 1.4's pins, supply pins, grid and macro places
@@ -86,10 +86,14 @@ L5     RTL patch, record, beat and egress gates   8.359       62.781      589   
 L6     egress gates cut to eight registers        8.610       62.742      635        83.6%    -0.033 hold, 3.47
 L7     bank advance 0.3 ns, cap margin 25%        8.593       62.701      635        83.6%    +0.184 / +0.057
 L10    upper sub-6 captures fenced too            see F16     see F16     635        --       see F16
+L11    gate roots, last stage, advance 0.25       --          --          635        --       met (sign-off)
+L13    spares aimed 6 um inside each reach        --          --          635        --       met in the layout
+L14    stray buffers moved, split nets ordered    8.529       62.676      635        83.5%    +0.231 / +0.091
 =====  =========================================  ==========  ==========  =========  =======  ====================
 
 Peak is this script's. Gated is the share of register clock pins behind a gate. Timing is
-sign-off's setup at slow / hold at fast where sign-off was run (L1, L3, L4, L7), the layout's
+sign-off's setup at slow / hold at fast where sign-off was run (L1, L3, L4, L7, L14; L11's
+slack check passed in every mode and corner), the layout's
 own figure otherwise, and for L5 and L6 the insertion delay that stopped them. L10 is the
 working build, which F16 repeats.
 
@@ -144,6 +148,44 @@ Two more tries, both rejected: L8 took the sub-6 egress file back to its first-p
 reached 3.38 ns in shift with clk_mac skew 0.645 ns; a clock tree try that let every gate of up to
 eight registers drive them without a buffer gave register clock slews up to 1.29 ns.
 
+**L11 to L14, the misses of F16.** Each change of these builds answers a report of F16's build.
+
+- *Hold at fast* (L11). F16's fast-corner hold round ended at +0.001 ns in the layout's own
+  timing, short of its 60 ps aim, because a round takes back every cell of the round that puts
+  some pin past its library's limit (337 of 1,036 cells in its first round). 73 ends were under
+  70 ps, all SRAM data and address inputs, each with at least 1.98 ns of setup slack at slow. A
+  last stage (``5_6_touch``, ``flow/touch.tcl``) now puts delay cells in front of each end under
+  65 ps at fast in func, as long as the end keeps 0.5 ns of setup at that corner. In L11 it took
+  20 ends with 20 cells, and sign-off's slack check passed in every mode and corner. With the
+  fast-corner aim held there, the banks went back to L4's 0.25 ns advance.
+- *Skew* (L11). F16's latest clk_core registers (3.371 ns in func at slow) sat behind
+  ``clockgate$_33``, whose root ``buf_4`` drove a spread subtree with a 0.361 ns slew, over the
+  tree's bound of 0.16 ns; 19 gate roots were over it. The tree stage now sizes such a root up
+  (``GATE_ROOT_SLEW``): 14 roots to ``buf_8`` in L11, and skew went from 0.619 to 0.494 ns. The
+  insertion delay did not follow (3.763 ns in shift), and the hold-fix share rose to 3.23% with
+  the smaller bank advance.
+- *Spare margin* (L13, RV-10). L11's spare check missed: ``load_slew21089``, a buffer that the
+  routed setup round put 402 um outside the box of its own pins, was 250.2 um from every group.
+  F16 had such buffers too (``load_slew20997``, 1,359 um outside its pins' box), which fell in
+  reach by chance. L13 aims every group 6 um inside each reach (``spares.py sites --margin``):
+  105 groups for 94, 2.92% of the cell area. Its scheduler and ring-node reaches kept margins of
+  13.1 and 15.0 um, and its skew and insertion delay came out lower (0.455 ns; 3.605 ns in
+  shift, 3.245 ns in func), but ``load_slew20843``, put 1,360 um outside its pins' box by the
+  routed setup round, was 168.5 um from every group. L12, the same as L11 with the last stage's
+  cells named as the repair rounds name theirs, was stopped for L13.
+- *Stray buffers and split nets* (L14). The last stage first moves a buffer that is out of every
+  group's reach and more than 100 um outside its pins' box to the middle of that box (one in L14,
+  ``load_slew20843``), and its nets are routed anew; buffers in reach, such as the repeater chains
+  round the macros, stay. Then, for RV-8, the final DEF is read back by OpenROAD as sign-off reads
+  it, and the nets that the reader leaves in pieces (``spare_g19_tie_3`` and ``spare_g73_tie_3``
+  in L14, the same tie pattern as F16's ``spare_g66_tie_3``) are written again by
+  ``scripts/order_wires.py`` with their paths as a tree grown from a pin; the shapes stay. The
+  reader joins each path to those listed before it, and the router lists the net's Metal2 patch
+  and Metal3 stubs before the pin vias that they start from. Read back again, every net is whole,
+  and sign-off's parasitics check passed. L14 is the build that F18 repeats: spare reach 142.4 um
+  with a margin of 7.6 um (scheduler 86.9, margin 13.1; ring node and parser 125.0, margin 15.0),
+  skew 0.455 ns, insertion 3.605 ns in shift, hold-fix share 2.89%.
+
 **Downsizing** (stage ``5_3_downsized``, in L3 to L7). After the routed setup round, cells with
 slack are sized down while 0.15 ns of setup is kept: 1,021 cells down and 33 up in L7, slack
 0.279 to 0.212 ns, and 0.47% of the power at the slow corner with the layout's default
@@ -156,8 +198,12 @@ L7 has 635 gates: 82 of the RTL's own (descriptor entries 25 registers each, rin
 21, fragment lanes 153), the patch's 16 record gates (15 registers each) and beat gate (73), 52
 egress byte gates and 484 from synthesis. 527 of them drive eight registers or fewer. 6,492 of
 7,764 register and SRAM clock pins are behind a gate (83.6%). The mean gate is open 17.4% of the
-peak run and 1.1% of the idle one. ``runs/lp-gates.rst`` lists every gate with its registers and
-its open share on both workloads (``make lp-gate-table``).
+peak run and 1.1% of the idle one. F18 has the same netlist and gates: 529 gates have eight
+sequential sinks or fewer, the mean gate is open 17.4% of the peak run and 1.1% of the idle one,
+and two inferred gates of eight registers (``clockgate$_6`` and ``clockgate$_8``) also clock a
+scan lockup latch that the chain stitching put on their branch, nine sinks each.
+``runs/lp-gates.rst`` lists every gate with its sequential sinks (registers and lockup latches)
+and its open share on both workloads, from F18's power reports (``make lp-gate-table``).
 
 Every gate of more than eight registers has a tree level behind it that the tree builder
 balances against the rest of its domain, and its enable is timed to the gate's clock pin, which
@@ -167,32 +213,51 @@ sign-off's timing, the tightest of the patch's gates with 3.36 ns of margin befo
 Final figures
 -------------
 
-``runs/release-1.5.rst`` gives F16's figures of 1.5 beside F14's of 1.4: 66.812 mW by sign-off's
-power check, setup +0.230 ns func and +1.200 ns shift at slow, hold -0.005 ns func and +0.112 ns
-shift at fast, hold-fix cells 2.71%, IR drop 0.072%.
+``runs/release-1.5.rst`` gives F18's figures of 1.5 beside F14's of 1.4: 66.73 mW by sign-off's
+power check, 8.529 mW idle by the project's script, setup +0.231 ns func and +1.186 ns shift at
+slow, hold +0.091 ns func and +0.114 ns shift at fast, skew 0.455 ns, hold-fix cells 2.89%, IR
+drop 0.071%. The final breakdown by group, beside L1's:
+
+========================  ============  ============  ============  ============
+Group                     1.4 peak      1.4 idle      1.5 peak      1.5 idle
+========================  ============  ============  ============  ============
+SRAM data inputs          3.180         0.333         1.271         0.000
+SRAM clock pins           45.717        0.174         38.897        0.000
+SRAM address, control     0.057         0.000         0.057         0.000
+SRAM outputs, leakage     0.075         0.003         0.075         0.003
+clock tree buffers        9.005         7.671         7.305         5.317
+clock gates               0.111         0.104         1.335         0.766
+register clock pins       10.182        8.178         3.687         1.661
+register data             4.184         0.527         4.735         0.308
+combinational logic       4.067         0.397         4.519         0.432
+hold-fix cells            0.794         0.327         0.792         0.035
+spares, fillers, leakage  0.005         0.005         0.005         0.005
+total                     77.376        17.719        62.676        8.529
+========================  ============  ============  ============  ============
+
+All in mW at typical, by ``flow/power_breakdown.tcl``: 1.4 on L1's database as re-measured
+in the checks of build L14, 1.5 on L14's database, which F18 repeats. The clock gates' line
+holds 82 gates in 1.4 and 635 in 1.5.
 
 What is open
 ------------
 
-- **Hold** at fast in func misses by 5 ps on two bank data inputs in F16 (-0.005 ns), which
-  the layout's own timing read as met.
-- **Insertion delay** 3.641 ns in shift and 3.371 ns in func at slow in F16, against 3.0 ns
-  (1.4: 2.715 ns). Every gated branch carries the gate and a buffer, and the tree balances the rest
-  to them; shift pads the other domains to the core. The three tries are L4's smaller root
-  buffer, L6's gates of eight registers, and gates driving their registers directly.
-- **Skew** 0.619 ns within clk_core and across clk_core and clk_s6 at slow in both modes in
-  F16, against 0.6 ns, from the same deeper gated branches.
-- **Sign-off's parasitics check** reads a spare tie net in pieces (``spare_g66_tie_3`` in F16,
-  three nets in L7). This is the fault of RV-8, and it stands
-  as a ``tool:`` row. The cause found: sign-off reads the layout from the DEF with its own
-  OpenROAD, whose reader builds a net's tree by the order of the listed wires. In 1.4's net
-  ``spare_g88_tie_3`` the flop's clock pin is reached through a via, not a patch. The net splits
-  only for certain orders of the five shapes at one Metal2 junction (two wires that begin there,
-  two that end there and a via), and the same shapes listed in another order read whole. Routing
-  such nets again alone gave the same wiring here, so the level needs no list of net names but
-  has no fix in the flow either. ``make lp-readback`` reads the DEF back with OpenROAD and lists
-  the nets that it splits. ``make lp-own-parasitics`` checks the layout's own SPEF, in which
-  every net is whole, and LVS passes.
+- **Insertion delay** 3.605 ns in shift and 3.245 ns in func at slow in F18, against 3.0 ns
+  (1.4: 2.715 ns). Every gated branch carries the gate and the tree level behind it, about
+  0.45 ns at slow; the core root is padded 0.55 ns to the sub-6 branch behind the divider and its
+  mux; and in shift the scan clock's way to the domain muxes is 0.36 ns longer than clk_core's.
+  The four tries are L4's smaller root buffer, L6's gates of eight registers, gates driving their
+  registers directly, and L11's gate roots sized to the tree's slew bound, which closed the skew
+  but moved the insertion delay by 36 ps only.
+- **Hand-off constraints at typical** (``make lp-handoff-corners-check``): in func at the
+  typical corner the 16 scan ports' budgets come 5.0 ps from sign-off's figures, against the
+  check's 5 ps tolerance; every other mode and corner is within it. The budgets count from the
+  register nearest clk_core's mean arrival, which the layout's own extraction finds in
+  ``u_scheduler.sequence_number[24]`` and sign-off's in
+  ``u_descriptor_queue.g_entry[19].value[24]``; with sign-off's parasitics the two arrive 5 ps
+  apart. The same constraints written from an exact extraction of every net, in place of the
+  selective one, name the same register, so the choice follows the two extractors and not the
+  precision of the layout's. F16 missed its hand-off checks as well.
 
 What was not checked
 --------------------

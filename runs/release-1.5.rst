@@ -1,109 +1,163 @@
 Release 1.5
 ===========
 
-Release 1.5 of Heidelberg-MBD is commit f7da643: the sources of dc938e1 with the
-figures that run F16 recorded for ``mbd_compact_lp`` in ``runs/signoff.csv`` (the
-commits between add an open row and documents only). It adds the power-recovered
-compact derivative, ``mbd_compact_lp``, which replaces release 1.4 in the same
-slot: 1.4's die, pins, supply pins, grid and macro places, release 1.3's function
-and identity (0x4D42_4403), clock gating in synthesis and one RTL patch. It is
-**not signed off**: four rows stand open in ``signoff/pending`` (below). Releases
-1.0 to 1.4 stay as they were. ``runs/lp.rst`` records the breakdown of 1.4, the
-recovery steps and the figures.
+Release 1.5 of Heidelberg-MBD is commit 6a8d9b7: the sources of a2d1f60, the three check
+rules mended in ad7a6ee, and the figures that run F18 recorded for ``mbd_compact_lp`` in
+``runs/signoff.csv`` (the commits between change documents and open rows only). It adds the
+power-recovered compact derivative, ``mbd_compact_lp``, which replaces release 1.4 in the same
+slot: 1.4's die, pins, supply pins, grid and macro places, release 1.3's function and identity
+(0x4D42_4403), clock gating in synthesis and one RTL patch. Releases 1.0 to 1.4 stay as they
+were. ``runs/lp.rst`` records the breakdown of 1.4, the recovery steps and the figures.
+
+The level gives SIGNOFF PASS with the release bars (run F19) and meets both power targets, but
+two of its project targets stand open in ``signoff/pending``: the clock insertion delay
+(3.605 ns against 3.0 ns) and the hand-off constraints of func at the typical corner (5.0 ps
+from sign-off's port figures, against a 5 ps tolerance).
 
 Runs
 ----
 
-Run F16 is
+Run F18 is
 
 .. code-block:: text
 
    make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record
 
-from an empty build folder in a fresh clone of 940a97e, with the lock beside it.
-While its 1.x chain and the derivative's chain ran, and before the power-recovered
-level's chain began, the clone was moved forward to dc938e1, whose commits change
-the level's capture fences (L10), its committed views and open rows, and
-documents. The level's chain therefore built L10, and its abstract equals L10's
-byte for byte. Its record wrote the level's rows; the record step's changes to
-``runs/signoff.csv`` were taken from the clone.
+from an empty build folder in a fresh clone of a2d1f60, with the lock beside it. It rebuilt
+and signed off every level: ``mbd``, ``mbd_eco1``, ``mbd_eco2`` and ``mbd_eco3`` on eight
+threads, and beside them ``mbd_compact`` and then ``mbd_compact_lp`` on six. F18 began at 00:03 and ended at 02:55: 172 minutes of wall
+time and 944 of processor time, with working runs beside it for part of that time.
 
-Verdicts of F16 at the time of this record:
+The level's layout in F18 equals working build L14 byte for byte (final DEF and views), and its
+reports of power, shift power, read wires and spares equal L14's. Its project checks ran in F18
+(``make lp-signoff`` after the derivative's). Two of them failed on the checks themselves, as
+they had in F16: the random-start bench ran the 1.0 bench, which expects the 1.0 identity, and
+the power script's scope test expected a report line that the activity reader, which refuses
+the scope, never lets it write. A third rule, the read-back's, had no step to order a DEF that
+was rebuilt after the ordering (seen on L14; it passed in F18). Commit ad7a6ee mends the three
+rules; the clone was moved forward to it, which changes those two files only, and ``make
+lp-random-start lp-power-breakdown-fails lp-readback`` then passed on F18's build (24 runs, the
+three stops, every net whole). The level's checks that miss are
+``lp-targets`` (insertion delay) and ``lp-handoff-corners-check``, both rows of
+``signoff/pending``. Every other check of the level, and every check of 1.0 to 1.4, passed.
+
+The commits after the release change documents, open rows, the Makefile's ``ci`` and picture
+targets, and the text of the plan's power recovery section (``doc/plan.rst``), which the spare
+sites read for their figures; those figures did not change, and the level rebuilt from the new
+text (in the checks of build L14) came out byte for byte the same.
+
+Run F19 then ran sign-off of all six configurations with the release bars on F18's build, each
+in a folder of its own, each started once its level's part of F18 had ended, on two threads
+each (three for ``mbd_eco3``). They took 20 to 32 minutes each:
 
 .. code-block:: text
 
+   signoff run signoff/LEVEL.toml --release --out build/signoff/LEVEL-release -j 2
+
+F17, the release bars on F16's build, was stopped with the session in which it ran before any
+of its runs had ended, and gave no verdict.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   F18 (make signoff, --record)
    SIGNOFF PASS mbd: 31 passed; not applicable: frozen, levels, record
    SIGNOFF PASS mbd_eco1: 32 passed; not applicable: levels, record
    SIGNOFF PASS mbd_eco2: 32 passed; not applicable: levels, record
+   SIGNOFF PASS mbd_eco3: 32 passed; not applicable: levels, record
    SIGNOFF PASS mbd_compact: 31 passed; not applicable: frozen, levels, record
-   SIGNOFF FAIL mbd_compact_lp (not signed off): 29 passed; failed: slack;
-       open: parasitics; not applicable: frozen, levels, record
+   SIGNOFF PASS mbd_compact_lp: 31 passed; not applicable: frozen, levels, record
 
-The hold row (``mbd_compact_lp:slack``) was added to ``signoff/pending`` after
-this verdict, so a later run reads it as open. F16's sign-off of 1.3
-(``mbd_eco3``), the power-recovered level's project checks after its sign-off,
-and run F17, sign-off of ``mbd``, ``mbd_eco1`` and ``mbd_compact`` with the
-release bars on F16's build, had not ended when this record was written, so
-they are not recorded here, and neither is F16's total time. The rows of 1.0 to
-1.4 in ``runs/signoff.csv`` are those of F14.
+   F19 (--release on F18's build)
+   SIGNOFF PASS mbd: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS mbd_eco1: 33 passed; not applicable: levels
+   SIGNOFF PASS mbd_eco2: 33 passed; not applicable: levels
+   SIGNOFF PASS mbd_eco3: 33 passed; not applicable: levels
+   SIGNOFF PASS mbd_compact: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS mbd_compact_lp: 32 passed; not applicable: frozen, levels
 
-CI (``.ci/run``) on a clean clone of bb9ef85 with an empty HOME printed
-``ci: 9 passed, 0 failed`` after 11 minutes 38 seconds, with F16 running on the
-same machine. The level's part (``make lp-ci``) runs its lock, design and bench
-checks, its flow through placement and spares, early sign-off, the placed-design
-and floorplan reference checks, and the proof of its synthesized netlist.
+CI (``.ci/run``) on a clean clone of a2d1f60 with an empty HOME printed ``ci: 9 passed, 0
+failed`` after 12 minutes 49 seconds, with F18 running on the same machine.
 
 Figures
 -------
 
-Slack is sign-off's with its extracted parasitics and 5% OCV, power sign-off's
-check at typical unless marked as the project's script; the other rows are the
-project's checks on F16's build.
+Slack is sign-off's with its extracted parasitics and 5% OCV, power sign-off's check at typical
+unless marked as the project's script; the other rows are the project's checks on F18's build.
 
 ==========================================  =======================  =======================
-Figure                                      Release 1.4 (F14)        Release 1.5 (F16)
+Figure                                      Release 1.4 (F14)        Release 1.5 (F18)
 ==========================================  =======================  =======================
-peak power, sign-off (target 83.2 mW)       85.782 mW                66.812 mW
-peak power, project's script                77.376 mW                62.70 mW (L7)
-idle power, project's script (8.860 mW)     17.719 mW                8.593 mW (L7)
-leakage                                     12.52 uW                 12.64 uW
-setup, slow, func / shift                   +0.383 / +1.211 ns       +0.230 / +1.200 ns
-hold, fast, func / shift                    +0.096 / +0.096 ns       -0.005 / +0.112 ns
-hold, slow, func / shift                    +0.370 / +0.352 ns       +0.206 / +0.334 ns
-skew, worst                                 0.391 ns                 0.619 ns (core, slow)
-insertion delay, worst                      2.715 ns                 3.641 ns (core, shift, slow)
-hold-fix cells                              1.83% (1,444 cells)      2.71% (1,786 cells)
+peak power, sign-off (target 83.2 mW)       85.782 mW                66.73 mW
+peak power, project's script                77.376 mW                62.676 mW
+leakage                                     12.52 uW                 12.66 uW
+idle power, project's script (8.860 mW)     17.719 mW                8.529 mW
+shift power, project's script               17.81 mW                 18.99 mW
+setup, slow, func / shift                   +0.383 / +1.211 ns       +0.231 / +1.186 ns
+hold, fast, func / shift                    +0.096 / +0.096 ns       +0.091 / +0.114 ns
+hold, slow, func / shift                    +0.370 / +0.352 ns       +0.308 / +0.308 ns
+skew, worst                                 0.391 ns                 0.455 ns (core, slow)
+insertion delay, worst                      2.715 ns                 3.605 ns (core, shift, slow)
+hold-fix cells                              1.83% (1,444 cells)      2.89% (1,967 cells)
 utilization at the start of placement       62.54%                   62.06% (reported only)
-IR drop                                     0.066%                   0.072%
+IR drop                                     0.066%                   0.071%
 synthesized cells                           31,079                   26,477
 clock gates                                 82                       635
-spare groups, reach                         92, 149.7 um             94, 147.9 um
-ingress read wires, slack                   256 um, 0.383 ns         68.2 um, 0.722 ns
+spare groups, reach and margin              92, 149.7 um             105, 142.4 um (7.6 um)
+scheduler, ring node and parser reach       94.6, 134.6 um           86.9, 125.0 um
+ingress read wires, slack                   256 um, 0.383 ns         68.7 um, 0.759 ns
+DEF nets that OpenROAD reads in pieces      0 (listed reroute)       0 (2 written as trees)
 ==========================================  =======================  =======================
 
-The idle and peak figures of the project's script are L7's; F16's power runs were
-still going when this was written. L10 differs from L7 only in the placement of
-the upper sub-6 macro's capture registers.
+Excerpt of F19's sign-off report of ``mbd_compact_lp`` (``report.json``, release bars):
+
+.. code-block:: text
+
+   verdict    SIGNOFF PASS, release
+   slack      setup/func/slow_1p08V_125C: 0.23077 ns, u_ring_node.g_table[13].eb_entry[15] to u_scheduler.reload_value[15]
+   slack      hold/func/fast_1p32V_m40C: 0.090895 ns, u_parser.write_data[55] to u_packet_buffer.u_bank0.u_macro/A_DIN[55]
+   slack      setup/shift/slow_1p08V_125C: 1.1855 ns, rst_mac_n to u_clocking.u_mac_reset_sync.stage[0]
+   slack      hold/shift/fast_1p32V_m40C: 0.11415 ns, u_fragmenter.u_lane_s6.queue_full to u_packet_buffer.read_data[43]
+   parasitics typ_1p20V_25C: 0 of 38776 loaded nets have no or partial parasitics
+   power      total: 66.73 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   ir         drop/VDD: 0.07075 % (at most 3), 0.849 mV
+   drc        deck ran 590 KLayout rules; 0 shapes of the database missing from the GDS
+   lvs        top/mbd compared 135029 instances, 40337 nets and 284 ports; 0 opens, 0 shorts
+   antenna    0 nets break an antenna rule
+
+The final layout of 1.5 is ``runs/images/mbd_compact_lp_final.png`` (``make readme-image-lp``).
 
 Closed and open
 ---------------
 
-Closed: the peak target (66.812 mW against 83.2 mW by sign-off), the idle target
-(8.593 mW against 8.860 mW by the project's script on L7), the pins, macros and
-grid kept from 1.4 (``make lp-floorplan-reference``, ``make lp-pin-table-check``),
-setup in both modes, hold at slow and in shift, the hold-fix share, IR drop,
-DRC, LVS, antennas, crossings, latency (10 edges on the level's RTL) and the
-ingress rate; review rows PR-1 to PR-3, RV-9 and RV-11.
+Closed: the peak target (66.73 mW against 83.2 mW by sign-off), the idle target (8.529 mW
+against 8.860 mW by the project's script), the pins, macros and grid kept from 1.4 (``make
+lp-floorplan-reference``, ``make lp-pin-table-check``), setup and hold in both modes at slow
+and fast, skew, the hold-fix share, IR drop, DRC, LVS, antennas, parasitics, crossings,
+latency (10 edges on the level's RTL) and the ingress rate; review rows PR-1 to PR-3 and RV-8
+to RV-11.
 
 Open, each a row of ``signoff/pending``:
 
-- ``mbd_compact_lp:slack``: hold at fast in func misses by 5 ps on two bank data
-  inputs.
-- ``mbd_compact_lp:parasitics`` (``tool:``): sign-off's DEF reader splits
-  ``spare_g66_tie_3``; LVS and the layout's own extraction join it (RV-8).
-- ``mbd_compact_lp-insertion-delay``: 3.641 ns against 3.0 ns.
-- ``mbd_compact_lp-skew``: 0.619 ns against 0.6 ns.
+- ``mbd_compact_lp-insertion-delay``: 3.605 ns in shift (3.245 ns in func) against 3.0 ns,
+  after four tries (``runs/lp.rst``).
+- ``mbd_compact_lp-handoff-corners``: the hand-off constraints of func at the typical corner
+  put the scan ports' budgets 5.0 ps from sign-off's, against the check's 5 ps tolerance.
 
-PR-4 is met for the inferred and egress gates and answered with a tree level for
-the others, at the cost of the insertion delay above. RV-10 is not acted on
-(147.9 um reach). RV-6 stays for the next metal-only change.
+PR-4 is met for the inferred and egress gates and answered with a tree level for the others,
+at the cost of the insertion delay above. RV-6 stays for the next metal-only change.
+
+The first record of 1.5 (run F16)
+---------------------------------
+
+Release 1.5 was first recorded at commit f7da643 with run F16, ``make signoff`` from an empty
+build folder in a fresh clone of 940a97e, moved forward to dc938e1 before the level's chain
+began (working build L10). F16 gave SIGNOFF PASS for ``mbd``, ``mbd_eco1``, ``mbd_eco2`` and
+``mbd_compact``, and SIGNOFF FAIL for ``mbd_compact_lp``: hold at fast in func missed by 5 ps
+on two bank data inputs, and sign-off's extraction read ``spare_g66_tie_3`` in pieces. Its
+project checks also missed insertion delay (3.641 ns), skew (0.619 ns), the hand-off
+checks, the random-start bench (which ran the 1.0 bench) and the power script's scope test.
+F16's sign-off of ``mbd_eco3`` had not ended when its session stopped. Builds L11 to L14
+(``runs/lp.rst``) answer those misses, and F18 replaces F16 as the release's run.

@@ -12,7 +12,7 @@ Size and DESC_DEPTH
 S1 synthesized the RTL with ``DESC_DEPTH`` = 32 to 27,002 cells, 6,074 of them
 registers, and 1.887 mm2 with the 1.396 mm2 of macros. A descriptor entry
 costs about 57 cells, so the legal range of 24 to 48 entries moves the count
-by only about 1,400 cells. We set ``DESC_DEPTH`` to 48, which comes nearest
+by only about 1,400 cells. ``DESC_DEPTH`` is set to 48, which comes nearest
 the planned 32,000 cells. S2, with 48 entries and one core reset register per
 unit, gave 28,513 cells and 6,471 registers.
 

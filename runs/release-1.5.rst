@@ -79,7 +79,8 @@ Verdicts
    SIGNOFF PASS mbd_compact_lp: 32 passed; not applicable: frozen, levels
 
 CI (``.ci/run``) on a clean clone of a2d1f60 with an empty HOME printed ``ci: 9 passed, 0
-failed`` after 12 minutes 49 seconds, with F18 running on the same machine.
+failed`` after 12 minutes 49 seconds, with F18 running on the same machine, and on a clean
+clone of 74f19f9, the release's records, after 10 minutes 53 seconds.
 
 Figures
 -------

@@ -76,7 +76,7 @@ COMPACT_CHECKS := compact-targets compact-check-floorplan compact-check-floorpla
 # power of both derivatives on the peak and idle workloads
 LP_CHECKS := lp-targets lp-check-floorplan lp-floorplan-reference lp-floorplan-reference-fails lp-spare-check \
 	lp-spare-report lp-wires lp-scan-shift lp-hold-report lp-eqcheck lp-pin-table-check lp-handoff-check \
-	lp-handoff-corners-check lp-shift-power lp-latency lp-random-start lp-xcheck compact-power lp-power \
+	lp-handoff-corners-check lp-handoff-parasitics-fails lp-shift-power lp-latency lp-random-start lp-xcheck compact-power lp-power \
 	lp-power-breakdown-fails lp-power-targets lp-power-targets-fails lp-split-nets-fails lp-order-wires-fails lp-readback lp-own-parasitics
 
 # The derivative's build, sign-off and checks, then the power-recovered level's; the 1.x chain runs

@@ -14,17 +14,31 @@ if {$::env(HANDOFF_SDC_STEP) eq "corner" && [llength $corners] != 1} {
 # Routed block at every corner
 # Each corner is extracted as the flow's timing step extracts it, and its parasitics are read back
 # for that corner alone, so that one session holds all three. The corner rules are written to the
-# work folder to leave the results as the layout left them.
+# work folder to leave the results as the layout left them. With HANDOFF_SPEF_DIR, each corner
+# reads the hand-off SPEF of that corner instead, which is then OpenROAD's extraction of the final
+# DEF, the one sign-off's timing reads, so the reference pins are picked on sign-off's parasitics.
 load_stage 6_final 1
 set results $work
-foreach corner $corners {
-  extract_parasitics {*}[extraction_args $corner] -for_timing
-  write_spef $work/${name}_$corner.spef
-}
-foreach corner $corners {
-  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-  read_spef {*}$scope $work/${name}_$corner.spef
-  file delete $work/${name}_$corner.spef
+if {[info exists ::env(HANDOFF_SPEF_DIR)] && $::env(HANDOFF_SPEF_DIR) ne ""} {
+  foreach corner $corners {
+    set spef $::env(HANDOFF_SPEF_DIR)/mbd_[lindex [dict get $corner_suffix $corner] 0].spef
+    if {![file readable $spef]} {
+      error "no hand-off parasitics at $spef"
+    }
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_spef {*}$scope $spef
+    puts "handoff sdc: $corner reads [file tail $spef]"
+  }
+} else {
+  foreach corner $corners {
+    extract_parasitics {*}[extraction_args $corner] -for_timing
+    write_spef $work/${name}_$corner.spef
+  }
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_spef {*}$scope $work/${name}_$corner.spef
+    file delete $work/${name}_$corner.spef
+  }
 }
 read_constraints_again
 

@@ -22,6 +22,19 @@ model_suffix = $(patsubst $(call model_mode,$(1))_%,%,$(1))
 # capacitance unit.
 handoff_scale = $(word 2,$(subst :, ,$(filter $(1):%,slow:1.12 typ:1 fast:0.88)))
 
+# The hand-off parasitics: the layout's own extraction (layout), or OpenROAD's extraction of the
+# final DEF (readback), which is the extraction that sign-off's timing reads. With readback, the
+# sessions that write and compare the hand-off constraints read these files rather than extract,
+# so that each port budget's reference pin is picked on sign-off's parasitics.
+HANDOFF_PARASITICS ?= layout
+ifeq ($(filter layout readback,$(HANDOFF_PARASITICS)),)
+$(error HANDOFF_PARASITICS is '$(HANDOFF_PARASITICS)', not layout or readback)
+endif
+HANDOFF_SPEF_SOURCE := $(RESULTS_DIR)/6_final$(if $(filter readback,$(HANDOFF_PARASITICS)),_readback).spef
+HANDOFF_SPEFS := $(foreach suffix,$(HANDOFF_SUFFIXES),$(HANDOFF_DIR)/mbd_$(suffix).spef)
+HANDOFF_SESSION_SPEFS := $(if $(filter readback,$(HANDOFF_PARASITICS)),$(HANDOFF_SPEFS))
+HANDOFF_SESSION_ENV := $(if $(filter readback,$(HANDOFF_PARASITICS)),HANDOFF_SPEF_DIR=$(HANDOFF_DIR))
+
 HANDOFF_VIEWS := $(HANDOFF_DIR)/mbd.gds $(HANDOFF_DIR)/mbd.v $(HANDOFF_DIR)/mbd.lef \
 	$(foreach suffix,$(HANDOFF_SUFFIXES),$(HANDOFF_DIR)/mbd_$(suffix).spef) \
 	$(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/mbd_$(model).lib) \
@@ -47,9 +60,10 @@ HANDOFF_LIB_SED := -e '1i /* $(HANDOFF_HEADER) */' -e '1{\|^/\*.*\*/|d}'
 # a copy of the constraints with those pins typed in. It also keeps every port's and endpoint's slack
 # for the comparison in handoff-check.
 HANDOFF_SDC_DIR := $(FLOW_BUILD)/handoff_sdc
-HANDOFF_SDC_ENV = $(LAYPNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CORNERS="$(HANDOFF_CORNERS)"
+HANDOFF_SDC_ENV = $(LAYPNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_SESSION_ENV)
 
-$(HANDOFF_DIR)/mbd_%.sdc: flow/handoff_sdc.tcl flow/setup.tcl tools/handoff.mk constraints/mbd_%.sdc $(RESULTS_DIR)/6_final.odb
+$(HANDOFF_DIR)/mbd_%.sdc: flow/handoff_sdc.tcl flow/setup.tcl tools/handoff.mk constraints/mbd_%.sdc $(RESULTS_DIR)/6_final.odb \
+		$(HANDOFF_SESSION_SPEFS)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_SDC_DIR) $(LOG_DIR)
 	$(HANDOFF_SDC_ENV) HANDOFF_WORK=$(HANDOFF_SDC_DIR) HANDOFF_MODE=$* SDC_FILE=constraints/mbd_$*.sdc \
 		HANDOFF_SDC_STEP=write $(LAYPNR) flow/handoff_sdc.tcl > $(LOG_DIR)/handoff_sdc_$*.log 2>&1 \
@@ -62,7 +76,7 @@ $(HANDOFF_DIR)/mbd.lef: flow/handoff.tcl flow/setup.tcl tools/handoff.mk $(RESUL
 		> $(LOG_DIR)/handoff_lef.log 2>&1 || (tail -20 $(LOG_DIR)/handoff_lef.log; rm -f $@; exit 1)
 	sed -i $(HANDOFF_LEF_SED) $@ || (rm -f $@; exit 1)
 
-$(HANDOFF_DIR)/mbd_%.spef: $(RESULTS_DIR)/6_final.spef
+$(HANDOFF_DIR)/mbd_%.spef: $(HANDOFF_SPEF_SOURCE)
 	@mkdir -p $(HANDOFF_DIR)
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(call handoff_scale,$(call handoff_corner,$*)) PF/' $< > $@
 	grep -q -x '\*C_UNIT $(call handoff_scale,$(call handoff_corner,$*)) PF' $@ || (rm -f $@; exit 1)
@@ -156,7 +170,7 @@ $(HANDOFF_CHECK_DIR)/top_%.passed: $(HANDOFF_CHECK_DIR)/flat_%.txt $(HANDOFF_DIR
 
 # The hand-off constraints against the mode's own: every port's and endpoint's slack at each corner,
 # in a session like the one that wrote them, must be the same to 1 fs
-$(HANDOFF_CHECK_DIR)/sdc_equal_%.passed: $(HANDOFF_DIR)/mbd_%.sdc
+$(HANDOFF_CHECK_DIR)/sdc_equal_%.passed: $(HANDOFF_DIR)/mbd_%.sdc $(HANDOFF_SESSION_SPEFS)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	$(HANDOFF_SDC_ENV) HANDOFF_WORK=$(HANDOFF_SDC_DIR) HANDOFF_MODE=$* SDC_FILE=$< HANDOFF_SDC_STEP=compare \
 		$(LAYPNR) flow/handoff_sdc.tcl > $(HANDOFF_CHECK_DIR)/sdc_equal_$*.log 2>&1 \
@@ -256,11 +270,11 @@ handoff-check-fails: $(HANDOFF_CHECK_DIR)/views.passed $(HANDOFF_CHECK_DIR)/top_
 HANDOFF_CORNER_SDC_DIR := $(FLOW_BUILD)/handoff_corner_sdc
 HANDOFF_CORNER_SDCS := $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/mbd_$(model).sdc)
 handoff_corner_env = $(LAYPNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_CORNER_SDC_DIR)/$(1) \
-	HANDOFF_MODE=$(call model_mode,$(1)) CORNERS=$(call handoff_corner,$(call model_suffix,$(1)))
+	HANDOFF_MODE=$(call model_mode,$(1)) CORNERS=$(call handoff_corner,$(call model_suffix,$(1))) $(HANDOFF_SESSION_ENV)
 
 define handoff_corner_sdc_rule
 $(HANDOFF_DIR)/mbd_$(1).sdc: flow/handoff_sdc.tcl flow/setup.tcl tools/handoff.mk constraints/mbd_$(call model_mode,$(1)).sdc \
-		$(RESULTS_DIR)/6_final.odb
+		$(RESULTS_DIR)/6_final.odb $(HANDOFF_SESSION_SPEFS)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_CORNER_SDC_DIR)/$(1) $(LOG_DIR)
 	$(call handoff_corner_env,$(1)) SDC_FILE=constraints/mbd_$(call model_mode,$(1)).sdc HANDOFF_SDC_STEP=corner \
 		$(LAYPNR) flow/handoff_sdc.tcl > $(LOG_DIR)/handoff_sdc_$(1).log 2>&1 \
@@ -288,6 +302,11 @@ handoff_signoff_spef = $(HANDOFF_SIGNOFF_DIR)/parasitics/$(call model_suffix,$(1
 # The second comparison adds the gap between the two extractions, at most 0.113 ns at slow, 0.061 ns
 # at typ and 0.035 ns at fast. Each of these is on the 19-stage setup path from ring_in_valid, where
 # the hand-off SPEF holds about 2% more capacitance per net, so 0.15 ns is allowed.
+# On release 1.5's layout the layout's extraction reads 3.7% more capacitance than sign-off's at
+# typical (6% on clock nets), and registers move against the mean arrival by 2.3 ps (one standard
+# deviation) from one extraction to the other, so the register nearest the mean on one is up to
+# 5 ps from it on the other. The level's hand-off SPEF is therefore OpenROAD's extraction of the
+# final DEF (HANDOFF_PARASITICS=readback), and both comparisons read the same parasitics.
 HANDOFF_CORNER_TOLERANCE ?= 0.005
 HANDOFF_CORNER_PARASITICS_TOLERANCE ?= 0.15
 handoff_corner_check_env = $(call handoff_sdc_check_env,$(call model_suffix,$(1))) HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -306,7 +325,7 @@ $(HANDOFF_CHECK_DIR)/corner_read_$(1).passed: flow/handoff_check.tcl $(HANDOFF_D
 	grep -E "^SDC|PASS" $(HANDOFF_CHECK_DIR)/corner_read_$(1).log
 	touch $$@
 
-$(HANDOFF_CHECK_DIR)/corner_equal_$(1).passed: $(HANDOFF_DIR)/mbd_$(1).sdc
+$(HANDOFF_CHECK_DIR)/corner_equal_$(1).passed: $(HANDOFF_DIR)/mbd_$(1).sdc $(HANDOFF_SESSION_SPEFS)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	$(call handoff_corner_env,$(1)) SDC_FILE=$$< HANDOFF_SDC_STEP=compare $(LAYPNR) flow/handoff_sdc.tcl \
 		> $(HANDOFF_CHECK_DIR)/corner_equal_$(1).log 2>&1 \
@@ -340,6 +359,18 @@ $(HANDOFF_CHECK_DIR)/corner_paths.passed: scripts/check_handoff_paths.py $(HANDO
 handoff-corners-check: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_CHECK_DIR)/corner_read_$(model).passed \
 	$(HANDOFF_CHECK_DIR)/corner_equal_$(model).passed $(HANDOFF_CHECK_DIR)/corner_signoff_$(model).passed) \
 	$(HANDOFF_CHECK_DIR)/corner_paths.passed
+
+# With the read-back parasitics, the writer of the constraints must stop on a folder without them
+.PHONY: handoff-parasitics-fails
+handoff-parasitics-fails: $(RESULTS_DIR)/6_final.odb
+	rm -rf $(HANDOFF_CHECK_DIR)/parasitics_bad
+	mkdir -p $(HANDOFF_CHECK_DIR)/parasitics_bad/work $(HANDOFF_CHECK_DIR)/parasitics_bad/empty
+	! $(LAYPNR_ENV) HANDOFF_DIR=$(HANDOFF_CHECK_DIR)/parasitics_bad HANDOFF_WORK=$(HANDOFF_CHECK_DIR)/parasitics_bad/work \
+		HANDOFF_MODE=func CORNERS=typ HANDOFF_SPEF_DIR=$(HANDOFF_CHECK_DIR)/parasitics_bad/empty \
+		SDC_FILE=constraints/mbd_func.sdc HANDOFF_SDC_STEP=corner $(LAYPNR) flow/handoff_sdc.tcl \
+		> $(HANDOFF_CHECK_DIR)/parasitics_bad.log 2>&1
+	grep "no hand-off parasitics at .*/empty/mbd_typ_1p20V_25C.spef" $(HANDOFF_CHECK_DIR)/parasitics_bad.log
+	! ls $(HANDOFF_CHECK_DIR)/parasitics_bad/*.sdc 2>/dev/null
 
 # Each check of the six files must fail on a bad input: the writer given two corners, a fast func
 # file without the ring outputs' delays, a slow shift file whose scan budgets count from the clock

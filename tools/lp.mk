@@ -7,7 +7,8 @@
 # kept in place, the capture registers of the ingress macros and the upper sub-6 macro fenced, spare
 # groups aimed 6 um inside each reach, gate root buffers sized to the tree's slew bound, banks
 # clocked 0.25 ns ahead, a downsizing stage after the routed setup round, and a last stage after
-# the shift round for stray repair buffers and hold at the fast corner.
+# the shift round for stray repair buffers and hold at the fast corner. The hand-off parasitics
+# are OpenROAD's extraction of the final DEF, as sign-off extracts it.
 
 LP_DIR ?= build/compact_lp
 LP_SRC := $(LP_DIR)/src
@@ -34,7 +35,7 @@ LP_MAKE = $(LP_SETTINGS) $(MAKE) FLOW_BUILD=$(LP_FLOW) FLOW_SCRIPTS=flow/compact
 	SYNTH_ENV=SYNTH_CLOCK_GATING=1 SPARE_MARGIN=6 CTS_FROM=3_4_spares HOLD_FROM=5_3_downsized FINAL_FROM=5_6_touch \
 	NUM_CORES=$(LP_CORES) SIGNOFF_CONFIG=signoff/mbd_compact_lp.toml CHECK_LEVEL=mbd_compact_lp \
 	DFT_DIR=$(LP_DIR)/dft SCAN_BENCH=$(LP_SRC)/tb/mbd_scan_shift_tb.sv PIN_TABLE=doc/pins_compact.rst \
-	POWER_SOURCE=$(LP_SRC) EQ_NETLIST=$(LP_FLOW)/synth/mbd.v
+	POWER_SOURCE=$(LP_SRC) EQ_NETLIST=$(LP_FLOW)/synth/mbd.v HANDOFF_PARASITICS=readback
 
 ifeq ($(FLOW_BUILD),$(LP_FLOW))
 
@@ -66,6 +67,16 @@ $(RESULTS_DIR)/6_final.ordered: $(call by_content,scripts/order_wires.py scripts
 		--out $(RESULTS_DIR)/6_final_ordered.def
 	mv $(RESULTS_DIR)/6_final_ordered.def $(RESULTS_DIR)/6_final.def
 	touch $@
+
+# The hand-off parasitics: the final DEF, its split nets written as trees, read back by OpenROAD's
+# DEF reader and extracted with the kit's rules, as sign-off extracts it. Every net must read whole.
+$(RESULTS_DIR)/6_final_readback.spef: $(call by_content,flow/compact/readback.tcl scripts/split_nets.py) \
+		$(RESULTS_DIR)/6_final.ordered
+	DEF_FILE=$(RESULTS_DIR)/6_final.def SPEF_FILE=$@.new \
+		openroad -no_splash -no_init -threads $(NUM_CORES) -exit flow/compact/readback.tcl > $(LOG_DIR)/6_final_readback.log 2>&1 \
+		|| (tail -20 $(LOG_DIR)/6_final_readback.log; rm -f $@.new; exit 1)
+	python3 scripts/split_nets.py $@.new --out $(REPORTS_DIR)/readback_split_nets.txt || (rm -f $@.new; exit 1)
+	mv $@.new $@
 
 endif
 
@@ -120,7 +131,7 @@ lp-views: lp-final
 
 # The level's checks of what sign-off does not measure, on its own build
 .PHONY: lp-targets lp-check-floorplan lp-hold-report lp-scan-shift lp-handoff-check \
-	lp-pin-table-check lp-handoff-corners-check lp-shift-power lp-latency lp-random-start lp-xcheck lp-wires
+	lp-pin-table-check lp-handoff-corners-check lp-handoff-parasitics-fails lp-shift-power lp-latency lp-random-start lp-xcheck lp-wires
 lp-targets: $(LP_SRC)/patched
 	$(LP_MAKE) targets
 
@@ -141,6 +152,9 @@ lp-pin-table-check: $(LP_SRC)/patched
 
 lp-handoff-corners-check: $(LP_SRC)/patched
 	$(LP_MAKE) handoff-corners-check
+
+lp-handoff-parasitics-fails: $(LP_SRC)/patched
+	$(LP_MAKE) handoff-parasitics-fails
 
 lp-shift-power: $(LP_SRC)/patched
 	$(LP_MAKE) shift-power
@@ -227,14 +241,11 @@ lp-power-targets-fails:
 # layout tool extracts from its database, must have no split net either.
 .PHONY: lp-readback lp-own-parasitics
 lp-readback: $(LP_SRC)/patched
-	$(LP_MAKE) $(LP_RESULTS)/6_final.ordered
-	DEF_FILE=$(LP_RESULTS)/6_final.def SPEF_FILE=$(LP_RESULTS)/6_final_readback.spef \
-		openroad -no_splash -no_init -threads $(LP_CORES) -exit flow/compact/readback.tcl > $(LP_LOGS)/6_final_readback.log 2>&1 \
-		|| (tail -20 $(LP_LOGS)/6_final_readback.log; exit 1)
+	$(LP_MAKE) $(LP_RESULTS)/6_final_readback.spef
 	python3 scripts/split_nets.py $(LP_RESULTS)/6_final_readback.spef --out $(LP_REPORTS)/readback_split_nets.txt
 
 lp-own-parasitics: $(LP_RESULTS)/6_final.odb
-	python3 scripts/split_nets.py $(LP_FLOW)/handoff/mbd_typ_1p20V_25C.spef
+	python3 scripts/split_nets.py $(LP_RESULTS)/6_final.spef
 
 # The split-net script must name the split net of a crafted SPEF, and stop on a file that is no SPEF
 .PHONY: lp-split-nets-fails

@@ -7,7 +7,10 @@
 POWER_DIR := build/power/$(patsubst build/%,%,$(FLOW_BUILD))
 POWER_NETLIST := $(RESULTS_DIR)/6_final.v
 POWER_DB := $(RESULTS_DIR)/6_final.odb
-POWER_SPEF := $(FLOW_BUILD)/handoff/mbd_typ_1p20V_25C.spef
+# The layout's own extraction at typical, which is also the hand-off SPEF at typical up to release
+# 1.4; release 1.5 hands off OpenROAD's extraction, and its power is read on its own extraction as
+# 1.4's is, so that both databases are measured alike
+POWER_SPEF := $(RESULTS_DIR)/6_final.spef
 POWER_REPORT := $(REPORTS_DIR)/shift_power.txt
 POWER_VCD := $(POWER_DIR)/shift.vcd
 POWER_SCOPE := mbd_scan_shift_tb/dut

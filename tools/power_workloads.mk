@@ -84,9 +84,9 @@ power-idle-rtl: $(POWER_SOURCE)/patched
 	grep -qx 'BENCH PASS' $(POWER_RTL_DIR)/poppy.log || (tail -20 $(POWER_RTL_DIR)/poppy.log; exit 1)
 
 # Power by group and by unit at the typical corner, from each dump, on the routed database with its
-# typical SPEF and the functional constraints. The analysis runs with four threads.
+# own typical SPEF (as for shift power) and the functional constraints. The analysis runs with four threads.
 POWER_BREAKDOWN_ENV = FLOW_DIR=flow RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) NUM_CORES=$(POWER_THREADS) \
-	SDC_FILE=$(SDC_FUNC) CORNERS=typ SPEF_FILE=$(FLOW_BUILD)/handoff/mbd_typ_1p20V_25C.spef
+	SDC_FILE=$(SDC_FUNC) CORNERS=typ SPEF_FILE=$(RESULTS_DIR)/6_final.spef
 POWER_BREAKDOWN := laypnr -exit -no_init -threads $(POWER_THREADS) flow/power_breakdown.tcl
 
 .PHONY: power-breakdown power-breakdown-workload power-breakdown-idle power-breakdown-fails

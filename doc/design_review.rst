@@ -589,11 +589,15 @@ release 1.3 record) and RV-6 are answered here too.
        still read up to 0.11 ns from sign-off's, because the two extractions
        differ (listed as a weakness). The 0.06 and 0.21 ns of the finding
        were the layout timer's credit for a shared clock path, which
-       sign-off and the chip's timer do not give.
+       sign-off and the chip's timer do not give. Release 1.5 hands off
+       OpenROAD's extraction of its final DEF, sign-off's, and picks the
+       reference pins on it: within 1.1 ps on both parasitics (build L15).
      - make eco3-handoff-corners-check and compact-handoff-corners-check,
        failing on a file without a port's delays, on a dropped reference
        pin, on a file read at the wrong corner, on a file that sources the
-       helper and on an unreadable sign-off row (the -fails targets)
+       helper and on an unreadable sign-off row (the -fails targets); make
+       lp-handoff-corners-check, and lp-handoff-parasitics-fails, failing
+       when the hand-off SPEF is missing
    * - RV-6
      - The 1.3 change reached Via3 and Metal4, because nets that only gained
        or lost a pin were routed whole again.

@@ -530,7 +530,7 @@ change of its floorplan or software. The spares are designed in as in 1.4,
 with the 1.2 mix and names, in 105 groups aimed 6 um inside each reach.
 
 Power at the typical corner, both estimates on the kit's typical views, from
-run F18:
+run F20 (F18 gave the same figures):
 
 ============================================  ============  ============
 Workload                                      Release 1.4   Release 1.5
@@ -546,6 +546,14 @@ half of 1.4's, and it rises within a cycle when traffic starts. In scan shift
 every gate is open, so shift draws a little more than 1.4's. Its clock
 insertion delay is up to 3.605 ns at the slow corner in shift and 3.245 ns in
 func (1.4: 2.715 ns), which the chip's clock balancing must allow for; this
-misses the 3.0 ns target and is listed as open. The hand-off constraints of
-func at the typical corner put the scan ports' budgets 5 ps from sign-off's
-figures, one step over the project's own tolerance, which is also listed.
+misses the 3.0 ns target and is listed as open.
+
+The hand-off SPEF of release 1.5 differs in kind from 1.4's: it is OpenROAD's
+extraction of the final DEF with the kit's rules, the extraction that sign-off
+times (capacitance scaled by 1.12 at slow and 0.88 at fast, as before), where
+1.4's and the earlier releases' come from the layout tool's own extraction,
+which holds about 4% more capacitance. The constraints of each mode and corner
+pick their reference pins on it, so a chip that reads the hand-off SPEF and a
+corner's file gets sign-off's port figures: ``make lp-handoff-corners-check``
+found them within 1.1 ps at every mode and corner on both parasitics (build
+L15 and run F20).

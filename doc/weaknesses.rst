@@ -119,8 +119,8 @@ Release 1.5
 -----------
 
 - The power-recovered level misses the 3.0 ns insertion delay: 3.605 ns in
-  shift and 3.245 ns in func at the slow corner in run F18, against 2.715 ns
-  in 1.4. Every gated branch carries the gate and the tree level behind it,
+  shift and 3.245 ns in func at the slow corner in runs F18 and F20, against
+  2.715 ns in 1.4. Every gated branch carries the gate and the tree level behind it,
   the core root is padded to the sub-6 branch behind the divider and its mux,
   and in shift the scan clock's way to the domain muxes is 0.36 ns longer than
   clk_core's. Four tries missed, and the row stands in ``signoff/pending``.
@@ -149,3 +149,9 @@ Release 1.5
   pointer synchronizer's reset stuck at 0 and a loop constant in a buffer
   reset; no better test was written for them.
 - The latency bench runs on the level's RTL copy, not its netlist.
+- The layout tool's own extraction, on which the flow closes timing, holds
+  3.7% more capacitance than sign-off's at typical (6% on clock nets, one
+  reading on build L14's database). Release 1.5 therefore hands off OpenROAD's
+  extraction, which equals sign-off's; the layout's own timing and the
+  project's power figures stay on the layout tool's extraction, and the
+  releases before 1.5 hand off that one.

@@ -78,6 +78,9 @@ L13    route        26,477      met          0           met        4,484      0
 L14    sign-off     26,477      +0.231       0           +0.091     4,484      0      743,231     lp.rst
 F18    sign-off     26,477      +0.231       0           +0.091     4,484      0      743,231     lp.rst, release-1.5.rst
 F19    release      26,477      +0.231       0           +0.091     4,484      0      743,231     release-1.5.rst
+L15    hand-off     26,477      +0.231       0           +0.091     4,484      0      743,231     lp.rst
+F20    sign-off     26,477      +0.231       0           +0.091     4,484      0      743,231     lp.rst, release-1.5.rst
+F21    release      26,477      +0.231       0           +0.091     4,484      0      743,231     release-1.5.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
@@ -135,7 +138,10 @@ like every overflow here, is that of global routing. L12 was stopped for L13. L1
 is the build that F18 repeats. F17, the release bars on F16's build, was
 stopped with the session before it ended and is not recorded. F18 is ``make
 signoff`` from an empty build folder in a fresh clone, and F19 the release
-bars on its build (``release-1.5.rst``).
+bars on its build (``release-1.5.rst``). L15 is L14's build (F18's layout)
+with only the hand-off rebuilt on OpenROAD's extraction of the final DEF, so
+its figures are L14's. F20 and F21 repeat F18 and F19 on the commit with
+that change; the level's layout came out byte for byte F18's.
 
 L1 to L10 are the power recovery builds of ``mbd_compact_lp`` (release 1.5),
 each the whole layout with the level's own timing unless the stage column

@@ -1,4 +1,4 @@
-Power recovery (runs L1 to L14, F16 to F19)
+Power recovery (runs L1 to L15, F16 to F21)
 ===========================================
 
 Release 1.5 is the compact derivative with its power recovered, built from RTL as the level
@@ -9,8 +9,9 @@ the level. This record gives the breakdown of 1.4 that the work started from, ea
 what it saved and cost, and the figures of 1.5 beside 1.4's.
 
 All power figures here are estimates at the typical corner (1.20 V, 25 C) on the kit's typical
-views, with the routed block's typical SPEF and the functional constraints. They come from
-``flow/power_breakdown.tcl`` unless they are marked as sign-off's.
+views, with the routed block's typical SPEF from the layout tool's own extraction and the
+functional constraints. They come from ``flow/power_breakdown.tcl`` unless they are marked as
+sign-off's.
 
 How power is measured
 ---------------------
@@ -186,6 +187,26 @@ eight registers drive them without a buffer gave register clock slews up to 1.29
   with a margin of 7.6 um (scheduler 86.9, margin 13.1; ring node and parser 125.0, margin 15.0),
   skew 0.455 ns, insertion 3.605 ns in shift, hold-fix share 2.89%.
 
+**L15, the hand-off parasitics.** In F18 ``make lp-handoff-corners-check`` missed by 5.0 ps on
+the 16 scan ports in func at typical. The layout tool's extraction, which wrote the hand-off
+SPEF, holds 3.7% more capacitance than sign-off's at typical (6% on clock nets), and from one
+extraction to the other a register's clock arrival moves against the mean arrival by 2.3 ps (one
+standard deviation over clk_core's 5,168 register and latch clock pins, up to 10.7 ps). So the
+register nearest the mean on one extraction, ``u_scheduler.sequence_number[24]``, sits 4.7 ps
+from it on the other. These three figures come from one reading on L14's database, with
+OpenSTA on both SPEFs; make does not repeat it. OpenROAD's extraction of the final DEF, which
+the read-back of RV-8 runs, equals sign-off's typical SPEF net for net (38,776 nets). From L15
+the level hands off that extraction (``HANDOFF_PARASITICS=readback`` in ``tools/lp.mk``), with
+capacitance scaled by 1.12 at slow and 0.88 at fast as before, and the sessions that write and
+compare its hand-off constraints read those files instead of extracting. L15 is L14's build
+with only the hand-off rebuilt: the corner check's largest difference fell from 5.0 ps to 1.1 ps
+(``mac_tdata[42]``, func at typical) on sign-off's parasitics, and from 44.7 ps to the same
+1.1 ps on the hand-off SPEF. The six timing models were rebuilt, read back by ``make
+lp-handoff-check`` and committed. ``make lp-hold-report`` reads the hand-off SPEF too, and now
+gives the SRAM data inputs +0.091 ns at fast in func, sign-off's figure (+0.095 ns on the layout
+tool's extraction). Power by script stays on the layout tool's own extraction, on which 1.4 is
+measured, so both databases are still measured alike and the power figures do not change.
+
 **Downsizing** (stage ``5_3_downsized``, in L3 to L7). After the routed setup round, cells with
 slack are sized down while 0.15 ns of setup is kept: 1,021 cells down and 33 up in L7, slack
 0.279 to 0.212 ns, and 0.47% of the power at the slow corner with the layout's default
@@ -242,22 +263,22 @@ holds 82 gates in 1.4 and 635 in 1.5.
 What is open
 ------------
 
-- **Insertion delay** 3.605 ns in shift and 3.245 ns in func at slow in F18, against 3.0 ns
+- **Insertion delay** 3.605 ns in shift and 3.245 ns in func at slow in F18 and F20, against 3.0 ns
   (1.4: 2.715 ns). Every gated branch carries the gate and the tree level behind it, about
   0.45 ns at slow; the core root is padded 0.55 ns to the sub-6 branch behind the divider and its
   mux; and in shift the scan clock's way to the domain muxes is 0.36 ns longer than clk_core's.
   The four tries are L4's smaller root buffer, L6's gates of eight registers, gates driving their
   registers directly, and L11's gate roots sized to the tree's slew bound, which closed the skew
-  but moved the insertion delay by 36 ps only.
-- **Hand-off constraints at typical** (``make lp-handoff-corners-check``): in func at the
-  typical corner the 16 scan ports' budgets come 5.0 ps from sign-off's figures, against the
-  check's 5 ps tolerance; every other mode and corner is within it. The budgets count from the
-  register nearest clk_core's mean arrival, which the layout's own extraction finds in
-  ``u_scheduler.sequence_number[24]`` and sign-off's in
-  ``u_descriptor_queue.g_entry[19].value[24]``; with sign-off's parasitics the two arrive 5 ps
-  apart. The same constraints written from an exact extraction of every net, in place of the
-  selective one, name the same register, so the choice follows the two extractors and not the
-  precision of the layout's. F16 missed its hand-off checks as well.
+  but moved the insertion delay by 36 ps only. On L15's database the latest register in shift,
+  ``u_ingress.held_data[55]``, is reached in 3.599 ns on sign-off's parasitics and 3.611 ns on
+  the layout tool's (OpenSTA, late, slow), so the extraction is not the cause. Its early path
+  runs 0.97 ns from ``clk_scan`` to the core mux through five ``buf_16`` (one 0.31 pF net with a
+  0.47 ns slew at its far end), 0.21 ns in the mux, 0.44 ns in the four ``buf_1`` of padding,
+  1.26 ns in five tree levels, 0.15 ns in its gate and 0.17 ns in the gate's buffer. These
+  figures are one reading, not a make target.
+- The hand-off constraints at typical, open after F18 by 5.0 ps, are closed by L15's hand-off
+  parasitics: in F20 ``make lp-handoff-corners-check`` passed at every mode and corner, the
+  largest difference 1.1 ps (``mac_tdata[42]``, func at typical) on both parasitics.
 
 What was not checked
 --------------------

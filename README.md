@@ -24,14 +24,15 @@ north-south wires run through open core.
 
 The figures of 1.0 and 1.1 come from runs F8 and F9, those of 1.2 from F10 and
 F11, those of 1.3 from F12 and F13, and those of the derivative from F14 and
-F15, and those of 1.5 from F18 and F19. The first run of each pair is `make signoff SIGNOFF_FLAGS=--record` from
+F15, and those of 1.5 from F20 and F21 (equal to F18's and F19's). The first
+run of each pair is `make signoff SIGNOFF_FLAGS=--record` from
 an empty build folder in a fresh clone, which also rebuilds the earlier
 releases with their released figures. The second signs off every level with
 the release bars on that build. Slack is sign-off's, with its extracted
 parasitics and 5% OCV, and the other rows are the project's own checks on the
 same build.
 
-| Target | Limit | 1.0 (F8, F9) | 1.1 (F8, F9) | 1.2 (F10, F11) | 1.3 (F12, F13) | 1.4 compact (F14, F15) | 1.5 compact_lp (F18, F19) | Judged by |
+| Target | Limit | 1.0 (F8, F9) | 1.1 (F8, F9) | 1.2 (F10, F11) | 1.3 (F12, F13) | 1.4 compact (F14, F15) | 1.5 compact_lp (F20, F21) | Judged by |
 |---|---|---|---|---|---|---|---|---|
 | setup, slow corner (1.08 V, 125 C), func / shift | 0 ns | +0.283 / +1.447 ns | +0.264 / +1.447 ns | +0.264 / +1.447 ns | +0.264 / +1.447 ns | +0.383 / +1.211 ns | +0.231 / +1.186 ns | sign-off slack |
 | hold, fast corner (1.32 V, -40 C), func / shift | 0 ns, aim +0.050 ns | +0.063 / +0.063 ns | +0.063 / +0.086 ns | +0.063 / +0.085 ns | +0.063 / +0.085 ns | +0.096 / +0.096 ns | +0.091 / +0.114 ns | sign-off slack |
@@ -65,21 +66,22 @@ power figures of 1.5 are estimates on the kit's typical views.
 
 ## Status
 
-Run F18 (`make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a
-fresh clone of a2d1f60) rebuilt every level, and run F19 signed each off with
+Run F20 (`make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a
+fresh clone of e2bb532) rebuilt every level, and run F21 signed each off with
 the release bars on that build: **SIGNOFF PASS** for `mbd`, `mbd_eco1`,
 `mbd_eco2`, `mbd_eco3`, `mbd_compact` and `mbd_compact_lp` in both runs
-(commit 6a8d9b7). Every project check of 1.0 to 1.4 passed in F18. Releases 1.0 to 1.4 keep their released figures.
+(commit e2bb532). Every project check of 1.0 to 1.4 passed in F20, and
+releases 1.0 to 1.4 keep their released figures.
 
-Release 1.5, the power-recovered derivative `mbd_compact_lp` (commit
-6a8d9b7, figures of F18), gives SIGNOFF PASS with the release bars and
-meets both power targets (66.73 mW by sign-off's check against 83.2 mW, and
-8.529 mW idle against half of 1.4's 17.719 mW). Two of its project targets
-stand open in `signoff/pending`: the clock insertion delay is 3.605 ns against
-3.0 ns after four tries, and the hand-off constraints of func at the typical
-corner put the scan ports' budgets 5.0 ps from sign-off's figures, against the
-check's 5 ps tolerance. `runs/release-1.5.rst` records the release,
-`runs/lp.rst` the work, and `doc/weaknesses.rst` the known weaknesses.
+Release 1.5, the power-recovered derivative `mbd_compact_lp` (commit e2bb532,
+figures of F20), gives SIGNOFF PASS with the release bars and meets both power
+targets (66.73 mW by sign-off's check against 83.2 mW, and 8.529 mW idle
+against half of 1.4's 17.719 mW). Its hand-off SPEF is the extraction that
+sign-off reads, and its hand-off constraints give sign-off's port figures
+within 1.1 ps. One project target stands open in `signoff/pending`: the clock
+insertion delay is 3.605 ns against 3.0 ns after four tries, so `make
+lp-targets` misses. `runs/release-1.5.rst` records the release, `runs/lp.rst`
+the work, and `doc/weaknesses.rst` the known weaknesses.
 
 ## Building and testing
 

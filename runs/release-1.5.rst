@@ -74,7 +74,8 @@ Verdicts
    SIGNOFF PASS mbd_compact_lp: 32 passed; not applicable: frozen, levels
 
 CI (``.ci/run``) on a clean clone of e2bb532 with an empty HOME printed ``ci: 9 passed, 0
-failed`` after 14 minutes 3 seconds, with F20 running on the same machine.
+failed`` after 14 minutes 3 seconds, with F20 running on the same machine, and on a clean
+clone of f60253a, the release's records, after 11 minutes 58 seconds.
 
 Figures
 -------

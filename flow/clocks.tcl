@@ -467,6 +467,18 @@ proc distribute_scan_clock {} {
         lappend stops [list [expr {$x + ($root_x - $x) * $share}] [expr {$y + ($root_y - $y) * $share}]]
       }
     }
+    # With SCAN_STOP_MERGE set, a stop within that distance of the one before it, or of the root,
+    # is left out, since clk_core's path can have its port buffer and mux side by side
+    if {[info exists ::env(SCAN_STOP_MERGE)]} {
+      set kept {}
+      set last [list $root_x $root_y]
+      foreach at [lreverse $stops] {
+        if {abs([lindex $at 0] - [lindex $last 0]) + abs([lindex $at 1] - [lindex $last 1]) < $::env(SCAN_STOP_MERGE)} continue
+        lappend kept $at
+        set last $at
+      }
+      set stops [lreverse $kept]
+    }
     set pin $mux/A1
     set hop 0
     foreach at $stops {

@@ -82,8 +82,56 @@ foreach domain {core mac eb ring s6} {
 }
 detailed_placement
 
-# The sub-6 tree is built again from where its mux now stands
-clock_tree_synthesis -clk_nets [[[$s6_mux findITerm X] getNet] getName] {*}$tree_options
+# The sub-6 tree is built again from where its mux now stands. A level with a small root buffer
+# can give this tree a strong one (SUB6_ROOT_BUFFER): its root drives a long way to the sub-6
+# corner, and the core root is padded to whatever the sub-6 branch takes.
+set s6_options $tree_options
+if {[info exists ::env(SUB6_ROOT_BUFFER)]} {
+  set s6_options [lreplace $tree_options end end $::env(SUB6_ROOT_BUFFER)]
+}
+clock_tree_synthesis -clk_nets [[[$s6_mux findITerm X] getNet] getName] {*}$s6_options
+
+# clk_core's way to its mux
+# The tree builder buffers the port net as a tree of its own, and its leaf buffer can land far off
+# the way to the port buffer beside the mux (run F20: 270 um west of the port, 1.0 ns from port to
+# mux at slow). With PORT_PATH_BUFFER set, those buffers go, and the port net gets one buffer at
+# the port and a repeater halfway along the L to the port buffer. clk_scan follows these stops.
+if {[info exists ::env(PORT_PATH_BUFFER)]} {
+  set cell $::env(PORT_PATH_BUFFER)
+  set bterm [[block] findBTerm clk_core]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      error "clk_core port net: [llength $loads] loads, one expected"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[string match clk_core_port* [$inst getName]]} break
+    puts "clocks: port path buffer [$inst getName] ([[$inst getMaster] getName]) taken out"
+    unbuffer $inst
+  }
+  set port_buffer $inst
+
+  set box [$bterm getBBox]
+  set core [[block] getCoreArea]
+  set x [expr {min(max([microns [expr {([$box xMin] + [$box xMax]) / 2}]], [microns [$core xMin]] + 5), [microns [$core xMax]] - 10)}]
+  set y [expr {min(max([microns [expr {([$box yMin] + [$box yMax]) / 2}]], [microns [$core yMin]] + 2), [microns [$core yMax]] - 5)}]
+  insert_buffer -buffer_cell $cell -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
+      -buffer_name clk_core_entry -net_name clk_core_entry
+
+  # Halfway along the L, across first, then up or down
+  lassign [pin_location [$port_buffer findITerm A]] x1 y1
+  set half [expr {(abs($x1 - $x) + abs($y1 - $y)) / 2.0}]
+  if {$half <= abs($x1 - $x)} {
+    set at [list [expr {$x + ($x1 > $x ? $half : -$half)}] $y]
+  } else {
+    set rest [expr {$half - abs($x1 - $x)}]
+    set at [list $x1 [expr {$y + ($y1 > $y ? $rest : -$rest)}]]
+  }
+  insert_buffer -buffer_cell $cell -load_pins [get_pins [$port_buffer getName]/A] -location $at \
+      -buffer_name clk_core_repeater -net_name clk_core_repeater
+  puts [format "clocks: port path of clk_core rebuilt, repeater at %.1f %.1f, %.1f um each way" {*}$at $half]
+  detailed_placement
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -12,6 +12,7 @@ include tools/eco2.mk
 include tools/eco3.mk
 include tools/compact.mk
 include tools/lp.mk
+include tools/mutants.mk
 -include tools/eco1_bench.mk
 -include tools/eco3_bench.mk
 -include tools/power.mk

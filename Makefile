@@ -40,7 +40,7 @@ eco3-latency: $(ECO3_SRC)/patched
 	bash scripts/latency.sh 11 $(ECO3_SRC)
 
 # What CI runs on every landing
-ci: test eco1-test eco2-test eco3-test latency random-start flow-ci compact-ci lp-ci
+ci: test eco1-test eco2-test eco3-test latency random-start mutant-checks mutant-checks-fails flow-ci compact-ci lp-ci
 
 # Everything from a clean build to GDS, the whole sign-off run, then the project's own checks of
 # what the sign-off tool does not measure. Every part runs, and the target fails if any part fails.

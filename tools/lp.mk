@@ -5,10 +5,11 @@
 # The 1.0 rules run on the level's own build folder through a sub-make, with the derivative's
 # layout scripts and these settings: clock gating in synthesis, pins read from 1.4's abstract and
 # kept in place, the capture registers of the ingress macros and the upper sub-6 macro fenced, spare
-# groups aimed 6 um inside each reach, gate root buffers sized to the tree's slew bound, banks
-# clocked 0.25 ns ahead, a downsizing stage after the routed setup round, and a last stage after
-# the shift round for stray repair buffers and hold at the fast corner. The hand-off parasitics
-# are OpenROAD's extraction of the final DEF, as sign-off extracts it.
+# groups aimed 6 um inside each reach, gate root buffers sized to the tree's slew bound, a strong
+# sub-6 root, clk_core's port path rebuilt with a repeater halfway and the scan clock's stops
+# merged, banks clocked 0.25 ns ahead, a downsizing stage after the routed setup round, and a last
+# stage after the shift round for stray repair buffers and hold at the fast corner. The hand-off
+# parasitics are OpenROAD's extraction of the final DEF, as sign-off extracts it.
 
 LP_DIR ?= build/compact_lp
 LP_SRC := $(LP_DIR)/src

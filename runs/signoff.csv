@@ -31,19 +31,19 @@ mbd_compact,timed_endpoints,28478
 mbd_compact,wire_length_um,3.08902e+06
 mbd_compact_lp,bench_ingress_words_per_kcycle,1000
 mbd_compact_lp,bench_s6_words_per_kcycle_during_eb_reset,496
-mbd_compact_lp,cell_area_um2,764949
+mbd_compact_lp,cell_area_um2,762594
 mbd_compact_lp,core_area_um2,3.39168e+06
 mbd_compact_lp,die_area_um2,3.47298e+06
 mbd_compact_lp,excepted_endpoints,842
 mbd_compact_lp,exceptions,36
-mbd_compact_lp,hold_slack_ns,0.090895
+mbd_compact_lp,hold_slack_ns,0.060857
 mbd_compact_lp,max_delays_ns,2
 mbd_compact_lp,period_ns,8.138
-mbd_compact_lp,power_mw,66.7309
-mbd_compact_lp,setup_slack_ns,0.230772
+mbd_compact_lp,power_mw,66.6452
+mbd_compact_lp,setup_slack_ns,0.222879
 mbd_compact_lp,synth_cells,26477
 mbd_compact_lp,timed_endpoints,30368
-mbd_compact_lp,wire_length_um,3.20619e+06
+mbd_compact_lp,wire_length_um,3.20194e+06
 mbd_eco1,bench_ingress_words_per_kcycle,1000
 mbd_eco1,bench_s6_words_per_kcycle_during_eb_reset,496
 mbd_eco1,cell_area_um2,749567

@@ -591,7 +591,7 @@ release 1.3 record) and RV-6 are answered here too.
        were the layout timer's credit for a shared clock path, which
        sign-off and the chip's timer do not give. Release 1.5 hands off
        OpenROAD's extraction of its final DEF, sign-off's, and picks the
-       reference pins on it: within 1.1 ps on both parasitics (build L15).
+       reference pins on it: within 0.8 ps on both parasitics (run F22).
      - make eco3-handoff-corners-check and compact-handoff-corners-check,
        failing on a file without a port's delays, on a dropped reference
        pin, on a file read at the wrong corner, on a file that sources the
@@ -678,10 +678,10 @@ the next metal-only change.
        RTL's own gates and the record and beat gates take more, and the tree
        builder balances the level behind each against its domain. Every
        gate's enable is timed to its clock pin. The deeper gated branches
-       cost insertion delay, which is open (3.605 ns against 3.0 ns in run
-       F18).
+       cost insertion delay, which the level wins back on clk_core's way
+       from its port to its mux and at the sub-6 tree's root (2.924 ns
+       against 3.0 ns in run F22, 3.605 ns in F18).
      - sign-off's electrical, clocks and slack checks; make lp-targets
-       (insertion delay open in ``signoff/pending``)
    * - RV-8
      - A spare tie net read as open by sign-off's extraction was fixed with
        a list of net names and no cause.
@@ -702,8 +702,8 @@ the next metal-only change.
        from the macro's pins, with 0.383 ns.
      - minor
      - Both ingress macros' capture registers are fenced in their channel.
-       The ingress reads are now at most 68.7 um long with 0.759 ns of slack
-       (run F18; 68.2 um and 0.722 ns in F16).
+       The ingress reads are now at most 69.0 um long with 0.762 ns of slack
+       (run F22; 68.7 um and 0.759 ns in F18, 68.2 um and 0.722 ns in F16).
      - make lp-wires, beside make compact-wires; sign-off slack at slow
    * - RV-10
      - The derivative's spare reach was 149.7 um against 150 um.
@@ -712,9 +712,10 @@ the next metal-only change.
        plan's 8 um allowance (105 groups, 2.92% of the cell area), and the
        spare check prints the margin left below each reach. A buffer that a
        routed repair round leaves out of every group's reach, far outside its
-       own pins' box, goes back to that box in the last stage. Run F18:
-       reach 142.4 um (margin 7.6 um), scheduler 86.9 um (13.1 um), ring
-       node and parser 125.0 um (15.0 um); run F16 had 2.1, 5.7 and 9.2 um.
+       own pins' box, goes back to that box in the last stage. Run F22:
+       reach 138.2 um (margin 11.8 um), scheduler 86.9 um (13.1 um), ring
+       node and parser 125.0 um (15.0 um); run F18 had 7.6, 13.1 and 15.0 um
+       and run F16 2.1, 5.7 and 9.2 um.
      - make lp-spare-check
    * - RV-11
      - The README was 349 lines with three pictures, mostly history and

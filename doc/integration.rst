@@ -530,23 +530,23 @@ change of its floorplan or software. The spares are designed in as in 1.4,
 with the 1.2 mix and names, in 105 groups aimed 6 um inside each reach.
 
 Power at the typical corner, both estimates on the kit's typical views, from
-run F20 (F18 gave the same figures):
+run F22:
 
 ============================================  ============  ============
 Workload                                      Release 1.4   Release 1.5
 ============================================  ============  ============
-sustained bench workload, sign-off's check    85.782 mW     66.73 mW
-sustained bench workload, project's script    77.376 mW     62.676 mW
-idle (framers ready, no MAC traffic)          17.719 mW     8.529 mW
-scan shift, project's script                  17.81 mW      18.99 mW
+sustained bench workload, sign-off's check    85.782 mW     66.65 mW
+sustained bench workload, project's script    77.376 mW     62.586 mW
+idle (framers ready, no MAC traffic)          17.719 mW     8.503 mW
+scan shift, project's script                  17.81 mW      18.92 mW
 ============================================  ============  ============
 
 The block gates most of its registers' clocks, so its current at idle is about
 half of 1.4's, and it rises within a cycle when traffic starts. In scan shift
 every gate is open, so shift draws a little more than 1.4's. Its clock
-insertion delay is up to 3.605 ns at the slow corner in shift and 3.245 ns in
-func (1.4: 2.715 ns), which the chip's clock balancing must allow for; this
-misses the 3.0 ns target and is listed as open.
+insertion delay is up to 2.924 ns at the slow corner in shift and 2.732 ns in
+func (1.4: 2.715 ns), within the 3.0 ns target, and the chip's clock balancing
+takes it from the timing models as for 1.4.
 
 The hand-off SPEF of release 1.5 differs in kind from 1.4's: it is OpenROAD's
 extraction of the final DEF with the kit's rules, the extraction that sign-off
@@ -555,5 +555,5 @@ times (capacitance scaled by 1.12 at slow and 0.88 at fast, as before), where
 which holds about 4% more capacitance. The constraints of each mode and corner
 pick their reference pins on it, so a chip that reads the hand-off SPEF and a
 corner's file gets sign-off's port figures: ``make lp-handoff-corners-check``
-found them within 1.1 ps at every mode and corner on both parasitics (build
-L15 and run F20).
+found them within 0.8 ps at every mode and corner on both parasitics (run
+F22).

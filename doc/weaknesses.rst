@@ -20,9 +20,12 @@ Release 1.0
   reference register for the port budgets.
 - One MAC-side reset adds 1 to 0x37 however many packets it loses. This holds
   in every release, and the interface document says so.
-- Three of the drawn mutants survive and cannot change a port. A fourth (bit
-  30 of a 32-bit drop counter) is not reached by a short run. The plan gives
-  the reasons.
+- Three of sign-off's drawn mutants survive the top-level bench and cannot
+  change a port. A fourth (bit 30 of a 32-bit drop counter) is not reached by
+  a short run. The plan gives the reasons. The white-box testbench of ``make
+  mutant-checks`` kills all four on the RTL of every level
+  (``runs/mutants.rst``), but it runs only in the project's simulator, and
+  sign-off's draw still lists them.
 - The scan shift simulation runs without delays. It proves the chains'
   connections and lengths and that every SRAM enable is low at each shift
   edge, but shift timing rests on the shift-mode timing analysis. Scan
@@ -118,12 +121,13 @@ Release 1.4
 Release 1.5
 -----------
 
-- The power-recovered level misses the 3.0 ns insertion delay: 3.605 ns in
-  shift and 3.245 ns in func at the slow corner in runs F18 and F20, against
-  2.715 ns in 1.4. Every gated branch carries the gate and the tree level behind it,
-  the core root is padded to the sub-6 branch behind the divider and its mux,
-  and in shift the scan clock's way to the domain muxes is 0.36 ns longer than
-  clk_core's. Four tries missed, and the row stands in ``signoff/pending``.
+- The power-recovered level meets the 3.0 ns insertion delay with 76 ps to
+  spare in shift at the slow corner (2.924 ns, 2.732 ns in func, run F22),
+  against 2.715 ns in 1.4. Every gated branch still carries the gate and a
+  tree level behind it, and the core root is still padded 0.59 ns to the
+  sub-6 branch behind the divider and its mux. The margin rests on the way
+  from clk_core's port to its mux that the level's settings rebuild, which
+  they do for clk_core alone, and on the scan clock's stops along it.
 - OpenROAD's DEF reader, which sign-off's extraction uses, still joins a
   net's paths in the order in which they are listed. The level's flow reads
   its final DEF back and writes the nets that read in pieces as trees (RV-8);
@@ -145,9 +149,10 @@ Release 1.5
   placed netlist, since no reference register pairs with the lockup latches
   when registers are paired; sign-off's equivalence check carries the proof
   to the routed netlist.
-- Mutant survivors on the level's RTL: a clock gate's clock pin inverted, a
-  pointer synchronizer's reset stuck at 0 and a loop constant in a buffer
-  reset; no better test was written for them.
+- Sign-off's draw on the level leaves two or three survivors of the same four
+  (a clock gate's clock pin inverted, a pointer synchronizer's reset stuck at
+  0, a loop constant in a buffer reset). The white-box testbench kills them on
+  the level's RTL as on the others, outside sign-off.
 - The latency bench runs on the level's RTL copy, not its netlist.
 - The layout tool's own extraction, on which the flow closes timing, holds
   3.7% more capacitance than sign-off's at typical (6% on clock nets, one

@@ -81,6 +81,9 @@ F19    release      26,477      +0.231       0           +0.091     4,484      0
 L15    hand-off     26,477      +0.231       0           +0.091     4,484      0      743,231     lp.rst
 F20    sign-off     26,477      +0.231       0           +0.091     4,484      0      743,231     lp.rst, release-1.5.rst
 F21    release      26,477      +0.231       0           +0.091     4,484      0      743,231     release-1.5.rst
+L16    clock tree   26,477      +0.223       0           +0.061     4,651      --     740,876     lp.rst
+F22    sign-off     26,477      +0.223       0           +0.061     4,651      0      740,876     lp.rst, release-1.5.rst
+F23    release      26,477      +0.223       0           +0.061     4,651      0      740,876     release-1.5.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
@@ -142,6 +145,12 @@ bars on its build (``release-1.5.rst``). L15 is L14's build (F18's layout)
 with only the hand-off rebuilt on OpenROAD's extraction of the final DEF, so
 its figures are L14's. F20 and F21 repeat F18 and F19 on the commit with
 that change; the level's layout came out byte for byte F18's.
+L16 is the fifth try at the level's insertion delay: clk_core's way from
+its port to its mux rebuilt and a strong root for the sub-6 tree, with
+sign-off's slack, electrical and clock checks run alone on it. F22 and F23
+repeat F20 and F21 on the commit with L16's settings and views, and F22's
+layout came out byte for byte L16's. The mutant records of the white-box
+testbench, which are simulation runs and no layout, are in ``mutants.rst``.
 
 L1 to L10 are the power recovery builds of ``mbd_compact_lp`` (release 1.5),
 each the whole layout with the level's own timing unless the stage column

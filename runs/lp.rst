@@ -1,4 +1,4 @@
-Power recovery (runs L1 to L15, F16 to F21)
+Power recovery (runs L1 to L16, F16 to F23)
 ===========================================
 
 Release 1.5 is the compact derivative with its power recovered, built from RTL as the level
@@ -207,6 +207,45 @@ gives the SRAM data inputs +0.091 ns at fast in func, sign-off's figure (+0.095 
 tool's extraction). Power by script stays on the layout tool's own extraction, on which 1.4 is
 measured, so both databases are still measured alike and the power figures do not change.
 
+**L16, the clock's way in** (fifth try at the insertion delay). The paths of L15's tree, read
+on its placed tree at slow with placement parasitics, showed two causes that the four tries had
+not touched. The tree builder buffers clk_core's port net as a tree of its own: a ``buf_4`` at
+the port (1,078 um along the south edge) and a ``buf_8`` leaf 270 um west of it, which drove a
+0.198 pF wire to the port buffer beside the core mux at (1,546, 790) um. The port to the mux's
+output took 1.01 ns. The scan clock's repeaters are placed on the same stops, so clk_scan took
+the same detour. Then the rebuilt sub-6 tree took the level's small root buffer (``buf_4``,
+meant for the gates' roots), which drove 0.138 pF toward the sub-6 corner with a 0.22 ns slew,
+and the core root was padded 0.5 ns with four ``buf_1`` to match it.
+
+L16 sets three layout settings of the level (``tools/lp.mk``): the sub-6 tree takes a
+``buf_16`` root (``SUB6_ROOT_BUFFER``); the tree builder's buffers on clk_core's port net are
+taken out, and a ``buf_16`` at the port and another halfway along the L to the port buffer, at
+(1,547, 168) um, drive it (``PORT_PATH_BUFFER``); and the scan clock leaves out a stop within
+60 um of the one before it or of its root (``SCAN_STOP_MERGE``), so it runs from its root to
+the halfway repeater's place and one buffer at the mux. The port to the mux's output now takes
+0.74 ns, and the padding left at the core root is three cells (0.59 ns), the divider's clock to
+output and the sub-6 mux. The trials, at the tree stage (func) and after the scan clock's
+branches (shift), latest register at slow on placement parasitics:
+
+======================================  ============  ============
+Tree stage trial                        func (ns)     shift (ns)
+======================================  ============  ============
+L15's settings                          3.133         3.721
+sub-6 root ``buf_16``                   2.979         --
+and one ``buf_16`` at the port          2.664         3.223
+and the scan stops merged               2.664         3.467
+and the halfway repeater (L16)          2.710         3.004
+======================================  ============  ============
+
+Without the repeater the scan clock's root drove the whole way itself and shift came out later.
+Routed, L16 reaches the latest register in 2.732 ns in func and 2.924 ns in shift at slow (L15:
+3.245 and 3.605 ns), and its skew across clk_core and clk_s6 is 0.355 ns (0.455 ns). The hold-fix
+share fell to 2.63% (1,763 cells), the spare reach is 138.2 um with a margin of 11.8 um
+(scheduler 86.9 um, ring node and parser 125.0 um), the ingress reads stay at 69.0 and 68.2 um,
+and idle power by the script is 8.503 mW. Sign-off's slack, electrical and clock checks passed
+on L16 (``--only``, setup +0.223 ns, hold +0.061 ns). Every project check of the level passed,
+the hand-off corner check aside, which needs a whole sign-off run's timing. Run F22 repeats L16.
+
 **Downsizing** (stage ``5_3_downsized``, in L3 to L7). After the routed setup round, cells with
 slack are sized down while 0.15 ns of setup is kept: 1,021 cells down and 33 up in L7, slack
 0.279 to 0.212 ns, and 0.47% of the power at the slow corner with the layout's default
@@ -234,10 +273,10 @@ sign-off's timing, the tightest of the patch's gates with 3.36 ns of margin befo
 Final figures
 -------------
 
-``runs/release-1.5.rst`` gives F18's figures of 1.5 beside F14's of 1.4: 66.73 mW by sign-off's
-power check, 8.529 mW idle by the project's script, setup +0.231 ns func and +1.186 ns shift at
-slow, hold +0.091 ns func and +0.114 ns shift at fast, skew 0.455 ns, hold-fix cells 2.89%, IR
-drop 0.071%. The final breakdown by group, beside L1's:
+``runs/release-1.5.rst`` gives F22's figures of 1.5 beside F14's of 1.4: 66.65 mW by sign-off's
+power check, 8.503 mW idle by the project's script, setup +0.223 ns func and +0.953 ns shift at
+slow, hold +0.061 ns func and +0.108 ns shift at fast, skew 0.355 ns, insertion delay 2.924 ns,
+hold-fix cells 2.63%, IR drop 0.067%. The final breakdown by group, beside L1's:
 
 ========================  ============  ============  ============  ============
 Group                     1.4 peak      1.4 idle      1.5 peak      1.5 idle
@@ -246,39 +285,40 @@ SRAM data inputs          3.180         0.333         1.271         0.000
 SRAM clock pins           45.717        0.174         38.897        0.000
 SRAM address, control     0.057         0.000         0.057         0.000
 SRAM outputs, leakage     0.075         0.003         0.075         0.003
-clock tree buffers        9.005         7.671         7.305         5.317
+clock tree buffers        9.005         7.671         7.266         5.276
 clock gates               0.111         0.104         1.335         0.766
 register clock pins       10.182        8.178         3.687         1.661
-register data             4.184         0.527         4.735         0.308
-combinational logic       4.067         0.397         4.519         0.432
-hold-fix cells            0.794         0.327         0.792         0.035
+register data             4.184         0.527         4.784         0.308
+combinational logic       4.067         0.397         4.485         0.455
+hold-fix cells            0.794         0.327         0.726         0.029
 spares, fillers, leakage  0.005         0.005         0.005         0.005
-total                     77.376        17.719        62.676        8.529
+total                     77.376        17.719        62.586        8.503
 ========================  ============  ============  ============  ============
 
-All in mW at typical, by ``flow/power_breakdown.tcl``: 1.4 on L1's database as re-measured
-in the checks of build L14, 1.5 on L14's database, which F18 repeats. The clock gates' line
+All in mW at typical, by ``flow/power_breakdown.tcl``: 1.4 on its database rebuilt in run
+F22, equal to L1's, and 1.5 on F22's database, which equals L16's. L14's 1.5 columns (F18's
+layout) read 7.305 and 5.317 mW of clock tree, 62.676 mW peak and 8.529 mW idle; L16's
+stronger sub-6 root and port path cost 0.04 mW and its smaller padding and hold-fix share
+gave 0.13 mW back at peak. The clock gates' line
 holds 82 gates in 1.4 and 635 in 1.5.
 
-What is open
-------------
+Open and closed
+---------------
 
-- **Insertion delay** 3.605 ns in shift and 3.245 ns in func at slow in F18 and F20, against 3.0 ns
-  (1.4: 2.715 ns). Every gated branch carries the gate and the tree level behind it, about
-  0.45 ns at slow; the core root is padded 0.55 ns to the sub-6 branch behind the divider and its
-  mux; and in shift the scan clock's way to the domain muxes is 0.36 ns longer than clk_core's.
-  The four tries are L4's smaller root buffer, L6's gates of eight registers, gates driving their
-  registers directly, and L11's gate roots sized to the tree's slew bound, which closed the skew
-  but moved the insertion delay by 36 ps only. On L15's database the latest register in shift,
-  ``u_ingress.held_data[55]``, is reached in 3.599 ns on sign-off's parasitics and 3.611 ns on
-  the layout tool's (OpenSTA, late, slow), so the extraction is not the cause. Its early path
-  runs 0.97 ns from ``clk_scan`` to the core mux through five ``buf_16`` (one 0.31 pF net with a
-  0.47 ns slew at its far end), 0.21 ns in the mux, 0.44 ns in the four ``buf_1`` of padding,
-  1.26 ns in five tree levels, 0.15 ns in its gate and 0.17 ns in the gate's buffer. These
-  figures are one reading, not a make target.
-- The hand-off constraints at typical, open after F18 by 5.0 ps, are closed by L15's hand-off
-  parasitics: in F20 ``make lp-handoff-corners-check`` passed at every mode and corner, the
-  largest difference 1.1 ps (``mac_tdata[42]``, func at typical) on both parasitics.
+Nothing of the level is open. The last two rows closed are:
+
+- **Insertion delay**, closed by L16 (above) after four tries had missed it: 2.924 ns in shift
+  and 2.732 ns in func at slow in F22, against 3.0 ns (F18 and F20: 3.605 and 3.245 ns). Before
+  L16, the latest register in shift (``u_ingress.held_data[55]`` on L15's database) was reached
+  in 3.599 ns on sign-off's parasitics and 3.611 ns on the layout tool's (OpenSTA, late, slow),
+  so the extraction was not the cause. Its early path ran 0.97 ns from ``clk_scan`` to the core
+  mux through five ``buf_16`` (one 0.31 pF net with a 0.47 ns slew at its far end), 0.21 ns in
+  the mux, 0.44 ns in the four ``buf_1`` of padding, 1.26 ns in five tree levels, 0.15 ns in its
+  gate and 0.17 ns in the gate's buffer. These figures are one reading, not a make target.
+  The margin in shift is 76 ps.
+- The hand-off constraints at typical, open after F18 by 5.0 ps, closed by L15's hand-off
+  parasitics: in F22 ``make lp-handoff-corners-check`` passed at every mode and corner, the
+  largest difference 0.8 ps (``s6_tdata[16]``, shift at slow) on both parasitics.
 
 What was not checked
 --------------------
@@ -291,5 +331,6 @@ What was not checked
   placed one, whose scan lockup latches no reference register pairs with. Sign-off's
   equivalence check proves the routed netlist equal to the synthesized one.
 - Mutant survivors of sign-off's draw on the level: a clock gate's clock pin inverted, a pointer
-  synchronizer's reset stuck at 0 and a loop constant in a buffer reset. The check passes with
-  them, and no better test was written for them in this release.
+  synchronizer's reset stuck at 0 and a loop constant in a buffer reset. Sign-off's check passes
+  with them. The white-box testbench of ``make mutant-checks`` (``runs/mutants.rst``) kills them
+  on the level's RTL, but outside sign-off, which still lists them.

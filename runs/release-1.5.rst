@@ -70,7 +70,8 @@ Verdicts
 
 CI (``.ci/run``) on a clean clone of 23541ef, which adds the white-box bench to CI, with an
 empty HOME printed ``ci: 10 passed, 0 failed`` after 13 minutes 30 seconds, with F22 running
-on the same machine.
+on the same machine, and on a clean clone of d30e8de, the release's records, after 12 minutes
+43 seconds.
 
 Figures
 -------

@@ -135,8 +135,8 @@ the phase at each core reset. The clock leaves from a leaf of the block's
 ``clk_s6`` tree at about the mean arrival of the sub-6 registers. With a
 10 fF load the models put it 2.41 ns after the ``clk_core`` port at slow and
 1.07 ns at fast, against register means of 2.39 and 1.07 ns. It stops low
-while the core reset is asserted and starts again in a fixed phase to
-``clk_core``. In shift it carries ``clk_scan``.
+while a core reset of eleven ``clk_core`` cycles or more is asserted and
+starts again in a fixed phase to ``clk_core``. In shift it carries ``clk_scan``.
 
 The ``s6_*`` budgets count from the ``clk_s6_out`` edge at the block's pin,
 6.5 ns each way of the 16.276 ns period. For data that the framer sends,
@@ -170,8 +170,9 @@ is in reset. The power-on sequence is:
 
 In operation a reset of one domain alone is allowed, and its outcome at the
 ports is in the interface document, section "Reset of one domain". A core
-reset shorter than 12 ``clk_core`` cycles resets the logic but leaves the
-divider running in its phase.
+reset shorter than ten ``clk_core`` cycles resets the logic but leaves the
+divider running in its phase. One of eleven cycles or more clears the
+divider, which holds ``clk_s6_out`` low and restarts it in the fixed phase.
 
 Timing at the ports
 -------------------

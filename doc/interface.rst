@@ -53,8 +53,8 @@ ring_out_valid          1      out    clk_ring     ring word out is valid
 
 Every input is sampled and every output is driven at the rising edge of its
 clock. The sub-6 framer runs on ``clk_s6_out``, which is ``clk_core`` divided
-by two. It stops low while the core reset is asserted and starts again in a
-fixed phase to ``clk_core``. With ``test_mode`` = 1 it carries ``clk_scan``.
+by two. It stops low while a core reset of eleven ``clk_core`` cycles or more
+is asserted and starts again in a fixed phase to ``clk_core``. With ``test_mode`` = 1 it carries ``clk_scan``.
 The sub-6 logic is reset in the ``clk_s6`` cycles before the clock stops, so
 ``s6_tvalid`` is low while it is stopped. In a four-state simulation of a
 power-on reset the divider's first value is unknown, and ``s6_tvalid`` and
@@ -178,8 +178,8 @@ of each band, and the packet being built.
    markers (payload length 0 on sub-6), a fragment adds its payload to the
    packet being built, starts a packet when first = 1 and delivers it when
    last = 1. Then the wanted band becomes its next-band bit.
-2. A marker met this way must carry the expected E-band number. It changes
-   nothing else.
+2. A marker met this way must carry the expected E-band number. The wanted
+   band becomes its next-band bit, as in rule 1, and nothing else changes.
 3. When the E-band is wanted and either the E-band holds a fragment with a
    number above the expected one, or it holds nothing and a marker with a
    number above the expected one is waiting on sub-6, the wanted fragment was
@@ -206,7 +206,8 @@ band's payload table applies. A frame start loads the band's credit with the
 full entry of the level sampled with that pulse. A level change without a
 frame start scales the new entry by the part of the frame still to come, in
 steps of 1/64 of the frame length measured between the last two frame
-starts. Until two frame starts have been seen the scaled credit is 0. A
+starts. Until two frame starts have been seen since the last core reset, and
+for the E-band since its last E-band reset, the scaled credit is 0. A
 level change in the same cycle as a frame start belongs to the new frame. A
 frame start cancels a scaling still in progress.
 
@@ -216,13 +217,18 @@ apart can merge into one reload, and a level that lasts less than 16 cycles
 may be missed. The sub-6 status is registered into the core and needs no
 such limit.
 
+A frame start in the first three ``clk_eb`` cycles after ``rst_eb_n`` rises,
+or in the first six ``clk_eb`` (E-band) or ``clk_s6_out`` (sub-6) cycles
+after ``rst_core_n`` rises, is not seen, and the band gets its credit at its
+next frame start.
+
 Register ring
 -------------
 
 A ring frame is three consecutive words with ``ring_in_valid`` high: W0
 command, W1 data bits 31:16, W2 data bits 15:0. Frames may follow each other
-without a gap. A run of valid words that breaks off before three words is
-dropped.
+without a gap. A run of valid words that breaks off before three words
+changes no register, and what of it leaves on ``ring_out`` is free.
 
 ====  =========================================
 W0    Field
@@ -245,7 +251,9 @@ done = 1:
   (a few ``clk_ring`` cycles) and then sends it with the value.
 * Error = 1 is set for an unmapped register, a write to a read-only
   register, and a counter read while the core is in reset. W1 and W2 then
-  leave unchanged, as they also do for a write.
+  leave unchanged, as they also do for a write. An error answer leaves one
+  cycle later, like a passing frame, except a counter read while the core is
+  in reset, which is held like any counter read.
 
 While the node holds a frame, it drops every arriving frame without an
 answer, so the ring master keeps one frame on the ring at a time.
@@ -282,12 +290,13 @@ Reset       Outcome
 ==========  ====================================================================
 core        Everything in flight is lost: ingress FIFO, packet buffer,
             descriptors, both egress FIFOs. ``mac_tready``, ``eb_tvalid`` and
-            ``s6_tvalid`` are low and ``clk_s6_out`` stops. Counters clear,
-            tables keep their values, credit is 0 until each band's next frame
-            start, next band is E. A counter read gets error = 1. After the
+            ``s6_tvalid`` are low. ``clk_s6_out`` stops in a reset of eleven
+            cycles or more. Counters clear, tables keep their values, credit
+            is 0 until each band's next frame start, next band is E. A counter read gets error = 1. After the
             reset the MAC side takes and drops the beats of the packet it was
-            in, up to and including ``mac_tlast``, and the first word on each
-            band is a header with ``tfirst`` = 1.
+            in, up to and including ``mac_tlast``, and counts it in no
+            register. The first word on each band is then a header with
+            ``tfirst`` = 1.
 MAC         The ingress FIFO is emptied and ``mac_tready`` is low. Packets that
             had not reached the packet buffer whole are lost, which is one run
             of consecutive packets ending with the one in progress at the port.
@@ -313,11 +322,17 @@ When the core sees the E-band reset it does two things before any other cut:
 1. If the last header named the E-band as next, it cuts one fragment to the
    E-band and discards it: the rest of the packet in progress, marked last,
    or a header-only fragment when no packet is in progress.
-2. It cuts a marker to sub-6 as soon as the sub-6 FIFO has room for one word.
+2. It cuts a marker to sub-6 as soon as the sub-6 FIFO has room for one
+   word, one for each E-band reset it sees, with at most three owed at a
+   time.
 
 The E-band is not chosen again until the core sees the reset end and the
 marker has been cut. So every E-band fragment lost in the reset lies before
 the marker in cut order, and every E-band fragment after it is sent.
+
+An E-band reset still asserted when the core leaves reset is seen as a new
+one, so such a power-on starts with a discarded header-only E-band fragment
+(number 0) and a marker, and the first E-band fragment sent carries number 1.
 
 Where requests meet
 -------------------

@@ -39,7 +39,7 @@ mbd_clocking            all                 clock muxes for scan, clk_s6 divider
 mbd_ingress             clk_mac, clk_core   two-clock packet FIFO, packet-end records, in-packet flag
 mbd_parser              clk_core            buffer allocation, bank writes, descriptors, drops
 mbd_packet_buffer       clk_core            four 512x64 banks, bank arbiter, crossbar
-mbd_descriptor_queue    clk_core            ``DESC_DEPTH`` entries in flops (32, legal 24 to 48)
+mbd_descriptor_queue    clk_core            ``DESC_DEPTH`` entries in flops (48, legal 24 to 48)
 mbd_scheduler           clk_core            credit, queued bytes, band choice, sequence numbers
 mbd_fragmenter          clk_core            two lanes with read-ahead, header merge, byte alignment
 mbd_egress_eb           clk_core, clk_eb    E-band FIFO, status handshake, ``eb_tfirst``
@@ -66,7 +66,8 @@ collision. Because every stream walks the banks in order, two streams that
 collided once fall into different banks and stay there, so a collision
 costs one cycle and rarely repeats. Each lane keeps a read-ahead buffer of
 four words, and the framers need only 0.81 (E-band) and 0.5 (sub-6) words per
-core cycle, so these stalls never reach the egress side.
+core cycle, so these stalls reach a band's port only as a cycle without
+``tvalid``, when its FIFO is nearly empty.
 
 Fragments and the band chain
 ----------------------------
@@ -161,7 +162,8 @@ Frames and modulation changes reload the credit:
   64, and ``credit[b] = floor(table[b][new] * (64 - q) / 64)``. ``elapsed``
   counts core cycles since the last frame start and ``frame_length`` the core
   cycles between the last two frame starts. Until two frame starts have been
-  seen ``frame_length`` is taken as ``elapsed``, so ``q = 64`` and the credit
+  seen since the last core reset, and for the E-band since its last E-band
+  reset, ``frame_length`` is taken as ``elapsed``, so ``q = 64`` and the credit
   is 0 until the next frame start. A newer change restarts the scaling.
 * A word taken in the cycle of a reload is charged to the new frame.
 
@@ -187,7 +189,8 @@ both too long and errored is counted once, as too long, up to release 1.2.
 Release 1.3 counts it as errored instead, so that the error count agrees
 with the MAC's own count of bad frames (the interface document gives both
 rules). A 9,216-byte packet
-takes 1,152 words, so two of them fit in the buffer at once.
+takes 1,152 words, so the buffer holds one of them whole, and the next is
+written as its space is freed.
 
 Resets of one domain
 --------------------
@@ -276,8 +279,10 @@ flops in ``clk_s6``. The divider is held clear while both stage 2 and stage
 a known phase and gives the ``clk_s6`` domain at least two edges in reset
 before it leaves. Assertion follows stage 12, so ``clk_s6`` runs for three
 of its cycles after ``core_reset`` rises, long enough for ``s6_reset`` to
-reach the sub-6 logic before its clock stops. A pulse shorter than 12 cycles
-resets the logic but leaves the divider running in its phase. At power-on
+reach the sub-6 logic before its clock stops. A core reset shorter than ten
+``clk_core`` cycles resets the logic but leaves the divider running in its
+phase. One of eleven cycles or more clears the divider, which holds
+``clk_s6_out`` low and restarts it in the fixed phase. At power-on
 ``rst_core_n`` must be held low for at least 16 ``clk_core`` cycles, so that
 the divider has been cleared once. ``rst_mac_n``, ``rst_eb_n`` and
 ``rst_ring_n`` each pass two flops of their own clock.

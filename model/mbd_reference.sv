@@ -92,8 +92,9 @@ package mbd_reference;
     endcase
   endfunction
 
-  // Header-only fragments: a marker on sub-6 carries first and last with no
-  // payload, and its sequence field is the next E-band number.
+  // Header-only fragments: a marker carries first and last with no payload.
+  // On sub-6 its sequence field is the next E-band number, and on the E-band
+  // the number of the sub-6 fragment it stands for.
   function automatic bit is_marker(header_t header);
     return header.length == 0 && header.first && header.last;
   endfunction

@@ -5,7 +5,9 @@
 // from registers. Credit reloads at frame starts and modulation changes are prepared over
 // several cycles beside the loop and applied in a cycle without a cut. When the E-band goes
 // down, the chain first gives up the E-band fragment it named, if any, and then sends a
-// header-only marker on sub-6 before anything else is cut.
+// header-only marker on sub-6 before anything else is cut. A named band that cannot carry
+// (a zero table entry at its level, or down) while the other can is given up by a header-only
+// marker on the other band, which carries the named band's next number and uses none.
 module mbd_scheduler (
     input  logic              clock,
     input  logic              reset,
@@ -75,6 +77,13 @@ module mbd_scheduler (
   logic                      marker_credit_left;
   logic                      marker_choose_eb;
   logic                      marker_band_after;
+  logic                      marker_more;
+
+  // Named band given up
+  logic [1:0]                give_up;
+  logic [1:0]                redirect_owed;
+  logic                      redirect_any;
+  logic                      eb_marker_cut;
 
   // Head packet
   logic                      head_first;
@@ -224,10 +233,11 @@ module mbd_scheduler (
   // A band that is down, owes a marker or sits at a level with a zero table entry is only
   // named when both are, and then the E-band is. Every term is a register, so this stays
   // beside the compares.
-  assign marker_owed        = markers_owed != 2'd0;
+  assign marker_owed        = (markers_owed != 2'd0) | redirect_owed[1];
+  assign marker_more        = markers_owed[1] | (redirect_owed[1] & (markers_owed != 2'd0));
   assign excluded[0]        = band_down[0] | marker_owed | level_empty[0];
   assign excluded[1]        = band_down[1] | level_empty[1];
-  assign marker_excluded[0] = band_down[0] | markers_owed[1] | level_empty[0];
+  assign marker_excluded[0] = band_down[0] | marker_more | level_empty[0];
   assign marker_excluded[1] = excluded[1];
 
   // Next band after a marker
@@ -276,11 +286,44 @@ module mbd_scheduler (
   // are counted, one for every reset seen, and each carries the E-band number the next
   // E-band fragment will use.
   assign down_seen      = band_down[0] & ~down_last;
-  assign header_block   = (|reload_apply) | down_seen;
+  assign header_block   = (|reload_apply) | down_seen | (|give_up);
   assign discard_header = discard_owed & head_first & ~down_seen;
   assign discard_rest   = discard_owed & ~head_first & head_valid & command_free & ~down_seen;
   assign marker_cut     = marker_owed & ~discard_owed & command_free & (|room[1][12:3]) & ~header_block;
-  assign header_cut     = {marker_cut, discard_header};
+  assign eb_marker_cut  = redirect_owed[0] & ~discard_owed & ~marker_owed & command_free & (|room[0][12:3])
+                        & ~header_block;
+  assign header_cut     = {marker_cut, discard_header | eb_marker_cut};
+
+  // Named band given up
+  // A named band at a level with a zero entry, or an E-band that is down, would hold every
+  // waiting packet while the other band has credit. We then owe a header-only marker on the
+  // other band, cut before anything else, that carries the named band's next number. Nothing
+  // is discarded, so a packet in progress goes on after it. The marker on sub-6 uses no number,
+  // as an E-band reset's does. The one on the E-band stands in for the named sub-6 fragment and
+  // uses its number, so that a far end that loses it in an E-band reset sees a sub-6 gap. The
+  // decision cycle cuts nothing, and an E-band reset seen first takes over with its own marker.
+  assign redirect_any = |redirect_owed;
+  assign give_up[0]   = head_valid & ~next_band & (level_empty[0] | band_down[0]) & ~excluded[1]
+                      & ~down_seen & ~discard_owed & ~marker_owed & ~redirect_any;
+  assign give_up[1]   = head_valid & next_band & level_empty[1] & ~excluded[0] & ~discard_owed
+                      & ~redirect_any;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      redirect_owed <= '0;
+    end else begin
+      if (give_up[0]) begin
+        redirect_owed[1] <= 1'b1;
+      end else if (marker_cut) begin
+        redirect_owed[1] <= 1'b0;
+      end
+      if (down_seen || eb_marker_cut) begin
+        redirect_owed[0] <= 1'b0;
+      end else if (give_up[1]) begin
+        redirect_owed[0] <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -290,7 +333,7 @@ module mbd_scheduler (
     end else begin
       down_last <= band_down[0];
       if (down_seen) begin
-        discard_owed <= discard_owed | ~next_band;
+        discard_owed <= discard_owed | (~next_band & ~redirect_owed[1]);
         if (markers_owed != 2'd3) begin
           markers_owed <= markers_owed + 2'd1;
         end
@@ -298,7 +341,7 @@ module mbd_scheduler (
         if (discard_header || discard_rest) begin
           discard_owed <= 1'b0;
         end
-        if (marker_cut) begin
+        if (marker_cut && !redirect_owed[1]) begin
           markers_owed <= markers_owed - 2'd1;
         end
       end
@@ -328,6 +371,8 @@ module mbd_scheduler (
       end
     end else if (marker_cut) begin
       next_band <= marker_band_after;
+    end else if (eb_marker_cut) begin
+      next_band <= 1'b0;
     end else if (discard_header) begin
       next_band <= ~excluded[1];
     end
@@ -362,6 +407,14 @@ module mbd_scheduler (
       command_header       <= {marker_band_after, 3'b111, sequence_number[0], 14'd0};
       command_free_pointer <= previous_end;
       command_header_only  <= 1'b1;
+    end else if (eb_marker_cut) begin
+      command_valid        <= 2'b01;
+      command_discard      <= 2'b00;
+      command_address      <= {previous_end[10:0], 3'b000};
+      command_length       <= '0;
+      command_header       <= {4'b0011, sequence_number[1], 14'd0};
+      command_free_pointer <= previous_end;
+      command_header_only  <= 1'b1;
     end else if (command_free) begin
       command_valid   <= '0;
       command_discard <= '0;
@@ -371,7 +424,7 @@ module mbd_scheduler (
   // Sequence numbers and counter events
   // The size register loads in every cycle and the event masks it at the output, so that cut,
   // the latest signal here, reaches only the event flops. A header-only cut is one word, and
-  // the marker uses no sub-6 number.
+  // the sub-6 marker uses no sub-6 number.
   always_ff @(posedge clock) begin
     if (reset) begin
       sequence_number <= '0;
@@ -383,7 +436,7 @@ module mbd_scheduler (
       header_event  <= |header_cut;
       for (int band = 0; band < 2; band++) begin
         fragment_cut[band] <= (cut & (cut_band == 1'(band))) | header_cut[band];
-        if ((cut & (cut_band == 1'(band))) | (discard_header & (band == 0))) begin
+        if ((cut & (cut_band == 1'(band))) | (discard_header & (band == 0)) | (eb_marker_cut & (band == 1))) begin
           sequence_number[band] <= sequence_number[band] + 14'd1;
         end
       end
@@ -399,7 +452,7 @@ module mbd_scheduler (
   // Spare, frame spare and room
   // A reload is applied in a cycle without a cut. The reloaded frame spare is the new credit
   // less queued, so it is below room exactly when the new credit is below the FIFO size.
-  assign cut_block = header_block | discard_owed | marker_owed;
+  assign cut_block = header_block | discard_owed | marker_owed | redirect_owed[0];
 
   for (genvar band = 0; band < 2; band++) begin : g_band
     logic               cut_here;
@@ -424,7 +477,7 @@ module mbd_scheduler (
     logic [12:0]        room_cut;
 
     assign cut_here    = cut & ~cut_discard & (cut_band == 1'(band));
-    assign marker_here = marker_cut & (band == 1);
+    assign marker_here = (band == 1) ? marker_cut : eb_marker_cut;
     assign spare_limit = $signed({8'd0, room_taken});
     assign spare_fresh = (frame_spare[band] < spare_limit) ? frame_spare[band][15:0]
                                                            : 16'(room_taken);

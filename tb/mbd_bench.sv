@@ -165,6 +165,8 @@ package mbd_bench;
     // Counts since the last core reset
     longint eb_resets;
     longint markers_received;
+    longint redirect_markers;
+    longint eb_markers;
     longint resync_dropped;
     longint split_packets;
     int current_bands;
@@ -284,8 +286,8 @@ package mbd_bench;
         fail($sformatf("%s carries band bit %0d", item.describe(), item.header.band));
       if (item.header.length > MAX_PACKET_BYTES)
         fail($sformatf("%s has a length over %0d", item.describe(), MAX_PACKET_BYTES));
-      if (item.header.length == 0 && (band == BAND_EB || !is_marker(item.header)))
-        fail($sformatf("%s is header-only but not a sub-6 marker", item.describe()));
+      if (item.header.length == 0 && !is_marker(item.header))
+        fail($sformatf("%s is header-only but not a marker", item.describe()));
       if (!item.header.last && !fills_words(item.header.length))
         fail($sformatf("%s is not last but leaves padding", item.describe()));
       if (egress_bytes(item.header.length) > FIFO_BYTES[band])
@@ -333,9 +335,23 @@ package mbd_bench;
         end
 
         if (wanted_band == BAND_EB) begin
+          // A sub-6 marker with the expected E-band number stands for the E-band
+          if (waiting[BAND_S6].size() > 0 && is_marker(waiting[BAND_S6][0].header)
+              && int'(waiting[BAND_S6][0].header.sequence_number) == expected_sequence[BAND_EB]) begin
+            item = waiting[BAND_S6].pop_front();
+            trace($sformatf("took %s in place of the E-band", item.describe()));
+            redirect_markers++;
+            wanted_band = int'(item.header.next_band);
+            continue;
+          end
           if (waiting[BAND_EB].size() > 0) begin
             int distance;
             item = waiting[BAND_EB][0];
+            if (is_marker(item.header)) begin
+              void'(waiting[BAND_EB].pop_front());
+              fail($sformatf("%s met while the E-band is wanted", item.describe()));
+              continue;
+            end
             distance = sequence_distance(expected_sequence[BAND_EB], int'(item.header.sequence_number));
             if (distance < 0) begin
               void'(waiting[BAND_EB].pop_front());
@@ -364,9 +380,33 @@ package mbd_bench;
           return;
         end
 
+        // An E-band marker with the expected sub-6 number stands for that sub-6 fragment
+        if (waiting[BAND_EB].size() > 0 && is_marker(waiting[BAND_EB][0].header)) begin
+          item = waiting[BAND_EB].pop_front();
+          if (int'(item.header.sequence_number) != expected_sequence[BAND_S6])
+            fail($sformatf("%s, expected sub-6 sequence %0d", item.describe(), expected_sequence[BAND_S6]));
+          trace($sformatf("took %s in place of sub-6", item.describe()));
+          expected_sequence[BAND_S6] = (int'(item.header.sequence_number) + 1) % SEQUENCE_MODULO;
+          eb_markers++;
+          wanted_band = int'(item.header.next_band);
+          continue;
+        end
         if (waiting[BAND_S6].size() == 0)
           return;
-        item = waiting[BAND_S6].pop_front();
+        item = waiting[BAND_S6][0];
+
+        // The E-band marker that stood for the wanted sub-6 fragment was lost
+        if (is_marker(item.header) ? sequence_distance(expected_sequence[BAND_EB],
+                                                       int'(item.header.sequence_number)) > 0
+                                   : sequence_distance(expected_sequence[BAND_S6],
+                                                       int'(item.header.sequence_number)) > 0) begin
+          expected_sequence[BAND_S6] = (expected_sequence[BAND_S6] + 1) % SEQUENCE_MODULO;
+          registers.counter[REGISTER_EB_FRAGMENTS - REGISTER_EB_FRAGMENTS]++;
+          counter_slack[REGISTER_EB_BYTES - REGISTER_EB_FRAGMENTS] += WORD_BYTES;
+          lost_fragment($sformatf("sub-6 holds %s", item.describe()));
+          continue;
+        end
+        void'(waiting[BAND_S6].pop_front());
         if (is_marker(item.header)) begin
           if (int'(item.header.sequence_number) != expected_sequence[BAND_EB])
             fail($sformatf("%s met in the chain, expected E-band sequence %0d", item.describe(),
@@ -549,8 +589,9 @@ package mbd_bench;
       drop_in_progress("end of run");
       while (expected.size() > 0)
         lose(expected.pop_front());
-      if (markers_received != eb_resets)
-        fail($sformatf("%0d markers on sub-6 for %0d E-band resets", markers_received, eb_resets));
+      if (markers_received != eb_resets + redirect_markers)
+        fail($sformatf("%0d markers on sub-6 for %0d E-band resets and %0d given-up E-band turns", markers_received,
+                       eb_resets, redirect_markers));
 
       // The MAC reset loses one run of packets ending with the one at the port
       if (mac_reset_port_packet > 0) begin

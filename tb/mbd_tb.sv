@@ -968,7 +968,7 @@ module mbd_tb;
     s6_words = s6.words_taken - s6_words;
     if (8 * eb_words > board.budget_tolerance)
       fail($sformatf("E-band took %0d bytes in a frame whose entry is 0", 8 * eb_words));
-    check_flow(s6_words, 400, "sub-6 words while the E-band entry was 0");
+    check_flow(s6_words, 400, "sub-6 words while the E-band entry was 0", 0);
 
     // The E-band FIFO nearly full with long packets and credit to spare: only
     // the room limits a cut, and the need rule keeps every fragment at
@@ -1006,16 +1006,99 @@ module mbd_tb;
     finish_traffic(3000);
   endtask
 
-  // Little traffic is right only while the chain names the E-band and the
-  // far end holds nothing it could deliver
-  task automatic check_flow(longint amount, longint minimum, string what);
+  // Little traffic is right only while the chain names an E-band that waits for its next frame
+  // start (never at a level with a zero entry) and the far end holds nothing it could deliver
+  task automatic check_flow(longint amount, longint minimum, string what, bit may_wait = 1);
     if (amount >= minimum)
       return;
-    if (board.wanted_band == BAND_EB && board.waiting[BAND_EB].size() == 0 && board.waiting[BAND_S6].size() == 0)
-      note($sformatf("%s: %0d; the chain names the E-band, so fragments wait for it", what, amount));
+    if (may_wait && board.wanted_band == BAND_EB && board.waiting[BAND_EB].size() == 0
+        && board.waiting[BAND_S6].size() == 0)
+      note($sformatf("%s: %0d; the chain names the E-band, so fragments wait for its next frame start", what,
+                     amount));
     else
       fail($sformatf("%s: only %0d, and the far end holds %0d E-band and %0d sub-6 fragments", what, amount,
                      board.waiting[BAND_EB].size(), board.waiting[BAND_S6].size()));
+  endtask
+
+  // A named band whose level has a zero entry, while the other band has credit
+  localparam int FADE_LEVEL = 9;
+  localparam int FADE_S6_FRAME = 500;
+  localparam int FADE_PACKETS = 30;
+  localparam longint FADE_CYCLES = 20000;
+
+  task automatic fade_tables(int faded_band);
+    for (int level = 0; level < LEVELS; level++) begin
+      set_table(BAND_EB, level, faded_band == BAND_S6 ? 3000 : level == FADE_LEVEL ? 0 : 6000);
+      set_table(BAND_S6, level, faded_band == BAND_EB ? 3000 : level == FADE_LEVEL ? 0 : 6000);
+    end
+  endtask
+
+  // Waiting packets must leave on the band with credit within the limit
+  task automatic fade_traffic(string what);
+    int lengths [$];
+    bit errors [$];
+    longint eb_words;
+    longint s6_words;
+    eb_words = eb.words_taken;
+    s6_words = s6.words_taken;
+    for (int index = 0; index < FADE_PACKETS; index++)
+      lengths.push_back(random.range(200, 1500));
+    send_list(lengths, errors);
+    drain(FADE_CYCLES);
+    note($sformatf("%s: E-band %0d and sub-6 %0d words, %0d sub-6 and %0d E-band markers so far", what,
+                   eb.words_taken - eb_words, s6.words_taken - s6_words, board.redirect_markers, board.eb_markers));
+  endtask
+
+  // Single 1,000-byte packets until the chain names the band
+  task automatic fade_named_band(int named_band);
+    int lengths [$];
+    bit errors [$];
+    lengths.push_back(1000);
+    for (int tries = 0; tries < 4 && board.wanted_band != named_band; tries++) begin
+      send_list(lengths, errors);
+      drain(4000);
+    end
+    if (board.wanted_band != named_band)
+      fail($sformatf("four packets did not name the %s", band_name(named_band)));
+  endtask
+
+  // The E-band at the faded level from power-up, where the reset names it, then the E-band
+  // falling to it after the chain named it, then sub-6 falling to it after it was named
+  task automatic test_fade();
+    eb.level = FADE_LEVEL;
+    fade_tables(BAND_EB);
+    s6.start_frames(FADE_S6_FRAME);
+    eb.start_frames(EB_FRAME);
+    @(posedge eb_frame_start);
+    core_clocks(20);
+    fade_traffic("E-band faded from power-up");
+    if (board.redirect_markers != 1)
+      fail($sformatf("%0d sub-6 markers for the E-band faded from power-up, expected 1", board.redirect_markers));
+
+    eb.schedule_change(eb.frame_number, 0, 0);
+    @(posedge eb_frame_start);
+    core_clocks(20);
+    fade_named_band(BAND_EB);
+    eb.schedule_change(eb.frame_number - 1, eb.phase + 20, FADE_LEVEL);
+    core_clocks(100);
+    fade_traffic("E-band faded after it was named");
+    if (board.redirect_markers != 2)
+      fail($sformatf("%0d sub-6 markers after the E-band faded while named, expected 2", board.redirect_markers));
+
+    eb.schedule_change(eb.frame_number, 0, 0);
+    fade_tables(BAND_S6);
+    repeat (2) begin
+      @(posedge eb_frame_start);
+      @(posedge s6_frame_start);
+    end
+    core_clocks(20);
+    fade_named_band(BAND_S6);
+    s6.schedule_change(s6.frame_number - 1, s6.phase + 20, FADE_LEVEL);
+    core_clocks(100);
+    fade_traffic("sub-6 faded after it was named");
+    if (board.eb_markers != 1)
+      fail($sformatf("%0d E-band markers after sub-6 faded while named, expected 1", board.eb_markers));
+    check_counters();
   endtask
 
   // Every register class over the ring
@@ -1205,6 +1288,7 @@ module mbd_tb;
       "long_eb_reset": test_long_eb_reset();
       "reset_ring": test_reset_ring();
       "modulation": test_modulation();
+      "fade": test_fade();
       "no_credit": test_no_credit();
       "ring_access": test_ring_access();
       "small_packets": test_small_packets();

@@ -93,6 +93,7 @@
       "+test=reset_ring",
       "+test=long_eb_reset",
       "+test=modulation",
+      "+test=fade",
       "+test=no_credit",
       "+test=ring_access",
       "+test=small_packets",

@@ -92,6 +92,7 @@
       "+test=reset_eb",
       "+test=long_eb_reset",
       "+test=modulation",
+      "+test=fade",
       "+test=no_credit",
       "+test=ring_access+reset_ring",
       "+test=small_packets",

@@ -734,20 +734,20 @@
    end
 --- a/rtl/mbd_scheduler.sv
 +++ b/rtl/mbd_scheduler.sv
-@@ -369,9 +369,9 @@
+@@ -422,9 +422,9 @@
    end
  
    // Sequence numbers and counter events
 -  // The size register loads in every cycle and the event masks it at the output, so that cut,
 -  // the latest signal here, reaches only the event flops. A header-only cut is one word, and
--  // the marker uses no sub-6 number.
+-  // the sub-6 marker uses no sub-6 number.
 +  // The size register loads in every cycle with a head packet and the event masks it at the
 +  // output, so that cut, the latest signal here, reaches only the event flops. A header-only
-+  // cut is one word, and the marker uses no sub-6 number.
++  // cut is one word, and the sub-6 marker uses no sub-6 number.
    always_ff @(posedge clock) begin
      if (reset) begin
        sequence_number <= '0;
-@@ -379,8 +379,10 @@
+@@ -432,8 +432,10 @@
        fragment_size   <= '0;
        header_event    <= 1'b0;
      end else begin
@@ -759,8 +759,8 @@
 +      header_event <= |header_cut;
        for (int band = 0; band < 2; band++) begin
          fragment_cut[band] <= (cut & (cut_band == 1'(band))) | header_cut[band];
-         if ((cut & (cut_band == 1'(band))) | (discard_header & (band == 0))) begin
-@@ -463,29 +465,50 @@
+         if ((cut & (cut_band == 1'(band))) | (discard_header & (band == 0)) | (eb_marker_cut & (band == 1))) begin
+@@ -516,29 +518,50 @@
                                            + 10'(whole_exact), room[band][2:0]};
      assign room_taken_marker     = {1'b0, room_taken[12:0] - 13'd8 + taken_next_bytes};
  
@@ -773,7 +773,7 @@
 -        room_taken <= cut_whole ? room_taken_whole : room_taken_partial;
 -      end else if (marker_here) begin
 -        room_taken <= room_taken_marker;
-+      end else if (head_valid || marker_owed || taken_words[band] != 2'd0) begin
++      end else if (head_valid || marker_owed || redirect_owed[0] || taken_words[band] != 2'd0) begin
 +        if (cut_here && !reload_apply[band]) begin
 +          room_taken <= cut_whole ? room_taken_whole : room_taken_partial;
 +        end else if (marker_here) begin
@@ -801,8 +801,8 @@
 +    // out of the select loop.
 +    logic band_update;
 +
-+    assign band_update = head_valid | marker_owed | reload_ready[band] | fragment_cut[band]
-+                       | (taken[band] != 2'd0);
++    assign band_update = head_valid | marker_owed | redirect_owed[0] | reload_ready[band]
++                       | fragment_cut[band] | (taken[band] != 2'd0);
 +
      // Taken words count from the cycle after they are seen. The spare of a band that gets a
      // cut leaves out the words taken in that cycle and is rebuilt from frame spare and room

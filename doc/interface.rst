@@ -158,12 +158,16 @@ Order  Band  Length     Seq    F     L     Next    Header
 4      S     132        1      0     1     E       0x6000_4084
 =====  ====  =========  =====  ====  ====  ======  =========
 
-A header-only fragment has payload length 0 and is one word. There are two
-kinds, both cut only by the rules under "E-band reset":
+A header-only fragment has payload length 0 and is one word. There are three
+kinds, cut only by the rules under "E-band reset" and "Named band that
+cannot carry":
 
-* a marker, on sub-6 only, with first = 1 and last = 1. Its sequence field
-  holds the E-band number that the next E-band fragment will carry, and it
-  does not use a sub-6 number.
+* a marker on sub-6, with first = 1 and last = 1. Its sequence field holds
+  the E-band number that the next E-band fragment will carry, and it does not
+  use a sub-6 number.
+* a marker on the E-band, with first = 1 and last = 1, which stands for the
+  sub-6 fragment that the chain had named. Its sequence field holds that
+  fragment's sub-6 number, which it uses, and it names the E-band as next.
 * a discarded fragment on the E-band, which is never sent.
 
 Reassembly
@@ -175,7 +179,7 @@ of each band, and the packet being built.
 
 1. Take the next fragment of the wanted band. It must carry the expected
    number of its band (rule 3 covers a higher E-band number). Apart from
-   markers (payload length 0 on sub-6), a fragment adds its payload to the
+   markers (payload length 0), a fragment adds its payload to the
    packet being built, starts a packet when first = 1 and delivers it when
    last = 1. Then the wanted band becomes its next-band bit.
 2. A marker met this way must carry the expected E-band number. The wanted
@@ -188,14 +192,29 @@ of each band, and the packet being built.
    From that marker it takes the marker's number as the expected E-band
    number, wants the band the marker names, and drops fragments with
    first = 0 until one with first = 1 arrives.
+4. A marker with the expected number of the wanted band, met at the head of
+   the other band, stands for the wanted fragment. That is a sub-6 marker
+   with the expected E-band number while the E-band is wanted, or an E-band
+   marker with the expected sub-6 number while sub-6 is wanted. The far end
+   takes it in place of that fragment, and an E-band marker uses up the
+   expected sub-6 number. The wanted band becomes its next-band bit, and the
+   packet being built goes on.
+5. When sub-6 is wanted and sub-6 holds a fragment with a number above the
+   expected one, or a marker with an E-band number above the expected one,
+   the E-band marker that stood for the wanted fragment was lost in an E-band
+   reset. The far end counts its sub-6 number as used and goes on as in
+   rule 3.
 
 Rule 3 means that the far end never waits for a lost fragment, and that it
-resumes at the marker that the E-band reset caused. After a core reset the
+resumes at the marker that the E-band reset caused. Rule 4 holds because a
+marker carries the number that the named band's next fragment will carry, so
+every fragment of that band cut before it has a lower number. After a core reset the
 far end starts afresh, wanting the E-band and expecting number 0 on both
 bands.
 
-Anything else (a number gap on sub-6, first = 1 inside a packet, first = 0
-outside one, a marker with the wrong number) is an error. A fragment cut
+Anything else (a number gap on sub-6 without an E-band reset, first = 1
+inside a packet, first = 0 outside one, a marker with the wrong number) is
+an error. A fragment cut
 short by a reset on its band is dropped whole by the far end.
 
 Status inputs
@@ -334,6 +353,30 @@ An E-band reset still asserted when the core leaves reset is seen as a new
 one, so such a power-on starts with a discarded header-only E-band fragment
 (number 0) and a marker, and the first E-band fragment sent carries number 1.
 
+Named band that cannot carry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The next band is committed at each cut, and a band whose level has a table
+entry of 0 gets no credit while it stays there. When the named band sits at
+such a level, or the named E-band is down, while a packet waits and the other
+band is neither down nor at such a level, the block gives the named band up.
+In a cycle without a cut it comes to owe one header-only marker on the other
+band, and it cuts the marker as soon as that band's FIFO has room for one
+word, before any other cut:
+
+* For a named E-band, a marker on sub-6 as an E-band reset cuts. It carries
+  the number of the next E-band fragment, uses none and names sub-6 (the
+  E-band only if both bands are left out).
+* For a named sub-6 band, a marker on the E-band. It carries and uses the
+  sub-6 number of the named fragment and names the E-band.
+
+Nothing is discarded, so a packet in progress goes on after the marker, on
+the other band. An E-band reset seen while the sub-6 marker is owed discards
+nothing and owes its own marker too, so two markers with the same E-band
+number follow. An E-band reset seen while the E-band marker is owed cancels
+it, and the reset's marker on sub-6 links the chain. Each marker counts as a
+fragment of its band in the counters.
+
 Where requests meet
 -------------------
 
@@ -366,5 +409,6 @@ reset during a ring frame                  The frame is lost.
 =========================================  ==================================================
 
 A band whose level has a table entry of 0 is never chosen as next band unless
-both are. If a band named as next band later drops to such a level, fragments
-wait for it until it gets credit again.
+both are. A named band that drops to such a level is given up as described
+under "Named band that cannot carry". While both bands are at such levels,
+the named band is kept and fragments wait for credit.

@@ -102,7 +102,10 @@ Cut  E       S       Event                               Payload  Next band
 Note the row between cuts 2 and 3: sub-6 has credit but the chain already
 names the E-band, so the scheduler waits for it. That is the price of the
 commit. It costs little in practice because a band is named only when it
-has more spare credit than the other.
+has more spare credit than the other, and the wait lasts until the named
+band's next frame start. A named band that falls to a level with a table
+entry of 0 would get no credit at all, so the scheduler gives it up instead
+(see the next section).
 
 Scheduler
 ---------
@@ -146,6 +149,17 @@ spare alone. A band that is down, that owes a marker, or whose current level has
 table entry of 0 is never chosen unless both bands are. Both outcomes (cut
 to E, cut to S) are computed in parallel and the compare only selects, which
 closes the one-cycle loop.
+
+A band can also be left out after it was named: it drops to a level with a
+zero entry, or the E-band goes down, or it was named by the reset rule. If a
+packet waits and the other band is not left out, the scheduler gives the
+named band up. The decision takes a cycle without a cut, and then a
+header-only marker is owed on the other band and cut before anything else.
+A sub-6 marker carries the next E-band number and uses none. An E-band
+marker stands for the named sub-6 fragment, so it carries and uses its
+number, and a far end that loses it in an E-band reset sees the gap on
+sub-6. Nothing is discarded, so a packet in progress continues on the other
+band. The interface document gives the far end's rules.
 
 The need rule keeps a nearly full FIFO from splitting a packet into 8-byte
 fragments. A band with less room than the rest of the packet (up to 256

@@ -96,7 +96,8 @@
       "+test=fade",
       "+test=no_credit",
       "+test=ring_access",
-      "+test=small_packets"
+      "+test=small_packets",
+      "+test=counter_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -113,9 +113,10 @@ set_false_path -hold -from $reset_ports
 # domain, so each list holds only the stages clocked by the capturing clock.
 
 # clk_mac to clk_core: ingress FIFO
-# Gray write pointers of the data and the packet-end records, the MAC reset and the packet-open flag
+# Gray write pointers of the data and the packet-end records, the MAC side's reset request, its
+# acknowledge of the core's and its down flag, and the packet-open flag
 set mac_to_core [get_pins {u_ingress.g_write_pointer_sync*.u_sync.stage[0]*/D
-  u_ingress.g_record_write_pointer_sync*.u_sync.stage[0]*/D u_ingress.u_mac_reset_sync.stage[0]*/D
+  u_ingress.g_record_write_pointer_sync*.u_sync.stage[0]*/D u_ingress.u_mac_*_sync.stage[0]*/D
   u_ingress.u_packet_open_sync.stage[0]*/D}]
 set_max_delay 2.0 -ignore_clock_latency -from [get_clocks clk_mac] -to $mac_to_core
 set_false_path -hold -from [get_clocks clk_mac] -to $mac_to_core
@@ -124,19 +125,19 @@ set_max_delay 2.0 -ignore_clock_latency -from [get_cells u_ingress.record_memory
 set_false_path -hold -from [get_cells u_ingress.record_memory*] -to [get_clocks clk_core]
 
 # clk_core to clk_mac: ingress FIFO
-# Gray read pointers of the data and the records, core reset, core busy
+# Gray read pointers of the data and the records, the core side's reset request, acknowledge and
+# down flag, core busy
 set core_to_mac [get_pins {u_ingress.g_read_pointer_sync*.u_sync.stage[0]*/D
-  u_ingress.g_record_read_pointer_sync*.u_sync.stage[0]*/D u_ingress.u_core_reset_sync.stage[0]*/D
-  u_ingress.u_core_busy_sync.stage[0]*/D}]
+  u_ingress.g_record_read_pointer_sync*.u_sync.stage[0]*/D u_ingress.u_core_*_sync.stage[0]*/D}]
 set_max_delay 2.0 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_mac
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_mac
 
 # clk_eb to clk_core: E-band egress FIFO and status handshake
-# Gray taken pointer, E-band reset and band-down flag, the handshake's request and source reset
+# Gray taken pointer, band-down flag, the handshake's request and its source side's reset request,
+# acknowledge and down flag
 set eb_to_core [get_pins {u_egress_eb.g_taken_pointer_sync*.u_sync.stage[0]*/D
-  u_egress_eb.u_eb_reset_sync.stage[0]*/D u_egress_eb.u_band_down_sync.stage[0]*/D
-  u_egress_eb.u_status_handshake.u_request_sync.stage[0]*/D
-  u_egress_eb.u_status_handshake.u_source_reset_sync.stage[0]*/D}]
+  u_egress_eb.u_band_down_sync.stage[0]*/D u_egress_eb.u_status_handshake.u_request_sync.stage[0]*/D
+  u_egress_eb.u_status_handshake.u_source_*_sync.stage[0]*/D}]
 set_max_delay 2.0 -ignore_clock_latency -from [get_clocks clk_eb] -to $eb_to_core
 set_false_path -hold -from [get_clocks clk_eb] -to $eb_to_core
 # Modulation and frame-start bundle, held from the request until its acknowledge returns
@@ -145,19 +146,21 @@ set_max_delay 2.0 -ignore_clock_latency -from $eb_bundle -to [get_clocks clk_cor
 set_false_path -hold -from $eb_bundle -to [get_clocks clk_core]
 
 # clk_core to clk_eb: E-band egress FIFO and status handshake
-# Gray write pointer, core reset, the handshake's acknowledge and destination reset
+# Gray write pointer, the handshake's acknowledge and its destination side's reset request,
+# acknowledge and down flag
 set core_to_eb [get_pins {u_egress_eb.g_write_pointer_sync*.u_sync.stage[0]*/D
-  u_egress_eb.u_core_reset_sync.stage[0]*/D u_egress_eb.u_status_handshake.u_acknowledge_sync.stage[0]*/D
-  u_egress_eb.u_status_handshake.u_destination_reset_sync.stage[0]*/D}]
+  u_egress_eb.u_status_handshake.u_acknowledge_sync.stage[0]*/D
+  u_egress_eb.u_status_handshake.u_destination_*_sync.stage[0]*/D}]
 set_max_delay 2.0 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_eb
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_eb
 
 # clk_ring to clk_core: register ring node
-# The counter request's toggle and source reset, the response's acknowledge and destination reset
+# The counter request's toggle and its source side's reset signals, the response's acknowledge and
+# its destination side's reset signals
 set ring_to_core [get_pins {u_ring_node.u_request_handshake.u_request_sync.stage[0]*/D
-  u_ring_node.u_request_handshake.u_source_reset_sync.stage[0]*/D
+  u_ring_node.u_request_handshake.u_source_*_sync.stage[0]*/D
   u_ring_node.u_response_handshake.u_acknowledge_sync.stage[0]*/D
-  u_ring_node.u_response_handshake.u_destination_reset_sync.stage[0]*/D}]
+  u_ring_node.u_response_handshake.u_destination_*_sync.stage[0]*/D}]
 set_max_delay 2.0 -ignore_clock_latency -from [get_clocks clk_ring] -to $ring_to_core
 set_false_path -hold -from [get_clocks clk_ring] -to $ring_to_core
 # Counter index, held from the request until its acknowledge returns
@@ -171,11 +174,12 @@ set_max_delay 2.0 -ignore_clock_latency -from $ring_tables -to [get_clocks clk_c
 set_false_path -hold -from $ring_tables -to [get_clocks clk_core]
 
 # clk_core to clk_ring: register ring node
-# The counter response's toggle and source reset, the request's acknowledge and destination reset
+# The counter response's toggle and its source side's reset signals, the request's acknowledge and
+# its destination side's reset signals
 set core_to_ring [get_pins {u_ring_node.u_response_handshake.u_request_sync.stage[0]*/D
-  u_ring_node.u_response_handshake.u_source_reset_sync.stage[0]*/D
+  u_ring_node.u_response_handshake.u_source_*_sync.stage[0]*/D
   u_ring_node.u_request_handshake.u_acknowledge_sync.stage[0]*/D
-  u_ring_node.u_request_handshake.u_destination_reset_sync.stage[0]*/D}]
+  u_ring_node.u_request_handshake.u_destination_*_sync.stage[0]*/D}]
 set_max_delay 2.0 -ignore_clock_latency -from [get_clocks clk_core] -to $core_to_ring
 set_false_path -hold -from [get_clocks clk_core] -to $core_to_ring
 # Counter snapshot, held from the response request until its acknowledge returns

@@ -725,3 +725,50 @@ the next metal-only change.
        history moved to the release records and the weaknesses to
        ``doc/weaknesses.rst``.
      - the README at release 1.5
+
+Faults found in releases 1.3 and 1.5
+------------------------------------
+
+Two faults were found in the RTL that both delivered blocks carry, after
+release 1.5. Both are mended in the RTL of every level, and the block and
+both derivatives are laid out again from it (release 1.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DF-1
+     - A band named as next band sits at a level whose table entry is 0,
+       because it fell there after it was named or the reset rule named it,
+       while the other band has credit. Nothing is cut for as long as the
+       level lasts (24 packets held for 20,000 core cycles in the bench).
+     - serious
+     - The scheduler gives the named band up: a give-up marker on the other
+       band takes the named fragment's number, and the far end takes it in
+       place of that fragment. Every marker on sub-6 also uses and carries a
+       sub-6 number, so a far end that loses an E-band give-up marker in an
+       E-band reset sees the gap. Both protocol models check the rules with
+       independent band delays.
+     - fade (after no_credit); make model (the pipeline model's liveness
+       property, which fails on the old rules)
+   * - DF-2
+     - A four-cycle core reset while a counter request is outstanding. The
+       core side of the counter handshakes left its twelve-cycle stretched
+       reset before the ring side had cleared its toggle, took the old
+       toggle and its fall as two requests, and a counter read returned 0
+       instead of the count (14 of 80 reset offsets to the ``clk_ring``
+       edge).
+     - serious
+     - Every two-clock FIFO and handshake hands the reset over by a
+       request and acknowledge of its own, and each side clears and leaves
+       reset on that condition, not on a count. The ingress and E-band FIFOs
+       and the E-band status handshake had the same assumption and are
+       mended too. The crossing waivers name the handshake's signals with a
+       reason that holds for a reset of any length.
+     - counter_reset (after reset_core), reset_core, reset_mac, reset_eb,
+       reset_ring; sign-off crossings

@@ -155,8 +155,9 @@ The four resets are active low. Each is synchronized by two flops of its own
 clock and then used as a synchronous reset, so a reset acts only while its
 clock runs. A reset may be asserted and released at any time and in any
 order. Every two-clock FIFO and handshake leaves reset only after both its
-sides have, and no port offers or takes a transfer while the logic behind it
-is in reset. The power-on sequence is:
+sides have, by a handshake of the reset itself, and no port offers or takes
+a transfer while the logic behind it is in reset. A side therefore stays in
+reset for a few cycles of the slower clock after the other side's reset ends. The power-on sequence is:
 
 1. Hold the four resets, ``test_mode``, ``scan_en`` and ``clk_scan`` low.
 2. Start ``clk_core``, ``clk_mac``, ``clk_eb`` and ``clk_ring``.

@@ -143,7 +143,7 @@ Bits    Header field
 
 The sequence numbers count modulo 2\ :sup:`14` and start at 0 after a core
 reset. The E-band number also counts the fragments that an E-band reset
-discards, so a gap shows the loss.
+discards, so a gap shows the loss. Markers use numbers too, as given below.
 
 The next-band bit chains the two streams in the order the fragments were
 cut, across packets. After a core reset the first fragment goes to the
@@ -158,16 +158,19 @@ Order  Band  Length     Seq    F     L     Next    Header
 4      S     132        1      0     1     E       0x6000_4084
 =====  ====  =========  =====  ====  ====  ======  =========
 
-A header-only fragment has payload length 0 and is one word. There are three
-kinds, cut only by the rules under "E-band reset" and "Named band that
-cannot carry":
+A header-only fragment has payload length 0 and is one word. Every one that
+is sent is a marker, marked last. Bytes 4 to 7 of its word hold the sub-6
+number that it uses (bits 13:0, the rest 0), since every marker uses one.
+There are three kinds of header-only fragment:
 
-* a marker on sub-6, with first = 1 and last = 1. Its sequence field holds
-  the E-band number that the next E-band fragment will carry, and it does not
-  use a sub-6 number.
-* a marker on the E-band, with first = 1 and last = 1, which stands for the
-  sub-6 fragment that the chain had named. Its sequence field holds that
-  fragment's sub-6 number, which it uses, and it names the E-band as next.
+* a reset marker on sub-6, with first = 1, cut under "E-band reset". Its
+  sequence field holds the E-band number that the next E-band fragment will
+  carry.
+* a give-up marker, with first = 0, cut under "Named band that cannot
+  carry". It takes the place of the fragment that the chain had named on the
+  other band and uses that fragment's number, which its sequence field holds.
+  On sub-6 it stands for an E-band fragment, and on the E-band for a sub-6
+  fragment.
 * a discarded fragment on the E-band, which is never sent.
 
 Reassembly
@@ -179,42 +182,45 @@ of each band, and the packet being built.
 
 1. Take the next fragment of the wanted band. It must carry the expected
    number of its band (rule 3 covers a higher E-band number). Apart from
-   markers (payload length 0), a fragment adds its payload to the
-   packet being built, starts a packet when first = 1 and delivers it when
-   last = 1. Then the wanted band becomes its next-band bit.
-2. A marker met this way must carry the expected E-band number. The wanted
-   band becomes its next-band bit, as in rule 1, and nothing else changes.
-3. When the E-band is wanted and either the E-band holds a fragment with a
-   number above the expected one, or it holds nothing and a marker with a
-   number above the expected one is waiting on sub-6, the wanted fragment was
-   lost. The packet being built is dropped and the far end reads sub-6 only,
-   dropping fragments (their numbers still checked) up to the next marker.
-   From that marker it takes the marker's number as the expected E-band
-   number, wants the band the marker names, and drops fragments with
-   first = 0 until one with first = 1 arrives.
-4. A marker with the expected number of the wanted band, met at the head of
-   the other band, stands for the wanted fragment. That is a sub-6 marker
-   with the expected E-band number while the E-band is wanted, or an E-band
-   marker with the expected sub-6 number while sub-6 is wanted. The far end
-   takes it in place of that fragment, and an E-band marker uses up the
-   expected sub-6 number. The wanted band becomes its next-band bit, and the
-   packet being built goes on.
-5. When sub-6 is wanted and sub-6 holds a fragment with a number above the
-   expected one, or a marker with an E-band number above the expected one,
-   the E-band marker that stood for the wanted fragment was lost in an E-band
-   reset. The far end counts its sub-6 number as used and goes on as in
-   rule 3.
+   markers, a fragment adds its payload to the packet being built, starts a
+   packet when first = 1 and delivers it when last = 1. Then the wanted band
+   becomes its next-band bit. Every sub-6 fragment and marker, and every
+   E-band give-up marker, uses the next sub-6 number.
+2. A reset marker met this way must carry the expected E-band number. The
+   wanted band becomes its next-band bit, as in rule 1, and nothing else
+   changes.
+3. When the E-band is wanted, the wanted fragment was lost if either the
+   E-band holds something else while sub-6 holds anything but a give-up
+   marker with the expected E-band number, or the E-band holds nothing and a
+   reset marker with an E-band number above the expected one waits on
+   sub-6. The packet being built is dropped and the far end reads sub-6
+   only, dropping fragments up to the next reset marker. Their sub-6 numbers
+   may skip the numbers of lost give-up markers but never go back. From that
+   marker it takes the marker's numbers as the expected ones, wants the band
+   the marker names, and drops fragments with first = 0 until one with
+   first = 1 arrives.
+4. A give-up marker with the expected number of the wanted band, at the head
+   of the other band, is taken in place of the wanted fragment. It uses that
+   number (and, on sub-6, the next sub-6 number too), the wanted band becomes
+   its next-band bit, and the packet being built goes on. Until the marker
+   arrives, the far end waits, even when the other band already shows later
+   fragments.
+5. When sub-6 is wanted, an E-band give-up marker for it was lost in an
+   E-band reset if sub-6 shows a sub-6 number above the expected one while
+   the E-band holds anything or a reset marker waits on sub-6, or if a reset
+   marker with an E-band number above the expected one heads sub-6. The far
+   end then goes on as in rule 3.
 
 Rule 3 means that the far end never waits for a lost fragment, and that it
 resumes at the marker that the E-band reset caused. Rule 4 holds because a
-marker carries the number that the named band's next fragment will carry, so
-every fragment of that band cut before it has a lower number. After a core reset the
-far end starts afresh, wanting the E-band and expecting number 0 on both
-bands.
+give-up marker uses the number of the fragment it stands for, so the band it
+stands for shows a gap there until the marker is taken, and a fragment of
+that band with the same number can't exist. After a core reset the far end
+starts afresh, wanting the E-band and expecting number 0 on both bands.
 
-Anything else (a number gap on sub-6 without an E-band reset, first = 1
-inside a packet, first = 0 outside one, a marker with the wrong number) is
-an error. A fragment cut
+Anything else (a sub-6 number gap without an E-band reset, first = 1 inside
+a packet, first = 0 outside one, a marker with the wrong number, a give-up
+marker where a reset marker is due) is an error. A fragment cut
 short by a reset on its band is dropped whole by the far end.
 
 Status inputs
@@ -236,10 +242,10 @@ apart can merge into one reload, and a level that lasts less than 16 cycles
 may be missed. The sub-6 status is registered into the core and needs no
 such limit.
 
-A frame start in the first three ``clk_eb`` cycles after ``rst_eb_n`` rises,
-or in the first six ``clk_eb`` (E-band) or ``clk_s6_out`` (sub-6) cycles
-after ``rst_core_n`` rises, is not seen, and the band gets its credit at its
-next frame start.
+A frame start in the first ten ``clk_eb`` cycles after ``rst_eb_n`` rises,
+or in the first twelve ``clk_eb`` (E-band) or six ``clk_s6_out`` (sub-6)
+cycles after ``rst_core_n`` rises, is not seen, and the band gets its credit
+at its next frame start.
 
 Register ring
 -------------
@@ -359,23 +365,21 @@ Named band that cannot carry
 The next band is committed at each cut, and a band whose level has a table
 entry of 0 gets no credit while it stays there. When the named band sits at
 such a level, or the named E-band is down, while a packet waits and the other
-band is neither down nor at such a level, the block gives the named band up.
-In a cycle without a cut it comes to owe one header-only marker on the other
-band, and it cuts the marker as soon as that band's FIFO has room for one
-word, before any other cut:
+band is neither down nor at such a level nor owes a reset marker, the block
+gives the named band up. In a cycle without a cut it comes to owe one
+give-up marker on the other band, and it cuts the marker as soon as that
+band's FIFO has room for one word, before any other cut:
 
-* For a named E-band, a marker on sub-6 as an E-band reset cuts. It carries
-  the number of the next E-band fragment, uses none and names sub-6 (the
-  E-band only if both bands are left out).
-* For a named sub-6 band, a marker on the E-band. It carries and uses the
-  sub-6 number of the named fragment and names the E-band.
+* For a named E-band, a give-up marker on sub-6. It uses and carries the
+  E-band number of the named fragment, uses the next sub-6 number, and names
+  sub-6 (the E-band only if both bands are left out by then).
+* For a named sub-6 band, a give-up marker on the E-band. It uses and
+  carries the sub-6 number of the named fragment and names the E-band.
 
 Nothing is discarded, so a packet in progress goes on after the marker, on
-the other band. An E-band reset seen while the sub-6 marker is owed discards
-nothing and owes its own marker too, so two markers with the same E-band
-number follow. An E-band reset seen while the E-band marker is owed cancels
-it, and the reset's marker on sub-6 links the chain. Each marker counts as a
-fragment of its band in the counters.
+the other band. An E-band reset seen while a give-up marker is owed cancels
+it, and the reset is then handled as above. Each marker counts as a fragment
+of its band in the counters.
 
 Where requests meet
 -------------------

@@ -154,12 +154,15 @@ A band can also be left out after it was named: it drops to a level with a
 zero entry, or the E-band goes down, or it was named by the reset rule. If a
 packet waits and the other band is not left out, the scheduler gives the
 named band up. The decision takes a cycle without a cut, and then a
-header-only marker is owed on the other band and cut before anything else.
-A sub-6 marker carries the next E-band number and uses none. An E-band
-marker stands for the named sub-6 fragment, so it carries and uses its
-number, and a far end that loses it in an E-band reset sees the gap on
-sub-6. Nothing is discarded, so a packet in progress continues on the other
-band. The interface document gives the far end's rules.
+header-only give-up marker is owed on the other band and cut before anything
+else. The marker stands for the named fragment and uses its number, so the
+named band's stream shows a gap that only the marker fills, and a far end
+never mistakes a later fragment of that band for the named one, whatever the
+two bands' delays. Every marker on sub-6 also uses a sub-6 number and carries
+it in its spare bytes, so a far end that loses an E-band give-up marker in
+an E-band reset sees the gap on sub-6 and resumes at the reset marker.
+Nothing is discarded, so a packet in progress continues on the other band.
+The interface document gives the far end's rules.
 
 The need rule keeps a nearly full FIFO from splitting a packet into 8-byte
 fragments. A band with less room than the rest of the packet (up to 256
@@ -210,10 +213,16 @@ Resets of one domain
 --------------------
 
 Each reset port is synchronized in its own domain and used as a synchronous
-reset. Every two-clock FIFO and handshake takes both its domains' resets,
-each synchronized into the other side and ORed with the local one, so both
-pointers clear together and each side leaves reset only after the other.
-The side that keeps running holds its port not ready meanwhile. The outcome
+reset. Every two-clock FIFO and handshake runs a handshake of its own for
+the reset. A side that is reset raises a request once its reset ends and
+holds it until the other side's synchronized copy of it comes back, and it
+stays down until then. The other side takes the request as a reset, so a
+reset of any length is seen. A side clears its pointer or toggle only while
+the other side is sure to stay in reset, and leaves reset only once the
+other side's acknowledge has fallen and the other side is up again. A count
+of cycles would depend on the ratio of the clocks, and a four-cycle core
+reset once got past the ring side that way. The side that keeps running
+holds its port not ready meanwhile. The outcome
 of each reset at the ports is tabled in the interface document, section
 "Reset of one domain". Two points need care inside.
 
@@ -968,6 +977,9 @@ workload           256-byte packets at full rate, tables at each band's rate, st
 mixed_sizes        1 to 9,217 bytes, errored packets, 9,216 and 9,217 bytes, runs of
                    4,096-byte packets, counters 0x34 to 0x36
 reset_core         core reset in mid-traffic, access in the first cycle after
+counter_reset      a counter request outstanding, then a four-cycle core reset at each
+                   0.5 ns of the ``clk_ring`` period, and a read of 0x34 20 core cycles
+                   later that must count only the packets after it (or give error = 1)
 reset_mac          MAC reset in mid-packet, counter 0x37, access in the first cycle after
 reset_eb           E-band reset in mid-fragment, marker and resume, access right after
 reset_ring         ring reset during a frame, tables cleared, traffic goes on
@@ -976,6 +988,10 @@ modulation         upshift and downshift mid-frame, level change with a frame st
                    frame start during scaling, bytes per frame per band
 no_credit          both bands out of credit, downgrade with a full queue, zero table
                    entry on one band
+fade               a named band at a level with a zero entry while the other has credit:
+                   the E-band from a core reset, the E-band and sub-6 after being named,
+                   and each band's give-up marker held in its FIFO while the other band
+                   goes on, so that the far end must wait for it
 ring_access        every register, errors, frames for other nodes, counter snapshot
                    under traffic, frame while one is held
 small_packets      1- to 8-byte packets behind errored ones with no credit, so that the
@@ -991,7 +1007,8 @@ packets over 9,216 bytes with ``mac_tuser`` at 0 and at 1 on the last beat,
 then 0x34 to 0x37 and the identity read through the ring, a MAC-side reset
 in an errored packet and the counters read again. The design check allows
 twelve runs, so in 1.3 ``ring_access`` and ``reset_ring`` run one after the
-other in one run.
+other in one run, ``counter_reset`` follows ``reset_core`` and ``fade``
+follows ``no_credit``.
 
 The modulation run also changes the level in the middle of a 1/64 step of a
 4,000-cycle frame, where the reference checks the scaled credit exactly.

@@ -92,11 +92,17 @@ package mbd_reference;
     endcase
   endfunction
 
-  // Header-only fragments: a marker carries first and last with no payload.
-  // On sub-6 its sequence field is the next E-band number, and on the E-band
-  // the number of the sub-6 fragment it stands for.
+  // Header-only fragments are markers, marked last. A marker with first = 1 on
+  // sub-6 follows an E-band reset and holds the next E-band number. One with
+  // first = 0 takes the place of the named fragment of the other band and
+  // holds that fragment's number. Bytes 4 to 7 of every marker hold the sub-6
+  // number it uses.
   function automatic bit is_marker(header_t header);
-    return header.length == 0 && header.first && header.last;
+    return header.length == 0 && header.last;
+  endfunction
+
+  function automatic bit is_reset_marker(header_t header);
+    return is_marker(header) && header.band && header.first;
   endfunction
 
   // Sequence numbers compare modulo 2^14

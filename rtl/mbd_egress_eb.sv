@@ -4,6 +4,8 @@
 // output register that drives the framer, and marks the first word of each
 // fragment from the length in its header. The framer's taken words return as
 // a Gray pointer, and modulation and frame starts cross as one held bundle.
+// The FIFO's two sides take their resets from the status handshake, so each
+// clears its pointer and leaves reset only as that handshake allows.
 module mbd_egress_eb (
   input  logic        clock,
   input  logic        reset,
@@ -49,21 +51,9 @@ module mbd_egress_eb (
   // Core side
   // ---------------------------------------------------------------------
 
-  // Crossing: E-band reset into clk_core, two-flop synchronizer
-  logic eb_reset_seen;
+  // Core side in reset, and the write pointer's clear, from the status handshake
   logic in_reset;
-
-  mbd_sync #(
-    .STAGES      (2),
-    .RESET_VALUE (1'b1)
-  ) u_eb_reset_sync (
-    .clock    (clock),
-    .reset    (reset),
-    .data_in  (eb_reset),
-    .data_out (eb_reset_seen)
-  );
-
-  assign in_reset = reset | eb_reset_seen;
+  logic pointer_reset;
 
   // Band down follows the E-band's own reset alone, so that a core reset
   // never shows up as an E-band reset once the scheduler is running.
@@ -73,21 +63,6 @@ module mbd_egress_eb (
     .data_in  (eb_reset),
     .data_out (band_down)
   );
-
-  // Pointers clear one cycle into a reset, so that the other side sees the
-  // reset before it can see a pointer step back to zero.
-  logic in_reset_last;
-  logic pointer_reset;
-
-  always_ff @(posedge clock) begin
-    if (in_reset) begin
-      in_reset_last <= 1'b1;
-    end else begin
-      in_reset_last <= 1'b0;
-    end
-  end
-
-  assign pointer_reset = in_reset & in_reset_last;
 
   // Write pointer
   logic       write_enable;
@@ -172,35 +147,9 @@ module mbd_egress_eb (
   // E-band side
   // ---------------------------------------------------------------------
 
-  // Crossing: core reset into clk_eb, two-flop synchronizer
-  logic core_reset_seen;
+  // E-band side in reset, and the taken pointer's clear, from the status handshake
   logic eb_in_reset;
-
-  mbd_sync #(
-    .STAGES      (2),
-    .RESET_VALUE (1'b1)
-  ) u_core_reset_sync (
-    .clock    (eb_clock),
-    .reset    (eb_reset),
-    .data_in  (reset),
-    .data_out (core_reset_seen)
-  );
-
-  assign eb_in_reset = eb_reset | core_reset_seen;
-
-  // The taken pointer clears one cycle into a reset, like the write pointer
-  logic eb_in_reset_last;
   logic taken_reset;
-
-  always_ff @(posedge eb_clock) begin
-    if (eb_in_reset) begin
-      eb_in_reset_last <= 1'b1;
-    end else begin
-      eb_in_reset_last <= 1'b0;
-    end
-  end
-
-  assign taken_reset = eb_in_reset & eb_in_reset_last;
 
   // Crossing: Gray write pointer into clk_eb, two-flop synchronizers
   logic [9:0] write_gray_seen;
@@ -365,14 +314,10 @@ module mbd_egress_eb (
     end
   end
 
-  // Crossing: status bundle into clk_core, toggle handshake with held bundle
+  // Crossing: status bundle into clk_core, toggle handshake with held bundle.
+  // Its reset handshake also takes the FIFO's two sides through their resets.
   logic       status_valid;
   logic [4:0] status_bundle;
-  logic       status_in_reset;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic       status_source_in_reset;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   mbd_handshake #(
     .WIDTH (5)
@@ -382,19 +327,21 @@ module mbd_egress_eb (
     .send_valid           (status_send),
     .send_ready           (status_ready),
     .send_data            ({status_modulation, frame_start_pending | status_frame_start}),
-    .source_in_reset      (status_source_in_reset),
+    .source_in_reset      (eb_in_reset),
+    .source_clear         (taken_reset),
     .destination_clock    (clock),
     .destination_reset    (reset),
     .receive_valid        (status_valid),
     .receive_data         (status_bundle),
-    .destination_in_reset (status_in_reset)
+    .destination_in_reset (in_reset),
+    .destination_clear    (pointer_reset)
   );
 
   // Status in clk_core, cleared with either side so that both start from
   // modulation 0. A modulation change that comes with a frame start belongs
   // to the new frame, so it raises no modulation_change.
   always_ff @(posedge clock) begin
-    if (status_in_reset) begin
+    if (in_reset) begin
       frame_start       <= 1'b0;
       modulation        <= '0;
       modulation_change <= 1'b0;

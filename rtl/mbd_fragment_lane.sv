@@ -116,6 +116,7 @@ module mbd_fragment_lane #(
   logic [10:0]             align_last_index;
   logic                    align_last_flush;
   logic                    align_header_only;
+  logic [13:0]             align_number;
   logic                    header_emit;
   logic [63:0]             merged;
   logic [2:0]              tail_bytes;
@@ -327,6 +328,7 @@ module mbd_fragment_lane #(
       align_last_index  <= '0;
       align_last_flush  <= 1'b0;
       align_header_only <= 1'b0;
+      align_number      <= '0;
     end else if (align_done) begin
       if (enqueue && write_slot == align_slot_next) begin
         offset            <= command_address[2:0];
@@ -334,12 +336,14 @@ module mbd_fragment_lane #(
         align_last_index  <= push_last_index;
         align_last_flush  <= push_flush;
         align_header_only <= push_header_only;
+        align_number      <= command_address;
       end else begin
         offset            <= entry_address[align_slot_next][2:0];
         align_header      <= entry_header[align_slot_next];
         align_last_index  <= entry_last_index[align_slot_next];
         align_last_flush  <= entry_flush[align_slot_next];
         align_header_only <= entry_header_only[align_slot_next];
+        align_number      <= entry_address[align_slot_next];
       end
     end else if (enqueue && write_slot == align_slot) begin
       offset            <= command_address[2:0];
@@ -347,12 +351,13 @@ module mbd_fragment_lane #(
       align_last_index  <= push_last_index;
       align_last_flush  <= push_flush;
       align_header_only <= push_header_only;
+      align_number      <= command_address;
     end
   end
 
   // Align side
-  // A header-only fragment is written like a flushed last word, with its header and four
-  // zero bytes, and consumes no buffer word.
+  // A header-only fragment is written like a flushed last word, with its header and the
+  // number that the command brought in place of an address, and consumes no buffer word.
   assign align_queued = (align_pointer != write_pointer);
   assign skip_word    = (align_received == '0) & offset[2] & (|offset[1:0]);
   assign last_data    = (align_received == align_last_index);
@@ -390,6 +395,9 @@ module mbd_fragment_lane #(
           merged[8*index +: 8] = 8'd0;
         end
       end
+    end
+    if (header_emit) begin
+      merged[63:32] = {18'd0, align_number};
     end
   end
 
@@ -461,7 +469,7 @@ module mbd_fragment_lane #(
     if (checking && !reset) begin
       assert (!command_valid || command_length == command_header[13:0])
         else $error("command length differs from its header");
-      assert (!command_valid || command_length != '0 || (command_header[29:28] == 2'b11 && !command_discard))
+      assert (!command_valid || command_length != '0 || (command_header[29] && command_header_only && !command_discard))
         else $error("command with no payload that is not a marker");
       assert (!read_grant || read_request)
         else $error("read granted without a request");

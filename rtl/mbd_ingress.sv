@@ -4,6 +4,8 @@
 // can move a packet while it is still arriving. Each mac_tlast pushes a
 // packet-end record into a 16-entry flop FIFO. The core side reads one word
 // per cycle through a short prefetch buffer behind the SRAM output register.
+// A reset on either side reaches the other by a reset request that the other
+// side acknowledges, as in the handshake module.
 module mbd_ingress (
   input  logic        mac_clock,
   input  logic        mac_reset,
@@ -67,24 +69,144 @@ module mbd_ingress (
   endfunction
 
   // ---------------------------------------------------------------------
-  // MAC side
+  // Reset handshake
   // ---------------------------------------------------------------------
 
-  // Crossing: core reset and core busy into clk_mac, two-flop synchronizers
-  logic core_reset_seen;
-  logic core_busy;
-  logic core_busy_seen;
-  logic mac_in_reset;
+  // Each side holds a down flag from its reset until its reset request has
+  // been acknowledged, and raises the request only once the acknowledge of
+  // the last one has fallen. The acknowledge is the other side's synchronized
+  // request. The synchronizers take their own side's reset and then read 1.
+  logic mac_reset_request;
+  logic mac_reset_pending;
+  logic mac_down;
+  logic core_reset_request;
+  logic core_reset_pending;
+  logic core_down;
+
+  // Crossing: reset requests, acknowledges and down flags, two-flop synchronizers
+  logic core_reset_request_seen;
+  logic core_reset_acknowledge_seen;
+  logic core_down_seen;
+  logic mac_reset_request_seen;
+  logic mac_reset_acknowledge_seen;
+  logic mac_down_seen;
 
   mbd_sync #(
     .STAGES      (2),
     .RESET_VALUE (1'b1)
-  ) u_core_reset_sync (
+  ) u_core_reset_request_sync (
     .clock    (mac_clock),
     .reset    (mac_reset),
-    .data_in  (reset),
-    .data_out (core_reset_seen)
+    .data_in  (core_reset_request),
+    .data_out (core_reset_request_seen)
   );
+
+  mbd_sync #(
+    .STAGES      (2),
+    .RESET_VALUE (1'b1)
+  ) u_core_reset_acknowledge_sync (
+    .clock    (mac_clock),
+    .reset    (mac_reset),
+    .data_in  (mac_reset_request_seen),
+    .data_out (core_reset_acknowledge_seen)
+  );
+
+  mbd_sync #(
+    .STAGES      (2),
+    .RESET_VALUE (1'b1)
+  ) u_core_down_sync (
+    .clock    (mac_clock),
+    .reset    (mac_reset),
+    .data_in  (core_down),
+    .data_out (core_down_seen)
+  );
+
+  mbd_sync #(
+    .STAGES      (2),
+    .RESET_VALUE (1'b1)
+  ) u_mac_reset_request_sync (
+    .clock    (clock),
+    .reset    (reset),
+    .data_in  (mac_reset_request),
+    .data_out (mac_reset_request_seen)
+  );
+
+  mbd_sync #(
+    .STAGES      (2),
+    .RESET_VALUE (1'b1)
+  ) u_mac_reset_acknowledge_sync (
+    .clock    (clock),
+    .reset    (reset),
+    .data_in  (core_reset_request_seen),
+    .data_out (mac_reset_acknowledge_seen)
+  );
+
+  mbd_sync #(
+    .STAGES      (2),
+    .RESET_VALUE (1'b1)
+  ) u_mac_down_sync (
+    .clock    (clock),
+    .reset    (reset),
+    .data_in  (mac_down),
+    .data_out (mac_down_seen)
+  );
+
+  always_ff @(posedge mac_clock) begin
+    if (mac_reset) begin
+      mac_reset_request <= 1'b0;
+      mac_reset_pending <= 1'b1;
+    end else if (mac_reset_pending & ~core_reset_acknowledge_seen) begin
+      mac_reset_request <= 1'b1;
+      mac_reset_pending <= 1'b0;
+    end else if (mac_reset_request & core_reset_acknowledge_seen) begin
+      mac_reset_request <= 1'b0;
+    end
+    mac_down <= mac_reset | mac_reset_pending | mac_reset_request;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      core_reset_request <= 1'b0;
+      core_reset_pending <= 1'b1;
+    end else if (core_reset_pending & ~mac_reset_acknowledge_seen) begin
+      core_reset_request <= 1'b1;
+      core_reset_pending <= 1'b0;
+    end else if (core_reset_request & mac_reset_acknowledge_seen) begin
+      core_reset_request <= 1'b0;
+    end
+    core_down <= reset | core_reset_pending | core_reset_request;
+  end
+
+  // The write pointers clear only while the core side is sure to stay in
+  // reset: when the MAC side's request is acknowledged, or when it sees the
+  // core side's request outside its own reset handshake. The read pointers
+  // clear at once, because a read pointer that steps back only makes the FIFO
+  // look fuller to the MAC side, whose words are lost in the reset anyway.
+  logic mac_handshake_idle;
+  logic core_handshake_idle;
+  logic mac_in_reset;
+  logic in_reset;
+  logic pointer_reset;
+
+  assign mac_handshake_idle  = ~(mac_reset | mac_reset_pending | mac_reset_request);
+  assign core_handshake_idle = ~(reset | core_reset_pending | core_reset_request);
+
+  assign mac_in_reset  = ~mac_handshake_idle | core_reset_acknowledge_seen |
+                         core_reset_request_seen | core_down_seen;
+  assign pointer_reset = (mac_reset_request & core_reset_acknowledge_seen) |
+                         (mac_handshake_idle & core_reset_request_seen);
+
+  assign in_reset = ~core_handshake_idle | mac_reset_acknowledge_seen |
+                    mac_reset_request_seen | mac_down_seen;
+
+  // ---------------------------------------------------------------------
+  // MAC side
+  // ---------------------------------------------------------------------
+
+  // Crossing: core busy into clk_mac, two-flop synchronizer
+  logic core_busy;
+  logic core_busy_seen;
+  logic packet_open;
 
   mbd_sync #(
     .STAGES      (2),
@@ -95,24 +217,6 @@ module mbd_ingress (
     .data_in  (core_busy),
     .data_out (core_busy_seen)
   );
-
-  assign mac_in_reset = mac_reset | core_reset_seen;
-
-  // The write pointers clear one cycle into a reset, so that the core side
-  // sees the MAC reset before it can see a pointer step back to zero.
-  logic mac_in_reset_last;
-  logic pointer_reset;
-  logic packet_open;
-
-  always_ff @(posedge mac_clock) begin
-    if (mac_in_reset) begin
-      mac_in_reset_last <= 1'b1;
-    end else begin
-      mac_in_reset_last <= 1'b0;
-    end
-  end
-
-  assign pointer_reset = mac_in_reset & mac_in_reset_last;
 
   // Crossing: Gray read pointers into clk_mac, two-flop synchronizers
   logic [9:0] read_gray;
@@ -182,19 +286,19 @@ module mbd_ingress (
       end
       if (accept & mac_tlast) begin
         discarding <= 1'b0;
-      end else if ((core_reset_seen | core_busy_seen) & in_packet) begin
+      end else if ((core_down_seen | core_busy_seen) & in_packet) begin
         discarding <= 1'b1;
       end
     end
   end
 
   // A packet is open from its first beat until its record is pushed. The
-  // flag clears one cycle into a MAC reset, like the pointers, so the core
-  // side counts a packet cut by that reset exactly once.
+  // flag holds while this side is in reset and clears with the pointers, so
+  // the core side counts a packet cut by a MAC reset exactly once.
   always_ff @(posedge mac_clock) begin
-    if (mac_reset & mac_in_reset_last) begin
+    if (pointer_reset) begin
       packet_open <= 1'b0;
-    end else begin
+    end else if (~mac_in_reset) begin
       packet_open <= accept | in_packet;
     end
   end
@@ -309,23 +413,10 @@ module mbd_ingress (
   // Core side
   // ---------------------------------------------------------------------
 
-  // Crossing: MAC reset and packet state into clk_core, two-flop synchronizers
-  logic mac_reset_seen;
+  // Crossing: packet state into clk_core, two-flop synchronizer
   logic packet_open_seen;
-  logic in_reset;
 
-  mbd_sync #(
-    .STAGES      (2),
-    .RESET_VALUE (1'b1)
-  ) u_mac_reset_sync (
-    .clock    (clock),
-    .reset    (reset),
-    .data_in  (mac_reset),
-    .data_out (mac_reset_seen)
-  );
-
-  assign in_reset = reset | mac_reset_seen;
-  assign flush    = in_reset;
+  assign flush = in_reset;
 
   mbd_sync u_packet_open_sync (
     .clock    (clock),
@@ -536,7 +627,7 @@ module mbd_ingress (
     record_push |-> (record_write_binary - record_read_binary_seen) < 5'(RECORDS));
 
   a_no_accept_in_reset : assert property (@(posedge mac_clock) disable iff (mac_checking !== 1'b1)
-    accept |-> ~mac_reset & ~core_reset_seen & ~core_busy_seen);
+    accept |-> ~mac_reset & ~core_down_seen & ~core_busy_seen);
 
   a_write_gray_step : assert property (@(posedge mac_clock) disable iff (mac_checking !== 1'b1 || mac_in_reset)
     $countones(write_gray ^ gray10(write_binary_next)) <= 1);

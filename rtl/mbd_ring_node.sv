@@ -146,8 +146,12 @@ module mbd_ring_node #(
   logic        response_valid;
   logic [31:0] response_data;
   logic        response_core_down;
+  logic        core_down;
 
-  assign request_send = (hold == HOLD_REQUEST) & ~request_core_down;
+  // The two handshakes see the core leave reset a cycle or so apart, so a
+  // request goes out only when both see it up, and its answer can't be lost.
+  assign core_down    = request_core_down | response_core_down;
+  assign request_send = (hold == HOLD_REQUEST) & ~core_down;
 
   always_ff @(posedge ring_clock) begin
     if (ring_reset) begin
@@ -206,7 +210,7 @@ module mbd_ring_node #(
           end
         end
         HOLD_REQUEST: begin
-          if (request_core_down) begin
+          if (core_down) begin
             hold       <= HOLD_EMIT;
             held_error <= 1'b1;
           end else if (request_ready) begin
@@ -311,28 +315,15 @@ module mbd_ring_node #(
     assign s6_table[i] = s6_entry;
   end
 
-  // A core reset may be shorter than a clk_ring cycle, so the core side of
-  // both handshakes stays in reset for twelve more core cycles, long enough
-  // for the ring side to see it.
-  logic [3:0] reset_hold;
-  logic       handshake_reset;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      reset_hold      <= 4'd12;
-      handshake_reset <= 1'b1;
-    end else begin
-      if (reset_hold != 4'd0) begin
-        reset_hold <= reset_hold - 4'd1;
-      end
-      handshake_reset <= reset_hold != 4'd0;
-    end
-  end
-
   // Crossing: counter index into clk_core, toggle handshake with held bundle
   logic       request_valid;
   logic [2:0] request_index;
   logic       request_in_reset;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic       request_ring_clear;
+  logic       request_core_clear;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   mbd_handshake #(
     .WIDTH (3)
@@ -343,11 +334,13 @@ module mbd_ring_node #(
     .send_ready           (request_ready),
     .send_data            (held_command[2:0]),
     .source_in_reset      (request_core_down),
+    .source_clear         (request_ring_clear),
     .destination_clock    (clock),
-    .destination_reset    (handshake_reset),
+    .destination_reset    (reset),
     .receive_valid        (request_valid),
     .receive_data         (request_index),
-    .destination_in_reset (request_in_reset)
+    .destination_in_reset (request_in_reset),
+    .destination_clear    (request_core_clear)
   );
 
   // ---------------------------------------------------------------------
@@ -437,22 +430,26 @@ module mbd_ring_node #(
   // Crossing: counter snapshot into clk_ring, toggle handshake with held bundle
   /* verilator lint_off UNUSEDSIGNAL */
   logic response_in_reset;
+  logic response_core_clear;
+  logic response_ring_clear;
   /* verilator lint_on UNUSEDSIGNAL */
 
   mbd_handshake #(
     .WIDTH (32)
   ) u_response_handshake (
     .source_clock         (clock),
-    .source_reset         (handshake_reset),
+    .source_reset         (reset),
     .send_valid           (response_send),
     .send_ready           (response_ready),
     .send_data            (snapshot_value),
     .source_in_reset      (response_in_reset),
+    .source_clear         (response_core_clear),
     .destination_clock    (ring_clock),
     .destination_reset    (ring_reset),
     .receive_valid        (response_valid),
     .receive_data         (response_data),
-    .destination_in_reset (response_core_down)
+    .destination_in_reset (response_core_down),
+    .destination_clear    (response_ring_clear)
   );
 
 endmodule

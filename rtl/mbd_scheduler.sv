@@ -7,7 +7,7 @@
 // down, the chain first gives up the E-band fragment it named, if any, and then sends a
 // header-only marker on sub-6 before anything else is cut. A named band that cannot carry
 // (a zero table entry at its level, or down) while the other can is given up by a header-only
-// marker on the other band, which carries the named band's next number and uses none.
+// marker on the other band, which takes the named fragment's number in its place.
 module mbd_scheduler (
     input  logic              clock,
     input  logic              reset,
@@ -77,7 +77,6 @@ module mbd_scheduler (
   logic                      marker_credit_left;
   logic                      marker_choose_eb;
   logic                      marker_band_after;
-  logic                      marker_more;
 
   // Named band given up
   logic [1:0]                give_up;
@@ -234,10 +233,9 @@ module mbd_scheduler (
   // named when both are, and then the E-band is. Every term is a register, so this stays
   // beside the compares.
   assign marker_owed        = (markers_owed != 2'd0) | redirect_owed[1];
-  assign marker_more        = markers_owed[1] | (redirect_owed[1] & (markers_owed != 2'd0));
   assign excluded[0]        = band_down[0] | marker_owed | level_empty[0];
   assign excluded[1]        = band_down[1] | level_empty[1];
-  assign marker_excluded[0] = band_down[0] | marker_more | level_empty[0];
+  assign marker_excluded[0] = band_down[0] | markers_owed[1] | level_empty[0];
   assign marker_excluded[1] = excluded[1];
 
   // Next band after a marker
@@ -297,11 +295,10 @@ module mbd_scheduler (
   // Named band given up
   // A named band at a level with a zero entry, or an E-band that is down, would hold every
   // waiting packet while the other band has credit. We then owe a header-only marker on the
-  // other band, cut before anything else, that carries the named band's next number. Nothing
-  // is discarded, so a packet in progress goes on after it. The marker on sub-6 uses no number,
-  // as an E-band reset's does. The one on the E-band stands in for the named sub-6 fragment and
-  // uses its number, so that a far end that loses it in an E-band reset sees a sub-6 gap. The
-  // decision cycle cuts nothing, and an E-band reset seen first takes over with its own marker.
+  // other band, cut before anything else, that takes the named fragment's number: an E-band
+  // number in a sub-6 marker with first = 0, a sub-6 number in an E-band marker. Nothing is
+  // discarded, so a packet in progress goes on after it. The decision cycle cuts nothing, and
+  // an E-band reset cancels an owed marker and is handled as usual.
   assign redirect_any = |redirect_owed;
   assign give_up[0]   = head_valid & ~next_band & (level_empty[0] | band_down[0]) & ~excluded[1]
                       & ~down_seen & ~discard_owed & ~marker_owed & ~redirect_any;
@@ -312,10 +309,10 @@ module mbd_scheduler (
     if (reset) begin
       redirect_owed <= '0;
     end else begin
-      if (give_up[0]) begin
-        redirect_owed[1] <= 1'b1;
-      end else if (marker_cut) begin
+      if (down_seen || marker_cut) begin
         redirect_owed[1] <= 1'b0;
+      end else if (give_up[0]) begin
+        redirect_owed[1] <= 1'b1;
       end
       if (down_seen || eb_marker_cut) begin
         redirect_owed[0] <= 1'b0;
@@ -333,7 +330,7 @@ module mbd_scheduler (
     end else begin
       down_last <= band_down[0];
       if (down_seen) begin
-        discard_owed <= discard_owed | (~next_band & ~redirect_owed[1]);
+        discard_owed <= discard_owed | ~next_band;
         if (markers_owed != 2'd3) begin
           markers_owed <= markers_owed + 2'd1;
         end
@@ -402,17 +399,17 @@ module mbd_scheduler (
       // leaves the fragmenter's issued end where it is.
       command_valid        <= 2'b10;
       command_discard      <= 2'b00;
-      command_address      <= {previous_end[10:0], 3'b000};
+      command_address      <= sequence_number[1];
       command_length       <= '0;
-      command_header       <= {marker_band_after, 3'b111, sequence_number[0], 14'd0};
+      command_header       <= {marker_band_after, 2'b11, ~redirect_owed[1], sequence_number[0], 14'd0};
       command_free_pointer <= previous_end;
       command_header_only  <= 1'b1;
     end else if (eb_marker_cut) begin
       command_valid        <= 2'b01;
       command_discard      <= 2'b00;
-      command_address      <= {previous_end[10:0], 3'b000};
+      command_address      <= sequence_number[1];
       command_length       <= '0;
-      command_header       <= {4'b0011, sequence_number[1], 14'd0};
+      command_header       <= {4'b0010, sequence_number[1], 14'd0};
       command_free_pointer <= previous_end;
       command_header_only  <= 1'b1;
     end else if (command_free) begin
@@ -423,8 +420,12 @@ module mbd_scheduler (
 
   // Sequence numbers and counter events
   // The size register loads in every cycle and the event masks it at the output, so that cut,
-  // the latest signal here, reaches only the event flops. A header-only cut is one word, and
-  // the sub-6 marker uses no sub-6 number.
+  // the latest signal here, reaches only the event flops. A header-only cut is one word. Every
+  // marker uses a sub-6 number, and a discard or a sub-6 marker for the E-band an E-band one.
+  logic [1:0] header_number;
+
+  assign header_number = {marker_cut | eb_marker_cut, discard_header | (marker_cut & redirect_owed[1])};
+
   always_ff @(posedge clock) begin
     if (reset) begin
       sequence_number <= '0;
@@ -436,7 +437,7 @@ module mbd_scheduler (
       header_event  <= |header_cut;
       for (int band = 0; band < 2; band++) begin
         fragment_cut[band] <= (cut & (cut_band == 1'(band))) | header_cut[band];
-        if ((cut & (cut_band == 1'(band))) | (discard_header & (band == 0)) | (eb_marker_cut & (band == 1))) begin
+        if ((cut & (cut_band == 1'(band))) | header_number[band]) begin
           sequence_number[band] <= sequence_number[band] + 14'd1;
         end
       end

@@ -110,12 +110,19 @@ package mbd_bench;
     int band;
     header_t header;
     logic [7:0] payload [$];
+    int number;
     realtime start_time;
 
+    // The sub-6 number that a sub-6 fragment or any marker uses
+    function int sub6_number();
+      return header.length == 0 ? number : int'(header.sequence_number);
+    endfunction
+
     function string describe();
-      return $sformatf("%s fragment seq %0d len %0d first %0b last %0b next %s (from %0.1f ns)",
-                       band_name(band), header.sequence_number, header.length, header.first,
-                       header.last, band_name(int'(header.next_band)), start_time);
+      return $sformatf("%s %s seq %0d len %0d first %0b last %0b next %s (from %0.1f ns)",
+                       band_name(band), header.length == 0 ? $sformatf("marker %0d", number) : "fragment",
+                       header.sequence_number, header.length, header.first, header.last,
+                       band_name(int'(header.next_band)), start_time);
     endfunction
   endclass
 
@@ -167,6 +174,7 @@ package mbd_bench;
     longint markers_received;
     longint redirect_markers;
     longint eb_markers;
+    longint marker_waits [2];
     longint resync_dropped;
     longint split_packets;
     int current_bands;
@@ -296,7 +304,7 @@ package mbd_bench;
           && item.start_time < pointer_watch_until)
         fail($sformatf("%s names the E-band, which has no spare credit", item.describe()));
 
-      if (band == BAND_S6 && is_marker(item.header))
+      if (is_reset_marker(item.header))
         markers_received++;
       total_words[band] += egress_words(item.header.length);
       registers.count_fragment(band, int'(item.header.length));
@@ -305,8 +313,9 @@ package mbd_bench;
       advance();
     endfunction
 
-    // Reassembly: follow the next-band bits, and resume at the marker when an
-    // E-band fragment was lost.
+    // Reassembly: follow the next-band bits, take a marker in place of the
+    // wanted fragment when it carries that fragment's number, and resume at a
+    // reset marker when an E-band fragment or marker was lost.
     function void advance();
       forever begin
         fragment item;
@@ -314,7 +323,8 @@ package mbd_bench;
           if (waiting[BAND_S6].size() == 0)
             return;
           item = waiting[BAND_S6].pop_front();
-          if (is_marker(item.header)) begin
+          take_sub6_number(item, 1);
+          if (is_reset_marker(item.header)) begin
             note($sformatf("far end resumes at %s", item.describe()));
             last_marker_next = int'(item.header.next_band);
             markers_pending--;
@@ -325,9 +335,8 @@ package mbd_bench;
             skip_to_first = 1;
           end
           else begin
-            check_sequence(item);
             resync_dropped++;
-            if (item.header.first)
+            if (item.header.first && item.header.length > 0)
               loss_allowance++;
             trace($sformatf("dropped %s before the marker", item.describe()));
           end
@@ -335,11 +344,14 @@ package mbd_bench;
         end
 
         if (wanted_band == BAND_EB) begin
-          // A sub-6 marker with the expected E-band number stands for the E-band
+          // A sub-6 marker that took the wanted E-band number
           if (waiting[BAND_S6].size() > 0 && is_marker(waiting[BAND_S6][0].header)
+              && !waiting[BAND_S6][0].header.first
               && int'(waiting[BAND_S6][0].header.sequence_number) == expected_sequence[BAND_EB]) begin
             item = waiting[BAND_S6].pop_front();
             trace($sformatf("took %s in place of the E-band", item.describe()));
+            take_sub6_number(item, 0);
+            expected_sequence[BAND_EB] = (expected_sequence[BAND_EB] + 1) % SEQUENCE_MODULO;
             redirect_markers++;
             wanted_band = int'(item.header.next_band);
             continue;
@@ -347,28 +359,30 @@ package mbd_bench;
           if (waiting[BAND_EB].size() > 0) begin
             int distance;
             item = waiting[BAND_EB][0];
-            if (is_marker(item.header)) begin
-              void'(waiting[BAND_EB].pop_front());
-              fail($sformatf("%s met while the E-band is wanted", item.describe()));
-              continue;
-            end
             distance = sequence_distance(expected_sequence[BAND_EB], int'(item.header.sequence_number));
-            if (distance < 0) begin
+            if (!is_marker(item.header) && distance < 0) begin
               void'(waiting[BAND_EB].pop_front());
               fail($sformatf("%s, expected E-band sequence %0d", item.describe(), expected_sequence[BAND_EB]));
               continue;
             end
-            if (distance > 0) begin
-              lost_fragment($sformatf("E-band holds sequence %0d", item.header.sequence_number));
+            if (!is_marker(item.header) && distance == 0) begin
+              void'(waiting[BAND_EB].pop_front());
+              expected_sequence[BAND_EB] = (expected_sequence[BAND_EB] + 1) % SEQUENCE_MODULO;
+              consume(item);
               continue;
             end
-            void'(waiting[BAND_EB].pop_front());
-            expected_sequence[BAND_EB] = (expected_sequence[BAND_EB] + 1) % SEQUENCE_MODULO;
-            consume(item);
-            continue;
+
+            // Something else heads the E-band: the wanted fragment was lost once sub-6 shows that
+            // no marker took its number
+            if (waiting[BAND_S6].size() > 0) begin
+              lost_fragment($sformatf("E-band holds %s", item.describe()));
+              continue;
+            end
+            marker_waits[BAND_EB]++;
+            return;
           end
-          for (int index = 0; index < waiting[BAND_S6].size(); index++)
-            if (is_marker(waiting[BAND_S6][index].header)
+          foreach (waiting[BAND_S6][index])
+            if (is_reset_marker(waiting[BAND_S6][index].header)
                 && sequence_distance(expected_sequence[BAND_EB],
                                      int'(waiting[BAND_S6][index].header.sequence_number)) > 0) begin
               lost_fragment($sformatf("a marker for E-band sequence %0d waits on sub-6",
@@ -380,13 +394,14 @@ package mbd_bench;
           return;
         end
 
-        // An E-band marker with the expected sub-6 number stands for that sub-6 fragment
-        if (waiting[BAND_EB].size() > 0 && is_marker(waiting[BAND_EB][0].header)) begin
+        // An E-band marker that took the wanted sub-6 number
+        if (waiting[BAND_EB].size() > 0 && is_marker(waiting[BAND_EB][0].header)
+            && int'(waiting[BAND_EB][0].header.sequence_number) == expected_sequence[BAND_S6]) begin
           item = waiting[BAND_EB].pop_front();
-          if (int'(item.header.sequence_number) != expected_sequence[BAND_S6])
-            fail($sformatf("%s, expected sub-6 sequence %0d", item.describe(), expected_sequence[BAND_S6]));
+          if (item.number != expected_sequence[BAND_S6])
+            fail($sformatf("%s, expected sub-6 number %0d", item.describe(), expected_sequence[BAND_S6]));
           trace($sformatf("took %s in place of sub-6", item.describe()));
-          expected_sequence[BAND_S6] = (int'(item.header.sequence_number) + 1) % SEQUENCE_MODULO;
+          expected_sequence[BAND_S6] = (expected_sequence[BAND_S6] + 1) % SEQUENCE_MODULO;
           eb_markers++;
           wanted_band = int'(item.header.next_band);
           continue;
@@ -395,18 +410,28 @@ package mbd_bench;
           return;
         item = waiting[BAND_S6][0];
 
-        // The E-band marker that stood for the wanted sub-6 fragment was lost
-        if (is_marker(item.header) ? sequence_distance(expected_sequence[BAND_EB],
-                                                       int'(item.header.sequence_number)) > 0
-                                   : sequence_distance(expected_sequence[BAND_S6],
-                                                       int'(item.header.sequence_number)) > 0) begin
-          expected_sequence[BAND_S6] = (expected_sequence[BAND_S6] + 1) % SEQUENCE_MODULO;
+        // The E-band marker that took the wanted sub-6 number was lost, once sub-6 shows a later
+        // number and the E-band holds something else or a reset marker waits, or once a reset
+        // marker shows that E-band numbers were used after it
+        if ((sequence_distance(expected_sequence[BAND_S6], item.sub6_number()) > 0
+             && (waiting[BAND_EB].size() > 0 || reset_marker_waits()))
+            || (is_reset_marker(item.header)
+                && sequence_distance(expected_sequence[BAND_EB], int'(item.header.sequence_number)) > 0)) begin
           registers.counter[REGISTER_EB_FRAGMENTS - REGISTER_EB_FRAGMENTS]++;
           counter_slack[REGISTER_EB_BYTES - REGISTER_EB_FRAGMENTS] += WORD_BYTES;
           lost_fragment($sformatf("sub-6 holds %s", item.describe()));
           continue;
         end
+        if (sequence_distance(expected_sequence[BAND_S6], item.sub6_number()) > 0) begin
+          marker_waits[BAND_S6]++;
+          return;
+        end
         void'(waiting[BAND_S6].pop_front());
+        take_sub6_number(item, 0);
+        if (is_marker(item.header) && !item.header.first) begin
+          fail($sformatf("%s met while sub-6 is wanted", item.describe()));
+          continue;
+        end
         if (is_marker(item.header)) begin
           if (int'(item.header.sequence_number) != expected_sequence[BAND_EB])
             fail($sformatf("%s met in the chain, expected E-band sequence %0d", item.describe(),
@@ -420,20 +445,30 @@ package mbd_bench;
           past_marker();
           continue;
         end
-        check_sequence(item);
         consume(item);
       end
     endfunction
 
-    function void check_sequence(fragment item);
-      if (int'(item.header.sequence_number) != expected_sequence[BAND_S6])
-        fail($sformatf("%s, expected sub-6 sequence %0d", item.describe(), expected_sequence[BAND_S6]));
-      expected_sequence[BAND_S6] = (int'(item.header.sequence_number) + 1) % SEQUENCE_MODULO;
+    function bit reset_marker_waits();
+      foreach (waiting[BAND_S6][index])
+        if (is_reset_marker(waiting[BAND_S6][index].header))
+          return 1;
+      return 0;
+    endfunction
+
+    // Sub-6 numbers: every sub-6 fragment and marker uses the next one. While resynchronizing
+    // the numbers may jump where lost E-band markers used some.
+    function void take_sub6_number(fragment item, bit gaps_allowed);
+      int distance;
+      distance = sequence_distance(expected_sequence[BAND_S6], item.sub6_number());
+      if (distance < 0 || (distance > 0 && !gaps_allowed))
+        fail($sformatf("%s, expected sub-6 number %0d", item.describe(), expected_sequence[BAND_S6]));
+      expected_sequence[BAND_S6] = (item.sub6_number() + 1) % SEQUENCE_MODULO;
     endfunction
 
     // The E-band fragment wanted next was lost
     function void lost_fragment(string reason);
-      note($sformatf("far end lost the wanted E-band sequence %0d: %s", expected_sequence[BAND_EB], reason));
+      note($sformatf("far end lost the wanted %s item: %s", band_name(wanted_band), reason));
       resyncs_allowed--;
       if (resyncs_allowed < 0)
         fail("an E-band fragment was lost without an E-band reset");
@@ -589,9 +624,8 @@ package mbd_bench;
       drop_in_progress("end of run");
       while (expected.size() > 0)
         lose(expected.pop_front());
-      if (markers_received != eb_resets + redirect_markers)
-        fail($sformatf("%0d markers on sub-6 for %0d E-band resets and %0d given-up E-band turns", markers_received,
-                       eb_resets, redirect_markers));
+      if (markers_received != eb_resets)
+        fail($sformatf("%0d reset markers on sub-6 for %0d E-band resets", markers_received, eb_resets));
 
       // The MAC reset loses one run of packets ending with the one at the port
       if (mac_reset_port_packet > 0) begin

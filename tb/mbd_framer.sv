@@ -119,8 +119,14 @@ module mbd_framer #(
       in_fragment = 1;
       bytes_left = int'(current.header.length);
       words_left = egress_words(bytes_left);
-      for (int index = 4; index < 8; index++)
-        collect(data[8*index +: 8]);
+      if (bytes_left == 0) begin
+        current.number = int'(data[45:32]);
+        if (data[63:46] !== '0)
+          fail($sformatf("%s marker word %h holds more than a sequence number", band_name(BAND), data));
+      end
+      else
+        for (int index = 4; index < 8; index++)
+          collect(data[8*index +: 8]);
     end
     else begin
       if (!in_fragment) begin

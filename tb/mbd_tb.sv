@@ -1062,18 +1062,56 @@ module mbd_tb;
       fail($sformatf("four packets did not name the %s", band_name(named_band)));
   endtask
 
-  // The E-band at the faded level from power-up, where the reset names it, then the E-band
-  // falling to it after the chain named it, then sub-6 falling to it after it was named
+  // A core reset with the block idle and no frames, so that the reset rule names the E-band
+  task automatic fade_core_reset();
+    eb.stop_frames();
+    s6.stop_frames();
+    eb.changes.delete();
+    s6.changes.delete();
+    drain(40000);
+    @(posedge clk_core);
+    rst_core_n <= 0;
+    board.budget_mode = '{0, 0};
+    eb.reset_window = 1;
+    s6.reset_window = 1;
+    s6_check = 0;
+    guard_wait();
+    eb.port_quiet = 1;
+    s6.port_quiet = 1;
+    board.core_reset();
+    core_clocks(40);
+    @(posedge clk_core);
+    rst_core_n <= 1;
+    eb.port_quiet = 0;
+    core_clocks(8);
+    s6.port_quiet = 0;
+    s6_edges = 0;
+    s6_check = 1;
+    check_s6_clock_runs();
+    core_clocks(100);
+    eb.reset_window = 0;
+    s6.reset_window = 0;
+  endtask
+
+  // The E-band at the faded level from a core reset, where the reset rule names it, then the
+  // E-band falling to it after the chain named it, then sub-6 falling to it after it was named
   task automatic test_fade();
+    longint markers;
+    longint eb_markers;
+    fade_core_reset();
+    markers = board.redirect_markers;
+    eb_markers = board.eb_markers;
     eb.level = FADE_LEVEL;
+    s6.level = 0;
     fade_tables(BAND_EB);
     s6.start_frames(FADE_S6_FRAME);
     eb.start_frames(EB_FRAME);
     @(posedge eb_frame_start);
     core_clocks(20);
-    fade_traffic("E-band faded from power-up");
-    if (board.redirect_markers != 1)
-      fail($sformatf("%0d sub-6 markers for the E-band faded from power-up, expected 1", board.redirect_markers));
+    fade_traffic("E-band faded from the reset");
+    if (board.redirect_markers != markers + 1)
+      fail($sformatf("%0d sub-6 markers for the E-band faded from the reset, expected 1",
+                     board.redirect_markers - markers));
 
     eb.schedule_change(eb.frame_number, 0, 0);
     @(posedge eb_frame_start);
@@ -1082,8 +1120,9 @@ module mbd_tb;
     eb.schedule_change(eb.frame_number - 1, eb.phase + 20, FADE_LEVEL);
     core_clocks(100);
     fade_traffic("E-band faded after it was named");
-    if (board.redirect_markers != 2)
-      fail($sformatf("%0d sub-6 markers after the E-band faded while named, expected 2", board.redirect_markers));
+    if (board.redirect_markers != markers + 2)
+      fail($sformatf("%0d sub-6 markers after the E-band faded while named, expected 2",
+                     board.redirect_markers - markers));
 
     eb.schedule_change(eb.frame_number, 0, 0);
     fade_tables(BAND_S6);
@@ -1096,9 +1135,63 @@ module mbd_tb;
     s6.schedule_change(s6.frame_number - 1, s6.phase + 20, FADE_LEVEL);
     core_clocks(100);
     fade_traffic("sub-6 faded after it was named");
-    if (board.eb_markers != 1)
-      fail($sformatf("%0d E-band markers after sub-6 faded while named, expected 1", board.eb_markers));
+    if (board.eb_markers != eb_markers + 1)
+      fail($sformatf("%0d E-band markers after sub-6 faded while named, expected 1", board.eb_markers - eb_markers));
     check_counters();
+
+    // Each band's marker held in its FIFO while the other band goes on with later numbers, so
+    // that the far end meets the later fragments first and must wait for the marker. The sub-6
+    // marker is cut while sub-6 has no credit yet, so the fragment after it can name the E-band.
+    fade_core_reset();
+    fade_tables(BAND_EB);
+    eb.level = FADE_LEVEL;
+    s6.level = 0;
+    s6.hold_off = 1;
+    start_traffic(200, 1500);
+    core_clocks(300);
+    eb.level = 0;
+    eb.start_frames(EB_FRAME);
+    @(posedge eb_frame_start);
+    core_clocks(50);
+    s6.start_frames(FADE_S6_FRAME);
+    repeat (3)
+      @(posedge eb_frame_start);
+    s6.hold_off = 0;
+    stop_traffic();
+    drain(FADE_CYCLES);
+    note($sformatf("sub-6 marker held: far end waited %0d times", board.marker_waits[BAND_EB]));
+
+    // The E-band marker is cut into a held E-band FIFO while the E-band has no credit, and
+    // sub-6 comes back before the E-band's next frame start, so that the fragment after the
+    // marker names sub-6
+    fade_tables(BAND_S6);
+    for (int level = 0; level < LEVELS; level++)
+      set_table(BAND_EB, level, 1000);
+    repeat (2) begin
+      @(posedge eb_frame_start);
+      @(posedge s6_frame_start);
+    end
+    eb.stop_frames();
+    start_traffic(200, 1500);
+    core_clocks(3000);
+    eb.hold_off = 1;
+    s6.level = FADE_LEVEL;
+    core_clocks(300);
+    s6.level = 0;
+    repeat (2)
+      @(posedge s6_frame_start);
+    eb.start_frames(EB_FRAME);
+    repeat (3)
+      @(posedge eb_frame_start);
+    eb.hold_off = 0;
+    note($sformatf("E-band marker held: far end waited %0d times", board.marker_waits[BAND_S6]));
+    finish_traffic(2000);
+    if (board.redirect_markers != markers + 3 || board.eb_markers == eb_markers + 1)
+      fail($sformatf("%0d sub-6 and %0d E-band markers in all, expected 3 and at least 2",
+                     board.redirect_markers - markers, board.eb_markers - eb_markers));
+    if (board.marker_waits[BAND_EB] == 0 || board.marker_waits[BAND_S6] == 0)
+      fail($sformatf("the far end waited for a held marker %0d times on sub-6 and %0d times on the E-band",
+                     board.marker_waits[BAND_EB], board.marker_waits[BAND_S6]));
   endtask
 
   // Every register class over the ring
@@ -1278,6 +1371,86 @@ module mbd_tb;
     finish_traffic(100);
   endtask
 
+  // Counter read after a short core reset, with the reset placed at every
+  // half nanosecond of the clk_ring period. Each round first leaves exactly
+  // one counter request sent since the last core reset, so the ring side's
+  // request toggle stands at 1 when the short reset comes.
+  localparam int COUNTER_RESET_OFFSETS = 80;
+  localparam real COUNTER_RESET_STEP = 0.5;
+  localparam real COUNTER_RESET_SETTLE = 2000.0;
+
+  // rst_core_n low for four clk_core cycles, the given time after a clk_ring rising edge
+  task automatic short_core_reset(real offset);
+    @(posedge clk_ring);
+    #(offset);
+    rst_core_n = 0;
+    board.core_reset();
+    #(4.0 * core_period);
+    rst_core_n = 1;
+  endtask
+
+  // Packets of one word, offered once the core reset has reached the port,
+  // so that the port can't take one that the reset then loses
+  task automatic send_short_packets(int count);
+    core_clocks(10);
+    repeat (count)
+      mac.send(make_packet(random.range(1, 8), 0));
+  endtask
+
+  task automatic test_counter_reset();
+    logic [31:0] value;
+    bit error;
+    int errors_seen;
+    real offset;
+
+    // No frame starts and so no credit after the first reset: the packets
+    // stay in the block until a reset loses them
+    eb.stop_frames();
+    s6.stop_frames();
+    board.budget_mode = '{0, 0};
+    stop_traffic();
+
+    errors_seen = 0;
+    for (int index = 0; index < COUNTER_RESET_OFFSETS; index++) begin
+      offset = index * COUNTER_RESET_STEP;
+
+      // Five packets and one read of 0x34 after a settled core reset
+      short_core_reset(0.0);
+      send_short_packets(5);
+      #(COUNTER_RESET_SETTLE);
+      if (!mac.idle())
+        fail($sformatf("the port took only %0d of 5 packets after a core reset", 5 - mac.pending.size()));
+      ring.read_register(REGISTER_ACCEPTED, value, error);
+      if (error || value != 5)
+        fail($sformatf("packets accepted reads %0d with error %0b after a settled core reset, expected 5",
+                       value, error));
+
+      // The short reset, three packets and a read that reaches the node about
+      // 20 core cycles after rst_core_n rises
+      short_core_reset(offset);
+      fork
+        send_short_packets(3);
+        begin
+          #(20.0 * core_period - 1.5 * RING_PERIOD);
+          ring.read_register(REGISTER_ACCEPTED, value, error);
+        end
+      join
+      if (error)
+        errors_seen++;
+      else if (value != 3)
+        fail($sformatf("packets accepted reads %0d after a short core reset %0.1f ns after the clk_ring edge, %s",
+                       value, offset, "expected 3 or an error"));
+    end
+    note($sformatf("%0d of %0d reads after a short core reset gave an error", errors_seen, COUNTER_RESET_OFFSETS));
+
+    // The last round's count once the block has settled, then a reset that
+    // loses the packets, which have no credit to leave by
+    #(COUNTER_RESET_SETTLE);
+    check_register(REGISTER_ACCEPTED, 0);
+    short_core_reset(0.0);
+    #(COUNTER_RESET_SETTLE);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1292,6 +1465,7 @@ module mbd_tb;
       "no_credit": test_no_credit();
       "ring_access": test_ring_access();
       "small_packets": test_small_packets();
+      "counter_reset": test_counter_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

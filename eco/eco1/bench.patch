@@ -438,10 +438,10 @@
    // Modulation changes. The band whose credit binds is checked exactly while
    // the other runs at its framer's rate: E-band changes in frames 0 to 4,
    // sub-6 changes in frames 5 to 9, exact from frame 6 once the queue of its
-@@ -1208,6 +1348,7 @@
-       "no_credit": test_no_credit();
+@@ -1373,6 +1513,7 @@
        "ring_access": test_ring_access();
        "small_packets": test_small_packets();
+       "counter_reset": test_counter_reset();
 +      "scan_enable": test_scan_enable();
        default: fail($sformatf("unknown test %s", test_name));
      endcase

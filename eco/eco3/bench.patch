@@ -27,8 +27,8 @@
  
 --- a/tb/mbd_tb.sv
 +++ b/tb/mbd_tb.sv
-@@ -1335,8 +1335,97 @@
-     finish_traffic(100);
+@@ -1498,8 +1498,97 @@
+     #(COUNTER_RESET_SETTLE);
    endtask
  
 +  // Drop counters by rule: the error flag on the last beat outranks the
@@ -126,9 +126,9 @@
        "workload": test_workload();
        "mixed_sizes": test_mixed_sizes();
        "reset_core": test_reset_core();
-@@ -1349,7 +1438,8 @@
-       "ring_access": test_ring_access();
+@@ -1514,7 +1603,8 @@
        "small_packets": test_small_packets();
+       "counter_reset": test_counter_reset();
        "scan_enable": test_scan_enable();
 -      default: fail($sformatf("unknown test %s", test_name));
 +      "drop_rules": test_drop_rules();

@@ -87,13 +87,12 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed_sizes",
-      "+test=reset_core",
+      "+test=reset_core+counter_reset",
       "+test=reset_mac",
       "+test=reset_eb",
       "+test=long_eb_reset",
       "+test=modulation",
-      "+test=fade",
-      "+test=no_credit",
+      "+test=no_credit+fade",
       "+test=ring_access+reset_ring",
       "+test=small_packets",
       "+test=scan_enable",

@@ -40,7 +40,7 @@
  
 --- a/rtl/mbd_egress_eb.sv
 +++ b/rtl/mbd_egress_eb.sv
-@@ -103,7 +103,7 @@
+@@ -78,7 +78,7 @@
      if (pointer_reset) begin
        write_binary <= '0;
        write_gray   <= '0;
@@ -49,7 +49,7 @@
        write_binary <= write_binary_next;
        write_gray   <= gray10(write_binary_next);
      end
-@@ -235,21 +235,27 @@
+@@ -184,21 +184,27 @@
        empty        <= 1'b1;
        issued       <= 1'b0;
      end else begin
@@ -82,7 +82,7 @@
    logic        source_valid;
    logic [63:0] source_data;
    logic        load;
-@@ -274,18 +280,52 @@
+@@ -223,18 +229,52 @@
  
    always_ff @(posedge eb_clock) begin
      if (eb_in_reset) begin
@@ -143,7 +143,7 @@
        end
      end
    end
-@@ -302,23 +342,60 @@
+@@ -251,23 +291,60 @@
    always_ff @(posedge eb_clock) begin
      if (eb_in_reset) begin
        output_valid <= 1'b0;
@@ -392,7 +392,7 @@
    logic [8:0] taken_binary_next;
 --- a/rtl/mbd_ingress.sv
 +++ b/rtl/mbd_ingress.sv
-@@ -149,6 +149,8 @@
+@@ -251,6 +251,8 @@
    assign accept     = mac_tvalid & mac_tready;
  
    // Port registers
@@ -401,7 +401,7 @@
    logic [63:0] beat_data;
    logic [7:0]  beat_keep;
    logic        beat_user;
-@@ -157,17 +159,38 @@
+@@ -259,17 +261,38 @@
  
    always_ff @(posedge mac_clock) begin
      if (mac_in_reset) begin
@@ -450,7 +450,7 @@
      end
    end
  
-@@ -213,7 +236,7 @@
+@@ -315,7 +338,7 @@
      if (pointer_reset) begin
        write_binary <= '0;
        write_gray   <= '0;
@@ -459,7 +459,7 @@
        write_binary <= write_binary_next;
        write_gray   <= gray10(write_binary_next);
      end
-@@ -225,7 +248,7 @@
+@@ -327,7 +350,7 @@
    logic [4:0]              record_write_gray;
    logic                    record_push;
    logic [3:0]              last_bytes;
@@ -468,7 +468,7 @@
  
    assign record_push              = beat_push & ~mac_in_reset;
    assign record_write_binary_next = record_write_binary + {4'd0, record_push};
-@@ -243,7 +266,7 @@
+@@ -345,7 +368,7 @@
      if (pointer_reset) begin
        record_write_binary <= '0;
        record_write_gray   <= '0;
@@ -477,7 +477,7 @@
        record_write_binary <= record_write_binary_next;
        record_write_gray   <= gray5(record_write_binary_next);
      end
-@@ -251,9 +274,25 @@
+@@ -353,9 +376,25 @@
  
    // The entries have no reset, because a reset on this side must not change
    // an entry that the core side may still read before it sees the reset.
@@ -506,7 +506,7 @@
      end
    end
  
-@@ -387,18 +426,24 @@
+@@ -476,18 +515,24 @@
        empty        <= 1'b1;
        issued       <= 1'b0;
      end else begin
@@ -536,7 +536,7 @@
    end
  
    // Prefetch: the newest word stays in the SRAM and its output register
-@@ -429,9 +474,11 @@
+@@ -518,9 +563,11 @@
        skid_data[1] <= '0;
        word_pointer <= '0;
      end else begin
@@ -551,7 +551,7 @@
        if (take_skid) begin
          skid_data[0] <= skid_data[1];
        end
-@@ -466,11 +513,11 @@
+@@ -555,11 +602,11 @@
        record_fetch_binary <= '0;
        record_read_gray    <= '0;
      end else begin
@@ -675,7 +675,7 @@
    end
 --- a/rtl/mbd_ring_node.sv
 +++ b/rtl/mbd_ring_node.sv
-@@ -362,6 +362,7 @@
+@@ -355,6 +355,7 @@
    logic             dropped_length;
    logic             dropped_reset;
  
@@ -683,7 +683,7 @@
    always_ff @(posedge clock) begin
      if (reset) begin
        cut            <= '0;
-@@ -372,22 +373,31 @@
+@@ -365,22 +366,31 @@
        dropped_reset  <= 1'b0;
      end else begin
        cut            <= fragment_cut;
@@ -717,7 +717,7 @@
    assign increment[0] = {13'd0, cut[0]};
    assign increment[1] = cut[0] ? cut_bytes[0] : 14'd0;
    assign increment[2] = {13'd0, cut[1]};
-@@ -404,8 +414,12 @@
+@@ -397,8 +407,12 @@
          count_high[k]  <= '0;
          count_carry[k] <= 1'b0;
        end else begin
@@ -734,20 +734,21 @@
    end
 --- a/rtl/mbd_scheduler.sv
 +++ b/rtl/mbd_scheduler.sv
-@@ -422,9 +422,9 @@
+@@ -419,9 +419,10 @@
    end
  
    // Sequence numbers and counter events
 -  // The size register loads in every cycle and the event masks it at the output, so that cut,
--  // the latest signal here, reaches only the event flops. A header-only cut is one word, and
--  // the sub-6 marker uses no sub-6 number.
+-  // the latest signal here, reaches only the event flops. A header-only cut is one word. Every
+-  // marker uses a sub-6 number, and a discard or a sub-6 marker for the E-band an E-band one.
 +  // The size register loads in every cycle with a head packet and the event masks it at the
 +  // output, so that cut, the latest signal here, reaches only the event flops. A header-only
-+  // cut is one word, and the sub-6 marker uses no sub-6 number.
-   always_ff @(posedge clock) begin
-     if (reset) begin
-       sequence_number <= '0;
-@@ -432,8 +432,10 @@
++  // cut is one word. Every marker uses a sub-6 number, and a discard or a sub-6 marker for the
++  // E-band an E-band one.
+   logic [1:0] header_number;
+ 
+   assign header_number = {marker_cut | eb_marker_cut, discard_header | (marker_cut & redirect_owed[1])};
+@@ -433,8 +434,10 @@
        fragment_size   <= '0;
        header_event    <= 1'b0;
      end else begin
@@ -759,8 +760,8 @@
 +      header_event <= |header_cut;
        for (int band = 0; band < 2; band++) begin
          fragment_cut[band] <= (cut & (cut_band == 1'(band))) | header_cut[band];
-         if ((cut & (cut_band == 1'(band))) | (discard_header & (band == 0)) | (eb_marker_cut & (band == 1))) begin
-@@ -516,29 +518,50 @@
+         if ((cut & (cut_band == 1'(band))) | header_number[band]) begin
+@@ -517,29 +520,50 @@
                                            + 10'(whole_exact), room[band][2:0]};
      assign room_taken_marker     = {1'b0, room_taken[12:0] - 13'd8 + taken_next_bytes};
  

@@ -1,5 +1,5 @@
 # Release 1.4: the compact derivative, release 1.3's function laid out from RTL in 85% of the 1.x
-# die. Included by the top Makefile after eco3.mk; every path is relative to the repository root.
+# die. Included by the top Makefile after tools.mk; every path is relative to the repository root.
 #
 # The 1.0 rules run on the derivative's own build folder through a sub-make, with release 1.3's
 # patched copy as the RTL and the layout scripts of flow/compact over 1.0's. No 1.x database is read.
@@ -14,23 +14,6 @@ COMPACT_CORES ?= 6
 COMPACT_MAKE = $(MAKE) FLOW_BUILD=$(COMPACT_FLOW) FLOW_SCRIPTS=flow/compact RTL_FILES="$(ECO3_RTL_FILES)" \
 	CTS_FROM=3_4_spares FINAL_FROM=5_6_rerouted NUM_CORES=$(COMPACT_CORES) SIGNOFF_CONFIG=signoff/mbd_compact.toml CHECK_LEVEL=mbd_compact \
 	DFT_DIR=$(COMPACT_DIR)/dft SCAN_BENCH=$(ECO3_SRC)/tb/mbd_scan_shift_tb.sv PIN_TABLE=doc/pins_compact.rst
-
-# The spare groups are placed alike in the power-recovered level's build
-LP_DIR ?= build/compact_lp
-ifneq ($(filter $(FLOW_BUILD),$(COMPACT_FLOW) $(LP_DIR)/flow),)
-
-# Spare groups on the final placement, before the clock trees. The cover search runs on one
-# thread, so that it repeats exactly. A level may aim them a margin inside each reach (SPARE_MARGIN).
-$(RESULTS_DIR)/sites.txt: $(call by_content,scripts/spares.py doc/plan.rst) $(RESULTS_DIR)/3_3_place.odb
-	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(SPARES) sites --def $(RESULTS_DIR)/3_3_place.def \
-		--lef $(ECO2_LEFS) --plan doc/plan.rst --out $@ $(if $(SPARE_MARGIN),--margin $(SPARE_MARGIN))
-
-$(RESULTS_DIR)/3_4_spares.odb: $(call by_content,flow/compact/spares.tcl $(FLOW_SETTINGS)) $(RESULTS_DIR)/sites.txt
-	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) SITES_FILE=$(RESULTS_DIR)/sites.txt $(LAYPNR) flow/compact/spares.tcl \
-		> $(LOG_DIR)/3_4_spares.log 2>&1 || (tail -20 $(LOG_DIR)/3_4_spares.log; exit 1)
-	grep "^spares:" $(LOG_DIR)/3_4_spares.log
-
-endif
 
 ifeq ($(FLOW_BUILD),$(COMPACT_FLOW))
 
@@ -86,7 +69,7 @@ export FLOORPLAN_ARRANGEMENT
 endif
 compact-try-%: $(ECO3_SRC)/patched
 	$(MAKE) FLOW_BUILD=$(COMPACT_DIR)/try_$*/flow FLOW_SCRIPTS=flow/compact RTL_FILES="$(ECO3_RTL_FILES)" \
-		NUM_CORES=$(COMPACT_CORES) FLOORPLAN_ARRANGEMENT=$* \
+		CTS_FROM=3_3_place NUM_CORES=$(COMPACT_CORES) FLOORPLAN_ARRANGEMENT=$* \
 		$(COMPACT_DIR)/try_$*/flow/results/5_1_grt.odb $(COMPACT_DIR)/try_$*/flow/3_3_place.png
 
 # The committed views of the derivative
@@ -161,21 +144,21 @@ compact-handoff-corners-check-fails: $(ECO3_SRC)/patched
 COMPACT_SPARES_BAD := $(COMPACT_REPORTS)/spare_check_fails
 .PHONY: compact-spare-check compact-spare-check-fails compact-spare-report
 compact-spare-check: $(COMPACT_RESULTS)/6_final.odb
-	$(SPARES) check --def $(COMPACT_RESULTS)/6_final.def --lef $(ECO2_LEFS) --plan doc/plan.rst \
+	$(SPARES) check --def $(COMPACT_RESULTS)/6_final.def --lef $(SPARE_LEFS) --plan doc/plan.rst \
 		| tee $(COMPACT_REPORTS)/spare_check.txt; test $${PIPESTATUS[0]} -eq 0
 
 compact-spare-check-fails: $(COMPACT_RESULTS)/6_final.odb
 	@mkdir -p $(COMPACT_SPARES_BAD)
 	for case in spare_input_open spare_flop_on_scan_enable; do \
 		sed -f tests/cases/$$case.sed $(COMPACT_RESULTS)/6_final.def > $(COMPACT_SPARES_BAD)/$$case.def; \
-		$(SPARES) check --def $(COMPACT_SPARES_BAD)/$$case.def --lef $(ECO2_LEFS) --plan doc/plan.rst \
+		$(SPARES) check --def $(COMPACT_SPARES_BAD)/$$case.def --lef $(SPARE_LEFS) --plan doc/plan.rst \
 			> $(COMPACT_SPARES_BAD)/$$case.txt; test $$? -eq 1 || exit 1; \
 		grep "^MISS" $(COMPACT_SPARES_BAD)/$$case.txt || exit 1; \
 	done
 
 compact-spare-report: $(COMPACT_RESULTS)/6_final.odb
 	@mkdir -p $(COMPACT_FLOW)/handoff
-	$(SPARES) report --def $(COMPACT_RESULTS)/6_final.def --lef $(ECO2_LEFS) --plan doc/plan.rst \
+	$(SPARES) report --def $(COMPACT_RESULTS)/6_final.def --lef $(SPARE_LEFS) --plan doc/plan.rst \
 		--out $(COMPACT_FLOW)/handoff/mbd_spares.txt
-	$(SPARES) capacity --def $(COMPACT_RESULTS)/6_final.def --lef $(ECO2_LEFS) --plan doc/plan.rst \
+	$(SPARES) capacity --def $(COMPACT_RESULTS)/6_final.def --lef $(SPARE_LEFS) --plan doc/plan.rst \
 		| tee $(COMPACT_REPORTS)/spare_capacity.txt

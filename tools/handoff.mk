@@ -125,8 +125,9 @@ signoff-run: handoff
 # than the flat block at a port, and up to HANDOFF_PESSIMISM less.
 HANDOFF_OPTIMISM ?= 0.05
 HANDOFF_PESSIMISM ?= 0.25
+HANDOFF_RTL_TOP ?= rtl/mbd.sv
 HANDOFF_CHECK_ENV = FLOW_DIR=flow RESULTS_DIR=$(RESULTS_DIR) REPORTS_DIR=$(REPORTS_DIR) NUM_CORES=$(NUM_CORES) \
-	LEF_FILES="$(GDS_LEFS)" RTL_TOP=rtl/mbd.sv DEF_FILE=$(RESULTS_DIR)/6_final.def
+	LEF_FILES="$(GDS_LEFS)" RTL_TOP=$(HANDOFF_RTL_TOP) DEF_FILE=$(RESULTS_DIR)/6_final.def
 HANDOFF_OPENROAD = openroad -no_init -exit -threads $(NUM_CORES)
 
 # The GDS holds the block as its only top cell, of the abstract's name and size

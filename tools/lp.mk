@@ -207,14 +207,14 @@ lp-floorplan-reference-fails: $(LP_RESULTS)/2_2_pdn.odb
 # tie of its group, reach, keep-outs and share, and the uses that each region can take
 .PHONY: lp-spare-check lp-spare-report
 lp-spare-check: $(LP_RESULTS)/6_final.odb
-	$(SPARES) check --def $(LP_RESULTS)/6_final.def --lef $(ECO2_LEFS) --plan doc/plan.rst \
+	$(SPARES) check --def $(LP_RESULTS)/6_final.def --lef $(SPARE_LEFS) --plan doc/plan.rst \
 		| tee $(LP_REPORTS)/spare_check.txt; test $${PIPESTATUS[0]} -eq 0
 
 lp-spare-report: $(LP_RESULTS)/6_final.odb
 	@mkdir -p $(LP_FLOW)/handoff
-	$(SPARES) report --def $(LP_RESULTS)/6_final.def --lef $(ECO2_LEFS) --plan doc/plan.rst \
+	$(SPARES) report --def $(LP_RESULTS)/6_final.def --lef $(SPARE_LEFS) --plan doc/plan.rst \
 		--out $(LP_FLOW)/handoff/mbd_spares.txt
-	$(SPARES) capacity --def $(LP_RESULTS)/6_final.def --lef $(ECO2_LEFS) --plan doc/plan.rst \
+	$(SPARES) capacity --def $(LP_RESULTS)/6_final.def --lef $(SPARE_LEFS) --plan doc/plan.rst \
 		| tee $(LP_REPORTS)/spare_capacity.txt
 
 # The longest register-to-register spans and every SRAM read wire of the routed level

@@ -4,15 +4,14 @@
 .PHONY: mutant-checks mutant-checks-fails
 
 MUTANT_DIR := build/mutant-checks
-MUTANT_LEVELS := mbd eco1 eco3 lp
+MUTANT_LEVELS := mbd lp
 MUTANTS := gate_clock counter_bit30 sync_reset buffer_reset
 
-# Each level's folder with rtl/, model/ and tb/
-MUTANT_SOURCE_mbd := .
-MUTANT_SOURCE_eco1 := $(ECO1_SRC)
-MUTANT_SOURCE_eco3 := $(ECO3_SRC)
+# Each level's folder with rtl/, model/ and tb/. The block and the derivative read release 1.3's
+# patched copy.
+MUTANT_SOURCE_mbd := $(ECO3_SRC)
 MUTANT_SOURCE_lp := $(LP_SRC)
-MUTANT_COPIES := $(ECO1_SRC)/patched $(ECO3_SRC)/patched $(LP_SRC)/patched
+MUTANT_COPIES := $(ECO3_SRC)/patched $(LP_SRC)/patched
 
 # The line that each mutant's run must report
 MUTANT_MESSAGE_gate_clock := u_descriptor_queue: entry 21 changed to [0-9a-f]+ at a falling edge

@@ -1,8 +1,9 @@
 # Scan shift power at the typical corner, from a shift window of the routed netlist. Included by the
-# top Makefile after tools.mk and eco1.mk.
+# top Makefile after tools.mk.
 #
-# FLOW_BUILD names the routed build (build/flow for 1.0, build/eco1/flow for 1.1). These rules only
-# read its final files and never call the layout rules, which would rebuild that folder from 1.0's RTL.
+# FLOW_BUILD names the routed build (build/flow for the block, build/compact/flow for the derivative).
+# These rules only read its final files and never call the layout rules, which would rebuild that
+# folder.
 
 POWER_DIR := build/power/$(patsubst build/%,%,$(FLOW_BUILD))
 POWER_NETLIST := $(RESULTS_DIR)/6_final.v
@@ -20,22 +21,16 @@ POWER_THREADS ?= 4
 # Set to hold the functional clocks low in the window, as a tester would; the bench runs them
 POWER_QUIET_CLOCKS ?=
 
-# Releases 1.1 and 1.2 run 1.1's copy of the bench, from the patched source, which also holds every
-# SRAM enable low at each shift edge, and 1.3 and the derivative run 1.3's. Their ECOs keep the 1.0 chains unless
-# their layouts report their own.
-ifneq ($(filter build/eco1/% build/eco2/%,$(FLOW_BUILD)),)
-POWER_BENCH ?= $(ECO1_SRC)/tb/mbd_scan_shift_tb.sv
-POWER_BENCH_SOURCE := $(ECO1_SRC)/patched
-POWER_CHAINS := $(firstword $(wildcard $(REPORTS_DIR)/scan_chains.txt) build/flow/reports/scan_chains.txt)
-else ifneq ($(filter build/eco3/% build/compact/%,$(FLOW_BUILD)),)
+# The block and the derivative run release 1.3's copy of the bench, from the patched source, which
+# also holds every SRAM enable low at each shift edge
+ifneq ($(filter build/flow build/compact/%,$(FLOW_BUILD)),)
 POWER_BENCH ?= $(ECO3_SRC)/tb/mbd_scan_shift_tb.sv
 POWER_BENCH_SOURCE := $(ECO3_SRC)/patched
-POWER_CHAINS := $(firstword $(wildcard $(REPORTS_DIR)/scan_chains.txt) build/flow/reports/scan_chains.txt)
 else
 POWER_BENCH ?= tb/mbd_scan_shift_tb.sv
 POWER_BENCH_SOURCE :=
-POWER_CHAINS := $(REPORTS_DIR)/scan_chains.txt
 endif
+POWER_CHAINS := $(REPORTS_DIR)/scan_chains.txt
 
 POWER_CELLS := $(KIT_LIB)/sg13g2_stdcell/verilog
 POWER_SRAMS := $(KIT_LIB)/sg13g2_sram/verilog

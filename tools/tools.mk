@@ -22,7 +22,7 @@ EARLY_DIR := $(FLOW_BUILD)/early
 FLOW_SCRIPTS ?= flow
 flow_script = $(firstword $(wildcard $(FLOW_SCRIPTS)/$(1)) flow/$(1))
 FLOW_SETTINGS := $(sort flow/setup.tcl $(wildcard $(FLOW_SCRIPTS)/setup.tcl))
-CTS_FROM ?= 3_3_place
+CTS_FROM ?= 3_4_spares
 FINAL_FROM ?= 5_5_eco_shift
 SIGNOFF_CONFIG ?= signoff/mbd.toml
 
@@ -54,9 +54,13 @@ $(STAMP_DIR)/%.sum: FORCE
 .PHONY: FORCE
 FORCE:
 
-# Synthesis; a level's own settings come in SYNTH_ENV
+# Synthesis; a level's own settings come in SYNTH_ENV. A level whose RTL is a patched copy names
+# the files that the copy is made from in SYNTH_SOURCES and the copy's stamp in SOURCE_COPY, so that
+# a bench change leaves the netlist as it is.
 SYNTH_ENV ?=
-$(SYNTH_DIR)/mbd.v: $(call by_content,tools/synth.tcl $(RTL_FILES) $(SDC_FUNC))
+SYNTH_SOURCES ?= $(RTL_FILES)
+SOURCE_COPY ?=
+$(SYNTH_DIR)/mbd.v: $(call by_content,tools/synth.tcl $(SYNTH_SOURCES) $(SDC_FUNC)) | $(SOURCE_COPY)
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_ENV) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(LOG_DIR)/1_synth.log 2>&1 \
@@ -64,7 +68,7 @@ $(SYNTH_DIR)/mbd.v: $(call by_content,tools/synth.tcl $(RTL_FILES) $(SDC_FUNC))
 	grep -E "FLOW-04[02]" $(LOG_DIR)/1_synth.log || true
 
 # Layout stages, each from the saved result of the one before
-$(RESULTS_DIR)/2_1_floorplan.odb: $(call by_content,$(call flow_script,floorplan.tcl) flow/scan.tcl $(FLOW_SETTINGS)) \
+$(RESULTS_DIR)/2_1_floorplan.odb: $(call by_content,$(call flow_script,floorplan.tcl) flow/scan.tcl flow/reference_pins.tcl eco/eco3/views/mbd.lef $(FLOW_SETTINGS)) \
 		$(SYNTH_DIR)/mbd.v
 	@mkdir -p $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR)
 	$(LAYPNR_ENV) $(LAYPNR) $(call flow_script,floorplan.tcl) > $(LOG_DIR)/2_1_floorplan.log 2>&1 \
@@ -81,6 +85,22 @@ $(RESULTS_DIR)/3_2_scan.odb: $(call by_content,flow/place.tcl flow/scan.tcl) $(R
 $(RESULTS_DIR)/3_3_place.odb: $(RESULTS_DIR)/3_2_scan.odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) PLACE_STEP=final $(LAYPNR) flow/place.tcl > $(LOG_DIR)/3_3_place.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/3_3_place.log; exit 1)
+
+# Spare groups on the final placement, before the clock trees. The cover search runs on one
+# thread, so that it repeats exactly. A level may aim them a margin inside each reach (SPARE_MARGIN).
+# The derivative's spare script takes the keep-outs, rows and pins from the database, so it serves
+# the full-size floorplan as it is.
+SPARES := python3 scripts/spares.py
+SPARE_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef
+
+$(RESULTS_DIR)/sites.txt: $(call by_content,scripts/spares.py doc/plan.rst) $(RESULTS_DIR)/3_3_place.odb
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(SPARES) sites --def $(RESULTS_DIR)/3_3_place.def \
+		--lef $(SPARE_LEFS) --plan doc/plan.rst --out $@ $(if $(SPARE_MARGIN),--margin $(SPARE_MARGIN))
+
+$(RESULTS_DIR)/3_4_spares.odb: $(call by_content,flow/compact/spares.tcl $(FLOW_SETTINGS)) $(RESULTS_DIR)/sites.txt
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) SITES_FILE=$(RESULTS_DIR)/sites.txt $(LAYPNR) flow/compact/spares.tcl \
+		> $(LOG_DIR)/3_4_spares.log 2>&1 || (tail -20 $(LOG_DIR)/3_4_spares.log; exit 1)
+	grep "^spares:" $(LOG_DIR)/3_4_spares.log
 
 # Clock trees, then one session for each mode and corner set of the repair
 STAGE_DEPS := $(FLOW_SETTINGS) flow/scan.tcl flow/clocks.tcl $(SDC_FUNC) $(SDC_SHIFT)
@@ -330,14 +350,18 @@ SCAN_REPORT ?= $(dir $(SCAN_NETLIST))../reports/scan_chains.txt
 SCAN_BENCH ?= tb/mbd_scan_shift_tb.sv
 export SIM_THREADS
 
+# The folder with the level's rtl/, tb/ and model/, and the design file that lists its bench runs
+BENCH_SOURCE ?= .
+BENCH_DESIGN ?= design.json
+
 $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb
 
 .PHONY: scan-shift scan-shift-fails xcheck xcheck-fails
-scan-shift: $(SCAN_NETLIST)
+scan-shift: $(SCAN_NETLIST) $(SOURCE_COPY)
 	sh tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(DFT_DIR)/scan_shift $(SCAN_BENCH)
 
 # With scan_in[3] cut, chain 3 must fail and the seven others pass
-scan-shift-fails: $(SCAN_NETLIST)
+scan-shift-fails: $(SCAN_NETLIST) $(SOURCE_COPY)
 	@mkdir -p $(DFT_DIR)/scan_shift_cut
 	sed -f tests/cases/scan_in_cut.sed $(SCAN_NETLIST) > $(DFT_DIR)/scan_shift_cut/mbd.v
 	! sh tools/scan_shift.sh $(DFT_DIR)/scan_shift_cut/mbd.v $(SCAN_REPORT) $(DFT_DIR)/scan_shift_cut $(SCAN_BENCH)
@@ -345,31 +369,32 @@ scan-shift-fails: $(SCAN_NETLIST)
 	grep -q 'SCAN SHIFT FAIL: 1 of 8 chains' $(DFT_DIR)/scan_shift_cut/scan_shift.log
 
 # The RTL's control outputs through a reset held from time zero
-xcheck:
-	sh tools/xcheck.sh rtl $(DFT_DIR)/xcheck
+xcheck: $(SOURCE_COPY)
+	sh tools/xcheck.sh $(BENCH_SOURCE)/rtl $(DFT_DIR)/xcheck $(BENCH_SOURCE)/tb/mbd_xcheck_tb.sv
 
 # A divider without its clear leaves clk_s6_out unknown, which must fail
-xcheck-fails:
+xcheck-fails: $(SOURCE_COPY)
 	rm -rf $(DFT_DIR)/xcheck_bad
 	mkdir -p $(DFT_DIR)/xcheck_bad
-	cp -r rtl $(DFT_DIR)/xcheck_bad/rtl
+	cp -r $(BENCH_SOURCE)/rtl $(DFT_DIR)/xcheck_bad/rtl
 	patch -s -p1 -d $(DFT_DIR)/xcheck_bad < tests/cases/divider_no_clear.patch
-	! sh tools/xcheck.sh $(DFT_DIR)/xcheck_bad/rtl $(DFT_DIR)/xcheck_bad
+	! sh tools/xcheck.sh $(DFT_DIR)/xcheck_bad/rtl $(DFT_DIR)/xcheck_bad $(BENCH_SOURCE)/tb/mbd_xcheck_tb.sv
 	grep -q ' ns: clk_s6_out is x' $(DFT_DIR)/xcheck_bad/xcheck.log
 
 # The bench from random start states of the block, two seeds for each run
 .PHONY: random-start random-start-fails
-random-start:
-	bash tools/random_start.sh rtl $(DFT_DIR)/random_start "1 2"
+random-start: $(SOURCE_COPY)
+	SIM_JOBS=$(SIM_THREADS) bash tools/random_start.sh $(BENCH_SOURCE)/rtl $(DFT_DIR)/random_start "1 2" $(BENCH_DESIGN)
 
 # With the scheduler's checks enabled by any reset pulse, its invariants must fire before the
 # reset has acted
-random-start-fails:
+random-start-fails: $(SOURCE_COPY)
 	rm -rf $(DFT_DIR)/random_start_bad
 	mkdir -p $(DFT_DIR)/random_start_bad
-	cp -r rtl $(DFT_DIR)/random_start_bad/rtl
+	cp -r $(BENCH_SOURCE)/rtl $(DFT_DIR)/random_start_bad/rtl
 	patch -s -p1 -d $(DFT_DIR)/random_start_bad < tests/cases/checks_before_reset.patch
-	! bash tools/random_start.sh $(DFT_DIR)/random_start_bad/rtl $(DFT_DIR)/random_start_bad/runs "1 2"
+	! SIM_JOBS=$(SIM_THREADS) bash tools/random_start.sh $(DFT_DIR)/random_start_bad/rtl $(DFT_DIR)/random_start_bad/runs \
+		"1 2" $(BENCH_DESIGN)
 	grep -q 'FAIL .*mbd_scheduler.sv:[0-9]*: packet does not start where the previous one ended' \
 		$(DFT_DIR)/random_start_bad/runs/summary.txt
 

@@ -5,67 +5,75 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 SIGNOFF_OUT ?= build/signoff
 
+# Release 1.3's patched copy of the RTL and bench: rtl/, tb/ and model/ with the RTL and bench
+# patches of releases 1.1 and 1.3. The block, the derivative and the power-recovered level read it.
+ECO3_DIR := build/eco3
+ECO3_SRC := $(ECO3_DIR)/src
+ECO3_RTL_PATCHES := eco/eco1/rtl.patch eco/eco3/rtl.patch
+ECO3_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch eco/eco3/rtl.patch eco/eco3/bench.patch
+ECO3_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
+ECO3_RTL_FILES = $(sort $(wildcard $(ECO3_SRC)/rtl/*.sv))
+
+# The block is laid out and checked on that copy. A level that a sub-make builds names its own RTL.
+ifeq ($(origin RTL_FILES),undefined)
+RTL_FILES = $(ECO3_RTL_FILES)
+SYNTH_SOURCES := $(sort $(wildcard rtl/*.sv)) $(ECO3_RTL_PATCHES)
+SOURCE_COPY := $(ECO3_SRC)/patched
+BENCH_SOURCE := $(ECO3_SRC)
+BENCH_DESIGN := eco/eco3/design.json
+SCAN_BENCH := $(ECO3_SRC)/tb/mbd_scan_shift_tb.sv
+HANDOFF_RTL_TOP := $(ECO3_SRC)/rtl/mbd.sv
+endif
+
+# Releases 1.1, 1.2 and 1.3 are built and signed off at commit 8464596 (tools/eco1.mk to eco3.mk),
+# and their configurations are kept in eco/
 include tools/tools.mk
 include tools/handoff.mk
-include tools/eco1.mk
-include tools/eco2.mk
-include tools/eco3.mk
 include tools/compact.mk
 include tools/lp.mk
 include tools/mutants.mk
--include tools/eco1_bench.mk
--include tools/eco3_bench.mk
 -include tools/power.mk
 -include tools/power_workloads.mk
-include scripts/masks.mk
 -include model/model.mk
 
-.PHONY: all test latency eco1-latency eco3-latency ci signoff clean readme-image readme-image-eco1 readme-image-eco2 \
-	readme-image-eco3 readme-image-spares readme-image-compact readme-image-lp
+# The patched copy, made again whenever a source or a patch changes in content. Its stamps stand
+# beside it, so that every build folder's make sees the same ones; each is written under a name of
+# its own first, because the derivative's chain may check them while the block's does.
+ECO3_STAMPS := $(ECO3_DIR)/stamps
+
+$(ECO3_STAMPS)/%.sum: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(ECO3_SRC)/patched: $(addprefix $(ECO3_STAMPS)/,$(addsuffix .sum,$(ECO3_PATCHES) $(ECO3_SOURCES)))
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC)
+	cp -r rtl tb model $(ECO3_SRC)/
+	for patch in $(ECO3_PATCHES); do patch -s -p1 -d $(ECO3_SRC) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: all test latency ci signoff clean readme-image readme-image-compact readme-image-lp
 
 all: place
 
 # The project's test command: the sign-off tool's lock, design, bench, coverage and mutant checks
-test:
+test: $(ECO3_SRC)/patched
 	signoff run signoff/mbd.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/test
 
-# Latency from a packet's last ingress read to its first egress write, of 1.0 and of 1.1's copy
-latency:
-	bash scripts/latency.sh
-
-eco1-latency: $(ECO1_SRC)/patched
-	bash scripts/latency.sh 11 $(ECO1_SRC)
-
-eco3-latency: $(ECO3_SRC)/patched
+# Latency from a packet's last ingress read to its first egress write
+latency: $(ECO3_SRC)/patched
 	bash scripts/latency.sh 11 $(ECO3_SRC)
 
 # What CI runs on every landing
-ci: test eco1-test eco2-test eco3-test latency random-start mutant-checks mutant-checks-fails flow-ci compact-ci lp-ci
+ci: test latency random-start mutant-checks mutant-checks-fails flow-ci compact-ci lp-ci
 
 # Everything from a clean build to GDS, the whole sign-off run, then the project's own checks of
 # what the sign-off tool does not measure. Every part runs, and the target fails if any part fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-OWN_CHECKS := latency targets check-floorplan check-floorplan-fails scan-shift scan-shift-fails \
-	xcheck xcheck-fails random-start random-start-fails routed-equivalence hold-report hold-report-fails \
-	pin-table-check pin-table-check-fails sram-hold sram-hold-fails handoff-check handoff-check-fails
-
-# Release 1.1 follows on the same build: the ECO on the 1.0 database, its sign-off and its checks
-ECO1_CHECKS := eco1-latency eco1-pins eco1-targets eco1-hold-report eco1-routed-equivalence eco1-pin-table-check \
-	eco1-handoff-check eco1-scan-shift eco1-scan-shift-fails scan-enable-check scan-enable-check-fails \
-	scan-enable-run-fails eco1-xcheck eco1-random-start shift-power eco1-shift-power shift-power-fails
-
-# Release 1.2 follows on the same build again: the spares on the 1.1 database, its sign-off and its
-# checks
-ECO2_CHECKS := spare-check spare-check-fails spare-report spare-timing spare-timing-fails spare-endpoints-fails eco2-targets \
-	eco2-hold-report eco2-routed-equivalence eco2-pin-table-check eco2-handoff-check
-
-# Release 1.3 follows on the same build once more: the metal-only change on the 1.2 database, its
-# sign-off and its checks
-ECO3_CHECKS := eco3-latency eco3-changes-check eco3-spare-check eco3-spare-check-fails eco3-spare-report \
-	eco3-timing eco3-timing-fails eco3-slack-causes eco3-slack-causes-fails mask-diff mask-diff-fails \
-	port-reference port-reference-fails eco3-targets eco3-hold-report eco3-routed-equivalence \
-	eco3-pin-table-check eco3-handoff-check eco3-scan-shift eco3-random-start eco3-xcheck \
-	eco2-shift-power eco3-shift-power eco3-handoff-corners-check eco3-handoff-corners-check-fails
+OWN_CHECKS := latency targets check-floorplan check-floorplan-fails spare-check spare-check-fails spare-report \
+	scan-shift scan-shift-fails xcheck xcheck-fails random-start random-start-fails routed-equivalence hold-report \
+	hold-report-fails pin-table-check pin-table-check-fails sram-hold sram-hold-fails handoff-check handoff-check-fails \
+	handoff-corners-check handoff-corners-check-fails shift-power shift-power-fails
 
 # The derivative's checks of what sign-off does not measure, on its own build
 COMPACT_CHECKS := compact-targets compact-check-floorplan compact-check-floorplan-fails compact-spare-check \
@@ -80,41 +88,35 @@ LP_CHECKS := lp-targets lp-check-floorplan lp-floorplan-reference lp-floorplan-r
 	lp-handoff-corners-check lp-handoff-parasitics-fails lp-shift-power lp-latency lp-random-start lp-xcheck compact-power lp-power \
 	lp-power-breakdown-fails lp-power-targets lp-power-targets-fails lp-split-nets-fails lp-order-wires-fails lp-readback lp-own-parasitics
 
-# The derivative's build, sign-off and checks, then the power-recovered level's; the 1.x chain runs
-# beside them
+# The derivative's build, sign-off and checks, then the power-recovered level's; the block's chain
+# runs beside them
 .PHONY: compact-signoff lp-signoff
 compact-signoff:
 	status=0; \
-	$(MAKE) $(COMPACT_KEEP) compact-signoff-run || status=1; \
-	$(MAKE) $(COMPACT_KEEP) -k $(COMPACT_CHECKS) || status=1; \
-	$(MAKE) $(COMPACT_KEEP) lp-signoff || status=1; \
+	$(MAKE) $(KEEP_COPY) compact-signoff-run || status=1; \
+	$(MAKE) $(KEEP_COPY) -k $(COMPACT_CHECKS) || status=1; \
+	$(MAKE) $(KEEP_COPY) lp-signoff || status=1; \
 	exit $$status
 
 lp-signoff:
 	status=0; \
-	$(MAKE) $(COMPACT_KEEP) lp-signoff-run || status=1; \
-	$(MAKE) $(COMPACT_KEEP) -k $(LP_CHECKS) || status=1; \
+	$(MAKE) $(KEEP_COPY) lp-signoff-run || status=1; \
+	$(MAKE) $(KEEP_COPY) -k $(LP_CHECKS) || status=1; \
 	exit $$status
 
-# Release 1.4, the compact derivative, builds from RTL beside the 1.x chain with threads of its own,
+# Release 1.4, the compact derivative, builds from RTL beside the block with threads of its own,
 # and release 1.5, its power-recovered level, follows it on the same threads. The patched copy
-# that all of them read is made first, and the derivatives' chain takes it as it is.
-COMPACT_KEEP := -o $(ECO1_SRC)/patched -o $(ECO3_SRC)/patched
+# that all of them read is made first, and both chains take it as it is.
+KEEP_COPY := -o $(ECO3_SRC)/patched
 COMPACT_CHAIN_LOG := $(COMPACT_DIR)/signoff_chain.log
 
 signoff:
 	status=0; \
-	$(MAKE) $(ECO1_SRC)/patched $(ECO3_SRC)/patched || exit 1; \
+	$(MAKE) $(ECO3_SRC)/patched || exit 1; \
 	mkdir -p $(COMPACT_DIR); \
-	$(MAKE) $(COMPACT_KEEP) compact-signoff > $(COMPACT_CHAIN_LOG) 2>&1 & compact=$$!; \
-	$(MAKE) signoff-run || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) eco1-signoff-run || status=1; \
-	$(MAKE) -k $(ECO1_CHECKS) || status=1; \
-	$(MAKE) eco2-signoff-run || status=1; \
-	$(MAKE) -k $(ECO2_CHECKS) || status=1; \
-	$(MAKE) eco3-signoff-run || status=1; \
-	$(MAKE) -k $(ECO3_CHECKS) || status=1; \
+	$(MAKE) $(KEEP_COPY) compact-signoff > $(COMPACT_CHAIN_LOG) 2>&1 & compact=$$!; \
+	$(MAKE) $(KEEP_COPY) signoff-run || status=1; \
+	$(MAKE) $(KEEP_COPY) -k $(OWN_CHECKS) || status=1; \
 	wait $$compact || { status=1; echo "signoff: the derivative's chain failed, see $(COMPACT_CHAIN_LOG)"; }; \
 	grep -E "^SIGNOFF|^make.*Error" $(COMPACT_CHAIN_LOG); \
 	exit $$status
@@ -128,24 +130,6 @@ readme-image: $(RESULTS_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=runs/images/mbd_final.png \
 		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > $(LOG_DIR)/readme_image.log 2>&1
 
-# The same picture of release 1.1's final layout
-readme-image-eco1: build/eco1/flow/results/6_final.odb
-	@mkdir -p runs/images
-	QT_QPA_PLATFORM=offscreen DEF_FILE=build/eco1/flow/results/6_final.def IMAGE_FILE=runs/images/mbd_eco1_final.png \
-		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > build/eco1/flow/logs/readme_image.log 2>&1
-
-# The same picture of release 1.2's final layout
-readme-image-eco2: build/eco2/flow/results/6_final.odb
-	@mkdir -p runs/images
-	QT_QPA_PLATFORM=offscreen DEF_FILE=build/eco2/flow/results/6_final.def IMAGE_FILE=runs/images/mbd_eco2_final.png \
-		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > build/eco2/flow/logs/readme_image.log 2>&1
-
-# The same picture of release 1.3's final layout
-readme-image-eco3: build/eco3/flow/results/6_final.odb
-	@mkdir -p runs/images
-	QT_QPA_PLATFORM=offscreen DEF_FILE=build/eco3/flow/results/6_final.def IMAGE_FILE=runs/images/mbd_eco3_final.png \
-		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > build/eco3/flow/logs/readme_image.log 2>&1
-
 # The same picture of the compact derivative's final layout
 readme-image-compact: build/compact/flow/results/6_final.odb
 	@mkdir -p runs/images
@@ -158,11 +142,30 @@ readme-image-lp: build/compact_lp/flow/results/6_final.odb
 	QT_QPA_PLATFORM=offscreen DEF_FILE=build/compact_lp/flow/results/6_final.def IMAGE_FILE=runs/images/mbd_compact_lp_final.png \
 		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > build/compact_lp/flow/logs/readme_image.log 2>&1
 
-# Release 1.2's spare groups over the logic, from its final DEF at 4 um a pixel
-readme-image-spares: build/eco2/flow/results/6_final.odb
-	@mkdir -p runs/images
-	python3 scripts/spares.py map --def build/eco2/flow/results/6_final.def \
-		--lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef --plan doc/plan.rst --out runs/images/mbd_eco2_spares.png
+# The spares of the block: each group against the plan, every input on a tie of its group, reach,
+# keep-outs and share, and the uses that each region can take; seen to fail on an untied spare and on
+# a spare flop on the scan enable
+SPARES_BAD := $(REPORTS_DIR)/spare_check_fails
+.PHONY: spare-check spare-check-fails spare-report
+spare-check: $(RESULTS_DIR)/6_final.odb
+	$(SPARES) check --def $(RESULTS_DIR)/6_final.def --lef $(SPARE_LEFS) --plan doc/plan.rst \
+		| tee $(REPORTS_DIR)/spare_check.txt; test $${PIPESTATUS[0]} -eq 0
+
+spare-check-fails: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(SPARES_BAD)
+	for case in spare_input_open spare_flop_on_scan_enable; do \
+		sed -f tests/cases/$$case.sed $(RESULTS_DIR)/6_final.def > $(SPARES_BAD)/$$case.def; \
+		$(SPARES) check --def $(SPARES_BAD)/$$case.def --lef $(SPARE_LEFS) --plan doc/plan.rst \
+			> $(SPARES_BAD)/$$case.txt; test $$? -eq 1 || exit 1; \
+		grep "^MISS" $(SPARES_BAD)/$$case.txt || exit 1; \
+	done
+
+spare-report: $(RESULTS_DIR)/6_final.odb
+	@mkdir -p $(FLOW_BUILD)/handoff
+	$(SPARES) report --def $(RESULTS_DIR)/6_final.def --lef $(SPARE_LEFS) --plan doc/plan.rst \
+		--out $(FLOW_BUILD)/handoff/mbd_spares.txt
+	$(SPARES) capacity --def $(RESULTS_DIR)/6_final.def --lef $(SPARE_LEFS) --plan doc/plan.rst \
+		| tee $(REPORTS_DIR)/spare_capacity.txt
 
 # Hold requirements of the SRAM inputs, from the views that the layout reads
 .PHONY: sram-hold sram-hold-fails

@@ -194,25 +194,20 @@ foreach {pair slot} {eb eb_upper s6 s6_upper} {
   keep_mouth_open [expr {$core_right - $mouth}] $core_right $channels($pair)
 }
 
-# Pins: each interface at its pair's channel mouth, the rest south under the bank column
-proc mouth_range {span} {
-  lassign $span y1 y2
-  return [format "%.2f-%.2f" [expr {$y1 + $::macro_halo}] [expr {$y2 - $::macro_halo}]]
+# Pins
+# Release 1.0 placed the pins by the netlist, and the first chip is wired to them, so a new layout
+# takes every pin exactly where release 1.3's abstract has it.
+source flow/reference_pins.tcl
+set pin_reference eco/eco3/views/mbd.lef
+set reference [reference_pins $pin_reference]
+foreach pin $reference {
+  lassign $pin name layer x1 y1 x2 y2
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
 }
-set_io_pin_constraint -region left:[mouth_range $channels(ingress)] \
-    -pin_names {mac_* clk_mac rst_mac_n}
-set_io_pin_constraint -region right:[mouth_range $channels(eb)] \
-    -pin_names {eb_* clk_eb rst_eb_n}
-set_io_pin_constraint -region right:[mouth_range $channels(s6)] \
-    -pin_names {s6_* clk_s6_out}
-set south $centre_left
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $south [expr {$south + 300}]] \
-    -pin_names {ring_* clk_ring rst_ring_n}
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$south + 340}] [expr {$south + 440}]] \
-    -pin_names {clk_core rst_core_n clk_scan}
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$south + 480}] [expr {$south + $centre_width}]] \
-    -pin_names {scan_* test_mode}
-place_pins -hor_layers Metal3 -ver_layers Metal2
+if {[llength $reference] != [llength [[block] getBTerms]]} {
+  error "[llength [[block] getBTerms]] ports, [llength $reference] in $pin_reference"
+}
 
 set_routing_layers -signal $signal_layers
 

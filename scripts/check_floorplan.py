@@ -22,7 +22,7 @@ UTILIZATION_TOLERANCE = 0.005
 ASPECT_TOLERANCE = 0.01
 LEVELS = {
     "mbd": {"section": "Floorplan", "utilization": 0.53, "aspect": 1.6, "chain_spread": 0.05,
-            "pairs": True, "pin_reference": None},
+            "pairs": True, "pin_reference": "eco/eco3/views/mbd.lef", "reference_release": "1.3"},
     "mbd_compact": {"section": "Compact derivative", "utilization": 0.625, "aspect": 1.610, "chain_spread": 0.10,
                     "pairs": False, "pin_reference": "eco/eco3/views/mbd.lef", "reference_release": "1.3"},
     # Release 1.4's die and pins; clock gating shrinks the cells, so the start is only reported

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 limit=${1:-11}
 source=${2:-.}
-out=build/latency${2:+/$(basename "$2")}
+out=build/latency${2:+/$(basename "$(dirname "$2")")}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $out

@@ -1,5 +1,5 @@
 include = "signoff/mbd.limits.toml"
-design = "design.json"
+design = "eco/eco3/design.json"
 patience = 3
 # clk_s6 is divided from clk_core on the block, so the two have a fixed phase
 related_clocks = [["clk_core", "clk_s6"]]
@@ -9,6 +9,7 @@ related_clocks = [["clk_core", "clk_s6"]]
 [vars]
 flow = "build/flow"
 
+# The reference is the netlist of release 1.3's patched copy, synthesized in this build
 [files]
 synth = "$flow/synth/mbd.v"
 def = "$flow/results/6_final.def"
@@ -66,8 +67,24 @@ output_ns = [0.0, 16.0]
 
 # A block with one bubble per packet must fail the workload run's sustained-rate check
 [[fault]]
-patch = "tests/cases/parser_bubble.patch"
+patch = "tests/cases/parser_bubble_eco3.patch"
 fails = "bench:run/test=workload"
+
+# A read port that scan_en does not hold off must fail the scan_enable run's held-read check
+[[fault]]
+patch = "tests/cases/sram_read_ungated_eco3.patch"
+fails = "bench:run/test=scan_enable"
+
+# The 1.2 drop rule, which counts an errored oversize packet in 0x36, must fail the drop_rules
+# run's exact reads of 0x35 and 0x36
+[[fault]]
+patch = "tests/cases/drop_rule_eco2.patch"
+fails = "bench:run/test=drop_rules"
+
+# The 1.2 identity must fail the drop_rules run's read of register 0x00
+[[fault]]
+patch = "tests/cases/identity_eco2.patch"
+fails = "bench:run/test=drop_rules"
 
 # Netlist structure
 [[allow]]
@@ -92,7 +109,8 @@ reason = "reset ports, which may change at any time. Each reaches only the first
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.write_gray", "u_ingress.record_write_gray", "u_ingress.read_gray", "u_ingress.record_read_gray", "u_egress_eb.write_gray", "u_egress_eb.taken_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through a two-flop synchronizer under a 2 ns maximum delay"
+gated_by = ["u_ingress.*_reset_pending", "u_ingress.*_reset_request", "u_ingress.u_*_reset_*_sync.stage[1]", "u_ingress.u_*_down_sync.stage[1]", "u_egress_eb.u_status_handshake.*_reset_pending", "u_egress_eb.u_status_handshake.*_reset_request", "u_egress_eb.u_status_handshake.u_*_reset_*_sync.stage[1]", "u_egress_eb.u_status_handshake.u_*_down_sync.stage[1]"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through a two-flop synchronizer under a 2 ns maximum delay, whose stages clear while its side is in reset by the FIFO's reset handshake"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -100,18 +118,13 @@ from = ["u_clocking.u_eb_reset_sync.stage[1]"]
 to = ["u_egress_eb.u_band_down_sync.stage"]
 reason = "the synchronized E-band reset, retimed into clk_core as the scheduler's band down, a level that lasts at least four clk_eb cycles"
 
+# A reset reaches the other side of each two-clock FIFO and handshake only through its reset
+# handshake: a reset request, its acknowledge (the other side's synchronized copy of the request)
+# and a down flag.
 [[crossing]]
 scheme = "synchroniser"
-from = ["ingress_reset", "egress_eb_reset", "u_clocking.u_mac_reset_sync.stage[1]", "u_clocking.u_eb_reset_sync.stage[1]"]
-reason = "each side's synchronized reset copied into the other side of its FIFO or handshake, a level held for several cycles of the slower clock"
-
-# The core side of the ring handshakes is held in reset by a counter for twelve core cycles
-# after the core reset, so its stages are cleared by that register and the synchronized copies.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_node.handshake_reset", "u_clocking.u_ring_reset_sync.stage[1]"]
-gated_by = ["u_ring_node.handshake_reset", "u_ring_node.u_request_handshake.u_source_reset_sync.stage[1]", "u_ring_node.u_request_handshake.u_destination_reset_sync.stage[1]", "u_ring_node.u_response_handshake.u_source_reset_sync.stage[1]", "u_ring_node.u_response_handshake.u_destination_reset_sync.stage[1]"]
-reason = "ring reset and the stretched core reset of the counter handshakes, each copied into the other side, levels held for several cycles of the slower clock"
+from = ["u_ingress.mac_reset_request", "u_ingress.mac_down", "u_ingress.u_mac_reset_request_sync.stage[1]", "u_ingress.core_reset_request", "u_ingress.core_down", "u_ingress.u_core_reset_request_sync.stage[1]", "u_egress_eb.u_status_handshake.source_reset_request", "u_egress_eb.u_status_handshake.source_down", "u_egress_eb.u_status_handshake.u_source_reset_request_sync.stage[1]", "u_egress_eb.u_status_handshake.destination_reset_request", "u_egress_eb.u_status_handshake.destination_down", "u_egress_eb.u_status_handshake.u_destination_reset_request_sync.stage[1]", "u_ring_node.u_*_handshake.source_reset_request", "u_ring_node.u_*_handshake.source_down", "u_ring_node.u_*_handshake.u_source_reset_request_sync.stage[1]", "u_ring_node.u_*_handshake.destination_reset_request", "u_ring_node.u_*_handshake.destination_down", "u_ring_node.u_*_handshake.u_destination_reset_request_sync.stage[1]"]
+reason = "reset handshake levels. A reset request is held until its acknowledge has been seen, the acknowledge until the request falls, and the down flag from the reset until the request is acknowledged, so a reset of any length is seen. A missed fall of a down flag only keeps the other side in reset longer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -121,12 +134,13 @@ reason = "single-bit levels of the ingress FIFO (core side in reset, MAC side in
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_egress_eb.u_status_handshake.request", "u_egress_eb.u_status_handshake.acknowledge"]
+gated_by = ["u_egress_eb.u_status_handshake.*_reset_pending", "u_egress_eb.u_status_handshake.*_reset_request", "u_egress_eb.u_status_handshake.u_*_reset_*_sync.stage[1]", "u_egress_eb.u_status_handshake.u_*_down_sync.stage[1]"]
 reason = "toggle request and acknowledge of the E-band status handshake, each flipped once per transfer and held until answered"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.u_request_handshake.request", "u_ring_node.u_request_handshake.acknowledge", "u_ring_node.u_response_handshake.request", "u_ring_node.u_response_handshake.acknowledge"]
-gated_by = ["u_ring_node.handshake_reset", "u_ring_node.u_request_handshake.u_source_reset_sync.stage[1]", "u_ring_node.u_request_handshake.u_destination_reset_sync.stage[1]", "u_ring_node.u_response_handshake.u_source_reset_sync.stage[1]", "u_ring_node.u_response_handshake.u_destination_reset_sync.stage[1]"]
+gated_by = ["u_ring_node.u_*_handshake.*_reset_pending", "u_ring_node.u_*_handshake.*_reset_request", "u_ring_node.u_*_handshake.u_*_reset_*_sync.stage[1]", "u_ring_node.u_*_handshake.u_*_down_sync.stage[1]"]
 reason = "toggle request and acknowledge of the counter handshakes, each flipped once per transfer and held until answered"
 
 [[crossing]]

@@ -230,28 +230,7 @@ foreach {pair slot} {eb eb_upper s6 s6_upper} {
 # its pins' spacing and moves as a block to its place on this floorplan: the MAC pins into the
 # ingress channel mouth, the framers' into their pairs' mouths, and the south pins under the bank
 # column, as in 1.x.
-proc reference_pins {lef} {
-  set pins {}
-  set in [open $lef]
-  set name ""
-  while {[gets $in line] >= 0} {
-    if {[regexp {^  PIN (\S+)} $line -> pin]} {
-      set name $pin
-      set layer ""
-    } elseif {$name ne "" && [regexp {^\s+LAYER (\S+) ;} $line -> found]} {
-      set layer $found
-    } elseif {$name ne "" && $layer ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
-      if {![string match VDD* $name] && ![string match VSS* $name]} {
-        lappend pins [list $name $layer $x1 $y1 $x2 $y2]
-      }
-      set name ""
-    } elseif {[regexp {^\s+SIZE (\S+) BY (\S+) ;} $line -> width height]} {
-      set ::reference_size [list $width $height]
-    }
-  }
-  close $in
-  return $pins
-}
+source flow/reference_pins.tcl
 
 # The power-recovered level takes every pin exactly where release 1.4's abstract has it
 if {[info exists ::env(PIN_REFERENCE)]} {

@@ -1,3 +1,4 @@
+# Runs at commit 8464596, where make eco1-signoff-run builds this level and signs it off
 # Release 1.1: the functional ECO on the routed 1.0 database
 include = "signoff/mbd.limits.toml"
 design = "eco/eco1/design.json"

@@ -1,3 +1,4 @@
+# Runs at commit 8464596, where make eco3-signoff-run builds this level and signs it off
 # Release 1.3: the metal-only functional ECO on the routed 1.2 database, drawn with its spares
 include = "signoff/mbd.limits.toml"
 design = "eco/eco3/design.json"

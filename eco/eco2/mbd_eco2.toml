@@ -1,3 +1,4 @@
+# Runs at commit 8464596, where make eco2-signoff-run builds this level and signs it off
 # Release 1.2: spare-cell groups on the routed 1.1 database. There is no RTL or bench change, so
 # the design, its bench and the reference netlist are release 1.1's.
 include = "signoff/mbd.limits.toml"

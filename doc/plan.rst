@@ -907,15 +907,16 @@ FIFO drained.
 =====================  =========================================  =========  ===========  =====
 Model                  Size                                       States     Rules fired  Time
 =====================  =========================================  =========  ===========  =====
-bonding_messages       2 packets, 3 fragments, 2 E-band resets    44,594     97,515       0.1 s
-scheduler_pipeline     2 packets of 20 bytes, 1 E-band reset,     1,764,998  6,691,906    45 s
-                       2 level changes
-same, sub-6 unused     sub-6 table all zeros                      65,462     290,809      2 s
+bonding_messages       2 packets, 3 fragments, 2 E-band resets,   7,124,289  21,490,369   20 s
+                       2 give-ups
+scheduler_pipeline     2 packets of 20 bytes, 1 E-band reset,     3,798,965  15,403,452   117 s
+                       2 level changes, 3 levels
+same, sub-6 unused     sub-6 table all zeros                      89,481     431,640      2 s
 =====================  =========================================  =========  ===========  =====
 
-Both pass, and every cover point is reached. Times are with two threads. The
-message model also passes with 3 packets and 5 fragments (1,675,622 states,
-5 s).
+Both pass, and every cover point is reached. Times are with four threads. The
+message model also passes with 3 packets and 4 fragments (74,101,702 states,
+201 s).
 
 What the models found, and what had to be decided:
 
@@ -945,6 +946,25 @@ What the models found, and what had to be decided:
   next band and nothing could follow it (liveness violated, now the
   "sub-6 unused" run). A band whose level has a zero entry is therefore not
   chosen unless both are, and then the E-band is named and waited for.
+* On the scheduler rules before the give-up, the pipeline model found a
+  packet held at the head for as long as the E-band, named by the reset
+  rule, sat at a level with a zero entry, although sub-6 had 24 bytes of
+  credit. With the give-up of section "Scheduler" the property "no packet
+  waits for a band that cannot carry while the other can" holds.
+* Independent band delays broke the first far-end rules for the give-up, in
+  which a sub-6 marker carried the next E-band number and used none, since
+  the far end could meet the E-band fragment with that number before the
+  marker, or stop waiting for an E-band marker that was only late. In the
+  final rules a marker uses the named band's number and every sub-6 marker
+  also uses a sub-6 number, so only the marker fills the gap in the named
+  band's numbers, and the far end declares a loss only when the other band
+  or a waiting reset marker shows one.
+* With reset markers counted as the block counts them, the message model
+  found that two E-band resets seen before the first marker could be cut,
+  with sub-6 at a level whose entry is 0, made the first marker name the
+  E-band while the second was still owed, and the far end stopped. A marker
+  now names sub-6 while another is owed. The bench does not reach this case,
+  since the sub-6 FIFO would have to stay within one word of full.
 * The checks were seen to fail on deliberate faults: without the need rule a
   fragment was cut short by the FIFO room, a free pointer that did not wait
   for both lanes let a lane read a word of the next packet, and a lane that
@@ -955,9 +975,10 @@ index), the ingress side and the MAC, the core and ring resets, sequence
 number wrap, the descriptor queue limit and the SRAM read latency (a lane
 writes an egress word the cycle after the read it needs). The pipeline model
 is scaled down: a 4-word buffer, FIFOs of 3 and 2 words, a need cap of 16
-bytes, tables of 32 or 8 (E-band) and 24 or 8 (sub-6) bytes. To stay within
-five minutes a frame start comes only to a band out of credit, and a
-scaling loads either 0 or half the new entry after two cycles.
+bytes, tables of 32 or 8 (E-band) and 24 or 8 (sub-6) bytes and a third
+level of 0 on both. To stay within five minutes a frame start comes only to
+a band out of credit, and a scaling loads either 0 or half the new entry
+after two cycles.
 
 Verification
 ------------

@@ -4,8 +4,9 @@ const
   PACKETS: 2;
   FRAGMENTS: 3;
   RESETS: 2;
-  QUEUE: 5;
   SEQUENCE_LIMIT: 9;
+  GIVE_UPS: 2;
+  QUEUE: FRAGMENTS + RESETS + GIVE_UPS;
 
 type
   band_t: enum { EBAND, SUB6 };
@@ -16,8 +17,11 @@ type
   sequence_t: 0..SEQUENCE_LIMIT;
   queue_count_t: 0..QUEUE;
 
-  -- A marker carries no payload. Its sequence field is the E-band number
-  -- that the next E-band fragment will carry.
+  -- A marker carries no payload. Every marker on sub-6 uses a sub-6 number
+  -- and carries it beside the header (sub6). Its sequence field is the next
+  -- E-band number after an E-band reset (first = 1), or the E-band number it
+  -- uses in place of the named E-band fragment (first = 0). A marker on the
+  -- E-band uses the number of the named sub-6 fragment and carries it.
   fragment_t: record
     marker: boolean;
     packet: packet_t;
@@ -25,6 +29,7 @@ type
     first: boolean;
     last: boolean;
     sequence: sequence_t;
+    sub6: sequence_t;
     next: band_t;
   end;
 
@@ -49,7 +54,10 @@ var
   next_band: band_t;
   sequence_e: sequence_t;
   sequence_s: sequence_t;
-  marker_pending: boolean;
+  markers_owed: 0..RESETS;
+  discard_again: boolean;
+  redirect_owed: array [band_t] of boolean;
+  give_ups: 0..GIVE_UPS;
   phase: phase_t;
   resets: 0..RESETS;
   fragment_total: array [packet_t] of fragment_count_t;
@@ -61,6 +69,7 @@ var
   link_e: queue_t;
   link_s: queue_t;
   received_e: queue_t;
+  received_s: queue_t;
 
   -- far end
   mode: far_mode_t;
@@ -96,7 +105,12 @@ end;
 
 function e_band_usable(): boolean;
 begin
-  return (phase = LINK_UP | phase = PORT_DOWN) & !marker_pending;
+  return (phase = LINK_UP | phase = PORT_DOWN) & markers_owed = 0 & !redirect_owed[SUB6];
+end;
+
+function owes_nothing(): boolean;
+begin
+  return markers_owed = 0 & !redirect_owed[EBAND] & !redirect_owed[SUB6];
 end;
 
 function band_down(): boolean;
@@ -107,8 +121,8 @@ end;
 function marker_ahead(e: sequence_t): boolean;
 begin
   for i: 0..QUEUE - 1 do
-    if i < link_s.count then
-      if link_s.entry[i].marker & link_s.entry[i].sequence > e then
+    if i < received_s.count then
+      if received_s.entry[i].marker & received_s.entry[i].first & received_s.entry[i].sequence > e then
         return true;
       end;
     end;
@@ -119,7 +133,8 @@ end;
 function quiescent(): boolean;
 begin
   return head = PACKETS & link_e.count = 0 & link_s.count = 0 & received_e.count = 0
-       & !marker_pending & phase = LINK_UP & mode = FOLLOW & !building;
+       & received_s.count = 0
+       & owes_nothing() & phase = LINK_UP & mode = FOLLOW & !building;
 end;
 
 -- far end: take one fragment on the band that the chain names
@@ -206,16 +221,19 @@ end;
 
 -- block: cut one fragment to next_band and commit the band of the one after it
 
+-- Levels are not modelled, so the band after a cut or a marker is a free
+-- choice. That includes an E-band that is down, which the block names when
+-- sub-6 sits at a level with a zero entry as well.
 ruleset chosen: band_t; closes: boolean do
   rule "cut fragment"
-    head < arrived & !marker_pending
+    head < arrived & owes_nothing()
     & (next_band = SUB6 | e_band_usable())
-    & (chosen = SUB6 | e_band_usable())
     & (closes | cut_total + 2 + (PACKETS - 1 - head) <= FRAGMENTS)
   ==>
   var f: fragment_t;
   begin
     f.marker := false;
+    undefine f.sub6;
     f.packet := head;
     f.index := head_index;
     f.first := head_index = 0;
@@ -249,27 +267,78 @@ ruleset chosen: band_t; closes: boolean do
   end;
 end;
 
--- block: the sub-6 marker that ends an E-band outage for the far end
+-- block: give up the named band while a packet waits
 
+rule "give up the E-band"
+  head < arrived & next_band = EBAND & owes_nothing() & give_ups < GIVE_UPS
+==>
+begin
+  redirect_owed[SUB6] := true;
+  give_ups := give_ups + 1;
+end;
+
+rule "give up sub-6"
+  head < arrived & next_band = SUB6 & e_band_usable() & owes_nothing()
+  & give_ups < GIVE_UPS
+==>
+begin
+  redirect_owed[EBAND] := true;
+  give_ups := give_ups + 1;
+end;
+
+-- block: the sub-6 marker that gives up the E-band or ends an E-band outage
+
+-- A reset marker with another one owed names sub-6, where the next one goes.
 ruleset chosen: band_t do
   rule "cut marker"
-    marker_pending & link_s.count < QUEUE
-    & (chosen = SUB6 | !band_down())
+    (markers_owed > 0 | redirect_owed[SUB6]) & link_s.count < QUEUE
+    & (chosen = SUB6 | redirect_owed[SUB6] | markers_owed = 1)
   ==>
   var f: fragment_t;
   begin
-    assert next_band = SUB6 "marker cut while the chain names the E-band";
+    assert next_band = SUB6 | redirect_owed[SUB6] "marker cut while the chain names the E-band";
     f.marker := true;
-    f.first := true;
+    f.first := !redirect_owed[SUB6];
     f.last := true;
     f.sequence := sequence_e;
+    f.sub6 := sequence_s;
+    sequence_s := sequence_s + 1;
     f.next := chosen;
     undefine f.packet;
     undefine f.index;
     push(link_s, f);
-    marker_pending := false;
+    if redirect_owed[SUB6] then
+      redirect_owed[SUB6] := false;
+      sequence_e := sequence_e + 1;
+    else
+      markers_owed := markers_owed - 1;
+    end;
+    discard_again := false;
     next_band := chosen;
   end;
+end;
+
+-- block: the E-band marker that gives up sub-6
+
+rule "cut E-band marker"
+  redirect_owed[EBAND] & markers_owed = 0 & link_e.count < QUEUE
+==>
+var f: fragment_t;
+begin
+  f.marker := true;
+  f.first := false;
+  f.last := true;
+  f.sequence := sequence_s;
+  f.sub6 := sequence_s;
+  sequence_s := sequence_s + 1;
+  f.next := EBAND;
+  undefine f.packet;
+  undefine f.index;
+  if phase = LINK_UP then
+    push(link_e, f);
+  end;
+  redirect_owed[EBAND] := false;
+  next_band := EBAND;
 end;
 
 -- E-band reset
@@ -289,23 +358,35 @@ begin
   end;
 end;
 
-rule "core sees E-band reset"
-  phase = PORT_DOWN
-==>
-begin
-  phase := CORE_DOWN;
-  marker_pending := true;
-  -- The chain already names the E-band: cut the rest of the packet in
-  -- progress there (or nothing) so that the next fragment goes to sub-6.
-  if next_band = EBAND then
-    sequence_e := sequence_e + 1;
-    if head_index > 0 then
-      fragment_total[head] := head_index + 1;
-      cut_total := cut_total + 1;
-      head := head + 1;
-      head_index := 0;
+-- After a discard the block keeps the E-band as its next band when sub-6 has
+-- a zero entry as well (chosen = EBAND), and a second reset seen before the
+-- marker then discards once more. next_band goes to sub-6 all the same, as
+-- the far end sees it, and discard_again records the second discard.
+ruleset chosen: band_t do
+  rule "core sees E-band reset"
+    phase = PORT_DOWN
+  ==>
+  begin
+    phase := CORE_DOWN;
+    markers_owed := markers_owed + 1;
+    redirect_owed[EBAND] := false;
+    redirect_owed[SUB6] := false;
+    -- The chain already names the E-band: cut the rest of the packet in
+    -- progress there (or nothing) so that the next fragment goes to sub-6.
+    -- An owed give-up marker of either band is cancelled first, so a reset
+    -- marker never follows a chain that names the E-band.
+    if next_band = EBAND | discard_again then
+      sequence_e := sequence_e + 1;
+      if head_index > 0 then
+        assert next_band = EBAND "discard again inside a packet";
+        fragment_total[head] := head_index + 1;
+        cut_total := cut_total + 1;
+        head := head + 1;
+        head_index := 0;
+      end;
+      next_band := SUB6;
+      discard_again := chosen = EBAND;
     end;
-    next_band := SUB6;
   end;
 end;
 
@@ -323,7 +404,7 @@ begin
   phase := LINK_UP;
 end;
 
--- E-band link delivers to the far end
+-- links deliver to the far end
 
 rule "E-band fragment reaches the far end"
   link_e.count > 0 & received_e.count < QUEUE
@@ -333,66 +414,157 @@ begin
   pop(link_e);
 end;
 
+rule "sub-6 fragment reaches the far end"
+  link_s.count > 0 & received_s.count < QUEUE
+==>
+begin
+  push(received_s, link_s.entry[0]);
+  pop(link_s);
+end;
+
 -- far end
 
-rule "far end takes sub-6"
-  mode = FOLLOW & want = SUB6 & link_s.count > 0
-==>
-var f: fragment_t;
+-- far end: what heads the two bands
+
+function sub6_number(): sequence_t;
 begin
-  f := link_s.entry[0];
-  pop(link_s);
-  if f.marker then
-    take(f);
+  if received_s.entry[0].marker then
+    return received_s.entry[0].sub6;
   else
-    if f.sequence != expect_s then
-      error "sub-6 sequence gap";
-    end;
-    expect_s := expect_s + 1;
-    take(f);
+    return received_s.entry[0].sequence;
   end;
+end;
+
+function sub6_give_up(n: sequence_t): boolean;
+begin
+  return received_s.count > 0 & received_s.entry[0].marker & !received_s.entry[0].first
+       & received_s.entry[0].sequence = n;
+end;
+
+function eband_give_up(n: sequence_t): boolean;
+begin
+  return received_e.count > 0 & received_e.entry[0].marker
+       & received_e.entry[0].sequence = n;
+end;
+
+function reset_marker_on_sub6(): boolean;
+begin
+  for i: 0..QUEUE - 1 do
+    if i < received_s.count then
+      if received_s.entry[i].marker & received_s.entry[i].first then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+rule "far end takes sub-6"
+  mode = FOLLOW & want = SUB6 & received_s.count > 0 & sub6_number() <= expect_s
+  & !(received_s.entry[0].marker & received_s.entry[0].first & received_s.entry[0].sequence > expect_e)
+  & !eband_give_up(expect_s)
+==>
+var f: fragment_t; n: sequence_t;
+begin
+  n := sub6_number();
+  f := received_s.entry[0];
+  pop(received_s);
+  if n != expect_s then
+    error "sub-6 sequence went back";
+  end;
+  if f.marker & !f.first then
+    error "E-band given up while sub-6 is wanted";
+  end;
+  expect_s := expect_s + 1;
+  take(f);
 end;
 
 rule "far end takes E-band"
   mode = FOLLOW & want = EBAND & received_e.count > 0
-  & received_e.entry[0].sequence = expect_e
+  & !received_e.entry[0].marker & received_e.entry[0].sequence <= expect_e
 ==>
 var f: fragment_t;
 begin
   f := received_e.entry[0];
   pop(received_e);
+  if f.sequence != expect_e then
+    error "E-band sequence went back";
+  end;
   expect_e := expect_e + 1;
   take(f);
 end;
 
--- The fragment the chain names was lost: either a later one has arrived, or
--- a marker for an outage after it waits on sub-6.
+rule "far end takes a sub-6 marker for the E-band"
+  mode = FOLLOW & want = EBAND & sub6_give_up(expect_e)
+==>
+var f: fragment_t;
+begin
+  f := received_s.entry[0];
+  pop(received_s);
+  if f.sub6 != expect_s then
+    error "sub-6 marker with another sub-6 number";
+  end;
+  expect_s := expect_s + 1;
+  take(f);
+  expect_e := expect_e + 1;
+end;
+
+rule "far end takes an E-band marker for sub-6"
+  mode = FOLLOW & want = SUB6 & eband_give_up(expect_s)
+==>
+begin
+  if received_e.entry[0].sub6 != expect_s then
+    error "E-band marker with another sub-6 number";
+  end;
+  want := received_e.entry[0].next;
+  pop(received_e);
+  expect_s := expect_s + 1;
+end;
+
+-- The wanted E-band fragment was lost once the E-band holds something else
+-- and sub-6 does not start with the give-up marker, or a reset marker above
+-- the expected number waits on sub-6.
 rule "far end finds an E-band fragment lost"
-  mode = FOLLOW & want = EBAND
-  & ((received_e.count > 0 & received_e.entry[0].sequence > expect_e)
+  mode = FOLLOW & want = EBAND & !sub6_give_up(expect_e)
+  & ((received_e.count > 0 & received_s.count > 0
+      & (received_e.entry[0].marker | received_e.entry[0].sequence > expect_e))
      | (received_e.count = 0 & marker_ahead(expect_e)))
 ==>
 begin
   enter_resync();
 end;
 
-rule "far end resynchronizes on sub-6"
-  mode = RESYNC & link_s.count > 0
+-- The E-band marker that stood for the wanted sub-6 fragment was lost once
+-- sub-6 shows a higher number and the E-band holds something else or a reset
+-- marker waits on sub-6.
+rule "far end finds an E-band marker lost"
+  mode = FOLLOW & want = SUB6 & received_s.count > 0 & !eband_give_up(expect_s)
+  & (sub6_number() > expect_s & (received_e.count > 0 | reset_marker_on_sub6())
+     | received_s.entry[0].marker & received_s.entry[0].first & received_s.entry[0].sequence > expect_e)
 ==>
-var f: fragment_t;
 begin
-  f := link_s.entry[0];
-  pop(link_s);
-  if f.marker then
+  enter_resync();
+end;
+
+-- Lost E-band markers leave gaps in the sub-6 numbers, and a reset marker
+-- restores both numbers.
+rule "far end resynchronizes on sub-6"
+  mode = RESYNC & received_s.count > 0
+==>
+var f: fragment_t; n: sequence_t;
+begin
+  n := sub6_number();
+  f := received_s.entry[0];
+  pop(received_s);
+  if n < expect_s then
+    error "sub-6 sequence went back";
+  end;
+  expect_s := n + 1;
+  if f.marker & f.first then
     mode := FOLLOW;
     expect_e := f.sequence;
     want := f.next;
     skip_partial := true;
-  else
-    if f.sequence != expect_s then
-      error "sub-6 sequence gap";
-    end;
-    expect_s := expect_s + 1;
   end;
 end;
 
@@ -416,7 +588,12 @@ begin
   next_band := EBAND;
   sequence_e := 0;
   sequence_s := 0;
-  marker_pending := false;
+  markers_owed := 0;
+  discard_again := false;
+  for b: band_t do
+    redirect_owed[b] := false;
+  end;
+  give_ups := 0;
   phase := LINK_UP;
   resets := 0;
   for p: packet_t do
@@ -431,6 +608,8 @@ begin
   undefine link_s.entry;
   received_e.count := 0;
   undefine received_e.entry;
+  received_s.count := 0;
+  undefine received_s.entry;
   mode := FOLLOW;
   want := EBAND;
   building := false;
@@ -447,8 +626,11 @@ invariant "no packet delivered before it was cut"
     delivered[p] -> p < head
   end;
 
+invariant "far end loses a fragment only after an E-band reset"
+  mode = RESYNC -> resets > 0;
+
 cover "far end resumes at a marker"
-  mode = RESYNC & link_s.count > 0 & link_s.entry[0].marker;
+  mode = RESYNC & received_s.count > 0 & received_s.entry[0].marker;
 
 cover "a packet split over both bands is delivered"
   exists p: packet_t do
@@ -457,3 +639,40 @@ cover "a packet split over both bands is delivered"
 
 cover "second E-band reset before the far end reached the first marker"
   resets = 2 & mode = RESYNC;
+
+cover "far end follows a sub-6 marker for the E-band"
+  mode = FOLLOW & want = EBAND & sub6_give_up(expect_e);
+
+cover "far end follows an E-band marker for sub-6"
+  mode = FOLLOW & want = SUB6 & eband_give_up(expect_s);
+
+cover "E-band given up with a packet in progress"
+  redirect_owed[SUB6] & head_index > 0;
+
+cover "sub-6 given up with a packet in progress"
+  redirect_owed[EBAND] & head_index > 0;
+
+cover "E-band reset with a sub-6 marker owed for a give-up"
+  phase = PORT_DOWN & redirect_owed[SUB6];
+
+cover "E-band reset with an E-band marker owed"
+  phase = PORT_DOWN & redirect_owed[EBAND];
+
+cover "E-band given up while down"
+  redirect_owed[SUB6] & band_down();
+
+cover "second E-band reset seen with a reset marker owed"
+  markers_owed = 2;
+
+cover "far end finds an E-band marker lost"
+  mode = FOLLOW & want = SUB6 & received_s.count > 0 & !eband_give_up(expect_s)
+  & sub6_number() > expect_s & received_e.count > 0;
+
+cover "next E-band fragment waits while its give-up marker heads sub-6"
+  mode = FOLLOW & want = EBAND & sub6_give_up(expect_e) & received_e.count > 0
+  & !received_e.entry[0].marker & received_e.entry[0].sequence = expect_e + 1;
+
+cover "next sub-6 fragment waits while its E-band marker is on the way"
+  mode = FOLLOW & want = SUB6 & received_s.count > 0 & !received_s.entry[0].marker
+  & received_s.entry[0].sequence = expect_s + 1 & received_e.count = 0
+  & link_e.count > 0 & link_e.entry[0].marker;

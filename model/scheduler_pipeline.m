@@ -3,7 +3,8 @@
 -- Sizes are scaled down: two 20-byte packets, a 4-word packet buffer (one
 -- bank per word), egress FIFOs of 3 and 2 words, a need cap of 16 bytes in
 -- place of 256, and frame payloads of 32 or 8 bytes (E-band) and 24 or 8
--- bytes (sub-6), so that the FIFO room binds as it does at full size.
+-- bytes (sub-6), so that the FIFO room binds as it does at full size. A
+-- third level has a table entry of 0 on both bands.
 
 const
   PACKETS: 2;
@@ -21,10 +22,11 @@ const
   SCALE_CYCLES: 2;
   RESETS: 1;
   SUB6_UNUSED: false;
+  STALL_CYCLES: 2;
 
 type
   band_t: enum { EBAND, SUB6 };
-  level_t: enum { HIGH, LOW };
+  level_t: enum { HIGH, LOW, ZERO };
   fraction_t: enum { NONE, HALF };
   phase_t: enum { LINK_UP, PORT_DOWN, CORE_DOWN, PORT_UP };
   packet_t: 0..PACKETS - 1;
@@ -41,7 +43,8 @@ type
     packet: packet_t;
   end;
 
-  -- one fragment command, as the scheduler hands it to a lane
+  -- One fragment command, as the scheduler hands it to a lane. A marker
+  -- carries its sub-6 number beside the header (sub6).
   command_t: record
     marker: boolean;
     packet: packet_t;
@@ -49,6 +52,7 @@ type
     length: byte_t;
     last: boolean;
     sequence: sequence_t;
+    sub6: sequence_t;
     next: band_t;
   end;
 
@@ -65,6 +69,7 @@ type
     marker: boolean;
     words: 1..PACKET_WORDS;
     sequence: sequence_t;
+    sub6: sequence_t;
   end;
 
   fifo_t: record
@@ -93,9 +98,11 @@ var
   scale_count: array [band_t] of 0..SCALE_CYCLES;
   scale_fraction: array [band_t] of fraction_t;
   marker_owed: boolean;
+  redirect_owed: array [band_t] of boolean;
   phase: phase_t;
   resets: 0..RESETS;
   changes: 0..LEVEL_CHANGES;
+  stalled: 0..STALL_CYCLES;
 
   -- packets in flight
   all_cut: array [packet_t] of boolean;
@@ -108,16 +115,25 @@ var
   fifo: array [band_t] of fifo_t;
   words_left: array [band_t] of 0..PACKET_WORDS;
   expect: array [band_t] of sequence_t;
+  sub6_on_eband: array [sequence_t] of boolean;
+  eband_on_sub6: array [sequence_t] of boolean;
 
 function table(b: band_t; l: level_t): credit_t;
 begin
-  if b = EBAND then
+  if l = ZERO then
+    return 0;
+  elsif b = EBAND then
     if l = HIGH then return 32; else return 8; end;
   elsif SUB6_UNUSED then
     return 0;
   else
     if l = HIGH then return 24; else return 8; end;
   end;
+end;
+
+function other(b: band_t): band_t;
+begin
+  if b = EBAND then return SUB6; else return EBAND; end;
 end;
 
 function fifo_bytes(b: band_t): queued_t;
@@ -152,7 +168,7 @@ end;
 
 function usable(b: band_t): boolean;
 begin
-  return !band_down(b) & !(b = EBAND & marker_owed);
+  return !band_down(b) & !(b = EBAND & (marker_owed | redirect_owed[SUB6]));
 end;
 
 function need(): value_t;
@@ -172,6 +188,34 @@ end;
 function carries(b: band_t): boolean;
 begin
   return table(b, level[b]) > 0;
+end;
+
+-- Both bands at a zero entry would stop all traffic for good once the level
+-- changes are used up, so a band only falls to one while the other carries.
+function level_allowed(b: band_t; l: level_t): boolean;
+begin
+  return l != ZERO | carries(other(b));
+end;
+
+-- named band that cannot get credit, other band ready for a cut
+function blocked_by_named_band(): boolean;
+begin
+  return head < descriptors
+       & (!carries(next_band) | band_down(next_band))
+       & carries(other(next_band)) & eligible(other(next_band));
+end;
+
+-- named band given up for a marker on the other band
+function gives_up(b: band_t): boolean;
+begin
+  if head = descriptors | next_band != b | marker_owed
+     | redirect_owed[EBAND] | redirect_owed[SUB6] then
+    return false;
+  elsif b = EBAND then
+    return (!carries(EBAND) | band_down(EBAND)) & carries(SUB6);
+  else
+    return !carries(SUB6) & usable(EBAND) & carries(EBAND);
+  end;
 end;
 
 -- the band with more spare after a cut of the given bytes to band c
@@ -248,6 +292,7 @@ begin
   c.length := p;
   c.last := p = remaining;
   c.sequence := sequence[b];
+  undefine c.sub6;
   c.next := choose(b, bytes);
   sequence[b] := sequence[b] + 1;
   queued[b] := queued[b] + bytes;
@@ -265,7 +310,7 @@ begin
 end;
 
 procedure take_word(b: band_t);
-var w: egress_word_t;
+var w: egress_word_t; number: value_t;
 begin
   w := fifo[b].entry[0];
   for i: 0..FIFO_E - 2 do
@@ -279,18 +324,42 @@ begin
     if words_left[b] != 0 then
       error "header word inside a fragment";
     end;
-    if w.marker then
-      if w.words != 1 then
-        error "marker longer than one word";
+    if w.marker & w.words != 1 then
+      error "marker longer than one word";
+    end;
+
+    -- Every sub-6 fragment and marker uses a sub-6 number, so sub-6 skips
+    -- only the numbers of E-band markers, and the E-band only those of sub-6
+    -- markers that gave it up. Discards fall before the E-band restart.
+    if b = SUB6 then
+      if w.marker then
+        number := w.sub6;
+      else
+        number := w.sequence;
       end;
-    else
-      if b = SUB6 & w.sequence != expect[b] then
-        error "sub-6 sequence gap";
+      while expect[SUB6] < number do
+        if !sub6_on_eband[expect[SUB6]] then
+          error "sub-6 sequence gap";
+        end;
+        sub6_on_eband[expect[SUB6]] := false;
+        expect[SUB6] := expect[SUB6] + 1;
       end;
-      if w.sequence < expect[b] then
+      if number != expect[SUB6] then
+        error "sub-6 sequence went back";
+      end;
+      expect[SUB6] := number + 1;
+    elsif !w.marker then
+      while expect[EBAND] < w.sequence do
+        if !eband_on_sub6[expect[EBAND]] then
+          error "E-band sequence gap";
+        end;
+        eband_on_sub6[expect[EBAND]] := false;
+        expect[EBAND] := expect[EBAND] + 1;
+      end;
+      if w.sequence != expect[EBAND] then
         error "E-band sequence went back";
       end;
-      expect[b] := w.sequence + 1;
+      expect[EBAND] := w.sequence + 1;
     end;
     words_left[b] := w.words - 1;
   else
@@ -349,7 +418,7 @@ function finished(): boolean;
 begin
   return freed = PACKETS & fifo[EBAND].count = 0 & fifo[SUB6].count = 0
        & lane[EBAND].count = 0 & lane[SUB6].count = 0 & !marker_owed
-       & phase = LINK_UP;
+       & !redirect_owed[EBAND] & !redirect_owed[SUB6] & phase = LINK_UP;
 end;
 
 -- one core cycle; the framers' takes are the inputs
@@ -367,6 +436,8 @@ ruleset take_e: boolean; take_s: boolean do
     p: value_t;
     bytes: value_t;
     old_fifo_count: array [band_t] of value_t;
+    blocked: boolean;
+    moved: boolean;
   begin
     old_fifo_count[EBAND] := fifo[EBAND].count;
     old_fifo_count[SUB6] := fifo[SUB6].count;
@@ -434,6 +505,11 @@ ruleset take_e: boolean; take_s: boolean do
           fifo[b].entry[fifo[b].count].marker := c.marker;
           fifo[b].entry[fifo[b].count].words := egress_words(c.length);
           fifo[b].entry[fifo[b].count].sequence := c.sequence;
+          if c.marker then
+            fifo[b].entry[fifo[b].count].sub6 := c.sub6;
+          else
+            undefine fifo[b].entry[fifo[b].count].sub6;
+          end;
           fifo[b].count := fifo[b].count + 1;
           lane[b].words_written := lane[b].words_written + 1;
         end;
@@ -447,20 +523,53 @@ ruleset take_e: boolean; take_s: boolean do
       if lane_done[b] then lane_pop(b); end;
     end;
 
-    -- scheduler: marker first, then one fragment to the committed band
-    if marker_owed & room(SUB6) >= 8 & lane[SUB6].count < LANE_DEPTH then
+    -- scheduler: markers first, then one fragment to the committed band
+    blocked := blocked_by_named_band();
+    moved := true;
+    if (marker_owed | redirect_owed[SUB6]) & room(SUB6) >= 8
+       & lane[SUB6].count < LANE_DEPTH then
       c.marker := true;
       c.length := 0;
       c.last := true;
       c.sequence := sequence[EBAND];
+      c.sub6 := sequence[SUB6];
+      sequence[SUB6] := sequence[SUB6] + 1;
       undefine c.packet;
       undefine c.offset;
-      marker_owed := false;
+      if redirect_owed[SUB6] then
+        redirect_owed[SUB6] := false;
+        eband_on_sub6[sequence[EBAND]] := true;
+        sequence[EBAND] := sequence[EBAND] + 1;
+      else
+        marker_owed := false;
+      end;
       c.next := choose(SUB6, 8);
       queued[SUB6] := queued[SUB6] + 8;
       push_command(SUB6, c);
       next_band := c.next;
-    elsif !marker_owed & head < descriptors & eligible(next_band) then
+    elsif redirect_owed[EBAND] & room(EBAND) >= 8 & lane[EBAND].count < LANE_DEPTH then
+      c.marker := true;
+      c.length := 0;
+      c.last := true;
+      c.sequence := sequence[SUB6];
+      c.sub6 := sequence[SUB6];
+      undefine c.packet;
+      undefine c.offset;
+      sub6_on_eband[sequence[SUB6]] := true;
+      sequence[SUB6] := sequence[SUB6] + 1;
+      redirect_owed[EBAND] := false;
+      c.next := EBAND;
+      queued[EBAND] := queued[EBAND] + 8;
+      push_command(EBAND, c);
+      next_band := EBAND;
+    elsif gives_up(EBAND) then
+      redirect_owed[SUB6] := true;
+      moved := false;
+    elsif gives_up(SUB6) then
+      redirect_owed[EBAND] := true;
+      moved := false;
+    elsif !marker_owed & !redirect_owed[EBAND] & !redirect_owed[SUB6]
+          & head < descriptors & eligible(next_band) then
       p := 8 * (spare(next_band) / 8) - 4;
       if p > remaining then p := remaining; end;
       bytes := 8 * egress_words(p);
@@ -471,6 +580,15 @@ ruleset take_e: boolean; take_s: boolean do
         error "fragment cut short by the FIFO room";
       end;
       cut(next_band, p, bytes);
+    else
+      moved := false;
+    end;
+
+    -- cycles in which a packet waits for a band that cannot carry
+    if blocked & !moved then
+      if stalled < STALL_CYCLES then stalled := stalled + 1; end;
+    else
+      stalled := 0;
     end;
 
     -- descriptor push after the last word
@@ -518,7 +636,8 @@ end;
 
 ruleset b: band_t; l: level_t do
   rule "frame start"
-    !band_down(b) & frame_spare(b) < 8 & (l = level[b] | changes < LEVEL_CHANGES)
+    !band_down(b) & frame_spare(b) < 8
+    & (l = level[b] | changes < LEVEL_CHANGES & level_allowed(b, l))
   ==>
   begin
     if l != level[b] then
@@ -535,7 +654,7 @@ end;
 
 ruleset b: band_t; l: level_t; f: fraction_t do
   rule "level change"
-    l != level[b] & !band_down(b) & changes < LEVEL_CHANGES
+    l != level[b] & !band_down(b) & changes < LEVEL_CHANGES & level_allowed(b, l)
   ==>
   begin
     changes := changes + 1;
@@ -569,6 +688,11 @@ begin
   scale_count[EBAND] := 0;
   undefine scale_fraction[EBAND];
   marker_owed := true;
+
+  -- An owed give-up marker is cancelled, and a chain that names the E-band
+  -- then gives up its fragment by a discard as usual.
+  redirect_owed[EBAND] := false;
+  redirect_owed[SUB6] := false;
   if next_band = EBAND then
     sequence[EBAND] := sequence[EBAND] + 1;
     if head < descriptors & remaining < PACKET_BYTES then
@@ -582,6 +706,12 @@ begin
     end;
     next_band := SUB6;
   end;
+
+  -- The framer restarts at the first E-band number after the reset.
+  for n: sequence_t do
+    eband_on_sub6[n] := false;
+  end;
+  expect[EBAND] := sequence[EBAND];
 end;
 
 rule "E-band framer releases reset"
@@ -630,9 +760,17 @@ begin
     expect[b] := 0;
   end;
   marker_owed := false;
+  for b: band_t do
+    redirect_owed[b] := false;
+  end;
+  for n: sequence_t do
+    sub6_on_eband[n] := false;
+    eband_on_sub6[n] := false;
+  end;
   phase := LINK_UP;
   resets := 0;
   changes := 0;
+  stalled := 0;
   for p: packet_t do
     all_cut[p] := false;
     reads_pending[p] := 0;
@@ -649,6 +787,9 @@ invariant "queued bytes match the lane and the FIFO"
 invariant "free pointer never passes the write pointer"
   pointer_used() <= BUFFER_WORDS;
 
+invariant "no packet waits for a band that cannot carry while the other can"
+  stalled < STALL_CYCLES;
+
 liveness "every packet is freed and every FIFO drains"
   finished();
 
@@ -660,7 +801,7 @@ cover "frame spare below zero"
 
 cover "one packet in both lanes"
   SUB6_UNUSED | lane[EBAND].count > 0 & lane[SUB6].count > 0
-  & !lane[SUB6].entry[0].marker
+  & !lane[EBAND].entry[0].marker & !lane[SUB6].entry[0].marker
   & lane[EBAND].entry[0].packet = lane[SUB6].entry[0].packet;
 
 cover "both lanes want one bank"
@@ -671,3 +812,30 @@ cover "a lane waits for a word the parser has not freed"
 
 cover "marker waits for sub-6 room"
   SUB6_UNUSED | marker_owed & room(SUB6) < 8;
+
+cover "E-band given up"
+  SUB6_UNUSED | redirect_owed[SUB6];
+
+cover "sub-6 given up"
+  SUB6_UNUSED | redirect_owed[EBAND];
+
+cover "E-band given up before the first cut"
+  SUB6_UNUSED | redirect_owed[SUB6] & sequence[EBAND] = 0 & sequence[SUB6] = 0;
+
+cover "E-band given up while down"
+  SUB6_UNUSED | redirect_owed[SUB6] & band_down(EBAND);
+
+cover "E-band reset with a sub-6 marker owed for a give-up"
+  SUB6_UNUSED | phase = PORT_DOWN & redirect_owed[SUB6];
+
+cover "E-band reset with an E-band marker owed"
+  SUB6_UNUSED | phase = PORT_DOWN & redirect_owed[EBAND];
+
+cover "E-band marker waits in its FIFO"
+  SUB6_UNUSED | fifo[EBAND].count > 1 & fifo[EBAND].entry[0].marker;
+
+cover "E-band given up with a packet in progress"
+  SUB6_UNUSED | redirect_owed[SUB6] & head < descriptors & remaining < PACKET_BYTES;
+
+cover "sub-6 given up with a packet in progress"
+  SUB6_UNUSED | redirect_owed[EBAND] & head < descriptors & remaining < PACKET_BYTES;

@@ -239,7 +239,9 @@ module mbd_fragment_lane #(
 
   assign pending              = issue_active | issue_queued;
   assign pending_packet_start = issue_packet_start;
-  assign pending_word         = issue_active ? issue_word : issue_start_word;
+  // A header-only fragment reads no buffer word, so its packet start stands for the next one
+  assign pending_word         = issue_active ? issue_word
+                              : issue_header_only ? issue_packet_start[10:0] : issue_start_word;
 
   always_ff @(posedge clock) begin
     if (reset) begin

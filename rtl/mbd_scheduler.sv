@@ -239,7 +239,8 @@ module mbd_scheduler (
   assign marker_excluded[1] = excluded[1];
 
   // Next band after a marker
-  // The marker takes one word of sub-6 spare and leaves the E-band as it is.
+  // The marker takes one word of sub-6 spare and leaves the E-band as it is. With another marker
+  // owed, that marker is the next cut, so sub-6 is named even when both bands are left out.
   always_comb begin
     for (int band = 0; band < 2; band++) begin
       marker_spare[band]       = 17'(spare[band]);
@@ -252,7 +253,9 @@ module mbd_scheduler (
       2'b10:   marker_choose_eb = 1'b0;
       default: marker_choose_eb = marker_frame_spare[0] + 23'sd8 >= marker_frame_spare[1];
     endcase
-    if (marker_excluded[0] != marker_excluded[1]) begin
+    if (markers_owed[1]) begin
+      marker_band_after = 1'b1;
+    end else if (marker_excluded[0] != marker_excluded[1]) begin
       marker_band_after = marker_excluded[0];
     end else if (marker_excluded[0]) begin
       marker_band_after = 1'b0;

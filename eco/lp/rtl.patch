@@ -392,7 +392,7 @@
    logic [8:0] taken_binary_next;
 --- a/rtl/mbd_ingress.sv
 +++ b/rtl/mbd_ingress.sv
-@@ -251,6 +251,8 @@
+@@ -253,6 +253,8 @@
    assign accept     = mac_tvalid & mac_tready;
  
    // Port registers
@@ -401,7 +401,7 @@
    logic [63:0] beat_data;
    logic [7:0]  beat_keep;
    logic        beat_user;
-@@ -259,17 +261,38 @@
+@@ -261,17 +263,38 @@
  
    always_ff @(posedge mac_clock) begin
      if (mac_in_reset) begin
@@ -450,7 +450,7 @@
      end
    end
  
-@@ -315,7 +338,7 @@
+@@ -317,7 +340,7 @@
      if (pointer_reset) begin
        write_binary <= '0;
        write_gray   <= '0;
@@ -459,7 +459,7 @@
        write_binary <= write_binary_next;
        write_gray   <= gray10(write_binary_next);
      end
-@@ -327,7 +350,7 @@
+@@ -329,7 +352,7 @@
    logic [4:0]              record_write_gray;
    logic                    record_push;
    logic [3:0]              last_bytes;
@@ -468,7 +468,7 @@
  
    assign record_push              = beat_push & ~mac_in_reset;
    assign record_write_binary_next = record_write_binary + {4'd0, record_push};
-@@ -345,7 +368,7 @@
+@@ -347,7 +370,7 @@
      if (pointer_reset) begin
        record_write_binary <= '0;
        record_write_gray   <= '0;
@@ -477,7 +477,7 @@
        record_write_binary <= record_write_binary_next;
        record_write_gray   <= gray5(record_write_binary_next);
      end
-@@ -353,9 +376,25 @@
+@@ -355,9 +378,25 @@
  
    // The entries have no reset, because a reset on this side must not change
    // an entry that the core side may still read before it sees the reset.
@@ -506,7 +506,7 @@
      end
    end
  
-@@ -476,18 +515,24 @@
+@@ -478,18 +517,24 @@
        empty        <= 1'b1;
        issued       <= 1'b0;
      end else begin
@@ -536,7 +536,7 @@
    end
  
    // Prefetch: the newest word stays in the SRAM and its output register
-@@ -518,9 +563,11 @@
+@@ -520,9 +565,11 @@
        skid_data[1] <= '0;
        word_pointer <= '0;
      end else begin
@@ -551,7 +551,7 @@
        if (take_skid) begin
          skid_data[0] <= skid_data[1];
        end
-@@ -555,11 +602,11 @@
+@@ -557,11 +604,11 @@
        record_fetch_binary <= '0;
        record_read_gray    <= '0;
      end else begin
@@ -734,7 +734,7 @@
    end
 --- a/rtl/mbd_scheduler.sv
 +++ b/rtl/mbd_scheduler.sv
-@@ -419,9 +419,10 @@
+@@ -422,9 +422,10 @@
    end
  
    // Sequence numbers and counter events
@@ -748,7 +748,7 @@
    logic [1:0] header_number;
  
    assign header_number = {marker_cut | eb_marker_cut, discard_header | (marker_cut & redirect_owed[1])};
-@@ -433,8 +434,10 @@
+@@ -436,8 +437,10 @@
        fragment_size   <= '0;
        header_event    <= 1'b0;
      end else begin
@@ -761,7 +761,7 @@
        for (int band = 0; band < 2; band++) begin
          fragment_cut[band] <= (cut & (cut_band == 1'(band))) | header_cut[band];
          if ((cut & (cut_band == 1'(band))) | header_number[band]) begin
-@@ -517,29 +520,50 @@
+@@ -520,29 +523,50 @@
                                            + 10'(whole_exact), room[band][2:0]};
      assign room_taken_marker     = {1'b0, room_taken[12:0] - 13'd8 + taken_next_bytes};
  

@@ -452,26 +452,47 @@ proc stitch_scan_chains {} {
     lappend chains [concat [lrange $core 0 $split-1] $outer [lrange $core $split end]]
   }
 
-  # No first stage right behind scan_in or a lockup latch: it would take two foreign signals
-  set ordered {}
-  foreach units $chains {
+  # No first stage right behind scan_in or a lockup latch: it would take two foreign signals. Such a
+  # unit changes place with a later unit of its stretch that is no first stage, or, where the whole
+  # stretch is first stages, with one from inside a stretch of its domain in another chain.
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set units [lindex $chains $chain]
     set last ""
     for {set index 0} {$index < [llength $units]} {incr index} {
       set unit [lindex $units $index]
       set owner [dict get $unit_domain $unit]
       if {$owner ne $last && [dict exists $first_stage $unit]} {
+        set swapped 0
         for {set other [expr {$index + 1}]} {$other < [llength $units]} {incr other} {
           set candidate [lindex $units $other]
           if {[dict get $unit_domain $candidate] ne $owner} break
           if {![dict exists $first_stage $candidate]} {
             set units [lreplace $units $other $other $unit]
             set units [lreplace $units $index $index $candidate]
+            set swapped 1
+            break
+          }
+        }
+        for {set donor 0} {!$swapped && $donor < [llength $chains]} {incr donor} {
+          if {$donor == $chain} continue
+          set others [lindex $chains $donor]
+          for {set other 1} {$other < [llength $others]} {incr other} {
+            set candidate [lindex $others $other]
+            if {[dict get $unit_domain $candidate] ne $owner || [dict exists $first_stage $candidate]} continue
+            if {[dict get $unit_domain [lindex $others $other-1]] ne $owner} continue
+            lset chains $donor $other $unit
+            set units [lreplace $units $index $index $candidate]
+            set swapped 1
             break
           }
         }
       }
       set last $owner
     }
+    lset chains $chain $units
+  }
+  set ordered {}
+  foreach units $chains {
     set flat {}
     foreach unit $units {
       lappend flat {*}[dict get $::unit_flops $unit]

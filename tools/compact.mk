@@ -1,5 +1,6 @@
 # Release 1.4: the compact derivative, release 1.3's function laid out from RTL in 85% of the 1.x
-# die. Included by the top Makefile after tools.mk; every path is relative to the repository root.
+# die. Built and signed off at commit 8464596, where the top Makefile includes this file; release
+# 1.5 replaced it, and the top Makefile no longer includes it.
 #
 # The 1.0 rules run on the derivative's own build folder through a sub-make, with release 1.3's
 # patched copy as the RTL and the layout scripts of flow/compact over 1.0's. No 1.x database is read.
@@ -162,3 +163,15 @@ compact-spare-report: $(COMPACT_RESULTS)/6_final.odb
 		--out $(COMPACT_FLOW)/handoff/mbd_spares.txt
 	$(SPARES) capacity --def $(COMPACT_RESULTS)/6_final.def --lef $(SPARE_LEFS) --plan doc/plan.rst \
 		| tee $(COMPACT_REPORTS)/spare_capacity.txt
+
+# Power by group and unit of the derivative on both workloads, which the power-recovered level's
+# idle target is taken of
+.PHONY: compact-power
+compact-power: $(ECO3_SRC)/patched
+	$(MAKE) FLOW_BUILD=$(COMPACT_FLOW) POWER_SOURCE=$(ECO3_SRC) power-workload-sim power-idle-sim power-breakdown
+
+# The derivative's outline, rows, macro places and grid, from its floorplan, which the
+# power-recovered level is held to
+.PHONY: compact-floorplan-reference
+compact-floorplan-reference: $(COMPACT_RESULTS)/2_2_pdn.odb
+	python3 scripts/floorplan_reference.py $(COMPACT_RESULTS)/2_2_pdn.def --output doc/floorplan_compact.rst

@@ -34,7 +34,7 @@ LP_SETTINGS := PIN_REFERENCE=views/compact/mbd.lef PIN_PLACES=reference CAPTURE_
 	CTS_ROOT_BUFFER=sg13g2_buf_4 GATE_ROOT_SLEW=0.16 BANK_CLOCK_ADVANCE=0.25 ECO_CAP_MARGIN=25 \
 	SUB6_ROOT_BUFFER=sg13g2_buf_16 PORT_PATH_BUFFER=sg13g2_buf_16 SCAN_STOP_MERGE=60
 LP_MAKE = $(LP_SETTINGS) $(MAKE) FLOW_BUILD=$(LP_FLOW) FLOW_SCRIPTS=flow/compact RTL_FILES="$(LP_RTL_FILES)" \
-	SYNTH_ENV=SYNTH_CLOCK_GATING=1 SPARE_MARGIN=6 CTS_FROM=3_4_spares HOLD_FROM=5_3_downsized FINAL_FROM=5_6_touch \
+	SYNTH_ENV=SYNTH_CLOCK_GATING=1 SPARE_MARGIN=6 CTS_FROM=3_4_spares HOLD_FROM=5_3_downsized FINAL_FROM=5_7_slew \
 	NUM_CORES=$(LP_CORES) SIGNOFF_CONFIG=signoff/mbd_compact_lp.toml CHECK_LEVEL=mbd_compact_lp \
 	DFT_DIR=$(LP_DIR)/dft SCAN_BENCH=$(LP_SRC)/tb/mbd_scan_shift_tb.sv PIN_TABLE=doc/pins_compact.rst \
 	POWER_SOURCE=$(LP_SRC) EQ_NETLIST=$(LP_FLOW)/synth/mbd.v HANDOFF_PARASITICS=readback
@@ -55,6 +55,12 @@ $(RESULTS_DIR)/5_6_touch.odb: $(call by_content,flow/touch.tcl $(STAGE_DEPS)) $(
 		HOLD_TOUCH_AIM=0.065 HOLD_TOUCH_SETUP_KEEP=0.5 $(LAYPNR) flow/touch.tcl \
 		> $(LOG_DIR)/5_6_touch.log 2>&1 || (tail -20 $(LOG_DIR)/5_6_touch.log; exit 1)
 	grep -E "^touch: [0-9]|^touch: hold, [0-9]|^touch: hold, routed, [0-9]" $(LOG_DIR)/5_6_touch.log
+
+# Nets that the fast-corner stages left over the slow corner's slew or capacitance limit
+$(RESULTS_DIR)/5_7_slew.odb: $(call by_content,flow/eco.tcl $(STAGE_DEPS)) $(RESULTS_DIR)/5_6_touch.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=slow ECO_STEP=slew $(LAYPNR) flow/eco.tcl \
+		> $(LOG_DIR)/5_7_slew.log 2>&1 || (tail -20 $(LOG_DIR)/5_7_slew.log; exit 1)
+	grep -E "RSZ-00(34|35|36|37|38|39)|^eco: slew" -A2 $(LOG_DIR)/5_7_slew.log || true
 
 # RV-8: the final DEF is read back by OpenROAD, as sign-off reads it; the nets that its reader leaves
 # in pieces are found by their wiring, and their paths are written again as trees grown from a pin.
@@ -171,22 +177,15 @@ lp-random-start: $(LP_SRC)/patched
 lp-xcheck: $(LP_SRC)/patched
 	sh tools/xcheck.sh $(LP_SRC)/rtl $(LP_DIR)/dft/xcheck
 
-# Power by group and unit of release 1.4 and of this level, on both workloads, each database
-# measured alike
-.PHONY: lp-power compact-power
-compact-power: $(ECO3_SRC)/patched
-	$(MAKE) FLOW_BUILD=$(COMPACT_FLOW) POWER_SOURCE=$(ECO3_SRC) power-workload-sim power-idle-sim power-breakdown
-
+# Power by group and unit of this level on both workloads, measured as release 1.4's was
+.PHONY: lp-power
 lp-power: $(LP_SRC)/patched
 	$(LP_MAKE) power-workload-sim power-idle-sim power-breakdown
 
-# Release 1.4's outline, rows, macro places and grid, from its floorplan, and the check that holds
-# this level to them and to 1.4's abstract. The check must fail on one moved pin and one moved
-# macro, each named.
-.PHONY: compact-floorplan-reference lp-floorplan-reference lp-floorplan-reference-fails
-compact-floorplan-reference: $(COMPACT_RESULTS)/2_2_pdn.odb
-	python3 scripts/floorplan_reference.py $(COMPACT_RESULTS)/2_2_pdn.def --output doc/floorplan_compact.rst
-
+# The check that holds this level to release 1.4's outline, rows, macro places, grid and abstract
+# (doc/floorplan_compact.rst, which make compact-floorplan-reference wrote from 1.4's floorplan).
+# It must fail on one moved pin and one moved macro, each named.
+.PHONY: lp-floorplan-reference lp-floorplan-reference-fails
 lp-floorplan-reference: $(LP_RESULTS)/2_2_pdn.odb
 	python3 scripts/floorplan_reference.py $(LP_RESULTS)/2_2_pdn.def --check doc/floorplan_compact.rst \
 		--lef views/compact/mbd.lef
@@ -228,10 +227,11 @@ lp-wires: $(LP_WIRES)
 	cat $<
 
 # The idle target: at most half of release 1.4's idle power, both by the same script on the same
-# stimulus; the peak figures of both are printed beside it
+# stimulus; the peak figures of both are printed beside it. Release 1.4's reports were made by make
+# compact-power at commit 8464596, where that level is built.
 .PHONY: lp-power-targets lp-power-targets-fails
 lp-power-targets:
-	python3 scripts/power_targets.py --before $(COMPACT_REPORTS) --after $(LP_REPORTS)
+	python3 scripts/power_targets.py --before tests/cases/power_release_1.4 --after $(LP_REPORTS)
 
 lp-power-targets-fails:
 	python3 scripts/power_targets.py --before tests/cases/power_before --after tests/cases/power_after_high; \

@@ -25,11 +25,10 @@ SCAN_BENCH := $(ECO3_SRC)/tb/mbd_scan_shift_tb.sv
 HANDOFF_RTL_TOP := $(ECO3_SRC)/rtl/mbd.sv
 endif
 
-# Releases 1.1, 1.2 and 1.3 are built and signed off at commit 8464596 (tools/eco1.mk to eco3.mk),
-# and their configurations are kept in eco/
+# Releases 1.1 to 1.4 are built and signed off at commit 8464596 (tools/eco1.mk to eco3.mk and
+# tools/compact.mk), and their configurations are kept in eco/
 include tools/tools.mk
 include tools/handoff.mk
-include tools/compact.mk
 include tools/lp.mk
 include tools/mutants.mk
 -include tools/power.mk
@@ -52,7 +51,7 @@ $(ECO3_SRC)/patched: $(addprefix $(ECO3_STAMPS)/,$(addsuffix .sum,$(ECO3_PATCHES
 	for patch in $(ECO3_PATCHES); do patch -s -p1 -d $(ECO3_SRC) < $$patch || exit 1; done
 	touch $@
 
-.PHONY: all test latency ci signoff clean readme-image readme-image-compact readme-image-lp
+.PHONY: all test latency ci signoff clean readme-image readme-image-lp
 
 all: place
 
@@ -65,7 +64,7 @@ latency: $(ECO3_SRC)/patched
 	bash scripts/latency.sh 11 $(ECO3_SRC)
 
 # What CI runs on every landing
-ci: test latency random-start mutant-checks mutant-checks-fails flow-ci compact-ci lp-ci
+ci: test latency random-start mutant-checks mutant-checks-fails flow-ci lp-ci
 
 # Everything from a clean build to GDS, the whole sign-off run, then the project's own checks of
 # what the sign-off tool does not measure. Every part runs, and the target fails if any part fails.
@@ -75,50 +74,38 @@ OWN_CHECKS := latency targets check-floorplan check-floorplan-fails spare-check 
 	hold-report-fails pin-table-check pin-table-check-fails sram-hold sram-hold-fails handoff-check handoff-check-fails \
 	handoff-corners-check handoff-corners-check-fails shift-power shift-power-fails
 
-# The derivative's checks of what sign-off does not measure, on its own build
-COMPACT_CHECKS := compact-targets compact-check-floorplan compact-check-floorplan-fails compact-spare-check \
-	compact-spare-check-fails compact-spare-report compact-wires compact-scan-shift compact-hold-report \
-	compact-routed-equivalence compact-pin-table-check compact-handoff-check compact-handoff-corners-check \
-	compact-handoff-corners-check-fails compact-shift-power
-
-# The power-recovered level's checks of what sign-off does not measure, on its own build, and the
-# power of both derivatives on the peak and idle workloads
+# The power-recovered level's checks of what sign-off does not measure, on its own build, and its
+# power on the peak and idle workloads against release 1.4's
 LP_CHECKS := lp-targets lp-check-floorplan lp-floorplan-reference lp-floorplan-reference-fails lp-spare-check \
 	lp-spare-report lp-wires lp-scan-shift lp-hold-report lp-eqcheck lp-pin-table-check lp-handoff-check \
-	lp-handoff-corners-check lp-handoff-parasitics-fails lp-shift-power lp-latency lp-random-start lp-xcheck compact-power lp-power \
+	lp-handoff-corners-check lp-handoff-parasitics-fails lp-shift-power lp-latency lp-random-start lp-xcheck lp-power \
 	lp-power-breakdown-fails lp-power-targets lp-power-targets-fails lp-split-nets-fails lp-order-wires-fails lp-readback lp-own-parasitics
 
-# The derivative's build, sign-off and checks, then the power-recovered level's; the block's chain
-# runs beside them
-.PHONY: compact-signoff lp-signoff
-compact-signoff:
-	status=0; \
-	$(MAKE) $(KEEP_COPY) compact-signoff-run || status=1; \
-	$(MAKE) $(KEEP_COPY) -k $(COMPACT_CHECKS) || status=1; \
-	$(MAKE) $(KEEP_COPY) lp-signoff || status=1; \
-	exit $$status
-
+# The power-recovered level's build, sign-off and checks; the block's chain runs beside them
+.PHONY: lp-signoff
 lp-signoff:
 	status=0; \
 	$(MAKE) $(KEEP_COPY) lp-signoff-run || status=1; \
 	$(MAKE) $(KEEP_COPY) -k $(LP_CHECKS) || status=1; \
 	exit $$status
 
-# Release 1.4, the compact derivative, builds from RTL beside the block with threads of its own,
-# and release 1.5, its power-recovered level, follows it on the same threads. The patched copy
-# that all of them read is made first, and both chains take it as it is.
-KEEP_COPY := -o $(ECO3_SRC)/patched
-COMPACT_CHAIN_LOG := $(COMPACT_DIR)/signoff_chain.log
+# The second chip's block, the power-recovered level, builds from RTL beside the first chip's with
+# threads of its own. The patched copies that both read are made first, and both chains take them
+# as they are. Release 1.4, the compact derivative that 1.5 replaced, is built and signed off at
+# commit 8464596.
+KEEP_COPY := -o $(ECO3_SRC)/patched -o $(LP_SRC)/patched
+LP_CHAIN_LOG := $(LP_DIR)/signoff_chain.log
 
 signoff:
 	status=0; \
 	$(MAKE) $(ECO3_SRC)/patched || exit 1; \
-	mkdir -p $(COMPACT_DIR); \
-	$(MAKE) $(KEEP_COPY) compact-signoff > $(COMPACT_CHAIN_LOG) 2>&1 & compact=$$!; \
+	$(MAKE) -o $(ECO3_SRC)/patched $(LP_SRC)/patched || exit 1; \
+	mkdir -p $(LP_DIR); \
+	$(MAKE) $(KEEP_COPY) lp-signoff > $(LP_CHAIN_LOG) 2>&1 & chain=$$!; \
 	$(MAKE) $(KEEP_COPY) signoff-run || status=1; \
 	$(MAKE) $(KEEP_COPY) -k $(OWN_CHECKS) || status=1; \
-	wait $$compact || { status=1; echo "signoff: the derivative's chain failed, see $(COMPACT_CHAIN_LOG)"; }; \
-	grep -E "^SIGNOFF|^make.*Error" $(COMPACT_CHAIN_LOG); \
+	wait $$chain || { status=1; echo "signoff: the power-recovered level's chain failed, see $(LP_CHAIN_LOG)"; }; \
+	grep -E "^SIGNOFF|^make.*Error" $(LP_CHAIN_LOG); \
 	exit $$status
 
 clean:
@@ -129,12 +116,6 @@ readme-image: $(RESULTS_DIR)/6_final.odb
 	@mkdir -p runs/images
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(RESULTS_DIR)/6_final.def IMAGE_FILE=runs/images/mbd_final.png \
 		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > $(LOG_DIR)/readme_image.log 2>&1
-
-# The same picture of the compact derivative's final layout
-readme-image-compact: build/compact/flow/results/6_final.odb
-	@mkdir -p runs/images
-	QT_QPA_PLATFORM=offscreen DEF_FILE=build/compact/flow/results/6_final.def IMAGE_FILE=runs/images/mbd_compact_final.png \
-		IMAGE_RESOLUTION=4.0 openroad -no_init -exit flow/image.tcl > build/compact/flow/logs/readme_image.log 2>&1
 
 # The same picture of release 1.5's final layout
 readme-image-lp: build/compact_lp/flow/results/6_final.odb

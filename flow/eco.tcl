@@ -12,6 +12,7 @@ set stages {
   func_fast {5_3_eco_setup 5_4_eco_hold}
   shift {5_4_eco_hold 5_5_eco_shift}
   downsize {5_3_eco_setup 5_3_downsized}
+  slew {5_6_touch 5_7_slew}
 }
 lassign [dict get $stages $step] from to
 # A level with a stage of its own between two rounds names it here
@@ -89,6 +90,14 @@ if {$step eq "scan_branches"} {
   puts "eco: downsize, setup slack [format %.3f $before] ns before"
   puts "power at the slow corner before:\n$power_before"
   puts "power at the slow corner after:\n$power_after"
+} elseif {$step eq "slew"} {
+  # The hold rounds and the last stage work at the fast corner, where a delay cell's slow edge is
+  # far inside the limit, so a net that they leave over the slow corner's slew or capacitance limit
+  # (run L17: two SRAM data inputs behind delay cells, 0.66 ns against 0.595 ns) is repaired here,
+  # at that corner, with no margin, and no other net is touched
+  global_route -start_incremental
+  repair_design -slew_margin 0 -cap_margin 0
+  global_route -end_incremental
 } elseif {$step eq "func_slow"} {
   repair_routed_timing -rounds 3 -setup_margin 0.0 -hold_margin 0.02 -extract_args $extraction \
       -design_args $margins

@@ -1,3 +1,4 @@
+# Runs at commit 8464596, where make compact-signoff-run builds this level and signs it off
 # Release 1.4: the compact derivative, release 1.3's function laid out from RTL in 85% of the 1.x die
 include = "signoff/mbd_compact.limits.toml"
 design = "eco/eco3/design.json"
@@ -110,8 +111,7 @@ reason = "reset ports, which may change at any time. Each reaches only the first
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.write_gray", "u_ingress.record_write_gray", "u_ingress.read_gray", "u_ingress.record_read_gray", "u_egress_eb.write_gray", "u_egress_eb.taken_gray"]
-gated_by = ["u_ingress.*_reset_pending", "u_ingress.*_reset_request", "u_ingress.u_*_reset_*_sync.stage[1]", "u_ingress.u_*_down_sync.stage[1]", "u_egress_eb.u_status_handshake.*_reset_pending", "u_egress_eb.u_status_handshake.*_reset_request", "u_egress_eb.u_status_handshake.u_*_reset_*_sync.stage[1]", "u_egress_eb.u_status_handshake.u_*_down_sync.stage[1]"]
-reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through a two-flop synchronizer under a 2 ns maximum delay, whose stages clear while its side is in reset by the FIFO's reset handshake"
+reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through a two-flop synchronizer under a 2 ns maximum delay"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -119,13 +119,18 @@ from = ["u_clocking.u_eb_reset_sync.stage[1]"]
 to = ["u_egress_eb.u_band_down_sync.stage"]
 reason = "the synchronized E-band reset, retimed into clk_core as the scheduler's band down, a level that lasts at least four clk_eb cycles"
 
-# A reset reaches the other side of each two-clock FIFO and handshake only through its reset
-# handshake: a reset request, its acknowledge (the other side's synchronized copy of the request)
-# and a down flag.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.mac_reset_request", "u_ingress.mac_down", "u_ingress.u_mac_reset_request_sync.stage[1]", "u_ingress.core_reset_request", "u_ingress.core_down", "u_ingress.u_core_reset_request_sync.stage[1]", "u_egress_eb.u_status_handshake.source_reset_request", "u_egress_eb.u_status_handshake.source_down", "u_egress_eb.u_status_handshake.u_source_reset_request_sync.stage[1]", "u_egress_eb.u_status_handshake.destination_reset_request", "u_egress_eb.u_status_handshake.destination_down", "u_egress_eb.u_status_handshake.u_destination_reset_request_sync.stage[1]", "u_ring_node.u_*_handshake.source_reset_request", "u_ring_node.u_*_handshake.source_down", "u_ring_node.u_*_handshake.u_source_reset_request_sync.stage[1]", "u_ring_node.u_*_handshake.destination_reset_request", "u_ring_node.u_*_handshake.destination_down", "u_ring_node.u_*_handshake.u_destination_reset_request_sync.stage[1]"]
-reason = "reset handshake levels. A reset request is held until its acknowledge has been seen, the acknowledge until the request falls, and the down flag from the reset until the request is acknowledged, so a reset of any length is seen. A missed fall of a down flag only keeps the other side in reset longer"
+from = ["ingress_reset", "egress_eb_reset", "u_clocking.u_mac_reset_sync.stage[1]", "u_clocking.u_eb_reset_sync.stage[1]"]
+reason = "each side's synchronized reset copied into the other side of its FIFO or handshake, a level held for several cycles of the slower clock"
+
+# The core side of the ring handshakes is held in reset by a counter for twelve core cycles
+# after the core reset, so its stages are cleared by that register and the synchronized copies.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.handshake_reset", "u_clocking.u_ring_reset_sync.stage[1]"]
+gated_by = ["u_ring_node.handshake_reset", "u_ring_node.u_request_handshake.u_source_reset_sync.stage[1]", "u_ring_node.u_request_handshake.u_destination_reset_sync.stage[1]", "u_ring_node.u_response_handshake.u_source_reset_sync.stage[1]", "u_ring_node.u_response_handshake.u_destination_reset_sync.stage[1]"]
+reason = "ring reset and the stretched core reset of the counter handshakes, each copied into the other side, levels held for several cycles of the slower clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -135,13 +140,12 @@ reason = "single-bit levels of the ingress FIFO (core side in reset, MAC side in
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_egress_eb.u_status_handshake.request", "u_egress_eb.u_status_handshake.acknowledge"]
-gated_by = ["u_egress_eb.u_status_handshake.*_reset_pending", "u_egress_eb.u_status_handshake.*_reset_request", "u_egress_eb.u_status_handshake.u_*_reset_*_sync.stage[1]", "u_egress_eb.u_status_handshake.u_*_down_sync.stage[1]"]
 reason = "toggle request and acknowledge of the E-band status handshake, each flipped once per transfer and held until answered"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.u_request_handshake.request", "u_ring_node.u_request_handshake.acknowledge", "u_ring_node.u_response_handshake.request", "u_ring_node.u_response_handshake.acknowledge"]
-gated_by = ["u_ring_node.u_*_handshake.*_reset_pending", "u_ring_node.u_*_handshake.*_reset_request", "u_ring_node.u_*_handshake.u_*_reset_*_sync.stage[1]", "u_ring_node.u_*_handshake.u_*_down_sync.stage[1]"]
+gated_by = ["u_ring_node.handshake_reset", "u_ring_node.u_request_handshake.u_source_reset_sync.stage[1]", "u_ring_node.u_request_handshake.u_destination_reset_sync.stage[1]", "u_ring_node.u_response_handshake.u_source_reset_sync.stage[1]", "u_ring_node.u_response_handshake.u_destination_reset_sync.stage[1]"]
 reason = "toggle request and acknowledge of the counter handshakes, each flipped once per transfer and held until answered"
 
 [[crossing]]

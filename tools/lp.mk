@@ -34,7 +34,7 @@ LP_SETTINGS := PIN_REFERENCE=views/compact/mbd.lef PIN_PLACES=reference CAPTURE_
 	CTS_ROOT_BUFFER=sg13g2_buf_4 GATE_ROOT_SLEW=0.16 BANK_CLOCK_ADVANCE=0.25 ECO_CAP_MARGIN=25 \
 	SUB6_ROOT_BUFFER=sg13g2_buf_16 PORT_PATH_BUFFER=sg13g2_buf_16 SCAN_STOP_MERGE=60
 LP_MAKE = $(LP_SETTINGS) $(MAKE) FLOW_BUILD=$(LP_FLOW) FLOW_SCRIPTS=flow/compact RTL_FILES="$(LP_RTL_FILES)" \
-	SYNTH_ENV=SYNTH_CLOCK_GATING=1 SPARE_MARGIN=6 CTS_FROM=3_4_spares HOLD_FROM=5_3_downsized FINAL_FROM=5_7_slew \
+	SYNTH_ENV=SYNTH_CLOCK_GATING=1 SPARE_MARGIN=6 CTS_FROM=3_4_spares HOLD_FROM=5_3_downsized FINAL_FROM=5_7_touch \
 	NUM_CORES=$(LP_CORES) SIGNOFF_CONFIG=signoff/mbd_compact_lp.toml CHECK_LEVEL=mbd_compact_lp \
 	DFT_DIR=$(LP_DIR)/dft SCAN_BENCH=$(LP_SRC)/tb/mbd_scan_shift_tb.sv PIN_TABLE=doc/pins_compact.rst \
 	POWER_SOURCE=$(LP_SRC) EQ_NETLIST=$(LP_FLOW)/synth/mbd.v HANDOFF_PARASITICS=readback
@@ -47,20 +47,22 @@ $(RESULTS_DIR)/5_3_downsized.odb: $(call by_content,flow/eco.tcl $(STAGE_DEPS)) 
 		> $(LOG_DIR)/5_3_downsized.log 2>&1 || (tail -20 $(LOG_DIR)/5_3_downsized.log; exit 1)
 	grep -E "^eco: downsize" -A3 $(LOG_DIR)/5_3_downsized.log
 
+# Nets that the fast-corner repair rounds left over the slow corner's slew or capacitance limit
+$(RESULTS_DIR)/5_6_slew.odb: $(call by_content,flow/eco.tcl $(STAGE_DEPS)) $(RESULTS_DIR)/5_5_eco_shift.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=slow ECO_STEP=slew $(LAYPNR) flow/eco.tcl \
+		> $(LOG_DIR)/5_6_slew.log 2>&1 || (tail -20 $(LOG_DIR)/5_6_slew.log; exit 1)
+	grep -E "RSZ-00(34|35|36|37|38|39)|^eco: slew" -A2 $(LOG_DIR)/5_6_slew.log || true
+
 # The last stage: stray repair buffers back beside their pins, then delay cells in front of the
 # ends that the repair rounds left under the hold aim at the fast corner in func, each end keeping
-# 0.5 ns of setup at that corner
-$(RESULTS_DIR)/5_6_touch.odb: $(call by_content,flow/touch.tcl $(STAGE_DEPS)) $(RESULTS_DIR)/5_5_eco_shift.odb
-	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=fast TOUCH_FROM=5_5_eco_shift TOUCH_TO=5_6_touch SPARE_REACH=150 STRAY_LIMIT=100 \
-		HOLD_TOUCH_AIM=0.065 HOLD_TOUCH_SETUP_KEEP=0.5 $(LAYPNR) flow/touch.tcl \
-		> $(LOG_DIR)/5_6_touch.log 2>&1 || (tail -20 $(LOG_DIR)/5_6_touch.log; exit 1)
-	grep -E "^touch: [0-9]|^touch: hold, [0-9]|^touch: hold, routed, [0-9]" $(LOG_DIR)/5_6_touch.log
-
-# Nets that the fast-corner stages left over the slow corner's slew or capacitance limit
-$(RESULTS_DIR)/5_7_slew.odb: $(call by_content,flow/eco.tcl $(STAGE_DEPS)) $(RESULTS_DIR)/5_6_touch.odb
-	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=slow ECO_STEP=slew $(LAYPNR) flow/eco.tcl \
-		> $(LOG_DIR)/5_7_slew.log 2>&1 || (tail -20 $(LOG_DIR)/5_7_slew.log; exit 1)
-	grep -E "RSZ-00(34|35|36|37|38|39)|^eco: slew" -A2 $(LOG_DIR)/5_7_slew.log || true
+# 0.5 ns of setup at that corner. The aim covers the 0.025 ns by which sign-off read an SRAM
+# address input below the layout's own timing in build L19 (0.043 ns at sign-off, over 0.065 ns in
+# the layout), so that sign-off's 0.050 ns aim holds.
+$(RESULTS_DIR)/5_7_touch.odb: $(call by_content,flow/touch.tcl $(STAGE_DEPS)) $(RESULTS_DIR)/5_6_slew.odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=fast TOUCH_FROM=5_6_slew TOUCH_TO=5_7_touch SPARE_REACH=150 STRAY_LIMIT=100 \
+		HOLD_TOUCH_AIM=0.090 HOLD_TOUCH_SETUP_KEEP=0.5 $(LAYPNR) flow/touch.tcl \
+		> $(LOG_DIR)/5_7_touch.log 2>&1 || (tail -20 $(LOG_DIR)/5_7_touch.log; exit 1)
+	grep -E "^touch: [0-9]|^touch: hold, [0-9]|^touch: hold, routed, [0-9]" $(LOG_DIR)/5_7_touch.log
 
 # RV-8: the final DEF is read back by OpenROAD, as sign-off reads it; the nets that its reader leaves
 # in pieces are found by their wiring, and their paths are written again as trees grown from a pin.

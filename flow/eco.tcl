@@ -12,7 +12,7 @@ set stages {
   func_fast {5_3_eco_setup 5_4_eco_hold}
   shift {5_4_eco_hold 5_5_eco_shift}
   downsize {5_3_eco_setup 5_3_downsized}
-  slew {5_6_touch 5_7_slew}
+  slew {5_5_eco_shift 5_6_slew}
 }
 lassign [dict get $stages $step] from to
 # A level with a stage of its own between two rounds names it here
@@ -91,10 +91,10 @@ if {$step eq "scan_branches"} {
   puts "power at the slow corner before:\n$power_before"
   puts "power at the slow corner after:\n$power_after"
 } elseif {$step eq "slew"} {
-  # The hold rounds and the last stage work at the fast corner, where a delay cell's slow edge is
-  # far inside the limit, so a net that they leave over the slow corner's slew or capacitance limit
-  # (run L17: two SRAM data inputs behind delay cells, 0.66 ns against 0.595 ns) is repaired here,
-  # at that corner, with no margin, and no other net is touched
+  # The hold rounds work at the fast corner, where a delay cell's slow edge is far inside the
+  # limit, so a net that they leave over the slow corner's slew or capacitance limit (build L17: two
+  # SRAM data inputs behind delay cells, 0.660 and 0.644 ns against 0.595 ns) is repaired here, at
+  # that corner, with no margin, and no other net is touched. A level's last hold stage follows.
   global_route -start_incremental
   repair_design -slew_margin 0 -cap_margin 0
   global_route -end_incremental

@@ -93,14 +93,18 @@ $(RESULTS_DIR)/3_3_place.odb: $(RESULTS_DIR)/3_2_scan.odb
 SPARES := python3 scripts/spares.py
 SPARE_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef
 
-$(RESULTS_DIR)/sites.txt: $(call by_content,scripts/spares.py doc/plan.rst) $(RESULTS_DIR)/3_3_place.odb
-	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(SPARES) sites --def $(RESULTS_DIR)/3_3_place.def \
+# A level may place them after the repair rounds instead (SPARES_FROM, SPARES_TO, ROUTE_FROM), so
+# that the clock trees' and the repairs' buffers are covered too.
+SPARES_FROM ?= 3_3_place
+SPARES_TO ?= 3_4_spares
+$(RESULTS_DIR)/sites.txt: $(call by_content,scripts/spares.py doc/plan.rst) $(RESULTS_DIR)/$(SPARES_FROM).odb
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(SPARES) sites --def $(RESULTS_DIR)/$(SPARES_FROM).def \
 		--lef $(SPARE_LEFS) --plan doc/plan.rst --out $@ $(if $(SPARE_MARGIN),--margin $(SPARE_MARGIN))
 
-$(RESULTS_DIR)/3_4_spares.odb: $(call by_content,flow/compact/spares.tcl $(FLOW_SETTINGS)) $(RESULTS_DIR)/sites.txt
-	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) SITES_FILE=$(RESULTS_DIR)/sites.txt $(LAYPNR) flow/compact/spares.tcl \
-		> $(LOG_DIR)/3_4_spares.log 2>&1 || (tail -20 $(LOG_DIR)/3_4_spares.log; exit 1)
-	grep "^spares:" $(LOG_DIR)/3_4_spares.log
+$(RESULTS_DIR)/$(SPARES_TO).odb: $(call by_content,flow/compact/spares.tcl $(FLOW_SETTINGS)) $(RESULTS_DIR)/sites.txt
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) SITES_FILE=$(RESULTS_DIR)/sites.txt SPARES_FROM=$(SPARES_FROM) SPARES_TO=$(SPARES_TO) \
+		$(LAYPNR) flow/compact/spares.tcl > $(LOG_DIR)/$(SPARES_TO).log 2>&1 || (tail -20 $(LOG_DIR)/$(SPARES_TO).log; exit 1)
+	grep "^spares:" $(LOG_DIR)/$(SPARES_TO).log
 
 # Clock trees, then one session for each mode and corner set of the repair
 STAGE_DEPS := $(FLOW_SETTINGS) flow/scan.tcl flow/clocks.tcl $(SDC_FUNC) $(SDC_SHIFT)
@@ -127,8 +131,9 @@ $(RESULTS_DIR)/4_5_shift.odb: $(RESULTS_DIR)/4_4_hold.odb
 		> $(LOG_DIR)/4_5_shift.log 2>&1 || (tail -20 $(LOG_DIR)/4_5_shift.log; exit 1)
 
 # Routing, the ECO round on the routed database, and the final views
-$(RESULTS_DIR)/5_1_grt.odb: $(call by_content,flow/route.tcl) $(RESULTS_DIR)/4_5_shift.odb
-	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) ROUTE_STEP=global $(LAYPNR) flow/route.tcl > $(LOG_DIR)/5_1_grt.log 2>&1 \
+ROUTE_FROM ?= 4_5_shift
+$(RESULTS_DIR)/5_1_grt.odb: $(call by_content,flow/route.tcl) $(RESULTS_DIR)/$(ROUTE_FROM).odb
+	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) ROUTE_STEP=global ROUTE_FROM=$(ROUTE_FROM) $(LAYPNR) flow/route.tcl > $(LOG_DIR)/5_1_grt.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/5_1_grt.log; exit 1)
 	grep -E "GRT-9010|GRT-9011|^wns|^tns|^worst" $(LOG_DIR)/5_1_grt.log
 

@@ -23,6 +23,13 @@ BENCH_SOURCE := $(ECO3_SRC)
 BENCH_DESIGN := eco/eco3/design.json
 SCAN_BENCH := $(ECO3_SRC)/tb/mbd_scan_shift_tb.sv
 HANDOFF_RTL_TOP := $(ECO3_SRC)/rtl/mbd.sv
+# Spare groups go in after the repair rounds, ahead of routing: placed ahead of the clock trees
+# (build B2) they left 23 clock and repair buffers, added later in the west and north, up to
+# 328.8 um from every group's centre against the 150 um reach
+CTS_FROM := 3_3_place
+SPARES_FROM := 4_5_shift
+SPARES_TO := 4_6_spares
+ROUTE_FROM := 4_6_spares
 endif
 
 # Releases 1.1 to 1.4 are built and signed off at commit 8464596 (tools/eco1.mk to eco3.mk and

@@ -13,7 +13,7 @@ proc routing_layers {} {
 }
 
 if {$::env(ROUTE_STEP) eq "global"} {
-  load_stage 4_5_shift 1
+  load_stage [expr {[info exists ::env(ROUTE_FROM)] ? $::env(ROUTE_FROM) : "4_5_shift"}] 1
   routing_layers
   global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
   estimate_parasitics -global_routing

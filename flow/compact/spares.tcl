@@ -1,7 +1,10 @@
-# Spare groups on the final placement, ahead of the clock trees. Placed on the stitched design
-# instead, they lost reach when the incremental placement moved the logic round them.
+# Spare groups on the final placement, ahead of the clock trees, or on the repaired placement ahead
+# of routing (SPARES_FROM, SPARES_TO). Placed on the stitched design instead, they lost reach when
+# the incremental placement moved the logic round them.
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 3_3_place
+set from [expr {[info exists ::env(SPARES_FROM)] ? $::env(SPARES_FROM) : "3_3_place"}]
+set to [expr {[info exists ::env(SPARES_TO)] ? $::env(SPARES_TO) : "3_4_spares"}]
+load_stage $from [expr {$from ne "3_3_place"}]
 
 set prefix spare_g
 set max_fanout 8
@@ -249,5 +252,5 @@ puts [format "spares: %d groups, %d cells, %d tie nets, %.0f um2 (%.2f%% of %.0f
 # Spares are FIRM, so legalizing moves only their neighbours
 detailed_placement
 check_placement
-save_stage 3_4_spares
-write_verilog $results/3_4_spares.v
+save_stage $to
+write_verilog $results/$to.v

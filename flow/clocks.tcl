@@ -172,12 +172,15 @@ proc root_buffer {domain} {
 # a delay cell that matches at the slow corner is 0.3 ns off at the fast one
 set padding_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
-# The earlier of clk_core and clk_s6 is padded at its root until the register means agree
+# The earlier of clk_core and clk_s6 is padded at its root until the register means agree within
+# 30 ps. A level whose core tree ends near the insertion limit can leave them further apart
+# (CORE_S6_BALANCE, in ns), spending skew that the 0.6 ns bound still allows.
 proc balance_core_and_s6 {} {
+  set tolerance [expr {[info exists ::env(CORE_S6_BALANCE)] ? $::env(CORE_S6_BALANCE) : 0.03}]
   if {[register_mean s6] > [register_mean core]} {
-    pad_domain core [[root_buffer core] getName]/A s6
+    pad_domain core [[root_buffer core] getName]/A s6 "" $tolerance
   } else {
-    pad_domain s6 [[root_buffer s6] getName]/A core
+    pad_domain s6 [[root_buffer s6] getName]/A core "" $tolerance
   }
 }
 
@@ -393,12 +396,12 @@ proc forward_clock {driver root_net} {
 
 # Buffers in front of a pin until the domain's register mean comes within 30 ps of the
 # reference domain's, or no cell brings it closer
-proc pad_domain {domain pin reference {prefix ""}} {
+proc pad_domain {domain pin reference {prefix ""} {tolerance 0.03}} {
   set cells $::padding_cells
   for {set step 0} {$step < 40} {incr step} {
     set gap [expr {[register_mean $reference] - [register_mean $domain]}]
     puts [format "clocks: %s registers %.3f ns ahead of %s registers" $domain $gap $reference]
-    if {$gap < 0.03} return
+    if {$gap < $tolerance} return
     set name ${prefix}${domain}_clock_delay_$step
     set inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $pin] \
         -buffer_name $name -net_name $name]

@@ -4,11 +4,12 @@
 #
 # The 1.0 rules run on the level's own build folder through a sub-make, with the derivative's
 # layout scripts and these settings: clock gating in synthesis, pins read from 1.4's abstract and
-# kept in place, the capture registers of the ingress macros and the upper sub-6 macro fenced, spare
+# kept in place, the capture registers of the ingress and sub-6 macros fenced, spare
 # groups aimed 6 um inside each reach, gate root buffers sized to the tree's slew bound, a strong
 # sub-6 root, clk_core's port path rebuilt with a repeater halfway and the scan clock's stops
-# merged, banks clocked 0.25 ns ahead, a downsizing stage after the routed setup round, and a last
-# stage after the shift round for stray repair buffers and hold at the fast corner. The hand-off
+# merged, clk_core and clk_s6 balanced within 0.20 ns, banks clocked 0.25 ns ahead, a downsizing
+# stage after the routed setup round, a design repair at the slow corner after the shift round,
+# and a last stage for stray repair buffers and hold at the fast corner. The hand-off
 # parasitics are OpenROAD's extraction of the final DEF, as sign-off extracts it.
 
 LP_DIR ?= build/compact_lp
@@ -30,9 +31,9 @@ $(LP_SRC)/patched: $(call by_content,$(LP_PATCHES)) $(ECO3_SRC)/patched
 
 LP_RTL_FILES = $(sort $(wildcard $(LP_SRC)/rtl/*.sv))
 
-LP_SETTINGS := PIN_REFERENCE=views/compact/mbd.lef PIN_PLACES=reference CAPTURE_FENCES="ingress_upper ingress_lower s6_upper" \
+LP_SETTINGS := PIN_REFERENCE=views/compact/mbd.lef PIN_PLACES=reference CAPTURE_FENCES="ingress_upper ingress_lower s6_upper s6_lower" \
 	CTS_ROOT_BUFFER=sg13g2_buf_4 GATE_ROOT_SLEW=0.16 BANK_CLOCK_ADVANCE=0.25 ECO_CAP_MARGIN=25 \
-	SUB6_ROOT_BUFFER=sg13g2_buf_16 PORT_PATH_BUFFER=sg13g2_buf_16 SCAN_STOP_MERGE=60
+	SUB6_ROOT_BUFFER=sg13g2_buf_16 PORT_PATH_BUFFER=sg13g2_buf_16 SCAN_STOP_MERGE=60 CORE_S6_BALANCE=0.20
 LP_MAKE = $(LP_SETTINGS) $(MAKE) FLOW_BUILD=$(LP_FLOW) FLOW_SCRIPTS=flow/compact RTL_FILES="$(LP_RTL_FILES)" \
 	SYNTH_ENV=SYNTH_CLOCK_GATING=1 SPARE_MARGIN=6 CTS_FROM=3_4_spares HOLD_FROM=5_3_downsized FINAL_FROM=5_7_touch \
 	NUM_CORES=$(LP_CORES) SIGNOFF_CONFIG=signoff/mbd_compact_lp.toml CHECK_LEVEL=mbd_compact_lp \

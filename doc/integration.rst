@@ -1,13 +1,20 @@
 Heidelberg-MBD integration notes
 ================================
 
-Heidelberg-MBD is delivered as one hard block, ``mbd``, with its GDS, an
-abstract LEF, Liberty timing models for each mode at the three corners, the
-routed netlist, SPEF and the constraints of both modes (``make handoff``
-collects them). This note gives what the chip needs to place, feed, clock,
-reset, test and time it. The ports, registers and protocols are in the
-interface document (Heidelberg-MBD interface). Measured figures come from
-run F4, the signed-off build.
+Release 1.6 of Heidelberg-MBD is delivered as two hard blocks. The first
+chip takes ``mbd``, and the second chip takes the power-recovered
+derivative ``mbd_compact_lp`` (section "Power-recovered derivative"). Both
+have release 1.3's function with two mends: a band named as next that
+cannot carry is given up by a marker on the other band, and every two-clock
+FIFO and handshake hands its reset over by request and acknowledge. Each
+block comes with its GDS, an abstract LEF, Liberty timing models for each
+mode at the three corners, the routed netlist, SPEF and the constraints of
+both modes (``make handoff`` collects the block's). This note gives what the
+chip needs to place, feed, clock, reset, test and time the block, and the
+derivative where it differs. The ports, registers and protocols are in the
+interface document (Heidelberg-MBD interface). Measured figures of the block
+come from run F26 and those of the derivative from run F28, and each names
+its run.
 
 Outline and pins
 ----------------
@@ -23,6 +30,10 @@ leaves among the sub-6 pins. The register ring, ``clk_core``,
 ``rst_core_n``, ``clk_scan``, ``test_mode`` and the scan pins are on the
 south edge below the middle of the die, where the ``clk_core`` tree has its
 root. The north edge has no pins.
+
+The die, every pin and the supply stripes are exactly where release 1.3's
+abstract has them, so a chip that has placed release 1.3 takes 1.6 without a
+floorplan change. The layout inside is new, so every mask layer changes.
 
 The table is generated from the abstract LEF by ``make pin-table``, and
 ``make pin-table-check`` fails when it no longer matches the abstract.
@@ -53,7 +64,7 @@ VDD straps          y = 25 + 100k um from the die's south edge
 VSS straps          y = 75 + 100k um
 sources             one at every crossing of a strap and a stripe, 544 a net
 budget              1.5% of the supply, the block's share of the 3% per rail
-result (F4)         0.088% (1.058 mV) on the worse rail
+result (F26)        0.059% (0.703 mV) on the worse rail
 ==================  ==========================================================
 
 The drops of the block and of the chip add, so the chip must keep its own
@@ -90,10 +101,7 @@ extraction takes the kit's via resistance, and it scales every capacitance
 counted from the ``clk_core`` port, and in shift each domain's branch is
 counted from ``clk_scan``. The port budgets count from a register near the
 register mean, so a neighbour's clock should reach its own port registers at
-about that mean. Every SRAM clock pin is reached ahead of the registers
-that drive that port's inputs on purpose, to ease hold into the SRAMs. The
-advance is 0.04 to 0.19 ns at the slow corner and 0.02 to 0.10 ns at the
-fast corner. The figures are from run F4, and
+about that mean. The figures are from run F26, and
 ``scripts/insertion_table.py build/flow/reports/6_clock_sinks_*.txt`` prints
 the table again from a later build. Fast-corner figures at the SRAM pins
 rest on the SRAMs' -55 C views and are estimates.
@@ -101,30 +109,37 @@ rest on the SRAMs' -55 C views and are estimates.
 =====  ======  ===============  ======================  ======================
 Mode   Corner  Clock            Registers (ns)          SRAM clock pins (ns)
 =====  ======  ===============  ======================  ======================
-func   slow    clk_core         2.346 (2.252 to 2.441)  2.257 (2.190 to 2.324)
-func   slow    clk_s6           2.391 (2.357 to 2.427)  2.224 (2.211 to 2.236)
-func   slow    clk_mac          1.156 (1.129 to 1.270)  1.047 (1.047 to 1.047)
-func   slow    clk_eb           1.324 (1.270 to 1.352)  1.133 (1.128 to 1.137)
-func   slow    clk_ring         1.378 (1.337 to 1.402)  none
-func   fast    clk_core         1.046 (1.010 to 1.087)  1.011 (0.980 to 1.036)
-func   fast    clk_s6           1.072 (1.048 to 1.093)  1.001 (0.993 to 1.009)
-func   fast    clk_mac          0.498 (0.481 to 0.527)  0.434 (0.434 to 0.434)
-func   fast    clk_eb           0.586 (0.549 to 0.613)  0.490 (0.485 to 0.495)
-func   fast    clk_ring         0.592 (0.563 to 0.607)  none
-shift  slow    clk_scan (core)  2.821 (2.727 to 2.916)  2.732 (2.665 to 2.799)
-shift  slow    clk_scan (s6)    2.799 (2.765 to 2.836)  2.633 (2.620 to 2.645)
-shift  slow    clk_scan (mac)   2.769 (2.743 to 2.883)  2.661 (2.660 to 2.661)
-shift  slow    clk_scan (eb)    2.796 (2.742 to 2.824)  2.605 (2.600 to 2.609)
-shift  slow    clk_scan (ring)  2.761 (2.721 to 2.786)  none
-shift  fast    clk_scan (core)  1.277 (1.240 to 1.317)  1.241 (1.210 to 1.266)
-shift  fast    clk_scan (s6)    1.303 (1.279 to 1.324)  1.231 (1.224 to 1.239)
-shift  fast    clk_scan (mac)   1.207 (1.190 to 1.235)  1.143 (1.143 to 1.143)
-shift  fast    clk_scan (eb)    1.236 (1.199 to 1.262)  1.140 (1.135 to 1.145)
-shift  fast    clk_scan (ring)  1.192 (1.163 to 1.207)  none
+func   slow    clk_core         2.075 (1.945 to 2.207)  1.965 (1.909 to 2.019)
+func   slow    clk_s6           2.149 (2.120 to 2.182)  2.051 (1.988 to 2.113)
+func   slow    clk_mac          1.298 (1.272 to 1.306)  1.108 (1.108 to 1.108)
+func   slow    clk_eb           1.312 (1.241 to 1.381)  1.094 (1.092 to 1.096)
+func   slow    clk_ring         1.352 (1.309 to 1.376)  none
+func   fast    clk_core         0.907 (0.837 to 0.961)  0.875 (0.847 to 0.895)
+func   fast    clk_s6           0.978 (0.950 to 1.001)  0.920 (0.895 to 0.946)
+func   fast    clk_mac          0.562 (0.540 to 0.572)  0.488 (0.488 to 0.488)
+func   fast    clk_eb           0.564 (0.526 to 0.618)  0.452 (0.450 to 0.454)
+func   fast    clk_ring         0.580 (0.560 to 0.591)  none
+shift  slow    clk_scan (core)  2.377 (2.247 to 2.509)  2.266 (2.210 to 2.321)
+shift  slow    clk_scan (s6)    2.364 (2.336 to 2.397)  2.267 (2.204 to 2.329)
+shift  slow    clk_scan (mac)   2.435 (2.410 to 2.444)  2.246 (2.245 to 2.246)
+shift  slow    clk_scan (eb)    2.416 (2.345 to 2.485)  2.198 (2.196 to 2.200)
+shift  slow    clk_scan (ring)  2.329 (2.285 to 2.353)  none
+shift  fast    clk_scan (core)  1.044 (0.974 to 1.098)  1.012 (0.984 to 1.032)
+shift  fast    clk_scan (s6)    1.088 (1.060 to 1.110)  1.030 (1.005 to 1.055)
+shift  fast    clk_scan (mac)   1.059 (1.037 to 1.068)  0.985 (0.984 to 0.985)
+shift  fast    clk_scan (eb)    1.067 (1.028 to 1.120)  0.954 (0.953 to 0.956)
+shift  fast    clk_scan (ring)  0.992 (0.972 to 1.003)  none
 =====  ======  ===============  ======================  ======================
 
-The largest arrival, 2.916 ns from ``clk_scan`` to the core registers in
-shift at the slow corner, is within the 3.0 ns limit of the specification.
+In run F26 the largest arrival, 2.509 ns from ``clk_scan`` to the core
+registers in shift at the slow corner, is within the 3.0 ns limit of the
+specification.
+
+The clock tree is built to reach the SRAM clock pins ahead of the registers
+that drive their inputs, to ease hold into the SRAMs. In run F26 the SRAM
+pins of each domain are reached 0.10 to 0.22 ns ahead of its register mean
+at the slow corner and 0.03 to 0.11 ns at the fast corner, as the table
+shows. ``make hold-report`` lists each pin against its registers.
 
 Forwarded sub-6 clock
 ~~~~~~~~~~~~~~~~~~~~~
@@ -133,10 +148,11 @@ The sub-6 framer must clock its port logic from ``clk_s6_out`` and from no
 other copy of ``clk_core`` divided by two, because the block's divider sets
 the phase at each core reset. The clock leaves from a leaf of the block's
 ``clk_s6`` tree at about the mean arrival of the sub-6 registers. With a
-10 fF load the models put it 2.41 ns after the ``clk_core`` port at slow and
-1.07 ns at fast, against register means of 2.39 and 1.07 ns. It stops low
-while a core reset of eleven ``clk_core`` cycles or more is asserted and
-starts again in a fixed phase to ``clk_core``. In shift it carries ``clk_scan``.
+10 fF load the models of run F26 put it 2.11 ns after the ``clk_core``
+port at slow and 0.95 ns at fast, against sub-6 register means of 2.15 and
+0.98 ns. It stops low while a core reset of eleven ``clk_core``
+cycles or more is asserted and starts again in a fixed phase to
+``clk_core``. In shift it carries ``clk_scan``.
 
 The ``s6_*`` budgets count from the ``clk_s6_out`` edge at the block's pin,
 6.5 ns each way of the 16.276 ns period. For data that the framer sends,
@@ -154,10 +170,11 @@ Resets
 The four resets are active low. Each is synchronized by two flops of its own
 clock and then used as a synchronous reset, so a reset acts only while its
 clock runs. A reset may be asserted and released at any time and in any
-order. Every two-clock FIFO and handshake leaves reset only after both its
-sides have, by a handshake of the reset itself, and no port offers or takes
-a transfer while the logic behind it is in reset. A side therefore stays in
-reset for a few cycles of the slower clock after the other side's reset ends. The power-on sequence is:
+order, and no port offers or takes a transfer while the logic behind it is
+in reset. Every two-clock FIFO and handshake hands its reset over by a
+request and an acknowledge between its sides, and leaves reset only after
+both sides have. A side therefore stays in reset for a few cycles of the
+slower clock after the other side's reset ends. The power-on sequence is:
 
 1. Hold the four resets, ``test_mode``, ``scan_en`` and ``clk_scan`` low.
 2. Start ``clk_core``, ``clk_mac``, ``clk_eb`` and ``clk_ring``.
@@ -167,13 +184,25 @@ reset for a few cycles of the slower clock after the other side's reset ends. Th
 4. Release the resets. A released reset must stay high for at least 16
    cycles of its own clock, so that the block sees each pulse as one reset.
 5. Write the payload tables over the ring. A band gets credit at its first
-   frame start after that.
+   frame start after that. A frame start that comes in the first few cycles
+   after a reset ends is not seen, and the interface document gives the
+   counts (section "Status inputs").
 
 In operation a reset of one domain alone is allowed, and its outcome at the
 ports is in the interface document, section "Reset of one domain". A core
 reset shorter than ten ``clk_core`` cycles resets the logic but leaves the
 divider running in its phase. One of eleven cycles or more clears the
 divider, which holds ``clk_s6_out`` low and restarts it in the fixed phase.
+
+Far end
+-------
+
+The far end must rebuild the packets by the interface document's
+reassembly rules 1 to 5 (section "Reassembly"). Every marker uses a sub-6
+sequence number and carries it in bytes 4 to 7 of its word, and a give-up
+marker stands in for the fragment of the band that the chain had named. A
+far end built to the rules as they stood before release 1.6 would report a
+sub-6 gap after every marker.
 
 Timing at the ports
 -------------------
@@ -201,24 +230,24 @@ pass ``clk_scan``, and ``scan_en`` = 1. ``test_mode`` must stay static for
 the whole test. There are eight chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. Every chain begins and ends in ``clk_core`` and has a
 lockup latch wherever it passes from one domain's tree to another's. A
-latch passes its data half a shift cycle later and adds no shift cycle. The
-``clk_s6`` divider is the one register outside the chains. In release 1.0
-the SRAMs are read and written at random addresses during shift, since their
-enables follow the shifted flops. From release 1.1 every SRAM is idle while
-``scan_en`` is high, so the SRAMs keep their contents through a shift and
-draw no access current in it.
+latch passes its data half a shift cycle later and adds no shift cycle.
+Apart from the spare flops, the ``clk_s6`` divider is the one register
+outside the chains. Every SRAM is idle while ``scan_en`` is high, so the
+SRAMs keep their contents through a shift and draw no access current in it.
+
+The chains of run F26 are:
 
 =====  =====  ==============  ===========================
 Chain  Flops  Lockup latches  Domains from scan_in
 =====  =====  ==============  ===========================
-0      854    2               core, mac, core
-1      855    3               core, mac, ring, core
-2      854    2               core, ring, core
-3      855    2               core, ring, core
-4      854    2               core, ring, core
-5      855    3               core, ring, eb, core
-6      854    3               core, eb, s6, core
-7      855    2               core, s6, core
+0      863    2               core, mac, core
+1      863    3               core, mac, ring, core
+2      864    2               core, ring, core
+3      863    2               core, ring, core
+4      863    2               core, ring, core
+5      864    3               core, ring, eb, core
+6      863    3               core, eb, s6, core
+7      864    2               core, s6, core
 =====  =====  ==============  ===========================
 
 The ports of the test interface are timed as follows:
@@ -249,10 +278,13 @@ SRAMs to that figure.
 Spare cells
 -----------
 
-From release 1.2 the block carries spare-cell groups, inserted on the routed
-1.1 layout with no cell moved, so that a later fix can be made in the metal
-layers alone. The plan (section "Spare cells") gives the mix, the spread
-and the reasons. Each of the 103 groups holds 13 spares and 4 tie cells:
+The block carries groups of spare cells so that a later fix can be made in
+the metal layers alone. The groups are placed after the clock trees and the
+repair rounds, ahead of routing, so that they cover the trees' and the
+repairs' buffers too. The plan (sections "Spare cells" and "Compact
+derivative") gives the mix, the spread and the reasons. In run F26 each of
+the 101 groups holds 13 spares and 4 tie cells, 1,717 cells and 20,891 um2
+in all, 2.76% of the standard-cell area without spares and fillers:
 
 ================  =========  ====================================================
 Cell              Per group  Use
@@ -273,7 +305,7 @@ sg13g2_tielo      4          ties, up to 8 inputs each
 **Names and how to find them.** Every spare and tie cell is named
 ``spare_gNN_KIND_I`` (group, kind as the cell name without library prefix
 and drive, index), and each group's tie nets ``spare_gNN_tie_I``. A query
-for instances named ``spare_g*`` finds them all; the group number finds a
+for instances named ``spare_g*`` finds them all, and the group number finds a
 group. ``make spare-report`` writes the list (name, kind, group, place,
 orientation and tie net of each) to ``mbd_spares.txt`` in the hand-off
 folder, with the table by kind and region that ends this section. Every
@@ -289,46 +321,48 @@ leakage.
 
 **A metal-only change.** To use a spare, the change cuts the spare's input
 from its tie net (the Metal1 or Metal2 stub and the Via1 onto the pin),
-wires the input to the new signal and the spare's output to its loads; a
+wires the input to the new signal and the spare's output to its loads. A
 tie cell whose loads are all taken stays, driving nothing. A spare flop
 used as a register gets its ``CLK`` from the nearest leaf of the right
-clock tree and its ``RESET_B`` from the domain's synchronized reset; it can
-join a scan chain by its ``SCD`` and ``SCE`` pins. The cell layers, Metal1
-under the spares and the grid stay as they are; the change is drawn in the
-signal layers, Metal1 to Metal5, and their vias. The tie nets of release
-1.2 run on Metal1 to Metal3.
+clock tree and its ``RESET_B`` from the domain's synchronized reset, and it
+can join a scan chain by its ``SCD`` and ``SCE`` pins. The cell layers,
+Metal1 under the spares and the grid stay as they are, and the change is
+drawn in the signal layers, Metal1 to Metal5, and their vias.
 
-**Reach.** Every logic cell lies within 150 um (Manhattan) of a group's
-centre, the scheduler's registers within 100 um and the ring node's and the
-parser's within 140 um, and no cell of a group lies more than 50 um from its
-centre. At the slow corner a ``nand2`` driving 150 um of wire costs
-0.341 ns, against 0.111 ns beside its load.
+**Reach.** The groups are placed so that every logic cell lies within
+150 um (Manhattan) of a group's centre, the scheduler's registers within
+100 um and the ring node's and the parser's within 140 um, and no cell of a
+group lies more than 50 um from its centre. In run F26 every logic cell is
+within 145.5 um, the scheduler's registers within 93.8 um, the ring node's
+and the parser's within 136.1 um, and the widest group spreads 12.2 um. At
+the slow corner a ``nand2`` driving 150 um of wire costs 0.341 ns, against
+0.111 ns beside its load.
 
 **By region.** The die in thirds, west to east and south to north, each
-group counted where its centre lies (``make spare-report``, release 1.2's
-layout):
+group counted where its centre lies (``make spare-report``, run F26):
 
 =============  ======  =====  ===  ===  ====  =====  ====  =====  =====  =======  =====  =====
 Region         Groups  a21oi  buf  inv  mux2  nand2  nor2  nor2b  o21ai  sdfrbpq  tielo  xnor2
 =============  ======  =====  ===  ===  ====  =====  ====  =====  =====  =======  =====  =====
-north west     14      14     14   28   14    28     28    14     14     14       56     14
-north centre   9       9      9    18   9     18     18    9      9      9        36     9
+north west     9       9      9    18   9     18     18    9      9      9        36     9
+north centre   11      11     11   22   11    22     22    11     11     11       44     11
 north east     9       9      9    18   9     18     18    9      9      9        36     9
-middle west    8       8      8    16   8     16     16    8      8      8        32     8
-middle centre  8       8      8    16   8     16     16    8      8      8        32     8
-middle east    12      12     12   24   12    24     24    12     12     12       48     12
+middle west    7       7      7    14   7     14     14    7      7      7        28     7
+middle centre  11      11     11   22   11    22     22    11     11     11       44     11
+middle east    11      11     11   22   11    22     22    11     11     11       44     11
 south west     14      14     14   28   14    28     28    14     14     14       56     14
-south centre   20      20     20   40   20    40     40    20     20     20       80     20
-south east     9       9      9    18   9     18     18    9      9      9        36     9
-all            103     103    103  206  103   206    206   103    103    103      412    103
+south centre   13      13     13   26   13    26     26    13     13     13       52     13
+south east     16      16     16   32   16    32     32    16     16     16       64     16
 =============  ======  =====  ===  ===  ====  =====  ====  =====  =====  =======  =====  =====
 
 The south centre, under the bank column, holds the ring node, the clocking
-and the reset synchronizers; the north centre the descriptor queue and the
-scheduler; the west gap the parser.
+and the reset synchronizers. The north centre holds the descriptor queue and
+the scheduler, and the west gap the parser.
 
 Views
 -----
+
+``make handoff`` writes the views to ``build/flow/handoff/``:
 
 ======================================  =====================================================
 File                                    Contents
@@ -343,44 +377,28 @@ File                                    Contents
 ``mbd.v``                               the routed netlist
 ``mbd_func.sdc``, ``mbd_shift.sdc``     the block's constraints of each mode, written from
                                         the routed block
-``mbd_spares.txt``                      from release 1.2: every spare and tie cell with its
-                                        kind, group, place and tie net, and the table by
-                                        region; from 1.3 the used spares are marked with
-                                        their function and nets
-``mbd_mask_changes.txt``                release 1.3: the layers that differ from release 1.2,
-                                        with the count of differing shapes on each
+``mbd_MODE_CORNER.sdc``                 the constraints of each mode at each corner
+                                        (``make handoff-corners``)
+``mbd_spares.txt``                      every spare and tie cell with its kind, group, place
+                                        and tie net, and the table by region
+                                        (``make spare-report``)
 ======================================  =====================================================
 
-The abstract and the six models of release 1.0 are also kept in the
-repository, in ``views/``, each with a first line that names the make rule
-that writes it. Sign-off builds them again and compares the two, so the
-committed files are those of the signed-off layout. GDS, netlist and SPEF
-are built by ``make handoff``.
+The abstract and the six models are also kept in the repository, in
+``views/``, each with a first line that names the make rule that writes it
+(``make views``). Sign-off builds them again and compares the two, so the
+committed files must be those of the layout that is signed off. They are
+those of run F26. Their abstract holds release 1.3's outline,
+pins, supply stripes and blockages exactly and differs from it only in the
+antenna figures of the pins (compared pin by pin). GDS, netlist and SPEF are
+built by ``make handoff``.
 
-Release 1.1 is delivered the same way from the ECO's build folder. ``make
-eco1-handoff`` writes its views to ``build/eco1/flow/handoff/``, and its
-abstract and models are kept in ``eco/eco1/views/`` (written by ``make
-eco1-views``), which its own sign-off compares. Its abstract equals release
-1.0's, pins, outline and grid included, so the chip can take 1.1 in place of
-1.0 without a floorplan change. Its models differ from 1.0's only in the
-ring output paths and by a few picoseconds elsewhere.
-
-Release 1.2 is delivered from the spare build in the same way: ``make
-eco2-handoff`` writes its views to ``build/eco2/flow/handoff/``, ``make
-spare-report`` adds the spare list there, and its abstract and models are
-kept in ``eco/eco2/views/`` (written by ``make eco2-views``). Its abstract
-holds the same pins and shapes as release 1.1's, in another order (compared
-pin by pin), and its models are written by the same rules from the 1.2
-layout.
-
-Release 1.3 is delivered from its own build folder in the same way (``make
-eco3-handoff``, ``make eco3-spare-report``, ``make mask-diff``; abstract and
-models in ``eco/eco3/views/``). It changes the drop-counter rule and the
-identity (the interface document gives both per release) and is drawn with
-seven spares of groups 26, 29 and 78 in the signal layers alone. A chip made
-to release 1.2 needs new masks for Metal1 to Metal4 and Via1 to Via3; every
-layer below Metal1 and Via4 to TopMetal2 are 1.2's. Its pins, outline, grid
-and clock trees are 1.2's, so it drops into a 1.2 floorplan unchanged.
+``eco/eco1/views/`` to ``eco/eco3/views/`` hold the abstracts and models of
+releases 1.1 to 1.3, and ``views/compact/`` those of release 1.4. They are
+the retired releases' views, kept for reference, and are built at commit
+8464596. Two of them still serve the build, because the block's floorplan
+takes its pins from ``eco/eco3/views/mbd.lef`` and the derivative's from
+``views/compact/mbd.lef``.
 
 Each model was written with only its own corner loaded and from constraints
 without ``set_driving_cell``, so that its arcs carry neither another corner's
@@ -416,34 +434,25 @@ block's own constraints find that point when they are read, with a helper of
 the sign-off installation that the chip does not have. The hand-off
 constraints name it instead. For each clock they give one register clock pin
 as the ``-reference_pin`` of every budget, the one whose arrival is nearest
-the mean at the slow, typ and fast corners together. In release 1.0 it lies
-within 4.4 ps of the mean at every corner. The ECO of release 1.1 leaves the
-clock trees as they are, but its extracted wires move the means by a few
-picoseconds, so its ``clk_eb`` pin is another register of nearly the same
-arrival.
+the mean at the slow, typ and fast corners together.
 
-==========  ===============  ====================================================================  ====================================================================
-Mode        Budget clock     Reference pin, release 1.0                                            Reference pin, release 1.1
-==========  ===============  ====================================================================  ====================================================================
-func        ``clk_mac``      ``u_ingress.record_memory[13][7]$_DFFE_PP_/CLK``                      the same
-func        ``clk_eb``       ``u_egress_eb.g_write_pointer_sync[3].u_sync.stage[1]$_DFF_P_/CLK``   ``u_egress_eb.g_write_pointer_sync[0].u_sync.stage[0]$_DFF_P_/CLK``
-func        ``clk_ring``     ``u_ring_node.g_table[15].eb_entry[14]$_SDFF_PP0_/CLK``               the same
-func        ``clk_core``     ``u_scheduler.spare[1][10]$_SDFF_PP0_/CLK`` (scan ports)              the same
-func        ``clk_s6_out``   none, the budgets count from the clock's edge at its pin              the same
-shift       ``clk_scan``     ``u_packet_buffer.bank_output[33]$_DFF_P_/CLK``                       the same
-==========  ===============  ====================================================================  ====================================================================
-
-Releases 1.2 and 1.3 name the pins of release 1.1, except for ``clk_core``,
-whose budgets count from ``u_scheduler.frame_spare[1][13]$_SDFFE_PP0P_/CLK``
-in both.
+==========  ===============  ====================================================================
+Mode        Budget clock     Reference pin (run F26)
+==========  ===============  ====================================================================
+func        ``clk_mac``      ``u_ingress.record_memory[11][3]$_DFFE_PP_/CLK``
+func        ``clk_eb``       ``u_egress_eb.held_data[8]$_DFF_P_/CLK``
+func        ``clk_ring``     ``u_ring_node.g_table[2].s6_entry[12]$_SDFF_PP0_/CLK``
+func        ``clk_core``     ``u_descriptor_queue.g_entry[19].value[2]$_SDFF_PP0_/CLK`` (scan ports)
+func        ``clk_s6_out``   none, the budgets count from the clock's edge at its pin
+shift       ``clk_scan``     ``u_descriptor_queue.g_entry[41].value[15]$_SDFF_PP0_/CLK``
+==========  ===============  ====================================================================
 
 Note that the timer credits the clock path that a port's register shares
 with the reference pin, so a port's slack depends on which pin is named, not
 only on its arrival. The chip should time the block with the pins above and
 pick no others. Sign-off and the layout's timing pick the pin at each corner
-in a session of their own. With such a pin, port slacks of release 1.0 move
-by up to 0.06 ns in func and 0.21 ns in shift, nearly all at the scan ports
-and, in shift, at the sub-6 ports.
+in a session of their own, as the constraints of each mode and corner below
+do.
 
 The shift constraints of the block take every ``*/D`` pin as a flop's data
 input, which also matches the D input of four-input gates. The hand-off copy
@@ -458,104 +467,97 @@ clock nor held by case analysis (``clk_s6_out``, which carries its generated
 clock, is the one such output). It also times the block in the layout
 session with the block's own constraints and with the hand-off copy, and
 fails unless every port's and endpoint's setup and hold slack at the three
-corners is the same to 1 fs (88,863 figures in func and 88,713 in shift).
-Every hand-off file (SDC, LEF, Liberty, netlist and SPEF) is searched for a
-file or folder outside the hand-off folder, such as a ``source`` line, an
-include or an absolute path, and the check fails on each one it finds.
+corners is the same to 1 fs. Every hand-off file (SDC, LEF, Liberty, netlist
+and SPEF) is searched for a file or folder outside the hand-off folder, such
+as a ``source`` line, an include or an absolute path, and the check fails on
+each one it finds.
 
-Compact derivative (release 1.4)
---------------------------------
+Constraints of each mode and corner
+-----------------------------------
 
-Release 1.4 adds a second block, ``mbd_compact``, for a chip that has room
-for 85% of the 1.x die. It has release 1.3's function, ports, registers and
-constraints, and reads the same identity (0x4D42_4403), so a chip's software
-and testbench see no difference between it and release 1.3. Its top cell is
-``mbd`` like every release's, so a chip takes either one or the other. It is
-laid out from RTL with its own floorplan (the plan's section "Compact
-derivative") and delivered from ``build/compact/flow/handoff/`` by ``make
-compact-final``, with the same views as the 1.x releases and the spare list
-(``make compact-spare-report``). Its abstract and models are kept in
-``views/compact/`` and compared by its own sign-off.
+The hand-off also holds one constraint file for each mode and corner,
+``mbd_func_slow_1p08V_125C.sdc`` and the other five, written by ``make
+handoff-corners`` for the block and by ``make lp-final`` for the
+derivative. Each is written from the final database in a session that holds
+that corner alone, and names as each budget's reference pin the register
+whose arrival is nearest the mean at that corner, which is where sign-off
+counts from. The first line marks it as generated.
 
-The die is 2,355.84 by 1,474.20 um and is placed at R0 or MX like 1.x's.
-Every interface keeps the edge it has in 1.x and the order of its pins
-along that edge, pin by pin, but the positions differ, because each
-interface sits at the mouth of its SRAM channel in the new floorplan. The
-MAC pins and the E-band framer's pins are near the north end of the west
-and east edges, the sub-6 framer's near the south end of the east edge, and
-the ring, clock, reset and test pins in the middle of the south edge. The
-table is generated from the derivative's abstract by ``make
-compact-pin-table`` and checked by ``make compact-pin-table-check``. Pin
-sizes and layers are 1.x's.
+The chip should time each corner with that corner's file. ``make
+handoff-corners-check`` and ``make lp-handoff-corners-check`` read each file
+back in a session that loads the netlist, the corner's Liberty and SPEF and
+nothing else, and compare every port's slack with sign-off's at that corner.
+They allow 5 ps with sign-off's own parasitics. With the block's hand-off
+SPEF they allow 0.15 ns, because that SPEF is the layout tool's own
+extraction, which differs from sign-off's most on the longest port paths. A
+chip that needs the block's port figures closer than that should extract the
+block itself. The figures that release 1.6 reaches in these comparisons
+await the release run.
+
+Power-recovered derivative
+--------------------------
+
+The second chip's block, ``mbd_compact_lp``, has the block's function, ports,
+registers, latency and constraints, with most register clocks gated to save
+power, in a die of 85% of the block's area. It reads the same identity
+(0x4D42_4403). Its top cell is ``mbd`` like the block's, so a chip takes
+one or the other. It is laid out from RTL with its own floorplan (the
+plan's sections "Compact derivative" and "Power recovery") and delivered
+from ``build/compact_lp/flow/handoff/`` by ``make lp-final``, with the same
+views as the block, the constraints of each mode and corner and the spare
+list (``make lp-spare-report``). Its abstract and models are kept in
+``views/compact_lp/`` (``make lp-views``) and compared by its own sign-off.
+
+The die is 2,355.84 by 1,474.20 um and is placed at R0 or MX like the
+block's. The die, every pin and the supply stripes are exactly those of the
+abstract in ``views/compact/``, which the second chip has placed, and the
+abstract of run F28 differs from it only in the antenna figures,
+so the chip needs no floorplan change. Every interface keeps the edge it has
+on the block and the order of its pins along that edge, but the positions
+differ, because each interface sits at the mouth of its SRAM channel in the
+smaller floorplan. The MAC pins and the E-band framer's pins are near the
+north end of the west and east edges, the sub-6 framer's near the south end
+of the east edge, and the ring, clock, reset and test pins in the middle of
+the south edge. ``make lp-pin-table-check`` holds the table to the abstract.
+Pin sizes and layers are the block's.
 
 .. include:: pins_compact.rst
 
 The power pins are the same TopMetal1 stripes, 4 um wide, one pair every
 75.6 um (31 stripes a net), fed by the chip's TopMetal2 straps at the 100 um
-pitch assumed for 1.x: 465 VDD and 434 VSS crossings. The derivative's spare
-groups are designed in, 92 of them with the 1.2 mix and names, placed before
-the clock trees; they are used as in 1.2 and listed with the capacity of each
-region in the plan.
+pitch assumed for the block: 465 VDD and 434 VSS crossings. The spare groups
+are designed in with the block's mix and names and aimed 6 um inside each
+reach. In run F28 there are 103 groups (1,751 cells, 2.85% of the
+standard-cell area without spares and fillers), every logic cell lies
+within 145.4 um of a group's centre, the scheduler's registers within
+87.0 um and the ring node's and the parser's within 124.8 um. Its eight
+scan chains hold 887 or 888 flops each in run F28, with 19 lockup latches in
+all. The capture registers of all four ingress and sub-6 SRAMs are fenced
+along their pin rows, and the longest SRAM read wire is 329.8 um.
 
-Constraints of each mode and corner
------------------------------------
+Power at the typical corner, estimates on the kit's typical views:
 
-From release 1.4 the hand-off also holds one constraint file for each mode
-and corner, for release 1.3 (``make eco3-handoff-corners``) and for the
-derivative (``make compact-final``): ``mbd_func_slow_1p08V_125C.sdc`` and the
-other five. Each is written from the final database in a session that holds
-that corner alone, and names as each budget's reference pin the register
-whose arrival is nearest the mean at that corner, which is where sign-off
-counts from. The first line marks it as generated. The per-mode files stay
-as they were for the releases before.
+============================================  ========================
+Workload                                      Run F28
+============================================  ========================
+sustained bench workload, sign-off's check    67.19 mW
+sustained bench workload, project's script    63.032 mW
+idle (framers ready, no MAC traffic)          8.550 mW
+scan shift, project's script                  19.09 mW
+============================================  ========================
 
-The chip should time each corner with that corner's file. ``make
-eco3-handoff-corners-check`` and ``make compact-handoff-corners-check`` read
-each file back in a session that loads the netlist, the corner's Liberty and
-SPEF and nothing else, and compare every port's slack with sign-off's at
-that corner. With sign-off's own parasitics the two agree within 5 ps. With
-the hand-off SPEF they agree within 0.15 ns: the layout's extraction, which
-writes the hand-off SPEF, reads up to about 0.11 ns away from sign-off's on
-the longest port paths (``ring_in_valid``, 19 stages). A chip that needs
-sign-off's port figures closer than that should extract the block itself.
+The derivative gates most of its registers' clocks, so its idle power is
+about an eighth of its power under the sustained workload, and its current
+rises within a cycle when traffic starts. In scan shift every gate is open.
+Its clock insertion delay in run F28 is up to 2.856 ns at the slow corner in
+shift and 2.652 ns in func, within the 3.0 ns target, and the
+chip's clock balancing takes it from the timing models as for the block.
 
-Power-recovered derivative (release 1.5)
-----------------------------------------
-
-Release 1.5, ``mbd_compact_lp``, replaces release 1.4 in the same slot. Its top
-cell is ``mbd``, its die, pins, supply pins and abstract pins are 1.4's exactly
-(``views/compact_lp/mbd.lef`` differs from ``views/compact/mbd.lef`` only in the
-antenna figures), and it reads the same identity (0x4D42_4403), with the same
-function, latency and constraints. A chip that has placed 1.4's abstract takes
-1.5's views from ``build/compact_lp/flow/handoff/`` (``make lp-final``) with no
-change of its floorplan or software. The spares are designed in as in 1.4,
-with the 1.2 mix and names, in 105 groups aimed 6 um inside each reach.
-
-Power at the typical corner, both estimates on the kit's typical views, from
-run F22:
-
-============================================  ============  ============
-Workload                                      Release 1.4   Release 1.5
-============================================  ============  ============
-sustained bench workload, sign-off's check    85.782 mW     66.65 mW
-sustained bench workload, project's script    77.376 mW     62.586 mW
-idle (framers ready, no MAC traffic)          17.719 mW     8.503 mW
-scan shift, project's script                  17.81 mW      18.92 mW
-============================================  ============  ============
-
-The block gates most of its registers' clocks, so its current at idle is about
-half of 1.4's, and it rises within a cycle when traffic starts. In scan shift
-every gate is open, so shift draws a little more than 1.4's. Its clock
-insertion delay is up to 2.924 ns at the slow corner in shift and 2.732 ns in
-func (1.4: 2.715 ns), within the 3.0 ns target, and the chip's clock balancing
-takes it from the timing models as for 1.4.
-
-The hand-off SPEF of release 1.5 differs in kind from 1.4's: it is OpenROAD's
-extraction of the final DEF with the kit's rules, the extraction that sign-off
-times (capacitance scaled by 1.12 at slow and 0.88 at fast, as before), where
-1.4's and the earlier releases' come from the layout tool's own extraction,
-which holds about 4% more capacitance. The constraints of each mode and corner
-pick their reference pins on it, so a chip that reads the hand-off SPEF and a
-corner's file gets sign-off's port figures: ``make lp-handoff-corners-check``
-found them within 0.8 ps at every mode and corner on both parasitics (run
-F22).
+The derivative's hand-off SPEF is OpenROAD's extraction of the final DEF
+with the kit's rules, the extraction that sign-off times (capacitance scaled
+by 1.12 at slow and 0.88 at fast, as for the block). The block's comes from
+the layout tool's own extraction, which reads a few percent more
+capacitance. The derivative's constraints of each mode and corner pick
+their reference pins on its hand-off SPEF, so a chip that reads that SPEF
+and a corner's file gets sign-off's port figures, within 0.9 ps in run
+F28.

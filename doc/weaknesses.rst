@@ -2,7 +2,8 @@ Heidelberg-MBD known weaknesses
 ===============================
 
 This is the list of known weaknesses and limits of every release of
-Heidelberg-MBD, from 1.0 to the power-recovered derivative of 1.5. Each item stands
+Heidelberg-MBD, from 1.0 to release 1.6, which lays out both delivered blocks
+again from the mended RTL. Each item stands
 under the release that brought it, with its figures and the run or check that
 gives them. Each release record in ``runs/`` also keeps the list as it stood
 at that release.
@@ -160,3 +161,49 @@ Release 1.5
   extraction, which equals sign-off's; the layout's own timing and the
   project's power figures stay on the layout tool's extraction, and the
   releases before 1.5 hand off that one.
+
+Release 1.6
+-----------
+
+- The far end's rules changed with the give-up markers: every marker now uses
+  a sub-6 number and carries it in bytes 4 to 7 of its word, and a give-up
+  marker stands for the named band's fragment and uses its number. A far end
+  built to the rules of 1.5 reports a sub-6 gap after every marker, so the far
+  end of a link must follow the interface document of 1.6.
+- A band named at a level whose entry is 0 is given up only while a packet
+  waits. An idle block therefore keeps such a band named, and the first packet
+  after it costs the decision cycle and one marker word on the other band.
+- While both bands sit at levels with a zero entry, the named band is kept and
+  the traffic waits, as before.
+- Two E-band resets seen before the first reset marker can be cut, with sub-6
+  at a level whose entry is 0, are checked only by the message model: the
+  bench cannot hold the sub-6 FIFO within one word of full for that long.
+- After a reset of one side, each two-clock FIFO and handshake keeps the other
+  side in reset for a few cycles of the slower clock while the reset is handed
+  over, so a frame start in the first ten ``clk_eb`` cycles after ``rst_eb_n``
+  rises, or in the first twelve after ``rst_core_n`` rises, is not seen.
+- The compact derivative (release 1.4), laid out from the mended RTL, missed
+  the 3.0 ns insertion delay in shift at the slow corner in three builds
+  (3.030, 3.059 and 3.083 ns, builds D8 to D10). It is no delivered block, so
+  it is built at 8464596 only. The power-recovered level in the same die, with
+  its clock gates and its rebuilt port path, has the margin that the
+  derivative lacks.
+- The power-recovered level repairs the slow corner's slew limit after the
+  fast-corner hold rounds (two SRAM data inputs, 0.660 and 0.644 ns against
+  0.595 ns, in build L17), and its last hold stage aims at 0.090 ns, because
+  sign-off read an SRAM address input 0.025 ns below the layout's own timing
+  in build L19.
+- The block's spare groups now go in after the repair rounds, so that they
+  cover the trees' and repairs' buffers, and reach every logic cell with
+  4.5 um to spare (145.5 um, run F26); the routed repair rounds that follow
+  can still put a buffer out of reach, which the spare check would fail.
+- The second chip's block balances clk_core and clk_s6 only within 0.20 ns,
+  to keep the scan clock's insertion delay at 2.856 ns (run F28) against
+  3.0 ns; with the lower sub-6 macro's capture registers fenced, balancing
+  within 30 ps put it at 3.110 ns (build L21). Its margin on the insertion
+  delay rests on that setting as much as on the port path of 1.5.
+- Sign-off's mutant draw on the block leaves three survivors of the kinds that
+  the white-box testbench kills on every level's RTL (a clock gate's clock pin
+  inverted, counter bit 30, a loop constant in a lane buffer's reset), outside
+  sign-off.
+

@@ -730,8 +730,8 @@ Faults found in releases 1.3 and 1.5
 ------------------------------------
 
 Two faults were found in the RTL that both delivered blocks carry, after
-release 1.5. Both are mended in the RTL of every level, and the block and
-both derivatives are laid out again from it (release 1.6).
+release 1.5. Both are mended in the RTL of every level, and both delivered
+blocks are laid out again from it (release 1.6).
 
 .. list-table::
    :header-rows: 1

@@ -84,6 +84,25 @@ F21    release      26,477      +0.231       0           +0.091     4,484      0
 L16    clock tree   26,477      +0.223       0           +0.061     4,651      --     740,876     lp.rst
 F22    sign-off     26,477      +0.223       0           +0.061     4,651      0      740,876     lp.rst, release-1.5.rst
 F23    release      26,477      +0.223       0           +0.061     4,651      0      740,876     release-1.5.rst
+B1     sign-off     31,611      +0.351       --          +0.060     --         --     --          release-1.6.rst
+D8     route        --          --           --          --         --         --     --          release-1.6.rst
+L17    sign-off     --          +0.192       --          +0.096     --         --     --          release-1.6.rst
+D9     route        --          --           --          --         --         --     --          release-1.6.rst
+D10    route        --          --           --          --         --         --     --          release-1.6.rst
+L18    sign-off     --          +0.192       --          +0.022     --         --     --          release-1.6.rst
+L19    sign-off     --          +0.192       --          +0.043     --         --     --          release-1.6.rst
+L20    sign-off     26,932      +0.192       --          +0.084     --         --     --          release-1.6.rst
+B2     sign-off     --          +0.359       --          +0.069     --         --     --          release-1.6.rst
+F24    sign-off     26,932      +0.192       0           +0.084     4,666      0      767,754     release-1.6.rst
+B3     sign-off     31,497      +0.356       --          +0.097     --         --     --          release-1.6.rst
+F26    sign-off     31,497      +0.356       0           +0.097     --         0      776,639     release-1.6.rst
+F27    release      31,497      +0.356       0           +0.097     --         0      776,639     release-1.6.rst
+L21    route        --          --           --          --         --         --     --          release-1.6.rst
+L22    route        --          --           --          --         --         --     --          release-1.6.rst
+L23    sign-off     26,932      +0.209       --          +0.087     --         --     --          release-1.6.rst
+F28    sign-off     26,932      +0.209       0           +0.087     --         0      769,070     release-1.6.rst
+F29    release      26,932      +0.209       0           +0.087     --         0      769,070     release-1.6.rst
+B4     route        31,497      --           --          --         --         --     --          release-1.6.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
@@ -162,3 +181,15 @@ E-band read of 1,284 um). L10 is the working build that F16 repeats. F16's row i
 power-recovered level's; F16 also rebuilt 1.0 to 1.4, and the verdicts that it
 had given when release 1.5 was recorded are in ``release-1.5.rst``. The cells column is the
 synthesized netlist's, spares and buffers apart.
+
+B1 to B4, D8 to D10 and L17 to L23 are the working builds of release 1.6, each the whole layout
+from the mended RTL, judged by sign-off's slack, electrical, clock, crossing and parasitics checks
+alone (sign-off stage) or by the project's clock and floorplan checks (route stage), as
+``release-1.6.rst`` tells; only the figures named there were read, and the other columns hold a
+dash. Their area column would be the routed standard-cell area, as for the F runs, which is
+sign-off's cell area here. F24 is ``make signoff`` from an empty build folder in a fresh clone of
+004a9ef; its block chain was stopped when B2's spares failed the project's spare check, and its
+power-recovered level, signed off, failed the floorplan check on one read wire. F26 is the block's
+chain of ``make signoff`` from an empty build folder in a fresh clone of a9be800, F28 the
+power-recovered level's in a fresh clone of 341cd90, and F27 and F29 the release bars on their
+builds. Their overflow column is not read.

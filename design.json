@@ -94,6 +94,7 @@
       "+test=long_eb_reset",
       "+test=modulation",
       "+test=fade",
+      "+test=fade_short",
       "+test=no_credit",
       "+test=ring_access",
       "+test=small_packets",

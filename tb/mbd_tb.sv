@@ -1020,16 +1020,18 @@ module mbd_tb;
                      board.waiting[BAND_EB].size(), board.waiting[BAND_S6].size()));
   endtask
 
-  // A named band whose level has a zero entry, while the other band has credit
+  // A named band whose level has an entry below 8 bytes, too small for a cut, while the other
+  // band has credit. The fade run takes an entry of 0, the fade_short run one of 4 bytes.
   localparam int FADE_LEVEL = 9;
   localparam int FADE_S6_FRAME = 500;
   localparam int FADE_PACKETS = 30;
   localparam longint FADE_CYCLES = 20000;
+  int fade_entry = 0;
 
   task automatic fade_tables(int faded_band);
     for (int level = 0; level < LEVELS; level++) begin
-      set_table(BAND_EB, level, faded_band == BAND_S6 ? 3000 : level == FADE_LEVEL ? 0 : 6000);
-      set_table(BAND_S6, level, faded_band == BAND_EB ? 3000 : level == FADE_LEVEL ? 0 : 6000);
+      set_table(BAND_EB, level, faded_band == BAND_S6 ? 3000 : level == FADE_LEVEL ? fade_entry : 6000);
+      set_table(BAND_S6, level, faded_band == BAND_EB ? 3000 : level == FADE_LEVEL ? fade_entry : 6000);
     end
   endtask
 
@@ -1462,6 +1464,10 @@ module mbd_tb;
       "reset_ring": test_reset_ring();
       "modulation": test_modulation();
       "fade": test_fade();
+      "fade_short": begin
+        fade_entry = 4;
+        test_fade();
+      end
       "no_credit": test_no_credit();
       "ring_access": test_ring_access();
       "small_packets": test_small_packets();

@@ -92,7 +92,7 @@
       "+test=reset_eb",
       "+test=long_eb_reset",
       "+test=modulation",
-      "+test=no_credit+fade",
+      "+test=no_credit+fade+fade_short",
       "+test=ring_access+reset_ring",
       "+test=small_packets",
       "+test=scan_enable",

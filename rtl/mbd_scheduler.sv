@@ -6,8 +6,8 @@
 // several cycles beside the loop and applied in a cycle without a cut. When the E-band goes
 // down, the chain first gives up the E-band fragment it named, if any, and then sends a
 // header-only marker on sub-6 before anything else is cut. A named band that cannot carry
-// (a zero table entry at its level, or down) while the other can is given up by a header-only
-// marker on the other band, which takes the named fragment's number in its place.
+// (a table entry below 8 bytes at its level, or down) while the other can is given up by a
+// header-only marker on the other band, which takes the named fragment's number in its place.
 module mbd_scheduler (
     input  logic              clock,
     input  logic              reset,
@@ -229,8 +229,8 @@ module mbd_scheduler (
   end
 
   // Bands left out of the choice
-  // A band that is down, owes a marker or sits at a level with a zero table entry is only
-  // named when both are, and then the E-band is. Every term is a register, so this stays
+  // A band that is down, owes a marker or sits at a level whose table entry is below 8 bytes is
+  // only named when both are, and then the E-band is. Every term is a register, so this stays
   // beside the compares.
   assign marker_owed        = (markers_owed != 2'd0) | redirect_owed[1];
   assign excluded[0]        = band_down[0] | marker_owed | level_empty[0];
@@ -296,8 +296,8 @@ module mbd_scheduler (
   assign header_cut     = {marker_cut, discard_header | eb_marker_cut};
 
   // Named band given up
-  // A named band at a level with a zero entry, or an E-band that is down, would hold every
-  // waiting packet while the other band has credit. We then owe a header-only marker on the
+  // A named band at a level whose entry is below 8 bytes, or an E-band that is down, would hold
+  // every waiting packet while the other band has credit. We then owe a header-only marker on the
   // other band, cut before anything else, that takes the named fragment's number: an E-band
   // number in a sub-6 marker with first = 0, a sub-6 number in an E-band marker. Nothing is
   // discarded, so a packet in progress goes on after it. The decision cycle cuts nothing, and
@@ -637,9 +637,10 @@ module mbd_scheduler (
     assign product_sum        = {1'b0, product} + (fraction[0] ? {1'b0, multiplicand} : 21'd0);
     assign reload_apply[band] = reload_ready[band] & ~band_down[band];
 
-    // Zero entry at the current level
-    // The table arrives from the ring domain under a short maximum delay, so the entry is
-    // registered straight after the level select and tested for zero a cycle later.
+    // Entry below 8 bytes at the current level
+    // A cut needs 8 bytes of frame credit, so a level whose entry is below 8 bytes carries
+    // nothing. The table arrives from the ring domain under a short maximum delay, so the entry
+    // is registered straight after the level select and tested a cycle later.
     logic [19:0] level_entry;
 
     always_ff @(posedge clock) begin
@@ -648,7 +649,7 @@ module mbd_scheduler (
         level_empty[band] <= 1'b0;
       end else begin
         level_entry       <= table_entry;
-        level_empty[band] <= level_entry == '0;
+        level_empty[band] <= level_entry[19:3] == '0;
       end
     end
 
@@ -768,9 +769,9 @@ module mbd_scheduler (
       assert (!(head_valid && head_first) || head_start == previous_end[10:0])
         else $error("packet does not start where the previous one ended");
       assert (!cut || !excluded[band_after[cut_band]] || (&excluded))
-        else $error("next band chose a band that is down, owes a marker or has a zero entry");
+        else $error("next band chose a band that is down, owes a marker or has an entry below 8 bytes");
       assert (!marker_cut || !marker_excluded[marker_band_after] || (&marker_excluded))
-        else $error("marker named a band that is down or has a zero entry");
+        else $error("marker named a band that is down or has an entry below 8 bytes");
       assert (!(cut && (|header_cut)))
         else $error("header-only cut in the cycle of another cut");
     end

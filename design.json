@@ -90,6 +90,7 @@
       "+test=reset_core",
       "+test=reset_mac",
       "+test=reset_eb",
+      "+test=owed_markers",
       "+test=reset_ring",
       "+test=long_eb_reset",
       "+test=modulation",

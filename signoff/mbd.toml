@@ -86,6 +86,16 @@ fails = "bench:run/test=drop_rules"
 patch = "tests/cases/identity_eco2.patch"
 fails = "bench:run/test=drop_rules"
 
+# A scheduler that leaves out only a band at a level whose entry is 0 must fail the fade_short run
+[[fault]]
+patch = "tests/cases/entry_zero_only_eco3.patch"
+fails = "bench:run/test=no_credit+fade+fade_short"
+
+# A marker that may name the E-band while another is owed must fail the owed_markers run
+[[fault]]
+patch = "tests/cases/marker_owed_rule_eco3.patch"
+fails = "bench:run/test=reset_eb+owed_markers"
+
 # Netlist structure
 [[allow]]
 what = "latch"

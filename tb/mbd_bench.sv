@@ -266,6 +266,12 @@ package mbd_bench;
       mark_in_block();
     endfunction
 
+    // E-band resets seen while three markers are owed add no marker
+    function void markers_merged(int count);
+      markers_pending -= count;
+      eb_resets -= count;
+    endfunction
+
     // Packets cut before the core saw the E-band reset may lose fragments,
     // none cut after it
     function void mark_in_block();

@@ -1007,7 +1007,8 @@ module mbd_tb;
   endtask
 
   // Little traffic is right only while the chain names an E-band that waits for its next frame
-  // start (never at a level with a zero entry) and the far end holds nothing it could deliver
+  // start (never at a level whose entry is below 8 bytes) and the far end holds nothing it could
+  // deliver
   task automatic check_flow(longint amount, longint minimum, string what, bit may_wait = 1);
     if (amount >= minimum)
       return;
@@ -1100,8 +1101,10 @@ module mbd_tb;
   task automatic test_fade();
     longint markers;
     longint eb_markers;
+    longint waits [2];
     fade_core_reset();
     markers = board.redirect_markers;
+    waits = board.marker_waits;
     eb_markers = board.eb_markers;
     eb.level = FADE_LEVEL;
     s6.level = 0;
@@ -1161,14 +1164,18 @@ module mbd_tb;
     s6.hold_off = 0;
     stop_traffic();
     drain(FADE_CYCLES);
-    note($sformatf("sub-6 marker held: far end waited %0d times", board.marker_waits[BAND_EB]));
+    note($sformatf("sub-6 marker held: far end waited %0d times", board.marker_waits[BAND_EB] - waits[BAND_EB]));
 
     // The E-band marker is cut into a held E-band FIFO while the E-band has no credit, and
     // sub-6 comes back before the E-band's next frame start, so that the fragment after the
-    // marker names sub-6
+    // marker names sub-6. Sub-6 gets more credit than it can use in a frame, so that it is
+    // named whenever the level falls, which a sub-6 band short of frame spare would not be.
     fade_tables(BAND_S6);
-    for (int level = 0; level < LEVELS; level++)
+    for (int level = 0; level < LEVELS; level++) begin
       set_table(BAND_EB, level, 1000);
+      if (level != FADE_LEVEL)
+        set_table(BAND_S6, level, 20000);
+    end
     repeat (2) begin
       @(posedge eb_frame_start);
       @(posedge s6_frame_start);
@@ -1186,14 +1193,96 @@ module mbd_tb;
     repeat (3)
       @(posedge eb_frame_start);
     eb.hold_off = 0;
-    note($sformatf("E-band marker held: far end waited %0d times", board.marker_waits[BAND_S6]));
+    note($sformatf("E-band marker held: far end waited %0d times", board.marker_waits[BAND_S6] - waits[BAND_S6]));
     finish_traffic(2000);
     if (board.redirect_markers != markers + 3 || board.eb_markers == eb_markers + 1)
       fail($sformatf("%0d sub-6 and %0d E-band markers in all, expected 3 and at least 2",
                      board.redirect_markers - markers, board.eb_markers - eb_markers));
-    if (board.marker_waits[BAND_EB] == 0 || board.marker_waits[BAND_S6] == 0)
+    if (board.marker_waits[BAND_EB] == waits[BAND_EB] || board.marker_waits[BAND_S6] == waits[BAND_S6])
       fail($sformatf("the far end waited for a held marker %0d times on sub-6 and %0d times on the E-band",
-                     board.marker_waits[BAND_EB], board.marker_waits[BAND_S6]));
+                     board.marker_waits[BAND_EB] - waits[BAND_EB], board.marker_waits[BAND_S6] - waits[BAND_S6]));
+  endtask
+
+  // E-band resets while the sub-6 FIFO is full and sub-6 sits at a level whose entry is 0,
+  // so that their markers are owed together. The block owes at most three, and each marker
+  // names sub-6 while another is owed.
+  localparam int OWED_EB_LEVEL = 3;
+  localparam int OWED_PACKETS = 300;
+
+  task automatic owed_markers_round(int resets);
+    int lengths [$];
+    bit errors [$];
+    longint markers;
+    int lost;
+    int expected_markers;
+
+    fade_core_reset();
+    for (int level = 0; level < LEVELS; level++) begin
+      set_table(BAND_EB, level, level == OWED_EB_LEVEL ? 100 : 20000);
+      set_table(BAND_S6, level, level == FADE_LEVEL ? 0 : 3000);
+    end
+    eb.level = OWED_EB_LEVEL;
+    s6.level = 0;
+    s6.hold_off = 1;
+    s6.start_frames(FADE_S6_FRAME);
+    eb.start_frames(EB_FRAME);
+    @(posedge eb_frame_start);
+    eb.stop_frames();
+
+    // Sub-6 FIFO full, the rest waiting
+    repeat (OWED_PACKETS)
+      lengths.push_back(random.range(1, 4));
+    send_list(lengths, errors);
+    repeat (3)
+      @(posedge s6_frame_start);
+    if (board.outstanding() <= FIFO_BYTES[BAND_S6] / WORD_BYTES)
+      fail($sformatf("only %0d packets wait, too few to fill the sub-6 FIFO", board.outstanding()));
+    s6.level = FADE_LEVEL;
+    core_clocks(100);
+
+    // Short E-band resets, each seen on its own
+    markers = board.markers_received;
+    lost = board.lost_count;
+    eb.reset_window = 1;
+    for (int reset = 0; reset < resets; reset++) begin
+      eb.set_reset(1, 0);
+      @(posedge clk_eb);
+      board.eb_reset_started();
+      eb.link_reset();
+      repeat (random.range(4, 34))
+        @(posedge clk_eb);
+      eb.set_reset(0, 0);
+      repeat (random.range(20, 40))
+        @(posedge clk_eb);
+    end
+    expected_markers = resets < 3 ? resets : 3;
+    board.markers_merged(resets - expected_markers);
+
+    // Credit on the E-band, then sub-6 drains and comes back
+    eb.level = 0;
+    eb.start_frames(EB_FRAME);
+    @(posedge eb_frame_start);
+    s6.hold_off = 0;
+    eb.reset_window = 0;
+    core_clocks(2000);
+    s6.level = 0;
+    drain(FADE_CYCLES);
+    note($sformatf("%0d E-band resets with sub-6 full at a zero entry: %0d markers, %0d packets lost", resets,
+                   board.markers_received - markers, board.lost_count - lost));
+    if (board.markers_received - markers != expected_markers)
+      fail($sformatf("%0d markers for %0d E-band resets seen together, expected %0d", board.markers_received - markers,
+                     resets, expected_markers));
+    eb.stop_frames();
+    s6.stop_frames();
+  endtask
+
+  task automatic test_owed_markers();
+    for (int resets = 2; resets <= 4; resets++)
+      owed_markers_round(resets);
+    eb.start_frames(EB_FRAME);
+    s6.start_frames(FADE_S6_FRAME);
+    start_traffic(200, 1500);
+    finish_traffic(3000);
   endtask
 
   // Every register class over the ring
@@ -1468,6 +1557,7 @@ module mbd_tb;
         fade_entry = 4;
         test_fade();
       end
+      "owed_markers": test_owed_markers();
       "no_credit": test_no_credit();
       "ring_access": test_ring_access();
       "small_packets": test_small_packets();

@@ -93,8 +93,9 @@ module mbd_clocking (
   assign divider_clear = core_reset_synchronized & core_reset_long;
 
   // The divider is the only register left out of scan, because its output
-  // is a clock. It is held clear while the first core reset stage is
-  // asserted, which fixes the clk_s6 phase from power-on.
+  // is a clock. It is held clear while the synchronized core reset and the
+  // end of its hold chain are both asserted, which fixes the clk_s6 phase
+  // from power-on.
   logic divider;
 
   always_ff @(posedge core_clock) begin

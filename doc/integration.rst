@@ -150,9 +150,9 @@ the phase at each core reset. The clock leaves from a leaf of the block's
 ``clk_s6`` tree at about the mean arrival of the sub-6 registers. With a
 10 fF load the models of run F26 put it 2.11 ns after the ``clk_core``
 port at slow and 0.95 ns at fast, against sub-6 register means of 2.15 and
-0.98 ns. It stops low while a core reset of eleven ``clk_core``
-cycles or more is asserted and starts again in a fixed phase to
-``clk_core``. In shift it carries ``clk_scan``.
+0.98 ns. A core reset of twelve ``clk_core`` cycles or more stops it low,
+and after one of eleven cycles or more it starts again in a fixed phase to
+``clk_core`` (interface document, section "Ports"). In shift it carries ``clk_scan``.
 
 The ``s6_*`` budgets count from the ``clk_s6_out`` edge at the block's pin,
 6.5 ns each way of the 16.276 ns period. For data that the framer sends,
@@ -192,7 +192,9 @@ In operation a reset of one domain alone is allowed, and its outcome at the
 ports is in the interface document, section "Reset of one domain". A core
 reset shorter than ten ``clk_core`` cycles resets the logic but leaves the
 divider running in its phase. One of eleven cycles or more clears the
-divider, which holds ``clk_s6_out`` low and restarts it in the fixed phase.
+divider, so ``clk_s6_out`` restarts in the fixed phase, and one of twelve
+cycles or more also stops it for at least one cycle. The interface document
+gives the exact edges (section "Ports").
 
 Far end
 -------

@@ -53,8 +53,16 @@ ring_out_valid          1      out    clk_ring     ring word out is valid
 
 Every input is sampled and every output is driven at the rising edge of its
 clock. The sub-6 framer runs on ``clk_s6_out``, which is ``clk_core`` divided
-by two. It stops low while a core reset of eleven ``clk_core`` cycles or more
-is asserted and starts again in a fixed phase to ``clk_core``. With ``test_mode`` = 1 it carries ``clk_scan``.
+by two. A core reset that ten ``clk_core`` edges or fewer sample low (any
+reset shorter than ten cycles) leaves it running in its phase. A reset that
+twelve edges or more sample low (any reset of twelve cycles or more) stops
+it: it is held low from the 13th ``clk_core`` edge, counting the first that
+samples ``rst_core_n`` low, and rises again at the third edge that samples
+``rst_core_n`` high. At eleven edges it is held low at one edge only, which
+stops it for one cycle or not at all, depending on its phase. After a reset
+that eleven edges or more sample low it rises at the third, fifth and later
+odd ``clk_core`` edges that sample ``rst_core_n`` high, a fixed phase to
+``clk_core``. With ``test_mode`` = 1 it carries ``clk_scan``.
 The sub-6 logic is reset in the ``clk_s6`` cycles before the clock stops, so
 ``s6_tvalid`` is low while it is stopped. In a four-state simulation of a
 power-on reset the divider's first value is unknown, and ``s6_tvalid`` and
@@ -242,10 +250,20 @@ apart can merge into one reload, and a level that lasts less than 16 cycles
 may be missed. The sub-6 status is registered into the core and needs no
 such limit.
 
-A frame start in the first ten ``clk_eb`` cycles after ``rst_eb_n`` rises,
-or in the first twelve ``clk_eb`` (E-band) or six ``clk_s6_out`` (sub-6)
-cycles after ``rst_core_n`` rises, is not seen, and the band gets its credit
-at its next frame start.
+A frame start can be missed while a reset is handed over between the clock
+domains, and the band then gets its credit at its next frame start. The
+table gives the edges at which this can happen, with every synchronizer on
+the way taking its input a cycle late. Every later frame start is seen.
+
+==========  ======  ==============================================================
+Reset       Band    A frame start can be missed at
+==========  ======  ==============================================================
+E-band      E-band  the first 11 ``clk_eb`` edges that sample ``rst_eb_n`` high
+core        E-band  the first 14 ``clk_eb`` edges after the first ``clk_core``
+                    edge that samples ``rst_core_n`` high
+core        sub-6   each ``clk_s6_out`` edge among the first 14 ``clk_core``
+                    edges that sample ``rst_core_n`` high (at most seven)
+==========  ======  ==============================================================
 
 Register ring
 -------------
@@ -315,7 +333,7 @@ Reset       Outcome
 ==========  ====================================================================
 core        Everything in flight is lost: ingress FIFO, packet buffer,
             descriptors, both egress FIFOs. ``mac_tready``, ``eb_tvalid`` and
-            ``s6_tvalid`` are low. ``clk_s6_out`` stops in a reset of eleven
+            ``s6_tvalid`` are low. ``clk_s6_out`` stops in a reset of twelve
             cycles or more. Counters clear, tables keep their values, credit
             is 0 until each band's next frame start, next band is E. A counter read gets error = 1. After the
             reset the MAC side takes and drops the beats of the packet it was
@@ -363,7 +381,8 @@ Named band that cannot carry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The next band is committed at each cut, and a band whose level has a table
-entry of 0 gets no credit while it stays there. When the named band sits at
+entry below 8 bytes carries nothing while it stays there, because a cut needs
+8 bytes of frame spare. When the named band sits at
 such a level, or the named E-band is down, while a packet waits and the other
 band is neither down nor at such a level nor owes a reset marker, the block
 gives the named band up. In a cycle without a cut it comes to owe one
@@ -412,7 +431,7 @@ reset during an egress word                The word is not taken. The fragment i
 reset during a ring frame                  The frame is lost.
 =========================================  ==================================================
 
-A band whose level has a table entry of 0 is never chosen as next band unless
-both are. A named band that drops to such a level is given up as described
+A band whose level has a table entry below 8 bytes is never chosen as next
+band unless both are. A named band that drops to such a level is given up as described
 under "Named band that cannot carry". While both bands are at such levels,
 the named band is kept and fragments wait for credit.

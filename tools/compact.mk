@@ -19,10 +19,10 @@ COMPACT_MAKE = $(MAKE) FLOW_BUILD=$(COMPACT_FLOW) FLOW_SCRIPTS=flow/compact RTL_
 ifeq ($(FLOW_BUILD),$(COMPACT_FLOW))
 
 # Nets whose wiring a DEF reader took for open, routed again alone after the last repair round
-$(RESULTS_DIR)/5_6_rerouted.odb: $(call by_content,flow/reroute.tcl flow/compact/reroute_nets.txt) \
+$(RESULTS_DIR)/5_6_rerouted.odb: $(call by_content,flow/compact/reroute.tcl flow/compact/reroute_nets.txt) \
 		$(RESULTS_DIR)/5_5_eco_shift.odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=slow REROUTE_NETS=flow/compact/reroute_nets.txt \
-		$(LAYPNR) flow/reroute.tcl > $(LOG_DIR)/5_6_rerouted.log 2>&1 || (tail -20 $(LOG_DIR)/5_6_rerouted.log; exit 1)
+		$(LAYPNR) flow/compact/reroute.tcl > $(LOG_DIR)/5_6_rerouted.log 2>&1 || (tail -20 $(LOG_DIR)/5_6_rerouted.log; exit 1)
 	grep "^reroute:" $(LOG_DIR)/5_6_rerouted.log
 
 # The floorplan takes its pin order from release 1.3's abstract

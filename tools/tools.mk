@@ -160,13 +160,6 @@ $(RESULTS_DIR)/5_5_eco_shift.odb: $(RESULTS_DIR)/5_4_eco_hold.odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_SHIFT) CORNERS=fast ECO_STEP=shift $(LAYPNR) flow/eco.tcl \
 		> $(LOG_DIR)/5_5_eco_shift.log 2>&1 || (tail -20 $(LOG_DIR)/5_5_eco_shift.log; exit 1)
 
-# Nets whose wiring a DEF reader took for open, routed again alone after the last repair round
-REROUTE_NETS ?= flow/reroute_nets.txt
-$(RESULTS_DIR)/5_6_rerouted.odb: $(call by_content,flow/reroute.tcl $(REROUTE_NETS)) $(RESULTS_DIR)/5_5_eco_shift.odb
-	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) CORNERS=slow REROUTE_NETS=$(REROUTE_NETS) \
-		$(LAYPNR) flow/reroute.tcl > $(LOG_DIR)/5_6_rerouted.log 2>&1 || (tail -20 $(LOG_DIR)/5_6_rerouted.log; exit 1)
-	grep "^reroute:" $(LOG_DIR)/5_6_rerouted.log
-
 $(RESULTS_DIR)/6_final.odb: $(call by_content,flow/final.tcl) $(RESULTS_DIR)/$(FINAL_FROM).odb
 	$(LAYPNR_ENV) SDC_FILE=$(SDC_FUNC) FINAL_STEP=write FINAL_FROM=$(FINAL_FROM) $(LAYPNR) flow/final.tcl > $(LOG_DIR)/6_1_final.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/6_1_final.log; exit 1)

@@ -30,10 +30,6 @@ CTS_FROM := 3_3_place
 SPARES_FROM := 4_5_shift
 SPARES_TO := 4_6_spares
 ROUTE_FROM := 4_6_spares
-# Nets whose wiring sign-off's DEF reader took for open are routed again alone after the last
-# repair round
-REROUTE_NETS := flow/reroute_nets.txt
-FINAL_FROM := 5_6_rerouted
 endif
 
 # Releases 1.1 to 1.4 are built and signed off at commit 8464596 (tools/eco1.mk to eco3.mk and

@@ -65,9 +65,12 @@ $(RESULTS_DIR)/5_7_touch.odb: $(call by_content,flow/touch.tcl $(STAGE_DEPS)) $(
 		> $(LOG_DIR)/5_7_touch.log 2>&1 || (tail -20 $(LOG_DIR)/5_7_touch.log; exit 1)
 	grep -E "^touch: [0-9]|^touch: hold, [0-9]|^touch: hold, routed, [0-9]" $(LOG_DIR)/5_7_touch.log
 
-# RV-8: the final DEF is read back by OpenROAD, as sign-off reads it; the nets that its reader leaves
-# in pieces are found by their wiring, and their paths are written again as trees grown from a pin.
-# The shapes stay as they are; make lp-readback then requires every net whole.
+endif
+
+# RV-8: the final DEF of every level is read back by OpenROAD, as sign-off reads it; the nets that
+# its reader leaves in pieces are found by their wiring, and their paths are written again as trees
+# grown from a pin. The shapes stay as they are; make readback and lp-readback then require every
+# net whole.
 $(RESULTS_DIR)/6_final.ordered: $(call by_content,scripts/order_wires.py scripts/split_nets.py flow/compact/readback.tcl) \
 		$(RESULTS_DIR)/6_final.odb
 	DEF_FILE=$(RESULTS_DIR)/6_final.def SPEF_FILE=$(RESULTS_DIR)/6_final_written.spef \
@@ -88,8 +91,6 @@ $(RESULTS_DIR)/6_final_readback.spef: $(call by_content,flow/compact/readback.tc
 		|| (tail -20 $(LOG_DIR)/6_final_readback.log; rm -f $@.new; exit 1)
 	python3 scripts/split_nets.py $@.new --out $(REPORTS_DIR)/readback_split_nets.txt || (rm -f $@.new; exit 1)
 	mv $@.new $@
-
-endif
 
 .PHONY: lp-synth lp-floorplan lp-place lp-grt lp-route lp-final lp lp-source
 lp-source: $(LP_SRC)/patched

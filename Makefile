@@ -79,7 +79,7 @@ ci: test latency random-start mutant-checks mutant-checks-fails flow-ci lp-ci
 OWN_CHECKS := latency targets check-floorplan check-floorplan-fails spare-check spare-check-fails spare-report \
 	scan-shift scan-shift-fails xcheck xcheck-fails random-start random-start-fails routed-equivalence hold-report \
 	hold-report-fails pin-table-check pin-table-check-fails sram-hold sram-hold-fails handoff-check handoff-check-fails \
-	handoff-corners-check handoff-corners-check-fails shift-power shift-power-fails
+	handoff-corners-check handoff-corners-check-fails shift-power shift-power-fails readback
 
 # The power-recovered level's checks of what sign-off does not measure, on its own build, and its
 # power on the peak and idle workloads against release 1.4's
@@ -117,6 +117,15 @@ signoff:
 
 clean:
 	rm -rf build/*
+
+# The final DEF's nets that OpenROAD's DEF reader leaves in pieces are written again as trees before
+# the GDS is streamed, and read back whole (RV-8). In run F30 sign-off's extraction left the flop
+# clock pin of a spare tie net out of the net, whose DEF paths began away from every pin.
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.ordered
+
+.PHONY: readback
+readback: $(RESULTS_DIR)/6_final_readback.spef
+	python3 scripts/split_nets.py $(RESULTS_DIR)/6_final_readback.spef --out $(REPORTS_DIR)/readback_split_nets.txt
 
 # The README's layout picture, from the final DEF at 4 um a pixel
 readme-image: $(RESULTS_DIR)/6_final.odb

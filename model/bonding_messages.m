@@ -223,7 +223,7 @@ end;
 
 -- Levels are not modelled, so the band after a cut or a marker is a free
 -- choice. That includes an E-band that is down, which the block names when
--- sub-6 sits at a level with a zero entry as well.
+-- sub-6 sits at a level whose entry is below 8 bytes as well.
 ruleset chosen: band_t; closes: boolean do
   rule "cut fragment"
     head < arrived & owes_nothing()
@@ -359,9 +359,9 @@ begin
 end;
 
 -- After a discard the block keeps the E-band as its next band when sub-6 has
--- a zero entry as well (chosen = EBAND), and a second reset seen before the
--- marker then discards once more. next_band goes to sub-6 all the same, as
--- the far end sees it, and discard_again records the second discard.
+-- an entry below 8 bytes as well (chosen = EBAND), and a second reset seen
+-- before the marker then discards once more. next_band goes to sub-6 all the
+-- same, as the far end sees it, and discard_again records the second discard.
 ruleset chosen: band_t do
   rule "core sees E-band reset"
     phase = PORT_DOWN

@@ -4,7 +4,7 @@
 -- bank per word), egress FIFOs of 3 and 2 words, a need cap of 16 bytes in
 -- place of 256, and frame payloads of 32 or 8 bytes (E-band) and 24 or 8
 -- bytes (sub-6), so that the FIFO room binds as it does at full size. A
--- third level has a table entry of 0 on both bands.
+-- third level has a table entry of 4 bytes on both bands, too small for a cut.
 
 const
   PACKETS: 2;
@@ -26,7 +26,7 @@ const
 
 type
   band_t: enum { EBAND, SUB6 };
-  level_t: enum { HIGH, LOW, ZERO };
+  level_t: enum { HIGH, LOW, SHORT };
   fraction_t: enum { NONE, HALF };
   phase_t: enum { LINK_UP, PORT_DOWN, CORE_DOWN, PORT_UP };
   packet_t: 0..PACKETS - 1;
@@ -120,8 +120,8 @@ var
 
 function table(b: band_t; l: level_t): credit_t;
 begin
-  if l = ZERO then
-    return 0;
+  if l = SHORT then
+    return 4;
   elsif b = EBAND then
     if l = HIGH then return 32; else return 8; end;
   elsif SUB6_UNUSED then
@@ -184,17 +184,17 @@ begin
        & lane[b].count < LANE_DEPTH;
 end;
 
--- a band whose level has a zero entry carries nothing this frame
+-- a band whose level has an entry below 8 bytes carries nothing this frame
 function carries(b: band_t): boolean;
 begin
-  return table(b, level[b]) > 0;
+  return table(b, level[b]) >= 8;
 end;
 
--- Both bands at a zero entry would stop all traffic for good once the level
+-- Both bands at such an entry would stop all traffic for good once the level
 -- changes are used up, so a band only falls to one while the other carries.
 function level_allowed(b: band_t; l: level_t): boolean;
 begin
-  return l != ZERO | carries(other(b));
+  return l != SHORT | carries(other(b));
 end;
 
 -- named band that cannot get credit, other band ready for a cut

@@ -250,8 +250,8 @@ changed design.
        named sub-6 as next band, sub-6 never gets credit, and nothing more is
        cut.
      - serious
-     - A band whose level has a zero entry is not chosen unless both are,
-       and then the E-band is named.
+     - A band whose level has an entry below 8 bytes is not chosen unless
+       both are, and then the E-band is named.
      - make model (sub-6 unused run), no_credit
    * - A-5
      - The chain names sub-6 and sub-6 has used its frame while the E-band
@@ -693,10 +693,12 @@ the next metal-only change.
        although its shapes join. The flow now reads the final DEF back, finds
        such nets by their wiring and writes their paths again as a tree
        grown from a pin (``scripts/order_wires.py``); the shapes stay. No
-       list of net names is used. The reader itself is unchanged.
-     - make lp-readback (every net whole, run F18); sign-off's parasitics
-       check (passed in F18); make lp-order-wires-fails; make
-       lp-own-parasitics; sign-off lvs
+       list of net names is used. The reader itself is unchanged. Since
+       release 1.7 the block's flow does the same, after run F30 met one
+       such net in the block.
+     - make readback and make lp-readback (every net whole, runs F18 and
+       F34); sign-off's parasitics check (passed in F18 and F34); make
+       lp-order-wires-fails; make lp-own-parasitics; sign-off lvs
    * - RV-9
      - The derivative's worst setup path was an ingress read captured 256 um
        from the macro's pins, with 0.383 ns.
@@ -726,12 +728,14 @@ the next metal-only change.
        ``doc/weaknesses.rst``.
      - the README at release 1.5
 
-Faults found in releases 1.3 and 1.5
-------------------------------------
+Faults found after release
+--------------------------
 
-Two faults were found in the RTL that both delivered blocks carry, after
-release 1.5. Both are mended in the RTL of every level, and both delivered
-blocks are laid out again from it (release 1.6).
+DF-1 and DF-2 were found in the RTL that both delivered blocks carry after
+release 1.5 and are mended in release 1.6. DF-3 was left by the first mend
+and is mended in release 1.7, and DF-4 is a case of the message model that
+had no bench test in 1.6. Each mend is in the RTL of every level, and both
+delivered blocks are laid out again from it.
 
 .. list-table::
    :header-rows: 1
@@ -772,3 +776,24 @@ blocks are laid out again from it (release 1.6).
        reason that holds for a reset of any length.
      - counter_reset (after reset_core), reset_core, reset_mac, reset_eb,
        reset_ring; sign-off crossings
+   * - DF-3
+     - A band named as next band sits at a level whose table entry is 1 to
+       7 bytes. It gets less than the 8 bytes of frame spare that a cut
+       needs, but was neither left out of the choice nor given up, so
+       nothing was cut for as long as the level lasted (23 or 24 packets
+       held for 20,000 core cycles in the bench, on either band).
+     - serious
+     - A level whose entry is below 8 bytes counts as one of 0, in the
+       choice and in the give-up.
+     - fade_short (after fade); sign-off's planted fault of the rule before
+       the mend, which fade_short must catch
+   * - DF-4
+     - Two to four E-band resets seen before the first reset marker can be
+       cut, with sub-6 at a level whose entry is 0, found by the message
+       model and checked only there in release 1.6.
+     - minor
+     - The port stimulus holds ``s6_tready`` low while one-word packets fill
+       the sub-6 FIFO. The markers name sub-6 while another is owed (2, 3
+       and 3 markers for 2, 3 and 4 resets).
+     - owed_markers (after reset_eb); sign-off's planted fault of the marker
+       rule before 1.6, which owed_markers must catch

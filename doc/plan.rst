@@ -103,9 +103,9 @@ Note the row between cuts 2 and 3: sub-6 has credit but the chain already
 names the E-band, so the scheduler waits for it. That is the price of the
 commit. It costs little in practice because a band is named only when it
 has more spare credit than the other, and the wait lasts until the named
-band's next frame start. A named band that falls to a level with a table
-entry of 0 would get no credit at all, so the scheduler gives it up instead
-(see the next section).
+band's next frame start. A named band that falls to a level whose table
+entry is below 8 bytes can carry nothing, because a cut needs 8 bytes of
+frame spare, so the scheduler gives it up instead (see the next section).
 
 Scheduler
 ---------
@@ -145,14 +145,14 @@ bytes of frame spare it takes the one with more spare, the E-band on a tie.
 If neither has 8 bytes of frame spare it takes the one with more frame spare,
 again the E-band on a tie. Room comes back as the framer drains, but frame
 credit only at a frame start, so a band without frame credit must not win on
-spare alone. A band that is down, that owes a marker, or whose current level has a
-table entry of 0 is never chosen unless both bands are. Both outcomes (cut
-to E, cut to S) are computed in parallel and the compare only selects, which
-closes the one-cycle loop.
+spare alone. A band that is down, that owes a marker, or whose current level
+has a table entry below 8 bytes is never chosen unless both bands are. Both
+outcomes (cut to E, cut to S) are computed in parallel and the compare only
+selects, which closes the one-cycle loop.
 
-A band can also be left out after it was named: it drops to a level with a
-zero entry, or the E-band goes down, or it was named by the reset rule. If a
-packet waits and the other band is not left out, the scheduler gives the
+A band can also be left out after it was named: it drops to a level whose
+entry is below 8 bytes, or the E-band goes down, or it was named by the reset
+rule. If a packet waits and the other band is not left out, the scheduler gives the
 named band up. The decision takes a cycle without a cut, and then a
 header-only give-up marker is owed on the other band and cut before anything
 else. The marker stands for the named fragment and uses its number, so the
@@ -304,8 +304,12 @@ before it leaves. Assertion follows stage 12, so ``clk_s6`` runs for three
 of its cycles after ``core_reset`` rises, long enough for ``s6_reset`` to
 reach the sub-6 logic before its clock stops. A core reset shorter than ten
 ``clk_core`` cycles resets the logic but leaves the divider running in its
-phase. One of eleven cycles or more clears the divider, which holds
-``clk_s6_out`` low and restarts it in the fixed phase. At power-on
+phase. A reset that N ``clk_core`` edges sample low sets both stages
+ahead of N - 10 edges, from the 13th to the second edge after the release,
+and the divider is cleared at each. At N = 11 the one clear can fall where
+the divider goes low anyway, so a reset of twelve cycles or more is sure to
+stop ``clk_s6_out``, and one of eleven or more restarts it in the fixed
+phase. At power-on
 ``rst_core_n`` must be held low for at least 16 ``clk_core`` cycles, so that
 the divider has been cleared once. ``rst_mac_n``, ``rst_eb_n`` and
 ``rst_ring_n`` each pass two flops of their own clock.
@@ -944,8 +948,9 @@ What the models found, and what had to be decided:
   tail of what the E-band holds. The far end treats one as an error.
 * With a sub-6 table of zeros and an E-band reset, the marker named sub-6 as
   next band and nothing could follow it (liveness violated, now the
-  "sub-6 unused" run). A band whose level has a zero entry is therefore not
-  chosen unless both are, and then the E-band is named and waited for.
+  "sub-6 unused" run). A band whose level has an entry below 8 bytes is
+  therefore not chosen unless both are, and then the E-band is named and
+  waited for.
 * On the scheduler rules before the give-up, the pipeline model found a
   packet held at the head for as long as the E-band, named by the reset
   rule, sat at a level with a zero entry, although sub-6 had 24 bytes of
@@ -963,8 +968,7 @@ What the models found, and what had to be decided:
   found that two E-band resets seen before the first marker could be cut,
   with sub-6 at a level whose entry is 0, made the first marker name the
   E-band while the second was still owed, and the far end stopped. A marker
-  now names sub-6 while another is owed. The bench does not reach this case,
-  since the sub-6 FIFO would have to stay within one word of full.
+  now names sub-6 while another is owed.
 * The checks were seen to fail on deliberate faults: without the need rule a
   fragment was cut short by the FIFO room, a free pointer that did not wait
   for both lanes let a lane read a word of the next packet, and a lane that
@@ -976,7 +980,7 @@ number wrap, the descriptor queue limit and the SRAM read latency (a lane
 writes an egress word the cycle after the read it needs). The pipeline model
 is scaled down: a 4-word buffer, FIFOs of 3 and 2 words, a need cap of 16
 bytes, tables of 32 or 8 (E-band) and 24 or 8 (sub-6) bytes and a third
-level of 0 on both. To stay within five minutes a frame start comes only to
+level of 4 bytes on both, an entry too small for a cut. To stay within five minutes a frame start comes only to
 a band out of credit, and a scaling loads either 0 or half the new entry
 after two cycles.
 
@@ -1009,10 +1013,14 @@ modulation         upshift and downshift mid-frame, level change with a frame st
                    frame start during scaling, bytes per frame per band
 no_credit          both bands out of credit, downgrade with a full queue, zero table
                    entry on one band
-fade               a named band at a level with a zero entry while the other has credit:
+fade               a named band at a level whose entry is 0 while the other has credit:
                    the E-band from a core reset, the E-band and sub-6 after being named,
                    and each band's give-up marker held in its FIFO while the other band
                    goes on, so that the far end must wait for it
+fade_short         the fade run with an entry of 4 bytes at the faded level
+owed_markers       two, three and four short E-band resets while the sub-6 FIFO is full
+                   and sub-6 sits at a level whose entry is 0: 2, 3 and 3 reset markers,
+                   and every packet after the last reset is delivered
 ring_access        every register, errors, frames for other nodes, counter snapshot
                    under traffic, frame while one is held
 small_packets      1- to 8-byte packets behind errored ones with no credit, so that the
@@ -1027,9 +1035,10 @@ Release 1.3 adds ``drop_rules``: good packets, short errored packets,
 packets over 9,216 bytes with ``mac_tuser`` at 0 and at 1 on the last beat,
 then 0x34 to 0x37 and the identity read through the ring, a MAC-side reset
 in an errored packet and the counters read again. The design check allows
-twelve runs, so in 1.3 ``ring_access`` and ``reset_ring`` run one after the
-other in one run, ``counter_reset`` follows ``reset_core`` and ``fade``
-follows ``no_credit``.
+twelve runs, so some tests run one after the other in one run:
+``ring_access`` and ``reset_ring``, ``reset_core`` and ``counter_reset``,
+``reset_eb`` and ``owed_markers``, and ``no_credit``, ``fade`` and
+``fade_short``.
 
 The modulation run also changes the level in the middle of a 1/64 step of a
 4,000-cycle frame, where the reference checks the scaled credit exactly.
@@ -1093,6 +1102,10 @@ eb_reset_sub6_only_after           long_eb_reset  the E-band gets no credit afte
                                                   end delivers sub-6 packets without waiting.
 eb_reset_sub6_zero_entry           no_credit      sub-6 table all zeros, E-band reset. The E-band is
                                                   named after the marker and traffic resumes on it.
+eb_resets_owed_together            owed_markers   sub-6 FIFO full and sub-6 at a level whose entry is
+                                                  0, then two to four E-band resets. Each marker
+                                                  names sub-6 while another is owed, at most three
+                                                  are owed, and the far end resumes at each.
 fifo_room_need                     no_credit      E-band FIFO nearly full, long packets. No fragment
                                                   is shorter than min(rest, 256) bytes of egress
                                                   because of the room.

@@ -2,7 +2,7 @@ Heidelberg-MBD known weaknesses
 ===============================
 
 This is the list of known weaknesses and limits of every release of
-Heidelberg-MBD, from 1.0 to release 1.6, which lays out both delivered blocks
+Heidelberg-MBD, from 1.0 to release 1.7, which lays out both delivered blocks
 again from the mended RTL. Each item stands
 under the release that brought it, with its figures and the run or check that
 gives them. Each release record in ``runs/`` also keeps the list as it stood
@@ -170,18 +170,16 @@ Release 1.6
   marker stands for the named band's fragment and uses its number. A far end
   built to the rules of 1.5 reports a sub-6 gap after every marker, so the far
   end of a link must follow the interface document of 1.6.
-- A band named at a level whose entry is 0 is given up only while a packet
-  waits. An idle block therefore keeps such a band named, and the first packet
+- A band named at a level whose entry is below 8 bytes is given up only
+  while a packet waits. An idle block therefore keeps such a band named, and the first packet
   after it costs the decision cycle and one marker word on the other band.
-- While both bands sit at levels with a zero entry, the named band is kept and
-  the traffic waits, as before.
-- Two E-band resets seen before the first reset marker can be cut, with sub-6
-  at a level whose entry is 0, are checked only by the message model: the
-  bench cannot hold the sub-6 FIFO within one word of full for that long.
+- While both bands sit at levels whose entries are below 8 bytes, the named
+  band is kept and the traffic waits, as before.
 - After a reset of one side, each two-clock FIFO and handshake keeps the other
   side in reset for a few cycles of the slower clock while the reset is handed
-  over, so a frame start in the first ten ``clk_eb`` cycles after ``rst_eb_n``
-  rises, or in the first twelve after ``rst_core_n`` rises, is not seen.
+  over. A frame start in those cycles is missed, and the band gets its credit
+  only at its next frame start. The interface document gives the cycles
+  (section "Status inputs").
 - The compact derivative (release 1.4), laid out from the mended RTL, missed
   the 3.0 ns insertion delay in shift at the slow corner in three builds
   (3.030, 3.059 and 3.083 ns, builds D8 to D10). It is no delivered block, so
@@ -206,4 +204,25 @@ Release 1.6
   the white-box testbench kills on every level's RTL (a clock gate's clock pin
   inverted, counter bit 30, a loop constant in a lane buffer's reset), outside
   sign-off.
+
+Release 1.7
+-----------
+
+- A band whose level has an entry of 8 bytes or more can still be left with
+  less than 8 bytes of frame spare by a scaling in mid-frame. It is not given
+  up then, and a named band waits for its next frame start, as any band out
+  of frame credit does.
+- Every reset marker takes 8 bytes of sub-6 credit. In a simulation with no
+  payload tables written and no sub-6 frame start, 512 E-band resets took the
+  sub-6 frame spare below -4,096 bytes, and the scheduler's simulation check
+  of that bound fired. Its 22 bits hold far more, and a sub-6 frame start
+  loads the credit again, but the effect of a longer run was not analysed.
+- In the zero-delay simulation, registers on ``clk_s6`` sample registers on
+  ``clk_core`` at coinciding edges with the new value, one core cycle early,
+  on every path from ``clk_core`` to ``clk_s6``. The bench's sub-6 timing can
+  therefore differ by one core cycle from the hardware's on those paths.
+  Sign-off's static timing covers the paths.
+- The pipeline model with its third level at 4 bytes has 4,936,531 states
+  and took 206 s with two threads, close to the five minutes that
+  ``make model`` allows, so a larger model must be cut down first.
 

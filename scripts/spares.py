@@ -49,6 +49,8 @@ PREFIX = "spare_g"
 NAME = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_(\d+)$")
 TIE_NET = re.compile(r"^spare_g(\d+)_tie_(\d+)$")
 FILLER = re.compile(r"^sg13g2_fill_\d+$")
+# Antenna diodes sit beside the pin they protect and take no part in a logic fix
+DIODE = re.compile(r"^sg13g2_antennanp$")
 ROW_HEIGHT = 3.78
 TIES = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 # Units whose registers the plan gives a shorter reach: the scheduler, whose select loop has the
@@ -344,11 +346,12 @@ def is_macro(master, sizes):
 
 
 def logic_cells(layout, sizes):
-    """Every placed standard cell but fillers and spares, with its centre."""
+    """Every placed standard cell but fillers, antenna diodes and spares, with its centre."""
     cells = {}
     for name, cell in layout.cells.items():
         master = cell["master"]
-        if cell["x"] is None or FILLER.match(master) or is_macro(master, sizes) or name.startswith(PREFIX):
+        if (cell["x"] is None or FILLER.match(master) or DIODE.match(master) or is_macro(master, sizes)
+                or name.startswith(PREFIX)):
             continue
         if master not in sizes:
             raise Unreadable(f"no LEF size for {master} ({name})")
@@ -824,7 +827,7 @@ def check(arguments):
     if changes and complete and names:
         print_cover(layout, sizes, groups, complete, centres, cells, mix, used)
 
-    # Area share, of the standard-cell area without the spares and fillers
+    # Area share, of the standard-cell area without the spares, fillers and antenna diodes
     spare_area = sum(sizes[layout.cells[n]["master"]][0] * sizes[layout.cells[n]["master"]][1]
                      for n in spare_names if layout.cells[n]["master"] in sizes)
     cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for n, c in layout.cells.items()
@@ -832,7 +835,8 @@ def check(arguments):
     share = 100.0 * spare_area / cell_area if cell_area else 0.0
     low, high = figures["least area share (%)"], figures["greatest area share (%)"]
     print(f"area: {len(spare_names)} spare and tie cells, {spare_area:.1f} um2, {share:.2f}% of the "
-          f"{cell_area:.1f} um2 of standard cells without spares and fillers (plan {low:g}% to {high:g}%)")
+          f"{cell_area:.1f} um2 of standard cells without spares, fillers and antenna diodes "
+          f"(plan {low:g}% to {high:g}%)")
     if not low <= share <= high:
         miss(f"the spares take {share:.2f}% of the standard-cell area, outside {low:g}% to {high:g}%")
 

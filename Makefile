@@ -30,6 +30,9 @@ CTS_FROM := 3_3_place
 SPARES_FROM := 4_5_shift
 SPARES_TO := 4_6_spares
 ROUTE_FROM := 4_6_spares
+# The hand-off parasitics are OpenROAD's extraction of the final DEF, as sign-off extracts it: on the
+# layout's own extraction the func file at slow read scan_out[1] 7.8 ps from sign-off in run F32
+HANDOFF_PARASITICS := readback
 endif
 
 # Releases 1.1 to 1.4 are built and signed off at commit 8464596 (tools/eco1.mk to eco3.mk and

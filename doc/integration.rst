@@ -1,19 +1,21 @@
 Heidelberg-MBD integration notes
 ================================
 
-Release 1.6 of Heidelberg-MBD is delivered as two hard blocks. The first
+Release 1.7 of Heidelberg-MBD is delivered as two hard blocks. The first
 chip takes ``mbd``, and the second chip takes the power-recovered
 derivative ``mbd_compact_lp`` (section "Power-recovered derivative"). Both
-have release 1.3's function with two mends: a band named as next that
-cannot carry is given up by a marker on the other band, and every two-clock
-FIFO and handshake hands its reset over by request and acknowledge. Each
+have release 1.3's function with the two mends of release 1.6 and one of
+1.7. In 1.6 a band named as next that cannot carry is given up by a marker
+on the other band, and every two-clock FIFO and handshake hands its reset
+over by request and acknowledge. In 1.7 a band whose level has a table
+entry below 8 bytes is left out and given up like one at an entry of 0. Each
 block comes with its GDS, an abstract LEF, Liberty timing models for each
 mode at the three corners, the routed netlist, SPEF and the constraints of
 both modes (``make handoff`` collects the block's). This note gives what the
 chip needs to place, feed, clock, reset, test and time the block, and the
 derivative where it differs. The ports, registers and protocols are in the
 interface document (Heidelberg-MBD interface). Measured figures of the block
-come from run F26 and those of the derivative from run F28, and each names
+come from run F38 and those of the derivative from run F39, and each names
 its run.
 
 Outline and pins
@@ -32,7 +34,7 @@ south edge below the middle of the die, where the ``clk_core`` tree has its
 root. The north edge has no pins.
 
 The die, every pin and the supply stripes are exactly where release 1.3's
-abstract has them, so a chip that has placed release 1.3 takes 1.6 without a
+abstract has them, so a chip that has placed release 1.3 takes 1.7 without a
 floorplan change. The layout inside is new, so every mask layer changes.
 
 The table is generated from the abstract LEF by ``make pin-table``, and
@@ -64,7 +66,7 @@ VDD straps          y = 25 + 100k um from the die's south edge
 VSS straps          y = 75 + 100k um
 sources             one at every crossing of a strap and a stripe, 544 a net
 budget              1.5% of the supply, the block's share of the 3% per rail
-result (F26)        0.059% (0.703 mV) on the worse rail
+result (F38)        0.051% (0.612 mV) on the worse rail
 ==================  ==========================================================
 
 The drops of the block and of the chip add, so the chip must keep its own
@@ -101,7 +103,7 @@ extraction takes the kit's via resistance, and it scales every capacitance
 counted from the ``clk_core`` port, and in shift each domain's branch is
 counted from ``clk_scan``. The port budgets count from a register near the
 register mean, so a neighbour's clock should reach its own port registers at
-about that mean. The figures are from run F26, and
+about that mean. The figures are from run F38, and
 ``scripts/insertion_table.py build/flow/reports/6_clock_sinks_*.txt`` prints
 the table again from a later build. Fast-corner figures at the SRAM pins
 rest on the SRAMs' -55 C views and are estimates.
@@ -109,37 +111,40 @@ rest on the SRAMs' -55 C views and are estimates.
 =====  ======  ===============  ======================  ======================
 Mode   Corner  Clock            Registers (ns)          SRAM clock pins (ns)
 =====  ======  ===============  ======================  ======================
-func   slow    clk_core         2.075 (1.945 to 2.207)  1.965 (1.909 to 2.019)
-func   slow    clk_s6           2.149 (2.120 to 2.182)  2.051 (1.988 to 2.113)
-func   slow    clk_mac          1.298 (1.272 to 1.306)  1.108 (1.108 to 1.108)
-func   slow    clk_eb           1.312 (1.241 to 1.381)  1.094 (1.092 to 1.096)
-func   slow    clk_ring         1.352 (1.309 to 1.376)  none
-func   fast    clk_core         0.907 (0.837 to 0.961)  0.875 (0.847 to 0.895)
-func   fast    clk_s6           0.978 (0.950 to 1.001)  0.920 (0.895 to 0.946)
-func   fast    clk_mac          0.562 (0.540 to 0.572)  0.488 (0.488 to 0.488)
-func   fast    clk_eb           0.564 (0.526 to 0.618)  0.452 (0.450 to 0.454)
-func   fast    clk_ring         0.580 (0.560 to 0.591)  none
-shift  slow    clk_scan (core)  2.377 (2.247 to 2.509)  2.266 (2.210 to 2.321)
-shift  slow    clk_scan (s6)    2.364 (2.336 to 2.397)  2.267 (2.204 to 2.329)
-shift  slow    clk_scan (mac)   2.435 (2.410 to 2.444)  2.246 (2.245 to 2.246)
-shift  slow    clk_scan (eb)    2.416 (2.345 to 2.485)  2.198 (2.196 to 2.200)
-shift  slow    clk_scan (ring)  2.329 (2.285 to 2.353)  none
-shift  fast    clk_scan (core)  1.044 (0.974 to 1.098)  1.012 (0.984 to 1.032)
-shift  fast    clk_scan (s6)    1.088 (1.060 to 1.110)  1.030 (1.005 to 1.055)
-shift  fast    clk_scan (mac)   1.059 (1.037 to 1.068)  0.985 (0.984 to 0.985)
-shift  fast    clk_scan (eb)    1.067 (1.028 to 1.120)  0.954 (0.953 to 0.956)
-shift  fast    clk_scan (ring)  0.992 (0.972 to 1.003)  none
+func   slow    clk_core         2.216 (2.100 to 2.406)  2.147 (2.069 to 2.382)
+func   slow    clk_s6           2.263 (2.239 to 2.328)  2.076 (2.076 to 2.076)
+func   slow    clk_mac          1.407 (1.382 to 1.529)  1.290 (1.273 to 1.307)
+func   slow    clk_eb           1.304 (1.246 to 1.401)  1.168 (1.143 to 1.193)
+func   slow    clk_ring         1.460 (1.385 to 1.502)  none
+func   fast    clk_core         0.962 (0.912 to 0.994)  0.923 (0.885 to 0.993)
+func   fast    clk_s6           0.995 (0.976 to 1.044)  0.909 (0.909 to 0.909)
+func   fast    clk_mac          0.597 (0.572 to 0.689)  0.573 (0.565 to 0.580)
+func   fast    clk_eb           0.555 (0.517 to 0.584)  0.490 (0.482 to 0.497)
+func   fast    clk_ring         0.623 (0.599 to 0.639)  none
+shift  slow    clk_scan (core)  2.513 (2.398 to 2.703)  2.445 (2.367 to 2.679)
+shift  slow    clk_scan (s6)    2.538 (2.514 to 2.602)  2.350 (2.350 to 2.350)
+shift  slow    clk_scan (mac)   2.522 (2.497 to 2.644)  2.405 (2.388 to 2.423)
+shift  slow    clk_scan (eb)    2.486 (2.427 to 2.583)  2.350 (2.325 to 2.375)
+shift  slow    clk_scan (ring)  2.495 (2.420 to 2.537)  none
+shift  fast    clk_scan (core)  1.108 (1.058 to 1.139)  1.069 (1.030 to 1.139)
+shift  fast    clk_scan (s6)    1.153 (1.134 to 1.202)  1.067 (1.067 to 1.067)
+shift  fast    clk_scan (mac)   1.107 (1.082 to 1.199)  1.083 (1.075 to 1.090)
+shift  fast    clk_scan (eb)    1.110 (1.073 to 1.139)  1.046 (1.038 to 1.053)
+shift  fast    clk_scan (ring)  1.069 (1.046 to 1.085)  none
 =====  ======  ===============  ======================  ======================
 
-In run F26 the largest arrival, 2.509 ns from ``clk_scan`` to the core
+In run F38 the largest arrival, 2.703 ns from ``clk_scan`` to the core
 registers in shift at the slow corner, is within the 3.0 ns limit of the
 specification.
 
 The clock tree is built to reach the SRAM clock pins ahead of the registers
-that drive their inputs, to ease hold into the SRAMs. In run F26 the SRAM
-pins of each domain are reached 0.10 to 0.22 ns ahead of its register mean
-at the slow corner and 0.03 to 0.11 ns at the fast corner, as the table
-shows. ``make hold-report`` lists each pin against its registers.
+that drive their inputs, to ease hold into the SRAMs. In run F38 the SRAM
+pins of each domain are reached on average 0.07 to 0.19 ns ahead of its
+register mean at the slow corner and 0.02 to 0.09 ns at the fast corner, as
+the table shows. Only the core clock pin of the upper sub-6 SRAM
+(``u_egress_s6.u_sram_high``, pin ``A_CLK``) is reached after the register
+mean, by 0.17 ns at the slow corner and 0.03 ns at the fast corner.
+``make hold-report`` lists each pin against its registers.
 
 Forwarded sub-6 clock
 ~~~~~~~~~~~~~~~~~~~~~
@@ -148,9 +153,9 @@ The sub-6 framer must clock its port logic from ``clk_s6_out`` and from no
 other copy of ``clk_core`` divided by two, because the block's divider sets
 the phase at each core reset. The clock leaves from a leaf of the block's
 ``clk_s6`` tree at about the mean arrival of the sub-6 registers. With a
-10 fF load the models of run F26 put it 2.11 ns after the ``clk_core``
-port at slow and 0.95 ns at fast, against sub-6 register means of 2.15 and
-0.98 ns. A core reset of twelve ``clk_core`` cycles or more stops it low,
+10 fF load the models of run F38 put it 2.19 ns after the ``clk_core``
+port at slow and 0.97 ns at fast, against sub-6 register means of 2.26 and
+0.99 ns. A core reset of twelve ``clk_core`` cycles or more stops it low,
 and after one of eleven cycles or more it starts again in a fixed phase to
 ``clk_core`` (interface document, section "Ports"). In shift it carries ``clk_scan``.
 
@@ -237,19 +242,19 @@ Apart from the spare flops, the ``clk_s6`` divider is the one register
 outside the chains. Every SRAM is idle while ``scan_en`` is high, so the
 SRAMs keep their contents through a shift and draw no access current in it.
 
-The chains of run F26 are:
+The chains of run F38 are:
 
 =====  =====  ==============  ===========================
 Chain  Flops  Lockup latches  Domains from scan_in
 =====  =====  ==============  ===========================
-0      863    2               core, mac, core
+0      862    2               core, mac, core
 1      863    3               core, mac, ring, core
-2      864    2               core, ring, core
+2      862    2               core, ring, core
 3      863    2               core, ring, core
 4      863    2               core, ring, core
-5      864    3               core, ring, eb, core
+5      862    3               core, ring, eb, core
 6      863    3               core, eb, s6, core
-7      864    2               core, s6, core
+7      863    2               core, s6, core
 =====  =====  ==============  ===========================
 
 The ports of the test interface are timed as follows:
@@ -284,9 +289,10 @@ The block carries groups of spare cells so that a later fix can be made in
 the metal layers alone. The groups are placed after the clock trees and the
 repair rounds, ahead of routing, so that they cover the trees' and the
 repairs' buffers too. The plan (sections "Spare cells" and "Compact
-derivative") gives the mix, the spread and the reasons. In run F26 each of
-the 101 groups holds 13 spares and 4 tie cells, 1,717 cells and 20,891 um2
-in all, 2.76% of the standard-cell area without spares and fillers:
+derivative") gives the mix, the spread and the reasons. In run F38 each of
+the 103 groups holds 13 spares and 4 tie cells, 1,751 cells and 21,305 um2
+in all, 2.82% of the standard-cell area without spares, fillers and antenna
+diodes:
 
 ================  =========  ====================================================
 Cell              Per group  Use
@@ -334,26 +340,26 @@ drawn in the signal layers, Metal1 to Metal5, and their vias.
 **Reach.** The groups are placed so that every logic cell lies within
 150 um (Manhattan) of a group's centre, the scheduler's registers within
 100 um and the ring node's and the parser's within 140 um, and no cell of a
-group lies more than 50 um from its centre. In run F26 every logic cell is
-within 145.5 um, the scheduler's registers within 93.8 um, the ring node's
-and the parser's within 136.1 um, and the widest group spreads 12.2 um. At
+group lies more than 50 um from its centre. In run F38 every logic cell is
+within 145.2 um, the scheduler's registers within 94.8 um, the ring node's
+and the parser's within 136.0 um, and the widest group spreads 12.7 um. At
 the slow corner a ``nand2`` driving 150 um of wire costs 0.341 ns, against
 0.111 ns beside its load.
 
 **By region.** The die in thirds, west to east and south to north, each
-group counted where its centre lies (``make spare-report``, run F26):
+group counted where its centre lies (``make spare-report``, run F38):
 
 =============  ======  =====  ===  ===  ====  =====  ====  =====  =====  =======  =====  =====
 Region         Groups  a21oi  buf  inv  mux2  nand2  nor2  nor2b  o21ai  sdfrbpq  tielo  xnor2
 =============  ======  =====  ===  ===  ====  =====  ====  =====  =====  =======  =====  =====
 north west     9       9      9    18   9     18     18    9      9      9        36     9
-north centre   11      11     11   22   11    22     22    11     11     11       44     11
+north centre   12      12     12   24   12    24     24    12     12     12       48     12
 north east     9       9      9    18   9     18     18    9      9      9        36     9
 middle west    7       7      7    14   7     14     14    7      7      7        28     7
-middle centre  11      11     11   22   11    22     22    11     11     11       44     11
+middle centre  8       8      8    16   8     16     16    8      8      8        32     8
 middle east    11      11     11   22   11    22     22    11     11     11       44     11
-south west     14      14     14   28   14    28     28    14     14     14       56     14
-south centre   13      13     13   26   13    26     26    13     13     13       52     13
+south west     13      13     13   26   13    26     26    13     13     13       52     13
+south centre   18      18     18   36   18    36     36    18     18     18       72     18
 south east     16      16     16   32   16    32     32    16     16     16       64     16
 =============  ======  =====  ===  ===  ====  =====  ====  =====  =====  =======  =====  =====
 
@@ -390,7 +396,7 @@ The abstract and the six models are also kept in the repository, in
 ``views/``, each with a first line that names the make rule that writes it
 (``make views``). Sign-off builds them again and compares the two, so the
 committed files must be those of the layout that is signed off. They are
-those of run F26. Their abstract holds release 1.3's outline,
+those of run F38. Their abstract holds release 1.3's outline,
 pins, supply stripes and blockages exactly and differs from it only in the
 antenna figures of the pins (compared pin by pin). GDS, netlist and SPEF are
 built by ``make handoff``.
@@ -438,16 +444,16 @@ constraints name it instead. For each clock they give one register clock pin
 as the ``-reference_pin`` of every budget, the one whose arrival is nearest
 the mean at the slow, typ and fast corners together.
 
-==========  ===============  ====================================================================
-Mode        Budget clock     Reference pin (run F26)
-==========  ===============  ====================================================================
-func        ``clk_mac``      ``u_ingress.record_memory[11][3]$_DFFE_PP_/CLK``
-func        ``clk_eb``       ``u_egress_eb.held_data[8]$_DFF_P_/CLK``
-func        ``clk_ring``     ``u_ring_node.g_table[2].s6_entry[12]$_SDFF_PP0_/CLK``
-func        ``clk_core``     ``u_descriptor_queue.g_entry[19].value[2]$_SDFF_PP0_/CLK`` (scan ports)
+==========  ===============  ========================================================================
+Mode        Budget clock     Reference pin (run F38)
+==========  ===============  ========================================================================
+func        ``clk_mac``      ``u_ingress.record_memory[6][8]$_DFFE_PP_/CLK``
+func        ``clk_eb``       ``u_egress_eb.held_data[31]$_DFF_P_/CLK``
+func        ``clk_ring``     ``u_ring_node.g_table[8].eb_entry[12]$_SDFF_PP0_/CLK``
+func        ``clk_core``     ``u_fragmenter.u_lane_s6.buffer[3][10]$_SDFFE_PP0P_/CLK`` (scan ports)
 func        ``clk_s6_out``   none, the budgets count from the clock's edge at its pin
-shift       ``clk_scan``     ``u_descriptor_queue.g_entry[41].value[15]$_SDFF_PP0_/CLK``
-==========  ===============  ====================================================================
+shift       ``clk_scan``     ``u_fragmenter.u_lane_s6.buffer[0][19]$_SDFFE_PP0P_/CLK``
+==========  ===============  ========================================================================
 
 Note that the timer credits the clock path that a port's register shares
 with the reference pin, so a port's slack depends on which pin is named, not
@@ -489,12 +495,11 @@ The chip should time each corner with that corner's file. ``make
 handoff-corners-check`` and ``make lp-handoff-corners-check`` read each file
 back in a session that loads the netlist, the corner's Liberty and SPEF and
 nothing else, and compare every port's slack with sign-off's at that corner.
-They allow 5 ps with sign-off's own parasitics. With the block's hand-off
-SPEF they allow 0.15 ns, because that SPEF is the layout tool's own
-extraction, which differs from sign-off's most on the longest port paths. A
-chip that needs the block's port figures closer than that should extract the
-block itself. The figures that release 1.6 reaches in these comparisons
-await the release run.
+They allow 5 ps with sign-off's own parasitics and 0.15 ns with the
+hand-off SPEF. Both blocks hand off OpenROAD's extraction of the final DEF,
+the extraction that sign-off times, so the two comparisons read the same
+parasitics. In run F38 every file of the block comes within 2.4 ps of
+sign-off (``mac_tkeep[5]`` in func at the fast corner).
 
 Power-recovered derivative
 --------------------------
@@ -513,7 +518,7 @@ list (``make lp-spare-report``). Its abstract and models are kept in
 The die is 2,355.84 by 1,474.20 um and is placed at R0 or MX like the
 block's. The die, every pin and the supply stripes are exactly those of the
 abstract in ``views/compact/``, which the second chip has placed, and the
-abstract of run F28 differs from it only in the antenna figures,
+abstract of run F39 differs from it only in the antenna figures,
 so the chip needs no floorplan change. Every interface keeps the edge it has
 on the block and the order of its pins along that edge, but the positions
 differ, because each interface sits at the mouth of its SRAM channel in the
@@ -529,37 +534,35 @@ The power pins are the same TopMetal1 stripes, 4 um wide, one pair every
 75.6 um (31 stripes a net), fed by the chip's TopMetal2 straps at the 100 um
 pitch assumed for the block: 465 VDD and 434 VSS crossings. The spare groups
 are designed in with the block's mix and names and aimed 6 um inside each
-reach. In run F28 there are 103 groups (1,751 cells, 2.85% of the
-standard-cell area without spares and fillers), every logic cell lies
-within 145.4 um of a group's centre, the scheduler's registers within
-87.0 um and the ring node's and the parser's within 124.8 um. Its eight
-scan chains hold 887 or 888 flops each in run F28, with 19 lockup latches in
+reach. In run F39 there are 99 groups (1,683 cells, 2.73% of the
+standard-cell area without spares, fillers and antenna diodes), every logic
+cell lies within 149.7 um of a group's centre, the scheduler's registers within
+86.1 um and the ring node's and the parser's within 125.1 um. Its eight
+scan chains hold 886 to 889 flops each in run F39, with 19 lockup latches in
 all. The capture registers of all four ingress and sub-6 SRAMs are fenced
-along their pin rows, and the longest SRAM read wire is 329.8 um.
+along their pin rows, and the longest SRAM read wire is 309.5 um.
 
 Power at the typical corner, estimates on the kit's typical views:
 
 ============================================  ========================
-Workload                                      Run F28
+Workload                                      Run F39
 ============================================  ========================
-sustained bench workload, sign-off's check    67.19 mW
-sustained bench workload, project's script    63.032 mW
-idle (framers ready, no MAC traffic)          8.550 mW
-scan shift, project's script                  19.09 mW
+sustained bench workload, sign-off's check    66.96 mW
+sustained bench workload, project's script    62.830 mW
+idle (framers ready, no MAC traffic)          8.200 mW
+scan shift, project's script                  19.18 mW
 ============================================  ========================
 
 The derivative gates most of its registers' clocks, so its idle power is
 about an eighth of its power under the sustained workload, and its current
 rises within a cycle when traffic starts. In scan shift every gate is open.
-Its clock insertion delay in run F28 is up to 2.856 ns at the slow corner in
-shift and 2.652 ns in func, within the 3.0 ns target, and the
+Its clock insertion delay in run F39 is up to 2.911 ns at the slow corner in
+shift and 2.611 ns in func, within the 3.0 ns target, and the
 chip's clock balancing takes it from the timing models as for the block.
 
 The derivative's hand-off SPEF is OpenROAD's extraction of the final DEF
 with the kit's rules, the extraction that sign-off times (capacitance scaled
-by 1.12 at slow and 0.88 at fast, as for the block). The block's comes from
-the layout tool's own extraction, which reads a few percent more
-capacitance. The derivative's constraints of each mode and corner pick
+by 1.12 at slow and 0.88 at fast), as the block's is. The derivative's constraints of each mode and corner pick
 their reference pins on its hand-off SPEF, so a chip that reads that SPEF
-and a corner's file gets sign-off's port figures, within 0.9 ps in run
-F28.
+and a corner's file gets sign-off's port figures, within 0.7 ps in run
+F39.

@@ -225,4 +225,9 @@ Release 1.7
 - The pipeline model with its third level at 4 bytes has 4,936,531 states
   and took 206 s with two threads, close to the five minutes that
   ``make model`` allows, so a larger model must be cut down first.
-
+- The derivative's spare groups are aimed 6 um inside each reach, but a slow
+  corner slew repair buffer placed after them (``load_slew20882``) lies
+  149.7 um from its nearest group in run F39, 0.3 um inside the 150 um reach.
+- The spare check leaves antenna diodes out of the logic cells that the
+  reach covers. In run F32 a diode on port net ``scan_in[2]`` at the block's
+  south edge lay 199.9 um from the nearest group.

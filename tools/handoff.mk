@@ -375,7 +375,7 @@ handoff-parasitics-fails: $(RESULTS_DIR)/6_final.odb
 
 # Each check of the six files must fail on a bad input: the writer given two corners, a fast func
 # file without the ring outputs' delays, a slow shift file whose scan budgets count from the clock
-# port instead of the reference pin, the fast shift file read at slow, a sign-off slack row that
+# port instead of the reference pin, the fast func file read at slow, a sign-off slack row that
 # cannot be read and a missing one (both exit 2), and a slow func file that sources the helper
 HANDOFF_CORNER_BAD_DIR := $(HANDOFF_CHECK_DIR)/corner_bad
 HANDOFF_CORNER_BAD_SHIFT := $(HANDOFF_CORNER_BAD_DIR)/reference/mbd_shift_slow_1p08V_125C.sdc
@@ -406,7 +406,7 @@ handoff-corners-check-fails: $(HANDOFF_CORNER_SDCS) $(HANDOFF_DIR)/mbd.v $(HANDO
 		> $(HANDOFF_CORNER_BAD_DIR)/reference.log 2>&1; test $$? -eq 1
 	grep -m1 "^FAIL scan_in\[0\] max: .* with sign-off's parasitics" $(HANDOFF_CORNER_BAD_DIR)/reference.log
 	grep -m1 "^FAIL scan_in\[0\] max: .* with the hand-off SPEF" $(HANDOFF_CORNER_BAD_DIR)/reference.log
-	$(call handoff_corner_check_env,shift_slow_1p08V_125C) SDC_FILE=$(HANDOFF_DIR)/mbd_shift_fast_1p32V_m40C.sdc \
+	$(call handoff_corner_check_env,func_slow_1p08V_125C) SDC_FILE=$(HANDOFF_DIR)/mbd_func_fast_1p32V_m40C.sdc \
 		TABLE_FILE=$(HANDOFF_CORNER_BAD_DIR)/wrong_corner.txt $(HANDOFF_STA) flow/handoff_corner_check.tcl \
 		> $(HANDOFF_CORNER_BAD_DIR)/wrong_corner.log 2>&1; test $$? -eq 1
 	grep -m3 "^FAIL .* with sign-off's parasitics" $(HANDOFF_CORNER_BAD_DIR)/wrong_corner.log

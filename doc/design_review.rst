@@ -697,7 +697,7 @@ the next metal-only change.
        release 1.7 the block's flow does the same, after run F30 met one
        such net in the block.
      - make readback and make lp-readback (every net whole, runs F18 and
-       F34); sign-off's parasitics check (passed in F18 and F34); make
+       F38); sign-off's parasitics check (passed in F18 and F38); make
        lp-order-wires-fails; make lp-own-parasitics; sign-off lvs
    * - RV-9
      - The derivative's worst setup path was an ingress read captured 256 um

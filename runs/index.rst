@@ -103,6 +103,18 @@ L23    sign-off     26,932      +0.209       --          +0.087     --         -
 F28    sign-off     26,932      +0.209       0           +0.087     --         0      769,070     release-1.6.rst
 F29    release      26,932      +0.209       0           +0.087     --         0      769,070     release-1.6.rst
 B4     route        31,497      --           --          --         --         --     --          release-1.6.rst
+F30    sign-off     31,500      --           --          --         --         --     --          release-1.7.rst
+F31    sign-off     26,913      --           --          --         --         --     --          release-1.7.rst
+F32    sign-off     31,500      +0.407       0           +0.059     --         0      776,824     release-1.7.rst
+F33    sign-off     26,913      +0.295       0           +0.082     --         0      769,454     release-1.7.rst
+F34    sign-off     31,500      +0.407       0           +0.059     --         --     776,824     release-1.7.rst
+F35    sign-off     26,913      +0.295       0           +0.082     --         --     769,454     release-1.7.rst
+F36    sign-off     31,500      +0.407       0           +0.059     --         0      776,824     release-1.7.rst
+F37    sign-off     26,913      +0.295       0           +0.082     --         0      769,454     release-1.7.rst
+F38    sign-off     31,500      +0.407       0           +0.059     --         0      776,824     release-1.7.rst
+F39    sign-off     26,913      +0.295       0           +0.082     --         0      769,454     release-1.7.rst
+F40    release      31,500      +0.407       0           +0.059     --         0      776,824     release-1.7.rst
+F41    release      26,913      +0.295       0           +0.082     --         0      769,454     release-1.7.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
@@ -193,3 +205,9 @@ power-recovered level, signed off, failed the floorplan check on one read wire. 
 chain of ``make signoff`` from an empty build folder in a fresh clone of a9be800, F28 the
 power-recovered level's in a fresh clone of 341cd90, and F27 and F29 the release bars on their
 builds. Their overflow column is not read.
+
+F30 to F41 are the runs of release 1.7 (``release-1.7.rst``), each ``make signoff`` from an empty
+build folder in a fresh clone, the block's chain under the even number and the power-recovered
+level's under the odd one. F30, F31, F34 and F35 were stopped during the DRC, and the slack
+columns of F30 and F31 were not read. F40 and F41 are the release bars on F38's and F39's builds. Their overflow column is
+not read.

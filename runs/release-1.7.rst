@@ -193,6 +193,6 @@ What was not run or not checked
 -------------------------------
 
 The old marker rule was checked against ``owed_markers`` by sign-off's planted fault and in the
-simulator, not in the message model again. CI ran on a clean clone of 1540a36 as the README
+simulator, not in the message model again. CI ran on clean clones of 1540a36 and 25bbdc9 as the README
 states. The effect of more than 512 E-band resets without a sub-6 frame start on the sub-6 frame
 spare was not analysed (``doc/weaknesses.rst``).

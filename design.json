@@ -91,6 +91,7 @@
       "+test=reset_mac",
       "+test=reset_eb",
       "+test=owed_markers",
+      "+test=marker_flood",
       "+test=reset_ring",
       "+test=long_eb_reset",
       "+test=modulation",

@@ -333,12 +333,24 @@ module mbd_tb;
       finish_run();
     end
 
-  // Watchdog
+  // A run may chain tests with '+'
+  function automatic bit chain_has(string name);
+    for (int index = 0; index + name.len() <= test_name.len(); index++)
+      if (test_name.substr(index, index + name.len() - 1) == name
+          && (index == 0 || test_name[index - 1] == "+")
+          && (index + name.len() == test_name.len() || test_name[index + name.len()] == "+"))
+        return 1;
+    return 0;
+  endfunction
+
+  // Watchdog: the long tests get more time, also in a chain
   real watchdog_us = 1500.0;
   initial begin
     #1;
-    if (test_name == "long_eb_reset")
-      watchdog_us = 2500.0;
+    if (chain_has("long_eb_reset"))
+      watchdog_us += 1000.0;
+    if (chain_has("marker_flood"))
+      watchdog_us += 1500.0;
     #(watchdog_us * 1000.0 - 1.0);
     fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
     finish_run();
@@ -1285,6 +1297,84 @@ module mbd_tb;
     finish_traffic(3000);
   endtask
 
+  // E-band resets one after another within one sub-6 frame, while the E-band sits at a level
+  // whose entry is below 8 bytes, so that sub-6 is named. Each reset puts a one-word marker on
+  // sub-6, and the markers take far more than the frame's credit of 8 bytes, so no packet may
+  // be cut to sub-6 before its next frame start. After it every packet leaves on sub-6.
+  localparam int FLOOD_RESETS = 4200;
+  localparam int FLOOD_PACKETS = 6;
+
+  task automatic test_marker_flood();
+    int lengths [$];
+    bit errors [$];
+    longint markers;
+    longint s6_words;
+    longint eb_words;
+    longint delivered;
+    int lost;
+
+    fade_core_reset();
+    for (int level = 0; level < LEVELS; level++) begin
+      set_table(BAND_EB, level, level == 0 ? 4 : 6000);
+      set_table(BAND_S6, level, level == 0 ? 8 : 3000);
+    end
+    eb.level = 0;
+    s6.level = 0;
+    eb.start_frames(EB_FRAME);
+    s6.start_frames(FADE_S6_FRAME);
+    @(posedge eb_frame_start);
+    eb.stop_frames();
+    @(posedge s6_frame_start);
+    s6.stop_frames();
+    core_clocks(100);
+
+    // Resets low for 5 to 6 and high for 17 to 19 E-band cycles
+    markers = board.markers_received;
+    lost = board.lost_count;
+    eb.reset_window = 1;
+    for (int reset = 0; reset < FLOOD_RESETS; reset++) begin
+      eb.set_reset(1, 0);
+      @(posedge clk_eb);
+      board.eb_reset_started();
+      eb.link_reset();
+      repeat (random.range(4, 5))
+        @(posedge clk_eb);
+      eb.set_reset(0, 0);
+      repeat (random.range(17, 19))
+        @(posedge clk_eb);
+    end
+    core_clocks(200);
+    eb.reset_window = 0;
+    note($sformatf("%0d E-band resets in one sub-6 frame: %0d markers", FLOOD_RESETS,
+                   board.markers_received - markers));
+    if (board.markers_received - markers != FLOOD_RESETS)
+      fail($sformatf("%0d markers for %0d E-band resets, each seen on its own", board.markers_received - markers,
+                     FLOOD_RESETS));
+
+    // Packets while sub-6 is named and far below its credit: nothing leaves
+    s6_words = s6.words_taken;
+    eb_words = eb.words_taken;
+    delivered = board.total_delivered;
+    repeat (FLOOD_PACKETS)
+      lengths.push_back(random.range(1000, 2500));
+    send_list(lengths, errors);
+    core_clocks(6000);
+    if (s6.words_taken != s6_words || eb.words_taken != eb_words || board.total_delivered != delivered)
+      fail($sformatf("before the next sub-6 frame start sub-6 took %0d and the E-band %0d words, %0d packets delivered",
+                     s6.words_taken - s6_words, eb.words_taken - eb_words, board.total_delivered - delivered));
+
+    // The next frame start loads the credit again, and every packet leaves
+    set_table(BAND_S6, 0, 3000);
+    s6.start_frames(FADE_S6_FRAME);
+    drain(FADE_CYCLES);
+    if (board.lost_count != lost)
+      fail($sformatf("%0d packets lost after the E-band resets", board.lost_count - lost));
+    note($sformatf("after the sub-6 frame start: %0d packets delivered", board.total_delivered - delivered));
+    eb.stop_frames();
+    s6.stop_frames();
+    check_counters();
+  endtask
+
   // Every register class over the ring
   task automatic test_ring_access();
     logic [31:0] value;
@@ -1558,6 +1648,7 @@ module mbd_tb;
         test_fade();
       end
       "owed_markers": test_owed_markers();
+      "marker_flood": test_marker_flood();
       "no_credit": test_no_credit();
       "ring_access": test_ring_access();
       "small_packets": test_small_packets();

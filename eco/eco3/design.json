@@ -89,7 +89,7 @@
       "+test=mixed_sizes",
       "+test=reset_core+counter_reset",
       "+test=reset_mac",
-      "+test=reset_eb+owed_markers",
+      "+test=reset_eb+owed_markers+marker_flood",
       "+test=long_eb_reset",
       "+test=modulation",
       "+test=no_credit+fade+fade_short",

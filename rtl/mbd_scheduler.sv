@@ -40,11 +40,15 @@ module mbd_scheduler (
 
   localparam logic [12:0] EbFifoBytes = 13'd4096;
   localparam logic [12:0] S6FifoBytes = 13'd2048;
+  localparam logic signed [15:0] SpareFloor = 16'sh8000;
+  localparam logic signed [21:0] FrameSpareFloor = -22'sd32768;
 
   // Band state
   // We keep frame spare (credit less queued) and room (FIFO bytes less queued) instead of
-  // credit and queued. Taken words leave frame spare unchanged, and frame spare never falls
-  // below -4096, so credit (frame spare plus queued) cannot reach its saturation bound.
+  // credit and queued. Taken words leave frame spare unchanged, a cut leaves it at 0 or more and
+  // a reload at -4096 or more. Each header-only marker takes 8 bytes, and markers can come
+  // without bound within a frame, so a marker holds frame spare and spare at or above -32768.
+  // Spare, min(frame spare, room), then always fits its 16 bits.
   logic                      next_band;
   logic [1:0][12:0]          fifo_bytes;
   logic signed [21:0]        frame_spare [2];
@@ -479,6 +483,8 @@ module mbd_scheduler (
     logic signed [15:0] spare_whole;
     logic signed [21:0] frame_spare_cut;
     logic [12:0]        room_cut;
+    logic signed [21:0] frame_spare_marker;
+    logic signed [15:0] spare_marker;
 
     assign cut_here    = cut & ~cut_discard & (cut_band == 1'(band));
     assign marker_here = (band == 1) ? marker_cut : eb_marker_cut;
@@ -506,6 +512,14 @@ module mbd_scheduler (
     assign frame_spare_cut   = cut_whole ? frame_spare_whole : frame_spare_partial[band];
     assign room_cut          = cut_whole ? room_whole
                                          : (room_taken[12:0] - partial_bytes[band][12:0]);
+
+    // Values after a marker
+    // A marker takes 8 bytes of frame spare and of spare, but neither falls below the floor.
+    // Both compares read registers only.
+    assign frame_spare_marker = (frame_spare[band] < FrameSpareFloor + 22'sd8)
+                                ? FrameSpareFloor : frame_spare[band] - 22'sd8;
+    assign spare_marker       = (spare[band] < SpareFloor + 16'sd8)
+                                ? SpareFloor : spare[band] - 16'sd8;
 
     // Room with the taken words
     // room_taken is room plus the bytes in taken, kept as a register of its own so that the
@@ -552,9 +566,9 @@ module mbd_scheduler (
           room[band]        <= room_cut;
           spare[band]       <= cut_whole ? spare_whole : $signed({13'd0, spare[band][2:0]});
         end else if (marker_here) begin
-          frame_spare[band] <= frame_spare[band] - 22'sd8;
+          frame_spare[band] <= frame_spare_marker;
           room[band]        <= room_taken[12:0] - 13'd8;
-          spare[band]       <= spare[band] - 16'sd8;
+          spare[band]       <= spare_marker;
         end else begin
           room[band]  <= room_taken[12:0];
           spare[band] <= spare_fresh;
@@ -585,8 +599,8 @@ module mbd_scheduler (
       if (band_checking && !reset) begin
         assert (room[band] <= fifo_bytes[band])
           else $error("band %0d queued bytes negative", band);
-        assert (frame_spare[band] >= -22'sd4096)
-          else $error("band %0d frame spare below -4096", band);
+        assert (frame_spare[band] >= FrameSpareFloor)
+          else $error("band %0d frame spare below its floor", band);
         assert (22'(spare[band]) <= frame_spare[band] && spare[band] <= $signed({3'd0, room[band]}))
           else $error("band %0d spare above frame spare or room", band);
         assert (!cut_here || (cut_bytes <= 14'(room[band]) && cut_bytes >= 14'd8))

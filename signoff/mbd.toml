@@ -94,7 +94,12 @@ fails = "bench:run/test=no_credit+fade+fade_short"
 # A marker that may name the E-band while another is owed must fail the owed_markers run
 [[fault]]
 patch = "tests/cases/marker_owed_rule_eco3.patch"
-fails = "bench:run/test=reset_eb+owed_markers"
+fails = "bench:run/test=reset_eb+owed_markers+marker_flood"
+
+# A marker that takes frame spare without a floor must fail the marker_flood run
+[[fault]]
+patch = "tests/cases/marker_floor_eco3.patch"
+fails = "bench:run/test=reset_eb+owed_markers+marker_flood"
 
 # Netlist structure
 [[allow]]

@@ -118,15 +118,27 @@ State              Rule
 table[b][16]       payload bytes per frame for each level, 20 bits, ring registers
 credit[b]          signed, bytes the framer can still take in this frame.
                    Falls by 8 for each word the framer takes (headers and
-                   padding included) and saturates at its most negative value.
+                   padding included), but a header-only marker cut while
+                   frame_spare[b] is below -32,760 is not charged, so
+                   frame_spare[b] never falls below -32,768.
 queued[b]          bytes cut to the band and not yet taken by its framer
                    (in the lane and in the egress FIFO). A cut adds its
                    egress bytes to queued only. A word taken subtracts 8 from
                    queued and 8 from credit.
-frame_spare[b]     credit[b] - queued[b], signed
+frame_spare[b]     credit[b] - queued[b], signed, at least -32,768. A cut
+                   leaves it at 0 or more and a reload at -4,096 or more.
+                   Each header-only marker takes 8 from it, down to -32,768
+                   and no further.
 room[b]            fifo_bytes[b] - queued[b], with 4,096 (E) and 2,048 (S)
 spare[b]           min(frame_spare[b], room[b])
 =================  ======================================================
+
+Markers come without bound within a frame: every E-band reset puts one on
+sub-6, each E-band reset may be as short as 20 ``clk_eb`` cycles, and no
+document limits how many come between two sub-6 frame starts. The floor of
+frame spare keeps ``spare[b]`` within its 16 bits. A band at the floor is far
+below the 8 bytes that a cut needs, and its next reload sets its frame spare
+from the table again.
 
 A fragment is cut only when a packet (or its rest) is at the queue head and
 the band named by ``next_band`` is eligible:

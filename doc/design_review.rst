@@ -734,8 +734,8 @@ Faults found after release
 DF-1 and DF-2 were found in the RTL that both delivered blocks carry after
 release 1.5 and are mended in release 1.6. DF-3 was left by the first mend
 and is mended in release 1.7, and DF-4 is a case of the message model that
-had no bench test in 1.6. Each mend is in the RTL of every level, and both
-delivered blocks are laid out again from it.
+had no bench test in 1.6. DF-5 is mended in release 1.8. Each mend is in the
+RTL of every level, and both delivered blocks are laid out again from it.
 
 .. list-table::
    :header-rows: 1
@@ -797,3 +797,15 @@ delivered blocks are laid out again from it.
        and 3 markers for 2, 3 and 4 resets).
      - owed_markers (after reset_eb); sign-off's planted fault of the marker
        rule before 1.6, which owed_markers must catch
+   * - DF-5
+     - Thousands of E-band resets within one sub-6 frame, with sub-6 named.
+       Each reset marker took 8 bytes of sub-6 frame spare without bound.
+       The scheduler's simulation check fired below -4,096 bytes, and past
+       -32,768 bytes the 16-bit spare wrapped positive, sub-6 was cut whole
+       packets it had no credit for and its egress FIFO overflowed.
+     - serious
+     - A header-only marker holds frame spare and spare at or above
+       -32,768 bytes, on either band. A band there is far below the 8 bytes
+       that a cut needs until its next reload.
+     - marker_flood (after reset_eb and owed_markers); sign-off's planted
+       fault of the unbounded marker, which marker_flood must catch

@@ -4,11 +4,14 @@ Heidelberg-MBD integration notes
 Release 1.7 of Heidelberg-MBD is delivered as two hard blocks. The first
 chip takes ``mbd``, and the second chip takes the power-recovered
 derivative ``mbd_compact_lp`` (section "Power-recovered derivative"). Both
-have release 1.3's function with the two mends of release 1.6 and one of
-1.7. In 1.6 a band named as next that cannot carry is given up by a marker
-on the other band, and every two-clock FIFO and handshake hands its reset
-over by request and acknowledge. In 1.7 a band whose level has a table
-entry below 8 bytes is left out and given up like one at an entry of 0. Each
+have release 1.3's function with the two mends of release 1.6 and one each
+of 1.7 and 1.8. In 1.6 a band named as next that cannot carry is given up by
+a marker on the other band, and every two-clock FIFO and handshake hands its
+reset over by request and acknowledge. In 1.7 a band whose level has a table
+entry below 8 bytes is left out and given up like one at an entry of 0. In
+1.8 a header-only marker holds its band's frame spare at -32,768 bytes or
+more, so E-band resets without number within one sub-6 frame no longer wrap
+the scheduler's spare. Each
 block comes with its GDS, an abstract LEF, Liberty timing models for each
 mode at the three corners, the routed netlist, SPEF and the constraints of
 both modes (``make handoff`` collects the block's). This note gives what the

@@ -373,6 +373,13 @@ The E-band is not chosen again until the core sees the reset end and the
 marker has been cut. So every E-band fragment lost in the reset lies before
 the marker in cut order, and every E-band fragment after it is sent.
 
+Each marker is a sub-6 word and takes 8 bytes of sub-6 frame credit, so many
+E-band resets within one sub-6 frame can take that credit below zero. Sub-6
+then gets no fragment but markers until a frame start or a level change
+loads its credit again. Sub-6 frame spare (credit less the bytes queued for sub-6)
+is held at -32,768 bytes or more, and a marker that would take it lower is
+not charged.
+
 An E-band reset still asserted when the core leaves reset is seen as a new
 one, so such a power-on starts with a discarded header-only E-band fragment
 (number 0) and a marker, and the first E-band fragment sent carries number 1.
@@ -398,7 +405,8 @@ band's FIFO has room for one word, before any other cut:
 Nothing is discarded, so a packet in progress goes on after the marker, on
 the other band. An E-band reset seen while a give-up marker is owed cancels
 it, and the reset is then handled as above. Each marker counts as a fragment
-of its band in the counters.
+of its band in the counters, and takes 8 bytes of that band's frame credit
+with the same floor as a reset marker.
 
 Where requests meet
 -------------------

@@ -994,7 +994,9 @@ is scaled down: a 4-word buffer, FIFOs of 3 and 2 words, a need cap of 16
 bytes, tables of 32 or 8 (E-band) and 24 or 8 (sub-6) bytes and a third
 level of 4 bytes on both, an entry too small for a cut. To stay within five minutes a frame start comes only to
 a band out of credit, and a scaling loads either 0 or half the new entry
-after two cycles.
+after two cycles. The floor of frame spare (-32,768 bytes) lies far outside
+the scaled range and is left out. The pipeline model keeps credit within
+that range by saturating it at -16 when a word is taken.
 
 Verification
 ------------
@@ -1033,6 +1035,10 @@ fade_short         the fade run with an entry of 4 bytes at the faded level
 owed_markers       two, three and four short E-band resets while the sub-6 FIFO is full
                    and sub-6 sits at a level whose entry is 0: 2, 3 and 3 reset markers,
                    and every packet after the last reset is delivered
+marker_flood       4,200 short E-band resets within one sub-6 frame while the E-band sits
+                   at a level of 4 bytes, so that sub-6 is named and its frame spare
+                   falls to the floor. A marker for each reset, nothing cut to sub-6
+                   before its next frame start, and every packet delivered after it
 ring_access        every register, errors, frames for other nodes, counter snapshot
                    under traffic, frame while one is held
 small_packets      1- to 8-byte packets behind errored ones with no credit, so that the
@@ -1049,8 +1055,8 @@ then 0x34 to 0x37 and the identity read through the ring, a MAC-side reset
 in an errored packet and the counters read again. The design check allows
 twelve runs, so some tests run one after the other in one run:
 ``ring_access`` and ``reset_ring``, ``reset_core`` and ``counter_reset``,
-``reset_eb`` and ``owed_markers``, and ``no_credit``, ``fade`` and
-``fade_short``.
+``reset_eb``, ``owed_markers`` and ``marker_flood``, and ``no_credit``,
+``fade`` and ``fade_short``.
 
 The modulation run also changes the level in the middle of a 1/64 step of a
 4,000-cycle frame, where the reference checks the scaled credit exactly.

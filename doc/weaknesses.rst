@@ -2,7 +2,7 @@ Heidelberg-MBD known weaknesses
 ===============================
 
 This is the list of known weaknesses and limits of every release of
-Heidelberg-MBD, from 1.0 to release 1.7, which lays out both delivered blocks
+Heidelberg-MBD, from 1.0 to release 1.8, which lays out both delivered blocks
 again from the mended RTL. Each item stands
 under the release that brought it, with its figures and the run or check that
 gives them. Each release record in ``runs/`` also keeps the list as it stood
@@ -212,11 +212,11 @@ Release 1.7
   less than 8 bytes of frame spare by a scaling in mid-frame. It is not given
   up then, and a named band waits for its next frame start, as any band out
   of frame credit does.
-- Every reset marker takes 8 bytes of sub-6 credit. In a simulation with no
-  payload tables written and no sub-6 frame start, 512 E-band resets took the
-  sub-6 frame spare below -4,096 bytes, and the scheduler's simulation check
-  of that bound fired. Its 22 bits hold far more, and a sub-6 frame start
-  loads the credit again, but the effect of a longer run was not analysed.
+- Every reset marker takes 8 bytes of sub-6 frame spare, without a bound.
+  Past -32,768 bytes (about 4,100 markers within one sub-6 frame at a frame
+  credit of 8 bytes) the scheduler's 16-bit spare wraps positive, and sub-6
+  is cut packets it has no credit for, more than its egress FIFO holds.
+  Release 1.8 mends it.
 - In the zero-delay simulation, registers on ``clk_s6`` sample registers on
   ``clk_core`` at coinciding edges with the new value, one core cycle early,
   on every path from ``clk_core`` to ``clk_s6``. The bench's sub-6 timing can

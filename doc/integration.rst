@@ -10,8 +10,9 @@ a marker on the other band, and every two-clock FIFO and handshake hands its
 reset over by request and acknowledge. In 1.7 a band whose level has a table
 entry below 8 bytes is left out and given up like one at an entry of 0. In
 1.8 a header-only marker holds its band's frame spare at -32,768 bytes or
-more, so E-band resets without number within one sub-6 frame no longer wrap
-the scheduler's spare. Each
+more, so any number of E-band resets within one sub-6 frame leaves sub-6
+without credit until its next frame start and no longer wraps the
+scheduler's spare. Each
 block comes with its GDS, an abstract LEF, Liberty timing models for each
 mode at the three corners, the routed netlist, SPEF and the constraints of
 both modes (``make handoff`` collects the block's). This note gives what the

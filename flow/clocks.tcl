@@ -156,16 +156,22 @@ proc register_mean {domain} {
   return [mean [dict get [domain_arrivals [clock_sinks] $domain] registers]]
 }
 
-# The buffer behind a domain's mux, in front of which its root is padded
-proc root_buffer {domain} {
+# The buffers behind a domain's mux, in front of which its root is padded. The tree builder can
+# split the root at the mux (run F42: two buffers on clk_core's mux net, and the pads in front of
+# one of them left half the core registers 0.4 ns early), so all of them take the same pads.
+proc root_buffer_pins {domain} {
   set mux [[block] findInst [dict get $::domain_muxes $domain]]
+  set pins {}
   foreach iterm [[[$mux findITerm X] getNet] getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-      return $inst
+      lappend pins [$inst getName]/A
     }
   }
-  error "no buffer behind the $domain clock mux"
+  if {![llength $pins]} {
+    error "no buffer behind the $domain clock mux"
+  }
+  return $pins
 }
 
 # Clock paths are padded with plain buffers, whose delay follows the trees' from corner to corner;
@@ -178,9 +184,9 @@ set padding_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 proc balance_core_and_s6 {} {
   set tolerance [expr {[info exists ::env(CORE_S6_BALANCE)] ? $::env(CORE_S6_BALANCE) : 0.03}]
   if {[register_mean s6] > [register_mean core]} {
-    pad_domain core [[root_buffer core] getName]/A s6 "" $tolerance
+    pad_domain core [root_buffer_pins core] s6 "" $tolerance
   } else {
-    pad_domain s6 [[root_buffer s6] getName]/A core "" $tolerance
+    pad_domain s6 [root_buffer_pins s6] core "" $tolerance
   }
 }
 
@@ -394,16 +400,16 @@ proc forward_clock {driver root_net} {
       [[lindex $best 0] getName] [lindex $choice 0] $target]
 }
 
-# Buffers in front of a pin until the domain's register mean comes within 30 ps of the
+# Buffers in front of one or more pins until the domain's register mean comes within 30 ps of the
 # reference domain's, or no cell brings it closer
-proc pad_domain {domain pin reference {prefix ""} {tolerance 0.03}} {
+proc pad_domain {domain pins reference {prefix ""} {tolerance 0.03}} {
   set cells $::padding_cells
   for {set step 0} {$step < 40} {incr step} {
     set gap [expr {[register_mean $reference] - [register_mean $domain]}]
     puts [format "clocks: %s registers %.3f ns ahead of %s registers" $domain $gap $reference]
     if {$gap < $tolerance} return
     set name ${prefix}${domain}_clock_delay_$step
-    set inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $pin] \
+    set inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $pins] \
         -buffer_name $name -net_name $name]
     set inst [[block] findInst [get_full_name $inst]]
     set best {}

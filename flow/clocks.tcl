@@ -384,6 +384,16 @@ proc forward_clock {driver root_net} {
   set old_net [$input getNet]
   $input disconnect
   $input connect [lindex $best 0]
+  # A level can set the driver beside the leaf's buffer (FORWARD_AT_LEAF), so that the leaf sees a
+  # short stub and the driver takes the wire to the port. In build L25 the leaf drove that wire
+  # itself, and its registers' clock pins slewed 242 ps at the typical corner.
+  if {[info exists ::env(FORWARD_AT_LEAF)]} {
+    set leaf_buffer [[[lindex $best 0] getFirstOutput] getInst]
+    lassign [$leaf_buffer getLocation] x y
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    detailed_placement
+  }
   set choice {}
   foreach cell {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
     $driver swapMaster [cell_master $cell]

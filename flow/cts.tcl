@@ -30,6 +30,18 @@ set port_driver [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 -load_pi
     -buffer_name clk_s6_out_driver -net_name s6_clock]]
 detailed_placement
 
+# Core root
+# The tree builder moves the core mux to where clk_core's tree starts, and the way into clk_s6
+# starts there too. A level whose sub-6 registers then lie far from it holds the mux at a place of
+# its own (CORE_ROOT_AT, x and y in um). Build L24 had its mux 1,300 um from the sub-6 registers,
+# which came 0.57 ns after the core ones at the slow corner.
+if {[info exists ::env(CORE_ROOT_AT)]} {
+  lassign $::env(CORE_ROOT_AT) x y
+  $core_mux setLocation [dbu $x] [dbu $y]
+  detailed_placement
+  $core_mux setPlacementStatus FIRM
+}
+
 # Trees
 # Fanout 8 is the kit's limit on clock nets too. Gate copies would break the pairing of registers and
 # gates by name, so none are made, and no tree waits for another one to spare hold cells.

@@ -384,14 +384,14 @@ proc forward_clock {driver root_net} {
   set old_net [$input getNet]
   $input disconnect
   $input connect [lindex $best 0]
-  # A level can set the driver beside the leaf's buffer (FORWARD_AT_LEAF), so that the leaf sees a
-  # short stub and the driver takes the wire to the port. In build L25 the leaf drove that wire
-  # itself, and its registers' clock pins slewed 242 ps at the typical corner.
+  # A level can put a buffer beside the leaf's own (FORWARD_AT_LEAF), so that the leaf sees a short
+  # stub and that buffer takes the wire to the driver at the port. In build L25 the leaf drove that
+  # wire itself, and its registers' clock pins slewed 242 ps at the typical corner. The driver stays
+  # at the port, since a timing model reads a long wire on an output net 0.25 ns short (build L27).
   if {[info exists ::env(FORWARD_AT_LEAF)]} {
-    set leaf_buffer [[[lindex $best 0] getFirstOutput] getInst]
-    lassign [$leaf_buffer getLocation] x y
-    $driver setLocation $x $y
-    $driver setPlacementStatus PLACED
+    lassign [[[[lindex $best 0] getFirstOutput] getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$driver getName]/A] \
+        -location [list [microns $x] [microns $y]] -buffer_name clk_s6_out_tap -net_name clk_s6_out_tap
     detailed_placement
   }
   set choice {}

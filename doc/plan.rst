@@ -876,9 +876,13 @@ record entries, beat, egress      with their write, accept or load              
 of both ingress macros and of the upper sub-6 macro fenced in their channels,
 spare groups aimed 6 um inside each reach, a ``buf_4`` behind each gate, sized
 up where its output slew passes the tree's 0.16 ns bound at slow, the banks'
-clocks 0.25 ns ahead of their interface registers (0.15 ns for the other
+clocks 0.20 ns ahead of their interface registers (0.15 ns for the other
 SRAMs), because the gated write registers come earlier at the fast corner than
-at the slow one, where the tree is balanced, a downsizing stage after the
+at the slow one, where the tree is balanced, the core clock mux held at
+1485, 516 um before the trees are built, which keeps the way into the sub-6
+tree short (the tree builder had put it 1,300 um from the sub-6 registers, and
+they came 0.57 ns after the core ones), a buffer beside the sub-6 leaf that
+feeds ``clk_s6_out``'s driver at the port, a downsizing stage after the
 routed setup round that keeps 0.15 ns of setup, and a 25% capacitance margin
 in the fast-corner repair rounds. A last stage after the shift round moves a
 buffer that a routed repair round left out of every spare group's reach, far

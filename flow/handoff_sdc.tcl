@@ -1,5 +1,25 @@
 # Stand-alone constraints of one mode for the hand-off, from the routed block
-source $::env(FLOW_DIR)/setup.tcl
+
+# One corner's constraints are written in sign-off's timer (HANDOFF_TIMER=sta) on the hand-off
+# netlist and that corner's hand-off SPEF. The port budget helper takes its pins there by the same
+# rule as in sign-off, which counts latch enables among the register clock pins. The layout tool's
+# copy of the helper takes rising-edge flops alone, and in run F44 it picked u_ingress.write_gray[2]
+# for clk_mac at slow where sign-off picked lockup latch scan_lockup_0_1, 15 ps from it.
+set standalone [expr {[info exists ::env(HANDOFF_TIMER)] && $::env(HANDOFF_TIMER) eq "sta"}]
+if {$standalone} {
+  set corners $::env(CORNERS)
+  set corner_suffix {
+    slow {slow_1p08V_125C}
+    fast {fast_1p32V_m40C}
+    typ {typ_1p20V_25C}
+  }
+  proc read_constraints_again {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+  }
+} else {
+  source $::env(FLOW_DIR)/setup.tcl
+}
 
 set handoff $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
@@ -17,9 +37,24 @@ if {$::env(HANDOFF_SDC_STEP) eq "corner" && [llength $corners] != 1} {
 # work folder to leave the results as the layout left them. With HANDOFF_SPEF_DIR, each corner
 # reads the hand-off SPEF of that corner instead, which is then OpenROAD's extraction of the final
 # DEF, the one sign-off's timing reads, so the reference pins are picked on sign-off's parasitics.
-load_stage 6_final 1
+if {$standalone} {
+  if {[llength $corners] != 1} {
+    error "sign-off's timer writes one corner's constraints, not '$corners'"
+  }
+  foreach file [split $::env(LIBERTY_FILES) ,] {
+    read_liberty $file
+  }
+  read_verilog $handoff/mbd.v
+  link_design mbd
+  set spef $handoff/mbd_[lindex [dict get $corner_suffix $corners] 0].spef
+  read_spef $spef
+  puts "handoff sdc: $corners reads [file tail $spef] in sign-off's timer"
+} else {
+  load_stage 6_final 1
+}
 set results $work
-if {[info exists ::env(HANDOFF_SPEF_DIR)] && $::env(HANDOFF_SPEF_DIR) ne ""} {
+if {$standalone} {
+} elseif {[info exists ::env(HANDOFF_SPEF_DIR)] && $::env(HANDOFF_SPEF_DIR) ne ""} {
   foreach corner $corners {
     set spef $::env(HANDOFF_SPEF_DIR)/mbd_[lindex [dict get $corner_suffix $corner] 0].spef
     if {![file readable $spef]} {

@@ -270,15 +270,18 @@ handoff-check-fails: $(HANDOFF_CHECK_DIR)/views.passed $(HANDOFF_CHECK_DIR)/top_
 # reference pins there, as sign-off does at each corner.
 HANDOFF_CORNER_SDC_DIR := $(FLOW_BUILD)/handoff_corner_sdc
 HANDOFF_CORNER_SDCS := $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/mbd_$(model).sdc)
-handoff_corner_env = $(LAYPNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_CORNER_SDC_DIR)/$(1) \
-	HANDOFF_MODE=$(call model_mode,$(1)) CORNERS=$(call handoff_corner,$(call model_suffix,$(1))) $(HANDOFF_SESSION_ENV)
+# Each corner's file is written in sign-off's timer on the hand-off netlist and that corner's hand-off
+# SPEF, where the port budget helper picks its pins by sign-off's rule (latch enables included)
+handoff_corner_env = HANDOFF_TIMER=sta HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_CORNER_SDC_DIR)/$(1) \
+	HANDOFF_MODE=$(call model_mode,$(1)) CORNERS=$(call handoff_corner,$(call model_suffix,$(1))) \
+	LIBERTY_FILES=$(call handoff_liberty,$(call model_suffix,$(1)))
 
 define handoff_corner_sdc_rule
-$(HANDOFF_DIR)/mbd_$(1).sdc: flow/handoff_sdc.tcl flow/setup.tcl tools/handoff.mk constraints/mbd_$(call model_mode,$(1)).sdc \
-		$(RESULTS_DIR)/6_final.odb $(HANDOFF_SESSION_SPEFS)
+$(HANDOFF_DIR)/mbd_$(1).sdc: flow/handoff_sdc.tcl tools/handoff.mk constraints/mbd_$(call model_mode,$(1)).sdc \
+		$(HANDOFF_DIR)/mbd.v $(HANDOFF_DIR)/mbd_$(call model_suffix,$(1)).spef
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_CORNER_SDC_DIR)/$(1) $(LOG_DIR)
 	$(call handoff_corner_env,$(1)) SDC_FILE=constraints/mbd_$(call model_mode,$(1)).sdc HANDOFF_SDC_STEP=corner \
-		$(LAYPNR) flow/handoff_sdc.tcl > $(LOG_DIR)/handoff_sdc_$(1).log 2>&1 \
+		$(HANDOFF_STA) flow/handoff_sdc.tcl > $(LOG_DIR)/handoff_sdc_$(1).log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/handoff_sdc_$(1).log; rm -f $$@; exit 1)
 	grep "^handoff sdc:" $(LOG_DIR)/handoff_sdc_$(1).log
 endef
@@ -326,9 +329,9 @@ $(HANDOFF_CHECK_DIR)/corner_read_$(1).passed: flow/handoff_check.tcl $(HANDOFF_D
 	grep -E "^SDC|PASS" $(HANDOFF_CHECK_DIR)/corner_read_$(1).log
 	touch $$@
 
-$(HANDOFF_CHECK_DIR)/corner_equal_$(1).passed: $(HANDOFF_DIR)/mbd_$(1).sdc $(HANDOFF_SESSION_SPEFS)
+$(HANDOFF_CHECK_DIR)/corner_equal_$(1).passed: $(HANDOFF_DIR)/mbd_$(1).sdc $(HANDOFF_DIR)/mbd_$(call model_suffix,$(1)).spef
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	$(call handoff_corner_env,$(1)) SDC_FILE=$$< HANDOFF_SDC_STEP=compare $(LAYPNR) flow/handoff_sdc.tcl \
+	$(call handoff_corner_env,$(1)) SDC_FILE=$$< HANDOFF_SDC_STEP=compare $(HANDOFF_STA) flow/handoff_sdc.tcl \
 		> $(HANDOFF_CHECK_DIR)/corner_equal_$(1).log 2>&1 \
 		|| (grep -E "^FAIL|^handoff sdc|Error" $(HANDOFF_CHECK_DIR)/corner_equal_$(1).log | head -20; exit 1)
 	grep "^handoff sdc:" $(HANDOFF_CHECK_DIR)/corner_equal_$(1).log

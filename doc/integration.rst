@@ -1,7 +1,7 @@
 Heidelberg-MBD integration notes
 ================================
 
-Release 1.7 of Heidelberg-MBD is delivered as two hard blocks. The first
+Release 1.8 of Heidelberg-MBD is delivered as two hard blocks. The first
 chip takes ``mbd``, and the second chip takes the power-recovered
 derivative ``mbd_compact_lp`` (section "Power-recovered derivative"). Both
 have release 1.3's function with the two mends of release 1.6 and one each
@@ -19,7 +19,7 @@ both modes (``make handoff`` collects the block's). This note gives what the
 chip needs to place, feed, clock, reset, test and time the block, and the
 derivative where it differs. The ports, registers and protocols are in the
 interface document (Heidelberg-MBD interface). Measured figures of the block
-come from run F38 and those of the derivative from run F39, and each names
+come from run F44 and those of the derivative from run F45, and each names
 its run.
 
 Outline and pins
@@ -38,7 +38,7 @@ south edge below the middle of the die, where the ``clk_core`` tree has its
 root. The north edge has no pins.
 
 The die, every pin and the supply stripes are exactly where release 1.3's
-abstract has them, so a chip that has placed release 1.3 takes 1.7 without a
+abstract has them, so a chip that has placed release 1.3 takes 1.8 without a
 floorplan change. The layout inside is new, so every mask layer changes.
 
 The table is generated from the abstract LEF by ``make pin-table``, and
@@ -70,7 +70,7 @@ VDD straps          y = 25 + 100k um from the die's south edge
 VSS straps          y = 75 + 100k um
 sources             one at every crossing of a strap and a stripe, 544 a net
 budget              1.5% of the supply, the block's share of the 3% per rail
-result (F38)        0.051% (0.612 mV) on the worse rail
+result (F44)        0.078% (0.931 mV) on the worse rail
 ==================  ==========================================================
 
 The drops of the block and of the chip add, so the chip must keep its own
@@ -107,7 +107,7 @@ extraction takes the kit's via resistance, and it scales every capacitance
 counted from the ``clk_core`` port, and in shift each domain's branch is
 counted from ``clk_scan``. The port budgets count from a register near the
 register mean, so a neighbour's clock should reach its own port registers at
-about that mean. The figures are from run F38, and
+about that mean. The figures are from run F44, and
 ``scripts/insertion_table.py build/flow/reports/6_clock_sinks_*.txt`` prints
 the table again from a later build. Fast-corner figures at the SRAM pins
 rest on the SRAMs' -55 C views and are estimates.
@@ -115,39 +115,38 @@ rest on the SRAMs' -55 C views and are estimates.
 =====  ======  ===============  ======================  ======================
 Mode   Corner  Clock            Registers (ns)          SRAM clock pins (ns)
 =====  ======  ===============  ======================  ======================
-func   slow    clk_core         2.216 (2.100 to 2.406)  2.147 (2.069 to 2.382)
-func   slow    clk_s6           2.263 (2.239 to 2.328)  2.076 (2.076 to 2.076)
-func   slow    clk_mac          1.407 (1.382 to 1.529)  1.290 (1.273 to 1.307)
-func   slow    clk_eb           1.304 (1.246 to 1.401)  1.168 (1.143 to 1.193)
-func   slow    clk_ring         1.460 (1.385 to 1.502)  none
-func   fast    clk_core         0.962 (0.912 to 0.994)  0.923 (0.885 to 0.993)
-func   fast    clk_s6           0.995 (0.976 to 1.044)  0.909 (0.909 to 0.909)
-func   fast    clk_mac          0.597 (0.572 to 0.689)  0.573 (0.565 to 0.580)
-func   fast    clk_eb           0.555 (0.517 to 0.584)  0.490 (0.482 to 0.497)
-func   fast    clk_ring         0.623 (0.599 to 0.639)  none
-shift  slow    clk_scan (core)  2.513 (2.398 to 2.703)  2.445 (2.367 to 2.679)
-shift  slow    clk_scan (s6)    2.538 (2.514 to 2.602)  2.350 (2.350 to 2.350)
-shift  slow    clk_scan (mac)   2.522 (2.497 to 2.644)  2.405 (2.388 to 2.423)
-shift  slow    clk_scan (eb)    2.486 (2.427 to 2.583)  2.350 (2.325 to 2.375)
-shift  slow    clk_scan (ring)  2.495 (2.420 to 2.537)  none
-shift  fast    clk_scan (core)  1.108 (1.058 to 1.139)  1.069 (1.030 to 1.139)
-shift  fast    clk_scan (s6)    1.153 (1.134 to 1.202)  1.067 (1.067 to 1.067)
-shift  fast    clk_scan (mac)   1.107 (1.082 to 1.199)  1.083 (1.075 to 1.090)
-shift  fast    clk_scan (eb)    1.110 (1.073 to 1.139)  1.046 (1.038 to 1.053)
-shift  fast    clk_scan (ring)  1.069 (1.046 to 1.085)  none
+func   slow    clk_core         2.445 (2.338 to 2.538)  2.347 (2.293 to 2.403)
+func   slow    clk_s6           2.425 (2.400 to 2.474)  2.271 (2.250 to 2.292)
+func   slow    clk_mac          1.380 (1.248 to 1.447)  1.108 (1.078 to 1.137)
+func   slow    clk_eb           1.344 (1.218 to 1.495)  1.226 (1.213 to 1.239)
+func   slow    clk_ring         1.332 (1.288 to 1.365)  none
+func   fast    clk_core         1.061 (1.007 to 1.121)  1.017 (0.982 to 1.050)
+func   fast    clk_s6           1.077 (1.064 to 1.104)  1.020 (1.002 to 1.039)
+func   fast    clk_mac          0.576 (0.546 to 0.605)  0.481 (0.473 to 0.488)
+func   fast    clk_eb           0.559 (0.522 to 0.622)  0.498 (0.496 to 0.500)
+func   fast    clk_ring         0.571 (0.550 to 0.586)  none
+shift  slow    clk_scan (core)  2.786 (2.679 to 2.879)  2.687 (2.634 to 2.743)
+shift  slow    clk_scan (s6)    2.818 (2.793 to 2.866)  2.664 (2.643 to 2.685)
+shift  slow    clk_scan (mac)   2.755 (2.622 to 2.822)  2.482 (2.453 to 2.512)
+shift  slow    clk_scan (eb)    2.827 (2.700 to 2.977)  2.708 (2.695 to 2.722)
+shift  slow    clk_scan (ring)  2.784 (2.739 to 2.816)  none
+shift  fast    clk_scan (core)  1.238 (1.184 to 1.298)  1.194 (1.159 to 1.228)
+shift  fast    clk_scan (s6)    1.298 (1.285 to 1.325)  1.241 (1.223 to 1.260)
+shift  fast    clk_scan (mac)   1.191 (1.160 to 1.219)  1.095 (1.088 to 1.102)
+shift  fast    clk_scan (eb)    1.238 (1.201 to 1.301)  1.177 (1.175 to 1.179)
+shift  fast    clk_scan (ring)  1.179 (1.158 to 1.194)  none
 =====  ======  ===============  ======================  ======================
 
-In run F38 the largest arrival, 2.703 ns from ``clk_scan`` to the core
+In run F44 the largest arrival, 2.977 ns from ``clk_scan`` to the E-band
 registers in shift at the slow corner, is within the 3.0 ns limit of the
 specification.
 
 The clock tree is built to reach the SRAM clock pins ahead of the registers
-that drive their inputs, to ease hold into the SRAMs. In run F38 the SRAM
-pins of each domain are reached on average 0.07 to 0.19 ns ahead of its
-register mean at the slow corner and 0.02 to 0.09 ns at the fast corner, as
-the table shows. Only the core clock pin of the upper sub-6 SRAM
-(``u_egress_s6.u_sram_high``, pin ``A_CLK``) is reached after the register
-mean, by 0.17 ns at the slow corner and 0.03 ns at the fast corner.
+that drive their inputs, to ease hold into the SRAMs. In run F44 the SRAM
+pins of each domain are reached on average 0.10 to 0.27 ns ahead of its
+register mean at the slow corner and 0.04 to 0.10 ns at the fast corner, as
+the table shows. No SRAM clock pin is reached after its domain's register
+mean.
 ``make hold-report`` lists each pin against its registers.
 
 Forwarded sub-6 clock
@@ -157,9 +156,9 @@ The sub-6 framer must clock its port logic from ``clk_s6_out`` and from no
 other copy of ``clk_core`` divided by two, because the block's divider sets
 the phase at each core reset. The clock leaves from a leaf of the block's
 ``clk_s6`` tree at about the mean arrival of the sub-6 registers. With a
-10 fF load the models of run F38 put it 2.19 ns after the ``clk_core``
-port at slow and 0.97 ns at fast, against sub-6 register means of 2.26 and
-0.99 ns. A core reset of twelve ``clk_core`` cycles or more stops it low,
+10 fF load the models of run F44 put it 2.37 ns after the ``clk_core``
+port at slow and 1.06 ns at fast, against sub-6 register means of 2.43 and
+1.08 ns. A core reset of twelve ``clk_core`` cycles or more stops it low,
 and after one of eleven cycles or more it starts again in a fixed phase to
 ``clk_core`` (interface document, section "Ports"). In shift it carries ``clk_scan``.
 
@@ -246,7 +245,7 @@ Apart from the spare flops, the ``clk_s6`` divider is the one register
 outside the chains. Every SRAM is idle while ``scan_en`` is high, so the
 SRAMs keep their contents through a shift and draw no access current in it.
 
-The chains of run F38 are:
+The chains of run F44 are:
 
 =====  =====  ==============  ===========================
 Chain  Flops  Lockup latches  Domains from scan_in
@@ -293,9 +292,9 @@ The block carries groups of spare cells so that a later fix can be made in
 the metal layers alone. The groups are placed after the clock trees and the
 repair rounds, ahead of routing, so that they cover the trees' and the
 repairs' buffers too. The plan (sections "Spare cells" and "Compact
-derivative") gives the mix, the spread and the reasons. In run F38 each of
-the 103 groups holds 13 spares and 4 tie cells, 1,751 cells and 21,305 um2
-in all, 2.82% of the standard-cell area without spares, fillers and antenna
+derivative") gives the mix, the spread and the reasons. In run F44 each of
+the 102 groups holds 13 spares and 4 tie cells, 1,734 cells and 21,098 um2
+in all, 2.79% of the standard-cell area without spares, fillers and antenna
 diodes:
 
 ================  =========  ====================================================
@@ -344,14 +343,14 @@ drawn in the signal layers, Metal1 to Metal5, and their vias.
 **Reach.** The groups are placed so that every logic cell lies within
 150 um (Manhattan) of a group's centre, the scheduler's registers within
 100 um and the ring node's and the parser's within 140 um, and no cell of a
-group lies more than 50 um from its centre. In run F38 every logic cell is
-within 145.2 um, the scheduler's registers within 94.8 um, the ring node's
-and the parser's within 136.0 um, and the widest group spreads 12.7 um. At
+group lies more than 50 um from its centre. In run F44 every logic cell is
+within 145.5 um, the scheduler's registers within 94.9 um, the ring node's
+and the parser's within 134.5 um, and the widest group spreads 12.7 um. At
 the slow corner a ``nand2`` driving 150 um of wire costs 0.341 ns, against
 0.111 ns beside its load.
 
 **By region.** The die in thirds, west to east and south to north, each
-group counted where its centre lies (``make spare-report``, run F38):
+group counted where its centre lies (``make spare-report``, run F44):
 
 =============  ======  =====  ===  ===  ====  =====  ====  =====  =====  =======  =====  =====
 Region         Groups  a21oi  buf  inv  mux2  nand2  nor2  nor2b  o21ai  sdfrbpq  tielo  xnor2
@@ -359,12 +358,12 @@ Region         Groups  a21oi  buf  inv  mux2  nand2  nor2  nor2b  o21ai  sdfrbpq
 north west     9       9      9    18   9     18     18    9      9      9        36     9
 north centre   12      12     12   24   12    24     24    12     12     12       48     12
 north east     9       9      9    18   9     18     18    9      9      9        36     9
-middle west    7       7      7    14   7     14     14    7      7      7        28     7
-middle centre  8       8      8    16   8     16     16    8      8      8        32     8
+middle west    9       9      9    18   9     18     18    9      9      9        36     9
+middle centre  9       9      9    18   9     18     18    9      9      9        36     9
 middle east    11      11     11   22   11    22     22    11     11     11       44     11
-south west     13      13     13   26   13    26     26    13     13     13       52     13
-south centre   18      18     18   36   18    36     36    18     18     18       72     18
-south east     16      16     16   32   16    32     32    16     16     16       64     16
+south west     14      14     14   28   14    28     28    14     14     14       56     14
+south centre   15      15     15   30   15    30     30    15     15     15       60     15
+south east     14      14     14   28   14    28     28    14     14     14       56     14
 =============  ======  =====  ===  ===  ====  =====  ====  =====  =====  =======  =====  =====
 
 The south centre, under the bank column, holds the ring node, the clocking
@@ -400,7 +399,7 @@ The abstract and the six models are also kept in the repository, in
 ``views/``, each with a first line that names the make rule that writes it
 (``make views``). Sign-off builds them again and compares the two, so the
 committed files must be those of the layout that is signed off. They are
-those of run F38. Their abstract holds release 1.3's outline,
+those of run F44. Their abstract holds release 1.3's outline,
 pins, supply stripes and blockages exactly and differs from it only in the
 antenna figures of the pins (compared pin by pin). GDS, netlist and SPEF are
 built by ``make handoff``.
@@ -449,14 +448,14 @@ as the ``-reference_pin`` of every budget, the one whose arrival is nearest
 the mean at the slow, typ and fast corners together.
 
 ==========  ===============  ========================================================================
-Mode        Budget clock     Reference pin (run F38)
+Mode        Budget clock     Reference pin (run F44)
 ==========  ===============  ========================================================================
-func        ``clk_mac``      ``u_ingress.record_memory[6][8]$_DFFE_PP_/CLK``
-func        ``clk_eb``       ``u_egress_eb.held_data[31]$_DFF_P_/CLK``
-func        ``clk_ring``     ``u_ring_node.g_table[8].eb_entry[12]$_SDFF_PP0_/CLK``
-func        ``clk_core``     ``u_fragmenter.u_lane_s6.buffer[3][10]$_SDFFE_PP0P_/CLK`` (scan ports)
+func        ``clk_mac``      ``u_ingress.write_gray[2]$_DFF_P_/CLK``
+func        ``clk_eb``       ``u_egress_eb.eb_tdata[12]$_DFFE_PP_/CLK``
+func        ``clk_ring``     ``u_ring_node.g_table[2].eb_entry[12]$_SDFF_PP0_/CLK``
+func        ``clk_core``     ``u_packet_buffer.bank_output[231]$_DFF_P_/CLK`` (scan ports)
 func        ``clk_s6_out``   none, the budgets count from the clock's edge at its pin
-shift       ``clk_scan``     ``u_fragmenter.u_lane_s6.buffer[0][19]$_SDFFE_PP0P_/CLK``
+shift       ``clk_scan``     ``u_scheduler.reload_value[36]$_SDFFE_PP0P_/CLK``
 ==========  ===============  ========================================================================
 
 Note that the timer credits the clock path that a port's register shares
@@ -490,10 +489,11 @@ Constraints of each mode and corner
 The hand-off also holds one constraint file for each mode and corner,
 ``mbd_func_slow_1p08V_125C.sdc`` and the other five, written by ``make
 handoff-corners`` for the block and by ``make lp-final`` for the
-derivative. Each is written from the final database in a session that holds
-that corner alone, and names as each budget's reference pin the register
-whose arrival is nearest the mean at that corner, which is where sign-off
-counts from. The first line marks it as generated.
+derivative. Each is written in sign-off's timer from the hand-off netlist
+and that corner's hand-off SPEF alone, and names as each budget's reference
+pin the register clock pin whose arrival is nearest the mean at that corner,
+latch enables included, which is where sign-off counts from. The first line
+marks it as generated.
 
 The chip should time each corner with that corner's file. ``make
 handoff-corners-check`` and ``make lp-handoff-corners-check`` read each file
@@ -502,8 +502,10 @@ nothing else, and compare every port's slack with sign-off's at that corner.
 They allow 5 ps with sign-off's own parasitics and 0.15 ns with the
 hand-off SPEF. Both blocks hand off OpenROAD's extraction of the final DEF,
 the extraction that sign-off times, so the two comparisons read the same
-parasitics. In run F38 every file of the block comes within 2.4 ps of
-sign-off (``mac_tkeep[5]`` in func at the fast corner).
+parasitics. On run F44's build every file of the block comes within 2.8 ps
+of sign-off (``ring_in_valid`` in shift at the slow corner, run F48). At
+slow the func file counts ``clk_mac`` from lockup latch
+``scan_lockup_0_1``, as sign-off does.
 
 Power-recovered derivative
 --------------------------
@@ -522,7 +524,7 @@ list (``make lp-spare-report``). Its abstract and models are kept in
 The die is 2,355.84 by 1,474.20 um and is placed at R0 or MX like the
 block's. The die, every pin and the supply stripes are exactly those of the
 abstract in ``views/compact/``, which the second chip has placed, and the
-abstract of run F39 differs from it only in the antenna figures,
+abstract of run F45 differs from it only in the antenna figures,
 so the chip needs no floorplan change. Every interface keeps the edge it has
 on the block and the order of its pins along that edge, but the positions
 differ, because each interface sits at the mouth of its SRAM channel in the
@@ -538,35 +540,41 @@ The power pins are the same TopMetal1 stripes, 4 um wide, one pair every
 75.6 um (31 stripes a net), fed by the chip's TopMetal2 straps at the 100 um
 pitch assumed for the block: 465 VDD and 434 VSS crossings. The spare groups
 are designed in with the block's mix and names and aimed 6 um inside each
-reach. In run F39 there are 99 groups (1,683 cells, 2.73% of the
+reach. In run F45 there are 96 groups (1,632 cells, 2.66% of the
 standard-cell area without spares, fillers and antenna diodes), every logic
-cell lies within 149.7 um of a group's centre, the scheduler's registers within
-86.1 um and the ring node's and the parser's within 125.1 um. Its eight
-scan chains hold 886 to 889 flops each in run F39, with 19 lockup latches in
+cell lies within 142.2 um of a group's centre, the scheduler's registers within
+86.8 um and the ring node's and the parser's within 124.8 um. Its eight
+scan chains hold 886 to 888 flops each in run F45, with 19 lockup latches in
 all. The capture registers of all four ingress and sub-6 SRAMs are fenced
-along their pin rows, and the longest SRAM read wire is 309.5 um.
+along their pin rows, and the longest SRAM read wire is 251.1 um.
 
 Power at the typical corner, estimates on the kit's typical views:
 
 ============================================  ========================
-Workload                                      Run F39
+Workload                                      Run F45
 ============================================  ========================
-sustained bench workload, sign-off's check    66.96 mW
-sustained bench workload, project's script    62.830 mW
-idle (framers ready, no MAC traffic)          8.200 mW
-scan shift, project's script                  19.18 mW
+sustained bench workload, sign-off's check    67.02 mW
+sustained bench workload, project's script    62.887 mW
+idle (framers ready, no MAC traffic)          8.382 mW
+scan shift, project's script                  19.15 mW
 ============================================  ========================
 
 The derivative gates most of its registers' clocks, so its idle power is
 about an eighth of its power under the sustained workload, and its current
 rises within a cycle when traffic starts. In scan shift every gate is open.
-Its clock insertion delay in run F39 is up to 2.911 ns at the slow corner in
-shift and 2.611 ns in func, within the 3.0 ns target, and the
+Its clock insertion delay in run F45 is up to 2.757 ns at the slow corner in
+shift and 2.586 ns in func, within the 3.0 ns target, and the
 chip's clock balancing takes it from the timing models as for the block.
+
+The derivative's ``clk_s6_out`` driver stays at the port, and a buffer
+beside the sub-6 leaf nearest the port drives the wire to it. With a 10 fF
+load the models of run F45 put the clock 2.75 ns after the ``clk_core`` port
+at slow and 1.20 ns at fast, later than the derivative's sub-6 register means
+of 2.39 and 1.03 ns.
 
 The derivative's hand-off SPEF is OpenROAD's extraction of the final DEF
 with the kit's rules, the extraction that sign-off times (capacitance scaled
 by 1.12 at slow and 0.88 at fast), as the block's is. The derivative's constraints of each mode and corner pick
 their reference pins on its hand-off SPEF, so a chip that reads that SPEF
-and a corner's file gets sign-off's port figures, within 0.7 ps in run
-F39.
+and a corner's file gets sign-off's port figures, within 2.8 ps on run
+F45's build (run F49).

@@ -231,3 +231,20 @@ Release 1.7
 - The spare check leaves antenna diodes out of the logic cells that the
   reach covers. In run F32 a diode on port net ``scan_in[2]`` at the block's
   south edge lay 199.9 um from the nearest group.
+
+Release 1.8
+-----------
+
+- The power-recovered level holds its core clock mux at 1485, 516 um, a
+  place chosen on build L24's placement. In trials of the clock tree stage
+  on that placement the latest register arrival moved by 0.23 ns between
+  this place and one 120 um away, so a new netlist or placement can need
+  another place.
+- The block's latest clock arrival is 2.977 ns, at the E-band registers in
+  shift at the slow corner in run F44, 23 ps inside the 3.0 ns insertion
+  delay target.
+- No bench run takes the E-band's frame spare to its floor of -32,768
+  bytes. The E-band's give-up markers use the same logic as the reset
+  markers on sub-6, which the ``marker_flood`` run takes to the floor.
+- The pipeline model leaves the floor of frame spare out, since it lies far
+  outside the model's scaled range.

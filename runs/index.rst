@@ -115,6 +115,20 @@ F38    sign-off     31,500      +0.407       0           +0.059     --         0
 F39    sign-off     26,913      +0.295       0           +0.082     --         0      769,454     release-1.7.rst
 F40    release      31,500      +0.407       0           +0.059     --         0      776,824     release-1.7.rst
 F41    release      26,913      +0.295       0           +0.082     --         0      769,454     release-1.7.rst
+F42    sign-off     31,482      --           --          --         --         --     --          release-1.8.rst
+F43    sign-off     26,865      -0.247       --          --         --         --     --          release-1.8.rst
+B5     sign-off     --          +0.328       --          +0.094     --         --     --          release-1.8.rst
+L24    sign-off     --          +0.258       --          +0.085     --         --     --          release-1.8.rst
+L25    sign-off     --          +0.130       --          +0.085     --         --     --          release-1.8.rst
+L26    cts          --          --           --          --         --         --     --          release-1.8.rst
+L27    sign-off     --          +0.248       --          +0.085     --         --     --          release-1.8.rst
+L28    sign-off     --          +0.229       --          +0.069     --         --     --          release-1.8.rst
+F44    sign-off     31,482      +0.328       0           +0.094     --         0      776,284     release-1.8.rst
+F45    sign-off     26,865      +0.229       0           +0.069     --         0      765,377     release-1.8.rst
+F46    release      31,482      +0.328       0           +0.094     --         0      776,284     release-1.8.rst
+F47    release      26,865      +0.229       0           +0.069     --         0      765,377     release-1.8.rst
+F48    hand-off     --          --           --          --         --         --     --          release-1.8.rst
+F49    hand-off     --          --           --          --         --         --     --          release-1.8.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
@@ -211,3 +225,12 @@ build folder in a fresh clone, the block's chain under the even number and the p
 level's under the odd one. F30, F31, F34 and F35 were stopped during the DRC, and the slack
 columns of F30 and F31 were not read. F40 and F41 are the release bars on F38's and F39's builds. Their overflow column is
 not read.
+
+F42 to F49 are the runs of release 1.8 (``release-1.8.rst``). F42 and F44 are ``make signoff`` from
+an empty build folder in a fresh clone, the block's chain under the even number and the
+power-recovered level's under the odd one. F42 was stopped during the DRC, and only F43's setup
+slack was read. B5 and L24 to L28 are working builds, each the whole layout of one level, judged by
+sign-off's slack, electrical, clocks and parasitics checks alone and by the project's clock checks;
+L26 was stopped at its clock tree stage. F46 and F47 are the release bars on F44's and F45's builds,
+and F48 and F49 their hand-off corner checks with the hand-off scripts of ec44a88. Their overflow column is not read.
+

@@ -9,7 +9,7 @@ far end rebuild the packets in order from both bands. The block is built flat
 in IHP SG13G2 at 122.88 MHz, with ten of the kit's SRAMs and about 31,000
 cells.
 
-Two blocks are delivered, both release 1.7:
+Two blocks are delivered, both release 1.8:
 
 - `mbd`, the first chip's block, in the 1.x die with release 1.3's pins. It
   replaces release 1.3, which was made on the routed databases of 1.0 to 1.2.
@@ -17,19 +17,18 @@ Two blocks are delivered, both release 1.7:
   derivative in 85% of that area with release 1.4's pins. It replaces
   release 1.5.
 
-Release 1.7 mends a fault of the scheduler that both blocks share and lays
-both out again from the mended RTL. Release 1.6 gave up a band named as next
-band at a level whose payload table entry is 0, but a band at a level of 1 to
-7 bytes, too small for a cut, still held all traffic. A level whose entry is
-below 8 bytes now counts as one of 0, in the choice and in the give-up. The
-bench also gains a run for the protocol model's case of several E-band
-resets owed together, and the interface document states the reset windows
-exactly. The far end's rules are those of 1.6 (see `doc/interface.rst`,
-section "Reassembly").
+Release 1.8 mends a fault of the scheduler that both blocks share and lays
+both out again from the mended RTL. Every reset marker takes 8 bytes of
+sub-6 frame spare, and nothing bounded it within a frame: past -32,768 bytes
+the scheduler's 16-bit spare wrapped positive, and sub-6 was then cut packets
+it had no credit for, more than its egress FIFO holds. A header-only marker
+now holds frame spare and spare at or above -32,768 bytes on either band. The
+far end's rules are those of 1.6 (see `doc/interface.rst`, section
+"Reassembly").
 
-![The first chip's block, release 1.7](runs/images/mbd_final.png)
+![The first chip's block, release 1.8](runs/images/mbd_final.png)
 
-The picture is the final layout of `mbd` in run F38, drawn from that run's
+The picture is the final layout of `mbd` in run F44, drawn from that run's
 build with the script of `make readme-image`: the ingress pair on the west edge, the bank column in the
 middle, the E-band pair in the north-east and the sub-6 pair in the
 south-east.
@@ -37,67 +36,67 @@ south-east.
 ## Targets and results
 
 The figures come from one run of `make signoff SIGNOFF_FLAGS=--record` from
-an empty build folder in a fresh clone of 1540a36: run F38 is its chain of
-`mbd` and run F39 its chain of `mbd_compact_lp`. Runs F40 and F41 are the
-release bars on those builds. Slack is sign-off's, with its extracted
-parasitics and 5% OCV, and the other rows are the project's own checks on the
-same builds. The figures of releases 1.0 to 1.6 are in their records,
-`runs/release-1.0.rst` to `runs/release-1.6.rst`.
+an empty build folder in a fresh clone of 1c740b8: run F44 is its chain of
+`mbd` and run F45 its chain of `mbd_compact_lp`. Runs F46 and F47 are the
+release bars on those builds, and runs F48 and F49 the hand-off corner checks
+on them with the hand-off scripts of ec44a88. Slack is sign-off's, with its extracted parasitics and 5%
+OCV, and the other rows are the project's own checks on the same builds. The
+figures of releases 1.0 to 1.7 are in their records, `runs/release-1.0.rst`
+to `runs/release-1.7.rst`.
 
-| Target | Limit | `mbd` 1.7 (F38, F40) | `mbd_compact_lp` 1.7 (F39, F41) | Judged by |
+| Target | Limit | `mbd` 1.8 (F44, F46) | `mbd_compact_lp` 1.8 (F45, F47) | Judged by |
 |---|---|---|---|---|
-| setup, slow corner (1.08 V, 125 C), func / shift | 0 ns | +0.407 / +1.068 ns | +0.295 / +1.185 ns | sign-off slack |
-| hold, fast corner (1.32 V, -40 C), func / shift | 0 ns, aim +0.050 ns | +0.059 / +0.104 ns | +0.082 / +0.111 ns | sign-off slack |
-| hold, slow corner, func / shift | 0 ns | +0.317 / +0.317 ns | +0.284 / +0.284 ns | sign-off slack |
+| setup, slow corner (1.08 V, 125 C), func / shift | 0 ns | +0.328 / +1.362 ns | +0.229 / +0.951 ns | sign-off slack |
+| hold, fast corner (1.32 V, -40 C), func / shift | 0 ns, aim +0.050 ns | +0.094 / +0.113 ns | +0.071 / +0.069 ns | sign-off slack |
+| hold, slow corner, func / shift | 0 ns | +0.322 / +0.322 ns | +0.291 / +0.291 ns | sign-off slack |
 | uncertainty, port budgets, 2 ns crossing bound | as specified | met | met | sign-off sdc, constrained |
 | exceptions inside one clock | proved | 0 unproved | 0 unproved | `make flow-checks` (placed block) |
-| skew in each domain and across clk_core and clk_s6 | 0.6 ns | 0.353 ns (core and s6, shift, slow) | 0.453 ns (core and s6, shift, slow) | `scripts/check_clocks.py` |
-| insertion delay | 3.0 ns | 2.703 ns (core, shift, slow) | 2.911 ns (core, shift, slow) | `scripts/check_clocks.py` |
-| hold-fix cells | under 8% of cell area | 1.78% (1,308 cells) | 2.67% (1,783 cells) | `scripts/check_hold_cells.py` |
-| outline 1.6:1, 53% at the start of placement | 1.6, 53% | 1.602, 53.26% | 1.610, 62.30% (reported, not held) | `scripts/check_outline.py` |
+| skew in each domain and across clk_core and clk_s6 | 0.6 ns | 0.369 ns (mac, slow) | 0.467 ns (core and s6, func, slow) | `scripts/check_clocks.py` |
+| insertion delay | 3.0 ns | 2.977 ns (eb, shift, slow) | 2.757 ns (s6, shift, slow) | `scripts/check_clocks.py` |
+| hold-fix cells | under 8% of cell area | 1.63% (1,139 cells) | 2.22% (1,372 cells) | `scripts/check_hold_cells.py` |
+| outline 1.6:1, 53% at the start of placement | 1.6, 53% | 1.602, 53.27% | 1.610, 62.28% (reported, not held) | `scripts/check_outline.py` |
 | frozen outline, pins and macros | as frozen | 1.x die, release 1.3's pins | release 1.4's die, pins and macros | lock goal, `make pin-table-check`, `make lp-floorplan-reference` |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no TopMetal2 | met | met | sign-off routing, `check_floorplan.py` |
-| static IR drop per rail | 3% | 0.051% | 0.073% | sign-off ir |
+| static IR drop per rail | 3% | 0.078% | 0.079% | sign-off ir |
 | latency, last ingress read to first egress write | 11 core cycles | 10 | 10 (its RTL) | `make latency`, `make lp-latency` |
 | ingress rate, 256-byte packets | 1,000 words / 1,000 cycles | 1,000 | 1,000 | bench workload, sign-off goal |
 | DRC, LVS, antennas | 0 | 0, pass, pass | 0, pass, pass | sign-off drc, lvs, antenna |
-| size (planned about 32,000 cells) | 64,000 | 31,500 synthesized (29,073 logic cells) | 26,913 synthesized (25,283 logic cells) | sign-off size |
-| spare groups: reach, spread, share | 150 um (scheduler 100, ring node and parser 140), 50 um, 1.5% to 3% | 103 groups: 145.2 um (94.8, 136.0), 12.7 um, 2.82% | 99 groups: 149.7 um (86.1, 125.1), 17.0 um, 2.73%, aimed 6 um inside each reach | `make spare-check`, `make lp-spare-check` |
-| SRAM read wires | 300 um (clk_core reads), 500 um (others) | no bound held at this level | 309.5 um (other reads), ingress within 300 um | `check_floorplan.py` |
-| power at the typical corner, workload | 83.2 mW (second chip) | 85.76 mW | 66.96 mW (target 83.2 mW) | sign-off power |
-| idle power, project's script | half of 1.4's 17.719 mW | -- | 8.200 mW | `make lp-power-targets` |
-| shift power at the typical corner | -- | 17.65 mW, SRAMs 0.73 mW | 19.18 mW, SRAMs 0.74 mW | `make shift-power`, `make lp-shift-power` (estimates) |
-| hand-off constraints of each corner against sign-off | 5 ps | 2.4 ps | 0.7 ps | `make handoff-corners-check` |
+| size (planned about 32,000 cells) | 64,000 | 31,482 synthesized (29,174 logic cells) | 26,865 synthesized (25,279 logic cells) | sign-off size |
+| spare groups: reach, spread, share | 150 um (scheduler 100, ring node and parser 140), 50 um, 1.5% to 3% | 102 groups: 145.5 um (94.9, 134.5), 12.7 um, 2.79% | 96 groups: 142.2 um (86.8, 124.8), 13.0 um, 2.66%, aimed 6 um inside each reach | `make spare-check`, `make lp-spare-check` |
+| SRAM read wires | 300 um (clk_core reads), 500 um (others) | no bound held at this level | 251.1 um (other reads), ingress within 300 um | `check_floorplan.py` |
+| power at the typical corner, workload | 83.2 mW (second chip) | 85.83 mW | 67.02 mW (target 83.2 mW) | sign-off power |
+| idle power, project's script | half of 1.4's 17.719 mW | -- | 8.382 mW | `make lp-power-targets` |
+| shift power at the typical corner | -- | 17.67 mW, SRAMs 0.70 mW | 19.15 mW, SRAMs 0.75 mW | `make shift-power`, `make lp-shift-power` (estimates) |
+| hand-off constraints of each corner against sign-off | 5 ps | 2.8 ps (F48) | 2.8 ps (F49) | `make handoff-corners-check` |
 
 The hold-fix share is taken of the standard-cell area without fillers and
-spares (755,520 um2 in `mbd`). Both power figures of the second chip's block
+spares (755,186 um2 in `mbd`). Both power figures of the second chip's block
 are estimates on the kit's typical views.
 
 ## Status
 
-Release 1.7 is commit 1540a36. **SIGNOFF PASS** for `mbd` in runs F38 and
-F40 (release bars) and for `mbd_compact_lp` in runs F39 and F41 (release
+Release 1.8 is commit ec44a88. **SIGNOFF PASS** for `mbd` in runs F44 and
+F46 (release bars) and for `mbd_compact_lp` in runs F45 and F47 (release
 bars). Every project check of both levels passed in those runs but the
-hand-off corner check's self-test, whose wrong-corner input no longer failed
-on this layout; it reads another corner's file since 25bbdc9 and passed on
-F38's build (`runs/release-1.7.rst`). The commits after 1540a36 change
-documents, records and that self-test only. `signoff/pending` has no
-rows.
+block's hand-off corner check, whose func file at the slow corner read the
+MAC ports 15.2 ps from sign-off. The per-corner constraints are written in
+sign-off's timer since 043153a, and on the same builds every file of both
+levels came within 2.8 ps (runs F48 and F49). `signoff/pending` has no
+rows (`runs/release-1.8.rst`).
 
-Closed: the scheduler's fault at a table entry of 1 to 7 bytes, with bench
-run `fade_short` (after `fade`), which fails on the old RTL and passes on
-the new one and which sign-off's planted fault of the old rule must fail;
-bench run `owed_markers` (after `reset_eb`) for the model's case of E-band
-resets owed together, which fails on the marker rule before 1.6; the
-pipeline model with a level of 4 bytes (`make model`); the reset windows
-and the stopping of `clk_s6_out` stated exactly in the interface document;
-new layouts of both delivered blocks at every target above.
+Closed: the scheduler's fault with reset markers without bound, with bench
+run `marker_flood` (after `reset_eb` and `owed_markers`), which fails on the
+old RTL and passes on the new one and which sign-off's planted fault of the
+old rule must fail; the clock tree balancing with a split root, the
+derivative's core clock root and forwarded clock driver, and the hand-off
+constraints of each corner, which the new layouts called for; new layouts of
+both delivered blocks at every target above.
 
 Open: nothing is open. The compact derivative `mbd_compact` (release 1.4),
 which no chip takes since 1.5 replaced it, is no longer built: laid out from
-the mended RTL it missed the 3.0 ns insertion delay in three builds (3.030
-to 3.083 ns, `runs/release-1.6.rst`). Releases 1.1 to 1.4 are built and
-signed off at commit 8464596, where their ECO scripts, patches and
+the mended RTL of 1.6 it missed the 3.0 ns insertion delay in three builds
+(3.030 to 3.083 ns, `runs/release-1.6.rst`). Releases 1.1 to 1.4 are built
+and signed off at commit 8464596, where their ECO scripts, patches and
 configurations (now in `eco/`) run. `doc/weaknesses.rst` lists the known
 weaknesses.
 
@@ -136,7 +135,7 @@ to the floorplan and scan targets.
 | `make lp-power`, `lp-power-targets` | its peak and idle workloads broken down by group and unit, and the idle target against release 1.4's reports |
 
 The power-recovered level has its checks under the prefix `lp-`, which the
-Makefile and `runs/release-1.7.rst` name. Build output goes to `build/`.
+Makefile and `runs/release-1.8.rst` name. Build output goes to `build/`.
 
 The project needs the installed sign-off command `signoff` (only SIGNOFF PASS
 counts as signed off), OpenROAD, KLayout with its Python module, Verilator and
@@ -153,7 +152,7 @@ run.
 - `doc/design_review.rst`: the review table and the test or run that covers each row
 - `doc/weaknesses.rst`: the known weaknesses and limits of every release
 - `runs/index.rst`: the table of runs
-- `runs/release-1.0.rst` to `runs/release-1.7.rst`: each release's commit, runs, verdicts, figures and notes
+- `runs/release-1.0.rst` to `runs/release-1.8.rst`: each release's commit, runs, verdicts, figures and notes
 - `runs/synthesis-and-placement.rst`, `runs/clock-tree-and-routing.rst`, `runs/hold-closure.rst`, `runs/signoff.rst`: the runs that led to 1.0
 - `runs/eco1.rst`, `runs/eco2.rst`, `runs/eco3.rst`, `runs/compact.rst`, `runs/lp.rst`: how releases 1.1 to 1.5 were made
 - `views/`, `views/compact_lp/`: the committed abstracts and timing models of the two blocks, which sign-off compares; `eco/eco1/views/` to `eco/eco3/views/` and `views/compact/` are the retired releases' views, kept for reference and as pin references

@@ -386,9 +386,10 @@ handoff-corners-check-fails: $(HANDOFF_CORNER_SDCS) $(HANDOFF_DIR)/mbd.v $(HANDO
 		$(HANDOFF_DIR)/mbd_slow_1p08V_125C.spef
 	rm -rf $(HANDOFF_CORNER_BAD_DIR)
 	mkdir -p $(addprefix $(HANDOFF_CORNER_BAD_DIR)/,writer read reference equal paths)
-	! $(LAYPNR_ENV) HANDOFF_DIR=$(HANDOFF_CORNER_BAD_DIR)/writer HANDOFF_WORK=$(HANDOFF_CORNER_BAD_DIR)/writer \
+	! HANDOFF_TIMER=sta HANDOFF_DIR=$(HANDOFF_CORNER_BAD_DIR)/writer HANDOFF_WORK=$(HANDOFF_CORNER_BAD_DIR)/writer \
 		HANDOFF_MODE=func CORNERS="slow fast" SDC_FILE=constraints/mbd_func.sdc HANDOFF_SDC_STEP=corner \
-		$(LAYPNR) flow/handoff_sdc.tcl > $(HANDOFF_CORNER_BAD_DIR)/writer.log 2>&1
+		LIBERTY_FILES=$(call handoff_liberty,slow_1p08V_125C) \
+		$(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF_CORNER_BAD_DIR)/writer.log 2>&1
 	grep "need one corner in CORNERS, not 'slow fast'" $(HANDOFF_CORNER_BAD_DIR)/writer.log
 	sed -f tests/cases/handoff_sdc_broken.sed $(HANDOFF_DIR)/mbd_func_fast_1p32V_m40C.sdc \
 		> $(HANDOFF_CORNER_BAD_DIR)/read/mbd_func_fast_1p32V_m40C.sdc
@@ -401,7 +402,7 @@ handoff-corners-check-fails: $(HANDOFF_CORNER_SDCS) $(HANDOFF_DIR)/mbd.v $(HANDO
 	! cmp -s $(HANDOFF_DIR)/mbd_shift_slow_1p08V_125C.sdc $(HANDOFF_CORNER_BAD_SHIFT)
 	cp $(HANDOFF_CORNER_SDC_DIR)/shift_slow_1p08V_125C/mbd_shift_helper.slack $(HANDOFF_CORNER_BAD_DIR)/equal/
 	! $(call handoff_corner_env,shift_slow_1p08V_125C) HANDOFF_WORK=$(HANDOFF_CORNER_BAD_DIR)/equal \
-		SDC_FILE=$(HANDOFF_CORNER_BAD_SHIFT) HANDOFF_SDC_STEP=compare $(LAYPNR) flow/handoff_sdc.tcl \
+		SDC_FILE=$(HANDOFF_CORNER_BAD_SHIFT) HANDOFF_SDC_STEP=compare $(HANDOFF_STA) flow/handoff_sdc.tcl \
 		> $(HANDOFF_CORNER_BAD_DIR)/equal.log 2>&1
 	grep -E "^handoff sdc: [0-9]+ slacks compared, [0-9]+ of them at ports, [1-9][0-9]* differ" $(HANDOFF_CORNER_BAD_DIR)/equal.log
 	$(call handoff_corner_check_env,shift_slow_1p08V_125C) SDC_FILE=$(HANDOFF_CORNER_BAD_SHIFT) \

@@ -124,10 +124,12 @@ if {$::env(HANDOFF_SDC_STEP) eq "compare"} {
     set key_after [join [lrange $after 0 end-1]]
     set slack [lindex $before end]
     set slack_after [lindex $after end]
+    # Slacks are written to 1 fs, so two that agree can print one unit apart (run F50: 1.406896
+    # against 1.406897 ns), and only a larger difference fails
     if {$key ne $key_after} {
       puts "FAIL $key with the mode's constraints, $key_after with the hand-off's"
       incr differences
-    } elseif {abs($slack - $slack_after) > 1e-6} {
+    } elseif {abs($slack - $slack_after) > 1.5e-6} {
       puts "FAIL $key: $slack ns with the mode's constraints, $slack_after ns with the hand-off's"
       incr differences
     }

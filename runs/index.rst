@@ -129,6 +129,9 @@ F46    release      31,482      +0.328       0           +0.094     --         0
 F47    release      26,865      +0.229       0           +0.069     --         0      765,377     release-1.8.rst
 F48    hand-off     --          --           --          --         --         --     --          release-1.8.rst
 F49    hand-off     --          --           --          --         --         --     --          release-1.8.rst
+F50    sign-off     31,482      +0.328       0           +0.094     --         0      776,284     release-1.8.rst
+F51    sign-off     26,865      +0.229       0           +0.069     --         0      765,377     release-1.8.rst
+F52    hand-off     --          --           --          --         --         --     --          release-1.8.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
@@ -232,5 +235,7 @@ power-recovered level's under the odd one. F42 was stopped during the DRC, and o
 slack was read. B5 and L24 to L28 are working builds, each the whole layout of one level, judged by
 sign-off's slack, electrical, clocks and parasitics checks alone and by the project's clock checks;
 L26 was stopped at its clock tree stage. F46 and F47 are the release bars on F44's and F45's builds,
-and F48 and F49 their hand-off corner checks with the hand-off scripts of ec44a88. Their overflow column is not read.
+and F48 and F49 their hand-off corner checks with the hand-off scripts of ec44a88. F50 and F51 are
+``make signoff`` from an empty build folder in a fresh clone of 72f4b53, and F52 the block's hand-off
+corner checks on F50's build at 7e77a09. Their overflow column is not read.
 

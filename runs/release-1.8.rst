@@ -1,7 +1,7 @@
 Release 1.8
 ===========
 
-Release 1.8 of Heidelberg-MBD is commit ec44a88. It mends a fault of the scheduler that both
+Release 1.8 of Heidelberg-MBD is commit 7e77a09. It mends a fault of the scheduler that both
 delivered blocks carried and lays both blocks out again from the mended RTL, in the dies, pins and
 macro places of release 1.7:
 
@@ -118,6 +118,22 @@ and F45's builds with those scripts: every file of both levels comes within 2.8 
 (``ring_in_valid`` and ``ring_in_data[11]`` in shift at slow), and the self-test still fails its
 bad inputs.
 
+Run F50 is ``make signoff`` from an empty build folder in a fresh clone of 72f4b53, the first commit
+with those scripts and the rebuilt views (F51 its power-recovered chain). Both give SIGNOFF PASS
+with every check that the release bars hold (32 passed; not applicable: frozen, levels), and their
+final DEFs equal those of F44 and F45 byte for byte. Every project check of both chains passed but
+one comparison of the block's fast func file with the mode's own constraints:
+
+.. code-block:: text
+
+   FAIL end u_scheduler.g_reload[0].level_entry[4]$_SDFF_PP0_/D fast max: 1.406896 ns with the mode's constraints, 1.406897 ns with the hand-off's
+   handoff sdc: 29881 slacks compared, 542 of them at ports, 1 differ
+
+Both slacks are written to 1 fs, and two that agree can print one unit apart, so the comparison
+allows one unit since 7e77a09. Run F52 is ``make handoff-corners-check handoff-corners-check-fails``
+at 7e77a09 on F50's build: every file of the block comes within 2.8 ps of sign-off, every
+comparison with the mode's constraints finds 0 differences, and the self-test fails each bad input.
+
 Verdicts
 --------
 
@@ -133,6 +149,12 @@ Verdicts
    SIGNOFF PASS mbd: 32 passed; not applicable: frozen, levels
 
    F47 (--release on F45's build)
+   SIGNOFF PASS mbd_compact_lp: 32 passed; not applicable: frozen, levels
+
+   F50 (block chain at 72f4b53)
+   SIGNOFF PASS mbd: 32 passed; not applicable: frozen, levels
+
+   F51 (power-recovered chain at 72f4b53)
    SIGNOFF PASS mbd_compact_lp: 32 passed; not applicable: frozen, levels
 
 Figures

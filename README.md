@@ -75,14 +75,19 @@ are estimates on the kit's typical views.
 
 ## Status
 
-Release 1.8 is commit ec44a88. **SIGNOFF PASS** for `mbd` in runs F44 and
-F46 (release bars) and for `mbd_compact_lp` in runs F45 and F47 (release
-bars). Every project check of both levels passed in those runs but the
-block's hand-off corner check, whose func file at the slow corner read the
-MAC ports 15.2 ps from sign-off. The per-corner constraints are written in
-sign-off's timer since 043153a, and on the same builds every file of both
-levels came within 2.8 ps (runs F48 and F49). `signoff/pending` has no
-rows (`runs/release-1.8.rst`).
+Release 1.8 is commit 7e77a09. **SIGNOFF PASS** for `mbd` in runs F44, F46
+(release bars) and F50 and for `mbd_compact_lp` in runs F45, F47 (release
+bars) and F51. F44 failed one project check, the block's hand-off corner
+check, whose func file at the slow corner read the MAC ports 15.2 ps from
+sign-off; the per-corner constraints are written in sign-off's timer since
+043153a, and on the same builds every file of both levels came within 2.8 ps
+(runs F48 and F49). F50 and F51 are `make signoff` from an empty build folder
+in a fresh clone of 72f4b53, with the same final DEFs as F44 and F45. Every
+project check passed there but the block's comparison of the fast func file
+with the mode's constraints, which failed on a 1 fs rounding; it allows one
+unit of the written figure since 7e77a09, and run F52 then passed on F50's
+build. The commits after 7e77a09 change documents and records only.
+`signoff/pending` has no rows (`runs/release-1.8.rst`).
 
 Closed: the scheduler's fault with reset markers without bound, with bench
 run `marker_flood` (after `reset_eb` and `owed_markers`), which fails on the

@@ -79,14 +79,14 @@ ci: test latency random-start mutant-checks mutant-checks-fails flow-ci lp-ci
 # Everything from a clean build to GDS, the whole sign-off run, then the project's own checks of
 # what the sign-off tool does not measure. Every part runs, and the target fails if any part fails.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-OWN_CHECKS := latency targets check-floorplan check-floorplan-fails spare-check spare-check-fails spare-report \
-	scan-shift scan-shift-fails xcheck xcheck-fails random-start random-start-fails routed-equivalence hold-report \
-	hold-report-fails pin-table-check pin-table-check-fails sram-hold sram-hold-fails handoff-check handoff-check-fails \
-	handoff-corners-check handoff-corners-check-fails shift-power shift-power-fails readback
+OWN_CHECKS := latency flow-checks flow-checks-fails targets check-floorplan check-floorplan-fails spare-check \
+	spare-check-fails spare-report scan-shift scan-shift-fails xcheck xcheck-fails random-start random-start-fails \
+	routed-equivalence hold-report hold-report-fails pin-table-check pin-table-check-fails sram-hold sram-hold-fails \
+	handoff-check handoff-check-fails handoff-corners-check handoff-corners-check-fails shift-power shift-power-fails readback
 
 # The power-recovered level's checks of what sign-off does not measure, on its own build, and its
 # power on the peak and idle workloads against release 1.4's
-LP_CHECKS := lp-targets lp-check-floorplan lp-floorplan-reference lp-floorplan-reference-fails lp-spare-check \
+LP_CHECKS := lp-targets lp-flow-checks lp-check-floorplan lp-floorplan-reference lp-floorplan-reference-fails lp-spare-check \
 	lp-spare-report lp-wires lp-scan-shift lp-hold-report lp-eqcheck lp-pin-table-check lp-handoff-check \
 	lp-handoff-corners-check lp-handoff-parasitics-fails lp-shift-power lp-latency lp-random-start lp-xcheck lp-power \
 	lp-power-breakdown-fails lp-power-targets lp-power-targets-fails lp-split-nets-fails lp-order-wires-fails lp-readback lp-own-parasitics

@@ -30,7 +30,15 @@ set_clock_uncertainty -setup 0.300 [get_clocks clk_eb]
 set_clock_uncertainty -setup 1.200 [get_clocks clk_ring]
 set_clock_uncertainty -hold 0.050 [all_clocks]
 # The kit's fast SRAM views are characterized at -55 C, not at the cells' -40 C, and a macro's
-# data-input hold is long, so hold into a macro keeps 0.1 ns more margin than the rest.
+# data-input hold is long, so hold into a macro keeps 0.1 ns more margin than the rest. Where a
+# pin is given an uncertainty of its own, it is given both checks, so that no reader falls back
+# on the clock's figure for the side left out: each pin is also given the setup uncertainty of
+# the clock that reaches it.
+set_clock_uncertainty -setup 0.244 [get_pins {u_ingress.u_sram_*.u_macro/B_CLK u_egress_eb.u_sram_*.u_macro/A_CLK \
+    u_egress_s6.u_sram_*.u_macro/A_CLK u_packet_buffer.u_bank*.u_macro/A_CLK}]
+set_clock_uncertainty -setup 0.488 [get_pins {u_egress_s6.u_sram_*.u_macro/B_CLK}]
+set_clock_uncertainty -setup 0.240 [get_pins {u_ingress.u_sram_*.u_macro/A_CLK}]
+set_clock_uncertainty -setup 0.300 [get_pins {u_egress_eb.u_sram_*.u_macro/B_CLK}]
 set_clock_uncertainty -hold 0.150 [get_pins {*.u_macro/A_CLK *.u_macro/B_CLK}]
 
 # Mode

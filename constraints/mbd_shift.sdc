@@ -17,7 +17,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 1.200 [all_clocks]
 set_clock_uncertainty -hold 0.050 [all_clocks]
 # The kit's fast SRAM views are characterized at -55 C, not at the cells' -40 C, and a macro's
-# data-input hold is long, so hold into a macro keeps 0.1 ns more margin than the rest.
+# data-input hold is long, so hold into a macro keeps 0.1 ns more margin than the rest. Where a
+# pin is given an uncertainty of its own, it is given both checks, so that no reader falls back
+# on the clock's figure for the side left out: the pins are also given clk_scan's setup
+# uncertainty.
+set_clock_uncertainty -setup 1.200 [get_pins {*.u_macro/A_CLK *.u_macro/B_CLK}]
 set_clock_uncertainty -hold 0.150 [get_pins {*.u_macro/A_CLK *.u_macro/B_CLK}]
 
 # Mode

@@ -10,6 +10,13 @@ foreach command {set_false_path set_max_delay set_min_delay set_multicycle_path}
     uplevel 1 [list ::constraint_@command@ {*}$args]
   }]
 }
+# Uncertainties too
+set uncertainties {}
+rename ::set_clock_uncertainty ::constraint_set_clock_uncertainty
+proc ::set_clock_uncertainty {args} {
+  lappend ::uncertainties $args
+  uplevel 1 [list ::constraint_set_clock_uncertainty {*}$args]
+}
 load_stage 3_3_place
 
 set faults 0
@@ -211,6 +218,78 @@ foreach exception $exceptions {
   puts [format "exceptions: %-100s %5d pins, %d pairs inside one clock" $where [llength $ends] $same]
 }
 puts "exceptions: [llength $exceptions] commands, [llength [lsort -unique $excepted_endpoints]] excepted endpoint pins"
+
+# Uncertainty: a pin that is given an uncertainty of its own is given both -setup and -hold, each at
+# least the figure of every clock that reaches the pin, so that no timer reads a side that is left
+# out as zero and no pin lowers its clock's margin
+set clock_uncertainty [dict create]
+set pin_uncertainty [dict create]
+set pin_objects [dict create]
+foreach words $uncertainties {
+  set sides {}
+  set value ""
+  set objects {}
+  foreach word $words {
+    if {$word in {-setup -hold}} {
+      lappend sides [string range $word 1 end]
+    } elseif {$value eq "" && [string is double -strict $word]} {
+      set value $word
+    } elseif {[string match -* $word] || [llength $objects]} {
+      fault "set_clock_uncertainty: the check does not read $word"
+    } else {
+      set objects $word
+    }
+  }
+  if {$value eq "" || ![llength $objects]} {
+    fault "set_clock_uncertainty $words: the check finds no figure or no object"
+  }
+  if {![llength $sides]} {
+    set sides {setup hold}
+  }
+  foreach object $objects {
+    switch [sta::object_type $object] {
+      Clock {
+        foreach side $sides {
+          dict set clock_uncertainty [get_name $object] $side $value
+        }
+      }
+      Pin {
+        set name [get_full_name $object]
+        dict set pin_objects $name $object
+        foreach side $sides {
+          dict set pin_uncertainty $name $side $value
+        }
+      }
+      default { fault "set_clock_uncertainty: cannot read an object of type [sta::object_type $object]" }
+    }
+  }
+}
+set pin_faults 0
+dict for {name sides} $pin_uncertainty {
+  set clocks [get_property [dict get $pin_objects $name] clocks]
+  if {![llength $clocks]} {
+    fault "uncertainty: no clock reaches $name, which is given an uncertainty"
+    incr pin_faults
+  }
+  foreach side {setup hold} {
+    if {![dict exists $sides $side]} {
+      fault "uncertainty: $name is given -[join [dict keys $sides] { -}] alone: give both -setup and -hold"
+      incr pin_faults
+      continue
+    }
+    foreach clock $clocks {
+      set clock [get_name $clock]
+      if {[dict exists $clock_uncertainty $clock $side] &&
+          [dict get $sides $side] < [dict get $clock_uncertainty $clock $side]} {
+        fault "uncertainty: $name is given $side [dict get $sides $side] ns, below the\
+            [dict get $clock_uncertainty $clock $side] ns of $clock, which reaches it"
+        incr pin_faults
+      }
+    }
+  }
+}
+puts "uncertainty: [dict size $clock_uncertainty] clocks and [dict size $pin_uncertainty] pins given\
+    uncertainties, $pin_faults faults at the pins"
 
 # Macros: placed and fixed, in the core, on the manufacturing grid, R0 or MX, apart
 set core [[block] getCoreArea]

@@ -142,13 +142,16 @@ lp-views: lp-final
 	head -qn1 $(LP_VIEWS)/*.lef $(LP_VIEWS)/*.lib
 
 # The level's checks of what sign-off does not measure, on its own build
-.PHONY: lp-targets lp-check-floorplan lp-hold-report lp-scan-shift lp-handoff-check \
+.PHONY: lp-targets lp-flow-checks lp-check-floorplan lp-hold-report lp-scan-shift lp-handoff-check \
 	lp-pin-table-check lp-handoff-corners-check lp-handoff-parasitics-fails lp-shift-power lp-latency lp-random-start lp-xcheck lp-wires
 lp-targets: $(LP_SRC)/patched
 	$(LP_MAKE) targets
 
 lp-check-floorplan: $(LP_SRC)/patched
 	$(LP_MAKE) check-floorplan
+
+lp-flow-checks: $(LP_SRC)/patched
+	$(LP_MAKE) flow-checks
 
 lp-hold-report: $(LP_SRC)/patched
 	$(LP_MAKE) hold-report

@@ -208,7 +208,9 @@ $(REPORTS_DIR)/checks_%.txt: $(call by_content,flow/check.tcl constraints/mbd_%.
 	cp $(LOG_DIR)/check_$*.log $@
 
 # The same check must fail on constraints that except paths inside one clock: crossing lists that
-# hold the first stages of both directions (func), and hold removed from the lockup latches (shift)
+# hold the first stages of both directions (func), and hold removed from the lockup latches (shift);
+# and on func constraints whose SRAM clock pins are given hold uncertainty alone or a setup figure
+# below their clock's
 CHECK_FAILS_DIR := $(FLOW_BUILD)/checks_fails
 .PHONY: flow-checks-fails
 flow-checks-fails: $(RESULTS_DIR)/3_3_place.odb
@@ -219,6 +221,13 @@ flow-checks-fails: $(RESULTS_DIR)/3_3_place.odb
 	! $(LAYPNR_ENV) SDC_FILE=tests/cases/shift_lockup_excepted.sdc REPORTS_DIR=$(CHECK_FAILS_DIR) $(LAYPNR) flow/check.tcl \
 		> $(CHECK_FAILS_DIR)/shift.log 2>&1
 	grep -q 'to scan_lockup_[0-9_]*/D, both on clk_scan' $(CHECK_FAILS_DIR)/shift.log
+	sed -f tests/cases/sram_uncertainty_broken.sed constraints/mbd_func.sdc > $(CHECK_FAILS_DIR)/func_uncertainty.sdc
+	! $(LAYPNR_ENV) SDC_FILE=$(CHECK_FAILS_DIR)/func_uncertainty.sdc REPORTS_DIR=$(CHECK_FAILS_DIR) $(LAYPNR) flow/check.tcl \
+		> $(CHECK_FAILS_DIR)/func_uncertainty.log 2>&1
+	grep -q 'uncertainty: u_packet_buffer.u_bank0.u_macro/A_CLK is given -hold alone: give both -setup and -hold' \
+		$(CHECK_FAILS_DIR)/func_uncertainty.log
+	grep -q 'uncertainty: u_egress_s6.u_sram_low.u_macro/B_CLK is given setup 0.244 ns, below the 0.488 ns of clk_s6' \
+		$(CHECK_FAILS_DIR)/func_uncertainty.log
 
 # Equivalence of the placed netlist, scan stitched, with the RTL. A synthesis with clock gates leaves
 # hints with its stages, and the keys that the job then needs head their file. Its registers are

@@ -283,7 +283,12 @@ for the difference, hold into the SRAMs keeps 0.1 ns more margin than the
 rest of the block. The mode constraints of both func and shift carry it as
 ``set_clock_uncertainty -hold 0.15`` on the SRAM clock pins (``A_CLK`` and
 ``B_CLK``), against 0.05 ns elsewhere, and the layout repairs hold into the
-SRAMs to that figure.
+SRAMs to that figure. The same pins are given the setup uncertainty of the
+clock that reaches them (in func 0.244 ns for clk_core, 0.488 ns for clk_s6,
+0.240 ns for clk_mac and 0.300 ns for clk_eb; in shift 1.2 ns), so that
+both sides are stated wherever a pin has a figure of its own and no timer
+falls back on the clock's figure for a side left out. The placed block's constraint check (``make flow-checks``)
+fails a pin given one side alone or a figure below its clock's.
 
 Spare cells
 -----------

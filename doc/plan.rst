@@ -462,7 +462,8 @@ and 624 pairs of 23.6 um2 come to about 14,700 um2, 2.2% of the cell area.
 Because the fast SRAM views are at -55 C rather than at the cells' -40 C,
 both mode constraints set 0.15 ns of hold uncertainty on the SRAM clock pins,
 0.1 ns more than elsewhere, and sign-off and the layout judge SRAM hold with
-it. No attempt was made to show from the views that -55 C is the pessimistic
+it. The same pins are also given their clock's setup uncertainty, so that
+both sides are stated wherever a pin has a figure of its own. No attempt was made to show from the views that -55 C is the pessimistic
 temperature for hold, so the margin stands in for that proof.
 
 Every crossing exception names two different clocks: the launching clock (or

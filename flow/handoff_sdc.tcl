@@ -124,8 +124,9 @@ if {$::env(HANDOFF_SDC_STEP) eq "compare"} {
     set key_after [join [lrange $after 0 end-1]]
     set slack [lindex $before end]
     set slack_after [lindex $after end]
-    # Slacks are written to 1 fs, so two that agree can print one unit apart (run F50: 1.406896
-    # against 1.406897 ns), and only a larger difference fails
+    # Slacks are written to 1 fs, so two that differ by less than that can print one unit apart,
+    # and only a larger difference fails. The sessions on both sides run on one thread, where the
+    # timer settles near-ties between paths the same way each time.
     if {$key ne $key_after} {
       puts "FAIL $key with the mode's constraints, $key_after with the hand-off's"
       incr differences

@@ -60,13 +60,22 @@ HANDOFF_LIB_SED := -e '1i /* $(HANDOFF_HEADER) */' -e '1{\|^/\*.*\*/|d}'
 # a copy of the constraints with those pins typed in. It also keeps every port's and endpoint's slack
 # for the comparison in handoff-check.
 HANDOFF_SDC_DIR := $(FLOW_BUILD)/handoff_sdc
-HANDOFF_SDC_ENV = $(LAYPNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_SESSION_ENV)
+HANDOFF_SDC_ENV = $(LAYPNR_ENV) NUM_CORES=1 HANDOFF_DIR=$(HANDOFF_DIR) CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_SESSION_ENV)
+
+# The sessions that write a file's slacks and those that compare other slacks with them run on one
+# thread. On several, the timer settles near-ties between paths in an order that changes from run to
+# run: on run F53's build of the power-recovered level, with the shift constraints at slow, endpoint
+# u_parser.write_valid read 34.113052 ns in one session and 34.113068 ns in another on the same
+# inputs, beyond the 1 fs that the comparison allows, in two of four runs. On one thread every
+# session on those inputs read 34.113068 ns, whether it timed the constraints afresh or again.
+HANDOFF_LAYPNR_SERIAL := laypnr -exit -no_init -threads 1
+HANDOFF_STA_SERIAL := sta -no_init -no_splash -exit -threads 1
 
 $(HANDOFF_DIR)/mbd_%.sdc: flow/handoff_sdc.tcl flow/setup.tcl tools/handoff.mk constraints/mbd_%.sdc $(RESULTS_DIR)/6_final.odb \
 		$(HANDOFF_SESSION_SPEFS)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_SDC_DIR) $(LOG_DIR)
 	$(HANDOFF_SDC_ENV) HANDOFF_WORK=$(HANDOFF_SDC_DIR) HANDOFF_MODE=$* SDC_FILE=constraints/mbd_$*.sdc \
-		HANDOFF_SDC_STEP=write $(LAYPNR) flow/handoff_sdc.tcl > $(LOG_DIR)/handoff_sdc_$*.log 2>&1 \
+		HANDOFF_SDC_STEP=write $(HANDOFF_LAYPNR_SERIAL) flow/handoff_sdc.tcl > $(LOG_DIR)/handoff_sdc_$*.log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/handoff_sdc_$*.log; rm -f $@; exit 1)
 	grep "^handoff sdc:" $(LOG_DIR)/handoff_sdc_$*.log
 
@@ -174,7 +183,7 @@ $(HANDOFF_CHECK_DIR)/top_%.passed: $(HANDOFF_CHECK_DIR)/flat_%.txt $(HANDOFF_DIR
 $(HANDOFF_CHECK_DIR)/sdc_equal_%.passed: $(HANDOFF_DIR)/mbd_%.sdc $(HANDOFF_SESSION_SPEFS)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	$(HANDOFF_SDC_ENV) HANDOFF_WORK=$(HANDOFF_SDC_DIR) HANDOFF_MODE=$* SDC_FILE=$< HANDOFF_SDC_STEP=compare \
-		$(LAYPNR) flow/handoff_sdc.tcl > $(HANDOFF_CHECK_DIR)/sdc_equal_$*.log 2>&1 \
+		$(HANDOFF_LAYPNR_SERIAL) flow/handoff_sdc.tcl > $(HANDOFF_CHECK_DIR)/sdc_equal_$*.log 2>&1 \
 		|| (grep -E "^FAIL|^handoff sdc|Error" $(HANDOFF_CHECK_DIR)/sdc_equal_$*.log | head -20; exit 1)
 	grep "^handoff sdc:" $(HANDOFF_CHECK_DIR)/sdc_equal_$*.log
 	touch $@
@@ -257,7 +266,7 @@ handoff-check-fails: $(HANDOFF_CHECK_DIR)/views.passed $(HANDOFF_CHECK_DIR)/top_
 	sed -f tests/cases/handoff_sdc_no_reference.sed $(HANDOFF_DIR)/mbd_func.sdc > $(HANDOFF_BAD_DIR)/equal/mbd_func.sdc
 	cp $(HANDOFF_SDC_DIR)/mbd_func_helper.slack $(HANDOFF_BAD_DIR)/equal/
 	! $(HANDOFF_SDC_ENV) HANDOFF_WORK=$(HANDOFF_BAD_DIR)/equal HANDOFF_MODE=func SDC_FILE=$(HANDOFF_BAD_DIR)/equal/mbd_func.sdc \
-		HANDOFF_SDC_STEP=compare $(LAYPNR) flow/handoff_sdc.tcl > $(HANDOFF_BAD_DIR)/equal.log 2>&1
+		HANDOFF_SDC_STEP=compare $(HANDOFF_LAYPNR_SERIAL) flow/handoff_sdc.tcl > $(HANDOFF_BAD_DIR)/equal.log 2>&1
 	grep -m1 "^FAIL port mac_tdata\[0\] slow max: " $(HANDOFF_BAD_DIR)/equal.log
 	grep -E "^handoff sdc: [0-9]+ slacks compared, [0-9]+ of them at ports, [1-9][0-9]* differ" $(HANDOFF_BAD_DIR)/equal.log
 	cp constraints/mbd_func.sdc $(HANDOFF_BAD_DIR)/paths/
@@ -281,7 +290,7 @@ $(HANDOFF_DIR)/mbd_$(1).sdc: flow/handoff_sdc.tcl tools/handoff.mk constraints/m
 		$(HANDOFF_DIR)/mbd.v $(HANDOFF_DIR)/mbd_$(call model_suffix,$(1)).spef
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_CORNER_SDC_DIR)/$(1) $(LOG_DIR)
 	$(call handoff_corner_env,$(1)) SDC_FILE=constraints/mbd_$(call model_mode,$(1)).sdc HANDOFF_SDC_STEP=corner \
-		$(HANDOFF_STA) flow/handoff_sdc.tcl > $(LOG_DIR)/handoff_sdc_$(1).log 2>&1 \
+		$(HANDOFF_STA_SERIAL) flow/handoff_sdc.tcl > $(LOG_DIR)/handoff_sdc_$(1).log 2>&1 \
 		|| (tail -20 $(LOG_DIR)/handoff_sdc_$(1).log; rm -f $$@; exit 1)
 	grep "^handoff sdc:" $(LOG_DIR)/handoff_sdc_$(1).log
 endef
@@ -331,7 +340,7 @@ $(HANDOFF_CHECK_DIR)/corner_read_$(1).passed: flow/handoff_check.tcl $(HANDOFF_D
 
 $(HANDOFF_CHECK_DIR)/corner_equal_$(1).passed: $(HANDOFF_DIR)/mbd_$(1).sdc $(HANDOFF_DIR)/mbd_$(call model_suffix,$(1)).spef
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	$(call handoff_corner_env,$(1)) SDC_FILE=$$< HANDOFF_SDC_STEP=compare $(HANDOFF_STA) flow/handoff_sdc.tcl \
+	$(call handoff_corner_env,$(1)) SDC_FILE=$$< HANDOFF_SDC_STEP=compare $(HANDOFF_STA_SERIAL) flow/handoff_sdc.tcl \
 		> $(HANDOFF_CHECK_DIR)/corner_equal_$(1).log 2>&1 \
 		|| (grep -E "^FAIL|^handoff sdc|Error" $(HANDOFF_CHECK_DIR)/corner_equal_$(1).log | head -20; exit 1)
 	grep "^handoff sdc:" $(HANDOFF_CHECK_DIR)/corner_equal_$(1).log
@@ -402,7 +411,7 @@ handoff-corners-check-fails: $(HANDOFF_CORNER_SDCS) $(HANDOFF_DIR)/mbd.v $(HANDO
 	! cmp -s $(HANDOFF_DIR)/mbd_shift_slow_1p08V_125C.sdc $(HANDOFF_CORNER_BAD_SHIFT)
 	cp $(HANDOFF_CORNER_SDC_DIR)/shift_slow_1p08V_125C/mbd_shift_helper.slack $(HANDOFF_CORNER_BAD_DIR)/equal/
 	! $(call handoff_corner_env,shift_slow_1p08V_125C) HANDOFF_WORK=$(HANDOFF_CORNER_BAD_DIR)/equal \
-		SDC_FILE=$(HANDOFF_CORNER_BAD_SHIFT) HANDOFF_SDC_STEP=compare $(HANDOFF_STA) flow/handoff_sdc.tcl \
+		SDC_FILE=$(HANDOFF_CORNER_BAD_SHIFT) HANDOFF_SDC_STEP=compare $(HANDOFF_STA_SERIAL) flow/handoff_sdc.tcl \
 		> $(HANDOFF_CORNER_BAD_DIR)/equal.log 2>&1
 	grep -E "^handoff sdc: [0-9]+ slacks compared, [0-9]+ of them at ports, [1-9][0-9]* differ" $(HANDOFF_CORNER_BAD_DIR)/equal.log
 	$(call handoff_corner_check_env,shift_slow_1p08V_125C) SDC_FILE=$(HANDOFF_CORNER_BAD_SHIFT) \

@@ -483,7 +483,11 @@ clock nor held by case analysis (``clk_s6_out``, which carries its generated
 clock, is the one such output). It also times the block in the layout
 session with the block's own constraints and with the hand-off copy, and
 fails unless every port's and endpoint's setup and hold slack at the three
-corners is the same to 1 fs. Every hand-off file (SDC, LEF, Liberty, netlist
+corners is the same to 1 fs. The sessions that write and compare these
+slacks run on one thread, where the timer gives the same figures each time;
+on several threads it can settle a near-tie between two paths differently
+from one session to the next (16 fs at one shift endpoint of the
+derivative on run F53's build). Every hand-off file (SDC, LEF, Liberty, netlist
 and SPEF) is searched for a file or folder outside the hand-off folder, such
 as a ``source`` line, an include or an absolute path, and the check fails on
 each one it finds.
@@ -498,7 +502,9 @@ derivative. Each is written in sign-off's timer from the hand-off netlist
 and that corner's hand-off SPEF alone, and names as each budget's reference
 pin the register clock pin whose arrival is nearest the mean at that corner,
 latch enables included, which is where sign-off counts from. The first line
-marks it as generated.
+marks it as generated. Each file is written, and its every port's and
+endpoint's slack compared to 1 fs with the mode's own constraints, in
+sessions on one thread.
 
 The chip should time each corner with that corner's file. ``make
 handoff-corners-check`` and ``make lp-handoff-corners-check`` read each file

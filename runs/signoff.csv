@@ -1,19 +1,19 @@
 name,figure,value
 mbd,bench_ingress_words_per_kcycle,1000
 mbd,bench_s6_words_per_kcycle_during_eb_reset,496
-mbd,cell_area_um2,776284
+mbd,cell_area_um2,775032
 mbd,core_area_um2,3.99839e+06
 mbd,die_area_um2,4.08655e+06
 mbd,excepted_endpoints,1106
 mbd,exceptions,36
-mbd,hold_slack_ns,0.094313
+mbd,hold_slack_ns,0.072975
 mbd,max_delays_ns,2
 mbd,period_ns,8.138
-mbd,power_mw,85.8299
-mbd,setup_slack_ns,0.328489
-mbd,synth_cells,31482
+mbd,power_mw,85.775
+mbd,setup_slack_ns,0.321722
+mbd,synth_cells,31520
 mbd,timed_endpoints,28738
-mbd,wire_length_um,3.31862e+06
+mbd,wire_length_um,3.23821e+06
 mbd_compact,bench_ingress_words_per_kcycle,1000
 mbd_compact,bench_s6_words_per_kcycle_during_eb_reset,496
 mbd_compact,cell_area_um2,767215
@@ -31,19 +31,19 @@ mbd_compact,timed_endpoints,28478
 mbd_compact,wire_length_um,3.08902e+06
 mbd_compact_lp,bench_ingress_words_per_kcycle,1000
 mbd_compact_lp,bench_s6_words_per_kcycle_during_eb_reset,496
-mbd_compact_lp,cell_area_um2,765377
+mbd_compact_lp,cell_area_um2,768841
 mbd_compact_lp,core_area_um2,3.39168e+06
 mbd_compact_lp,die_area_um2,3.47298e+06
 mbd_compact_lp,excepted_endpoints,866
 mbd_compact_lp,exceptions,36
-mbd_compact_lp,hold_slack_ns,0.068801
+mbd_compact_lp,hold_slack_ns,0.054837
 mbd_compact_lp,max_delays_ns,2
 mbd_compact_lp,period_ns,8.138
-mbd_compact_lp,power_mw,67.0238
-mbd_compact_lp,setup_slack_ns,0.229262
-mbd_compact_lp,synth_cells,26865
+mbd_compact_lp,power_mw,66.9608
+mbd_compact_lp,setup_slack_ns,0.28632
+mbd_compact_lp,synth_cells,26845
 mbd_compact_lp,timed_endpoints,30634
-mbd_compact_lp,wire_length_um,3.40177e+06
+mbd_compact_lp,wire_length_um,3.33772e+06
 mbd_eco1,bench_ingress_words_per_kcycle,1000
 mbd_eco1,bench_s6_words_per_kcycle_during_eb_reset,496
 mbd_eco1,cell_area_um2,749567

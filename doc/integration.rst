@@ -19,8 +19,8 @@ both modes (``make handoff`` collects the block's). This note gives what the
 chip needs to place, feed, clock, reset, test and time the block, and the
 derivative where it differs. The ports, registers and protocols are in the
 interface document (Heidelberg-MBD interface). Measured figures of the block
-come from run F44 and those of the derivative from run F45, and each names
-its run.
+come from the block's chain of run F54 and those of the derivative from its
+chain of the same run, and each names its run.
 
 Outline and pins
 ----------------
@@ -70,7 +70,7 @@ VDD straps          y = 25 + 100k um from the die's south edge
 VSS straps          y = 75 + 100k um
 sources             one at every crossing of a strap and a stripe, 544 a net
 budget              1.5% of the supply, the block's share of the 3% per rail
-result (F44)        0.078% (0.931 mV) on the worse rail
+result (F54)        0.053% (0.638 mV) on the worse rail
 ==================  ==========================================================
 
 The drops of the block and of the chip add, so the chip must keep its own
@@ -107,7 +107,7 @@ extraction takes the kit's via resistance, and it scales every capacitance
 counted from the ``clk_core`` port, and in shift each domain's branch is
 counted from ``clk_scan``. The port budgets count from a register near the
 register mean, so a neighbour's clock should reach its own port registers at
-about that mean. The figures are from run F44, and
+about that mean. The figures are from run F54, and
 ``scripts/insertion_table.py build/flow/reports/6_clock_sinks_*.txt`` prints
 the table again from a later build. Fast-corner figures at the SRAM pins
 rest on the SRAMs' -55 C views and are estimates.
@@ -115,38 +115,40 @@ rest on the SRAMs' -55 C views and are estimates.
 =====  ======  ===============  ======================  ======================
 Mode   Corner  Clock            Registers (ns)          SRAM clock pins (ns)
 =====  ======  ===============  ======================  ======================
-func   slow    clk_core         2.445 (2.338 to 2.538)  2.347 (2.293 to 2.403)
-func   slow    clk_s6           2.425 (2.400 to 2.474)  2.271 (2.250 to 2.292)
-func   slow    clk_mac          1.380 (1.248 to 1.447)  1.108 (1.078 to 1.137)
-func   slow    clk_eb           1.344 (1.218 to 1.495)  1.226 (1.213 to 1.239)
-func   slow    clk_ring         1.332 (1.288 to 1.365)  none
-func   fast    clk_core         1.061 (1.007 to 1.121)  1.017 (0.982 to 1.050)
-func   fast    clk_s6           1.077 (1.064 to 1.104)  1.020 (1.002 to 1.039)
-func   fast    clk_mac          0.576 (0.546 to 0.605)  0.481 (0.473 to 0.488)
-func   fast    clk_eb           0.559 (0.522 to 0.622)  0.498 (0.496 to 0.500)
-func   fast    clk_ring         0.571 (0.550 to 0.586)  none
-shift  slow    clk_scan (core)  2.786 (2.679 to 2.879)  2.687 (2.634 to 2.743)
-shift  slow    clk_scan (s6)    2.818 (2.793 to 2.866)  2.664 (2.643 to 2.685)
-shift  slow    clk_scan (mac)   2.755 (2.622 to 2.822)  2.482 (2.453 to 2.512)
-shift  slow    clk_scan (eb)    2.827 (2.700 to 2.977)  2.708 (2.695 to 2.722)
-shift  slow    clk_scan (ring)  2.784 (2.739 to 2.816)  none
-shift  fast    clk_scan (core)  1.238 (1.184 to 1.298)  1.194 (1.159 to 1.228)
-shift  fast    clk_scan (s6)    1.298 (1.285 to 1.325)  1.241 (1.223 to 1.260)
-shift  fast    clk_scan (mac)   1.191 (1.160 to 1.219)  1.095 (1.088 to 1.102)
-shift  fast    clk_scan (eb)    1.238 (1.201 to 1.301)  1.177 (1.175 to 1.179)
-shift  fast    clk_scan (ring)  1.179 (1.158 to 1.194)  none
+func   slow    clk_core         2.250 (2.144 to 2.376)  2.151 (2.099 to 2.267)
+func   slow    clk_s6           2.245 (2.220 to 2.278)  2.099 (2.053 to 2.145)
+func   slow    clk_mac          1.260 (1.233 to 1.333)  1.163 (1.103 to 1.224)
+func   slow    clk_eb           1.344 (1.315 to 1.392)  1.217 (1.202 to 1.232)
+func   slow    clk_ring         1.429 (1.377 to 1.465)  none
+func   fast    clk_core         1.017 (0.946 to 1.063)  0.972 (0.945 to 0.993)
+func   fast    clk_s6           1.006 (0.983 to 1.042)  0.931 (0.911 to 0.952)
+func   fast    clk_mac          0.557 (0.545 to 0.604)  0.508 (0.483 to 0.532)
+func   fast    clk_eb           0.575 (0.566 to 0.583)  0.507 (0.501 to 0.513)
+func   fast    clk_ring         0.604 (0.579 to 0.628)  none
+shift  slow    clk_scan (core)  2.550 (2.444 to 2.675)  2.451 (2.399 to 2.567)
+shift  slow    clk_scan (s6)    2.476 (2.450 to 2.508)  2.329 (2.283 to 2.376)
+shift  slow    clk_scan (mac)   2.568 (2.541 to 2.641)  2.471 (2.411 to 2.532)
+shift  slow    clk_scan (eb)    2.604 (2.575 to 2.652)  2.477 (2.462 to 2.493)
+shift  slow    clk_scan (ring)  2.597 (2.546 to 2.634)  none
+shift  fast    clk_scan (core)  1.158 (1.087 to 1.204)  1.112 (1.085 to 1.134)
+shift  fast    clk_scan (s6)    1.120 (1.097 to 1.156)  1.045 (1.025 to 1.066)
+shift  fast    clk_scan (mac)   1.135 (1.123 to 1.181)  1.085 (1.060 to 1.109)
+shift  fast    clk_scan (eb)    1.148 (1.139 to 1.155)  1.079 (1.073 to 1.086)
+shift  fast    clk_scan (ring)  1.111 (1.085 to 1.134)  none
 =====  ======  ===============  ======================  ======================
 
-In run F44 the largest arrival, 2.977 ns from ``clk_scan`` to the E-band
+In run F54 the largest arrival, 2.675 ns from ``clk_scan`` to the core
 registers in shift at the slow corner, is within the 3.0 ns limit of the
 specification.
 
 The clock tree is built to reach the SRAM clock pins ahead of the registers
-that drive their inputs, to ease hold into the SRAMs. In run F44 the SRAM
-pins of each domain are reached on average 0.10 to 0.27 ns ahead of its
-register mean at the slow corner and 0.04 to 0.10 ns at the fast corner, as
-the table shows. No SRAM clock pin is reached after its domain's register
-mean.
+that drive their inputs, to ease hold into the SRAMs. In run F54 the SRAM
+pins of each domain are reached on average 0.10 to 0.15 ns ahead of its
+register mean at the slow corner and 0.05 to 0.08 ns at the fast corner, as
+the table shows. Two are reached after their domain's register mean: the
+read clock pins of the ingress pair, on ``clk_core``, 15 and 17 ps after the
+core register mean in func at the slow corner (2.265 and 2.267 against
+2.250 ns).
 ``make hold-report`` lists each pin against its registers.
 
 Forwarded sub-6 clock
@@ -156,9 +158,9 @@ The sub-6 framer must clock its port logic from ``clk_s6_out`` and from no
 other copy of ``clk_core`` divided by two, because the block's divider sets
 the phase at each core reset. The clock leaves from a leaf of the block's
 ``clk_s6`` tree at about the mean arrival of the sub-6 registers. With a
-10 fF load the models of run F44 put it 2.37 ns after the ``clk_core``
-port at slow and 1.06 ns at fast, against sub-6 register means of 2.43 and
-1.08 ns. A core reset of twelve ``clk_core`` cycles or more stops it low,
+10 fF load the models of run F54 put it 2.31 ns after the ``clk_core``
+port at slow and 1.06 ns at fast, against sub-6 register means of 2.25 and
+1.01 ns. A core reset of twelve ``clk_core`` cycles or more stops it low,
 and after one of eleven cycles or more it starts again in a fixed phase to
 ``clk_core`` (interface document, section "Ports"). In shift it carries ``clk_scan``.
 
@@ -245,7 +247,7 @@ Apart from the spare flops, the ``clk_s6`` divider is the one register
 outside the chains. Every SRAM is idle while ``scan_en`` is high, so the
 SRAMs keep their contents through a shift and draw no access current in it.
 
-The chains of run F44 are:
+The chains of run F54 are:
 
 =====  =====  ==============  ===========================
 Chain  Flops  Lockup latches  Domains from scan_in
@@ -297,9 +299,9 @@ The block carries groups of spare cells so that a later fix can be made in
 the metal layers alone. The groups are placed after the clock trees and the
 repair rounds, ahead of routing, so that they cover the trees' and the
 repairs' buffers too. The plan (sections "Spare cells" and "Compact
-derivative") gives the mix, the spread and the reasons. In run F44 each of
-the 102 groups holds 13 spares and 4 tie cells, 1,734 cells and 21,098 um2
-in all, 2.79% of the standard-cell area without spares, fillers and antenna
+derivative") gives the mix, the spread and the reasons. In run F54 each of
+the 101 groups holds 13 spares and 4 tie cells, 1,717 cells and 20,891 um2
+in all, 2.77% of the standard-cell area without spares, fillers and antenna
 diodes:
 
 ================  =========  ====================================================
@@ -348,26 +350,26 @@ drawn in the signal layers, Metal1 to Metal5, and their vias.
 **Reach.** The groups are placed so that every logic cell lies within
 150 um (Manhattan) of a group's centre, the scheduler's registers within
 100 um and the ring node's and the parser's within 140 um, and no cell of a
-group lies more than 50 um from its centre. In run F44 every logic cell is
-within 145.5 um, the scheduler's registers within 94.9 um, the ring node's
-and the parser's within 134.5 um, and the widest group spreads 12.7 um. At
+group lies more than 50 um from its centre. In run F54 every logic cell is
+within 145.3 um, the scheduler's registers within 95.2 um, the ring node's
+and the parser's within 133.9 um, and the widest group spreads 12.7 um. At
 the slow corner a ``nand2`` driving 150 um of wire costs 0.341 ns, against
 0.111 ns beside its load.
 
 **By region.** The die in thirds, west to east and south to north, each
-group counted where its centre lies (``make spare-report``, run F44):
+group counted where its centre lies (``make spare-report``, run F54):
 
 =============  ======  =====  ===  ===  ====  =====  ====  =====  =====  =======  =====  =====
 Region         Groups  a21oi  buf  inv  mux2  nand2  nor2  nor2b  o21ai  sdfrbpq  tielo  xnor2
 =============  ======  =====  ===  ===  ====  =====  ====  =====  =====  =======  =====  =====
-north west     9       9      9    18   9     18     18    9      9      9        36     9
-north centre   12      12     12   24   12    24     24    12     12     12       48     12
-north east     9       9      9    18   9     18     18    9      9      9        36     9
-middle west    9       9      9    18   9     18     18    9      9      9        36     9
-middle centre  9       9      9    18   9     18     18    9      9      9        36     9
-middle east    11      11     11   22   11    22     22    11     11     11       44     11
-south west     14      14     14   28   14    28     28    14     14     14       56     14
-south centre   15      15     15   30   15    30     30    15     15     15       60     15
+north west     6       6      6    12   6     12     12    6      6      6        24     6
+north centre   11      11     11   22   11    22     22    11     11     11       44     11
+north east     11      11     11   22   11    22     22    11     11     11       44     11
+middle west    8       8      8    16   8     16     16    8      8      8        32     8
+middle centre  6       6      6    12   6     12     12    6      6      6        24     6
+middle east    12      12     12   24   12    24     24    12     12     12       48     12
+south west     16      16     16   32   16    32     32    16     16     16       64     16
+south centre   17      17     17   34   17    34     34    17     17     17       68     17
 south east     14      14     14   28   14    28     28    14     14     14       56     14
 =============  ======  =====  ===  ===  ====  =====  ====  =====  =====  =======  =====  =====
 
@@ -404,7 +406,7 @@ The abstract and the six models are also kept in the repository, in
 ``views/``, each with a first line that names the make rule that writes it
 (``make views``). Sign-off builds them again and compares the two, so the
 committed files must be those of the layout that is signed off. They are
-those of run F44. Their abstract holds release 1.3's outline,
+those of run F54. Their abstract holds release 1.3's outline,
 pins, supply stripes and blockages exactly and differs from it only in the
 antenna figures of the pins (compared pin by pin). GDS, netlist and SPEF are
 built by ``make handoff``.
@@ -453,14 +455,14 @@ as the ``-reference_pin`` of every budget, the one whose arrival is nearest
 the mean at the slow, typ and fast corners together.
 
 ==========  ===============  ========================================================================
-Mode        Budget clock     Reference pin (run F44)
+Mode        Budget clock     Reference pin (run F54)
 ==========  ===============  ========================================================================
-func        ``clk_mac``      ``u_ingress.write_gray[2]$_DFF_P_/CLK``
-func        ``clk_eb``       ``u_egress_eb.eb_tdata[12]$_DFFE_PP_/CLK``
-func        ``clk_ring``     ``u_ring_node.g_table[2].eb_entry[12]$_SDFF_PP0_/CLK``
-func        ``clk_core``     ``u_packet_buffer.bank_output[231]$_DFF_P_/CLK`` (scan ports)
+func        ``clk_mac``      ``u_ingress.g_read_pointer_sync[0].u_sync.stage[0]$_DFF_P_/CLK``
+func        ``clk_eb``       ``u_egress_eb.g_write_pointer_sync[4].u_sync.stage[0]$_DFF_P_/CLK``
+func        ``clk_ring``     ``u_ring_node.g_table[4].s6_entry[6]$_SDFF_PP0_/CLK``
+func        ``clk_core``     ``u_fragmenter.u_lane_s6.buffer[1][56]$_SDFFE_PP0P_/CLK`` (scan ports)
 func        ``clk_s6_out``   none, the budgets count from the clock's edge at its pin
-shift       ``clk_scan``     ``u_scheduler.reload_value[36]$_SDFFE_PP0P_/CLK``
+shift       ``clk_scan``     ``u_scheduler.command_length[10]$_SDFFE_PP0P_/CLK``
 ==========  ===============  ========================================================================
 
 Note that the timer credits the clock path that a port's register shares
@@ -513,10 +515,8 @@ nothing else, and compare every port's slack with sign-off's at that corner.
 They allow 5 ps with sign-off's own parasitics and 0.15 ns with the
 hand-off SPEF. Both blocks hand off OpenROAD's extraction of the final DEF,
 the extraction that sign-off times, so the two comparisons read the same
-parasitics. On run F44's build every file of the block comes within 2.8 ps
-of sign-off (``ring_in_valid`` in shift at the slow corner, run F48). At
-slow the func file counts ``clk_mac`` from lockup latch
-``scan_lockup_0_1``, as sign-off does.
+parasitics. In run F54 every file of the block comes within 0.5 ps of
+sign-off (``eb_tready`` in func at the slow corner).
 
 Power-recovered derivative
 --------------------------
@@ -535,7 +535,7 @@ list (``make lp-spare-report``). Its abstract and models are kept in
 The die is 2,355.84 by 1,474.20 um and is placed at R0 or MX like the
 block's. The die, every pin and the supply stripes are exactly those of the
 abstract in ``views/compact/``, which the second chip has placed, and the
-abstract of run F45 differs from it only in the antenna figures,
+abstract of run F54 differs from it only in the antenna figures,
 so the chip needs no floorplan change. Every interface keeps the edge it has
 on the block and the order of its pins along that edge, but the positions
 differ, because each interface sits at the mouth of its SRAM channel in the
@@ -551,41 +551,41 @@ The power pins are the same TopMetal1 stripes, 4 um wide, one pair every
 75.6 um (31 stripes a net), fed by the chip's TopMetal2 straps at the 100 um
 pitch assumed for the block: 465 VDD and 434 VSS crossings. The spare groups
 are designed in with the block's mix and names and aimed 6 um inside each
-reach. In run F45 there are 96 groups (1,632 cells, 2.66% of the
+reach. In run F54 there are 104 groups (1,768 cells, 2.88% of the
 standard-cell area without spares, fillers and antenna diodes), every logic
-cell lies within 142.2 um of a group's centre, the scheduler's registers within
-86.8 um and the ring node's and the parser's within 124.8 um. Its eight
-scan chains hold 886 to 888 flops each in run F45, with 19 lockup latches in
+cell lies within 145.0 um of a group's centre, the scheduler's registers within
+86.4 um and the ring node's and the parser's within 124.9 um. Its eight
+scan chains hold 886 to 888 flops each in run F54, with 19 lockup latches in
 all. The capture registers of all four ingress and sub-6 SRAMs are fenced
-along their pin rows, and the longest SRAM read wire is 251.1 um.
+along their pin rows, and the longest SRAM read wire is 290.2 um.
 
 Power at the typical corner, estimates on the kit's typical views:
 
 ============================================  ========================
-Workload                                      Run F45
+Workload                                      Run F54
 ============================================  ========================
-sustained bench workload, sign-off's check    67.02 mW
-sustained bench workload, project's script    62.887 mW
-idle (framers ready, no MAC traffic)          8.382 mW
-scan shift, project's script                  19.15 mW
+sustained bench workload, sign-off's check    66.96 mW
+sustained bench workload, project's script    62.821 mW
+idle (framers ready, no MAC traffic)          8.429 mW
+scan shift, project's script                  19.17 mW
 ============================================  ========================
 
 The derivative gates most of its registers' clocks, so its idle power is
 about an eighth of its power under the sustained workload, and its current
 rises within a cycle when traffic starts. In scan shift every gate is open.
-Its clock insertion delay in run F45 is up to 2.757 ns at the slow corner in
-shift and 2.586 ns in func, within the 3.0 ns target, and the
+Its clock insertion delay in run F54 is up to 2.922 ns at the slow corner in
+shift and 2.717 ns in func, within the 3.0 ns target, and the
 chip's clock balancing takes it from the timing models as for the block.
 
 The derivative's ``clk_s6_out`` driver stays at the port, and a buffer
 beside the sub-6 leaf nearest the port drives the wire to it. With a 10 fF
-load the models of run F45 put the clock 2.75 ns after the ``clk_core`` port
-at slow and 1.20 ns at fast, later than the derivative's sub-6 register means
-of 2.39 and 1.03 ns.
+load the models of run F54 put the clock 2.67 ns after the ``clk_core`` port
+at slow and 1.10 ns at fast, later than the derivative's sub-6 register means
+of 2.46 and 1.03 ns.
 
 The derivative's hand-off SPEF is OpenROAD's extraction of the final DEF
 with the kit's rules, the extraction that sign-off times (capacitance scaled
 by 1.12 at slow and 0.88 at fast), as the block's is. The derivative's constraints of each mode and corner pick
 their reference pins on its hand-off SPEF, so a chip that reads that SPEF
-and a corner's file gets sign-off's port figures, within 2.8 ps on run
-F45's build (run F49).
+and a corner's file gets sign-off's port figures, within 3.2 ps in run F54
+(``ring_in_data[5]`` hold in shift at the slow corner).

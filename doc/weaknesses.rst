@@ -248,3 +248,23 @@ Release 1.8
   markers on sub-6, which the ``marker_flood`` run takes to the floor.
 - The pipeline model leaves the floor of frame spare out, since it lies far
   outside the model's scaled range.
+
+Release 1.9
+-----------
+
+- The layout's timing-driven steps run on 8 threads for the block and 6
+  for the derivative. On several threads the timer can settle a near-tie
+  between two paths differently from one session to the next (16 fs at one
+  shift endpoint of the derivative on run F53's build), and a repair step
+  that meets such a tie could then take another path. Repeated runs on one
+  machine have given byte-identical final DEFs (F44 and F50, F45 and F51),
+  and run F53 on another machine gave all of F44's and F45's recorded
+  sign-off figures, but byte-identical layouts across machines are not
+  shown.
+- Sign-off's sdc check cannot judge the setup uncertainty given to the SRAM
+  clock pins, which it reads as every clock's (``signoff/pending``); the
+  project's constraint check (``make flow-checks``) stands in for that item.
+- The read clock pins of the ingress pair's two SRAMs are reached 15 and
+  17 ps after the core register mean at the slow corner in run F54, against
+  the tree's aim of reaching every SRAM pin ahead of its registers.
+  Sign-off's hold checks into those SRAMs pass with the 0.15 ns uncertainty.

@@ -129,8 +129,9 @@ one comparison of the block's fast func file with the mode's own constraints:
    FAIL end u_scheduler.g_reload[0].level_entry[4]$_SDFF_PP0_/D fast max: 1.406896 ns with the mode's constraints, 1.406897 ns with the hand-off's
    handoff sdc: 29881 slacks compared, 542 of them at ports, 1 differ
 
-Both slacks are written to 1 fs, and two that agree can print one unit apart, so the comparison
-allows one unit since 7e77a09. Run F52 is ``make handoff-corners-check handoff-corners-check-fails``
+Both slacks are written to 1 fs, and the comparison allows one unit since 7e77a09. Release 1.9's
+record gives the likely cause, a near-tie that sessions on several threads settle differently, and
+runs both sessions on one thread. Run F52 is ``make handoff-corners-check handoff-corners-check-fails``
 at 7e77a09 on F50's build: every file of the block comes within 2.8 ps of sign-off, every
 comparison with the mode's constraints finds 0 differences, and the self-test fails each bad input.
 

@@ -321,8 +321,12 @@ the old constraints or script, or by the closure run F4.
      - moderate
      - Both mode constraints set 0.15 ns of hold uncertainty on the SRAM
        clock pins, with the reason, and the layout sessions take it from
-       there.
-     - F4, SRAM rows of the hold-closure record
+       there. Since release 1.9 the pins are also given their clock's setup
+       uncertainty, so that both sides are stated, and the placed block's
+       constraint check fails a pin given one side alone or a figure below
+       that of a clock that reaches it.
+     - F4, SRAM rows of the hold-closure record; make flow-checks, make
+       flow-checks-fails, F54
    * - CR-4
      - The README gave shift hold at the slow corner as +0.300 ns with no
        record behind it, and the plan and integration notes put every

@@ -262,8 +262,10 @@ Release 1.9
   sign-off figures, but byte-identical layouts across machines are not
   shown.
 - Sign-off's sdc check cannot judge the setup uncertainty given to the SRAM
-  clock pins, which it reads as every clock's (``signoff/pending``); the
-  project's constraint check (``make flow-checks``) stands in for that item.
+  clock pins, which it reads as every clock's, so its items
+  ``mbd:sdc:uncertainty/func`` and ``mbd_compact_lp:sdc:uncertainty/func``
+  stay open (``signoff/pending``, runs F54 to F56); the project's constraint
+  check (``make flow-checks``) stands in for them.
 - The read clock pins of the ingress pair's two SRAMs are reached 15 and
   17 ps after the core register mean at the slow corner in run F54, against
   the tree's aim of reaching every SRAM pin ahead of its registers.

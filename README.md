@@ -87,7 +87,8 @@ while it stays open, and the release bars, which allow no open item, were not
 run. Every project check of both chains of F54 passed, and a CI dry run at
 6d21e66 passed (`runs/release-1.9.rst`).
 
-Open: sign-off's sdc check reads the setup uncertainty that the func
+Open: `mbd:sdc:uncertainty/func` and `mbd_compact_lp:sdc:uncertainty/func`
+in sign-off. Its sdc check reads the setup uncertainty that the func
 constraints give the SRAM clock pins as every clock's. It gives clk_core,
 clk_eb, clk_ring, clk_s6 and clk_s6_out 0.24 ns, the figure of the two clk_mac
 pins alone, and fails them against 0.244, 0.3, 1.2 and 0.488 ns, though each

@@ -257,7 +257,8 @@ Release 1.9
   between two paths differently from one session to the next (16 fs at one
   shift endpoint of the derivative on run F53's build), and a repair step
   that meets such a tie could then take another path. Repeated runs on one
-  machine have given byte-identical final DEFs (F44 and F50, F45 and F51),
+  machine have given byte-identical final DEFs (F44 and F50, F45 and F51,
+  F54 and F57),
   and run F53 on another machine gave all of F44's and F45's recorded
   sign-off figures, but byte-identical layouts across machines are not
   shown.

@@ -95,6 +95,10 @@ A CI dry run at 536d445 (a clean clone, an empty HOME) failed in ``make flow-ci`
 run read the uncertainty as above, and pending rows do not count in early runs. 6d21e66 adds the
 early row, and a CI dry run at 6d21e66 passed ("ci: 6 passed, 0 failed").
 
+Run F57 is ``make signoff`` from an empty build folder in a fresh clone of 38af114, after the records
+above, both chains. It exits 0: both levels give SIGNOFF OPEN with the sdc item alone, every project
+check passes, and the final DEFs of both levels are byte-identical to F54's.
+
 Verdicts
 --------
 
@@ -116,6 +120,12 @@ Verdicts
    SIGNOFF OPEN mbd (not signed off): 31 passed; open: sdc; not applicable: frozen, levels
 
    F56 (on F54's power-recovered build at 536d445)
+   SIGNOFF OPEN mbd_compact_lp (not signed off): 31 passed; open: sdc; not applicable: frozen, levels
+
+   F57 (block chain at 38af114)
+   SIGNOFF OPEN mbd (not signed off): 31 passed; open: sdc; not applicable: frozen, levels
+
+   F57 (power-recovered chain at 38af114)
    SIGNOFF OPEN mbd_compact_lp (not signed off): 31 passed; open: sdc; not applicable: frozen, levels
 
 Figures

@@ -85,7 +85,9 @@ committed from them: every check passes but one item, sdc `uncertainty/func`,
 which `signoff/pending` lists as a tool row. Neither block is signed off
 while it stays open, and the release bars, which allow no open item, were not
 run. Every project check of both chains of F54 passed, and a CI dry run at
-6d21e66 passed (`runs/release-1.9.rst`).
+6d21e66 passed. Run F57, `make signoff` from an empty build folder in a
+fresh clone of 38af114, exits 0 with the same verdicts, passes every project
+check and gives final DEFs byte-identical to F54's (`runs/release-1.9.rst`).
 
 Open: `mbd:sdc:uncertainty/func` and `mbd_compact_lp:sdc:uncertainty/func`
 in sign-off. Its sdc check reads the setup uncertainty that the func

@@ -1,7 +1,7 @@
 Heidelberg-MBD integration notes
 ================================
 
-Release 1.8 of Heidelberg-MBD is delivered as two hard blocks. The first
+Release 1.9 of Heidelberg-MBD is delivered as two hard blocks. The first
 chip takes ``mbd``, and the second chip takes the power-recovered
 derivative ``mbd_compact_lp`` (section "Power-recovered derivative"). Both
 have release 1.3's function with the two mends of release 1.6 and one each
@@ -38,7 +38,7 @@ south edge below the middle of the die, where the ``clk_core`` tree has its
 root. The north edge has no pins.
 
 The die, every pin and the supply stripes are exactly where release 1.3's
-abstract has them, so a chip that has placed release 1.3 takes 1.8 without a
+abstract has them, so a chip that has placed release 1.3 takes 1.9 without a
 floorplan change. The layout inside is new, so every mask layer changes.
 
 The table is generated from the abstract LEF by ``make pin-table``, and

@@ -2,7 +2,7 @@ Heidelberg-MBD known weaknesses
 ===============================
 
 This is the list of known weaknesses and limits of every release of
-Heidelberg-MBD, from 1.0 to release 1.8, which lays out both delivered blocks
+Heidelberg-MBD, from 1.0 to release 1.9, which lays out both delivered blocks
 again from the mended RTL. Each item stands
 under the release that brought it, with its figures and the run or check that
 gives them. Each release record in ``runs/`` also keeps the list as it stood

@@ -113,10 +113,8 @@ given one side alone or a figure below its clock's; and the hand-off
 comparison of the derivative's shift constraints at slow, which failed in
 `make signoff` at 94fb822 on other machines: the sessions that write and
 compare the hand-off constraints' slacks run on one thread, where the timer
-settles near-ties the same way each time. Run F53, `make signoff` at 94fb822
-on this machine, passed; repeated on F53's build with six threads, the two
-sessions differed by 16 fs at one endpoint in two of four runs. Both blocks
-were laid out again, since synthesis reads the constraints.
+settles near-ties the same way each time. Both blocks were laid out again,
+since synthesis reads the constraints.
 
 ## Building and testing
 

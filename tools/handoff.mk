@@ -63,11 +63,8 @@ HANDOFF_SDC_DIR := $(FLOW_BUILD)/handoff_sdc
 HANDOFF_SDC_ENV = $(LAYPNR_ENV) NUM_CORES=1 HANDOFF_DIR=$(HANDOFF_DIR) CORNERS="$(HANDOFF_CORNERS)" $(HANDOFF_SESSION_ENV)
 
 # The sessions that write a file's slacks and those that compare other slacks with them run on one
-# thread. On several, the timer settles near-ties between paths in an order that changes from run to
-# run: on run F53's build of the power-recovered level, with the shift constraints at slow, endpoint
-# u_parser.write_valid read 34.113052 ns in one session and 34.113068 ns in another on the same
-# inputs, beyond the 1 fs that the comparison allows, in two of four runs. On one thread every
-# session on those inputs read 34.113068 ns, whether it timed the constraints afresh or again.
+# thread: on several, the timer can settle a near-tie between paths differently from one session to
+# the next, and the comparison allows 1 fs.
 HANDOFF_LAYPNR_SERIAL := laypnr -exit -no_init -threads 1
 HANDOFF_STA_SERIAL := sta -no_init -no_splash -exit -threads 1
 

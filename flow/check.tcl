@@ -291,6 +291,73 @@ dict for {name sides} $pin_uncertainty {
 puts "uncertainty: [dict size $clock_uncertainty] clocks and [dict size $pin_uncertainty] pins given\
     uncertainties, $pin_faults faults at the pins"
 
+# Each clock's own figures against the specification's (setup 3% of each period, hold 50 ps): every
+# clock of the mode is given -setup and -hold, setup at least 3% of its period to the picosecond and
+# hold at least 0.05 ns, and a clock that the level's limits list for the mode is defined with their
+# period and given at least their figures. The pins' figures above are held to these clocks'.
+set clock_faults 0
+set limits {}
+if {![info exists ::env(CLOCK_LIMITS)] || ![info exists ::env(CHECK_MODE)]} {
+  fault "uncertainty: CLOCK_LIMITS and CHECK_MODE must name the level's limits and the mode"
+  incr clock_faults
+} elseif {[catch {exec python3 -c {
+import sys, tomllib
+with open(sys.argv[1], "rb") as f:
+    limits = tomllib.load(f)
+for clock in limits["timing"]["clock"]:
+    if sys.argv[2] in clock["modes"]:
+        hold, setup = clock["uncertainty_ns"]
+        print(clock["name"], float(clock["period_ns"]), float(hold), float(setup))
+} $::env(CLOCK_LIMITS) $::env(CHECK_MODE)} limits]} {
+  fault "uncertainty: cannot read the clocks of $::env(CLOCK_LIMITS): $limits"
+  incr clock_faults
+  set limits {}
+} elseif {![llength $limits]} {
+  fault "uncertainty: $::env(CLOCK_LIMITS) lists no clock of mode $::env(CHECK_MODE)"
+  incr clock_faults
+}
+set limit_clocks [dict create]
+foreach {name period hold setup} $limits {
+  dict set limit_clocks $name [dict create period $period hold $hold setup $setup]
+}
+dict for {name limit} $limit_clocks {
+  if {![llength [get_clocks -quiet $name]]} {
+    fault "uncertainty: $name, which the limits list for this mode, is not defined"
+    incr clock_faults
+  }
+}
+set held_clocks 0
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set period [get_property $clock period]
+  set bars [dict create setup [expr {round(0.03 * $period * 1000) / 1000.0}] hold 0.05]
+  set reasons [dict create setup "3% of its [format %.3f $period] ns period" hold "50 ps"]
+  if {[dict exists $limit_clocks $name]} {
+    set limit [dict get $limit_clocks $name]
+    if {abs($period - [dict get $limit period]) > 0.0005} {
+      fault "uncertainty: $name has a period of [format %.3f $period] ns, where the limits give\
+          [dict get $limit period] ns"
+      incr clock_faults
+    }
+    foreach side {setup hold} {
+      dict set bars $side [expr {max([dict get $bars $side], [dict get $limit $side])}]
+      dict append reasons $side ", and the limits' [dict get $limit $side] ns"
+    }
+  }
+  incr held_clocks
+  foreach side {setup hold} {
+    if {![dict exists $clock_uncertainty $name $side]} {
+      fault "uncertainty: $name is given no $side uncertainty of its own"
+      incr clock_faults
+    } elseif {[dict get $clock_uncertainty $name $side] < [dict get $bars $side] - 1e-9} {
+      fault "uncertainty: $name is given $side [dict get $clock_uncertainty $name $side] ns, below\
+          [format %.3f [dict get $bars $side]] ns ([dict get $reasons $side])"
+      incr clock_faults
+    }
+  }
+}
+puts "uncertainty: $held_clocks clocks held to the specification's figures, $clock_faults faults at the clocks"
+
 # Macros: placed and fixed, in the core, on the manufacturing grid, R0 or MX, apart
 set core [[block] getCoreArea]
 set grid [[[ord::get_db] getTech] getManufacturingGrid]

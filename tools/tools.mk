@@ -199,35 +199,53 @@ timing: $(TIMING_REPORTS)
 gds: $(RESULTS_DIR)/6_final.gds
 images: $(FLOW_BUILD)/3_3_place.png $(FLOW_BUILD)/6_final.png
 
-# The placed block in each mode: every endpoint constrained, every constraint matching, macros legal
-# and every supply pin on the grid
-$(REPORTS_DIR)/checks_%.txt: $(call by_content,flow/check.tcl constraints/mbd_%.sdc) $(RESULTS_DIR)/3_3_place.odb
-	$(LAYPNR_ENV) SDC_FILE=constraints/mbd_$*.sdc $(LAYPNR) flow/check.tcl > $(LOG_DIR)/check_$*.log 2>&1 \
+# The level whose limits and targets the checks below hold this build to
+CHECK_LEVEL ?= mbd
+CHECK_LIMITS = signoff/$(CHECK_LEVEL).limits.toml
+CHECK_ENV = CLOCK_LIMITS=$(CHECK_LIMITS)
+
+# The placed block in each mode: every endpoint constrained, every constraint matching, each clock's
+# and SRAM clock pin's uncertainty at the specification's figures, macros legal and every supply pin
+# on the grid
+$(REPORTS_DIR)/checks_%.txt: $(call by_content,flow/check.tcl constraints/mbd_%.sdc $(CHECK_LIMITS)) $(RESULTS_DIR)/3_3_place.odb
+	$(LAYPNR_ENV) $(CHECK_ENV) CHECK_MODE=$* SDC_FILE=constraints/mbd_$*.sdc $(LAYPNR) flow/check.tcl > $(LOG_DIR)/check_$*.log 2>&1 \
 		|| (tail -30 $(LOG_DIR)/check_$*.log; exit 1)
 	! grep -E "$(SDC_NO_MATCH)" $(LOG_DIR)/check_$*.log
 	cp $(LOG_DIR)/check_$*.log $@
 
 # The same check must fail on constraints that except paths inside one clock: crossing lists that
 # hold the first stages of both directions (func), and hold removed from the lockup latches (shift);
-# and on func constraints whose SRAM clock pins are given hold uncertainty alone or a setup figure
-# below their clock's
+# on func constraints whose SRAM clock pins are given hold uncertainty alone or a setup figure below
+# their clock's; and on constraints of each mode whose clocks' own figures fall below the
+# specification's while the SRAM clock pins keep theirs
 CHECK_FAILS_DIR := $(FLOW_BUILD)/checks_fails
 .PHONY: flow-checks-fails
 flow-checks-fails: $(RESULTS_DIR)/3_3_place.odb
 	@mkdir -p $(CHECK_FAILS_DIR)
-	! $(LAYPNR_ENV) SDC_FILE=tests/cases/func_same_clock.sdc REPORTS_DIR=$(CHECK_FAILS_DIR) $(LAYPNR) flow/check.tcl \
+	! $(LAYPNR_ENV) $(CHECK_ENV) CHECK_MODE=func SDC_FILE=tests/cases/func_same_clock.sdc REPORTS_DIR=$(CHECK_FAILS_DIR) $(LAYPNR) flow/check.tcl \
 		> $(CHECK_FAILS_DIR)/func.log 2>&1
 	grep -q 'clock clk_mac to u_ingress.g_read_pointer_sync.*both on clk_mac' $(CHECK_FAILS_DIR)/func.log
-	! $(LAYPNR_ENV) SDC_FILE=tests/cases/shift_lockup_excepted.sdc REPORTS_DIR=$(CHECK_FAILS_DIR) $(LAYPNR) flow/check.tcl \
+	! $(LAYPNR_ENV) $(CHECK_ENV) CHECK_MODE=shift SDC_FILE=tests/cases/shift_lockup_excepted.sdc REPORTS_DIR=$(CHECK_FAILS_DIR) $(LAYPNR) flow/check.tcl \
 		> $(CHECK_FAILS_DIR)/shift.log 2>&1
 	grep -q 'to scan_lockup_[0-9_]*/D, both on clk_scan' $(CHECK_FAILS_DIR)/shift.log
 	sed -f tests/cases/sram_uncertainty_broken.sed constraints/mbd_func.sdc > $(CHECK_FAILS_DIR)/func_uncertainty.sdc
-	! $(LAYPNR_ENV) SDC_FILE=$(CHECK_FAILS_DIR)/func_uncertainty.sdc REPORTS_DIR=$(CHECK_FAILS_DIR) $(LAYPNR) flow/check.tcl \
+	! $(LAYPNR_ENV) $(CHECK_ENV) CHECK_MODE=func SDC_FILE=$(CHECK_FAILS_DIR)/func_uncertainty.sdc REPORTS_DIR=$(CHECK_FAILS_DIR) $(LAYPNR) flow/check.tcl \
 		> $(CHECK_FAILS_DIR)/func_uncertainty.log 2>&1
 	grep -q 'uncertainty: u_packet_buffer.u_bank0.u_macro/A_CLK is given -hold alone: give both -setup and -hold' \
 		$(CHECK_FAILS_DIR)/func_uncertainty.log
 	grep -q 'uncertainty: u_egress_s6.u_sram_low.u_macro/B_CLK is given setup 0.244 ns, below the 0.488 ns of clk_s6' \
 		$(CHECK_FAILS_DIR)/func_uncertainty.log
+	for mode in func shift; do \
+		sed -f tests/cases/clock_uncertainty_low_$$mode.sed constraints/mbd_$$mode.sdc > $(CHECK_FAILS_DIR)/clock_uncertainty_$$mode.sdc \
+			&& ! cmp -s constraints/mbd_$$mode.sdc $(CHECK_FAILS_DIR)/clock_uncertainty_$$mode.sdc || exit 1; \
+		! $(LAYPNR_ENV) $(CHECK_ENV) CHECK_MODE=$$mode SDC_FILE=$(CHECK_FAILS_DIR)/clock_uncertainty_$$mode.sdc \
+			REPORTS_DIR=$(CHECK_FAILS_DIR) $(LAYPNR) flow/check.tcl > $(CHECK_FAILS_DIR)/clock_uncertainty_$$mode.log 2>&1 || exit 1; \
+		grep -q 'uncertainty: .* 0 faults at the pins' $(CHECK_FAILS_DIR)/clock_uncertainty_$$mode.log || exit 1; \
+	done
+	grep -q 'uncertainty: clk_core is given setup 0.100 ns, below 0.244 ns' $(CHECK_FAILS_DIR)/clock_uncertainty_func.log
+	grep -q 'uncertainty: clk_ring is given no setup uncertainty of its own' $(CHECK_FAILS_DIR)/clock_uncertainty_func.log
+	grep -q 'uncertainty: clk_s6_out is given hold 0.020 ns, below 0.050 ns' $(CHECK_FAILS_DIR)/clock_uncertainty_func.log
+	grep -q 'uncertainty: clk_scan is given setup 1.000 ns, below 1.200 ns' $(CHECK_FAILS_DIR)/clock_uncertainty_shift.log
 
 # Equivalence of the placed netlist, scan stitched, with the RTL. A synthesis with clock gates leaves
 # hints with its stages, and the keys that the job then needs head their file. Its registers are
@@ -300,10 +318,9 @@ tools-present:
 	bash tools/check_tools.sh
 early: $(EARLY_DIR)/passed
 
-# The level whose targets the floorplan and outline checks hold this build to, and the plan's
-# section with its frozen outline. A level's settings are 1.0's with its own folder's over them.
+# The plan's section with the frozen outline of the level (CHECK_LEVEL, above) that the floorplan and
+# outline checks hold this build to. A level's settings are 1.0's with its own folder's over them.
 # The placed design is the one that the clock trees start from, spares included.
-CHECK_LEVEL ?= mbd
 CHECK_PLAN ?= doc/plan.rst
 PLAN_SECTION ?= $(if $(filter mbd_compact mbd_compact_lp,$(CHECK_LEVEL)),Compact derivative,Floorplan)
 CHECK_TARGETS = --level $(CHECK_LEVEL) --plan $(CHECK_PLAN) --section "$(PLAN_SECTION)"

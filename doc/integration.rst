@@ -289,8 +289,10 @@ SRAMs to that figure. The same pins are given the setup uncertainty of the
 clock that reaches them (in func 0.244 ns for clk_core, 0.488 ns for clk_s6,
 0.240 ns for clk_mac and 0.300 ns for clk_eb; in shift 1.2 ns), so that
 both sides are stated wherever a pin has a figure of its own and no timer
-falls back on the clock's figure for a side left out. The placed block's constraint check (``make flow-checks``)
-fails a pin given one side alone or a figure below its clock's.
+falls back on the clock's figure for a side left out. The placed block's
+constraint check (``make flow-checks``) fails a pin given one side alone or a
+figure below its clock's, and a clock given no figure for a side or one below
+the specification's (setup 3% of its period, hold 50 ps).
 
 Spare cells
 -----------

@@ -265,8 +265,13 @@ Release 1.9
 - Sign-off's sdc check cannot judge the setup uncertainty given to the SRAM
   clock pins, which it reads as every clock's, so its items
   ``mbd:sdc:uncertainty/func`` and ``mbd_compact_lp:sdc:uncertainty/func``
-  stay open (``signoff/pending``, runs F54 to F56); the project's constraint
-  check (``make flow-checks``) stands in for them.
+  stay open (``signoff/pending``); the project's constraint check (``make
+  flow-checks``) stands in for them. It holds each clock's own setup and
+  hold figures to the specification's and to the limits', and each SRAM
+  clock pin's to the clocks that reach it, in both modes. It reads the
+  figures as the constraints give them, from their ``set_clock_uncertainty``
+  commands; it does not read back the uncertainty that a timer applies on
+  each path.
 - The read clock pins of the ingress pair's two SRAMs are reached 15 and
   17 ps after the core register mean at the slow corner in run F54, against
   the tree's aim of reaching every SRAM pin ahead of its registers.

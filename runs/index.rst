@@ -140,6 +140,8 @@ F55    sign-off     31,520      +0.322       0           +0.073     --         0
 F56    sign-off     26,845      +0.286       0           +0.055     --         0      768,841     release-1.9.rst
 F57    sign-off     31,520      +0.322       0           +0.073     --         0      775,032     release-1.9.rst
 F57    sign-off     26,845      +0.286       0           +0.055     --         0      768,841     release-1.9.rst
+F58    sign-off     31,520      +0.322       0           +0.073     --         0      775,032     release-1.9.rst
+F58    sign-off     26,845      +0.286       0           +0.055     --         0      768,841     release-1.9.rst
 =====  ===========  ==========  ===========  ==========  =========  =========  =====  ==========  ===================================
 
 Synthesis areas include the 1,396,000 um2 of the ten SRAMs. P3's area is the
@@ -247,7 +249,7 @@ and F48 and F49 their hand-off corner checks with the hand-off scripts of ec44a8
 ``make signoff`` from an empty build folder in a fresh clone of 72f4b53, and F52 the block's hand-off
 corner checks on F50's build at 7e77a09. Their overflow column is not read.
 
-F53 to F57 are the runs of release 1.9 (``release-1.9.rst``). F53, F54 and F57 are ``make signoff``
+F53 to F58 are the runs of release 1.9 (``release-1.9.rst``). F53, F54, F57 and F58 are ``make signoff``
 from an empty build folder in a fresh clone, each with two rows: the block's chain first and the
 power-recovered level's second. F55 and F56 are sign-off on F54's builds of the block and of the
 power-recovered level at 536d445, with the views committed from them. Their overflow column is not

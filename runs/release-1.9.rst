@@ -33,13 +33,29 @@ layout tool's timer before and after the change, so layout timing does not move.
 netlists, though (31,520 cells against 31,482 for the block, 26,845 against 26,865 for the
 derivative), and so both blocks were laid out anew.
 
-The placed block's constraint check (``flow/check.tcl``, ``make flow-checks``) now records every
+The placed block's constraint check (``flow/check.tcl``, ``make flow-checks``) records every
 ``set_clock_uncertainty`` and fails a pin given one side alone, a pin given a figure below that of a
 clock that reaches it, and a pin that no clock reaches. On the 1.8 func constraints it names the
 sixteen pins; on the new ones it passes in both modes on both levels. ``make flow-checks-fails`` must
 see it fail on ``tests/cases/sram_uncertainty_broken.sed``, which gives the clk_core pins hold alone
-and the clk_s6 read pins a setup figure below clk_s6's. ``make signoff`` now runs the check on both
+and the clk_s6 read pins a setup figure below clk_s6's. ``make signoff`` runs the check on both
 levels (``flow-checks``, ``flow-checks-fails`` and ``lp-flow-checks``).
+
+**The stand-in for sign-off's open item.** While sign-off's ``uncertainty/func`` item stands open as
+a tool row, the row covers the whole item, which also judges each func clock's own figures. Up to
+commit b3c407a the stand-in held only the SRAM clock pins to the clocks that reach them: with
+clk_core's setup figure lowered to 0.100 ns it gave 0 faults, so ``make signoff`` would have exited 0
+with 1.2% of the clk_core period as setup uncertainty. Since 4fada16 and b3c407a the check also holds
+each clock of the mode to the specification's figures: it fails a clock given no ``-setup`` or no
+``-hold`` figure of its own, a setup figure below 3% of its period (to the picosecond) or a hold
+figure below 0.05 ns, and, for each clock that the level's limits list for the mode, a period other
+than theirs or a figure below theirs. ``make flow-checks-fails`` must see it fail on
+``tests/cases/clock_uncertainty_low_func.sed`` (clk_core's setup figure 0.100 ns, clk_ring given no
+setup figure, every hold figure 0.020 ns) and ``clock_uncertainty_low_shift.sed`` (every setup figure
+1.000 ns), each with 0 faults at the SRAM pins. On release 1.9's placed builds the check before
+4fada16 gave 0 faults on both cases and the mended one 8 and 2; on the mode constraints of both
+levels it gives 0 faults in both modes (run F58). No constraint, RTL or cell changed, so the layouts
+were not redone.
 
 Sign-off's sdc check reads the setup figures given to the pins as every clock's. In runs F54 to F56
 it gives clk_core, clk_eb, clk_ring, clk_s6 and clk_s6_out 0.24 ns, the figure of the two clk_mac
@@ -99,6 +115,15 @@ Run F57 is ``make signoff`` from an empty build folder in a fresh clone of 38af1
 above, both chains. It exits 0: both levels give SIGNOFF OPEN with the sdc item alone, every project
 check passes, and the final DEFs of both levels are byte-identical to F54's.
 
+Run F58 is ``make signoff`` from an empty build folder in a fresh clone of b3c407a, with the mended
+stand-in, both chains. It exits 0: both levels give SIGNOFF OPEN with the sdc item alone (the same
+text as in F54 to F57), every project check passes, the stand-in's self-test among them, and the
+final DEFs of both levels are byte-identical to F54's and F57's. Sign-off's recorded figures equal
+F57's but two that its own draw and the host set: the share of control mutants caught (block 90%
+against 95%, derivative 95% against 90%) and the bench's simulation time. Each survivor that F58
+names is one of the four mutants that ``make mutant-checks-fails``, run at b3c407a, sees fail the
+white-box testbench on both levels.
+
 Verdicts
 --------
 
@@ -126,6 +151,12 @@ Verdicts
    SIGNOFF OPEN mbd (not signed off): 31 passed; open: sdc; not applicable: frozen, levels
 
    F57 (power-recovered chain at 38af114)
+   SIGNOFF OPEN mbd_compact_lp (not signed off): 31 passed; open: sdc; not applicable: frozen, levels
+
+   F58 (block chain at b3c407a)
+   SIGNOFF OPEN mbd (not signed off): 31 passed; open: sdc; not applicable: frozen, levels
+
+   F58 (power-recovered chain at b3c407a)
    SIGNOFF OPEN mbd_compact_lp (not signed off): 31 passed; open: sdc; not applicable: frozen, levels
 
 Figures
@@ -185,6 +216,28 @@ Excerpts of the sign-off reports (``report.json``):
      slack.hold/func/fast_1p32V_m40C: pass: 0.054837 ns (at least 0), u_egress_eb.issue_binary[2]$_DFFE_PP_/Q to u_egress_eb.u_sram_low.u_macro/B_ADDR[2]
      sdc.uncertainty/func: fail (open): clk_core setup: 0.24 ns (above 0 and at least 0.244); clk_eb setup: 0.24 ns ...
 
+Excerpts of run F58's reports (``report.json``), on the layouts of F54:
+
+.. code-block:: text
+
+   F58, mbd
+     slack.setup/func/slow_1p08V_125C: pass: 0.32172 ns (at least 0), u_ingress.u_sram_low.u_macro/B_DOUT[28] to u_ingress.held_data[28]$_DFF_P_/D
+     slack.hold/shift/fast_1p32V_m40C: pass: 0.072975 ns (at least 0), mac_tdata[55] to u_ingress.beat_data[55]$_DFF_P_/D
+     mutants.control: pass: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+     rebuilt.views/mbd_func_fast_1p32V_m40C.lib: pass: 0 entries differ from build/flow/handoff/mbd_func_fast_1p32V_m40C.lib
+     sdc.uncertainty/func: fail (open): clk_core setup: 0.24 ns (above 0 and at least 0.244); clk_eb setup: 0.24 ns ...
+
+   F58, mbd_compact_lp
+     slack.setup/func/slow_1p08V_125C: pass: 0.28632 ns (at least 0), u_ring_node.g_table[6].s6_entry[18]$_SDFF_PP0_/Q to u_scheduler.reload_value[38]$_SDFFE_PP0P_/D
+     slack.hold/func/fast_1p32V_m40C: pass: 0.054837 ns (at least 0), u_egress_eb.issue_binary[2]$_DFFE_PP_/Q to u_egress_eb.u_sram_low.u_macro/B_ADDR[2]
+     mutants.control: pass: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
+     rebuilt.views/compact_lp/mbd.lef: pass: equals build/compact_lp/flow/handoff/mbd.lef
+     sdc.uncertainty/func: fail (open): clk_core setup: 0.24 ns (above 0 and at least 0.244); clk_eb setup: 0.24 ns ...
+
+   F58, make flow-checks and make lp-flow-checks (placed block of each level)
+     uncertainty: 6 clocks held to the specification's figures, 0 faults at the clocks      (func)
+     uncertainty: 2 clocks held to the specification's figures, 0 faults at the clocks      (shift)
+
 The final layouts are ``runs/images/mbd_final.png`` and ``runs/images/mbd_compact_lp_final.png``,
 drawn from run F54's build with the scripts of ``make readme-image`` and ``make readme-image-lp``.
 
@@ -196,4 +249,6 @@ open. The bench, coverage and mutant checks ran in sign-off on the unchanged RTL
 were not run again: the RTL is that of 1.8. Whether sign-off's sdc check reads pin uncertainties as
 every clock's in all cases, or only here, was not probed: the check is sign-off's, and only its
 report on these constraints was read. That the layouts of another machine equal this machine's is
-not shown (``doc/weaknesses.rst``).
+not shown (``doc/weaknesses.rst``). The constraint check that stands in for the open item
+reads the uncertainty figures as the constraints' ``set_clock_uncertainty`` commands give them; it
+does not read back the figure that a timer applies on each path.

@@ -41,7 +41,10 @@ south-east.
 The figures come from one run of `make signoff SIGNOFF_FLAGS=--record` from
 an empty build folder in a fresh clone of fd94b9b, run F54, with both chains:
 `mbd` and `mbd_compact_lp`. Runs F55 and F56 are sign-off on those builds at
-536d445, which holds the views committed from them. Slack is sign-off's, with its extracted parasitics and 5%
+536d445, which holds the views committed from them. Run F58, `make signoff`
+at b3c407a, gave byte-identical final DEFs and the same sign-off figures but
+those of sign-off's mutant draw; the uncertainty row is from its constraint
+check. Slack is sign-off's, with its extracted parasitics and 5%
 OCV, and the other rows are the project's own checks on the same builds. The
 figures of releases 1.0 to 1.8 are in their records, `runs/release-1.0.rst`
 to `runs/release-1.8.rst`.
@@ -51,7 +54,7 @@ to `runs/release-1.8.rst`.
 | setup, slow corner (1.08 V, 125 C), func / shift | 0 ns | +0.322 / +1.035 ns | +0.286 / +0.989 ns | sign-off slack |
 | hold, fast corner (1.32 V, -40 C), func / shift | 0 ns, aim +0.050 ns | +0.088 / +0.073 ns | +0.055 / +0.107 ns | sign-off slack |
 | hold, slow corner, func / shift | 0 ns | +0.318 / +0.275 ns | +0.272 / +0.272 ns | sign-off slack |
-| uncertainty | 3% of each period for setup, 50 ps for hold | met, at the SRAM clock pins too (0 faults); sign-off's check open, see Status | the same | `make flow-checks` (placed block), sign-off sdc |
+| uncertainty | 3% of each period for setup, 50 ps for hold | met at every clock and SRAM clock pin (0 faults, F58); sign-off's check open, see Status | the same | `make flow-checks` (placed block), sign-off sdc |
 | port budgets, 2 ns crossing bound | as specified | met | met | sign-off sdc, constrained |
 | exceptions inside one clock | proved | 0 unproved | 0 unproved | `make flow-checks` (placed block) |
 | skew in each domain and across clk_core and clk_s6 | 0.6 ns | 0.392 ns (core and s6, shift, slow) | 0.446 ns (core and s6, shift, slow) | `scripts/check_clocks.py` |
@@ -78,16 +81,17 @@ are estimates on the kit's typical views.
 
 ## Status
 
-Release 1.9 is commit 6d21e66; the commits after it change documents and
-records only. Sign-off gives **SIGNOFF OPEN** for `mbd` in run
-F55 and for `mbd_compact_lp` in run F56, on run F54's builds with the views
-committed from them: every check passes but one item, sdc `uncertainty/func`,
-which `signoff/pending` lists as a tool row. Neither block is signed off
-while it stays open, and the release bars, which allow no open item, were not
-run. Every project check of both chains of F54 passed, and a CI dry run at
-6d21e66 passed. Run F57, `make signoff` from an empty build folder in a
-fresh clone of 38af114, exits 0 with the same verdicts, passes every project
-check and gives final DEFs byte-identical to F54's (`runs/release-1.9.rst`).
+Release 1.9 is commit 6d21e66. The commits after it change documents,
+records and the placed block's constraint check (4fada16, b3c407a), which
+now also holds each clock's own uncertainty to the specification's; no
+constraint, RTL, layout or view changed. Sign-off gives **SIGNOFF OPEN** for
+both blocks: every check passes but one item, sdc `uncertainty/func`, which
+`signoff/pending` lists as a tool row. Neither block is signed off while it
+stays open, and the release bars, which allow no open item, were not run.
+Run F58, `make signoff` from an empty build folder in a fresh clone of
+b3c407a, exits 0 with those verdicts on both levels, passes every project
+check of both chains and gives final DEFs byte-identical to F54's, whose
+figures the table gives (`runs/release-1.9.rst`).
 
 Open: `mbd:sdc:uncertainty/func` and `mbd_compact_lp:sdc:uncertainty/func`
 in sign-off. Its sdc check reads the setup uncertainty that the func
@@ -95,8 +99,12 @@ constraints give the SRAM clock pins as every clock's. It gives clk_core,
 clk_eb, clk_ring, clk_s6 and clk_s6_out 0.24 ns, the figure of the two clk_mac
 pins alone, and fails them against 0.244, 0.3, 1.2 and 0.488 ns, though each
 pin is given the setup figure of the clock that reaches it and clk_ring
-reaches no SRAM. `make flow-checks`, which holds each SRAM clock pin to the
-clocks that reach it, stands in and passes on both levels. A second row
+reaches no SRAM. `make flow-checks` stands in and passes on both levels: in
+each mode it holds every clock's own setup and hold uncertainty to the
+specification's (3% of the period, 50 ps) and to the limits' figures, and
+each SRAM clock pin to the clocks that reach it, and it fails a clock or pin
+given no figure for a side. `make flow-checks-fails` sees it fail on a
+clock's figure below its bar while the pins keep theirs. A second row
 covers the early runs of CI. The compact derivative `mbd_compact` (release 1.4),
 which no chip takes since 1.5 replaced it, is no longer built: laid out from
 the mended RTL of 1.6 it missed the 3.0 ns insertion delay in three builds
@@ -140,7 +148,7 @@ to the floorplan and scan targets.
 | `make final gds` | clock trees, repair, spares, routing, ECO rounds, final views and GDS |
 | `make signoff` | both levels to GDS, the whole sign-off and the project's own checks |
 | `make handoff` | GDS, LEF, SPEF per corner, Liberty per mode and corner, netlist, constraints |
-| `make flow-checks`, `flow-checks-fails` | the placed block under each mode's constraints (endpoints, crossings, exceptions, uncertainty at the SRAM clock pins, macros, supplies), and the check seen to fail on bad constraints |
+| `make flow-checks`, `flow-checks-fails` | the placed block under each mode's constraints (endpoints, crossings, exceptions, each clock's and SRAM clock pin's uncertainty, macros, supplies), and the check seen to fail on bad constraints |
 | `make targets` | skew, insertion delay, hold-fix share and outline against the targets |
 | `make scan-shift xcheck` | scan shift through every chain, and the four-state reset check |
 | `make random-start` | every bench run from two random start states |

@@ -82,9 +82,8 @@ are estimates on the kit's typical views.
 ## Status
 
 Release 1.9 is commit 6d21e66. The commits after it change documents,
-records and the placed block's constraint check (4fada16, b3c407a), which
-now also holds each clock's own uncertainty to the specification's; no
-constraint, RTL, layout or view changed. Sign-off gives **SIGNOFF OPEN** for
+records and the placed block's constraint check (4fada16, b3c407a), and none
+of the constraints, RTL, layouts or views. Sign-off gives **SIGNOFF OPEN** for
 both blocks: every check passes but one item, sdc `uncertainty/func`, which
 `signoff/pending` lists as a tool row. Neither block is signed off while it
 stays open, and the release bars, which allow no open item, were not run.
@@ -122,7 +121,9 @@ comparison of the derivative's shift constraints at slow, which failed in
 `make signoff` at 94fb822 on other machines: the sessions that write and
 compare the hand-off constraints' slacks run on one thread, where the timer
 settles near-ties the same way each time. Both blocks were laid out again,
-since synthesis reads the constraints.
+since synthesis reads the constraints. Also closed: a stand-in that judged
+the SRAM clock pins alone while sign-off's uncertainty item stands open;
+`make flow-checks` holds each clock's own figures too (above).
 
 ## Building and testing
 

@@ -122,7 +122,8 @@ final DEFs of both levels are byte-identical to F54's and F57's. Sign-off's reco
 F57's but two that its own draw and the host set: the share of control mutants caught (block 90%
 against 95%, derivative 95% against 90%) and the bench's simulation time. Each survivor that F58
 names is one of the four mutants that ``make mutant-checks-fails``, run at b3c407a, sees fail the
-white-box testbench on both levels.
+white-box testbench on both levels. A CI dry run at 6e8fbf0 (a clean clone, an empty HOME) passed ("ci: 6
+passed, 0 failed").
 
 Verdicts
 --------
